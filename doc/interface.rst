@@ -1,0 +1,835 @@
+Interface of the cluster message network interface
+===================================================
+
+The block connects the eight cores of a cluster to the cluster's mesh router. A core posts
+a send descriptor, and its slice reads the message from core memory and injects it into
+the mesh as packets. Packets that arrive for a core are written into one of the core's
+receive channels in core memory, and the core learns of sends and receives from a
+completion queue and an interrupt. This document gives what is seen at the ports and
+registers. The floorplan and clocking are in the specification.
+
+Conventions
+-----------
+
+* ``clk`` is the mesh clock (1.125 GHz) and ``ring_clk`` the register ring clock (200 MHz),
+  asynchronous to each other. Every port except the resets and ``ring_*`` is on ``clk``.
+* All valid/ready ports use the usual rule: a transfer happens in a cycle where both
+  ``valid`` and ``ready`` are high at the rising edge of ``clk``. Once ``valid`` is asserted,
+  it and the data stay unchanged until the transfer. ``ready`` may depend on nothing of the
+  other side's ``valid`` within the cycle, in either direction.
+* Bit 0 of a byte vector is the byte at the lowest address (little-endian). Byte ``i`` of a
+  128-bit beat is bits ``8i+7:8i``.
+* Core addresses are 28-bit byte addresses. Read and write beats are 16-byte aligned, so
+  address bits 3:0 of ``mrd_req_addr`` and ``mwr_addr`` are always zero.
+
+Block ports
+-----------
+
+Router port (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``rt_inj_valid``
+     - out
+     - 1
+     - a flit is on ``rt_inj_flit`` this cycle
+   * - ``rt_inj_vc``
+     - out
+     - 1
+     - virtual channel of the flit
+   * - ``rt_inj_flit``
+     - out
+     - 144
+     - flit (see Flit format)
+   * - ``rt_inj_credit``
+     - in
+     - 2
+     - one pulse per flit slot freed in the router's input buffer of VC 0 / VC 1
+   * - ``rt_ej_valid``
+     - in
+     - 1
+     - a flit is on ``rt_ej_flit`` this cycle
+   * - ``rt_ej_vc``
+     - in
+     - 1
+     - virtual channel of the flit
+   * - ``rt_ej_flit``
+     - in
+     - 144
+     - flit
+   * - ``rt_ej_credit``
+     - out
+     - 2
+     - one pulse per flit slot freed in the block's eject staging buffer of VC 0 / VC 1
+
+The link is credit-based with no ``ready``. A sender may send a flit on a VC only while it
+holds a credit for that VC, and each flit uses one. Flits of one packet on one VC are sent
+in order, and packets on one VC are not interleaved. Flits of the two VCs may interleave.
+
+* The router's input buffer holds ``RT_DEPTH`` = 12 flits per VC, which covers the block's
+  credit loop of about 9 cycles (credit pulse at the pin to flit at the pin).
+* The block's eject staging buffer holds ``EJ_DEPTH`` = 8 flits per VC.
+
+Core ports (west edge for cores 0 to 3, east edge for cores 4 to 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core ``N`` (0 to 7) has the ports below with the prefix ``coreN_``. The slice has the
+same ports without the prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``mrd_req_valid``, ``mrd_req_ready``
+     - out, in
+     - 1, 1
+     - memory read request handshake
+   * - ``mrd_req_addr``
+     - out
+     - 28
+     - address of one 16-byte beat
+   * - ``mrd_rsp_valid``, ``mrd_rsp_ready``
+     - in, out
+     - 1, 1
+     - read response handshake
+   * - ``mrd_rsp_data``
+     - in
+     - 128
+     - the 16 bytes read
+   * - ``mwr_valid``, ``mwr_ready``
+     - out, in
+     - 1, 1
+     - memory write handshake (posted, no response)
+   * - ``mwr_addr``
+     - out
+     - 28
+     - address of one 16-byte beat
+   * - ``mwr_data``
+     - out
+     - 128
+     - write data
+   * - ``mwr_strb``
+     - out
+     - 16
+     - byte enables, bit ``i`` for byte ``i``; never all zero
+   * - ``dsc_post_valid``, ``dsc_post_ready``
+     - in, out
+     - 1, 1
+     - send descriptor handshake
+   * - ``dsc_post_data``
+     - in
+     - 64
+     - send descriptor
+   * - ``dsc_cpl_valid``, ``dsc_cpl_ready``
+     - out, in
+     - 1, 1
+     - completion pop handshake
+   * - ``dsc_cpl_data``
+     - out
+     - 64
+     - completion at the head of the completion queue
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, level
+
+Rules that the cores must keep and that the bench checks:
+
+* Read responses return in request order, one per request, after any number of cycles.
+  The slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it
+  has a read outstanding, so a response is never refused. For one slice to inject at one
+  flit per cycle, the read latency (request accepted to response valid) must be at most 14
+  cycles.
+* A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
+  write stops taking eject flits, which stalls that VC for all eight slices (see Ordering
+  and shared resources).
+* ``dsc_cpl_ready`` and ``mwr_ready`` may be low for any number of cycles within that rule.
+
+Register ring (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 200 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - a ring word is on ``ring_in_data``
+   * - ``ring_in_data``
+     - in
+     - 56
+     - ring word (see Ring word format)
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - a ring word is on ``ring_out_data``
+   * - ``ring_out_data``
+     - out
+     - 56
+     - ring word
+
+Clocks, resets and test (south edge, ``clk`` at the north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - mesh clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - mesh reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode (clock gates open); 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 19
+     - scan chain inputs: ``2s+c`` is chain ``c`` of slice ``s``, 16 and 17 the top's mesh
+       chains, 18 the ring chain
+   * - ``scan_out``
+     - out
+     - 19
+     - scan chain outputs, same numbering
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 143
+     - ``head``
+     - first flit of a packet
+   * - 142
+     - ``tail``
+     - last flit of a packet
+   * - 141
+     - ``err``
+     - set by the router on a tail that it adds to end a cut packet
+   * - 140:128
+     - reserved
+     - zero when sent, ignored when received
+   * - 127:0
+     - body
+     - header fields in a head flit, 16 payload bytes otherwise
+
+A data packet is a head flit and four payload flits, with ``tail`` on the fourth payload
+flit. A control packet (request, grant, refuse, reject) is a single flit with ``head`` and
+``tail`` both set. Payload flit ``k`` (0 to 3) of a data packet carries bytes ``16k`` to
+``16k+15`` of the packet. A short last packet still has four payload flits, and bytes past
+its byte count are zero.
+
+Header format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 127:124
+     - ``kind``
+     - 0 data, 1 request, 2 grant, 3 refuse, 4 reject; other values are discarded and counted
+   * - 123:118
+     - ``dst_node``
+     - destination cluster
+   * - 117:115
+     - ``dst_core``
+     - destination core in that cluster
+   * - 114:109
+     - ``src_node``
+     - source cluster
+   * - 108:106
+     - ``src_core``
+     - source core
+   * - 105:98
+     - ``channel``
+     - receive channel at the destination
+   * - 97:82
+     - ``seq``
+     - the sender's message sequence number
+   * - 81:74
+     - ``pkt_index``
+     - packet index in the message, 0 to 255
+   * - 73:60
+     - ``len_m1``
+     - message length in bytes minus one (1 to 16,384 bytes)
+   * - 59:53
+     - ``pkt_bytes``
+     - bytes in this packet, 1 to 64 (data packets)
+   * - 52:50
+     - ``status``
+     - reason in a reject, zero otherwise (completion status codes)
+   * - 49:32
+     - reserved
+     - zero when sent, ignored when received
+   * - 31:0
+     - ``crc``
+     - reserved for revision B's CRC-32 of the payload; zero in this revision
+
+A message of ``L`` bytes has ``ceil(L/64)`` packets. Packet ``i`` carries bytes ``64i`` to
+``min(64i+63, L-1)``. Control packets carry ``kind``, both addresses, ``channel``, ``seq`` and
+``len_m1``, and in a reject the ``status``. For a grant, refuse or reject, the ``dst`` fields
+name the requesting sender and the ``src`` fields the receiver.
+
+A message is identified at the receiver by (``src_node``, ``src_core``, ``seq``). The sender's
+tag never leaves the slice.
+
+Descriptor and completion formats
+---------------------------------
+
+Send descriptor (``dsc_post_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - ``addr``
+     - core address bits 27:4 of the message (16-byte aligned)
+   * - 37:24
+     - ``len_m1``
+     - message length in bytes minus one
+   * - 43:38
+     - ``tag``
+     - the core's tag for this send, 0 to 63
+   * - 44
+     - ``vc``
+     - virtual channel for all of the message's packets
+   * - 52:45
+     - ``channel``
+     - destination receive channel
+   * - 58:53
+     - ``dst_node``
+     - destination cluster
+   * - 61:59
+     - ``dst_core``
+     - destination core
+   * - 63:62
+     - reserved
+     - must be zero; a descriptor with either bit set completes with status 5
+
+Completion (``dsc_cpl_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - send completion
+     - receive notification
+   * - 63
+     - 0
+     - 1
+   * - 62:60
+     - status
+     - status
+   * - 59:49
+     - zero
+     - zero
+   * - 48:35
+     - zero
+     - ``len_m1`` of the message
+   * - 34:17
+     - zero
+     - offset of the message from the channel's base
+   * - 16:11
+     - zero
+     - ``src_node``
+   * - 10:8
+     - zero
+     - ``src_core``
+   * - 7:0
+     - bits 5:0 hold the ``tag``
+     - ``channel``
+
+.. list-table:: Completion status
+   :header-rows: 1
+
+   * - code
+     - name
+     - send completion
+     - receive notification
+   * - 0
+     - ok
+     - all packets injected
+     - all bytes written to core memory
+   * - 1
+     - disabled
+     - receiver's channel is disabled; nothing sent after the request
+     - a request for a disabled channel was rejected (offset and length as requested)
+   * - 2
+     - over limit
+     - message does not fit the receiver's channel; nothing sent
+     - a request that would pass the channel's limit was rejected
+   * - 3
+     - timeout
+     - not used
+     - the message's entry timed out with packets missing
+   * - 4
+     - packet error
+     - not used
+     - a packet of the message was cut by a reset or arrived with ``err``; the entry was
+       closed when its count reached zero
+   * - 5
+     - bad descriptor
+     - reserved bits set or a length that is not allowed; nothing sent
+     - not used
+
+Channel table entry (one 64-bit word per channel, in the channel table SRAM):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 27:0
+     - ``base``
+     - byte address of the channel's buffer in core memory (any alignment)
+   * - 45:28
+     - ``size``
+     - buffer size in bytes
+   * - 63:46
+     - ``wp``
+     - write offset: bytes already reserved from ``base``
+
+Each channel also has an ``enable`` bit held in flops, cleared by the mesh reset.
+
+Message protocol
+----------------
+
+A message is sent in two steps, so that a receiver never has to take a packet it has no
+room for.
+
+1. **Admission.** The sender gives the message the slice's next sequence number and sends a
+   request with the message's channel, length and ``seq``. The receiver answers with one of:
+
+   * grant: it has opened a message table entry, reserved ``len_m1+1`` bytes of the channel
+     at ``base + wp`` and advanced ``wp``;
+   * refuse: its message table is full; the sender waits ``RETRY_DELAY`` cycles and asks
+     again with the same ``seq``;
+   * reject: the channel is disabled (status 1) or the message does not fit (status 2). The
+     receiver posts a receive notification with that status, and the sender posts a send
+     completion with it.
+
+   A request whose (source, ``seq``) already has an open entry is granted again without a
+   new reservation. A receiver whose reply queue is full drops the request, and the sender
+   asks again after ``REQ_TIMEOUT`` cycles without an answer.
+2. **Data.** After the grant, the sender sends the message's packets in index order, on the
+   message's VC. The receiver finds the entry by (source, ``seq``), writes each packet's 64
+   bytes to ``entry base + 64 x pkt_index``, and decrements the entry's count of missing
+   packets when the packet's last write beat has been accepted at the core memory port.
+   When the count reaches zero it posts the receive notification and frees the entry.
+
+The sender posts its send completion (status 0) when the last packet's tail has entered its
+inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
+unless a mesh reset drops it first.
+
+The receiver never stalls its eject path for a control packet, so requests and replies can
+share a VC with data without deadlock. A data packet waits only for a free reassembly slot,
+and slots are freed by writes to core memory alone.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Each slice numbers its messages with a 16-bit counter. A mesh reset alone does not clear
+it, so a number is not reused after a mesh reset while packets of the old message may still
+be in the mesh or in a receiver's table. The counter is cleared only when both resets are
+asserted together, which the chip does at power-up. A number comes round again after 65,536
+messages, at least 393,216 cycles (350 us). The mesh must deliver every packet within that
+time, and the receiver's entry timeout (``MSG_TIMEOUT``, at most 262,080 cycles) closes any
+entry before its number can come round.
+
+Receive side rules
+~~~~~~~~~~~~~~~~~~
+
+* A data packet with no open entry for its (source, ``seq``) is discarded and counted in
+  ``ERR_COUNT``.
+* A data packet whose tail has ``err`` set, or that a new head cuts short, is discarded. If
+  it matched an entry, it counts as arrived and sets the entry's error flag, and the
+  notification then has status 4.
+* An entry that has waited ``MSG_TIMEOUT`` x 64 cycles since it was opened, with no packet of
+  it in the receive pipeline, is closed with status 3 and freed. Its later packets are
+  discarded and counted.
+* The receive notification of a message is posted only after every byte of the message has
+  been accepted at the core memory write port, so a core that pops the notification and then
+  reads its buffer sees the data.
+* A notification that finds the completion queue full is dropped and sets ``STATUS.overflow``.
+  A send completion waits for space instead.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while ``IRQ_COUNT`` is not zero and the completion queue holds at least
+``IRQ_COUNT`` entries, or while the coalescing timer has expired. The timer runs while the
+queue is not empty. It starts when the queue becomes non-empty, restarts at every pop that
+leaves the queue non-empty, and expires after ``IRQ_TIMER`` cycles (``IRQ_TIMER`` = 0 turns
+it off). It stops when the queue becomes empty.
+
+Ordering and shared resources
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where requests meet
+     - outcome
+   * - two packets of one message in the mesh
+     - order is free; each is written at its own offset
+   * - packets of different messages on one channel
+     - order is free; each message has its own reserved space
+   * - two requests for one channel in consecutive cycles
+     - served in arrival order; the second sees the first's ``wp`` (bypass)
+   * - a register command and a request on one channel
+     - served in the order in which they enter the receive pipeline; a register write
+       applies to every request that enters after it
+   * - a notification and a send completion in one cycle
+     - the notification is written first
+   * - a pop and a push of the completion queue in one cycle
+     - both take effect
+   * - packets of all eight slices on one inject VC
+     - round-robin by packet among slices that hold a whole packet; VCs alternate by flit
+       among those that hold a router credit
+   * - a write port held not ready
+     - its slice stops taking eject flits on that VC, and the top stops steering that VC
+       once the slice's credits run out; the other VC is not affected
+
+Slice spine ports
+-----------------
+
+The slice (``ni_slice``) has the core ports above and these ports towards the top. Every
+output comes from a register and every input goes to a register, except ``inj_pop`` and
+``inj_pop_vc``, which select the flit loaded into the ``inj_flit`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - mesh clock; synchronous reset from a top register, active low
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan
+   * - ``seq_clear``
+     - in
+     - 1
+     - clears the sequence counter; high only while both resets are asserted
+   * - ``node_id``, ``core_id``
+     - in
+     - 6, 3
+     - this cluster's node number and this slice's core number, static in operation
+   * - ``inj_push``
+     - out
+     - 2
+     - pulse per flit written into the slice's inject FIFO of VC 0 / VC 1
+   * - ``inj_push_tail``
+     - out
+     - 2
+     - with ``inj_push``: the flit is a tail
+   * - ``inj_pop``, ``inj_pop_vc``
+     - in
+     - 1, 1
+     - pop the head flit of that VC's inject FIFO into ``inj_flit`` at the next edge
+   * - ``inj_flit``
+     - out
+     - 144
+     - the popped flit, the cycle after ``inj_pop``; all zero in every other cycle
+   * - ``ej_valid``, ``ej_vc``
+     - in
+     - 1, 1
+     - write ``ej_flit`` into that VC's eject FIFO
+   * - ``ej_flit``
+     - in
+     - 144
+     - eject flit, shared by all slices
+   * - ``ej_credit``
+     - out
+     - 2
+     - pulse per flit that leaves the slice's eject FIFO of VC 0 / VC 1
+   * - ``reg_req_valid``
+     - in
+     - 1
+     - register access for this slice, one cycle
+   * - ``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``
+     - in
+     - 1, 8, 32
+     - access kind, word address, write data
+   * - ``reg_rsp_valid``
+     - out
+     - 1
+     - one-cycle pulse when the access has finished
+   * - ``reg_rsp_rdata``
+     - out
+     - 32
+     - read data with ``reg_rsp_valid``, zero otherwise
+
+* The top mirrors each inject FIFO's occupancy from ``inj_push`` and its own pops, and pops
+  only flits that the mirror shows. It starts a packet only when the mirror holds the
+  packet's tail, and then pops that packet's flits before it pops another packet of that VC
+  from any slice.
+* The top's eject credit counter for each slice and VC starts at ``FLIT_DEPTH`` when reset
+  ends, and the top writes a flit only while it holds a credit.
+* The top has at most one register access open at a time, and waits for ``reg_rsp_valid``.
+* ``FLIT_DEPTH`` is the per-VC depth of each slice FIFO (5 to 8, set in the shared package).
+  The loop from a top eject credit counter through the slice's eject FIFO and back is at most
+  5 cycles, and so is the loop from a top pop through the slice's inject FIFO and
+  ``inj_push`` back to the mirror, so one slice can move one flit per cycle on one VC at
+  every depth from 5.
+
+Register ring
+-------------
+
+Ring word format
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 55:50
+     - ``hop``
+     - hops left to the target node
+   * - 49
+     - ``resp``
+     - 1 in a response
+   * - 48
+     - ``write``
+     - 1 for a write
+   * - 47:46
+     - ``status``
+     - response status: 0 ok, 1 decode error, 2 reset abort, 3 busy
+   * - 45:42
+     - ``target``
+     - 0 to 7 slice, 8 the top's registers; others give a decode error
+   * - 41:40
+     - reserved
+     - zero
+   * - 39:32
+     - ``reg``
+     - register word address
+   * - 31:0
+     - ``data``
+     - write data, or read data in a response
+
+A request with ``hop`` not zero is forwarded with ``hop`` decremented. A response is
+forwarded unchanged. A request with ``hop`` zero is taken by this node. The node then sends
+its response, with ``resp`` set, ``hop`` zero and the other request fields unchanged, in the
+first cycle in which it forwards nothing. Each word is forwarded one ``ring_clk`` cycle after
+it is captured. A request that reaches a node with a transfer already open is answered at
+once with status 3. A transfer open when the mesh reset asserts ends with status 2.
+
+Slice registers (``target`` 0 to 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``IRQ_COUNT``
+     - RW
+     - 1
+     - 6:0 completions that raise ``irq``; 0 turns the count trigger off
+   * - 0x01
+     - ``IRQ_TIMER``
+     - RW
+     - 0
+     - 15:0 coalescing timer in cycles; 0 turns it off
+   * - 0x02
+     - ``MSG_TIMEOUT``
+     - RW
+     - 1024
+     - 11:0 entry timeout in units of 64 cycles; 0 turns it off
+   * - 0x03
+     - ``REQ_TIMEOUT``
+     - RW
+     - 512
+     - 11:0 cycles without an answer before a request is sent again
+   * - 0x04
+     - ``RETRY_DELAY``
+     - RW
+     - 16
+     - 11:0 cycles after a refuse before a request is sent again
+   * - 0x05
+     - ``STATUS``
+     - RW1C
+     - 0
+     - 0 ``overflow``: a notification was dropped
+   * - 0x06
+     - ``ERR_COUNT``
+     - RO, cleared by any write
+     - 0
+     - 15:0 discarded packets and headers, saturating
+   * - 0x07
+     - ``PKT_COUNT``
+     - RO
+     - 0
+     - 15:0 packets sent, 31:16 packets received, both wrapping
+   * - 0x08
+     - ``CHAN_INDEX``
+     - RW
+     - 0
+     - 7:0 channel for ``CHAN_CMD``
+   * - 0x09
+     - ``CHAN_BASE``
+     - RW
+     - 0
+     - 27:0
+   * - 0x0A
+     - ``CHAN_SIZE``
+     - RW
+     - 0
+     - 17:0
+   * - 0x0B
+     - ``CHAN_WP``
+     - RW
+     - 0
+     - 17:0
+   * - 0x0C
+     - ``CHAN_CMD``
+     - WO (reads give ``enable`` of the last read in bit 0)
+     - 0
+     - 1:0 command (below)
+
+``CHAN_CMD`` commands enter the receive pipeline as one atomic read-modify-write of the
+channel's entry, held behind any request of the same channel that is between its read and
+its write-back. The ring response to the write is sent when the command has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - effect
+   * - 0
+     - read
+     - copies the entry to ``CHAN_BASE``, ``CHAN_SIZE``, ``CHAN_WP`` and the enable bit to
+       ``CHAN_CMD`` bit 0
+   * - 1
+     - write
+     - writes ``CHAN_BASE``, ``CHAN_SIZE``, ``CHAN_WP`` to the entry and enables the channel
+   * - 2
+     - set size
+     - writes ``CHAN_SIZE`` and keeps ``base``, ``wp`` and the enable bit
+   * - 3
+     - disable
+     - clears the enable bit; an open message keeps its entry and completes
+
+Other addresses read zero and ignore writes.
+
+Top registers (``target`` 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``NODE_ID``
+     - RW
+     - 0
+     - 5:0 this cluster's node number, sent as ``src_node``
+   * - 0x01
+     - ``EJ_DROP_COUNT``
+     - RO, cleared by any write
+     - 0
+     - 15:0 eject flits discarded while waiting for a head, saturating
+   * - 0x02
+     - ``INJ_FLIT_COUNT``
+     - RO
+     - 0
+     - 31:0 flits injected, wrapping
+
+Eject flits whose head names another ``dst_node`` are delivered by ``dst_core`` all the
+same; the router is trusted to route.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles (28.4 ns at the mission clocks)
+     - every mesh-domain flop except the held ring crossing data and the sequence counters:
+       FIFOs, tables, tags, posted sends (dropped without completions), the completion queue,
+       channel enables and all registers. SRAM contents survive.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 8 ``clk`` cycles (20 ns)
+     - the ring node and the ring side of the crossing. Mesh traffic goes on; a register access
+       open in the mesh domain finishes and its response is discarded.
+   * - both together
+     - the longer of the two
+     - everything above and the sequence counters
+
+While a domain is in reset, and until its internal reset ends (three ``clk`` cycles after
+``rst_n`` rises, for the synchronizer and the reset tree), every valid and ready output that
+it drives is low and no input transfer is accepted.
+
+* After its internal reset ends, the block waits ``CREDIT_START_DELAY`` = 32 cycles and then
+  returns ``EJ_DEPTH`` credits per VC on ``rt_ej_credit``, one pulse per cycle. The router
+  must do the same on ``rt_inj_credit`` with its depth. Both ends must leave reset within 16
+  cycles of each other, so no pulse is sent while the other end is still in reset.
+* The router must end a packet that a mesh reset cuts short with a tail flit that has
+  ``err`` set. After its own reset the block discards eject flits until a flit with ``head``.
+* A core memory or descriptor port takes the same ``rst_n`` as the block, so nothing is in
+  flight on it when the reset ends.
