@@ -72,8 +72,9 @@ The link is credit-based with no ``ready``. A sender may send a flit on a VC onl
 holds a credit for that VC, and each flit uses one. Flits of one packet on one VC are sent
 in order, and packets on one VC are not interleaved. Flits of the two VCs may interleave.
 
-* The router's input buffer holds ``RT_DEPTH`` = 12 flits per VC, which covers the block's
-  credit loop of about 9 cycles (credit pulse at the pin to flit at the pin).
+* The router's input buffer holds ``RT_DEPTH`` = 12 flits per VC. The block's part of that
+  credit loop (credit pulse at the pin to flit at the pin) is about 9 cycles, so the router
+  must return a slot's credit within 3 cycles of the flit reaching its input pin.
 * The block's eject staging buffer holds ``EJ_DEPTH`` = 8 flits per VC.
 
 Core ports (west edge for cores 0 to 3, east edge for cores 4 to 7)
@@ -152,7 +153,8 @@ Rules that the cores must keep and that the bench checks:
 * A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
   write stops taking eject flits, which stalls that VC for all eight slices (see Ordering
   and shared resources).
-* ``dsc_cpl_ready`` and ``mwr_ready`` may be low for any number of cycles within that rule.
+* ``dsc_cpl_ready`` may be low for any number of cycles.
+* A core may reuse a send tag only after it has popped that tag's send completion.
 
 Register ring (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +349,7 @@ Send descriptor (``dsc_post_data``):
      - destination core
    * - 63:62
      - reserved
-     - must be zero; a descriptor with either bit set completes with status 5
+     - must be zero; a descriptor with either bit set completes with status 5 and sends nothing
 
 Completion (``dsc_cpl_data``):
 
@@ -412,7 +414,7 @@ Completion (``dsc_cpl_data``):
        closed when its count reached zero
    * - 5
      - bad descriptor
-     - reserved bits set or a length that is not allowed; nothing sent
+     - reserved descriptor bits set; nothing sent
      - not used
 
 Channel table entry (one 64-bit word per channel, in the channel table SRAM):
@@ -454,12 +456,17 @@ room for.
 
    A request whose (source, ``seq``) already has an open entry is granted again without a
    new reservation. A receiver whose reply queue is full drops the request, and the sender
-   asks again after ``REQ_TIMEOUT`` cycles without an answer.
+   asks again after ``REQ_TIMEOUT`` cycles without an answer. ``REQ_TIMEOUT`` must exceed the
+   longest time from a request to its answer, so that a request is repeated only when it was
+   dropped. A sender discards an answer for a sequence number that it is not waiting on.
 2. **Data.** After the grant, the sender sends the message's packets in index order, on the
    message's VC. The receiver finds the entry by (source, ``seq``), writes each packet's 64
    bytes to ``entry base + 64 x pkt_index``, and decrements the entry's count of missing
    packets when the packet's last write beat has been accepted at the core memory port.
    When the count reaches zero it posts the receive notification and frees the entry.
+
+A request travels on the message's VC, and its answer on the request's VC. A slice keeps
+at most 4 requests open and sends the data of granted messages in descriptor order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
 inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
@@ -472,16 +479,20 @@ and slots are freed by writes to core memory alone.
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
-Each slice numbers its messages with a 16-bit counter. A mesh reset alone does not clear
+Each slice numbers its messages with a 16-bit counter and starts at most one message every
+6 cycles, so a number is used for at least 6 cycles even when its message is rejected. A mesh reset alone does not clear
 it, so a number is not reused after a mesh reset while packets of the old message may still
 be in the mesh or in a receiver's table. The counter is cleared only when both resets are
 asserted together, which the chip does at power-up. A number comes round again after 65,536
-messages, at least 393,216 cycles (350 us). The mesh must deliver every packet within that
-time, and the receiver's entry timeout (``MSG_TIMEOUT``, at most 262,080 cycles) closes any
-entry before its number can come round.
+messages, at least 393,216 cycles (350 us). The receiver's entry timeout (``MSG_TIMEOUT``, at
+most 262,080 cycles) closes any entry before its number can come round, and the mesh must
+deliver every packet within the remaining 131,136 cycles.
 
 Receive side rules
 ~~~~~~~~~~~~~~~~~~
+
+Each slice has a message table of 16 entries, 32 reassembly slots of 64 bytes shared by both
+VCs, and a reply queue of 4 flits.
 
 * A data packet with no open entry for its (source, ``seq``) is discarded and counted in
   ``ERR_COUNT``.
@@ -528,11 +539,12 @@ Ordering and shared resources
    * - a pop and a push of the completion queue in one cycle
      - both take effect
    * - packets of all eight slices on one inject VC
-     - round-robin by packet among slices that hold a whole packet; VCs alternate by flit
-       among those that hold a router credit
+     - round-robin by packet among slices whose FIFO front is a head flit; VCs alternate by
+       flit among those that hold a router credit
    * - a write port held not ready
-     - its slice stops taking eject flits on that VC, and the top stops steering that VC
-       once the slice's credits run out; the other VC is not affected
+     - its slice keeps taking packets into free reassembly slots; once the slots are full it
+       stops taking eject flits, and the top stops steering to it once its credits run out.
+       Other slices' packets on that VC then wait behind it in the staging buffer
 
 Slice spine ports
 -----------------
@@ -610,9 +622,11 @@ output comes from a register and every input goes to a register, except ``inj_po
      - read data with ``reg_rsp_valid``, zero otherwise
 
 * The top mirrors each inject FIFO's occupancy from ``inj_push`` and its own pops, and pops
-  only flits that the mirror shows. It starts a packet only when the mirror holds the
-  packet's tail, and then pops that packet's flits before it pops another packet of that VC
-  from any slice.
+  only flits that the mirror shows. It starts a packet when the mirror holds the packet's
+  head flit, and then pops that packet's flits, as the mirror shows them, before it pops
+  another packet of that VC from any slice. The slice pushes a packet only once it is whole
+  in its staging buffer, one flit per cycle while its FIFO has room, so a started packet
+  seldom waits on its slice.
 * The top's eject credit counter for each slice and VC starts at ``FLIT_DEPTH`` when reset
   ends, and the top writes a flit only while it holds a credit.
 * The top has at most one register access open at a time, and waits for ``reg_rsp_valid``.
@@ -681,7 +695,8 @@ Slice registers (``target`` 0 to 7)
      - ``IRQ_COUNT``
      - RW
      - 1
-     - 6:0 completions that raise ``irq``; 0 turns the count trigger off
+     - 6:0 completions that raise ``irq``; 0 turns the count trigger off, and values above 64
+       never trigger
    * - 0x01
      - ``IRQ_TIMER``
      - RW
@@ -821,8 +836,9 @@ Resets
      - the longer of the two
      - everything above and the sequence counters
 
-While a domain is in reset, and until its internal reset ends (three ``clk`` cycles after
-``rst_n`` rises, for the synchronizer and the reset tree), every valid and ready output that
+While a domain is in reset, and until its internal reset ends (at most five ``clk`` cycles
+after ``rst_n`` rises: one for the asynchronous release, two synchronizer stages, the top's
+reset register and the slice's), every valid and ready output that
 it drives is low and no input transfer is accepted.
 
 * After its internal reset ends, the block waits ``CREDIT_START_DELAY`` = 32 cycles and then

@@ -1,0 +1,240 @@
+Design review of the cluster message network interface
+======================================================
+
+The architecture plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding below was shown with a concrete case worked
+through the plan, and the plan was fixed before the specification was written. The covering
+tests are bench runs selected with ``+test=NAME``, the two Murphi models that ``make model``
+runs, and flow runs. In the status column, planned marks a run that is still to be made,
+and each result is entered as its run is made.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - A core port ``ready`` registered at the pin reaches the slice one cycle late, so the
+       slice either sends a beat twice or one beat every two cycles. An unaligned packet's
+       fifth beat lands at cycle 21, one slice injects 0.625 flit per cycle, and a completion
+       is popped twice.
+     - Valid and data leave a register. A ``ready`` input drives the enable of its output
+       register through its top buffer, which leaves about 390 ps after the 440 ps budget. A ``ready``
+       that the block drives is registered, with a two-entry skid buffer.
+     - ``+test=single_slice`` in both directions, ``+test=latency`` with unaligned channels,
+       and the bench's check in every run that each beat and completion is taken exactly once
+     - planned
+   * - R2
+     - high
+     - With one write pointer per channel, packet 1 of a message arrives before packet 0, or a
+       packet of another message arrives between them, and one packet overwrites another in
+       core memory. The notification can come before packet 0's bytes.
+     - Headers carry source, sequence number, packet index and length. The message's space is
+       reserved once, at admission in this design (the plan reserved it on the first packet to
+       arrive), and a message table entry holds the base and the count of missing packets. The
+       notification is posted when the count reaches zero.
+     - ``model/message.m`` (two messages of two packets, every arrival order), ``+test=ooo``
+       with interleaved messages on one channel
+     - planned
+   * - R3
+     - high
+     - The channel table has no write mask. A ring write of a channel's limit lands between a
+       header's read and its write-back, and the write-back restores the old limit, or the
+       pointer goes back and the next message overwrites the last.
+     - Register operations enter the receive pipeline as atomic read-modify-writes, held
+       behind any operation on the same channel between its read and write-back, with the same
+       bypass. A register write applies to every request read after it.
+     - ``model/rx_pipeline.m`` (a request, its write-back and a register write on one channel,
+       every interleaving), ``+test=chan_reprogram``
+     - planned
+   * - R4
+     - high
+     - A mesh reset alone with the router link busy loses or doubles credits, because the
+       router keeps its count while the block clears its own, and a packet cut mid-way leaves
+       the router's VC locked.
+     - ``rst_n`` also resets the router's link logic. Both senders start with zero credits and
+       each receiver returns its buffer depth as credit pulses after its reset ends.
+     - ``+test=reset_mesh`` in mid-traffic with full FIFOs. The bench's router model follows
+       the same rule and checks its credit count.
+     - planned
+   * - R5
+     - high
+     - A mesh reset with ten reads outstanding: the core keeps the responses, and after reset
+       they are taken as the next message's first beats, shifting every later message while its
+       completion says ok.
+     - The cores' memory and descriptor ports take the same ``rst_n``, so nothing is in flight
+       when it ends. A mesh reset drops posted sends and their tags without completions.
+     - ``+test=reset_mesh`` with reads outstanding. The core model drops its queue on reset and
+       the bench checks the next message's data.
+     - planned
+   * - R6
+     - high
+     - A synchronous reset behind a closed clock gate: a slice eject FIFO holding three flits
+       keeps its pointers through reset, a stale payload is then decoded as a header, and the
+       FIFO overflows.
+     - The domain's reset is ORed into every clock-gate enable, and the gate's latch cycle is
+       counted in the minimum reset length.
+     - ``+test=reset_mesh`` and ``+test=reset_ring`` from random start states, the four-state
+       reset simulation in Icarus, gate-level runs from random start states
+     - planned
+   * - R7
+     - medium
+     - A mesh reset alone during a ring read clears the held read data while the ring side
+       captures it, giving a false good read or a metastable capture, and a repeated access can
+       answer the next request.
+     - The held data registers have no reset. Each domain's reset state is synchronized into
+       the other, and an open transfer ends with an error status (status 2).
+     - ``+test=reset_mesh`` with ``rst_n`` asserted in each cycle of a ring transfer, and
+       ``+test=reset_ring`` likewise with ``ring_rst_n``
+     - planned
+   * - R8
+     - high
+     - Four 144-bit buses in the spine north of the centre cross (inject to the centre and to
+       the north, eject to the centre and back up) need about 616 vertical tracks where about
+       562 are usable.
+     - One inject OR chain runs north and one eject bus runs south. The eject staging FIFO,
+       steering and slice eject credits move to the north band, the arbiter stays at the
+       centre, and supply drops stay out of the spine.
+     - global-route congestion map of the top in the first placement run, one-cycle timing of
+       each vertical run at SS
+     - planned
+   * - R9
+     - high
+     - With 1.5% of the IR drop for the top, the SRAMs alone at about 1 W/mm\ :sup:`2` and the
+       block at 1.4 to 1.75 W/mm\ :sup:`2` scale to 2.3 to 3.0% with one source for each bump,
+       while a slice fed at its pins drops about 0.2%.
+     - Split 0.7% to the slice and 2.3% to the top, with sources on the M9 straps under the
+       bump pads, as the integration notes state.
+     - ``signoff run`` IR check at both levels in the first full pass
+     - planned
+   * - R10
+     - high
+     - An outline set from the first synthesis: scan and 8 to 24% growth to routing put base
+       freeze at 53 to 58% and revision B at 56 to 61%, against 50% and about 54%.
+     - Slice estimate 110 x 110 um. The outline is set from the first full pass (scanned, clock
+       tree built, routed) and checked against revision B before it joins the limits.
+     - utilization script on the routed slice at freeze, revision B's trial synthesis area
+       before freeze
+     - planned
+   * - R11
+     - medium
+     - Insertion budgets of 300 + 260 ps sum to 560 ps, 588 ps with the 5% late derate, 2 ps
+       under the cap, and the skew budgets sum to exactly 100 ps.
+     - Top at most 280 ps and slice at most 250 ps (557 ps derated), skew 30 + 30 + 20 ps.
+     - our flat insertion and skew script at every corner
+     - planned
+
+Lesser points kept in the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - point
+     - handling
+     - covered by
+   * - The top-to-slice eject credit loop is exactly 5 cycles, so ``FLIT_DEPTH`` = 5 has no
+       slack and every wire stage counts.
+     - Every stage of the loop is counted in the specification. The bench is built at
+       ``FLIT_DEPTH`` 5 and 8.
+     - ``+test=single_slice`` at both depths (planned)
+   * - One slice whose core stalls its write port blocks that VC's staging FIFO for all
+       slices.
+     - The receive engine never stalls on a full completion queue or channel buffer, the
+       reassembly slots absorb a stall, and the cores may hold ``mwr_ready`` low for at most 64
+       cycles.
+     - ``+test=backpressure`` (planned)
+   * - SRAM contents survive reset, and an idle slice must drive a zero flit into the OR chain,
+       also in the cycle after its last grant.
+     - Channel enable bits are held in flops and cleared by the mesh reset. ``inj_flit`` is
+       zero in every cycle that does not follow a pop.
+     - ``+test=reset_mesh`` (a request to a channel after reset is rejected), ``+test=workload``
+       (every injected flit compared with the model) (planned)
+
+Cases found against the requirements
+------------------------------------
+
+Reading the plan against the requirements, with the message protocol worked through case by
+case, gave six more faults. Each is fixed in the design as the interface states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 18 7
+
+   * - id
+     - case
+     - severity
+     - resolution in this design
+     - covered by
+     - status
+   * - C1
+     - A core posts a send with a tag whose earlier message still has packets in the mesh.
+       When the receiver knows a message by source and tag, the new message's packets join the
+       old message's entry, and both are written to the wrong place.
+     - high
+     - A message is known by source and a 16-bit sequence number that the slice gives it. The
+       tag never leaves the slice. The counter is cleared only when both resets are asserted
+       together, so a mesh reset alone does not reuse a number.
+     - ``+test=workload`` with tags reused as soon as their completions are popped, the tag
+       assertions, ``+test=reset_mesh``, ``model/message.m``
+     - planned
+   * - C2
+     - Packets of a new message arrive while the message table is full. The receiver must
+       either hold the VC until an entry frees, which can deadlock when the freeing packets are
+       behind it on the same VC, or drop the packets and lose the message.
+     - high
+     - Admission. A message sends a request first, and the receiver grants (with the space
+       reserved and an entry open), refuses (table full, ask again after ``RETRY_DELAY``) or
+       rejects (disabled channel or no room). Data is sent only after a grant, so a data packet
+       always has its entry, and control packets never stall the eject path.
+     - ``model/message.m`` with full tables, ``+test=admission``
+     - planned
+   * - C3
+     - A packet of a message is cut by a reset or discarded, so the message's count of missing
+       packets never reaches zero, and the entry is held for ever. Sixteen such losses stop all
+       reception at that slice.
+     - high
+     - A discarded packet or an ``err`` tail that matches an entry counts as arrived and sets a
+       sticky error, so the message completes with status 4. An entry open for
+       ``MSG_TIMEOUT`` x 64 cycles with nothing in the pipeline is closed with status 3.
+     - ``+test=reset_mesh`` (the router model ends cut packets with ``err``),
+       ``+test=admission`` (a packet withheld by the mesh model), ``model/message.m`` with a
+       lost packet
+     - planned
+   * - C4
+     - The two ends of the link leave reset at different times, and the first credit pulses
+       arrive at an end still in reset and are lost, so the link runs short of credits for
+       ever.
+     - high
+     - Each end waits ``CREDIT_START_DELAY`` = 32 cycles after its internal reset ends before
+       returning credits, and both ends must leave reset within 16 cycles of each other.
+     - ``+test=reset_mesh`` with the router model released up to 16 cycles before and after
+       the block, ``+test=credit_starve``
+     - planned
+   * - C5
+     - A mesh reset in the middle of a packet leaves a cut packet on the link. The receiver
+       loses the framing and takes a payload flit as a header.
+     - high
+     - The flit's spare bits carry ``head``, ``tail`` and ``err``. The router ends a cut packet
+       with a tail that has ``err`` set, the block discards eject flits after its reset until a
+       head, and a packet that a new head cuts short is discarded.
+     - ``+test=reset_mesh``, ``model/message.m`` with a reset of one side
+     - planned
+   * - C6
+     - The receive notification reaches the core before the data. A core pops it and reads its
+       buffer while the last beats are still in the write path or held by ``mwr_ready``.
+     - high
+     - The message's count of missing packets goes down only when a packet's last write beat
+       has been accepted at the core port, so the notification follows every byte.
+     - every run, since the bench checks core memory at each notification pop, in particular
+       ``+test=backpressure`` with ``mwr_ready`` low around the last beat
+     - planned

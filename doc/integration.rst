@@ -1,0 +1,117 @@
+Integration notes for the cluster message network interface
+===========================================================
+
+The block sits between a cluster's eight cores and its mesh router, one in each of the 64
+clusters. It abuts the router on its north edge, faces cores 0 to 3 on its west edge and cores
+4 to 7 on its east edge, and takes the register ring, resets and scan on its south edge. Ports
+and protocol are given in *Interface of the cluster message network interface*, and the
+derivation of every figure below in *Specification of the cluster message network interface*.
+These notes list what the chip must provide and what it may assume.
+
+Router
+------
+
+The router must:
+
+* hold ``RT_DEPTH`` = 12 flits per VC in its input buffer from the block, and return the
+  credit for a slot within 3 cycles of the flit reaching its input pin when the flit moves on
+  at once, so that with the block's 9 cycles one VC runs at full rate
+* use a returned credit within 5 cycles, from the pulse at its input pin to the flit at its
+  output pin, which with the block's 3 cycles stays within the loop that ``EJ_DEPTH`` = 8
+  covers
+* start with zero credits, and after its internal reset ends wait ``CREDIT_START_DELAY`` = 32
+  cycles, then return its buffer depth on ``rt_inj_credit`` as one pulse per cycle per VC
+* take the same ``rst_n`` as the block and leave reset within 16 cycles of it
+* end a packet that a reset cuts short with a tail flit that has ``err`` set
+* send the flits of a packet in order and never interleave two packets on one VC
+* route by ``dst_node``, since the block delivers every eject flit to ``dst_core`` without
+  checking ``dst_node``
+* deliver every packet within 131,136 cycles (116.6 us). That is what the longest entry
+  timeout leaves of the 393,216 cycles in which a sequence number cannot come round.
+
+Cores
+-----
+
+Each core must:
+
+* return read responses in request order, one per request. For its slice to inject at one flit
+  per cycle the read latency, from request accepted to response valid, must be at most 14
+  cycles. A slower memory works at a lower rate.
+* hold ``mwr_ready`` low for at most 64 consecutive cycles. A longer stall can back up the
+  eject path, which holds that VC for all eight slices.
+* take the same ``rst_n`` as the block on its memory and descriptor ports, so that nothing is in
+  flight across them when the reset ends.
+
+Resets
+------
+
+* Assert ``rst_n`` and ``ring_rst_n`` together at power-up. Only that clears the slices'
+  sequence counters.
+* Later, reset a cluster with ``rst_n`` alone (or ``ring_rst_n`` alone). Asserting both together
+  at another time restarts the sequence numbers while other clusters may still hold open
+  entries for this block's messages. It is safe only if the cores send nothing for the
+  longest entry timeout set in any receiver (at most 262,080 cycles, 233 us) after the reset
+  ends.
+* Hold ``rst_n`` for at least 32 ``clk`` and 4 ``ring_clk`` cycles (28.4 ns at the mission
+  clocks), and ``ring_rst_n`` for at least 4 ``ring_clk`` and 8 ``clk`` cycles (20 ns). Both are
+  asynchronous at the pins.
+* After a mesh reset the registers are back at their reset values and every channel is
+  disabled. Software writes ``NODE_ID``, the interrupt settings and every channel with
+  ``CHAN_CMD`` again over the ring before the cores send.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` (200 MHz). The chip connects ``ring_out_*`` of each block to
+``ring_in_*`` of the next. Requests carry a 6-bit hop count, and a block takes a request whose
+count is zero and forwards any other with the count reduced by one, so a block is addressed by
+its position on the ring counted from the ring master. Responses are forwarded unchanged. Each
+block forwards a word one ``ring_clk`` cycle after it captures it. The block has no strap pins,
+and ``NODE_ID`` must be written over the ring before the block sends.
+
+Power
+-----
+
+The block's IR drop figures assume that the chip feeds its M9 straps at source points under the
+bump pads, on a 50 um grid for each rail (VDD and VSS) over the whole block, and that the chip's
+own drop to those points is outside the block's 3% (0.7% in the slice and 2.3% in the top). A
+bump map with fewer points over the block needs a new IR run. Each SRAM is counted at 2.5 mW.
+
+Timing and pins
+---------------
+
+* The router port is timed with 360 ps of input and output delay, the core ports with 440 ps,
+  and the ring with 2.0 ns on ``ring_clk``, from the mean clock arrival at the port registers.
+* The insertion delay from the ``clk`` pin to any flop or SRAM is at most 590 ps, with skew
+  within 100 ps, so that the block's port registers balance with the router's and the cores'.
+* Pins: the router port and ``clk`` on the north edge over the spine and the inner halves of
+  slices 0 and 4, the ports of cores 0 to 3 on the west edge and 4 to 7 on the east edge, each
+  in its slice's pin order, and the ring, resets and scan on the south edge. The pin order is
+  the same for both revisions.
+* ``scan_en`` and ``test_mode`` are 0 in functional mode. The 19 chains shift at 100 MHz.
+
+Hand-off views
+--------------
+
+Both revisions (the base and revision B) are delivered, each for the block (``ni_top``) and the
+slice (``ni_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - notes
+   * - GDS
+     - routed layout
+   * - LEF abstract
+     - outline, pins, blockages on M1 to M7 (M1 to M6 for the slice), supply straps
+   * - Liberty timing model
+     - SS and FF. Paths through the SRAMs rest on their typical view and are estimates.
+   * - netlist
+     - Verilog, after the last ECO
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - ``func`` and ``shift`` modes
+   * - pin order
+     - edge, layer and position of every pin
