@@ -73,8 +73,9 @@ holds a credit for that VC, and each flit uses one. Flits of one packet on one V
 in order, and packets on one VC are not interleaved. Flits of the two VCs may interleave.
 
 * The router's input buffer holds ``RT_DEPTH`` = 12 flits per VC. The block's part of that
-  credit loop (credit pulse at the pin to flit at the pin) is about 9 cycles, so the router
-  must return a slot's credit within 3 cycles of the flit reaching its input pin.
+  credit loop (credit pulse at the pin to flit at the pin) is at most 9 cycles (6 in the RTL,
+  with 3 kept for wire stages that placement may add), so the router must return a slot's
+  credit within 3 cycles of the flit reaching its input pin.
 * The block's eject staging buffer holds ``EJ_DEPTH`` = 8 flits per VC.
 
 Core ports (west edge for cores 0 to 3, east edge for cores 4 to 7)
@@ -678,7 +679,10 @@ forwarded unchanged. A request with ``hop`` zero is taken by this node. The node
 its response, with ``resp`` set, ``hop`` zero and the other request fields unchanged, in the
 first cycle in which it forwards nothing. Each word is forwarded one ``ring_clk`` cycle after
 it is captured. A request that reaches a node with a transfer already open is answered at
-once with status 3. A transfer open when the mesh reset asserts ends with status 2.
+once with status 3. A transfer whose register access has not finished when the mesh reset
+takes effect, or that is taken while the mesh domain is in reset, ends with status 2, and the
+access is not done afterwards. The response's ``data`` holds the read data of a read that ends
+with status 0, and the request's ``data`` otherwise.
 
 Slice registers (``target`` 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,6 +815,9 @@ Top registers (``target`` 8)
      - 0
      - 31:0 flits injected, wrapping
 
+Other top addresses read zero and ignore writes. An event in the same cycle as a clearing
+write is still counted, in the top's counters and the slices'.
+
 Eject flits whose head names another ``dst_node`` are delivered by ``dst_core`` all the
 same; the router is trusted to route.
 
@@ -836,16 +843,21 @@ Resets
      - the longer of the two
      - everything above and the sequence counters
 
-While a domain is in reset, and until its internal reset ends (at most five ``clk`` cycles
+Each reset is asserted asynchronously at its pin and takes effect inside through a
+two-stage synchronizer, so outputs are held low from at most 3 cycles of the domain's own
+clock after the reset pin falls until its internal reset ends (at most five ``clk`` cycles
 after ``rst_n`` rises: one for the asynchronous release, two synchronizer stages, the top's
-reset register and the slice's), every valid and ready output that
-it drives is low and no input transfer is accepted.
+reset register and the slice's; 3 ``ring_clk`` cycles for the ring node). During that time
+every valid and ready output that the domain drives is low and no input transfer is
+accepted.
 
 * After its internal reset ends, the block waits ``CREDIT_START_DELAY`` = 32 cycles and then
   returns ``EJ_DEPTH`` credits per VC on ``rt_ej_credit``, one pulse per cycle. The router
-  must do the same on ``rt_inj_credit`` with its depth. Both ends must leave reset within 16
+  must do the same on ``rt_inj_credit`` with its depth. The first ``rt_ej_credit`` pulse is
+  at the pins about 36 cycles after ``rst_n`` rises. Both ends must leave reset within 16
   cycles of each other, so no pulse is sent while the other end is still in reset.
 * The router must end a packet that a mesh reset cuts short with a tail flit that has
-  ``err`` set. After its own reset the block discards eject flits until a flit with ``head``.
+  ``err`` set. After its own reset the block discards eject flits on each VC until a flit
+  with ``head`` on that VC, and returns their credits.
 * A core memory or descriptor port takes the same ``rst_n`` as the block, so nothing is in
   flight on it when the reset ends.
