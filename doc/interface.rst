@@ -467,7 +467,11 @@ room for.
    When the count reaches zero it posts the receive notification and frees the entry.
 
 A request travels on the message's VC, and its answer on the request's VC. A slice keeps
-at most 4 requests open and sends the data of granted messages in descriptor order.
+at most 4 requests open and sends the data of granted messages in descriptor order. The
+sender may read a message from core memory before its grant; if the request is rejected,
+the data read is discarded. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles
+after it entered the inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon
+after as the inject FIFO allows. Send completions are posted in descriptor order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
 inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
@@ -735,7 +739,8 @@ Slice registers (``target`` 0 to 7)
      - ``PKT_COUNT``
      - RO
      - 0
-     - 15:0 packets sent, 31:16 packets received, both wrapping
+     - 15:0 data packets whose tail entered the inject FIFO, 31:16 data packets received,
+       both wrapping
    * - 0x08
      - ``CHAN_INDEX``
      - RW

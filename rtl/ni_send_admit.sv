@@ -1,0 +1,376 @@
+// Admission window of four messages: sequence numbers, requests, answers and send completions.
+module ni_send_admit
+  import ni_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  input  logic        seq_clear,
+  input  logic [11:0] req_timeout,
+  input  logic [11:0] retry_delay,
+
+  // descriptors from the queue
+  input  logic        desc_valid,
+  input  logic [63:0] desc_data,
+  output logic        desc_take,
+
+  // answers to our requests
+  input  logic        answer_valid,
+  input  logic [3:0]  answer_kind,
+  input  logic [15:0] answer_seq,
+  input  logic [2:0]  answer_status,
+
+  // request to send
+  output logic        req_valid,
+  output logic        req_vc,
+  output logic [5:0]  req_dst_node,
+  output logic [2:0]  req_dst_core,
+  output logic [7:0]  req_channel,
+  output logic [15:0] req_seq,
+  output logic [13:0] req_len_m1,
+  input  logic        req_sent,
+
+  // reader view
+  input  logic [1:0]  read_slot,
+  output logic        read_start,
+  output logic        read_skip,
+  output logic        read_abort,
+  output logic [23:0] read_addr,
+  output logic [13:0] read_len_m1,
+  output logic        read_vc,
+  input  logic        read_done,
+  input  logic        read_issue,
+
+  // beats leaving the response buffer
+  input  logic [1:0]  beat_slot,
+  input  logic        beat_consumed,
+  output logic        beat_rejected,
+
+  // packet header view
+  input  logic [1:0]  header_slot,
+  output logic [5:0]  header_dst_node,
+  output logic [2:0]  header_dst_core,
+  output logic [7:0]  header_channel,
+  output logic [15:0] header_seq,
+  output logic [13:0] header_len_m1,
+  output logic        header_granted,
+  output logic        header_rejected,
+  input  logic [3:0]  staged_slots,
+  input  logic        message_sent,
+  input  logic [1:0]  message_sent_slot,
+
+  // send completion
+  output logic        send_cpl_valid,
+  output logic [63:0] send_cpl_data,
+  input  logic        send_cpl_ready
+);
+
+  localparam logic [2:0] STATE_REQ    = 3'd0;  // request to be sent
+  localparam logic [2:0] STATE_WAIT   = 3'd1;  // request sent, answer awaited
+  localparam logic [2:0] STATE_RETRY  = 3'd2;  // refused, waiting to ask again
+  localparam logic [2:0] STATE_GRANT  = 3'd3;
+  localparam logic [2:0] STATE_REJECT = 3'd4;
+  localparam logic [2:0] STATE_BAD    = 3'd5;  // reserved descriptor bits set
+
+  // SLOT STATE
+  logic [3:0]  slot_valid;
+  logic [2:0]  slot_state  [4];
+  logic [11:0] slot_timer  [4];
+  logic [2:0]  slot_status [4];
+  logic [3:0]  slot_read_done;
+  logic [3:0]  slot_sent;
+  logic [4:0]  slot_beats  [4];  // beats read and not yet out of the response buffer
+
+  // SLOT FIELDS
+  logic        fields_clk;
+  logic [23:0] slot_addr     [4];
+  logic [13:0] slot_len_m1   [4];
+  logic [5:0]  slot_tag      [4];
+  logic        slot_vc       [4];
+  logic [7:0]  slot_channel  [4];
+  logic [5:0]  slot_dst_node [4];
+  logic [2:0]  slot_dst_core [4];
+  logic [15:0] slot_seq      [4];
+
+  logic [1:0]  alloc_ptr;
+  logic [1:0]  head_ptr;
+  logic        desc_bad;
+  logic [15:0] seq_counter;
+  logic        seq_clk;
+
+  logic        answer_valid_q;
+  logic [3:0]  answer_kind_q;
+  logic [15:0] answer_seq_q;
+  logic [2:0]  answer_status_q;
+  logic [3:0]  answer_match;
+
+  logic [3:0]  req_pending;
+  logic [3:0]  req_sent_onehot;
+  logic [3:0]  req_candidate;
+  logic [3:0]  req_rotated;
+  logic [1:0]  req_rotated_pick;
+  logic        pick_valid;
+  logic [1:0]  pick_slot;
+
+  logic        head_done;
+  logic        retire;
+
+  // ALLOCATION
+  assign desc_bad  = desc_data[63] | desc_data[62];
+  assign desc_take = desc_valid & ~slot_valid[alloc_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_ptr <= 2'd0;
+      head_ptr  <= 2'd0;
+    end else begin
+      if (desc_take) begin
+        alloc_ptr <= alloc_ptr + 2'd1;
+      end
+      if (retire) begin
+        head_ptr <= head_ptr + 2'd1;
+      end
+    end
+  end
+
+  ni_clock_gate u_fields_gate (
+    .clk        (clk),
+    .enable     (desc_take | rst),
+    .test_enable(test_enable),
+    .gclk       (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (desc_take && (alloc_ptr == 2'(i))) begin
+        slot_addr[i]     <= desc_data[23:0];
+        slot_len_m1[i]   <= desc_data[37:24];
+        slot_tag[i]      <= desc_data[43:38];
+        slot_vc[i]       <= desc_data[44];
+        slot_channel[i]  <= desc_data[52:45];
+        slot_dst_node[i] <= desc_data[58:53];
+        slot_dst_core[i] <= desc_data[61:59];
+        slot_seq[i]      <= seq_counter;
+      end
+    end
+  end
+
+  // SEQUENCE COUNTER
+  // Kept through a mesh reset alone, so that a number in flight is not reused.
+  ni_clock_gate u_seq_gate (
+    .clk        (clk),
+    .enable     (desc_take | seq_clear),
+    .test_enable(test_enable),
+    .gclk       (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk) begin
+    if (seq_clear) begin
+      seq_counter <= 16'd0;
+    end else if (desc_take & ~desc_bad) begin
+      seq_counter <= seq_counter + 16'd1;
+    end
+  end
+
+  // ANSWERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid_q <= 1'b0;
+    end else begin
+      answer_valid_q <= answer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_kind_q   <= answer_kind;
+    answer_seq_q    <= answer_seq;
+    answer_status_q <= answer_status;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      answer_match[i] = answer_valid_q
+                      & slot_valid[i]
+                      & (slot_state[i] < STATE_GRANT)
+                      & (slot_seq[i] == answer_seq_q);
+    end
+  end
+
+  // SLOT UPDATE
+  // A slot is allocated only while it is free and retires only once it is idle, so the
+  // allocation and retire terms stay off the state and timer logic of a busy slot.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        slot_valid[i] <= 1'b0;
+      end else if (desc_take && (alloc_ptr == 2'(i))) begin
+        slot_valid[i] <= 1'b1;
+      end else if (retire && (head_ptr == 2'(i))) begin
+        slot_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        slot_state[i]     <= STATE_REQ;
+        slot_timer[i]     <= 12'd0;
+        slot_status[i]    <= STATUS_OK;
+        slot_read_done[i] <= 1'b0;
+        slot_sent[i]      <= 1'b0;
+      end else if (!slot_valid[i]) begin
+        if (desc_take && (alloc_ptr == 2'(i))) begin
+          slot_state[i]     <= desc_bad ? STATE_BAD : STATE_REQ;
+          slot_timer[i]     <= 12'd0;
+          slot_status[i]    <= desc_bad ? STATUS_BAD_DESC : STATUS_OK;
+          slot_read_done[i] <= 1'b0;
+          slot_sent[i]      <= 1'b0;
+        end
+      end else begin
+        if (answer_match[i] && (answer_kind_q == KIND_GRANT)) begin
+          slot_state[i] <= STATE_GRANT;
+        end else if (answer_match[i] && (answer_kind_q == KIND_REFUSE)) begin
+          slot_state[i] <= STATE_RETRY;
+          slot_timer[i] <= retry_delay;
+        end else if (answer_match[i] && (answer_kind_q == KIND_REJECT)) begin
+          slot_state[i]  <= STATE_REJECT;
+          slot_status[i] <= answer_status_q;
+        end else if (req_sent_onehot[i] && (slot_state[i] == STATE_REQ)) begin
+          slot_state[i] <= STATE_WAIT;
+          slot_timer[i] <= req_timeout;
+        end else if ((slot_state[i] == STATE_WAIT) || (slot_state[i] == STATE_RETRY)) begin
+          if (slot_timer[i] == 12'd0) begin
+            slot_state[i] <= STATE_REQ;
+          end else begin
+            slot_timer[i] <= slot_timer[i] - 12'd1;
+          end
+        end
+        if (read_done && (read_slot == 2'(i))) begin
+          slot_read_done[i] <= 1'b1;
+        end
+        if (message_sent && (message_sent_slot == 2'(i))) begin
+          slot_sent[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // BEATS IN FLIGHT
+  // A rejected message may have reads in flight, so its slot retires only once they
+  // have left the response buffer and its staged packets have been dropped.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        slot_beats[i] <= 5'd0;
+      end else if ((read_issue && (read_slot == 2'(i))) && !(beat_consumed && (beat_slot == 2'(i)))) begin
+        slot_beats[i] <= slot_beats[i] + 5'd1;
+      end else if (!(read_issue && (read_slot == 2'(i))) && (beat_consumed && (beat_slot == 2'(i)))) begin
+        slot_beats[i] <= slot_beats[i] - 5'd1;
+      end
+    end
+  end
+
+  // REQUEST PICK
+  // The pick is registered, and the slot whose request goes out this cycle is masked
+  // so that the next pick does not send it twice.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      req_pending[i] = slot_valid[i] & (slot_state[i] == STATE_REQ);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      req_sent_onehot[i] = req_sent & (pick_slot == 2'(i));
+    end
+  end
+
+  assign req_candidate = req_pending & ~req_sent_onehot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      req_rotated[i] = req_candidate[2'(i) + head_ptr];
+    end
+  end
+
+  always_comb begin
+    req_rotated_pick = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (req_rotated[i]) begin
+        req_rotated_pick = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick_slot  <= 2'd0;
+    end else begin
+      pick_valid <= |req_candidate;
+      pick_slot  <= req_rotated_pick + head_ptr;
+    end
+  end
+
+  // An answer at the last edge may have moved the picked slot on
+  assign req_valid    = pick_valid & req_pending[pick_slot];
+  assign req_vc       = slot_vc[pick_slot];
+  assign req_dst_node = slot_dst_node[pick_slot];
+  assign req_dst_core = slot_dst_core[pick_slot];
+  assign req_channel  = slot_channel[pick_slot];
+  assign req_seq      = slot_seq[pick_slot];
+  assign req_len_m1   = slot_len_m1[pick_slot];
+
+  // READER AND HEADER VIEWS
+  // Reads start before the grant, so that the read latency overlaps the request's
+  // round trip. The reader comes round to a slot again before the slot retires.
+  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_state[read_slot] <= STATE_GRANT);
+  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_state[read_slot] >= STATE_REJECT);
+  assign read_abort = (slot_state[read_slot] == STATE_REJECT);
+
+  assign beat_rejected = (slot_state[beat_slot] == STATE_REJECT);
+  assign read_addr    = slot_addr[read_slot];
+  assign read_len_m1  = slot_len_m1[read_slot];
+  assign read_vc      = slot_vc[read_slot];
+
+  assign header_dst_node = slot_dst_node[header_slot];
+  assign header_dst_core = slot_dst_core[header_slot];
+  assign header_channel  = slot_channel[header_slot];
+  assign header_seq      = slot_seq[header_slot];
+  assign header_len_m1   = slot_len_m1[header_slot];
+  assign header_granted  = (slot_state[header_slot] == STATE_GRANT);
+  assign header_rejected = (slot_state[header_slot] == STATE_REJECT);
+
+  // RETIRE
+  // Slots retire in order: a granted one after its last tail entered the inject FIFO,
+  // a rejected one when none of its data is left, a bad one once the reader passed it.
+  always_comb begin
+    case (slot_state[head_ptr])
+      STATE_GRANT:  head_done = slot_sent[head_ptr];
+      STATE_REJECT: head_done = (slot_beats[head_ptr] == 5'd0) & ~staged_slots[head_ptr];
+      STATE_BAD:    head_done = 1'b1;
+      default:      head_done = 1'b0;
+    endcase
+    head_done = head_done & slot_valid[head_ptr] & slot_read_done[head_ptr];
+  end
+
+  assign retire    = head_done & (~send_cpl_valid | send_cpl_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_cpl_valid <= 1'b0;
+    end else if (retire) begin
+      send_cpl_valid <= 1'b1;
+    end else if (send_cpl_ready) begin
+      send_cpl_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      send_cpl_data <= {1'b0, slot_status[head_ptr], 54'd0, slot_tag[head_ptr]};
+    end
+  end
+
+endmodule
