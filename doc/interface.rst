@@ -399,7 +399,8 @@ Completion (``dsc_cpl_data``):
    * - 1
      - disabled
      - receiver's channel is disabled; nothing sent after the request
-     - a request for a disabled channel was rejected (offset and length as requested)
+     - a request for a disabled channel was rejected (offset is the channel's ``wp`` at the
+       time, length as requested)
    * - 2
      - over limit
      - message does not fit the receiver's channel; nothing sent
@@ -505,8 +506,13 @@ VCs, and a reply queue of 4 flits.
   it matched an entry, it counts as arrived and sets the entry's error flag, and the
   notification then has status 4.
 * An entry that has waited ``MSG_TIMEOUT`` x 64 cycles since it was opened, with no packet of
-  it in the receive pipeline, is closed with status 3 and freed. Its later packets are
-  discarded and counted.
+  it in the receive pipeline, is closed with status 3 and freed. It is closed between
+  ``MSG_TIMEOUT`` x 64 + 1 and (``MSG_TIMEOUT`` + 1) x 64 + 4 cycles after it opened, and a
+  packet waiting at the write port counts as in the pipeline. A change of ``MSG_TIMEOUT``
+  applies to open entries within 64 cycles. Its later packets are discarded and counted.
+* A data packet whose ``pkt_index`` is past the message, or whose ``pkt_bytes`` is 0 or over
+  64, is discarded and counted, and leaves its entry as it was. A sender never sends a
+  packet index of a message twice.
 * The receive notification of a message is posted only after every byte of the message has
   been accepted at the core memory write port, so a core that pops the notification and then
   reads its buffer sees the data.
@@ -734,13 +740,15 @@ Slice registers (``target`` 0 to 7)
      - ``ERR_COUNT``
      - RO, cleared by any write
      - 0
-     - 15:0 discarded packets and headers, saturating
+     - 15:0 discarded packets and headers, saturating: headers of an unknown kind, data heads
+       that also carry ``tail``, discarded data packets and requests dropped on a full reply
+       queue. Flits dropped while waiting for a head are not counted here
    * - 0x07
      - ``PKT_COUNT``
      - RO
      - 0
-     - 15:0 data packets whose tail entered the inject FIFO, 31:16 data packets received,
-       both wrapping
+     - 15:0 data packets whose tail entered the inject FIFO, 31:16 head flits taken from the
+       eject FIFOs (any kind), both wrapping
    * - 0x08
      - ``CHAN_INDEX``
      - RW
