@@ -1,6 +1,6 @@
 // Shared sizes and field positions of the network interface.
 `ifndef NI_FLIT_DEPTH
-`define NI_FLIT_DEPTH 6
+`define NI_FLIT_DEPTH 5
 `endif
 
 package ni_pkg;
