@@ -300,9 +300,11 @@ module ni_completion_tb;
 
     $display("written %0d, popped %0d, dropped %0d", written, popped, dropped);
     if (errors == 0) begin
-      $display("PASS ni_completion_tb: %0d checks", checks);
+      $display("ni_completion_tb: %0d checks", checks);
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL ni_completion_tb: %0d errors in %0d checks", errors, checks);
+      $display("ni_completion_tb: %0d errors in %0d checks", errors, checks);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -955,9 +955,11 @@ module ni_send_engine_tb;
     check(packets_dropped > 0, "no staged packet of a rejected message was dropped");
     check(packets_waited > 0, "no staged packet waited for its grant");
     if (errors == 0) begin
-      $display("PASS ni_send_engine_tb: %0d checks", checks);
+      $display("ni_send_engine_tb: %0d checks", checks);
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL ni_send_engine_tb: %0d errors in %0d checks", errors, checks);
+      $display("ni_send_engine_tb: %0d errors in %0d checks", errors, checks);
+      $display("BENCH FAIL");
     end
     $finish;
   end
