@@ -8,3 +8,4 @@ test:
 	@echo "test target is assembled once the bench and the flow land"
 	@false
 include tb/unit/unit.mk
+include model/model.mk

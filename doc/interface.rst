@@ -456,8 +456,10 @@ room for.
      receiver posts a receive notification with that status, and the sender posts a send
      completion with it.
 
-   A request whose (source, ``seq``) already has an open entry is granted again without a
-   new reservation. A receiver whose reply queue is full drops the request, and the sender
+   A request is answered in this order: an open entry for its (source, ``seq``) gives a
+   grant without a new reservation; a full message table gives a refuse, without reading the
+   channel table; a disabled channel gives a reject with status 1; a message over the limit
+   gives a reject with status 2; otherwise it is granted. A receiver whose reply queue is full drops the request, and the sender
    asks again after ``REQ_TIMEOUT`` cycles without an answer. ``REQ_TIMEOUT`` must exceed the
    longest time from a request to its answer, so that a request is repeated only when it was
    dropped. A sender discards an answer for a sequence number that it is not waiting on.
@@ -478,8 +480,9 @@ The sender posts its send completion (status 0) when the last packet's tail has 
 inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
 unless a mesh reset drops it first.
 
-The receiver never stalls its eject path for a control packet, so requests and replies can
-share a VC with data without deadlock. A data packet waits only for a free reassembly slot,
+A control packet waits at most 4 cycles for the channel table, and never for a message
+table entry, a slot, the reply queue or core memory, so requests and replies can share a VC
+with data without deadlock. A data packet waits only for a free reassembly slot,
 and slots are freed by writes to core memory alone.
 
 Sequence numbers
@@ -500,6 +503,9 @@ Receive side rules
 Each slice has a message table of 16 entries, 32 reassembly slots of 64 bytes shared by both
 VCs, and a reply queue of 4 flits.
 
+* ``MSG_TIMEOUT`` = 0 is for tests only. With it, an entry whose sender was reset after the
+  grant stays open until the receiving cluster's mesh reset, and enough of them fill the
+  table so that every later request is refused.
 * A data packet with no open entry for its (source, ``seq``) is discarded and counted in
   ``ERR_COUNT``.
 * A data packet whose tail has ``err`` set, or that a new head cuts short, is discarded. If
@@ -777,7 +783,11 @@ Slice registers (``target`` 0 to 7)
 
 ``CHAN_CMD`` commands enter the receive pipeline as one atomic read-modify-write of the
 channel's entry, held behind any request of the same channel that is between its read and
-its write-back. The ring response to the write is sent when the command has finished.
+its write-back. The ring response to the write is sent when the command has finished. In
+that pipeline nothing enters the read stage while the operation ahead of it will write
+back, and every operation except a read writes back, a disable included. A request takes
+the write-back bypass from a request, write, set size or disable on the same channel. A
+waiting command and a waiting request take turns, so each waits at most 4 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,372 @@
+Protocol models
+===============
+
+Two Murphi models check the message protocol and the receive pipeline's channel table
+before their RTL is written. ``model/message.m`` follows whole messages through the router
+link, the top's eject steering, a slice's eject FIFO and its reassembly. ``model/rx_pipeline.m``
+follows the channel table's read-modify-write pipeline one clock cycle at a time. Both are
+checked by rumur (Debian package ``rumur``, version 2025.02.02) with ``make model``, which
+is not part of CI. Each model is checked at the smallest size at which the requests that
+matter collide.
+
+Message model
+-------------
+
+Two senders in other clusters send to one receive channel of slice 0 in the receiving
+block. Sender 0 posts message 0 and then message 1 with the same core tag, the second as
+soon as the first has its send completion. Sender 1 posts message 2. A data packet is a head
+flit and a tail flit. The tail stands for the four payload flits and carries the identity
+of its payload, so that the model can check where the bytes land. Buffer space is counted
+in 64-byte packets.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - senders, messages
+     - 2, 3 (one tag reused)
+     - 512 sources, 64 tags each
+   * - packets per message
+     - 2
+     - 1 to 256
+   * - message table entries, reassembly slots
+     - 2, 2
+     - 16, 32
+   * - channel buffer
+     - 5 packets
+     - up to 256 KB
+   * - VCs
+     - 1
+     - 2
+   * - ``EJ_DEPTH``, ``FLIT_DEPTH``, router input buffer
+     - 2, 2, 1 flits
+     - 8, 5 to 8, 12 flits
+   * - reply queue
+     - 1
+     - 4
+   * - packets in the mesh
+     - 4 towards the receiver, 2 answers back
+     - any
+
+The model contains:
+
+* the senders: request, refuse and retry after ``RETRY_DELAY``, a new request after
+  ``REQ_TIMEOUT`` without an answer, grant, reject, and data packets in index order;
+* the mesh as an unordered set of packets, so that packets of one message and of
+  different messages arrive in every order;
+* the router's eject port with its credit counter, sending a packet's flits in order and
+  not interleaving packets on the VC, and its inject port buffer for answers;
+* the top's eject staging FIFO, steering with the slice's eject credit counter, and the
+  slice eject FIFO;
+* the receive engine: framing (discard until a head after a reset, err tails), admission
+  with the message table, the channel's ``enable``, ``wp`` and limit, the reply queue,
+  slots, the drain to core memory, the count of missing packets, notifications and the
+  entry timeout;
+* credit start-up after power-up, with the router and the block leaving reset in either
+  order;
+* a mesh reset of the sending cluster, which drops sender 0's open message and keeps its
+  sequence counter, and whose router ends a half-injected packet with an err tail;
+* a mesh reset of the receiving cluster (block and router link together), which loses the
+  table, slots, FIFOs, reply queue and enable, after which the router sends the rest of a
+  packet it had started and the block discards it.
+
+Every run is checked three times over, with no reset, with a sender reset, and with both
+resets (chosen in the start state), so that a reset cannot stand in for progress where it
+is not part of the run. Each reset happens at most once. After a receiver reset the channel
+stays disabled, so every later request is rejected with status 1.
+
+Checks:
+
+* ownership: no two open entries have the same (source, ``seq``), a request that finds an
+  open entry belongs to that entry's message, and a slot belongs to an open entry;
+* data: every packet is written at its own message's reservation plus 64 times its
+  index, into its own message's space, and never over earlier data;
+* order: a notification with status 0 finds every packet of the message in memory, and a
+  message is notified at most once between receiver resets;
+* unexpected packets and answers: a payload flit without a head (other than after a
+  reset), a head that cuts a packet short, a data packet of a live message that finds no
+  entry, and an answer that its sender is not waiting for are all errors;
+* credits: the router's eject credits plus the staging FIFO's occupancy equal the credits
+  returned, and the same for the inject side and for the slice's eject credits;
+* deadlock: a state with nothing left to do and traffic still in the system is an error
+  (rumur's ``stuck`` detection, with one idle rule allowed only when everything is done);
+* liveness: from every state, a state is reachable in which every message is finished or
+  dropped, the mesh, router, FIFOs and reply queue are empty and no entry or slot is held.
+
+The entry timeout is nondeterministic. In the run named ``message`` it may fire whenever no
+packet of the entry is in the receive pipeline, as the specification allows for any
+``MSG_TIMEOUT``. In the run named ``message_late_timeout`` it fires only when no packet of
+the message is left in the network and its sender is done, that is with ``MSG_TIMEOUT``
+longer than any packet takes. The liveness proof runs in the second one only, because
+rumur's proof on the first one's state space takes longer than the time limit. There,
+every granted message that its sender did not drop closes through its packets, not a
+timeout, and every VC drains.
+
+Cover points show that the collisions happen: a request dropped on a full reply queue, a
+refuse on a full table, rejects for a disabled channel and over the limit, message 1
+requested while message 0's entry is still open, a data head waiting for a slot, the second
+packet of a message written before the first, an err tail counted for its entry, packets
+discarded after a timeout and after a receiver reset, a stray flit after a reset, a
+receiver reset in the middle of a packet, and both orders of reset release. A cover point
+that is never reached fails the run.
+
+Not modelled:
+
+* the second VC. The VCs share only the slots and the reply queue. A slot is taken when a
+  head leaves the FIFO and its tail follows on the same VC, and a full reply queue drops
+  the request, so neither makes one VC wait for the other;
+* the other seven slices. A flit for another slice at the head of the staging FIFO waits
+  only for that slice's credits, which its own drain returns, as for slice 0 here;
+* the sending block's own inject path and credits (the senders' packets enter the mesh
+  directly), and the mesh's internal buffering;
+* sequence-number wrap, which the specification excludes by timing;
+* channel commands, which the pipeline model covers, and the re-enable of a channel after
+  a receiver reset.
+
+Receive pipeline model
+----------------------
+
+The model has two channels in the channel table (``size`` and ``wp``, 0 to 2, and the
+``enable`` flops), the request header input from the eject FIFO and the ``CHAN_CMD``
+input from the register block, and three stages:
+
+* READ presents the channel index to the single-port table and reads the ``enable`` flop;
+* MODIFY takes the table's output, or for a header the write-back bypass from WRITE when
+  WRITE holds an operation on the same channel that changes the entry, and computes the
+  new entry;
+* WRITE writes the table and the ``enable`` flop.
+
+A request reserves one unit, a write command empties the channel (``wp`` = 0) with size 1
+or 2, and a set-size command sets size 1 or 2. The inputs are free to arrive in any cycle.
+
+The stalls are the ones that the specification states and the ones that the single-port
+table forces:
+
+* nothing enters READ while the operation in MODIFY will write, because the table cannot
+  read in WRITE's cycle. Every operation but a ``CHAN_CMD`` read writes back;
+* a command does not enter READ while a header of its channel is in READ or MODIFY;
+* a command and a request that both wait take turns, and a command enters only after the
+  previous one has finished (one ring access at a time).
+
+The model keeps a serial reference of every channel, updated in the order in which
+operations enter READ, which is also the order in which they pass MODIFY. Checks:
+
+* every operation sees, in MODIFY, exactly the entry that the serial order gives it, so a
+  command applies to every header that enters after it, and a set-size between a header's
+  read and its write-back is not undone;
+* ``wp`` never goes backwards in the table except by a write command;
+* two granted requests on one channel reserve disjoint ranges;
+* the table and flops match the serial reference whenever the pipeline is empty;
+* no read and write of the table happen in one cycle;
+* a request and a command each wait at most 4 cycles to enter READ. With a limit of 3 the
+  model fails, so 4 is the bound.
+
+Cover points show a header taking the bypass from a header, a set-size and a disable, a
+command held behind a header, a request held by the write cycle, and a request entering
+while a command of its channel waits.
+
+Not modelled: request lengths above one unit, channel base addresses, data headers
+(which take their base from the message table and never touch the channel table), the
+message table's full check (decided at decode, before READ), and resets.
+
+Runs
+----
+
+The figures are from one run of ``make model`` on the development machine (rumur
+2025.02.02, gcc 12.4 with ``-O2 -mcx16``, two threads, ``--pack-state off``). Each run must
+finish within 300 s, or ``make model`` fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - ``message``
+     - 13,818,114
+     - 157 s
+     - no error, every cover point reached
+   * - ``message_late_timeout``
+     - 3,346,815
+     - 104 s
+     - no error, liveness proved
+   * - ``rx_pipeline``
+     - 355,024
+     - 22 s
+     - no error, every cover point reached
+
+Broken variants
+---------------
+
+``make model-broken`` applies each script ``tests/cases/model_*.sed`` to its model and
+expects the check named below to fail. A script that changes nothing fails the target.
+These runs use one thread, so the search is breadth-first and the shortest trace is the
+one reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - check that fails
+   * - ``message_tag_key``
+     - the receiver identifies a message by the core's tag
+     - two messages share one entry
+   * - ``message_seq_cleared``
+     - a sender reset clears the sequence counter
+     - two messages share one entry
+   * - ``message_count_on_arrival``
+     - a packet counts as arrived when its tail reaches the slot
+     - notification before the data was written
+   * - ``message_early_credit``
+     - the block returns start-up credits while the router is still in reset
+     - eject credits are conserved
+   * - ``message_early_retry``
+     - ``REQ_TIMEOUT`` may expire while the answer is on its way
+     - second notification for one message
+   * - ``message_no_timeout``
+     - ``MSG_TIMEOUT`` = 0, late-timeout run
+     - deadlock
+   * - ``rx_no_bypass``
+     - no write-back bypass
+     - operation saw a stale channel entry
+   * - ``rx_no_header_bypass``
+     - bypass from commands only
+     - two requests reserved one range
+   * - ``rx_header_bypass_only``
+     - bypass from headers only
+     - operation saw a stale channel entry
+   * - ``rx_disable_skips_write_cycle``
+     - a disable does not take the write cycle
+     - operation saw a stale channel entry
+   * - ``rx_no_hold``
+     - a command is not held behind a header of its channel
+     - operation saw a stale channel entry
+   * - ``rx_request_first``
+     - a waiting request always enters before a waiting command
+     - register command waits too long
+
+Counterexamples
+---------------
+
+Each trace below becomes a bench test, described in its last line.
+
+1. Tag identity (``message_tag_key``). Sender 0's message 0 is granted, and both its
+   packets enter the mesh, so its send completes. The core reuses the tag for message 1,
+   whose request reaches the receiver while message 0's entry is open. It finds that entry
+   and is granted again, and its packets would be written into message 0's space.
+   Test: post two messages with one tag from one core, the second right after the first's
+   send completion, with the first's packets held in the router model; check both
+   notifications and each message's bytes at its own offset.
+2. Cleared sequence counter (``message_seq_cleared``). Sender 0 requests message 0, and its
+   cluster resets before the answer. Message 1 takes the same sequence number. Message 0's
+   stale request is granted and opens an entry, and message 1's request finds it.
+   Test: reset a sending cluster alone while its request is in flight, post a new message
+   from the same core at once, and check that the new request carries a new ``seq`` and
+   that the stale grant is discarded by the sender.
+3. Count on arrival (``message_count_on_arrival``). Both packets of a message reach their
+   slots before the first has drained. The count reaches zero and the notification is
+   posted with no byte written. Test: hold ``mwr_ready`` low while the last packet of a
+   message arrives, and check that the notification comes after the last write beat.
+4. Early start-up credit (``message_early_credit``). The block leaves reset first, returns
+   a credit pulse, and the router leaves reset afterwards having lost it. Test: release the
+   router's link reset 16 cycles after the block's and check that the router model counts
+   ``EJ_DEPTH`` credits on each VC.
+5. Early retry (``message_early_retry``). Sender 0 requests message 0 and sends the request
+   again before the answer arrives. Both requests reach a disabled channel and are
+   rejected, and the receiver posts two notifications for one message. On an enabled
+   channel, the same duplicate arriving after the message has completed would open a
+   second entry, which reserves space and later times out with status 3. Test: answer a request
+   one cycle before ``REQ_TIMEOUT`` expires (at the smallest allowed value) and check that
+   no second request is sent and exactly one notification is posted.
+6. No entry timeout (``message_no_timeout``). Sender 0's cluster resets with its request
+   for message 0 in flight. Messages 1 and 2 are rejected because the channel is not yet
+   enabled. The channel is then enabled, message 0's stale request is granted, its sender
+   discards the grant, and the entry stays open with nothing left to happen. Test: with ``MSG_TIMEOUT`` = 0, reset a sending
+   cluster after its grant and check that the entry stays open (status of later requests);
+   with ``MSG_TIMEOUT`` = 1, check that it closes with status 3 after 64 cycles.
+7. Missing bypass (``rx_no_bypass``, ``rx_header_bypass_only``). A write command of channel
+   0 enters READ, and a request for channel 0 enters READ in the next cycle. In MODIFY the
+   request sees the table's old entry (disabled), because the command is writing back in
+   that cycle. Test: write a channel by ``CHAN_CMD`` and send a request for it so that it
+   reaches the pipeline one cycle behind the command; check it is granted at offset 0.
+8. Missing header bypass (``rx_no_header_bypass``). Channel 0 has room for one unit. Two
+   requests for it enter READ in consecutive cycles, both see ``wp`` = 0 and both are
+   granted the same range. Test: two requests for one channel in consecutive cycles with
+   room for one message; check the second is rejected with status 2.
+9. Disable without write cycle (``rx_disable_skips_write_cycle``). A disable of channel 0
+   is in WRITE when a request for channel 0 enters READ and reads ``enable`` = 1. The
+   disable has left WRITE when the request is in MODIFY, so no bypass applies, and the
+   request is granted on a disabled channel. Test: disable a channel by ``CHAN_CMD`` and
+   send a request for it to reach the pipeline two cycles behind; check it is rejected with
+   status 1.
+10. No hold (``rx_no_hold``). A request for channel 0 is in READ when a ``CHAN_CMD`` read of
+    channel 0 enters behind it. The command reads the table before the request's
+    write-back and returns the old ``wp``. A set-size in its place would write the old
+    ``wp`` back. Test: a request, then a ``CHAN_CMD`` set-size of the same channel one cycle
+    later, then a second request; check the read-back ``wp`` and that the two messages do
+    not overlap.
+11. Request priority (``rx_request_first``). A ``CHAN_CMD`` read of channel 0 waits while
+    requests for channel 0 arrive every three cycles, and each one enters first and holds
+    the command again. Test: send requests for one channel every third cycle while a
+    ``CHAN_CMD`` of that channel is pending; check the ring response arrives within the
+    stated bound.
+
+Choices for the specification
+-----------------------------
+
+The models had to decide the points below. Each is proposed for ``doc/interface.rst``.
+
+* Admission order. A request is answered in this order: an open entry for its (source,
+  ``seq``) gives a grant; a full message table gives a refuse, without reading the channel
+  table; a disabled channel gives a reject with status 1; a message over the limit gives a
+  reject with status 2; otherwise it is granted. A request that finds the reply queue full
+  is dropped whole: no entry is opened and nothing is reserved.
+* ``REQ_TIMEOUT`` must be longer than the longest time from a request leaving the sender to
+  its answer arriving, so a request is sent again only after it was dropped. A duplicate
+  request that reaches the receiver after its message completed cannot be told from a new
+  one (counterexample 5).
+* A sender discards an answer whose ``seq`` belongs to a message that its own mesh reset
+  dropped. Any other answer that it is not waiting for is an error.
+* ``MSG_TIMEOUT`` = 0 is for tests only. With it, an entry whose sender was reset after the
+  grant stays open until the receiving cluster's mesh reset, and enough of them fill the
+  table, so that every later request is refused (counterexample 6).
+* An entry timeout may fire while packets of the message are still in the mesh. Those
+  packets are discarded and counted, and the message's space is not given to another
+  message, because ``wp`` never goes back.
+* The count of missing packets is decremented when the packet's last write beat is
+  accepted, as the specification already says (counterexample 3).
+* Credit start-up: the rule that both ends leave reset within 16 cycles and wait
+  ``CREDIT_START_DELAY`` = 32 cycles is what keeps a pulse from reaching an end in reset
+  (counterexample 4). The bench should check it at the 16-cycle skew.
+* After a mesh reset the router sends the rest of a packet it had started, and the block
+  discards it up to the next head, as the specification says.
+* Channel table pipeline: nothing enters the table's read stage while the operation one
+  stage ahead will write back. Every operation except a ``CHAN_CMD`` read writes back, a
+  disable included (counterexample 9).
+* A header takes the write-back bypass from the operation one stage ahead when it is on
+  the same channel and changes the entry, whether a header, a write, a set-size or a
+  disable (counterexamples 7 and 8).
+* A ``CHAN_CMD`` does not take the bypass and is held while a header of its channel is in
+  the read or modify stage (counterexample 10). Giving commands the bypass too would make
+  the hold unnecessary. We checked that alternative once by hand (bypass for every
+  operation and no hold): it passes with 295,632 states, but it is not a ``make`` target.
+* A waiting ``CHAN_CMD`` and a waiting request take turns to enter the pipeline. Each then
+  waits at most 4 cycles (counterexample 11).
+* A request uses the channel table for three cycles and a second request can follow one
+  cycle later, after which the pipeline takes no new operation for two cycles. Control
+  packets therefore stall the eject FIFO for up to two cycles each, which the statement
+  that the receiver never stalls its eject path for a control packet should allow, for
+  example: "A control packet waits at most 4 cycles for the channel table, and never for
+  a message table entry, a slot, the reply queue or core memory."
+
+Running the models
+------------------
+
+``make model`` installs rumur with apt-get when it is missing, generates and compiles each
+verifier in ``build/model/`` and fails if any run finds an error, misses a cover point or
+passes 300 s. ``make model-broken`` runs the variants. Traces are in
+``build/model/NAME.log``.

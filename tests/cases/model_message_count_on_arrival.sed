@@ -1,0 +1,2 @@
+/^    PacketDone(e);$/d
+s/^          slot\[s\]\.payloadIndex := f\.index;$/&\n          PacketDone(e);/

@@ -1,0 +1,1 @@
+s/^    !blockInReset \& !routerInReset \& ejReturned\[v\] < EJ_DEPTH$/    !blockInReset \& ejReturned[v] < EJ_DEPTH/

@@ -1,0 +1,1 @@
+s/(message\[m\]\.phase = REQUESTING \& !AdmissionInFlight(m))/message[m].phase = REQUESTING/

@@ -1,0 +1,1 @@
+s/^    message\[m\]\.phase := DROPPED;$/&\n    seqCounter[SenderOf(m)] := 0;/

@@ -1,0 +1,1 @@
+s/ | s\.op\.kind = CMD_DISABLE);$/);/

@@ -1,0 +1,1 @@
+s/^        operand := writeEntry;$/        operand := readData;/

@@ -1,0 +1,1 @@
+s/ \& !CommandHeld(command\.channel) \&$/ \&/

@@ -1,0 +1,1 @@
+s/(!request\.valid | !commandLast)/!request.valid/
