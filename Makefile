@@ -9,3 +9,4 @@ test:
 	@false
 include tb/unit/unit.mk
 include model/model.mk
+include tb/tb.mk

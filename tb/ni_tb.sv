@@ -1,0 +1,1612 @@
+`timescale 1ns/1ps
+module ni_tb;
+  import ni_tb_pkg::*;
+  import ni_ref_model_pkg::*;
+  import ni_core_model_pkg::*;
+  import ni_router_model_pkg::*;
+  import ni_ring_master_pkg::*;
+
+  // CLOCKS AND RESETS
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam real RING_PHASE_NS  = 1.7321;   // keeps the two clocks from sharing edges
+  localparam int  OWN_NODE       = 37;
+
+  real  period_ns = 0.8889;
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ROUTER PORT
+  logic         rt_inj_valid;
+  logic         rt_inj_vc;
+  logic [143:0] rt_inj_flit;
+  logic [1:0]   rt_inj_credit = '0;
+  logic         rt_ej_valid   = 1'b0;
+  logic         rt_ej_vc      = 1'b0;
+  logic [143:0] rt_ej_flit    = '0;
+  logic [1:0]   rt_ej_credit;
+
+  // CORE PORTS
+  logic [7:0]   core_mrd_req_valid;
+  logic [7:0]   core_mrd_req_ready = '0;
+  logic [27:0]  core_mrd_req_addr [8];
+  logic [7:0]   core_mrd_rsp_valid = '0;
+  logic [7:0]   core_mrd_rsp_ready;
+  logic [127:0] core_mrd_rsp_data [8];
+  logic [7:0]   core_mwr_valid;
+  logic [7:0]   core_mwr_ready = '0;
+  logic [27:0]  core_mwr_addr [8];
+  logic [127:0] core_mwr_data [8];
+  logic [15:0]  core_mwr_strb [8];
+  logic [7:0]   core_dsc_post_valid = '0;
+  logic [7:0]   core_dsc_post_ready;
+  logic [63:0]  core_dsc_post_data [8];
+  logic [7:0]   core_dsc_cpl_valid;
+  logic [7:0]   core_dsc_cpl_ready = '0;
+  logic [63:0]  core_dsc_cpl_data [8];
+  logic [7:0]   core_irq;
+
+  // RING AND TEST PORTS
+  logic         ring_in_valid = 1'b0;
+  logic [55:0]  ring_in_data  = '0;
+  logic         ring_out_valid;
+  logic [55:0]  ring_out_data;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [18:0]  scan_in   = '0;
+  logic [18:0]  scan_out;
+
+  initial begin
+    for (int c = 0; c < 8; c++) begin
+      core_mrd_rsp_data[c]  = '0;
+      core_dsc_post_data[c] = '0;
+    end
+  end
+
+`define NI_CORE_PORTS(N) \
+    .core``N``_mrd_req_valid  (core_mrd_req_valid[N]), \
+    .core``N``_mrd_req_ready  (core_mrd_req_ready[N]), \
+    .core``N``_mrd_req_addr   (core_mrd_req_addr[N]), \
+    .core``N``_mrd_rsp_valid  (core_mrd_rsp_valid[N]), \
+    .core``N``_mrd_rsp_ready  (core_mrd_rsp_ready[N]), \
+    .core``N``_mrd_rsp_data   (core_mrd_rsp_data[N]), \
+    .core``N``_mwr_valid      (core_mwr_valid[N]), \
+    .core``N``_mwr_ready      (core_mwr_ready[N]), \
+    .core``N``_mwr_addr       (core_mwr_addr[N]), \
+    .core``N``_mwr_data       (core_mwr_data[N]), \
+    .core``N``_mwr_strb       (core_mwr_strb[N]), \
+    .core``N``_dsc_post_valid (core_dsc_post_valid[N]), \
+    .core``N``_dsc_post_ready (core_dsc_post_ready[N]), \
+    .core``N``_dsc_post_data  (core_dsc_post_data[N]), \
+    .core``N``_dsc_cpl_valid  (core_dsc_cpl_valid[N]), \
+    .core``N``_dsc_cpl_ready  (core_dsc_cpl_ready[N]), \
+    .core``N``_dsc_cpl_data   (core_dsc_cpl_data[N]), \
+    .core``N``_irq            (core_irq[N])
+
+  ni_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rt_inj_valid   (rt_inj_valid),
+    .rt_inj_vc      (rt_inj_vc),
+    .rt_inj_flit    (rt_inj_flit),
+    .rt_inj_credit  (rt_inj_credit),
+    .rt_ej_valid    (rt_ej_valid),
+    .rt_ej_vc       (rt_ej_vc),
+    .rt_ej_flit     (rt_ej_flit),
+    .rt_ej_credit   (rt_ej_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    `NI_CORE_PORTS(0),
+    `NI_CORE_PORTS(1),
+    `NI_CORE_PORTS(2),
+    `NI_CORE_PORTS(3),
+    `NI_CORE_PORTS(4),
+    `NI_CORE_PORTS(5),
+    `NI_CORE_PORTS(6),
+    `NI_CORE_PORTS(7)
+  );
+
+`undef NI_CORE_PORTS
+
+  // MODELS
+  ni_ref_model    reference;
+  ni_core_model   core [8];
+  ni_router_model router;
+  ni_ring_master  ring;
+  ni_rng          rng;
+  bit             models_ready;
+  string          test_name;
+  longint unsigned seed;
+  longint         watchdog_cycles = 200000;
+
+  // reset bookkeeping, in clk cycles and ring_clk cycles
+  longint         rst_fall_cycle;
+  longint         rst_rise_cycle = -1000;
+  longint         ring_fall_cycle;
+  longint         ring_rise_cycle = -1000;
+  int             router_offset;
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) ni_tb_pkg::cycle = ni_tb_pkg::cycle + 1;
+
+  // MESH CYCLE
+  // Everything on clk is sampled and driven at the falling edge, half a cycle clear of the DUT's flops.
+  // The internal reset follows rst_n through the synchronizer and the reset tree, so outputs are judged
+  // from the eighth edge after it falls.
+  function automatic bit mesh_quiet_window();
+    if (!rst_n) return cycle >= rst_fall_cycle + 8;
+    return cycle <= rst_rise_cycle + 3;
+  endfunction
+
+  always @(negedge clk) begin
+    if (models_ready) mesh_step();
+  end
+
+  function automatic void mesh_step();
+    ni_rt_out_t   ro;
+    ni_rt_in_t    ri;
+    ni_core_out_t co;
+    ni_core_in_t  ci;
+
+    if (mesh_quiet_window()) begin
+      if (rt_inj_valid || rt_ej_credit != 0 || core_mrd_req_valid != 0 || core_mrd_rsp_ready != 0 ||
+          core_mwr_valid != 0 || core_dsc_post_ready != 0 || core_dsc_cpl_valid != 0)
+        tb_error($sformatf("valid or ready output high in the mesh reset: inj %0d credit %b rd %b rsp %b wr %b post %b cpl %b",
+                           rt_inj_valid, rt_ej_credit, core_mrd_req_valid, core_mrd_rsp_ready, core_mwr_valid,
+                           core_dsc_post_ready, core_dsc_cpl_valid));
+    end
+
+    ro.inj_valid = rt_inj_valid;
+    ro.inj_vc    = rt_inj_vc;
+    ro.inj_flit  = rt_inj_flit;
+    ro.ej_credit = rt_ej_credit;
+    if (!rst_n || cycle <= rst_rise_cycle + 3) begin
+      ro.inj_valid = 0;
+      ro.ej_credit = '0;
+    end
+    router.step(ro, ri);
+    rt_inj_credit = ri.inj_credit;
+    rt_ej_valid   = ri.ej_valid;
+    rt_ej_vc      = ri.ej_vc;
+    rt_ej_flit    = ri.ej_flit;
+
+    for (int c = 0; c < 8; c++) begin
+      co.mrd_req_valid  = core_mrd_req_valid[c];
+      co.mrd_req_addr   = core_mrd_req_addr[c];
+      co.mrd_rsp_ready  = core_mrd_rsp_ready[c];
+      co.mwr_valid      = core_mwr_valid[c];
+      co.mwr_addr       = core_mwr_addr[c];
+      co.mwr_data       = core_mwr_data[c];
+      co.mwr_strb       = core_mwr_strb[c];
+      co.dsc_post_ready = core_dsc_post_ready[c];
+      co.dsc_cpl_valid  = core_dsc_cpl_valid[c];
+      co.dsc_cpl_data   = core_dsc_cpl_data[c];
+      co.irq            = core_irq[c];
+      core[c].step(co, rst_n, ci);
+      core_mrd_req_ready[c]  = ci.mrd_req_ready;
+      core_mrd_rsp_valid[c]  = ci.mrd_rsp_valid;
+      core_mrd_rsp_data[c]   = ci.mrd_rsp_data;
+      core_mwr_ready[c]      = ci.mwr_ready;
+      core_dsc_post_valid[c] = ci.dsc_post_valid;
+      core_dsc_post_data[c]  = ci.dsc_post_data;
+      core_dsc_cpl_ready[c]  = ci.dsc_cpl_ready;
+    end
+    if (!rst_n) begin
+      core_dsc_post_valid = '0;
+      core_mrd_rsp_valid  = '0;
+    end
+
+    reference.tick();
+    if (errors >= error_limit) finish_bench();
+    if (cycle > watchdog_cycles) begin
+      tb_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_bench();
+    end
+  endfunction
+
+  // RING CYCLE
+  always @(negedge ring_clk) begin
+    bit        in_valid;
+    bit [55:0] in_data;
+    if (models_ready) begin
+      if (ring_out_valid && ((!ring_rst_n && ring.ring_cycle >= ring_fall_cycle + 4) ||
+                             (ring_rst_n && ring.ring_cycle <= ring_rise_cycle + 3)))
+        tb_error("ring_out_valid high in the ring reset");
+      ring.step(ring_out_valid && ring_rst_n, ring_out_data, in_valid, in_data);
+      ring_in_valid = in_valid && ring_rst_n;
+      ring_in_data  = in_data;
+    end
+  end
+
+  // FINISH
+  bit finishing;
+
+  function automatic int total_reads();
+    int n;
+    n = 0;
+    foreach (core[c]) n += core[c].reads;
+    return n;
+  endfunction
+
+  function automatic int total_writes();
+    int n;
+    n = 0;
+    foreach (core[c]) n += core[c].writes;
+    return n;
+  endfunction
+
+  function automatic void finish_bench();
+    if (finishing) return;
+    finishing = 1;
+    $display("summary: test %s, %0d cycles, %0d send completions, %0d notifications, %0d block data packets, %0d refusals, %0d errors",
+             test_name, cycle, reference.send_completions, reference.notifications, reference.block_data_packets,
+             reference.refusals, errors);
+    $display("counts: %0d control packets injected, %0d duplicate grants, %0d loopback and %0d remote data packets, %0d reads, %0d writes",
+             reference.block_control_packets, reference.duplicate_grants, router.loopback_packets,
+             router.remote_data_packets, total_reads(), total_writes());
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // WAITS
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  // RING ACCESSES
+  task automatic ring_wait(int id, int limit, output bit got);
+    longint start;
+    start = ring.ring_cycle;
+    got   = 0;
+    while (!ring.done[id] && ring.ring_cycle < start + limit) @(negedge ring_clk);
+    got = ring.done[id];
+  endtask
+
+  task automatic ring_access(bit write, int target, int register_address, int unsigned data, output int status,
+                             output int unsigned rdata);
+    int id;
+    bit got;
+    id = ring.issue(write, target, register_address, data, 0);
+    ring_wait(id, 400, got);
+    if (!got) begin
+      tb_error($sformatf("ring access to target %0d register %h got no response", target, register_address));
+      finish_bench();
+    end
+    status = ring.status[id];
+    rdata  = ring.rdata[id];
+  endtask
+
+  task automatic ring_write(int target, int register_address, int unsigned data);
+    int status;
+    int unsigned rdata;
+    ring_access(1, target, register_address, data, status, rdata);
+    if (status != RING_OK)
+      tb_error($sformatf("ring write to target %0d register %h ended with status %0d", target, register_address, status));
+  endtask
+
+  task automatic ring_read(int target, int register_address, output int unsigned value);
+    int status;
+    ring_access(0, target, register_address, 0, status, value);
+    if (status != RING_OK)
+      tb_error($sformatf("ring read of target %0d register %h ended with status %0d", target, register_address, status));
+  endtask
+
+  task automatic expect_register(int target, int register_address, int unsigned value, string what);
+    int unsigned got;
+    ring_read(target, register_address, got);
+    if (got != value)
+      tb_error($sformatf("%s: target %0d register %h reads %h, expected %h", what, target, register_address, got, value));
+  endtask
+
+  // SLICE REGISTERS
+  int unsigned chan_cache [8][4];
+
+  task automatic set_register(int c, int register_address, int unsigned value);
+    ring_write(c, register_address, value);
+    if (register_address == REG_REQ_TIMEOUT) reference.req_timeout[c] = int'(value & 12'hfff);
+    if (register_address == REG_RETRY_DELAY) reference.retry_delay[c] = int'(value & 12'hfff);
+  endtask
+
+  task automatic set_chan_register(int c, int register_address, int unsigned value);
+    int k;
+    k = register_address - REG_CHAN_INDEX;
+    if (chan_cache[c][k] == value) return;
+    ring_write(c, register_address, value);
+    chan_cache[c][k] = value;
+  endtask
+
+  function automatic void registers_reset();
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 4; k++) chan_cache[c][k] = 0;
+  endfunction
+
+  task automatic set_node(int node);
+    ring_write(TOP_TARGET, REG_NODE_ID, node);
+    reference.own_node = node;
+  endtask
+
+  // CHANNELS
+  longint write_space [8];
+  int     channels_of [8][$];
+
+  task automatic open_channel(int c, int index, int size, int misalign, int wp = 0);
+    longint base;
+    base = ((write_space[c] + 255) & ~longint'(255)) + misalign;
+    write_space[c] = base + size + 512;
+    set_chan_register(c, REG_CHAN_INDEX, index);
+    set_chan_register(c, REG_CHAN_BASE, int'(base));
+    set_chan_register(c, REG_CHAN_SIZE, size);
+    set_chan_register(c, REG_CHAN_WP, wp);
+    ring_write(c, REG_CHAN_CMD, CMD_WRITE);
+    void'(reference.program_channel(c, index, base, size, wp));
+    if (!(index inside {channels_of[c]})) channels_of[c].push_back(index);
+  endtask
+
+  task automatic channel_command(int c, int index, int command, int size);
+    set_chan_register(c, REG_CHAN_INDEX, index);
+    if (command == CMD_SET_SIZE) set_chan_register(c, REG_CHAN_SIZE, size);
+    reference.channel_command_open(c, index, command, size);
+    ring_write(c, REG_CHAN_CMD, command);
+    reference.channel_command_done(c, index, command, size);
+  endtask
+
+  // MESSAGES
+  function automatic int remote_node();
+    int n;
+    do n = rng.range(1, 63); while (n == OWN_NODE || n == reference.own_node);
+    return n;
+  endfunction
+
+  function automatic ni_message make_send(int c, int dst_node, int dst_core, int index, int vc, int len, int tag);
+    ni_message m;
+    m           = reference.new_message();
+    m.from_core = 1;
+    m.src_node  = reference.own_node;
+    m.src_core  = c;
+    m.dst_node  = dst_node;
+    m.dst_core  = dst_core;
+    m.channel   = index;
+    m.vc        = vc;
+    m.len       = len;
+    m.tag       = tag;
+    m.addr      = 16 * longint'(rng.range('h1000, 'h7fff0));
+    return m;
+  endfunction
+
+  function automatic ni_message try_post(int c, int dst_node, int dst_core, int index, int vc, int len, int reserved);
+    ni_message m;
+    int tag;
+    tag = core[c].allocate_tag();
+    if (tag < 0) return null;
+    m = make_send(c, dst_node, dst_core, index, vc, len, tag);
+    m.reserved_bits = reserved;
+    core[c].post_queue.push_back(m);
+    return m;
+  endfunction
+
+  task automatic post_send(int c, int dst_node, int dst_core, int index, int vc, int len, output ni_message m);
+    m = try_post(c, dst_node, dst_core, index, vc, len, 0);
+    while (m == null) begin
+      @(posedge clk);
+      m = try_post(c, dst_node, dst_core, index, vc, len, 0);
+    end
+  endtask
+
+  function automatic ni_message remote_send(int src_node, int src_core, int dst_core, int index, int vc, int len);
+    ni_message m;
+    m          = reference.new_message();
+    m.src_node = src_node;
+    m.src_core = src_core;
+    m.dst_node = reference.own_node;
+    m.dst_core = dst_core;
+    m.channel  = index;
+    m.vc       = vc;
+    m.len      = len;
+    router.send_remote(m);
+    return m;
+  endfunction
+
+  function automatic int pick_length(int low, int high);
+    case (rng.range(0, 3))
+      0: return rng.range(1, 64);
+      1: return rng.range(low, high);
+      2: return 64 * rng.range(1, (high + 63) / 64);
+      default: return rng.range(low, high);
+    endcase
+  endfunction
+
+  // TRAFFIC
+  int     gen_post_percent    = 50;
+  int     gen_local_percent   = 40;
+  int     gen_max_tags        = 6;
+  int     gen_len_min         = 1;
+  int     gen_len_max         = 1024;
+  int     gen_remote_per_core = 3;
+  int     gen_remote_len_min  = 1;
+  int     gen_remote_len_max  = 1024;
+  int     gen_bad_percent     = 0;
+  int     gen_vc              = -1;
+  bit [7:0] gen_send_cores    = 8'hff;
+  bit [7:0] gen_recv_cores    = 8'hff;
+  bit     gen_running;
+  ni_message remote_active [8][$];
+
+  function automatic void generate_cycle();
+    for (int c = 0; c < 8; c++) begin
+      if (gen_send_cores[c] && core[c].post_queue.size() < 2 && core[c].tags_in_use() < gen_max_tags &&
+          rng.chance(gen_post_percent)) begin
+        int vc, len, dst_node, dst_core, index, reserved;
+        vc       = gen_vc >= 0 ? gen_vc : rng.range(0, 1);
+        len      = pick_length(gen_len_min, gen_len_max);
+        reserved = rng.chance(gen_bad_percent) ? rng.range(1, 3) : 0;
+        if (rng.chance(gen_local_percent)) begin
+          dst_node = reference.own_node;
+          dst_core = rng.range(0, 7);
+          while (channels_of[dst_core].size() == 0) dst_core = rng.range(0, 7);
+          index = channels_of[dst_core][rng.range(0, channels_of[dst_core].size() - 1)];
+        end else begin
+          dst_node = remote_node();
+          dst_core = rng.range(0, 7);
+          index    = rng.range(0, 255);
+        end
+        void'(try_post(c, dst_node, dst_core, index, vc, len, reserved));
+      end
+    end
+    for (int d = 0; d < 8; d++) begin
+      ni_message keep[$];
+      if (!gen_recv_cores[d] || channels_of[d].size() == 0) continue;
+      foreach (remote_active[d][k])
+        if (!remote_active[d][k].notified && !remote_active[d][k].abandoned) keep.push_back(remote_active[d][k]);
+      remote_active[d] = keep;
+      if (remote_active[d].size() < gen_remote_per_core) begin
+        ni_message m;
+        int vc;
+        vc = gen_vc >= 0 ? gen_vc : rng.range(0, 1);
+        m  = remote_send(remote_node(), rng.range(0, 7), d, channels_of[d][rng.range(0, channels_of[d].size() - 1)],
+                         vc, pick_length(gen_remote_len_min, gen_remote_len_max));
+        remote_active[d].push_back(m);
+      end
+    end
+  endfunction
+
+  bit gen_stop;
+
+  task automatic run_traffic(int cycles);
+    gen_running = 1;
+    gen_stop    = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (gen_stop) break;
+      generate_cycle();
+    end
+    gen_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    gen_stop = 1;
+    while (gen_running) @(posedge clk);
+  endtask
+
+  function automatic bit traffic_quiet();
+    for (int c = 0; c < 8; c++) if (core[c].post_queue.size() != 0 || core[c].posting != null) return 0;
+    return reference.outstanding() == 0 && router.queued_packets() == 0 && router.waiting_remote() == 0;
+  endfunction
+
+  task automatic drain(int limit);
+    longint start;
+    int calm;
+    start = cycle;
+    calm  = 0;
+    while (cycle < start + limit && calm < 100) begin
+      @(posedge clk);
+      calm = traffic_quiet() ? calm + 1 : 0;
+    end
+    if (calm < 100) begin
+      tb_error($sformatf("traffic did not drain within %0d cycles: %0d completions outstanding, %0d packets in the mesh, %0d remote senders waiting",
+                         limit, reference.outstanding(), router.queued_packets(), router.waiting_remote()));
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 64; t++)
+          if (reference.tags[c][t] != null) $display("  outstanding: core %0d tag %0d %s", c, t, reference.tags[c][t].name());
+        foreach (reference.notify_expect[c][i])
+          if (!reference.notify_expect[c][i].optional_notify)
+            $display("  not notified: core %0d %s status %0d granted %0d at %0d", c, reference.notify_expect[c][i].name(),
+                     reference.notify_expect[c][i].expect_status, reference.notify_expect[c][i].granted,
+                     reference.notify_expect[c][i].grant_cycle);
+      end
+    end
+    for (int v = 0; v < 2; v++)
+      if (rst_n && router.ej_credits[v] + router.ej_credits_incoming[v] != EJ_DEPTH)
+        tb_error($sformatf("router holds %0d eject credits on vc %0d after the drain, not %0d", router.ej_credits[v],
+                           v, EJ_DEPTH));
+  endtask
+
+  task automatic check_flit_counter();
+    int unsigned value;
+    ring_read(TOP_TARGET, REG_INJ_FLIT_COUNT, value);
+    if (value != 32'(router.inj_flits - inj_flits_at_reset))
+      tb_error($sformatf("INJ_FLIT_COUNT %0d, router saw %0d flits", value, router.inj_flits - inj_flits_at_reset));
+  endtask
+
+  // RESETS
+  longint inj_flits_at_reset;
+
+  function automatic real mesh_reset_ns();
+    real clocks;
+    clocks = 32.0 * period_ns;
+    return clocks > 4.0 * RING_PERIOD_NS ? clocks : 4.0 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic real ring_reset_ns();
+    real clocks;
+    clocks = 8.0 * period_ns;
+    return clocks > 4.0 * RING_PERIOD_NS ? clocks : 4.0 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic void mesh_reset_assert(bit both);
+    rst_n          = 1'b0;
+    rst_fall_cycle = cycle;
+    router.reset_assert(64'h7fffffffffffffff, both);
+    if (both) reference.both_reset();
+    else reference.mesh_reset();
+    for (int c = 0; c < 8; c++) begin
+      core[c].reset();
+      remote_active[c].delete();
+      channels_of[c].delete();
+    end
+    registers_reset();
+    inj_flits_at_reset = router.inj_flits;
+  endfunction
+
+  function automatic void mesh_reset_release();
+    rst_n          = 1'b1;
+    rst_rise_cycle = cycle;
+    router.block_rise(cycle);
+    router.release_cycle = cycle + router_offset;
+  endfunction
+
+  function automatic void ring_reset_assert();
+    ring_rst_n      = 1'b0;
+    ring_fall_cycle = ring.ring_cycle;
+    ring.reset_assert();
+  endfunction
+
+  function automatic void ring_reset_release();
+    ring_rst_n      = 1'b1;
+    ring_rise_cycle = ring.ring_cycle;
+    ring.reset_release();
+  endfunction
+
+  // rst_n alone at its minimum length, from a random point within the clk cycle
+  task automatic pulse_mesh_reset(int offset);
+    #(period_ns * real'(rng.range(1, 97)) / 100.0);
+    router_offset = offset;
+    mesh_reset_assert(0);
+    #(mesh_reset_ns());
+    mesh_reset_release();
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_reset_assert();
+    #(ring_reset_ns());
+    ring_reset_release();
+  endtask
+
+  task automatic pulse_both_resets(int offset);
+    #(period_ns * real'(rng.range(1, 97)) / 100.0);
+    router_offset = offset;
+    mesh_reset_assert(1);
+    ring_reset_assert();
+    #(mesh_reset_ns());
+    ring_reset_release();
+    mesh_reset_release();
+  endtask
+
+  // Waits out the ring node's own reset release before the first access.
+  task automatic wait_ring_ready();
+    while (ring.ring_cycle <= ring_rise_cycle + 3) @(negedge ring_clk);
+  endtask
+
+  task automatic power_up(int node);
+    router_offset = rng.range(-16, 16);
+    rst_fall_cycle  = 0;
+    ring_fall_cycle = 0;
+    #(mesh_reset_ns() + 0.3);
+    ring_reset_release();
+    mesh_reset_release();
+    wait_ring_ready();
+    set_node(node);
+    while (cycle < rst_rise_cycle + 3 + CREDIT_START_DELAY + 20) @(posedge clk);
+  endtask
+
+  // STANDARD SET-UP
+  task automatic open_all_channels(int size);
+    for (int c = 0; c < 8; c++) begin
+      open_channel(c, 1, size, (7 * c) % 64);
+      open_channel(c, 2, size, (c * 16 + 3) % 64);
+    end
+  endtask
+
+  // FIGURES
+  function automatic real rate(longint flits, longint cycles);
+    return real'(flits) / real'(cycles);
+  endfunction
+
+  // TESTS
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    longint inj_start, ej_start, window_start;
+    real inj_rate, ej_rate, window_start_ns;
+    int window;
+    watchdog_cycles = 40000;
+    power_up(OWN_NODE);
+    open_all_channels(200000);
+    for (int c = 0; c < 8; c++) begin
+      core[c].read_latency_min  = 2;
+      core[c].read_latency_max  = 14;
+      core[c].cpl_ready_percent = 70;
+    end
+    router.refuse_percent = 3;
+    router.reject_percent = 2;
+    router.mesh_delay_max = 30;
+    gen_post_percent      = 60;
+    gen_local_percent     = 35;
+    gen_max_tags          = 8;
+    gen_len_max           = 2048;
+    gen_remote_per_core   = 4;
+    gen_remote_len_max    = 2048;
+    gen_bad_percent       = 1;
+    window                = 4000;
+    fork
+      run_traffic(1500 + window);
+    join_none
+    wait_cycles(1500);
+    inj_start       = router.inj_flits;
+    ej_start        = router.ej_flits;
+    window_start    = cycle;
+    window_start_ns = $realtime;
+    wait_cycles(window);
+    inj_rate = rate(router.inj_flits - inj_start, cycle - window_start);
+    ej_rate  = rate(router.ej_flits - ej_start, cycle - window_start);
+    $display("FIGURE inject_flits_per_cycle %.4f", inj_rate);
+    $display("FIGURE eject_flits_per_cycle %.4f", ej_rate);
+    $display("FIGURE workload_window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE workload_window_end_ns %0d", longint'($realtime));
+    stop_traffic();
+    if (inj_rate < 1.0) tb_error($sformatf("inject rate %.4f flits per cycle, below one", inj_rate));
+    if (ej_rate < 1.0) tb_error($sformatf("eject rate %.4f flits per cycle, below one", ej_rate));
+    drain(25000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  // TEST: LATENCY
+  task automatic test_latency();
+    watchdog_cycles = 30000;
+    power_up(OWN_NODE);
+    open_channel(0, 1, 60000, 0);
+    open_channel(1, 1, 60000, 7);
+    open_channel(2, 1, 60000, 16);
+    open_channel(3, 1, 60000, 63);
+    reference.latency_tracking = 1;
+    router.mesh_delay_min  = 1;
+    router.mesh_delay_max  = 1;
+    router.reply_delay_min = 1;
+    router.reply_delay_max = 1;
+    router.reorder_window  = 1;
+    router.packet_spacing  = 60;
+    for (int k = 0; k < 40; k++) begin
+      ni_message m;
+      int len;
+      len = k < 32 ? rng.range(1, 64) : rng.range(65, 256);
+      if (k % 8 == 0) len = 64;
+      m = remote_send(remote_node(), rng.range(0, 7), k % 4, 1, rng.range(0, 1), len);
+      for (int w = 0; w < 3000 && !m.notified; w++) @(posedge clk);
+      if (!m.notified) tb_error($sformatf("latency run: %s never notified", m.name()));
+      wait_cycles(20);
+    end
+    $display("FIGURE eject_latency_cycles %0d", reference.latency_max);
+    if (reference.latency_samples < 40)
+      tb_error($sformatf("latency run measured only %0d packets", reference.latency_samples));
+    if (reference.latency_max > 20)
+      tb_error($sformatf("eject latency %0d cycles, above 20", reference.latency_max));
+    drain(5000);
+    reference.final_check();
+  endtask
+
+  // TEST: SINGLE SLICE
+  task automatic test_single_slice();
+    ni_message first, second;
+    longint inj_start, ej_start, window_start;
+    real inj_rate, ej_rate;
+    int s, vc;
+    watchdog_cycles = 40000;
+    if (!$value$plusargs("slice=%d", s)) s = 5;
+    vc = 1;
+    power_up(OWN_NODE);
+    open_channel(s, 1, 250000, 5);
+    core[s].read_latency_min = 14;
+    core[s].read_latency_max = 14;
+    router.mesh_delay_min  = 2;
+    router.mesh_delay_max  = 4;
+    router.reply_delay_min = 2;
+    router.reply_delay_max = 4;
+    router.reorder_window  = 1;
+    for (int k = 0; k < 3; k++) void'(remote_send(remote_node(), k, s, 1, vc, 16384));
+    post_send(s, remote_node(), 3, 9, vc, 16384, first);
+    post_send(s, remote_node(), 4, 9, vc, 16384, second);
+    for (int w = 0; w < 4000 && first.packets_seen < 16; w++) @(posedge clk);
+    if (first.packets_seen < 16) tb_error("single slice: the first message is not flowing");
+    inj_start    = router.inj_flits;
+    ej_start     = router.ej_flits;
+    window_start = cycle;
+    wait_cycles(1000);
+    inj_rate = rate(router.inj_flits - inj_start, cycle - window_start);
+    ej_rate  = rate(router.ej_flits - ej_start, cycle - window_start);
+    $display("FIGURE slice_inject_flits_per_cycle %.4f", inj_rate);
+    $display("FIGURE slice_eject_flits_per_cycle %.4f", ej_rate);
+    if (inj_rate < 1.0) tb_error($sformatf("slice %0d injects %.4f flits per cycle on vc %0d, below one", s, inj_rate, vc));
+    if (ej_rate < 1.0) tb_error($sformatf("slice %0d takes %.4f flits per cycle on vc %0d, below one", s, ej_rate, vc));
+    drain(20000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  // TEST: OUT OF ORDER
+  task automatic test_ooo();
+    ni_message first, second;
+    int order[$];
+    int tag;
+    watchdog_cycles = 30000;
+    power_up(OWN_NODE);
+    open_channel(2, 3, 100000, 9);
+    open_channel(4, 3, 100000, 30);
+
+    // one tag, two messages, packets arriving A0 B1 A1 B0
+    tag = 17;
+    core[6].tag_busy[tag] = 1;
+    first = make_send(6, OWN_NODE, 2, 3, 0, 128, tag);
+    router.hold_on      = 1;
+    router.hold_core    = 2;
+    router.hold_channel = 3;
+    core[6].post_queue.push_back(first);
+    for (int w = 0; w < 3000 && !first.send_completed; w++) @(posedge clk);
+    if (!first.send_completed || core[6].tag_busy[tag]) tb_error("ooo: the first message did not complete its send");
+    core[6].tag_busy[tag] = 1;
+    second = make_send(6, OWN_NODE, 2, 3, 0, 128, tag);
+    core[6].post_queue.push_back(second);
+    for (int w = 0; w < 3000 && !(second.send_completed && router.held.size() == 4); w++) @(posedge clk);
+    if (router.held.size() != 4) tb_error($sformatf("ooo: %0d packets held, expected 4", router.held.size()));
+    else begin
+      for (int k = 0; k < 4; k++) begin
+        ni_message want;
+        int index;
+        want  = k % 2 == 0 ? first : second;
+        index = (k == 1 || k == 2) ? 1 : 0;
+        foreach (router.held[h])
+          if (router.held[h].msg == want && router.held[h].header.pkt_index == index) order.push_back(h);
+      end
+      if (order.size() != 4) tb_error("ooo: held packets are not the two messages' four");
+      else router.release_held(order);
+    end
+    for (int w = 0; w < 3000 && !(first.notified && second.notified); w++) @(posedge clk);
+    if (!first.notified || !second.notified) tb_error("ooo: the two messages sharing a tag were not both notified");
+
+    // interleaved messages on one channel from many senders
+    router.reorder_window = 8;
+    router.mesh_delay_max = 80;
+    gen_len_max           = 512;
+    gen_remote_len_max    = 512;
+    gen_local_percent     = 100;
+    gen_remote_per_core   = 4;
+    gen_recv_cores        = 8'b0001_0100;
+    gen_bad_percent       = 3;
+    run_traffic(3000);
+    drain(20000);
+    reference.final_check();
+  endtask
+
+  // TEST: BACK-PRESSURE
+  task automatic test_backpressure();
+    ni_message burst[$];
+    ni_message sends[2];
+    int pops_before, delivered;
+    watchdog_cycles = 50000;
+    power_up(OWN_NODE);
+    open_all_channels(200000);
+    for (int c = 0; c < 8; c++) begin
+      core[c].read_latency_min   = 10;
+      core[c].read_latency_max   = 40;
+      core[c].read_ready_percent = 70;
+      if (c % 2 == 1) begin
+        core[c].write_ready_percent = 85;
+        core[c].write_stall_max     = 64;
+      end
+      if (c % 4 == 0 || c == 6) core[c].cpl_ready_percent = 20;
+      set_register(c, REG_REQ_TIMEOUT, 400);
+    end
+    router.drop_percent   = 10;
+    router.refuse_percent = 10;
+    router.reject_percent = 5;
+    gen_bad_percent       = 2;
+
+    // A write port held not ready can keep an answer in the eject path for long, so only the spacing
+    // of repeated requests is judged here.
+    reference.answer_timing_check = 0;
+    run_traffic(4000);
+    drain(30000);
+
+    // completion queue overflow at core 3
+    core[3].cpl_hold            = 1;
+    core[3].write_ready_percent = 100;
+    pops_before = core[3].pops;
+    for (int k = 0; k < 80; k++) burst.push_back(remote_send(remote_node(), rng.range(0, 7), 3, 1, rng.range(0, 1), rng.range(1, 64)));
+    for (int w = 0; w < 20000; w++) begin
+      @(posedge clk);
+      delivered = 0;
+      foreach (burst[k]) if (burst[k].packet_arrived.size() != 0 && burst[k].packet_arrived[0]) delivered++;
+      if (delivered == burst.size()) break;
+    end
+    if (delivered != burst.size()) tb_error($sformatf("overflow: only %0d of %0d packets delivered", delivered, burst.size()));
+    wait_cycles(200);
+    expect_register(3, REG_STATUS, 1, "STATUS.overflow after 80 notifications into a held queue");
+    reference.overflow_allowed[3] = 1;
+
+    // send completions wait for space in the full queue instead of being dropped
+    for (int k = 0; k < 2; k++) post_send(3, remote_node(), k, 9, k, 100, sends[k]);
+    for (int w = 0; w < 2000 && !(sends[0].all_sent && sends[1].all_sent); w++) @(posedge clk);
+    wait_cycles(100);
+    core[3].cpl_hold = 0;
+    wait_cycles(400);
+    if (core[3].pops - pops_before != QUEUE_ENTRIES + 2)
+      tb_error($sformatf("core 3 popped %0d completions from a full queue with two sends waiting, not %0d",
+                         core[3].pops - pops_before, QUEUE_ENTRIES + 2));
+    ring_write(3, REG_STATUS, 1);
+    expect_register(3, REG_STATUS, 0, "STATUS.overflow after its clear");
+    drain(5000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  // TEST: CREDIT STARVATION
+  task automatic test_credit_starve();
+    longint vc0_start, vc1_start;
+    watchdog_cycles = 40000;
+    power_up(OWN_NODE);
+    open_all_channels(200000);
+    reference.retry_timing_check  = 0;
+    reference.answer_timing_check = 0;
+    router.credit_delay = 6;
+    fork
+      run_traffic(5000);
+    join_none
+
+    // router input buffer full on one VC, slow on the other
+    router.drain_stop[0]    = 1;
+    router.drain_percent[1] = 10;
+    wait_cycles(500);
+    router.drain_stop[0]    = 0;
+    wait_cycles(300);
+    router.drain_percent[1] = 100;
+    router.drain_stop[1]    = 1;
+    wait_cycles(400);
+    router.drain_stop[1]    = 0;
+
+    // the router sends eject flits rarely, then not at all on VC 1
+    router.idle_percent = 70;
+    wait_cycles(800);
+    router.idle_percent = 0;
+    router.ej_stop[1]   = 1;
+    wait_cycles(300);
+    router.ej_stop[1]   = 0;
+    stop_traffic();
+    drain(30000);
+
+    // a write port held not ready stalls only its own VC
+    gen_recv_cores = '0;
+    for (int k = 0; k < 3; k++) void'(remote_send(remote_node(), k, 4, 1, 0, 4096));
+    for (int k = 0; k < 6; k++) void'(remote_send(remote_node(), k, k % 4, 2, 1, 4096));
+    wait_cycles(100);
+    core[4].throttle_writes(65, 1500);
+    wait_cycles(700);
+    vc0_start = router.ej_flits_vc[0];
+    vc1_start = router.ej_flits_vc[1];
+    wait_cycles(300);
+    if (router.ej_flits_vc[1] - vc1_start < 270 || router.ej_flits_vc[0] - vc0_start > 30)
+      tb_error($sformatf("with core 4 writing one beat in 65 cycles, %0d VC 0 and %0d VC 1 flits were ejected in 300 cycles",
+                         router.ej_flits_vc[0] - vc0_start, router.ej_flits_vc[1] - vc1_start));
+    drain(20000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  // TEST: CHANNEL REPROGRAMMING
+  task automatic test_chan_reprogram();
+    ni_channel ch;
+    ni_message limit_tests[4];
+    int order[$];
+    int unsigned value;
+    longint base;
+    watchdog_cycles = 40000;
+    power_up(OWN_NODE);
+    open_channel(1, 7, 8192, 3);
+    ch   = reference.channel[1][7];
+    base = ch.base;
+    gen_send_cores      = 8'b0000_1101;
+    gen_local_percent   = 100;
+    gen_len_min         = 16;
+    gen_len_max         = 200;
+    gen_recv_cores      = 8'b0000_0010;
+    gen_remote_per_core = 6;
+    gen_remote_len_min  = 16;
+    gen_remote_len_max  = 200;
+    fork
+      run_traffic(6000);
+    join_none
+    wait_cycles(600);
+
+    // shrink the limit under traffic, then write another channel of the slice, then grow it again
+    channel_command(1, 7, CMD_SET_SIZE, ch.wp + 400);
+    wait_cycles(800);
+    open_channel(1, 8, 30000, 11);
+    channels_of[1] = '{7};
+    channel_command(1, 7, CMD_SET_SIZE, 200000);
+    wait_cycles(800);
+
+    // disable with messages open: their packets are held until after the command
+    router.hold_on      = 1;
+    router.hold_core    = 1;
+    router.hold_channel = 7;
+    wait_cycles(300);
+    channel_command(1, 7, CMD_DISABLE, 0);
+    wait_cycles(300);
+    for (int k = router.held.size() - 1; k >= 0; k--) order.push_back(k);
+    router.release_held(order);
+    stop_traffic();
+    drain(20000);
+
+    // read the entry back
+    set_chan_register(1, REG_CHAN_INDEX, 7);
+    ring_write(1, REG_CHAN_CMD, CMD_READ);
+    chan_cache[1][1] = 32'hffffffff;
+    chan_cache[1][2] = 32'hffffffff;
+    chan_cache[1][3] = 32'hffffffff;
+    expect_register(1, REG_CHAN_BASE, 32'(base), "CHAN_BASE after a read command");
+    expect_register(1, REG_CHAN_SIZE, 200000, "CHAN_SIZE after a read command");
+    expect_register(1, REG_CHAN_WP, 32'(ch.wp), "CHAN_WP after a read command");
+    expect_register(1, REG_CHAN_CMD, 0, "enable bit of a disabled channel");
+    if (reference.status_seen[STATUS_OVER_LIMIT] == 0) tb_error("chan_reprogram: no request met the reduced limit");
+    if (reference.status_seen[STATUS_DISABLED] == 0) tb_error("chan_reprogram: no request met the disabled channel");
+
+    // one request at a time against a limit of 1300 bytes with 1000 already written
+    open_channel(5, 40, 1300, 6, 1000);
+    post_send(2, OWN_NODE, 5, 40, 0, 200, limit_tests[0]);
+    drain(3000);
+    post_send(2, OWN_NODE, 5, 40, 1, 101, limit_tests[1]);
+    drain(3000);
+    post_send(2, OWN_NODE, 5, 40, 0, 100, limit_tests[2]);
+    drain(3000);
+    post_send(2, OWN_NODE, 5, 99, 1, 10, limit_tests[3]);
+    drain(3000);
+    foreach (limit_tests[k]) begin
+      int want;
+      want = k == 1 ? STATUS_OVER_LIMIT : k == 3 ? STATUS_DISABLED : STATUS_OK;
+      if (!limit_tests[k].notified || limit_tests[k].expect_status != want)
+        tb_error($sformatf("%s was notified %0d with status %0d, expected status %0d", limit_tests[k].name(),
+                           limit_tests[k].notified, limit_tests[k].expect_status, want));
+    end
+    set_chan_register(5, REG_CHAN_INDEX, 40);
+    ring_write(5, REG_CHAN_CMD, CMD_READ);
+    chan_cache[5][3] = 32'hffffffff;
+    expect_register(5, REG_CHAN_WP, 1300, "CHAN_WP after filling the channel");
+    reference.final_check();
+  endtask
+
+  // TEST: REGISTER RING
+  task automatic test_ring();
+    int unsigned value;
+    int status, first, second;
+    bit got;
+    int masks[13];
+    int resets[13];
+    watchdog_cycles = 40000;
+    power_up(OWN_NODE);
+    masks  = '{32'h7f, 32'hffff, 32'hfff, 32'hfff, 32'hfff, 32'h1, 32'hffff, 32'hffffffff, 32'hff, 32'hfffffff,
+               32'h3ffff, 32'h3ffff, 32'h1};
+    resets = '{1, 0, 1024, 512, 16, 0, 0, 0, 0, 0, 0, 0, 0};
+
+    // reset values
+    foreach (resets[a]) begin
+      expect_register(0, a, resets[a], "slice register reset value");
+      expect_register(7, a, resets[a], "slice register reset value");
+    end
+    expect_register(TOP_TARGET, REG_NODE_ID, OWN_NODE, "NODE_ID");
+    expect_register(TOP_TARGET, REG_EJ_DROP_COUNT, 0, "EJ_DROP_COUNT reset value");
+    expect_register(TOP_TARGET, REG_INJ_FLIT_COUNT, 0, "INJ_FLIT_COUNT reset value");
+
+    // field widths of the read-write registers
+    foreach (resets[a]) begin
+      if (!(a inside {REG_IRQ_COUNT, REG_IRQ_TIMER, REG_MSG_TIMEOUT, REG_REQ_TIMEOUT, REG_RETRY_DELAY,
+                      REG_CHAN_INDEX, REG_CHAN_BASE, REG_CHAN_SIZE, REG_CHAN_WP})) continue;
+      ring_write(3, a, 32'hffffffff);
+      expect_register(3, a, masks[a], "read-write field width");
+      ring_write(3, a, 32'h5a5a5a5a);
+      expect_register(3, a, 32'h5a5a5a5a & masks[a], "read-write pattern");
+      ring_write(3, a, resets[a]);
+    end
+    ring_write(TOP_TARGET, REG_NODE_ID, 32'hffffffff);
+    expect_register(TOP_TARGET, REG_NODE_ID, 32'h3f, "NODE_ID width");
+    set_node(OWN_NODE);
+
+    // read-only, clear on write and write-one-to-clear
+    ring_write(2, REG_PKT_COUNT, 32'h12345678);
+    expect_register(2, REG_PKT_COUNT, 0, "PKT_COUNT ignores writes");
+    ring_write(2, REG_ERR_COUNT, 32'h1234);
+    expect_register(2, REG_ERR_COUNT, 0, "ERR_COUNT after a write");
+    ring_write(2, REG_STATUS, 32'hffffffff);
+    expect_register(2, REG_STATUS, 0, "STATUS after writing ones");
+    ring_write(TOP_TARGET, REG_INJ_FLIT_COUNT, 32'h55);
+    expect_register(TOP_TARGET, REG_INJ_FLIT_COUNT, 0, "INJ_FLIT_COUNT ignores writes");
+
+    // addresses with no register
+    for (int k = 0; k < 4; k++) begin
+      int a;
+      a = k == 0 ? 'h0d : k == 1 ? 'h0f : k == 2 ? 'h40 : 'hff;
+      ring_write(2, a, 32'hffffffff);
+      expect_register(2, a, 0, "unused slice address");
+    end
+    ring_write(TOP_TARGET, 'h03, 32'hffffffff);
+    expect_register(TOP_TARGET, 'h03, 0, "unused top address");
+    expect_register(TOP_TARGET, 'h7f, 0, "unused top address");
+
+    // decode errors
+    for (int t = 9; t < 16; t++) begin
+      ring_access(t % 2, t, 0, 32'h77, status, value);
+      if (status != RING_DECODE) tb_error($sformatf("target %0d answered with status %0d, not a decode error", t, status));
+    end
+
+    // busy: a request reaching the node with a transfer open
+    first  = ring.issue(0, 4, REG_RETRY_DELAY, 0, 0);
+    second = ring.issue(0, 5, REG_IRQ_COUNT, 0, 0);
+    ring_wait(first, 400, got);
+    ring_wait(second, 400, got);
+    if (!ring.done[first] || ring.status[first] != RING_OK || ring.rdata[first] != 16)
+      tb_error("ring access with a second one behind it did not complete");
+    if (!ring.done[second] || ring.status[second] != RING_BUSY)
+      tb_error("a request behind an open transfer was not answered busy");
+    else if (ring.done_cycle[second] > ring.sent_cycle[second] + 4)
+      tb_error($sformatf("busy answer %0d ring cycles after the request", ring.done_cycle[second] - ring.sent_cycle[second]));
+
+    // forwarding, with an access answered in a gap of the stream
+    first = ring.issue(0, 6, REG_MSG_TIMEOUT, 0, 0);
+    for (int k = 0; k < 30; k++) begin
+      if (k % 3 == 2) ring.pass_through(make_ring_word(0, 1, k % 2, k % 4, k % 9, k, 32'hc0de0000 + k));
+      else ring.pass_through(make_ring_word(1 + k, 0, k % 2, 0, k % 9, 2 * k, 32'hf00d0000 + k));
+    end
+    ring_wait(first, 400, got);
+    if (!got || ring.status[first] != RING_OK || ring.rdata[first] != 1024)
+      tb_error("ring access among forwarded words failed");
+    for (int k = 0; k < 10; k++) ring.pass_through(make_ring_word(63 - k, 0, 1, 0, 2, k, k));
+    wait_ring_cycles(20);
+    if (ring.forwarded < 40) tb_error($sformatf("only %0d of 40 words forwarded", ring.forwarded));
+
+    // channel read command copies the entry into the registers
+    open_channel(5, 77, 3000, 21);
+    set_chan_register(5, REG_CHAN_BASE, 0);
+    set_chan_register(5, REG_CHAN_SIZE, 0);
+    ring_write(5, REG_CHAN_CMD, CMD_READ);
+    chan_cache[5][1] = 32'hffffffff;
+    chan_cache[5][2] = 32'hffffffff;
+    expect_register(5, REG_CHAN_BASE, 32'(reference.channel[5][77].base), "CHAN_BASE after a read command");
+    expect_register(5, REG_CHAN_SIZE, 3000, "CHAN_SIZE after a read command");
+    expect_register(5, REG_CHAN_CMD, 1, "enable bit of an enabled channel");
+    set_chan_register(5, REG_CHAN_INDEX, 200);
+    ring_write(5, REG_CHAN_CMD, CMD_READ);
+    expect_register(5, REG_CHAN_CMD, 0, "enable bit of a channel never enabled");
+
+    // a little traffic, then the counters
+    open_channel(2, 1, 20000, 0);
+    for (int k = 0; k < 3; k++) begin
+      ni_message m;
+      post_send(k, OWN_NODE, 2, 1, k % 2, 100 + 50 * k, m);
+      void'(remote_send(remote_node(), k, 2, 1, k % 2, 90));
+    end
+    drain(8000);
+    check_flit_counter();
+    expect_register(TOP_TARGET, REG_EJ_DROP_COUNT, 0, "EJ_DROP_COUNT with no stray flits");
+    ring_read(2, REG_PKT_COUNT, value);
+    if (value[31:16] == 0) tb_error("PKT_COUNT of slice 2 counts no received packet");
+    ring_read(1, REG_PKT_COUNT, value);
+    if (value[15:0] == 0) tb_error("PKT_COUNT of slice 1 counts no sent packet");
+    reference.final_check();
+  endtask
+
+  // TEST: INTERRUPTS
+  int irq_count_setting = 1;
+  int irq_timer_setting = 0;
+  int irq_remote_seen   = 0;
+
+  // Completions that can be in core 0's queue: every post and received message gives at most one.
+  function automatic int irq_possible();
+    return core[0].posts + irq_remote_seen - core[0].pops;
+  endfunction
+
+  task automatic irq_monitor();
+    forever begin
+      @(negedge clk);
+      if (irq_timer_setting == 0 && irq_count_setting != 0 && core_irq[0] && irq_possible() < irq_count_setting)
+        tb_error($sformatf("irq high with at most %0d completions queued, IRQ_COUNT %0d", irq_possible(),
+                           irq_count_setting));
+    end
+  endtask
+
+  task automatic irq_post(output ni_message m);
+    post_send(0, remote_node(), 1, 4, 0, 64, m);
+    for (int w = 0; w < 2000 && !m.all_sent; w++) @(posedge clk);
+    if (!m.all_sent) tb_error("irq: a message was not sent");
+    wait_cycles(40);
+  endtask
+
+  task automatic irq_pop(int n);
+    core[0].pop_budget = n;
+    core[0].cpl_hold   = 0;
+    for (int w = 0; w < 500 && core[0].pop_budget != 0; w++) @(posedge clk);
+    core[0].cpl_hold = 1;
+    if (core[0].pop_budget != 0) tb_error("irq: completions to pop were missing");
+  endtask
+
+  task automatic irq_expect(bit level, string what);
+    if (core_irq[0] !== level) tb_error($sformatf("irq is %0d %s", core_irq[0], what));
+  endtask
+
+  // irq stays low until four cycles before IRQ_TIMER has run out and is high by six cycles after.
+  task automatic irq_timer_window(longint start, int timer);
+    while (cycle < start + timer - 4) begin
+      if (core_irq[0]) begin
+        tb_error($sformatf("irq high %0d cycles after the timer started, IRQ_TIMER %0d", cycle - start, timer));
+        break;
+      end
+      @(posedge clk);
+    end
+    while (cycle < start + timer + 6 && !core_irq[0]) @(posedge clk);
+    if (!core_irq[0]) tb_error($sformatf("irq still low %0d cycles after the timer started, IRQ_TIMER %0d", cycle - start, timer));
+  endtask
+
+  task automatic irq_falls(string what);
+    for (int w = 0; w < 8 && core_irq[0]; w++) @(posedge clk);
+    if (core_irq[0]) tb_error($sformatf("irq did not fall %s", what));
+  endtask
+
+  task automatic test_irq();
+    ni_message m;
+    longint start;
+    watchdog_cycles = 30000;
+    power_up(OWN_NODE);
+    open_channel(0, 1, 20000, 0);
+    core[0].cpl_hold = 1;
+    router.reply_delay_max = 4;
+    fork
+      irq_monitor();
+    join_none
+
+    // count trigger at its reset value of one
+    irq_expect(0, "with an empty queue");
+    irq_post(m);
+    irq_expect(1, "with one completion queued and IRQ_COUNT 1");
+    irq_pop(1);
+    irq_falls("after the only completion was popped");
+
+    // count trigger of three, the third a receive notification
+    set_register(0, REG_IRQ_COUNT, 3);
+    irq_count_setting = 3;
+    irq_post(m);
+    irq_post(m);
+    irq_expect(0, "with two completions queued and IRQ_COUNT 3");
+    m = remote_send(remote_node(), 2, 0, 1, 1, 40);
+    for (int w = 0; w < 2000 && !(m.packet_arrived.size() != 0); w++) @(posedge clk);
+    irq_remote_seen = 1;
+    wait_cycles(40);
+    irq_expect(1, "with three completions queued and IRQ_COUNT 3");
+    irq_pop(1);
+    irq_falls("when the queue fell below IRQ_COUNT");
+    wait_cycles(50);
+    irq_expect(0, "with two completions queued and IRQ_COUNT 3");
+    irq_pop(2);
+
+    // timer trigger alone
+    irq_count_setting = 0;
+    irq_timer_setting = 150;
+    set_register(0, REG_IRQ_COUNT, 0);
+    set_register(0, REG_IRQ_TIMER, 150);
+    post_send(0, remote_node(), 1, 4, 0, 64, m);
+    while (!core_dsc_cpl_valid[0]) @(posedge clk);
+    irq_timer_window(cycle, 150);
+    irq_post(m);
+    start = cycle;
+    irq_pop(1);
+    irq_falls("after a pop restarted the timer");
+    irq_timer_window(start, 150);
+    irq_pop(1);
+    irq_falls("after the queue became empty");
+    wait_cycles(300);
+    irq_expect(0, "with an empty queue and the timer stopped");
+
+    // both triggers
+    irq_count_setting = 2;
+    irq_timer_setting = 300;
+    set_register(0, REG_IRQ_COUNT, 2);
+    set_register(0, REG_IRQ_TIMER, 300);
+    post_send(0, remote_node(), 1, 4, 1, 64, m);
+    while (!core_dsc_cpl_valid[0]) @(posedge clk);
+    start = cycle;
+    wait_cycles(100);
+    irq_expect(0, "with one completion, IRQ_COUNT 2 and the timer running");
+    irq_post(m);
+    irq_expect(1, "with two completions and IRQ_COUNT 2");
+    irq_pop(2);
+    irq_falls("after both completions were popped");
+    core[0].cpl_hold = 0;
+    drain(5000);
+    reference.final_check();
+  endtask
+
+  // TEST: MESH RESET
+  task automatic ring_transfer_length(output int length);
+    int id;
+    bit got;
+    id = ring.issue(0, TOP_TARGET, REG_NODE_ID, 0, 0);
+    ring_wait(id, 400, got);
+    length = got ? int'(ring.done_cycle[id] - ring.sent_cycle[id]) : 20;
+  endtask
+
+  task automatic test_reset_mesh();
+    ni_message m;
+    longint post_seen;
+    int length, id, reads;
+    bit got;
+    watchdog_cycles = 60000;
+    power_up(OWN_NODE);
+    open_all_channels(200000);
+    for (int c = 0; c < 8; c++) begin
+      core[c].read_latency_min = 30;
+      core[c].read_latency_max = 40;
+    end
+    fork
+      run_traffic(20000);
+    join_none
+    wait_cycles(800);
+
+    // full FIFOs and reads outstanding, then rst_n alone at its minimum length
+    router.drain_stop[1] = 1;
+    core[2].stall_writes(60);
+    // VC 1 is held by the router for 300 of every 600 cycles, since a longer hold also stops admissions
+    // on VC 0.
+    for (int w = 0; w < 3000; w++) begin
+      @(negedge clk);
+      router.drain_stop[1] = (w % 600) < 300;
+      #(period_ns * 0.05);
+      reads = 0;
+      for (int c = 0; c < 8; c++) reads += core[c].outstanding;
+      if (router.eject_mid_packet() && router.inject_mid_packet() && reads > 0 && w > 40) break;
+    end
+    gen_stop = 1;
+    if (!router.eject_mid_packet() || !router.inject_mid_packet() || reads == 0)
+      tb_error("reset_mesh: no cut packet or no read outstanding at the reset");
+
+    // asserted within this half cycle, so the packets seen open are the ones cut
+    #(period_ns * real'(rng.range(1, 40)) / 100.0);
+    router_offset = rng.range(-16, 16);
+    mesh_reset_assert(0);
+    #(mesh_reset_ns());
+    mesh_reset_release();
+    router.drain_stop[1] = 0;
+
+    // a descriptor waiting from the first cycle after the reset
+    m = try_post(1, remote_node(), 2, 5, 0, 100, 0);
+    while (core[1].posts == 0 && cycle < rst_rise_cycle + 40) @(posedge clk);
+    post_seen = cycle;
+    if (core[1].posts == 0) tb_error("descriptor not taken after the reset");
+    for (int w = 0; w < 3000 && !m.send_completed; w++) @(posedge clk);
+    if (!m.send_completed) tb_error("first message after the reset did not complete");
+    wait_ring_cycles(2);
+    expect_register(TOP_TARGET, REG_EJ_DROP_COUNT, router.stale_sent, "flits discarded before a head after the reset");
+    if (router.stale_sent == 0) tb_error("reset_mesh: no eject flit followed the reset without a head");
+    if (router.cut_packets == 0) tb_error("reset_mesh: no injected packet was cut by the reset");
+    set_node(OWN_NODE);
+    open_all_channels(200000);
+    for (int c = 0; c < 8; c++) begin
+      core[c].read_latency_min = 2;
+      core[c].read_latency_max = 14;
+    end
+    run_traffic(1500);
+    drain(20000);
+    check_flit_counter();
+
+    // router credit start-up offsets
+    for (int k = 0; k < 3; k++) begin
+      pulse_mesh_reset(k == 0 ? -16 : k == 1 ? 0 : 16);
+      wait_cycles(50);
+      set_node(OWN_NODE);
+      open_channel(3, 1, 20000, 5);
+      post_send(0, OWN_NODE, 3, 1, k % 2, 300, m);
+      post_send(5, remote_node(), 1, 1, 1 - k % 2, 200, m);
+      void'(remote_send(remote_node(), 1, 3, 1, k % 2, 200));
+      drain(4000);
+    end
+
+    // rst_n asserted in each cycle of a ring transfer
+    ring_transfer_length(length);
+    for (int k = 0; k <= length + 1; k++) begin
+      set_node(OWN_NODE);
+      id = ring.issue(0, TOP_TARGET, REG_NODE_ID, 0, 0);
+      while (ring.sent_cycle[id] < 0) @(negedge ring_clk);
+      wait_ring_cycles(k);
+      #(RING_PERIOD_NS * real'(rng.range(5, 95)) / 100.0);
+      pulse_mesh_reset(rng.range(-16, 16));
+      ring_wait(id, 400, got);
+      if (!got) tb_error($sformatf("ring read open at a mesh reset %0d cycles in got no response", k));
+      else if (!(ring.status[id] == RING_ABORT || (ring.status[id] == RING_OK && ring.rdata[id] == OWN_NODE)))
+        tb_error($sformatf("ring read open at a mesh reset %0d cycles in: status %0d data %0d", k, ring.status[id],
+                           ring.rdata[id]));
+      wait_cycles(40);
+    end
+
+    // ring accesses issued as rst_n rises
+    router_offset = 0;
+    #(period_ns * 0.37);
+    mesh_reset_assert(0);
+    #(mesh_reset_ns());
+    mesh_reset_release();
+    id = ring.issue(0, 0, REG_IRQ_COUNT, 0, 0);
+    ring_wait(id, 400, got);
+    if (!got || !(ring.status[id] == RING_ABORT || (ring.status[id] == RING_OK && ring.rdata[id] == 1)))
+      tb_error("ring read issued as rst_n rose did not end with status 2 or the reset value");
+    expect_register(0, REG_IRQ_COUNT, 1, "IRQ_COUNT after the mesh reset");
+    set_node(OWN_NODE);
+    open_channel(4, 1, 20000, 0);
+    post_send(7, OWN_NODE, 4, 1, 0, 150, m);
+    drain(4000);
+    reference.final_check();
+  endtask
+
+  // TEST: RING RESET
+  task automatic test_reset_ring();
+    int length, id;
+    int unsigned value, old_value;
+    bit got;
+    watchdog_cycles = 60000;
+    power_up(OWN_NODE);
+    open_all_channels(200000);
+    set_register(4, REG_IRQ_TIMER, 77);
+    fork
+      run_traffic(3000);
+    join_none
+    wait_cycles(500);
+
+    // ring reset alone in mid-traffic, with an access open
+    id = ring.issue(0, 6, REG_RETRY_DELAY, 0, 0);
+    wait_ring_cycles(2);
+    pulse_ring_reset();
+    wait_ring_ready();
+    expect_register(TOP_TARGET, REG_NODE_ID, OWN_NODE, "NODE_ID through a ring reset");
+    expect_register(4, REG_IRQ_TIMER, 77, "IRQ_TIMER through a ring reset");
+
+    // ring reset in each cycle of a ring transfer
+    ring_transfer_length(length);
+    old_value = 77;
+    for (int k = 0; k <= length + 1; k++) begin
+      id = ring.issue(1, 4, REG_IRQ_TIMER, 200 + k, 0);
+      while (ring.sent_cycle[id] < 0) @(negedge ring_clk);
+      wait_ring_cycles(k);
+      #(RING_PERIOD_NS * real'(rng.range(5, 95)) / 100.0);
+      pulse_ring_reset();
+      wait_ring_ready();
+      ring_read(4, REG_IRQ_TIMER, value);
+      if (value != old_value && value != 200 + k)
+        tb_error($sformatf("IRQ_TIMER %0d after a ring reset %0d cycles into its write, expected %0d or %0d", value, k,
+                           old_value, 200 + k));
+      wait_cycles(60);
+      ring_read(4, REG_IRQ_TIMER, value);
+      if (value != old_value && value != 200 + k)
+        tb_error($sformatf("IRQ_TIMER %0d later, expected %0d or %0d", value, old_value, 200 + k));
+      old_value = value;
+    end
+    stop_traffic();
+    drain(20000);
+    check_flit_counter();
+
+    // both resets together from a running state
+    fork
+      run_traffic(2000);
+    join_none
+    wait_cycles(rng.range(300, 700));
+    stop_traffic();
+    pulse_both_resets(rng.range(-16, 16));
+    wait_ring_ready();
+    expect_register(2, REG_IRQ_COUNT, 1, "IRQ_COUNT after both resets");
+    expect_register(TOP_TARGET, REG_NODE_ID, 0, "NODE_ID after both resets");
+    set_node(OWN_NODE);
+    open_all_channels(200000);
+    run_traffic(1500);
+    drain(20000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  // TEST: ADMISSION
+  task automatic test_admission();
+    ni_message m, cut, headcut, tail_message, fake;
+    ni_message crowd[$];
+    int pairs;
+    longint opened;
+    watchdog_cycles = 60000;
+    power_up(OWN_NODE);
+    open_channel(6, 10, 200000, 13);
+    router.remote_timeout     = 800;
+    router.retry_min          = 20;
+    router.retry_max          = 80;
+    router.later_packet_delay = 300;
+    router.reorder_window     = 8;
+
+    // 49 remote senders and three of the block's own cores ask at once
+    pairs = 0;
+    for (int node = 1; node < 63 && pairs < 49; node++) begin
+      if (node == OWN_NODE) continue;
+      for (int c = 0; c < 8 && pairs < 49; c++) begin
+        crowd.push_back(remote_send(node, c, 6, 10, 0, rng.range(65, 128)));
+        pairs++;
+      end
+    end
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < 2; k++) void'(try_post(c, OWN_NODE, 6, 10, 0, 100, 0));
+    drain(30000);
+    if (reference.refusals == 0) tb_error("admission: no request was refused");
+    router.later_packet_delay = 0;
+
+    // entry timeout with a packet missing
+    set_register(6, REG_MSG_TIMEOUT, 3);
+    ring_write(6, REG_ERR_COUNT, 0);
+    m = reference.new_message();
+    m.src_node        = remote_node();
+    m.src_core        = 3;
+    m.dst_node        = OWN_NODE;
+    m.dst_core        = 6;
+    m.channel         = 10;
+    m.vc              = 0;
+    m.len             = 128;
+    m.withheld_packet = 1;
+    router.send_remote(m);
+    for (int w = 0; w < 4000 && !m.notified; w++) @(posedge clk);
+    if (!m.notified) tb_error("admission: the message missing a packet was never closed");
+    else if (m.notify_cycle - m.grant_cycle < 2 * 64 || m.notify_cycle - m.grant_cycle > 3 * 64 + 200)
+      tb_error($sformatf("entry closed %0d cycles after its grant with MSG_TIMEOUT 3", m.notify_cycle - m.grant_cycle));
+    router.release_withheld(m);
+    wait_cycles(150);
+    expect_register(6, REG_ERR_COUNT, 1, "ERR_COUNT after a packet of a closed entry");
+    set_register(6, REG_MSG_TIMEOUT, 1024);
+
+    // a packet ended by an err tail, and one cut short by the next head
+    cut = reference.new_message();
+    cut.src_node   = remote_node();
+    cut.src_core   = 1;
+    cut.dst_node   = OWN_NODE;
+    cut.dst_core   = 6;
+    cut.channel    = 10;
+    cut.vc         = 1;
+    cut.len        = 128;
+    cut.cut_packet = 1;
+    router.send_remote(cut);
+    headcut = reference.new_message();
+    headcut.src_node       = remote_node();
+    headcut.src_core       = 2;
+    headcut.dst_node       = OWN_NODE;
+    headcut.dst_core       = 6;
+    headcut.channel        = 10;
+    headcut.vc             = 0;
+    headcut.len            = 128;
+    headcut.headcut_packet = 0;
+    router.send_remote(headcut);
+    for (int w = 0; w < 3000 && !(headcut.data_queued && router.queued_packets() == 0); w++) @(posedge clk);
+    tail_message = remote_send(remote_node(), 4, 6, 10, 0, 30);
+    drain(6000);
+
+    // a message whose header names another node is taken by dst_core all the same
+    m = reference.new_message();
+    m.src_node  = remote_node();
+    m.src_core  = 6;
+    m.dst_node  = (OWN_NODE + 1) % 64;
+    m.dst_core  = 6;
+    m.channel   = 10;
+    m.vc        = 1;
+    m.len       = 150;
+    m.misrouted = 1;
+    router.send_remote(m);
+    drain(3000);
+    if (!m.notified) tb_error("admission: a message naming another node was not delivered");
+
+    // packets and headers that are discarded and counted
+    ring_write(6, REG_ERR_COUNT, 0);
+    fake = reference.new_message();
+    fake.src_node = remote_node();
+    fake.src_core = 5;
+    fake.dst_node = OWN_NODE;
+    fake.dst_core = 6;
+    fake.channel  = 10;
+    fake.vc       = 1;
+    fake.len      = 64;
+    fake.seq      = 4321;
+    begin
+      ni_packet p;
+      ni_header_t h;
+      p     = router.data_packet(fake, 0);
+      p.due = cycle + 1;
+      router.in_flight.push_back(p);
+      h      = fake.header(KIND_REQUEST, 0);
+      h.kind = 7;
+      void'(router.control_packet(h, null, 0, 1));
+    end
+    wait_cycles(200);
+    expect_register(6, REG_ERR_COUNT, 2, "ERR_COUNT after a packet with no entry and a header of unknown kind");
+    drain(3000);
+    reference.final_check();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "single_slice":   test_single_slice();
+      "ooo":            test_ooo();
+      "backpressure":   test_backpressure();
+      "credit_starve":  test_credit_starve();
+      "chan_reprogram": test_chan_reprogram();
+      "ring":           test_ring();
+      "irq":            test_irq();
+      "reset_mesh":     test_reset_mesh();
+      "reset_ring":     test_reset_ring();
+      "admission":      test_admission();
+      default:          tb_error($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose   = $test$plusargs("verbose");
+    rng       = new(seed);
+    reference = new();
+    router    = new(reference, seed);
+    ring      = new();
+    for (int c = 0; c < 8; c++) begin
+      core[c]        = new(c, reference, seed);
+      write_space[c] = 28'h8000000 + 28'h0800000 * c;
+    end
+    models_ready = 1;
+    run_test();
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+# FULL RATE AT THE ENDS OF THE FLIT_DEPTH RANGE
+# Sign-off builds the bench at the package's FLIT_DEPTH only, so this target rebuilds it at 5 and 8 and
+# runs the single-slice test, which fails below one flit per cycle in either direction.
+
+TB_DEPTHS    ?= 5 8
+TB_BUILD     ?= build/tb
+TB_THREADS   ?= 2
+TB_RTL_FILES ?= rtl/ni_pkg.sv rtl/ni_rx_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/macros/*.sv)
+TB_FILES     := tb/ni_tb_pkg.sv tb/ni_ref_model.sv tb/ni_core_model.sv tb/ni_router_model.sv \
+                tb/ni_ring_master.sv tb/ni_tb.sv
+TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                --x-initial unique --x-assign unique -j $(TB_THREADS) -CFLAGS -O1 --top-module ni_tb -o bench
+
+.PHONY: tb_flit_depth
+.PRECIOUS: $(TB_BUILD)/depth%/obj/bench
+tb_flit_depth: $(foreach depth,$(TB_DEPTHS),$(TB_BUILD)/depth$(depth)/rate.txt)
+	@cat $^
+
+$(TB_BUILD)/depth%/obj/bench: $(TB_RTL_FILES) $(TB_FILES) sim/cells/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(TB_BUILD)/depth$*
+	$(TB_VERILATOR) +define+NI_FLIT_DEPTH=$* --Mdir $(TB_BUILD)/depth$*/obj $(TB_RTL_FILES) sim/cells/ICGx1_ASAP7_75t_R.sv \
+	  $(TB_FILES) > $(TB_BUILD)/depth$*/build.log 2>&1 || (tail -20 $(TB_BUILD)/depth$*/build.log; exit 1)
+
+$(TB_BUILD)/depth%/rate.txt: $(TB_BUILD)/depth%/obj/bench
+	$< +verilator+seed+1 +test=single_slice +period_ns=0.8889 > $(TB_BUILD)/depth$*/run.log 2>&1; \
+	awk -v depth=$* ' \
+	  /^FIGURE slice_(inject|eject)_flits_per_cycle/ { figures++; text = text sprintf("FLIT_DEPTH %s %s %s\n", depth, $$2, $$3); \
+	                                                  if ($$3 + 0 < 1.0) low = 1 } \
+	  /^BENCH PASS/ { pass = 1 } \
+	  /^BENCH FAIL/ { pass = 0 } \
+	  END { printf "%s", text; if (figures != 2 || low || !pass) { print "FLIT_DEPTH " depth ": below one flit per cycle or the run failed, see run.log"; exit 1 } }' \
+	  $(TB_BUILD)/depth$*/run.log > $@.part && mv $@.part $@ || (cat $@.part; rm -f $@.part; exit 1)
