@@ -310,7 +310,8 @@ Header format
 
 A message of ``L`` bytes has ``ceil(L/64)`` packets. Packet ``i`` carries bytes ``64i`` to
 ``min(64i+63, L-1)``. Control packets carry ``kind``, both addresses, ``channel``, ``seq`` and
-``len_m1``, and in a reject the ``status``. For a grant, refuse or reject, the ``dst`` fields
+``len_m1``, and in a reject the ``status``. Their ``pkt_index`` and ``pkt_bytes`` are zero. An
+answer carries this node's ``NODE_ID`` as ``src_node``. For a grant, refuse or reject, the ``dst`` fields
 name the requesting sender and the ``src`` fields the receiver.
 
 A message is identified at the receiver by (``src_node``, ``src_core``, ``seq``). The sender's
@@ -464,17 +465,18 @@ room for.
    longest time from a request to its answer, so that a request is repeated only when it was
    dropped. A sender discards an answer for a sequence number that it is not waiting on.
 2. **Data.** After the grant, the sender sends the message's packets in index order, on the
-   message's VC. The receiver finds the entry by (source, ``seq``), writes each packet's 64
-   bytes to ``entry base + 64 x pkt_index``, and decrements the entry's count of missing
+   message's VC. The receiver finds the entry by (source, ``seq``), writes the packet's
+   ``pkt_bytes`` bytes to ``entry base + 64 x pkt_index`` with strobes on those bytes only, and decrements the entry's count of missing
    packets when the packet's last write beat has been accepted at the core memory port.
    When the count reaches zero it posts the receive notification and frees the entry.
 
 A request travels on the message's VC, and its answer on the request's VC. A slice keeps
 at most 4 requests open and sends the data of granted messages in descriptor order. The
 sender may read a message from core memory before its grant; if the request is rejected,
-the data read is discarded. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles
-after it entered the inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon
-after as the inject FIFO allows. Send completions are posted in descriptor order.
+the data read is discarded. The request timer counts from when the request enters the inject FIFO and stops at any
+answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles after it entered the
+inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon after as the inject
+FIFO allows. Send completions are posted in descriptor order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
 inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
@@ -488,9 +490,11 @@ and slots are freed by writes to core memory alone.
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
-Each slice numbers its messages with a 16-bit counter and starts at most one message every
-6 cycles, so a number is used for at least 6 cycles even when its message is rejected. A mesh reset alone does not clear
-it, so a number is not reused after a mesh reset while packets of the old message may still
+Each slice numbers its messages with a 16-bit counter in posting order and starts at most
+one message every 6 cycles, so a number is used for at least 6 cycles even when its
+message is rejected. The first message posted after both resets gets 0, and a descriptor
+that completes with status 5 takes no number. A mesh reset alone does not clear the
+counter, so a number is not reused after a mesh reset while packets of the old message may still
 be in the mesh or in a receiver's table. The counter is cleared only when both resets are
 asserted together, which the chip does at power-up. A number comes round again after 65,536
 messages, at least 393,216 cycles (350 us). The receiver's entry timeout (``MSG_TIMEOUT``, at
@@ -522,7 +526,7 @@ VCs, and a reply queue of 4 flits.
 * The receive notification of a message is posted only after every byte of the message has
   been accepted at the core memory write port, so a core that pops the notification and then
   reads its buffer sees the data.
-* A notification that finds the completion queue full is dropped and sets ``STATUS.overflow``.
+* The completion queue holds 64 entries. A notification that finds it full is dropped and sets ``STATUS.overflow``.
   A send completion waits for space instead.
 
 Interrupt
@@ -558,6 +562,11 @@ Ordering and shared resources
    * - packets of all eight slices on one inject VC
      - round-robin by packet among slices whose FIFO front is a head flit; VCs alternate by
        flit among those that hold a router credit
+   * - a reject packet and the reject notification at the receiver
+     - order is free
+   * - messages of one slice on the two VCs
+     - sent in descriptor order, so a message waiting for credits of its VC holds back later
+       messages of both VCs; the reply queue is shared by both VCs likewise
    * - a write port held not ready
      - its slice keeps taking packets into free reassembly slots; once the slots are full it
        stops taking eject flits, and the top stops steering to it once its credits run out.

@@ -1,0 +1,143 @@
+FLOW_DIR     := flow
+FLOW_BUILD   := build/flow
+FLOW_THREADS := 4
+OPENROAD     := openroad -exit -no_init -threads $(FLOW_THREADS)
+
+KIT_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
+
+# SLICE SETTINGS
+SLICE_OUT          := $(FLOW_BUILD)/ni_slice
+SLICE_DESIGN_JSON  ?= designs/ni_slice.json
+SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
+SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+  DESIGN_JSON=$(SLICE_DESIGN_JSON) BLACKBOXES="" CLOCK_PERIOD_PS=888.9 \
+  MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
+  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 SEND_QUEUE_MATCH="u_send.*" \
+  TOP_LAYER=M6 PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
+  REPAIR_TIMING=1 SCAN_CHAINS="clk 2 0"
+
+# TOP SETTINGS
+TOP_OUT         := $(FLOW_BUILD)/ni_top
+TOP_DESIGN_JSON ?= designs/ni_top.json
+TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc
+TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
+  DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
+  MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_OUT)/views SDC_FILES="$(TOP_SDC)" \
+  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven -bin_grid_count 128" REPAIR_TIMING=1 \
+  SCAN_CHAINS="clk 2 16 ring_clk 1 18"
+
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SLICE_MACRO_LEFS := $(foreach macro,$(KIT_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Each stage runs one tool session, logs into logs/ and leaves one database.
+define run_stage
+	@mkdir -p $(1)/logs
+	@echo "$(2): $(4)"
+	@start=$$(date +%s); \
+	env $(3) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -40 $(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/times.txt
+endef
+
+# SLICE STAGES
+$(SLICE_OUT)/synth.v: $(SLICE_DESIGN_JSON) $(wildcard rtl/*.sv) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/abc.script
+	$(call run_stage,$(SLICE_OUT),synth,$(SLICE_ENV),yosys -c $(FLOW_DIR)/scripts/synth.tcl)
+
+$(SLICE_OUT)/floorplan.odb: $(SLICE_OUT)/synth.v $(FLOW_DIR)/ni_slice/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/util.tcl $(SLICE_SDC)
+	$(call run_stage,$(SLICE_OUT),floorplan,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/ni_slice/floorplan.tcl)
+
+$(SLICE_OUT)/pdn.odb: $(SLICE_OUT)/floorplan.odb $(FLOW_DIR)/ni_slice/pdn.tcl
+	$(call run_stage,$(SLICE_OUT),pdn,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/ni_slice/pdn.tcl)
+
+$(SLICE_OUT)/scan.odb: $(SLICE_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan_swap.tcl
+	$(call run_stage,$(SLICE_OUT),scan,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/scan_swap.tcl)
+
+$(SLICE_OUT)/global.odb: $(SLICE_OUT)/scan.odb $(FLOW_DIR)/scripts/global_place.tcl
+	$(call run_stage,$(SLICE_OUT),global,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl)
+
+$(SLICE_OUT)/placed.odb: $(SLICE_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
+	$(call run_stage,$(SLICE_OUT),place,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
+
+$(SLICE_OUT)/reports/placed_metrics.txt: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/report.tcl
+	$(call run_stage,$(SLICE_OUT),report,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+
+$(SLICE_OUT)/placed.png: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/image.py
+	$(call run_stage,$(SLICE_OUT),image,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/write_def.tcl)
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(SLICE_OUT)/placed.def $@ 800 $(KIT_LEFS) $(SLICE_MACRO_LEFS)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-image
+slice-synth: $(SLICE_OUT)/synth.v
+slice-floorplan: $(SLICE_OUT)/pdn.odb
+slice-place: $(SLICE_OUT)/reports/placed_metrics.txt
+slice-image: $(SLICE_OUT)/placed.png
+
+# SLICE VIEWS
+# The slice's abstract and timing models for the top, one session a corner, from the placed slice.
+$(SLICE_OUT)/views/ni_slice_ss.lib $(SLICE_OUT)/views/ni_slice.lef &: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/views.tcl
+	$(call run_stage,$(SLICE_OUT),views_ss,$(SLICE_ENV) VIEW_CORNER=ss,$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
+
+$(SLICE_OUT)/views/ni_slice_%.lib: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/views.tcl
+	$(call run_stage,$(SLICE_OUT),views_$*,$(SLICE_ENV) VIEW_CORNER=$*,$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
+
+SLICE_VIEWS := $(SLICE_OUT)/views/ni_slice.lef $(foreach corner,ss tt ff,$(SLICE_OUT)/views/ni_slice_$(corner).lib)
+
+# TOP STAGES
+$(TOP_OUT)/synth.v: $(TOP_DESIGN_JSON) $(wildcard rtl/*.sv) $(FLOW_DIR)/scripts/synth.tcl $(SLICE_VIEWS)
+	$(call run_stage,$(TOP_OUT),synth,$(TOP_ENV),yosys -c $(FLOW_DIR)/scripts/synth.tcl)
+
+$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(FLOW_DIR)/ni_top/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(TOP_SDC)
+	$(call run_stage,$(TOP_OUT),floorplan,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/ni_top/floorplan.tcl)
+
+$(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/ni_top/pdn.tcl
+	$(call run_stage,$(TOP_OUT),pdn,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/ni_top/pdn.tcl)
+
+$(TOP_OUT)/scan.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan_swap.tcl
+	$(call run_stage,$(TOP_OUT),scan,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/scan_swap.tcl)
+
+$(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(FLOW_DIR)/scripts/global_place.tcl
+	$(call run_stage,$(TOP_OUT),global,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl)
+
+$(TOP_OUT)/placed.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
+	$(call run_stage,$(TOP_OUT),place,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
+
+$(TOP_OUT)/reports/placed_metrics.txt: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/report.tcl
+	$(call run_stage,$(TOP_OUT),report,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+
+.PHONY: slice-views top-synth top-floorplan top-place
+slice-views: $(SLICE_VIEWS)
+top-synth: $(TOP_OUT)/synth.v
+top-floorplan: $(TOP_OUT)/pdn.odb
+top-place: $(TOP_OUT)/reports/placed_metrics.txt
+
+# CI CHECKS
+# The slice through global placement, held to its constraints, macros, supply, floorplan and scan targets.
+.PHONY: ci-flow slice-checks
+ci-flow: slice-place slice-checks
+
+slice-checks: $(SLICE_OUT)/placed.odb
+	env $(SLICE_ENV) CHECK_DB=$< $(OPENROAD) $(FLOW_DIR)/scripts/ci_checks.tcl > $(SLICE_OUT)/logs/ci_checks.log 2>&1 \
+	  || { grep -E "CHECK" $(SLICE_OUT)/logs/ci_checks.log; exit 1; }
+	env $(SLICE_ENV) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE_OUT)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "CHECK|chain|utilization" $(SLICE_OUT)/logs/check_floorplan.log; exit 1; }
+	grep -E "CHECK|chain|utilization" $(SLICE_OUT)/logs/ci_checks.log $(SLICE_OUT)/logs/check_floorplan.log
+	signoff run signoff/ni_slice.toml -j $(FLOW_THREADS) --early $< --out build/signoff/ni_slice.early
+
+.PHONY: top-checks
+top-checks: $(TOP_OUT)/placed.odb
+	env $(TOP_ENV) CHECK_DB=$< $(OPENROAD) $(FLOW_DIR)/scripts/ci_checks.tcl > $(TOP_OUT)/logs/ci_checks.log 2>&1 \
+	  || { grep -E "CHECK" $(TOP_OUT)/logs/ci_checks.log; exit 1; }
+	env $(TOP_ENV) CHECK_DB=$< SLICE_CHAIN_LENGTH=$$(awk '/^chain/ {print $$4}' $(SLICE_OUT)/logs/check_floorplan.log | sort -n | head -1) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_OUT)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "CHECK|chain|utilization" $(TOP_OUT)/logs/check_floorplan.log; exit 1; }
+	grep -E "CHECK|chain|utilization" $(TOP_OUT)/logs/ci_checks.log $(TOP_OUT)/logs/check_floorplan.log
+	signoff run signoff/ni_top.toml -j $(FLOW_THREADS) --early $< --out build/signoff/ni_top.early
+
+# BAD INPUTS
+# Each deliberately bad input in tests/cases must make its check fail.
+FLOW_CASES := sdc_typo:ci:sdc sdc_no_outputs:ci:constrained macro_overlap:ci:macros supply_open:ci:supply \
+  keep_out_intrusion:floorplan:keep_out pin_wrong_side:floorplan:pins pin_above_top_layer:floorplan:layers \
+  macro_mirrored:floorplan:orientation chain_broken:floorplan:chains utilization_overfull:floorplan:utilization
+
+.PHONY: flow-cases
+flow-cases: $(SLICE_OUT)/placed.odb
+	env $(SLICE_ENV) $(FLOW_DIR)/scripts/cases.sh $< $(FLOW_CASES)

@@ -1,0 +1,114 @@
+include = "signoff/ni_slice.limits.toml"
+design = "designs/ni_slice.json"
+
+[files]
+synth = "build/flow/ni_slice/synth.v"
+odb = "build/flow/ni_slice/final.odb"
+gds = "build/flow/ni_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ni_slice_func.sdc", "constraints/ni_slice_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ni_slice_shift.sdc", "constraints/ni_slice_ports.sdc"]
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.500]
+load_ff = 4
+
+[[timing.port]]
+name = "inj_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ej_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "node_id*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_id*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "seq_clear"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "mrd_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mwr_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dsc_*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 0.470]
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
