@@ -536,7 +536,9 @@ Interrupt
 ``IRQ_COUNT`` entries, or while the coalescing timer has expired. The timer runs while the
 queue is not empty. It starts when the queue becomes non-empty, restarts at every pop that
 leaves the queue non-empty, and expires after ``IRQ_TIMER`` cycles (``IRQ_TIMER`` = 0 turns
-it off). It stops when the queue becomes empty.
+it off). It stops when the queue becomes empty. The count and the timer see a pop one
+cycle after it, so ``irq`` falls at the earliest two cycles after the pop that ends its
+condition.
 
 Ordering and shared resources
 -----------------------------

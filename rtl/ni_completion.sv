@@ -33,6 +33,7 @@ module ni_completion (
   logic        write;
   logic [63:0] write_data;
   logic        pop;
+  logic        pop_q;
 
   logic [5:0]  write_ptr;
   logic [5:0]  read_ptr;
@@ -87,20 +88,30 @@ module ni_completion (
   // WRITE SIDE
   // A notification goes in ahead of a send completion, and a send completion also
   // waits behind one that arrives in the same cycle.
-  assign full           = (count == 7'd64);
+  assign full           = (count == 7'd64) & ~pop_q;
   assign send_cpl_ready = ~full & ~notify_q_valid & ~notify_valid;
   assign write          = (notify_q_valid & ~full) | (send_cpl_valid & send_cpl_ready);
   assign write_data     = notify_q_valid ? notify_q_data : send_cpl_data;
   assign overflow_pulse = notify_q_valid & full;
 
+  // The core's ready reaches only the output register and the prefetch pointers. The count,
+  // the timer and the interrupt see a pop one cycle later, to keep the ready input's path short.
   assign pop = dsc_cpl_valid & dsc_cpl_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       count <= 7'd0;
-    end else if (write && !pop) begin
+    end else if (write && !pop_q) begin
       count <= count + 7'd1;
-    end else if (pop && !write) begin
+    end else if (pop_q && !write) begin
       count <= count - 7'd1;
     end
   end
@@ -206,9 +217,9 @@ module ni_completion (
   assign count_reached_down = (count > irq_count);
 
   always_comb begin
-    if (write && !pop) begin
+    if (write && !pop_q) begin
       count_reached_next = count_reached_up;
-    end else if (pop && !write) begin
+    end else if (pop_q && !write) begin
       count_reached_next = count_reached_down;
     end else begin
       count_reached_next = count_reached_same;
@@ -217,8 +228,8 @@ module ni_completion (
 
   // The timer starts when the queue becomes non-empty and restarts at every pop that
   // leaves it non-empty.
-  assign empty_next = ((count == 7'd0) & ~write) | ((count == 7'd1) & pop & ~write);
-  assign timer_load = (write & (count == 7'd0)) | (pop & ~empty_next);
+  assign empty_next = ((count == 7'd0) & ~write) | ((count == 7'd1) & pop_q & ~write);
+  assign timer_load = (write & (count == 7'd0)) | (pop_q & ~empty_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin

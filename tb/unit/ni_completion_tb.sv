@@ -98,11 +98,13 @@ module ni_completion_tb;
   logic        cpl_ready_prev;
   logic [63:0] cpl_data_prev;
   logic        rst_prev;
+  bit          pop_last;   // the count, timer and irq see a pop one edge late
 
   always @(posedge clk) begin
     rst_prev <= rst;
     if (rst) begin
       model.delete();
+      pop_last       = 1'b0;
       notify_pending = 1'b0;
       timer_running  = 1'b0;
       timer_elapsed  = 0;
@@ -151,14 +153,15 @@ module ni_completion_tb;
       notify_pending_data = notify_data;
 
       // timer and irq, for the queue after this edge
-      if (model.size() == 0) begin
+      if ((model.size() + int'(pop)) == 0) begin
         timer_running = 1'b0;
-      end else if ((count_before == 0) || pop) begin
+      end else if (((count_before + int'(pop_last)) == 0) || pop_last) begin
         timer_running = 1'b1;
         timer_elapsed = 0;
       end else begin
         timer_elapsed++;
       end
+      pop_last = pop;
     end
 
     cpl_valid_prev <= dsc_cpl_valid;
@@ -179,7 +182,7 @@ module ni_completion_tb;
   end
 
   always @(negedge clk) begin
-    irq_expected = ((irq_count != 0) && (model.size() >= irq_count)) ||
+    irq_expected = ((irq_count != 0) && ((model.size() + int'(pop_last)) >= irq_count)) ||
                    (timer_running && (irq_timer != 0) && (timer_elapsed >= irq_timer));
   end
 
