@@ -878,8 +878,9 @@ Resets
      - everything above and the sequence counters
 
 Each reset is asserted asynchronously at its pin and takes effect inside through a
-two-stage synchronizer, so outputs are held low from at most 3 cycles of the domain's own
-clock after the reset pin falls until its internal reset ends (at most five ``clk`` cycles
+two-stage synchronizer, so outputs are held low from at most 5 ``clk`` cycles after
+``rst_n`` falls (4 at the router port) and 4 ``ring_clk`` cycles after ``ring_rst_n`` falls,
+until the domain's internal reset ends (at most five ``clk`` cycles
 after ``rst_n`` rises: one for the asynchronous release, two synchronizer stages, the top's
 reset register and the slice's; 3 ``ring_clk`` cycles for the ring node). During that time
 every valid and ready output that the domain drives is low and no input transfer is

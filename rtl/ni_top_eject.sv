@@ -55,6 +55,7 @@ module ni_top_eject
   logic               steer_clk;
 
   logic [7:0][1:0]    slice_credit_ok;
+  logic [1:0][1:0]    target_credit_ok;   // credit flags of each candidate's target slice
 
   // NORTH INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -114,7 +115,8 @@ module ni_top_eject
     assign bypass[v]           = fifo_empty[v] & in_keep & (in_vc == 1'(v));
     assign candidate_valid[v]  = ~fifo_empty[v] | bypass[v];
     assign candidate_target[v] = fifo_empty[v] ? in_target : fifo_head[v][146:144];
-    assign candidate_ok[v]     = candidate_valid[v] & slice_credit_ok[candidate_target[v]][v];
+    assign target_credit_ok[v] = slice_credit_ok[candidate_target[v]];
+    assign candidate_ok[v]     = candidate_valid[v] & target_credit_ok[v][v];
     assign fifo_pop[v]         = select[v] & ~fifo_empty[v];
     assign fifo_push[v]        = in_keep & (in_vc == 1'(v)) & ~(select[v] & fifo_empty[v]);
   end

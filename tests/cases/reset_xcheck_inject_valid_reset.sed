@@ -1,0 +1,1 @@
+/^      rt_inj_valid <= 1'b0;$/d

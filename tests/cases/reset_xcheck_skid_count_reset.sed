@@ -1,0 +1,1 @@
+/^      skid_count     <= 2'd0;$/d
