@@ -655,6 +655,9 @@ output comes from a register and every input goes to a register, except ``inj_po
   another packet of that VC from any slice. The slice pushes a packet only once it is whole
   in its staging buffer, one flit per cycle while its FIFO has room, so a started packet
   seldom waits on its slice.
+* A packet at the front of a slice's inject FIFO starts after at most one packet from each
+  other slice on its VC, so a request waits in the block at most (``FLIT_DEPTH`` + 8 x 5) x 2
+  cycles while the router returns credits.
 * The top's eject credit counter for each slice and VC starts at ``FLIT_DEPTH`` when reset
   ends, and the top writes a flit only while it holds a credit.
 * The top has at most one register access open at a time, and waits for ``reg_rsp_valid``.

@@ -49,7 +49,10 @@ module ni_top_arbiter (
       next_start <= '0;
       above_last <= '0;
     end else begin
-      next_start <= pick;
+      // A start that its VC did not take this cycle still has its flit, so it stays the choice
+      if (locked || grant || !request) begin
+        next_start <= pick;
+      end
       if (grant) begin
         locked     <= ~candidate_tail;
         lock_slice <= candidate;

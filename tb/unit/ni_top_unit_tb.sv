@@ -99,6 +99,7 @@ module ni_top_unit_tb;
   int           a_length [8][2];
   int           a_serial [8][2];
   int           a_control_pct = 0;
+  bit           a_single_flit [8];  // every packet of the slice is one flit
   bit           a_last_push_vc [8];
 
   function automatic logic [143:0] a_make_flit(int s, int v, int index, int length, int serial);
@@ -148,7 +149,7 @@ module ni_top_unit_tb;
           v = (want[0] && want[1]) ? int'(!a_last_push_vc[s]) : (want[1] ? 1 : 0);
           a_last_push_vc[s] = v[0];
           if (a_index[s][v] == 0) begin
-            a_length[s][v] = ($urandom_range(99) < a_control_pct) ? 1 : 5;
+            a_length[s][v] = (a_single_flit[s] || ($urandom_range(99) < a_control_pct)) ? 1 : 5;
           end
           a_queue[s][v].push_back(a_make_flit(s, v, a_index[s][v], a_length[s][v], a_serial[s][v]));
           a_serial[s][v]++;
@@ -183,6 +184,7 @@ module ni_top_unit_tb;
   int a_total;
   int a_heads [2][$];
   int a_vc_sequence [$];
+  int a_first_flit_cycle [8][2];
 
   always @(posedge clk) begin
     logic [1:0] credit;
@@ -218,6 +220,9 @@ module ni_top_unit_tb;
                            a_inj_flit[95:64], a_expect_serial[s][v]));
           end
           a_expect_serial[s][v] = int'(a_inj_flit[95:64]) + 1;
+        end
+        if (s <= 7 && a_first_flit_cycle[s][v] < 0) begin
+          a_first_flit_cycle[s][v] = cycle;
         end
         a_received[v]++;
         if (a_received[v] > a_given[v]) begin
@@ -261,7 +266,9 @@ module ni_top_unit_tb;
         a_index[s][v]         = 0;
         a_serial[s][v]        = 0;
         a_expect_serial[s][v] = 0;
+        a_first_flit_cycle[s][v] = -1;
       end
+      a_single_flit[s] = 0;
     end
     a_total = 0;
     a_heads[0].delete();
@@ -310,6 +317,7 @@ module ni_top_unit_tb;
     int window;
     bit seen [8];
     int distinct;
+    int posted;
 
     // FULL RATE FROM ONE SLICE
     a_full_rate(6, 0, 30);
@@ -363,6 +371,24 @@ module ni_top_unit_tb;
         break;
       end
     end
+
+    // ONE CONTROL FLIT AGAINST A DATA STREAM ON EACH VC
+    // The flit's slice becomes the VC0 choice in cycles that the alternation gives to VC1, so
+    // it must stay the choice and leave behind at most the data packet in progress.
+    a_reset();
+    a_control_pct        = 0;
+    a_packets_left[0][0] = 40;
+    a_packets_left[5][1] = 40;
+    repeat (40) @(posedge clk);
+    a_single_flit[1]     = 1;
+    a_packets_left[1][0] = 1;
+    posted               = cycle;
+    a_wait_done(2000);
+    if (a_first_flit_cycle[1][0] < 0 || a_first_flit_cycle[1][0] - posted > 30) begin
+      fail($sformatf("control flit of slice 1 left %0d cycles after its push, with streams on both VCs",
+                     a_first_flit_cycle[1][0] - posted));
+    end
+    $display("FIGURE inject_control_flit_wait_cycles %0d", a_first_flit_cycle[1][0] - posted);
 
     // CREDIT STARVATION
     a_reset();
