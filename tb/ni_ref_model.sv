@@ -24,6 +24,7 @@ package ni_ref_model_pkg;
     int              entries_closed[NUM_CORES];   // notifications popped for granted messages
     ni_message       unanswered[NUM_CORES][$];    // delivered requests with no answer seen yet
     bit              overflow_allowed[NUM_CORES];
+    longint          last_write_cycle[NUM_CORES];
 
     // register mirrors
     int              req_timeout[NUM_CORES];
@@ -85,6 +86,8 @@ package ni_ref_model_pkg;
       ch.prev_enabled    = ch.enabled;
       ch.cmd_issue_cycle = cycle;
       ch.cmd_done_cycle  = -1;
+      // A request that meets a pending disable may be rejected, so the channel counts as disabled from here.
+      if (command == CMD_DISABLE) ch.enabled = 0;
       if (command == CMD_SET_SIZE && size > ch.size) begin
         ch.size_from.push_back(cycle);
         ch.size_value.push_back(size);
@@ -160,6 +163,9 @@ package ni_ref_model_pkg;
         block_control_packets++;
         if (flits.size() != 1 || !flits[0][142])
           tb_error($sformatf("control packet of %0d flits or without tail: %s", flits.size(), header_text(h)));
+        if (h.pkt_index != 0 || h.pkt_bytes != 0)
+          tb_error($sformatf("control packet with pkt_index %0d pkt_bytes %0d: %s", h.pkt_index, h.pkt_bytes,
+                             header_text(h)));
       end
       if (cut) begin
         if (by_key.exists(message_key(h.src_node, h.src_core, h.seq))) m = by_key[message_key(h.src_node, h.src_core, h.seq)];
@@ -225,6 +231,7 @@ package ni_ref_model_pkg;
       if (h.channel != m.channel || h.len_m1 != m.len - 1 || h.dst_node != m.dst_node || h.dst_core != m.dst_core)
         tb_error($sformatf("repeated request fields changed: %s for %s", header_text(h), m.name()));
       m.requests++;
+      m.request_cycles.push_back(cycle);
       tb_note($sformatf("request %0d of %s on vc %0d, previous at %0d", m.requests, m.name(), vc, m.last_request_cycle));
       m.last_request_cycle = cycle;
       return m;
@@ -493,6 +500,7 @@ package ni_ref_model_pkg;
         shadow[core].data[line][8*i +: 8] = data[8*i +: 8];
         shadow[core].written[line][i]     = 1'b1;
       end
+      last_write_cycle[core] = cycle;
       if (outside) tb_error($sformatf("core %0d write %h strobes %h outside reserved space", core, addr, strb));
       if (twice) tb_error($sformatf("core %0d write %h strobes %h writes a byte a second time", core, addr, strb));
       if (late) tb_error($sformatf("core %0d write %h strobes %h after its message was notified", core, addr, strb));
@@ -589,6 +597,7 @@ package ni_ref_model_pkg;
             m.expect_status  = status;
             m.notified       = 1;
             m.notify_cycle   = cycle;
+            m.notify_offset  = offset;
             return;
           end
         end
@@ -599,8 +608,9 @@ package ni_ref_model_pkg;
         return;
       end
       notify_expect[core].delete(found_at);
-      found.notified     = 1;
-      found.notify_cycle = cycle;
+      found.notified      = 1;
+      found.notify_cycle  = cycle;
+      found.notify_offset = offset;
       if (status == STATUS_DISABLED || status == STATUS_OVER_LIMIT) return;
       if (found.granted && open_entries[core] > 0) open_entries[core]--;
       if (found.granted) entries_closed[core]++;

@@ -170,7 +170,7 @@ package ni_router_model_pkg;
     endfunction
 
     // REMOTE SENDERS
-    function void send_remote(ni_message m);
+    function void send_remote(ni_message m, int delay = 1);
       longint source;
       source = message_key(m.src_node, m.src_core, 0);
       if (!remote_seq.exists(source)) remote_seq[source] = rng.range(0, 65535);
@@ -181,11 +181,11 @@ package ni_router_model_pkg;
       reference.by_key[message_key(m.src_node, m.src_core, m.seq)] = m;
       m.waiting_reply = 1;
       waiting.push_back(m);
-      enqueue_request(m);
+      enqueue_request(m, delay);
     endfunction
 
-    function void enqueue_request(ni_message m);
-      void'(control_packet(m.header(KIND_REQUEST, 0), m, m.vc, 1));
+    function void enqueue_request(ni_message m, int delay = 1);
+      void'(control_packet(m.header(KIND_REQUEST, 0), m, m.vc, delay));
       m.requests++;
       m.retry_due = cycle + remote_timeout;
     endfunction

@@ -117,6 +117,18 @@ module ni_tb;
 
 `undef NI_CORE_PORTS
 
+  // RTL ASSERTIONS
+  // Some runs start the flops from random values, so the design's assertions stay off until its reset has
+  // surely been applied: eight clk and four ring_clk edges into the power-up pulse, which lasts 28.4 ns.
+  initial begin
+    $assertoff(0, dut);
+    fork
+      repeat (8) @(posedge clk);
+      repeat (4) @(posedge ring_clk);
+    join
+    $asserton(0, dut);
+  end
+
   // MODELS
   ni_ref_model    reference;
   ni_core_model   core [8];
@@ -416,7 +428,8 @@ module ni_tb;
     end
   endtask
 
-  function automatic ni_message remote_send(int src_node, int src_core, int dst_core, int index, int vc, int len);
+  function automatic ni_message remote_send(int src_node, int src_core, int dst_core, int index, int vc, int len,
+                                            int delay = 1);
     ni_message m;
     m          = reference.new_message();
     m.src_node = src_node;
@@ -426,7 +439,7 @@ module ni_tb;
     m.channel  = index;
     m.vc       = vc;
     m.len      = len;
-    router.send_remote(m);
+    router.send_remote(m, delay);
     return m;
   endfunction
 
@@ -859,6 +872,30 @@ module ni_tb;
     run_traffic(4000);
     drain(30000);
 
+    // the last packet of a message arrives while core 2 holds mwr_ready low
+    begin
+      ni_message m;
+      longint stall_end, arrived, last_write;
+      m = remote_send(remote_node(), 3, 2, 1, 0, 128);
+      for (int w = 0; w < 2000 && !m.granted; w++) @(posedge clk);
+      core[2].stall_writes(60);
+      stall_end = cycle + 60;
+      arrived   = -1;
+      for (int w = 0; w < 3000 && !m.notified; w++) begin
+        @(posedge clk);
+        if (arrived < 0 && m.packet_arrived.size() == 2 && m.packet_arrived[0] && m.packet_arrived[1]) arrived = cycle;
+      end
+      last_write = reference.last_write_cycle[2];
+      if (!m.notified) tb_error("held write port: the message was never notified");
+      else begin
+        if (arrived < 0 || arrived >= stall_end)
+          tb_error($sformatf("held write port: the last packet arrived at %0d, after the stall ended at %0d", arrived, stall_end));
+        if (m.notify_cycle <= last_write || last_write < stall_end)
+          tb_error($sformatf("held write port: notification popped at cycle %0d, last write beat at %0d, stall ended at %0d",
+                             m.notify_cycle, last_write, stall_end));
+      end
+    end
+
     // completion queue overflow at core 3
     core[3].cpl_hold            = 1;
     core[3].write_ready_percent = 100;
@@ -943,6 +980,246 @@ module ni_tb;
     reference.final_check();
   endtask
 
+  // ALIGNED RING ACCESSES
+  realtime clk_rise_last;
+  realtime clk_rise_prev;
+  longint  ring_align_ps = -1;
+
+  always @(posedge clk) begin
+    clk_rise_prev = clk_rise_last;
+    clk_rise_last = $realtime;
+  end
+
+  // The word is driven on a ring_clk falling edge at one fixed phase to clk. Both clocks have whole-picosecond
+  // periods, so from that phase the access crosses into the mesh domain in the same cycle every time.
+  task automatic issue_aligned(bit write, int target, int register_address, int unsigned data, output int id,
+                               output longint drive_cycle);
+    longint period_ps, phase_ps;
+    int k;
+    for (k = 0; k < 1000; k++) begin
+      @(negedge ring_clk);
+      #0.001;
+      period_ps = longint'((clk_rise_last - clk_rise_prev) * 1000.0);
+      phase_ps  = longint'(($realtime - 0.001 + RING_PERIOD_NS - clk_rise_last) * 1000.0) % period_ps;
+      if (ring_align_ps < 0) ring_align_ps = phase_ps;
+      if (ring.send_queue.size() == 0 && phase_ps >= ring_align_ps - 2 && phase_ps <= ring_align_ps + 2) break;
+    end
+    if (k == 1000) tb_error("no ring_clk edge at the aligned phase within 1000 ring cycles");
+    id = ring.issue(write, target, register_address, data, 0);
+    @(negedge ring_clk);
+    #0.001;
+    drive_cycle = cycle;
+    if (ring.sent_cycle[id] < 0) tb_error("aligned ring access was not driven on the chosen edge");
+  endtask
+
+  // CHANNEL COMMAND RACES
+  // A remote request reaches the eject pins a chosen number of cycles after an aligned CHAN_CMD word, so a
+  // scan in single cycles finds the first request ordered behind the command and the ones just after it.
+  localparam int RACE_CORE  = 1;
+  localparam int RACE_INDEX = 20;
+  localparam int RACE_SIZE  = 4096;
+
+  task automatic race_settle();
+    for (int w = 0; w < 4000; w++) begin
+      bit answered;
+      @(posedge clk);
+      answered = 1;
+      for (int c = 0; c < 8; c++) if (reference.unanswered[c].size() != 0) answered = 0;
+      if (w > 30 && answered && router.queued_packets() == 0 && reference.outstanding() == 0) return;
+    end
+    tb_error("channel race: traffic did not settle");
+  endtask
+
+  task automatic read_channel(int c, int index, output int unsigned base, output int unsigned size,
+                              output int unsigned wp, output int unsigned enable);
+    set_chan_register(c, REG_CHAN_INDEX, index);
+    ring_write(c, REG_CHAN_CMD, CMD_READ);
+    ring_read(c, REG_CHAN_BASE, base);
+    ring_read(c, REG_CHAN_SIZE, size);
+    ring_read(c, REG_CHAN_WP, wp);
+    ring_read(c, REG_CHAN_CMD, enable);
+    chan_cache[c][1] = base;
+    chan_cache[c][2] = size;
+    chan_cache[c][3] = wp;
+  endtask
+
+  function automatic longint fresh_base(int c, int size, int misalign);
+    longint base;
+    base = ((write_space[c] + 255) & ~longint'(255)) + misalign;
+    write_space[c] = base + size + 512;
+    return base;
+  endfunction
+
+  task automatic race_wait(ni_message m, int id, string what);
+    bit got;
+    ring_wait(id, 400, got);
+    if (!got) tb_error($sformatf("%s: CHAN_CMD got no ring response", what));
+    for (int w = 0; w < 2000 && !m.notified; w++) @(posedge clk);
+    if (!m.notified) tb_error($sformatf("%s: %s was never notified", what, m.name()));
+  endtask
+
+  // Write command on a disabled channel (wp 256) that sets wp 0, and a request of 100 bytes d cycles behind.
+  task automatic race_write_trial(int d, output bit after);
+    ni_message m;
+    ni_channel ch;
+    longint new_base, drive;
+    int id;
+    int unsigned base, size, wp, enable;
+    open_channel(RACE_CORE, RACE_INDEX, RACE_SIZE, 3, 256);
+    channel_command(RACE_CORE, RACE_INDEX, CMD_DISABLE, 0);
+    new_base = fresh_base(RACE_CORE, RACE_SIZE, 9);
+    set_chan_register(RACE_CORE, REG_CHAN_BASE, int'(new_base));
+    set_chan_register(RACE_CORE, REG_CHAN_WP, 0);
+    ch = reference.program_channel(RACE_CORE, RACE_INDEX, new_base, RACE_SIZE, 0);
+    ch.prev_enabled    = 0;
+    ch.cmd_issue_cycle = cycle;
+    ch.cmd_done_cycle  = -1;
+    issue_aligned(1, RACE_CORE, REG_CHAN_CMD, CMD_WRITE, id, drive);
+    m = remote_send(remote_node(), 2, RACE_CORE, RACE_INDEX, 0, 100, d);
+    race_wait(m, id, "write race");
+    ch.cmd_done_cycle = cycle;
+    race_settle();
+    read_channel(RACE_CORE, RACE_INDEX, base, size, wp, enable);
+    after = m.granted;
+    if (m.granted) begin
+      if (m.notify_offset != 0 || wp != 100)
+        tb_error($sformatf("write race, request %0d cycles behind: granted at offset %0d with wp %0d read back, expected 0 and 100",
+                           d, m.notify_offset, wp));
+    end else if (m.rejected && m.reject_status == STATUS_DISABLED) begin
+      if (m.notify_offset != 256 || wp != 0)
+        tb_error($sformatf("write race, request %0d cycles behind: rejected at offset %0d with wp %0d read back, expected 256 and 0",
+                           d, m.notify_offset, wp));
+    end else begin
+      tb_error($sformatf("write race, request %0d cycles behind: neither granted nor rejected as disabled", d));
+    end
+    if (base != 32'(new_base) || size != RACE_SIZE || enable != 1)
+      tb_error($sformatf("write race, request %0d cycles behind: entry reads base %h size %0d enable %0d, expected %h %0d 1",
+                         d, base, size, enable, new_base, RACE_SIZE));
+  endtask
+
+  // Disable command on an enabled channel, and a request of 100 bytes d cycles behind.
+  task automatic race_disable_trial(int d, output bit after);
+    ni_message m;
+    longint drive;
+    int id;
+    int unsigned base, size, wp, enable;
+    open_channel(RACE_CORE, RACE_INDEX, RACE_SIZE, 3, 0);
+    reference.channel_command_open(RACE_CORE, RACE_INDEX, CMD_DISABLE, 0);
+    issue_aligned(1, RACE_CORE, REG_CHAN_CMD, CMD_DISABLE, id, drive);
+    m = remote_send(remote_node(), 3, RACE_CORE, RACE_INDEX, 0, 100, d);
+    race_wait(m, id, "disable race");
+    reference.channel_command_done(RACE_CORE, RACE_INDEX, CMD_DISABLE, 0);
+    race_settle();
+    read_channel(RACE_CORE, RACE_INDEX, base, size, wp, enable);
+    after = !m.granted;
+    if (m.granted) begin
+      if (m.notify_offset != 0 || wp != 100)
+        tb_error($sformatf("disable race, request %0d cycles behind: granted at offset %0d with wp %0d read back, expected 0 and 100",
+                           d, m.notify_offset, wp));
+    end else if (!(m.rejected && m.reject_status == STATUS_DISABLED) || m.notify_offset != 0 || wp != 0) begin
+      tb_error($sformatf("disable race, request %0d cycles behind: rejected %0d status %0d offset %0d wp %0d, expected status 1 at 0 and wp 0",
+                         d, m.rejected, m.reject_status, m.notify_offset, wp));
+    end
+    if (enable != 0) tb_error($sformatf("disable race, request %0d cycles behind: channel still enabled", d));
+  endtask
+
+  // Request of 100 bytes d cycles behind a set-size command word, and one of 60 bytes at second cycles.
+  task automatic race_set_size_trial(int d, int second);
+    ni_message first_request, second_request;
+    longint drive;
+    int id;
+    int unsigned base, size, wp, enable;
+    open_channel(RACE_CORE, RACE_INDEX, RACE_SIZE, 3, 0);
+    set_chan_register(RACE_CORE, REG_CHAN_SIZE, 2048);
+    reference.channel_command_open(RACE_CORE, RACE_INDEX, CMD_SET_SIZE, 2048);
+    issue_aligned(1, RACE_CORE, REG_CHAN_CMD, CMD_SET_SIZE, id, drive);
+    first_request  = remote_send(remote_node(), 4, RACE_CORE, RACE_INDEX, 0, 100, d);
+    second_request = remote_send(remote_node(), 5, RACE_CORE, RACE_INDEX, 0, 60, second);
+    race_wait(first_request, id, "set-size race");
+    reference.channel_command_done(RACE_CORE, RACE_INDEX, CMD_SET_SIZE, 2048);
+    for (int w = 0; w < 2000 && !second_request.notified; w++) @(posedge clk);
+    race_settle();
+    read_channel(RACE_CORE, RACE_INDEX, base, size, wp, enable);
+    if (!first_request.granted || !second_request.granted || first_request.notify_offset != 0 ||
+        second_request.notify_offset != 100 || wp != 160 || size != 2048 || enable != 1)
+      tb_error($sformatf("set-size race, requests %0d and %0d cycles behind: granted %0d %0d at offsets %0d %0d, entry wp %0d size %0d enable %0d, expected offsets 0 100, wp 160, size 2048",
+                         d, second, first_request.granted, second_request.granted, first_request.notify_offset,
+                         second_request.notify_offset, wp, size, enable));
+  endtask
+
+  task automatic test_channel_races();
+    bit after, seen_before, seen_after;
+    int low, high, mid, boundary, first_after;
+    bit outcome[$];
+
+    // write: find the first request ordered behind the command
+    low  = 1;
+    high = 200;
+    race_write_trial(low, after);
+    if (after) tb_error("write race: a request 1 cycle after the command word was ordered behind the command");
+    race_write_trial(high, after);
+    if (!after) tb_error("write race: a request 200 cycles after the command word was ordered ahead of it");
+    while (high - low > 1) begin
+      mid = (low + high) / 2;
+      race_write_trial(mid, after);
+      if (after) high = mid;
+      else low = mid;
+    end
+    boundary = high;
+    $display("note: the first request ordered behind an aligned CHAN_CMD is %0d cycles behind its ring word", boundary);
+    for (int d = boundary + 1; d <= boundary + 3; d++) begin
+      race_write_trial(d, after);
+      if (!after) tb_error($sformatf("write race: request %0d cycles behind the command word was ordered ahead of it", d));
+    end
+
+    // disable on the same path: ordered the same way, so every request from the boundary on is rejected
+    first_after = -1;
+    for (int d = boundary - 2; d <= boundary + 3; d++) begin
+      race_disable_trial(d, after);
+      if (after && first_after < 0) first_after = d;
+      if (!after && first_after >= 0)
+        tb_error($sformatf("disable race: request %0d cycles behind was granted after one %0d cycles behind was rejected",
+                           d, first_after));
+    end
+    if (first_after < 0 || first_after > boundary)
+      tb_error($sformatf("disable race: first rejected request %0d cycles behind the command word, the write's boundary is %0d",
+                         first_after, boundary));
+    if (first_after == boundary - 2) tb_error("disable race: the scan never saw a request ordered ahead of the command");
+
+    // set size with a request just ahead of it and one behind
+    for (int d = boundary - 3; d <= boundary + 1; d++) race_set_size_trial(d, boundary + 4);
+  endtask
+
+  // Requests every third cycle to a channel with no room, and a CHAN_CMD read of it among them.
+  task automatic test_command_starvation();
+    int unsigned base, size, wp, enable;
+    ni_message stream[$];
+    int id, quiet_length, busy_length, node;
+    bit got;
+    open_channel(RACE_CORE, RACE_INDEX + 1, 0, 0, 0);
+    set_chan_register(RACE_CORE, REG_CHAN_INDEX, RACE_INDEX + 1);
+    id = ring.issue(1, RACE_CORE, REG_CHAN_CMD, CMD_READ, 0);
+    ring_wait(id, 400, got);
+    quiet_length = got ? int'(ring.done_cycle[id] - ring.sent_cycle[id]) : 0;
+    node = remote_node();
+    for (int k = 0; k < 150; k++) stream.push_back(remote_send(node, 6, RACE_CORE, RACE_INDEX + 1, k % 2, 64, 1 + 3 * k));
+    wait_cycles(60);
+    id = ring.issue(1, RACE_CORE, REG_CHAN_CMD, CMD_READ, 0);
+    ring_wait(id, 400, got);
+    busy_length = got ? int'(ring.done_cycle[id] - ring.sent_cycle[id]) : 1000;
+    $display("note: CHAN_CMD read took %0d ring cycles alone and %0d among requests every third cycle", quiet_length,
+             busy_length);
+    if (stream[$].request_delivered_cycle >= 0 && stream[$].request_delivered_cycle < cycle)
+      tb_error("command starvation: the request stream ended before the command's response");
+    if (!got || busy_length > quiet_length + 3)
+      tb_error($sformatf("command starvation: CHAN_CMD read took %0d ring cycles among requests every third cycle, %0d alone",
+                         busy_length, quiet_length));
+    race_settle();
+    foreach (stream[k])
+      if (!stream[k].rejected || stream[k].reject_status != STATUS_OVER_LIMIT)
+        tb_error($sformatf("command starvation: %s not rejected over the limit", stream[k].name()));
+  endtask
+
   // TEST: CHANNEL REPROGRAMMING
   task automatic test_chan_reprogram();
     ni_channel ch;
@@ -950,7 +1227,7 @@ module ni_tb;
     int order[$];
     int unsigned value;
     longint base;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     power_up(OWN_NODE);
     open_channel(1, 7, 8192, 3);
     ch   = reference.channel[1][7];
@@ -1022,6 +1299,11 @@ module ni_tb;
     ring_write(5, REG_CHAN_CMD, CMD_READ);
     chan_cache[5][3] = 32'hffffffff;
     expect_register(5, REG_CHAN_WP, 1300, "CHAN_WP after filling the channel");
+
+    // requests meeting write, disable and set-size commands, and a command among requests
+    test_channel_races();
+    test_command_starvation();
+    drain(3000);
     reference.final_check();
   endtask
 
@@ -1154,12 +1436,19 @@ module ni_tb;
     return core[0].posts + irq_remote_seen - core[0].pops;
   endfunction
 
+  // The block's count takes a pop one cycle late, so irq may fall up to two cycles after the
+  // pop that ends its condition; the check counts pops as of two cycles before.
   task automatic irq_monitor();
+    int pops_delayed[2] = '{0, 0};
+    int possible;
     forever begin
       @(negedge clk);
-      if (irq_timer_setting == 0 && irq_count_setting != 0 && core_irq[0] && irq_possible() < irq_count_setting)
-        tb_error($sformatf("irq high with at most %0d completions queued, IRQ_COUNT %0d", irq_possible(),
+      possible = core[0].posts + irq_remote_seen - pops_delayed[1];
+      if (irq_timer_setting == 0 && irq_count_setting != 0 && core_irq[0] && possible < irq_count_setting)
+        tb_error($sformatf("irq high with at most %0d completions queued, IRQ_COUNT %0d", possible,
                            irq_count_setting));
+      pops_delayed[1] = pops_delayed[0];
+      pops_delayed[0] = core[0].pops;
     end
   endtask
 
@@ -1389,6 +1678,38 @@ module ni_tb;
     open_channel(4, 1, 20000, 0);
     post_send(7, OWN_NODE, 4, 1, 0, 150, m);
     drain(4000);
+
+    // rst_n alone with core 6's request answered in the mesh, and the next post from the first cycles after it
+    begin
+      ni_message stale, fresh;
+      int dst_node;
+      router.reply_delay_min = 40;
+      router.reply_delay_max = 40;
+      dst_node = remote_node();
+      post_send(6, dst_node, 2, 9, 0, 100, stale);
+      for (int w = 0; w < 2000 && stale.request_cycles.size() == 0; w++) @(posedge clk);
+      if (stale.request_cycles.size() == 0) tb_error("stale grant: core 6 sent no request");
+      router_offset = 0;
+      #(period_ns * 0.3);
+      mesh_reset_assert(0);
+      #(mesh_reset_ns());
+      mesh_reset_release();
+      fresh = try_post(6, dst_node, 2, 9, 0, 100, 0);
+      for (int w = 0; w < 3000 && !fresh.send_completed; w++) @(posedge clk);
+      router.reply_delay_min = 2;
+      router.reply_delay_max = 12;
+      if (!fresh.send_completed) tb_error("stale grant: the message posted after the reset did not complete");
+      if (!stale.grant_delivered || stale.answer_cycle <= rst_rise_cycle + 3)
+        tb_error("stale grant: the grant of the dropped request did not reach the block after its reset");
+      else if (fresh.grant_delivered && fresh.answer_cycle <= stale.answer_cycle)
+        tb_error("stale grant: the new message's own grant arrived first");
+      if (fresh.request_cycles.size() != 0 && fresh.seq == stale.seq)
+        tb_error($sformatf("stale grant: core 6 reused seq %0d after rst_n alone", fresh.seq));
+      if (stale.packets_seen != 0)
+        tb_error($sformatf("stale grant: %0d data packets sent for the dropped seq %0d", stale.packets_seen, stale.seq));
+      set_node(OWN_NODE);
+      drain(3000);
+    end
     reference.final_check();
   endtask
 
@@ -1456,13 +1777,186 @@ module ni_tb;
     reference.final_check();
   endtask
 
+  // ADMISSION CASES
+  // Two requests for a channel with room for one message reach the pins in consecutive cycles.
+  task automatic admission_pair(int index, int second_vc);
+    ni_message first, second, early, late;
+    int unsigned base, size, wp, enable;
+    open_channel(6, index, 100, 5);
+    first  = remote_send(remote_node(), 1, 6, index, 0, 64, 5);
+    second = remote_send(remote_node(), 2, 6, index, second_vc, 64, 5);
+    for (int w = 0; w < 3000 && !(first.notified && second.notified); w++) @(posedge clk);
+    early = first.request_delivered_cycle <= second.request_delivered_cycle ? first : second;
+    late  = early == first ? second : first;
+    if (late.request_delivered_cycle - early.request_delivered_cycle != 1)
+      tb_error($sformatf("request pair: requests reached the pins %0d cycles apart, not 1",
+                         late.request_delivered_cycle - early.request_delivered_cycle));
+    if (!early.granted || early.notify_offset != 0)
+      tb_error($sformatf("request pair on vc 0 and %0d: the first was granted %0d at offset %0d", second_vc,
+                         early.granted, early.notify_offset));
+    if (!late.rejected || late.reject_status != STATUS_OVER_LIMIT)
+      tb_error($sformatf("request pair on vc 0 and %0d: the second, one cycle behind, was granted %0d, rejected %0d with status %0d, not rejected with status 2",
+                         second_vc, late.granted, late.rejected, late.reject_status));
+    read_channel(6, index, base, size, wp, enable);
+    if (wp != 64) tb_error($sformatf("request pair: wp %0d after one 64-byte grant", wp));
+  endtask
+
+  // A granted message whose sender sends no data.
+  function automatic ni_message silent_message(int src_core);
+    ni_message m;
+    m = reference.new_message();
+    m.src_node        = remote_node();
+    m.src_core        = src_core;
+    m.dst_node        = OWN_NODE;
+    m.dst_core        = 6;
+    m.channel         = 10;
+    m.vc              = 1;
+    m.len             = 64;
+    m.withheld_packet = 0;
+    router.send_remote(m);
+    return m;
+  endfunction
+
+  // The entry closes between 65 and 132 cycles after it opened. It opens after its request reaches the pins
+  // and before the grant leaves them, and the notification is popped at most 8 cycles after the close.
+  task automatic admission_msg_timeout();
+    ni_message m;
+    longint written;
+    set_register(6, REG_MSG_TIMEOUT, 1);
+    m = silent_message(0);
+    for (int w = 0; w < 2000 && !m.notified; w++) @(posedge clk);
+    if (!m.notified) tb_error("MSG_TIMEOUT 1: an entry with no data was never closed");
+    else if (m.notify_cycle - m.request_delivered_cycle < 65 || m.notify_cycle - m.grant_cycle > 140)
+      tb_error($sformatf("MSG_TIMEOUT 1: entry closed %0d cycles after its request and %0d after its grant, expected at least 65 and at most 140",
+                         m.notify_cycle - m.request_delivered_cycle, m.notify_cycle - m.grant_cycle));
+
+    set_register(6, REG_MSG_TIMEOUT, 0);
+    m = silent_message(1);
+    for (int w = 0; w < 2000 && !m.granted; w++) @(posedge clk);
+    wait_cycles(400);
+    if (m.notified) tb_error($sformatf("MSG_TIMEOUT 0: entry closed %0d cycles after its grant", m.notify_cycle - m.grant_cycle));
+    set_register(6, REG_MSG_TIMEOUT, 1);
+    written = cycle;
+    for (int w = 0; w < 2000 && !m.notified; w++) @(posedge clk);
+    if (!m.notified || m.notify_cycle - written > 64 + 140)
+      tb_error($sformatf("MSG_TIMEOUT set from 0 to 1: open entry closed %0d, %0d cycles after the write", m.notified,
+                         m.notify_cycle - written));
+    set_register(6, REG_MSG_TIMEOUT, 1024);
+  endtask
+
+  // Descriptors posted back to back by core 4, three of them with reserved bits set.
+  task automatic admission_seq_spacing();
+    ni_message burst[$];
+    ni_message previous;
+    int node;
+    bit done;
+    router.reject_percent = 100;
+    node = remote_node();
+    for (int k = 0; k < 10; k++) begin
+      ni_message m;
+      m = try_post(4, node, 3, 7, 0, 64, (k == 2 || k == 4 || k == 5) ? 1 : 0);
+      if (m == null) tb_error("sequence spacing: no free tag");
+      else burst.push_back(m);
+    end
+    for (int w = 0; w < 4000 && !done; w++) begin
+      @(posedge clk);
+      done = 1;
+      foreach (burst[k]) if (!burst[k].send_completed) done = 0;
+    end
+    router.reject_percent = 0;
+    if (!done) tb_error("sequence spacing: not every descriptor completed");
+    previous = null;
+    foreach (burst[k]) begin
+      ni_message m;
+      m = burst[k];
+      if (m.reserved_bits != 0) begin
+        if (m.request_cycles.size() != 0) tb_error($sformatf("sequence spacing: a bad descriptor sent a request, %s", m.name()));
+        continue;
+      end
+      if (m.request_cycles.size() == 0) begin
+        tb_error($sformatf("sequence spacing: no request for %s", m.name()));
+        continue;
+      end
+      if (previous != null) begin
+        if (m.seq != ((previous.seq + 1) & 16'hffff))
+          tb_error($sformatf("sequence spacing: seq %0d follows seq %0d in posting order", m.seq, previous.seq));
+        if (m.request_cycles[0] - previous.request_cycles[0] < 6)
+          tb_error($sformatf("sequence spacing: core 4 requests of seq %0d and %0d left %0d cycles apart, under 6",
+                             previous.seq, m.seq, m.request_cycles[0] - previous.request_cycles[0]));
+      end
+      previous = m;
+    end
+  endtask
+
+  // A remote receiver answers core 3's request a chosen number of cycles after the request left the pins.
+  localparam int TIMEOUT_TEST = 96;
+
+  task automatic timeout_trial(int delay, output bit repeated);
+    ni_message m;
+    router.reply_delay_min = delay;
+    router.reply_delay_max = delay;
+    post_send(3, remote_node(), 1, 9, 0, 64, m);
+    for (int w = 0; w < 3000 && m.request_cycles.size() == 0; w++) @(posedge clk);
+    if (m.request_cycles.size() == 0) begin
+      tb_error("request timeout: no request");
+      return;
+    end
+    while (cycle < m.request_cycles[0] + TIMEOUT_TEST + 60 || !m.send_completed) begin
+      @(posedge clk);
+      if (cycle > m.request_cycles[0] + 3000) break;
+    end
+    wait_cycles(40);
+    repeated = m.request_cycles.size() > 1;
+    if (!m.send_completed) tb_error($sformatf("request timeout, answer after %0d cycles: no send completion", delay));
+    if (m.answer_cycle - m.request_cycles[0] != delay)
+      tb_error($sformatf("request timeout: answer reached the pins %0d cycles after the request, not %0d",
+                         m.answer_cycle - m.request_cycles[0], delay));
+    if (repeated && m.request_cycles[1] - m.request_cycles[0] < TIMEOUT_TEST)
+      tb_error($sformatf("request timeout, answer after %0d cycles: request repeated %0d cycles after the first, REQ_TIMEOUT %0d",
+                         delay, m.request_cycles[1] - m.request_cycles[0], TIMEOUT_TEST));
+    if (m.request_cycles.size() > 2)
+      tb_error($sformatf("request timeout, answer after %0d cycles: %0d requests", delay, m.request_cycles.size()));
+  endtask
+
+  task automatic admission_request_timeout();
+    bit repeated;
+    int low, high, mid;
+    set_register(3, REG_REQ_TIMEOUT, TIMEOUT_TEST);
+    router.reject_percent = 100;
+    low  = 1;
+    high = TIMEOUT_TEST + 30;
+    timeout_trial(low, repeated);
+    if (repeated) tb_error("request timeout: request repeated with its answer 1 cycle after it");
+    timeout_trial(high, repeated);
+    if (!repeated) tb_error($sformatf("request timeout: no repeat with the answer %0d cycles after the request", high));
+    while (high - low > 1) begin
+      mid = (low + high) / 2;
+      timeout_trial(mid, repeated);
+      if (repeated) high = mid;
+      else low = mid;
+    end
+    $display("note: with REQ_TIMEOUT %0d a request is repeated when its answer reaches the pins %0d or more cycles after it",
+             TIMEOUT_TEST, high);
+    // the last answer in time, again, and the next ones
+    timeout_trial(high - 1, repeated);
+    if (repeated) tb_error($sformatf("request timeout: repeated with the answer %0d cycles after it, one before the timeout", high - 1));
+    for (int d = high; d < high + 3; d++) begin
+      timeout_trial(d, repeated);
+      if (!repeated) tb_error($sformatf("request timeout: not repeated with the answer %0d cycles after it", d));
+    end
+    router.reject_percent  = 0;
+    router.reply_delay_min = 2;
+    router.reply_delay_max = 12;
+    set_register(3, REG_REQ_TIMEOUT, 512);
+  endtask
+
   // TEST: ADMISSION
   task automatic test_admission();
     ni_message m, cut, headcut, tail_message, fake;
     ni_message crowd[$];
     int pairs;
     longint opened;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     power_up(OWN_NODE);
     open_channel(6, 10, 200000, 13);
     router.remote_timeout     = 800;
@@ -1570,6 +2064,16 @@ module ni_tb;
     end
     wait_cycles(200);
     expect_register(6, REG_ERR_COUNT, 2, "ERR_COUNT after a packet with no entry and a header of unknown kind");
+    drain(3000);
+
+    // consecutive requests, entry timeout, sequence numbers and request timeout
+    router.reorder_window = 4;
+    admission_pair(11, 0);
+    admission_pair(12, 1);
+    admission_msg_timeout();
+    drain(3000);
+    admission_seq_spacing();
+    admission_request_timeout();
     drain(3000);
     reference.final_check();
   endtask

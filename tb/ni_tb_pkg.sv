@@ -319,6 +319,7 @@ package ni_tb_pkg;
     int         replies;
     int         requests_delivered;
     longint     answer_cycle;     // a grant or reject reached the sender
+    longint     request_cycles[$]; // every request of the message seen at rt_inj
     bit         reject_delivered;
     bit         reply_exact;      // no other request of the channel was in flight when it was delivered
     int         delivery_number;
@@ -354,6 +355,7 @@ package ni_tb_pkg;
     int         expect_status;
     bit         notified;
     longint     notify_cycle;
+    int         notify_offset;
     ni_channel  epoch;
     bit         abandoned;
     bit         send_completed;
@@ -361,6 +363,7 @@ package ni_tb_pkg;
     function new(int message_id);
       id              = message_id;
       cut_packet      = -1;
+      notify_offset   = -1;
       headcut_packet  = -1;
       withheld_packet = -1;
       refuse_delivered_cycle  = -1;
