@@ -1,9 +1,9 @@
 Design review of the cluster message network interface
 ======================================================
 
-The architecture plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it. Each finding below was shown with a concrete case worked
-through the plan, and the plan was fixed before the specification was written. The covering
+The architecture plan was reviewed against the requirements before any design work. Each
+finding below was shown with a concrete case worked through the plan, and the plan was
+fixed before the specification was written. The covering
 tests are bench runs selected with ``+test=NAME``, the two Murphi models that ``make model``
 runs, and flow runs. In the status column, planned marks a run that is still to be made,
 and each result is entered as its run is made.

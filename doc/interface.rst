@@ -148,7 +148,8 @@ Rules that the cores must keep and that the bench checks:
 
 * Read responses return in request order, one per request, after any number of cycles.
   The slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it
-  has a read outstanding, so a response is never refused. For one slice to inject at one
+  has a read outstanding, so a response is never refused. ``mrd_rsp_ready`` may also be high
+  while no read is outstanding. For one slice to inject at one
   flit per cycle, the read latency (request accepted to response valid) must be at most 14
   cycles.
 * A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
@@ -492,8 +493,9 @@ Sequence numbers
 
 Each slice numbers its messages with a 16-bit counter in posting order and starts at most
 one message every 6 cycles, so a number is used for at least 6 cycles even when its
-message is rejected. The first message posted after both resets gets 0, and a descriptor
-that completes with status 5 takes no number. A mesh reset alone does not clear the
+message is rejected. The first message posted after both resets gets 0. A descriptor
+that completes with status 5 takes no number and starts no gap, though it may wait for the
+rest of a running gap. A mesh reset alone does not clear the
 counter, so a number is not reused after a mesh reset while packets of the old message may still
 be in the mesh or in a receiver's table. The counter is cleared only when both resets are
 asserted together, which the chip does at power-up. A number comes round again after 65,536
@@ -801,7 +803,9 @@ its write-back. The ring response to the write is sent when the command has fini
 that pipeline nothing enters the read stage while the operation ahead of it will write
 back, and every operation except a read writes back, a disable included. A request takes
 the write-back bypass from a request, write, set size or disable on the same channel. A
-waiting command and a waiting request take turns, so each waits at most 4 cycles.
+waiting command enters ahead of waiting requests as soon as no operation on its channel is
+between its read and its write-back and no other write-back is due, so it waits at most 4
+cycles.
 
 .. list-table::
    :header-rows: 1

@@ -72,6 +72,8 @@ module ni_send_admit
   localparam logic [2:0] STATE_REJECT = 3'd4;
   localparam logic [2:0] STATE_BAD    = 3'd5;  // reserved descriptor bits set
 
+  localparam int SEQ_SPACING = 6;               // cycles between numbers taken
+
   // SLOT STATE
   logic [3:0]  slot_valid;
   logic [2:0]  slot_state  [4];
@@ -97,6 +99,7 @@ module ni_send_admit
   logic        desc_bad;
   logic [15:0] seq_counter;
   logic        seq_clk;
+  logic [2:0]  seq_hold;                 // cycles before the next number may be taken
 
   logic        answer_valid_q;
   logic [3:0]  answer_kind_q;
@@ -116,8 +119,11 @@ module ni_send_admit
   logic        retire;
 
   // ALLOCATION
+  // A number stays in use for at least 6 cycles, so a descriptor is taken no sooner than
+  // 6 cycles after the last good one. A bad descriptor waits out the same gap, which keeps
+  // the descriptor SRAM's read data off the take, but it takes no number and starts no gap.
   assign desc_bad  = desc_data[63] | desc_data[62];
-  assign desc_take = desc_valid & ~slot_valid[alloc_ptr];
+  assign desc_take = desc_valid & ~slot_valid[alloc_ptr] & (seq_hold == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,6 +175,17 @@ module ni_send_admit
       seq_counter <= 16'd0;
     end else if (desc_take & ~desc_bad) begin
       seq_counter <= seq_counter + 16'd1;
+    end
+  end
+
+  // SEQUENCE SPACING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_hold <= 3'd0;
+    end else if (desc_take && !desc_bad) begin
+      seq_hold <= 3'(SEQ_SPACING - 1);
+    end else if (seq_hold != 3'd0) begin
+      seq_hold <= seq_hold - 3'd1;
     end
   end
 

@@ -47,9 +47,15 @@ module ni_send_reader (
   logic         abort;
   logic [11:0]  issue_info;
 
-  logic         accept;
-  logic         response;
+  logic         port_free;
+  logic         port_load;
+  logic [23:0]  request_entry [2];
+  logic         request_write_ptr;
+  logic         request_read_ptr;
+  logic [1:0]   request_count;              // issued and not yet in the port register
+
   logic [4:0]   reads_open;
+  logic         reads_open_next;
   logic         response_valid_q;
   logic [127:0] response_data_q;
 
@@ -66,10 +72,11 @@ module ni_send_reader (
   assign abort = active & read_abort;
 
   // READ ISSUE
-  // The response buffer is reserved when a request is issued and freed when the beat
-  // leaves it, so every response that arrives has room.
+  // The response buffer is reserved when a request is issued into the request queue and
+  // freed when the beat leaves it, so every response that arrives has room. Issue looks
+  // only at registered counts, so the port's ready stays out of this bookkeeping.
   assign is_last = (beat_index == last_beat);
-  assign issue   = active & ~read_abort & (credits_used != 5'(RSP_DEPTH)) & (~mrd_req_valid | mrd_req_ready);
+  assign issue   = active & ~read_abort & (credits_used != 5'(RSP_DEPTH)) & (request_count != 2'd2);
 
   // slot, vc, first in message, beat in packet, last in packet, last in message,
   // bytes in beat minus one
@@ -85,7 +92,6 @@ module ni_send_reader (
     if (rst) begin
       active        <= 1'b0;
       message_slot  <= 2'd0;
-      mrd_req_valid <= 1'b0;
       credits_used  <= 5'd0;
     end else begin
       if (start) begin
@@ -95,11 +101,6 @@ module ni_send_reader (
       end
       if (skip || (issue && is_last) || abort) begin
         message_slot <= message_slot + 2'd1;
-      end
-      if (issue) begin
-        mrd_req_valid <= 1'b1;
-      end else if (mrd_req_ready) begin
-        mrd_req_valid <= 1'b0;
       end
       if (issue && !beat_pop) begin
         credits_used <= credits_used + 5'd1;
@@ -122,20 +123,72 @@ module ni_send_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      mrd_req_addr <= {next_addr, 4'h0};
-    end
-  end
-
   assign read_slot = message_slot;
   assign read_done  = skip | (issue & is_last) | abort;
   assign read_issue = issue;
 
+  // REQUEST QUEUE AND PORT REGISTER
+  // Every issued address is written into the queue. The port register loads the queue
+  // head, or the address issued in this cycle when the queue is empty, so an idle queue
+  // adds no latency. mrd_req_ready reaches only the port register and the read side.
+  assign port_free = ~mrd_req_valid | mrd_req_ready;
+  assign port_load = port_free & ((request_count != 2'd0) | issue);
+
+  for (genvar i = 0; i < 2; i++) begin : g_request
+    logic        request_clk;
+    logic [23:0] entry;
+
+    ni_clock_gate u_request_gate (
+      .clk        (clk),
+      .enable     ((issue & (request_write_ptr == 1'(i))) | rst),
+      .test_enable(test_enable),
+      .gclk       (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      entry <= next_addr;
+    end
+
+    assign request_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_write_ptr <= 1'b0;
+      request_read_ptr  <= 1'b0;
+      request_count     <= 2'd0;
+      mrd_req_valid     <= 1'b0;
+    end else begin
+      if (issue) begin
+        request_write_ptr <= ~request_write_ptr;
+      end
+      if (port_load) begin
+        request_read_ptr <= ~request_read_ptr;
+      end
+      if (issue && !port_load) begin
+        request_count <= request_count + 2'd1;
+      end else if (port_load && !issue) begin
+        request_count <= request_count - 2'd1;
+      end
+      if (port_free) begin
+        mrd_req_valid <= (request_count != 2'd0) | issue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      mrd_req_addr <= {(request_count == 2'd0) ? next_addr : request_entry[request_read_ptr], 4'h0};
+    end
+  end
+
   // RESPONSES
-  // Ready is held high while any read is open, and may stay high one cycle longer.
-  assign accept   = mrd_req_valid & mrd_req_ready;
-  assign response = mrd_rsp_valid & mrd_rsp_ready;
+  // Reads are counted open from their issue into the queue to their registered response,
+  // so the count covers every read at the core and ready is high whenever one is
+  // outstanding. The response handshake goes straight into a register.
+  assign reads_open_next = issue
+                         | (reads_open > 5'd1)
+                         | ((reads_open == 5'd1) & ~response_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,13 +196,13 @@ module ni_send_reader (
       mrd_rsp_ready    <= 1'b0;
       response_valid_q <= 1'b0;
     end else begin
-      if (accept && !response) begin
+      if (issue && !response_valid_q) begin
         reads_open <= reads_open + 5'd1;
-      end else if (response && !accept) begin
+      end else if (response_valid_q && !issue) begin
         reads_open <= reads_open - 5'd1;
       end
-      mrd_rsp_ready    <= accept | ((reads_open != 5'd0) & ~((reads_open == 5'd1) & response));
-      response_valid_q <= response;
+      mrd_rsp_ready    <= reads_open_next;
+      response_valid_q <= mrd_rsp_valid & mrd_rsp_ready;
     end
   end
 
@@ -200,6 +253,9 @@ module ni_send_reader (
       assert (credits_used <= 5'(RSP_DEPTH));
       assert (!(issue && info_full));
       assert (data_count <= info_count);
+      assert (reads_open <= credits_used);
+      assert (request_count != 2'd3);
+      assert (!(mrd_rsp_valid && !mrd_rsp_ready));
     end
   end
 

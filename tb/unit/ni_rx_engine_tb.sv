@@ -468,6 +468,15 @@ module ni_rx_engine_tb;
     chan_cmd_valid = 1'b0;
   endtask
 
+  // Cycles from the command's first cycle to its done pulse
+  task automatic command_cycles(input logic [1:0] op, input logic [7:0] index, output int cycles,
+                                input logic [27:0] base = '0, input logic [17:0] size = '0, input logic [17:0] wp = '0);
+    int unsigned start;
+    start = cycle + 1;
+    command(op, index, base, size, wp);
+    cycles = int'(cycle - start);
+  endtask
+
   task automatic expect_channel(input logic [7:0] index, input logic [27:0] base, input logic [17:0] size,
                                 input logic [17:0] wp, input bit enable);
     command(2'd0, index);
@@ -501,11 +510,16 @@ module ni_rx_engine_tb;
   localparam logic [27:0] BASE30 = 28'h0200_008;
   localparam logic [27:0] BASE40 = 28'h0300_00F;
   localparam int SUSTAINED_READY = 25;
+  localparam int STREAM_REQUESTS = 60;
 
   initial begin
     int unsigned open_cycle;
     int          latency;
     int          expected_received;
+    int          quiet_cycles;
+    int          busy_cycles;
+    int          busy_other_cycles;
+    int          busy_size_cycles;
     int          timeouts;
 
     errors       = 0;
@@ -945,6 +959,83 @@ module ni_rx_engine_tb;
       expect_note(STATUS_OK, 16, 16 * m, 6'd21, 3'(m), 8'd41);
     end
     expect_no_more("one-beat packets");
+
+    // Commands among requests of one channel every 2 or 3 cycles: each command waits at most
+    // 4 cycles more than alone, on the requests' channel and on another one
+    command(2'd1, 8'd43, 28'h0500_000, 18'd0, 18'd0);
+    command_cycles(2'd0, 8'd43, quiet_cycles);
+    fork
+      begin
+        for (int k = 0; k < STREAM_REQUESTS; k++) begin
+          send_request(k % 2, 6'd22, 3'(k % 8), 8'd43, 16'(1200 + k), 64);
+          wait_cycles(2 + (k % 2));
+        end
+      end
+    join_none
+    wait_cycles(30);
+    command_cycles(2'd0, 8'd43, busy_cycles);
+    if (busy_cycles > quiet_cycles + 4) begin
+      fail($sformatf("read of the streamed channel took %0d cycles among requests, %0d alone", busy_cycles,
+                     quiet_cycles));
+    end
+    wait_cycles(7);
+    command_cycles(2'd1, 8'd44, busy_other_cycles, 28'h0600_000, 18'd4096, 18'd0);
+    if (busy_other_cycles > quiet_cycles + 4) begin
+      fail($sformatf("write of another channel took %0d cycles among requests, %0d alone", busy_other_cycles,
+                     quiet_cycles));
+    end
+    wait_cycles(5);
+    command_cycles(2'd2, 8'd43, busy_size_cycles, 28'd0, 18'd0, 18'd0);
+    if (busy_size_cycles > quiet_cycles + 4) begin
+      fail($sformatf("set size of the streamed channel took %0d cycles among requests, %0d alone", busy_size_cycles,
+                     quiet_cycles));
+    end
+    $display("FIGURE rx_command_cycles alone %0d, among requests %0d / %0d / %0d", quiet_cycles, busy_cycles,
+             busy_other_cycles, busy_size_cycles);
+    if (vc_queue[0].size() + vc_queue[1].size() == 0) begin
+      fail("the request stream ended before the last command");
+    end
+    drain_all();
+    for (int k = 0; k < STREAM_REQUESTS; k++) begin
+      expect_reply(k % 2, KIND_REJECT, 6'd22, 3'(k % 8), 8'd43, 16'(1200 + k), 64, STATUS_OVER_LIMIT);
+      expect_note(STATUS_OVER_LIMIT, 64, 0, 6'd22, 3'(k % 8), 8'd43);
+    end
+    expect_no_more("commands among requests");
+    expect_channel(8'd44, 28'h0600_000, 18'd4096, 18'd0, 1'b1);
+
+    // The same with a request every cycle over four channels, which keeps a write-back in
+    // stage 3 as often as the reply queue allows; requests past its room are dropped
+    for (int c = 45; c < 49; c++) begin
+      command(2'd1, 8'(c), 28'h0500_000, 18'd0, 18'd0);
+    end
+    discards = 0;
+    fork
+      begin
+        for (int k = 0; k < STREAM_REQUESTS; k++) begin
+          send_request(k % 2, 6'd23, 3'(k % 8), 8'(45 + (k % 4)), 16'(1300 + k), 64);
+          wait_cycles(1);
+        end
+      end
+    join_none
+    wait_cycles(20);
+    command_cycles(2'd0, 8'd45, busy_cycles);
+    wait_cycles(3);
+    command_cycles(2'd3, 8'd44, busy_other_cycles);
+    $display("FIGURE rx_command_cycles among requests on four channels %0d / %0d", busy_cycles, busy_other_cycles);
+    if ((busy_cycles > quiet_cycles + 4) || (busy_other_cycles > quiet_cycles + 4)) begin
+      fail($sformatf("commands took %0d and %0d cycles among requests on four channels, %0d alone", busy_cycles,
+                     busy_other_cycles, quiet_cycles));
+    end
+    drain_all();
+    if (replies.size() + discards != STREAM_REQUESTS) begin
+      fail($sformatf("four-channel stream: %0d replies and %0d drops for %0d requests", replies.size(), discards,
+                     STREAM_REQUESTS));
+    end
+    replies.delete();
+    reply_cycle.delete();
+    notes.delete();
+    note_cycle.delete();
+    discards = 0;
 
     if (errors == 0) begin
       $display("BENCH PASS");

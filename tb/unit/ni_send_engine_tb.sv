@@ -471,6 +471,39 @@ module ni_send_engine_tb;
     end
   end
 
+  // SEQUENCE SPACING MONITOR
+  // Every good descriptor takes the next number, no sooner than 6 cycles after the last one.
+  // The directed case below also records the request pushes.
+  localparam int SEQ_SPACING = 6;
+
+  int  last_good_take = -1000;
+  int  last_take_seq  = -1;
+  bit  spacing_watch  = 1'b0;
+  int  spacing_push_cycle[$];
+  int  spacing_push_seq[$];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      last_good_take = -1000;
+      last_take_seq  = -1;
+    end else begin
+      if (u_dut.desc_take && !u_dut.u_admit.desc_bad) begin
+        check(cycle - last_good_take >= SEQ_SPACING,
+              $sformatf("good descriptors taken %0d cycles apart", cycle - last_good_take));
+        if (last_take_seq >= 0) begin
+          check(int'(u_dut.u_admit.seq_counter) == (last_take_seq + 1) % 65536, "sequence number skipped or repeated");
+        end
+        last_good_take = cycle;
+        last_take_seq  = int'(u_dut.u_admit.seq_counter);
+      end
+      if (spacing_watch && u_dut.push && u_dut.push_flit[FLIT_HEAD] && u_dut.push_flit[FLIT_TAIL] &&
+          (u_dut.push_flit[127:124] == KIND_REQ)) begin
+        spacing_push_cycle.push_back(cycle);
+        spacing_push_seq.push_back(int'(u_dut.push_flit[97:82]));
+      end
+    end
+  end
+
   // COVERAGE OF THE READ-AHEAD PATHS
   int beats_discarded = 0;
   int packets_dropped = 0;
@@ -846,6 +879,36 @@ module ni_send_engine_tb;
     wait_done("late reject", 40000);
     answer_delay = 12;
     req_timeout  = 12'd60;
+
+    // sequence spacing: descriptors posted back to back, three of them bad, every request
+    // rejected; the requests of consecutive good descriptors enter the inject FIFO at least
+    // 6 cycles apart, with numbers that count up by one
+    begin
+      int good;
+      int first_seq;
+      first_seq = next_seq;
+      good      = 0;
+      spacing_watch = 1'b1;
+      for (int i = 0; i < 10; i++) begin
+        bit bad;
+        bad = (i == 2) || (i == 4) || (i == 5);
+        good += bad ? 0 : 1;
+        id = add_message($urandom % 1000000, 16 + 16 * (i % 4), take_tag(), i % 2, POLICY_REJECT, 0, 2, bad);
+      end
+      wait_done("sequence spacing", 40000);
+      spacing_watch = 1'b0;
+      check(spacing_push_cycle.size() == good,
+            $sformatf("sequence spacing: %0d requests for %0d good descriptors", spacing_push_cycle.size(), good));
+      for (int k = 0; k < spacing_push_cycle.size(); k++) begin
+        check(spacing_push_seq[k] == (first_seq + k) % 65536,
+              $sformatf("sequence spacing: request %0d has seq %0d, expected %0d", k, spacing_push_seq[k], first_seq + k));
+        if (k > 0) begin
+          check(spacing_push_cycle[k] - spacing_push_cycle[k - 1] >= SEQ_SPACING,
+                $sformatf("sequence spacing: requests of seq %0d and %0d entered %0d cycles apart",
+                          spacing_push_seq[k - 1], spacing_push_seq[k], spacing_push_cycle[k] - spacing_push_cycle[k - 1]));
+        end
+      end
+    end
 
     // everything random: stalls at every port, read latency up to 14
     post_gap_pct    = 30;
