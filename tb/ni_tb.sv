@@ -1423,6 +1423,32 @@ module ni_tb;
     if (value[31:16] == 0) tb_error("PKT_COUNT of slice 2 counts no received packet");
     ring_read(1, REG_PKT_COUNT, value);
     if (value[15:0] == 0) tb_error("PKT_COUNT of slice 1 counts no sent packet");
+
+    // every slice: no discard in good traffic, and a channel entry with every field bit used
+    for (int c = 0; c < 8; c++) begin
+      int unsigned base, size, wp;
+      base = 32'h0a5c3e1 ^ (c << 20);
+      size = 32'h3ffff ^ (c << 4);
+      wp   = 32'h15555 ^ c;
+      expect_register(c, REG_ERR_COUNT, 0, "ERR_COUNT after traffic with nothing discarded");
+      set_chan_register(c, REG_CHAN_INDEX, 250);
+      set_chan_register(c, REG_CHAN_BASE, base);
+      set_chan_register(c, REG_CHAN_SIZE, size);
+      set_chan_register(c, REG_CHAN_WP, wp);
+      ring_write(c, REG_CHAN_CMD, CMD_WRITE);
+      set_chan_register(c, REG_CHAN_BASE, 0);
+      set_chan_register(c, REG_CHAN_SIZE, 0);
+      set_chan_register(c, REG_CHAN_WP, 0);
+      ring_write(c, REG_CHAN_CMD, CMD_READ);
+      chan_cache[c][1] = base;
+      chan_cache[c][2] = size;
+      chan_cache[c][3] = wp;
+      expect_register(c, REG_CHAN_BASE, base, "CHAN_BASE read back from the table");
+      expect_register(c, REG_CHAN_SIZE, size, "CHAN_SIZE read back from the table");
+      expect_register(c, REG_CHAN_WP, wp, "CHAN_WP read back from the table");
+      expect_register(c, REG_CHAN_CMD, 1, "enable bit after a write command");
+      ring_write(c, REG_CHAN_CMD, CMD_DISABLE);
+    end
     reference.final_check();
   endtask
 
