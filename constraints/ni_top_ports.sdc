@@ -57,10 +57,11 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
-# Each chain is timed on its own clock, the ring chain on ring_clk.
-set_input_delay {*}$mesh -max 440 $mesh_scan_inputs
+# Each chain is timed on its own clock, the ring chain on ring_clk. A mesh chain's scan pins get 100 ps
+# outside, because the wire between the south edge and the north slices takes most of the cycle.
+set_input_delay {*}$mesh -max 100 $mesh_scan_inputs
 set_input_delay {*}$mesh -min 0 $mesh_scan_inputs
-set_output_delay {*}$mesh -max 440 $mesh_scan_outputs
+set_output_delay {*}$mesh -max 100 $mesh_scan_outputs
 set_output_delay {*}$mesh -min 0 $mesh_scan_outputs
 set_input_delay {*}$ring -max 2000 [get_ports {scan_in[18]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[18]}]

@@ -14,17 +14,17 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
   SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
-  REPAIR_TIMING=1 SCAN_CHAINS="clk 2 0"
+  REPAIR_TIMING=1 CONGESTION=1 SCAN_CHAINS="clk 2 0"
 
 # TOP SETTINGS
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
-TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc
+TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
 TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
   MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_OUT)/views SDC_FILES="$(TOP_SDC)" \
   SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven -bin_grid_count 128" REPAIR_TIMING=1 \
-  SCAN_CHAINS="clk 2 16 ring_clk 1 18"
+  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18"
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -85,7 +85,7 @@ SLICE_VIEWS := $(SLICE_OUT)/views/ni_slice.lef $(foreach corner,ss tt ff,$(SLICE
 $(TOP_OUT)/synth.v: $(TOP_DESIGN_JSON) $(wildcard rtl/*.sv) $(FLOW_DIR)/scripts/synth.tcl $(SLICE_VIEWS)
 	$(call run_stage,$(TOP_OUT),synth,$(TOP_ENV),yosys -c $(FLOW_DIR)/scripts/synth.tcl)
 
-$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(FLOW_DIR)/ni_top/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(TOP_SDC)
+$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(FLOW_DIR)/ni_top/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/util.tcl $(TOP_SDC)
 	$(call run_stage,$(TOP_OUT),floorplan,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/ni_top/floorplan.tcl)
 
 $(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/ni_top/pdn.tcl
@@ -102,6 +102,17 @@ $(TOP_OUT)/placed.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLO
 
 $(TOP_OUT)/reports/placed_metrics.txt: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/report.tcl
 	$(call run_stage,$(TOP_OUT),report,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+
+$(TOP_OUT)/placed.png: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/image.py
+	$(call run_stage,$(TOP_OUT),image,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/write_def.tcl)
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_OUT)/placed.def $@ 400 $(KIT_LEFS) $(SLICE_OUT)/views/ni_slice.lef
+
+.PHONY: top-image
+top-image: $(TOP_OUT)/placed.png
+
+.PHONY: top-congestion
+top-congestion: $(TOP_OUT)/placed.odb
+	$(call run_stage,$(TOP_OUT),congestion,$(TOP_ENV) CONGESTION=1,$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
 
 .PHONY: slice-views top-synth top-floorplan top-place
 slice-views: $(SLICE_VIEWS)

@@ -36,9 +36,9 @@ At 50% the core needs 23,432 um2. We take a core of 157.68 x 151.20 um (23,841 u
 159.84 x 153.36 um, with a 1.08 um margin on every side. Both die sides are multiples of 2.16 um,
 the common step of the row height (0.27 um) and the M4 track pitch (0.048 um), so that every slice
 copy in the top, mirrored or not, puts its pins on the top's tracks and its rows on the top's rows.
-The slice is 6 um wider than tall so that the top, two slices and the 12 um spine wide and four
-slices, three channels and the north and south bands tall, comes out at about twice its width
-(340.42 x 671.76 um).
+The slice is 6 um wider than tall so that the top, two slices and the 11.66 um spine wide and four
+slices, three 10.8 um channels and the north and south bands tall, comes out at about twice its
+width (339.98 x 671.76 um).
 
 The utilization at base freeze then follows the growth from the scan netlist to routing:
 

@@ -115,10 +115,9 @@ The electrical report showed the scan enable unbuffered (38 ns of slew at every 
 functional case analysis ``repair_design`` leaves a constant net alone. The place stage now frees
 ``scan_en`` and ``test_mode`` for repair (run ``slice-p4``).
 
-Checks: ``ci_checks.tcl`` and ``check_floorplan.tcl`` passed (two chains of 7,329 flops... see
-``slice-p4`` for the stitched figures); ``signoff run --early`` failed ``sdc`` only for the scan
-ports and ``clk``, which had no ``[[timing.port]]`` entry in ``signoff/ni_slice.toml``. They have one
-now.
+Checks: ``ci_checks.tcl`` and ``check_floorplan.tcl`` passed, with two chains of 7,329 and 7,328
+flops. ``signoff run --early`` failed ``sdc`` only for the scan ports and ``clk``, which had no
+``[[timing.port]]`` entry in ``signoff/ni_slice.toml``. They have one now.
 
 Not checked: hold (no clock tree), routing, SLVT share (no SLVT yet). Timing through the SRAMs rests
 on the kit's typical-only views and is an estimate.

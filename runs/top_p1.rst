@@ -37,4 +37,5 @@ What failed and what was changed
   ``scan_en`` a clocked input delay. It is now freed without one, so that repair buffers it and no
   path starts there.
 * ``repair_timing`` stopped with ``[CRITICAL RSZ-2008] buffering pin wire5070/Y: wire step options
-  empty`` on the same database.
+  empty`` on the same database. It did not recur once the scan enable was freed without an input
+  delay (run ``top-p2``).

@@ -1,6 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets of its level.
-# Run from the project's root: openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL, CHECK_DB
-# and the flow's settings in the environment (make check-floorplan sets them).
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set failures 0
 proc fail {check detail} {
@@ -265,7 +262,9 @@ foreach name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       set layer [$wire getTechLayer]
-      if {$layer eq "NULL"} { set layer [[$wire getBlockVia] getTopLayer] }
+      if {$layer eq "NULL" && [$wire getTechVia] ne "NULL"} { set layer [[$wire getTechVia] getTopLayer] }
+      if {$layer eq "NULL" && [$wire getBlockVia] ne "NULL"} { set layer [[$wire getBlockVia] getTopLayer] }
+      if {$layer eq "NULL"} continue
       set top [expr {max($top, [layer_number [$layer getName]])}]
     }
   }
@@ -273,6 +272,7 @@ foreach name {VDD VSS} {
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq "NULL"} continue
         if {[[$box getTechLayer] getName] ne $top_supply_layer} { fail layers "$name pin on [[$box getTechLayer] getName], planned $top_supply_layer" }
       }
     }

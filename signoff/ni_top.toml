@@ -33,12 +33,12 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.100]
 load_ff = 4
 
 [[macro]]

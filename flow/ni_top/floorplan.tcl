@@ -12,7 +12,7 @@ set slice_width  $::env(SLICE_WIDTH)
 set slice_height $::env(SLICE_HEIGHT)
 set margin  1.08
 set strip   3.24                         ;# west and east port buffers
-set spine   12.096
+set spine   11.664                       ;# under the 12 um limit for every gap
 set channel 10.8                         ;# between slice rows
 set south   7.56                         ;# ring node, reset synchronizers, scan ports
 set north   16.2                         ;# router port registers, eject staging

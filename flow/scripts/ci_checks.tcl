@@ -31,12 +31,31 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells ge
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # UNCONSTRAINED ENDPOINTS
+# An endpoint that only a set_max_delay bounds, such as a reset synchronizer's first stage, counts as
+# constrained, as it does for sign-off.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set text [string trim [sta::redirect_string_end]]
-if {$text ne ""} {
-  foreach line [lrange [split $text "\n"] 0 20] { fail constrained $line }
+set unconstrained {}
+set other {}
+set section ""
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)$} $line -> section]} {
+    if {![string match *unconstrained* $section]} { lappend other $line }
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {![string match *unconstrained* $section]} { lappend other $line; continue }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} { set pins [get_ports -quiet $name] }
+  if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} continue
+  lappend unconstrained $name
 }
+if {[llength $unconstrained]} {
+  fail constrained "[llength $unconstrained] endpoints are unconstrained: [lrange $unconstrained 0 9]"
+}
+foreach line [lrange $other 0 20] { fail constrained $line }
 
 # MACROS
 set block [ord::get_db_block]

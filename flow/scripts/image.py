@@ -1,4 +1,3 @@
-"""Draws a placed DEF as a small PNG: scan flops, other cells, macros, keep-outs and signal pins."""
 import re
 import struct
 import sys

@@ -1,0 +1,9 @@
+run,level,stage reached,setup WNS SS (ps),setup TNS SS (ps),hold WNS FF (ps),overflow,DRC,cell area (um2),utilization (%),record
+slice-p1,ni_slice,placed (earlier RTL),-12.8,-47.8,-10.4,not run,not run,9034,45.2,slice_p1.rst
+slice-p2,ni_slice,failed in legalization (DPL-0033),,,,not run,not run,,,slice_p2.rst
+slice-p3,ni_slice,placed,-60.7,-1587.9,-9.3,not run,not run,8872,44.5,slice_p3.rst
+slice-p4,ni_slice,placed,-60.7,-1588.1,-9.3,0,not run,8944,44.8,slice_p4.rst
+top-p1,ni_top,failed in grid (PDN-0179) then global placement (GPL-0305),,,,not run,not run,,,top_p1.rst
+slice-p5,ni_slice,placed,-14.1,-151.3,-9.2,0,not run,8406,42.5,slice_p5.rst
+top-p2,ni_top,placed,-104.1,-1282.8,15.0,not run,not run,3646,,top_p2.rst
+top-p3,ni_top,failed in global placement (GPL-0304),,,,not run,not run,,,top_p3.rst
