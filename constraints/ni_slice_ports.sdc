@@ -28,10 +28,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SPINE INTERFACE
-# The top's register and the spine wire take 400 ps of the cycle before a spine input arrives, and the
-# top's merge and register need 389 ps after a spine output leaves. The static node_id and core_id
-# inputs get the same budget, which needs no exception.
-set_input_delay {*}$outside -max 400 $spine_inputs
+# The top's register and up to 430 um of buffered spine wire take 600 ps of the cycle before a spine
+# input arrives, and the top's merge and register need 389 ps after a spine output leaves. The static
+# node_id and core_id inputs get the same budget, which needs no exception.
+set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 500 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

@@ -5,8 +5,7 @@ The architecture plan was reviewed against the requirements before any design wo
 finding below was shown with a concrete case worked through the plan, and the plan was
 fixed before the specification was written. The covering
 tests are bench runs selected with ``+test=NAME``, the two Murphi models that ``make model``
-runs, and flow runs. In the status column, planned marks a run that is still to be made,
-and each result is entered as its run is made.
+runs, and flow runs. The status column gives the result and the commit or run that made it.
 
 Architecture review
 -------------------
@@ -32,7 +31,7 @@ Architecture review
        that the block drives is registered, with a two-entry skid buffer.
      - ``+test=single_slice`` in both directions, ``+test=latency`` with unaligned channels,
        and the bench's check in every run that each beat and completion is taken exactly once
-     - planned
+     - passed (bench at commit 2bf6774)
    * - R2
      - high
      - With one write pointer per channel, packet 1 of a message arrives before packet 0, or a
@@ -44,7 +43,7 @@ Architecture review
        notification is posted when the count reaches zero.
      - ``model/message.m`` (two messages of two packets, every arrival order), ``+test=ooo``
        with interleaved messages on one channel
-     - planned
+     - passed (model run of ``make model``; bench at commit 2bf6774)
    * - R3
      - high
      - The channel table has no write mask. A ring write of a channel's limit lands between a
@@ -55,7 +54,7 @@ Architecture review
        bypass. A register write applies to every request read after it.
      - ``model/rx_pipeline.m`` (a request, its write-back and a register write on one channel,
        every interleaving), ``+test=chan_reprogram``
-     - planned
+     - passed (model run of ``make model``; bench at commit 2bf6774)
    * - R4
      - high
      - A mesh reset alone with the router link busy loses or doubles credits, because the
@@ -65,7 +64,7 @@ Architecture review
        each receiver returns its buffer depth as credit pulses after its reset ends.
      - ``+test=reset_mesh`` in mid-traffic with full FIFOs. The bench's router model follows
        the same rule and checks its credit count.
-     - planned
+     - passed (bench at commit 2bf6774)
    * - R5
      - high
      - A mesh reset with ten reads outstanding: the core keeps the responses, and after reset
@@ -75,7 +74,7 @@ Architecture review
        when it ends. A mesh reset drops posted sends and their tags without completions.
      - ``+test=reset_mesh`` with reads outstanding. The core model drops its queue on reset and
        the bench checks the next message's data.
-     - planned
+     - passed (bench at commit 2bf6774)
    * - R6
      - high
      - A synchronous reset behind a closed clock gate: a slice eject FIFO holding three flits
@@ -85,7 +84,7 @@ Architecture review
        counted in the minimum reset length.
      - ``+test=reset_mesh`` and ``+test=reset_ring`` from random start states, the four-state
        reset simulation in Icarus, gate-level runs from random start states
-     - planned
+     - bench and four-state check passed (commit 2bf6774); gate-level runs not made yet
    * - R7
      - medium
      - A mesh reset alone during a ring read clears the held read data while the ring side
@@ -95,7 +94,7 @@ Architecture review
        the other, and an open transfer ends with an error status (status 2).
      - ``+test=reset_mesh`` with ``rst_n`` asserted in each cycle of a ring transfer, and
        ``+test=reset_ring`` likewise with ``ring_rst_n``
-     - planned
+     - passed (bench at commit 2bf6774)
    * - R8
      - high
      - Four 144-bit buses in the spine north of the centre cross (inject to the centre and to
@@ -106,7 +105,7 @@ Architecture review
        centre, and supply drops stay out of the spine.
      - global-route congestion map of the top in the first placement run, one-cycle timing of
        each vertical run at SS
-     - planned
+     - open: the top's global route has not been run; placed WNS of the top is in run top-p2
    * - R9
      - high
      - With 1.5% of the IR drop for the top, the SRAMs alone at about 1 W/mm\ :sup:`2` and the
@@ -115,7 +114,7 @@ Architecture review
      - Split 0.7% to the slice and 2.3% to the top, with sources on the M9 straps under the
        bump pads, as the integration notes state.
      - ``signoff run`` IR check at both levels in the first full pass
-     - planned
+     - not run: no routed level yet
    * - R10
      - high
      - An outline set from the first synthesis: scan and 8 to 24% growth to routing put base
@@ -124,14 +123,14 @@ Architecture review
        tree built, routed) and checked against revision B before it joins the limits.
      - utilization script on the routed slice at freeze, revision B's trial synthesis area
        before freeze
-     - planned
+     - not run: the outline rests on the first synthesis (run slice-p3)
    * - R11
      - medium
      - Insertion budgets of 300 + 260 ps sum to 560 ps, 588 ps with the 5% late derate, 2 ps
        under the cap, and the skew budgets sum to exactly 100 ps.
      - Top at most 280 ps and slice at most 250 ps (557 ps derated), skew 30 + 30 + 20 ps.
      - our flat insertion and skew script at every corner
-     - planned
+     - not run: no clock tree yet
 
 Lesser points kept in the specification:
 
@@ -186,7 +185,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        together, so a mesh reset alone does not reuse a number.
      - ``+test=workload`` with tags reused as soon as their completions are popped, the tag
        assertions, ``+test=reset_mesh``, ``model/message.m``
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)
    * - C2
      - Packets of a new message arrive while the message table is full. The receiver must
        either hold the VC until an entry frees, which can deadlock when the freeing packets are
@@ -197,7 +196,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        rejects (disabled channel or no room). Data is sent only after a grant, so a data packet
        always has its entry, and control packets never stall the eject path.
      - ``model/message.m`` with full tables, ``+test=admission``
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)
    * - C3
      - A packet of a message is cut by a reset or discarded, so the message's count of missing
        packets never reaches zero, and the entry is held for ever. Sixteen such losses stop all
@@ -209,7 +208,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
      - ``+test=reset_mesh`` (the router model ends cut packets with ``err``),
        ``+test=admission`` (a packet withheld by the mesh model), ``model/message.m`` with a
        lost packet
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)
    * - C4
      - The two ends of the link leave reset at different times, and the first credit pulses
        arrive at an end still in reset and are lost, so the link runs short of credits for
@@ -219,7 +218,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        returning credits, and both ends must leave reset within 16 cycles of each other.
      - ``+test=reset_mesh`` with the router model released up to 16 cycles before and after
        the block, ``+test=credit_starve``
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)
    * - C5
      - A mesh reset in the middle of a packet leaves a cut packet on the link. The receiver
        loses the framing and takes a payload flit as a header.
@@ -228,7 +227,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        with a tail that has ``err`` set, the block discards eject flits after its reset until a
        head, and a packet that a new head cuts short is discarded.
      - ``+test=reset_mesh``, ``model/message.m`` with a reset of one side
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)
    * - C6
      - The receive notification reaches the core before the data. A core pops it and reads its
        buffer while the last beats are still in the write path or held by ``mwr_ready``.
@@ -237,4 +236,4 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        has been accepted at the core port, so the notification follows every byte.
      - every run, since the bench checks core memory at each notification pop, in particular
        ``+test=backpressure`` with ``mwr_ready`` low around the last beat
-     - planned
+     - passed (bench at commit 2bf6774, ``make model``)

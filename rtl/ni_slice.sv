@@ -61,6 +61,9 @@ module ni_slice (
   logic         test_enable;
   logic [5:0]   node_id_q;
   logic [2:0]   core_id_q;
+  logic         ej_valid_q;
+  logic         ej_vc_q;
+  logic [143:0] ej_flit_q;
 
   logic [6:0]   irq_count;
   logic [15:0]  irq_timer;
@@ -116,6 +119,22 @@ module ni_slice (
     core_id_q <= core_id;
   end
 
+  // EJECT PORT REGISTER
+  // The eject bus comes down the spine from the top's steering register, so it is registered at
+  // the pin before the receive engine decodes it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ej_valid_q <= 1'b0;
+    end else begin
+      ej_valid_q <= ej_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ej_vc_q   <= ej_vc;
+    ej_flit_q <= ej_flit;
+  end
+
   // SEND ENGINE
   ni_send_engine u_send (
     .clk              (clk),
@@ -161,9 +180,9 @@ module ni_slice (
     .test_enable          (test_enable),
     .node_id              (node_id_q),
     .core_id              (core_id_q),
-    .ej_valid             (ej_valid),
-    .ej_vc                (ej_vc),
-    .ej_flit              (ej_flit),
+    .ej_valid             (ej_valid_q),
+    .ej_vc                (ej_vc_q),
+    .ej_flit              (ej_flit_q),
     .ej_credit            (ej_credit),
     .mwr_valid            (mwr_valid),
     .mwr_addr             (mwr_addr),

@@ -30,43 +30,43 @@ load_ff = 4
 
 [[timing.port]]
 name = "inj_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "ej_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "reg_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "node_id*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_id*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "seq_clear"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
