@@ -373,6 +373,13 @@ held.
    * - margin to the 20-cycle bound
      - 3
 
+As built, the flit reaches the slice pins 2 cycles after the block pins (north input register
+and steering register, the staging FIFO bypassed when empty), is registered at the slice pin,
+and the receive engine presents the fifth beat 15 cycles after the eject FIFO write. The
+``+test=latency`` run measures 18 cycles at commit ``1f9dad5``, 2 under the bound.
+The slice's eject port register adds one cycle to the top-to-slice eject credit loop, which
+is then 5 cycles, the most that ``FLIT_DEPTH`` = 5 allows.
+
 An aligned packet ends at cycle 16. A data packet does not read the channel table, because its
 space was reserved at admission. The 3 spare cycles are for wire stages that placement may call
 for, and revision B's CRC compare uses the check stage that is already counted.
