@@ -8,7 +8,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x64}]
 
 # PORT GROUPS
-set spine_inputs [get_ports {rst_n seq_clear node_id[*] core_id[*] inj_pop inj_pop_vc ej_valid ej_vc ej_flit[*] reg_req_*}]
+set spine_inputs [get_ports {rst_n seq_clear node_id[*] core_id[*] ej_valid ej_vc ej_flit[*] reg_req_*}]
+set pop_inputs [get_ports {inj_pop inj_pop_vc}]
 set spine_outputs [get_ports {inj_push[*] inj_push_tail[*] inj_flit[*] ej_credit[*] reg_rsp_*}]
 set core_inputs [get_ports {mrd_req_ready mrd_rsp_valid mrd_rsp_data[*] mwr_ready dsc_post_valid dsc_post_data[*] dsc_cpl_ready}]
 set core_outputs [get_ports {mrd_req_valid mrd_req_addr[*] mrd_rsp_ready mwr_valid mwr_addr[*] mwr_data[*] mwr_strb[*] dsc_post_ready dsc_cpl_valid dsc_cpl_data[*] irq}]
@@ -17,6 +18,7 @@ set core_outputs [get_ports {mrd_req_valid mrd_req_addr[*] mrd_rsp_ready mwr_val
 if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $spine_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $pop_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $core_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
 }
@@ -33,6 +35,11 @@ set outside [at_mean_arrival clk]
 # node_id and core_id inputs get the same budget, which needs no exception.
 set_input_delay {*}$outside -max 600 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+
+# The pop comes from the arbiter's grant register at the centre cross, at most two slice heights
+# away, and selects the flit that the inj_flit register loads in the same cycle, so it gets 400 ps.
+set_input_delay {*}$outside -max 400 $pop_inputs
+set_input_delay {*}$outside -min 0 $pop_inputs
 set_output_delay {*}$outside -max 500 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

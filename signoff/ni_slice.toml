@@ -30,7 +30,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "inj_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
