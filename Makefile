@@ -11,7 +11,7 @@ CI_OUT          := build/ci
 # checks and bad inputs, and the early constraint checks of both levels.
 .PHONY: test
 test:
-	signoff run signoff/ni_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CI_OUT)/ni_top.function
+	signoff run signoff/ni_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/ni_top.function
 	signoff run signoff/ni_slice.toml -j $(SIGNOFF_THREADS) --only lock,design --out $(CI_OUT)/ni_slice.function
 	$(MAKE) ci-flow
 	$(MAKE) flow-cases

@@ -61,6 +61,7 @@ module ni_slice (
   logic         test_enable;
   logic [5:0]   node_id_q;
   logic [2:0]   core_id_q;
+  logic         seq_clear_q;
   logic         ej_valid_q;
   logic         ej_vc_q;
   logic [143:0] ej_flit_q;
@@ -104,8 +105,10 @@ module ni_slice (
   logic         packet_sent_pulse;
 
   // RESET AND TEST
+  // The sequence clear is registered at the pin like the reset, so both reach the engines together
   always_ff @(posedge clk) begin
-    rst <= ~rst_n;
+    rst         <= ~rst_n;
+    seq_clear_q <= seq_clear;
   end
 
   assign test_enable = test_mode | scan_en;
@@ -140,7 +143,7 @@ module ni_slice (
     .clk              (clk),
     .rst              (rst),
     .test_enable      (test_enable),
-    .seq_clear        (seq_clear),
+    .seq_clear        (seq_clear_q),
     .node_id          (node_id_q),
     .core_id          (core_id_q),
     .req_timeout      (req_timeout),
