@@ -7,3 +7,9 @@ top-p1,ni_top,failed in grid (PDN-0179) then global placement (GPL-0305),,,,not 
 slice-p5,ni_slice,placed,-14.1,-151.3,-9.2,0,not run,8406,42.5,slice_p5.rst
 top-p2,ni_top,placed,-104.1,-1282.8,15.0,not run,not run,3646,,top_p2.rst
 top-p3,ni_top,failed in global placement (GPL-0304),,,,not run,not run,,,top_p3.rst
+slice-p6,ni_slice,placed,-116.4,-12750.4,-9.2,not run,not run,8449,42.7,spine_split.rst
+slice-p7,ni_slice,placed,-70.8,-16984.8,-9.2,not run,not run,8505,42.9,spine_split.rst
+slice-p8,ni_slice,placed,-47.8,-517.8,-9.2,not run,not run,8505,42.9,spine_split.rst
+top-p4,ni_top,placed,-42.4,-786.5,15.0,not run,not run,3639,,spine_split.rst
+slice-p9,ni_slice,placed,-18.2,-323.2,-9.2,not run,not run,8507,42.9,spine_split.rst
+top-p5,ni_top,placed,-42.4,-737.1,15.0,not run,not run,3644,,spine_split.rst

@@ -10,7 +10,7 @@ inject channel, steers eject flits to the slices, keeps the link credits of two 
 channels and hosts the register ring node. The block is built in the ASAP7 kit at 1.125 GHz,
 with five SRAMs in each slice and forty in the block.
 
-![Placed slice, run slice-p5](runs/ni_slice_placed.png)
+![Placed slice, run slice-p9](runs/ni_slice_placed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -26,16 +26,16 @@ databases rest on ideal clocks and on the kit's typical-only SRAM views, so they
 | target | required | measured | commit, run |
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | `1f9dad5`, bench `+test=workload` |
-| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `make tb_flit_depth`, see `runs/runs.csv` |
+| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `1bea6d4`, `make tb_flit_depth`, `runs/flit_depth.rst` |
 | eject latency, north pins to last beat | at most 20 cycles | 18 cycles | `1f9dad5`, bench `+test=latency` |
 | bench runs on the RTL | all pass | 12 of 12 | `1f9dad5`, `signoff run --only bench` in CI |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30 and the control draw passed at `b7e8edb`; two more are answered by tests added at `2bf6774` | `runs/function.rst` |
-| slice setup WNS, placed, SS | no worse than -44 ps | -14.1 ps | run slice-p5 |
-| top setup WNS, placed, SS | no worse than -44 ps | -104.1 ps (eject bus), being fixed | run top-p2 |
-| slice cells | about 26,000 estimated | 48,279 (13,523 flops) | run slice-p5 |
-| partition utilization | 50% at base freeze | 42.5% placed, outline from the first synthesis | runs slice-p5, `runs/slice_outline.rst` |
+| slice setup WNS, placed, SS | no worse than -44 ps | -18.2 ps | `295ef59`, run slice-p9 |
+| top setup WNS, placed, SS | no worse than -44 ps | -42.4 ps | `295ef59`, run top-p5 |
+| slice cells | about 26,000 estimated | 48,895 (13,712 flops) | run slice-p9 synthesis |
+| partition utilization | 50% at base freeze | 42.9% placed, outline from the first synthesis | run slice-p9, `runs/slice_outline.rst` |
 | insertion delay, skew | 590 ps, 100 ps | no clock tree yet | |
-| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT) | run slice-p5 |
+| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT) | run slice-p9 |
 | static IR drop | 0.7% slice, 2.3% top | not run | |
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
