@@ -31,7 +31,7 @@ Architecture review
        that the block drives is registered, with a two-entry skid buffer.
      - ``+test=single_slice`` in both directions, ``+test=latency`` with unaligned channels,
        and the bench's check in every run that each beat and completion is taken exactly once
-     - passed (bench at commit 2bf6774)
+     - passed (bench in the CI run at commit 295ef59)
    * - R2
      - high
      - With one write pointer per channel, packet 1 of a message arrives before packet 0, or a
@@ -43,7 +43,7 @@ Architecture review
        notification is posted when the count reaches zero.
      - ``model/message.m`` (two messages of two packets, every arrival order), ``+test=ooo``
        with interleaved messages on one channel
-     - passed (model run of ``make model``; bench at commit 2bf6774)
+     - passed (model run of ``make model``; bench in the CI run at commit 295ef59)
    * - R3
      - high
      - The channel table has no write mask. A ring write of a channel's limit lands between a
@@ -54,7 +54,7 @@ Architecture review
        bypass. A register write applies to every request read after it.
      - ``model/rx_pipeline.m`` (a request, its write-back and a register write on one channel,
        every interleaving), ``+test=chan_reprogram``
-     - passed (model run of ``make model``; bench at commit 2bf6774)
+     - passed (model run of ``make model``; bench in the CI run at commit 295ef59)
    * - R4
      - high
      - A mesh reset alone with the router link busy loses or doubles credits, because the
@@ -64,7 +64,7 @@ Architecture review
        each receiver returns its buffer depth as credit pulses after its reset ends.
      - ``+test=reset_mesh`` in mid-traffic with full FIFOs. The bench's router model follows
        the same rule and checks its credit count.
-     - passed (bench at commit 2bf6774)
+     - passed (bench in the CI run at commit 295ef59)
    * - R5
      - high
      - A mesh reset with ten reads outstanding: the core keeps the responses, and after reset
@@ -74,7 +74,7 @@ Architecture review
        when it ends. A mesh reset drops posted sends and their tags without completions.
      - ``+test=reset_mesh`` with reads outstanding. The core model drops its queue on reset and
        the bench checks the next message's data.
-     - passed (bench at commit 2bf6774)
+     - passed (bench in the CI run at commit 295ef59)
    * - R6
      - high
      - A synchronous reset behind a closed clock gate: a slice eject FIFO holding three flits
@@ -84,7 +84,7 @@ Architecture review
        counted in the minimum reset length.
      - ``+test=reset_mesh`` and ``+test=reset_ring`` from random start states, the four-state
        reset simulation in Icarus, gate-level runs from random start states
-     - bench and four-state check passed (commit 2bf6774); gate-level runs not made yet
+     - bench and four-state check passed (commit 1743593, same RTL as 295ef59); gate-level runs not made yet
    * - R7
      - medium
      - A mesh reset alone during a ring read clears the held read data while the ring side
@@ -94,7 +94,7 @@ Architecture review
        the other, and an open transfer ends with an error status (status 2).
      - ``+test=reset_mesh`` with ``rst_n`` asserted in each cycle of a ring transfer, and
        ``+test=reset_ring`` likewise with ``ring_rst_n``
-     - passed (bench at commit 2bf6774)
+     - passed (bench in the CI run at commit 295ef59)
    * - R8
      - high
      - Four 144-bit buses in the spine north of the centre cross (inject to the centre and to
@@ -185,7 +185,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        together, so a mesh reset alone does not reuse a number.
      - ``+test=workload`` with tags reused as soon as their completions are popped, the tag
        assertions, ``+test=reset_mesh``, ``model/message.m``
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)
    * - C2
      - Packets of a new message arrive while the message table is full. The receiver must
        either hold the VC until an entry frees, which can deadlock when the freeing packets are
@@ -196,7 +196,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        rejects (disabled channel or no room). Data is sent only after a grant, so a data packet
        always has its entry, and control packets never stall the eject path.
      - ``model/message.m`` with full tables, ``+test=admission``
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)
    * - C3
      - A packet of a message is cut by a reset or discarded, so the message's count of missing
        packets never reaches zero, and the entry is held for ever. Sixteen such losses stop all
@@ -208,7 +208,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
      - ``+test=reset_mesh`` (the router model ends cut packets with ``err``),
        ``+test=admission`` (a packet withheld by the mesh model), ``model/message.m`` with a
        lost packet
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)
    * - C4
      - The two ends of the link leave reset at different times, and the first credit pulses
        arrive at an end still in reset and are lost, so the link runs short of credits for
@@ -218,7 +218,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        returning credits, and both ends must leave reset within 16 cycles of each other.
      - ``+test=reset_mesh`` with the router model released up to 16 cycles before and after
        the block, ``+test=credit_starve``
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)
    * - C5
      - A mesh reset in the middle of a packet leaves a cut packet on the link. The receiver
        loses the framing and takes a payload flit as a header.
@@ -227,7 +227,7 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        with a tail that has ``err`` set, the block discards eject flits after its reset until a
        head, and a packet that a new head cuts short is discarded.
      - ``+test=reset_mesh``, ``model/message.m`` with a reset of one side
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)
    * - C6
      - The receive notification reaches the core before the data. A core pops it and reads its
        buffer while the last beats are still in the write path or held by ``mwr_ready``.
@@ -236,4 +236,4 @@ case, gave six more faults. Each is fixed in the design as the interface states 
        has been accepted at the core port, so the notification follows every byte.
      - every run, since the bench checks core memory at each notification pop, in particular
        ``+test=backpressure`` with ``mwr_ready`` low around the last beat
-     - passed (bench at commit 2bf6774, ``make model``)
+     - passed (bench in the CI run at commit 295ef59, ``make model``)

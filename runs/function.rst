@@ -45,4 +45,14 @@ which the functional bench never drives. These three stay survivors. The control
 survivors are in the completion count, the message table's timeout visit, the request drop of
 the channel-table pipeline, and the send engine's request timer and beat count.
 
-The mutant run at the commits after ``2bf6774`` is in CI; its figures are not recorded here.
+Run mutants-1743593 and mutants-after
+-------------------------------------
+
+CI at commit ``1743593`` (``.ci/run`` on a clean clone) drew a slightly different set, since RTL
+edits move the draw: 25 of 30 over all modules again, with two new survivors, a drain-queue
+entry's clock-gate enable in slice 3 and the write pointer of slice 2's VC 0 eject flag queue.
+Both sit in queues that the bench never filled past one entry in that slice. The backpressure
+run now gives every slice in turn a 64-cycle write stall under 24 one-packet messages on both
+VCs. With that bench, ``signoff run --only mutants`` on the same RTL caught 26 of 30 over all
+modules (the bar) and passed the control draw; the flag-queue pointer is caught, and the
+drain-queue entry gate, the ``irq`` count trigger and the two clock-gate test pins survive.

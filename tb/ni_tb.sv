@@ -924,6 +924,25 @@ module ni_tb;
     ring_write(3, REG_STATUS, 1);
     expect_register(3, REG_STATUS, 0, "STATUS.overflow after its clear");
     drain(5000);
+
+    // every slice in turn: a write stall of the cores' limit under a burst of one-packet messages
+    // on both VCs, so that its eject FIFOs and flag queues and its drain queue hold several entries
+    for (int c = 0; c < 8; c++) begin
+      ni_message wave[$];
+      core[c].write_ready_percent = 100;
+      core[c].cpl_ready_percent   = 100;
+      core[c].stall_writes(64);
+      for (int k = 0; k < 24; k++) wave.push_back(remote_send(remote_node(), k % 8, c, 1, k % 2, 64, 0));
+      for (int w = 0; w < 6000; w++) begin
+        @(posedge clk);
+        delivered = 0;
+        foreach (wave[k]) if (wave[k].notified) delivered++;
+        if (delivered == wave.size()) break;
+      end
+      if (delivered != wave.size())
+        tb_error($sformatf("stalled slice %0d: only %0d of %0d messages notified", c, delivered, wave.size()));
+    end
+    drain(5000);
     check_flit_counter();
     reference.final_check();
   endtask

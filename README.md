@@ -28,8 +28,8 @@ databases rest on ideal clocks and on the kit's typical-only SRAM views, so they
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | `1f9dad5`, bench `+test=workload` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `1bea6d4`, `make tb_flit_depth`, `runs/flit_depth.rst` |
 | eject latency, north pins to last beat | at most 20 cycles | 18 cycles | `1f9dad5`, bench `+test=latency` |
-| bench runs on the RTL | all pass | 12 of 12 | `1f9dad5`, `signoff run --only bench` in CI |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 and the control draw passed at `b7e8edb`; two more are answered by tests added at `2bf6774` | `runs/function.rst` |
+| bench runs on the RTL | all pass | 12 of 12, lines 99.6%, branches 99.4% | CI at `1743593`; coverage at `b7e8edb` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and the control draw passed | `signoff run --only mutants` on the final bench, `runs/function.rst` |
 | slice setup WNS, placed, SS | no worse than -44 ps | -18.2 ps | `295ef59`, run slice-p9 |
 | top setup WNS, placed, SS | no worse than -44 ps | -42.4 ps | `295ef59`, run top-p5 |
 | slice cells | about 26,000 estimated | 48,895 (13,712 flops) | run slice-p9 synthesis |
