@@ -13,3 +13,4 @@ slice-p8,ni_slice,placed,-47.8,-517.8,-9.2,not run,not run,8505,42.9,spine_split
 top-p4,ni_top,placed,-42.4,-786.5,15.0,not run,not run,3639,,spine_split.rst
 slice-p9,ni_slice,placed,-18.2,-323.2,-9.2,not run,not run,8507,42.9,spine_split.rst
 top-p5,ni_top,placed,-42.4,-737.1,15.0,not run,not run,3644,,spine_split.rst
+top-gr1,ni_top,global route stopped after 63 min in overflow iterations (GRT-0102 24/30),,,,not measured,not run,,,top_congestion.rst
