@@ -13,18 +13,22 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   DESIGN_JSON=$(SLICE_DESIGN_JSON) BLACKBOXES="" CLOCK_PERIOD_PS=888.9 \
   MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
   SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 SEND_QUEUE_MATCH="u_send.*" \
-  TOP_LAYER=M6 PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
-  REPAIR_TIMING=1 CONGESTION=1 SCAN_CHAINS="clk 2 0"
+  TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
+  REPAIR_TIMING=1 CONGESTION=1 SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25
 
 # TOP SETTINGS
+# The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
+SLICE_VIEW_STAGE     ?= final
+SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
+TOP_LAYER_ADJUSTMENT ?= 0.25
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
 TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
-  MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_OUT)/views SDC_FILES="$(TOP_SDC)" \
-  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven -bin_grid_count 128" REPAIR_TIMING=1 \
-  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18"
+  MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_VIEW_DIR) SDC_FILES="$(TOP_SDC)" \
+  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven -bin_grid_count 128" REPAIR_TIMING=1 \
+  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -39,8 +43,13 @@ define run_stage
 	echo "$(2) took $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/times.txt
 endef
 
+# Each level's synthesis follows only the RTL files that its design file lists.
+design_files = $(shell sed -n '/"files"/,/\]/{s/^ *"\(rtl\/[^"]*\)".*/\1/p;/\]/q;}' $(1))
+SLICE_RTL := $(call design_files,$(SLICE_DESIGN_JSON))
+TOP_RTL   := $(call design_files,$(TOP_DESIGN_JSON))
+
 # SLICE STAGES
-$(SLICE_OUT)/synth.v: $(SLICE_DESIGN_JSON) $(wildcard rtl/*.sv) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/abc.script
+$(SLICE_OUT)/synth.v: $(SLICE_DESIGN_JSON) $(SLICE_RTL) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/abc.script
 	$(call run_stage,$(SLICE_OUT),synth,$(SLICE_ENV),yosys -c $(FLOW_DIR)/scripts/synth.tcl)
 
 $(SLICE_OUT)/floorplan.odb: $(SLICE_OUT)/synth.v $(FLOW_DIR)/ni_slice/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/util.tcl $(SLICE_SDC)
@@ -71,18 +80,42 @@ slice-floorplan: $(SLICE_OUT)/pdn.odb
 slice-place: $(SLICE_OUT)/reports/placed_metrics.txt
 slice-image: $(SLICE_OUT)/placed.png
 
+# SLICE BACK END
+$(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl
+	$(call run_stage,$(SLICE_OUT),cts,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+
+$(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
+	$(call run_stage,$(SLICE_OUT),global_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
+
+$(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+
+$(SLICE_OUT)/final.odb: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/final.tcl
+	$(call run_stage,$(SLICE_OUT),final,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
+
+$(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.odb $(FLOW_DIR)/scripts/gds.sh
+	$(call run_stage,$(SLICE_OUT),gds,$(SLICE_ENV) GDS_MACRO_LEFS="$(SLICE_MACRO_LEFS)" GDS_MACROS="",$(FLOW_DIR)/scripts/gds.sh)
+
+.PHONY: slice-cts slice-route slice-final slice-gds
+slice-cts: $(SLICE_OUT)/cts.odb
+slice-route: $(SLICE_OUT)/routed.odb
+slice-final: $(SLICE_OUT)/final.odb
+slice-gds: $(SLICE_OUT)/final.gds
+
 # SLICE VIEWS
-# The slice's abstract and timing models for the top, one session a corner, from the placed slice.
-$(SLICE_OUT)/views/ni_slice_ss.lib $(SLICE_OUT)/views/ni_slice.lef &: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/views.tcl
-	$(call run_stage,$(SLICE_OUT),views_ss,$(SLICE_ENV) VIEW_CORNER=ss,$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
+# The slice's abstract and timing models for the top, one session a corner.
+SLICE_VIEW_DB := $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb
 
-$(SLICE_OUT)/views/ni_slice_%.lib: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/views.tcl
-	$(call run_stage,$(SLICE_OUT),views_$*,$(SLICE_ENV) VIEW_CORNER=$*,$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
+$(SLICE_VIEW_DIR)/ni_slice_ss.lib $(SLICE_VIEW_DIR)/ni_slice.lef &: $(SLICE_VIEW_DB) $(FLOW_DIR)/scripts/views.tcl
+	$(call run_stage,$(SLICE_OUT),views_ss,$(SLICE_ENV) VIEW_CORNER=ss VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEW_DIR),$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
 
-SLICE_VIEWS := $(SLICE_OUT)/views/ni_slice.lef $(foreach corner,ss tt ff,$(SLICE_OUT)/views/ni_slice_$(corner).lib)
+$(SLICE_VIEW_DIR)/ni_slice_%.lib: $(SLICE_VIEW_DB) $(FLOW_DIR)/scripts/views.tcl
+	$(call run_stage,$(SLICE_OUT),views_$*,$(SLICE_ENV) VIEW_CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_DIR=$(SLICE_VIEW_DIR),$(OPENROAD) $(FLOW_DIR)/scripts/views.tcl)
+
+SLICE_VIEWS := $(SLICE_VIEW_DIR)/ni_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/ni_slice_$(corner).lib)
 
 # TOP STAGES
-$(TOP_OUT)/synth.v: $(TOP_DESIGN_JSON) $(wildcard rtl/*.sv) $(FLOW_DIR)/scripts/synth.tcl $(SLICE_VIEWS)
+$(TOP_OUT)/synth.v: $(TOP_DESIGN_JSON) $(TOP_RTL) $(FLOW_DIR)/scripts/synth.tcl $(SLICE_VIEWS)
 	$(call run_stage,$(TOP_OUT),synth,$(TOP_ENV),yosys -c $(FLOW_DIR)/scripts/synth.tcl)
 
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(FLOW_DIR)/ni_top/floorplan.tcl $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/util.tcl $(TOP_SDC)
@@ -105,7 +138,29 @@ $(TOP_OUT)/reports/placed_metrics.txt: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts
 
 $(TOP_OUT)/placed.png: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/image.py
 	$(call run_stage,$(TOP_OUT),image,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/write_def.tcl)
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_OUT)/placed.def $@ 400 $(KIT_LEFS) $(SLICE_OUT)/views/ni_slice.lef
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_OUT)/placed.def $@ 400 $(KIT_LEFS) $(SLICE_VIEW_DIR)/ni_slice.lef
+
+# TOP BACK END
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl
+	$(call run_stage,$(TOP_OUT),cts,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+
+$(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
+	$(call run_stage,$(TOP_OUT),global_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
+
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/final.tcl
+	$(call run_stage,$(TOP_OUT),final,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/gds.sh
+	$(call run_stage,$(TOP_OUT),gds,$(TOP_ENV) GDS_MACRO_LEFS="$(SLICE_VIEW_DIR)/ni_slice.lef" GDS_MACROS="$(SLICE_OUT)/final.gds",$(FLOW_DIR)/scripts/gds.sh)
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP_OUT)/cts.odb
+top-route: $(TOP_OUT)/routed.odb
+top-final: $(TOP_OUT)/final.odb
+top-gds: $(TOP_OUT)/final.gds
 
 .PHONY: top-image
 top-image: $(TOP_OUT)/placed.png

@@ -68,12 +68,20 @@ module ni_top_merge (
     .gclk       (north_clk)
   );
 
+  // The outer row's pair is merged first, beside its own spine position, so that each cut of the
+  // spine carries one inject bus. The keep attribute holds synthesis to that order.
+  (* keep *) logic [143:0] row3_flit;
+  (* keep *) logic [143:0] row1_flit;
+
+  assign row3_flit = slice_flit[3] | slice_flit[7];
+  assign row1_flit = slice_flit[1] | slice_flit[5];
+
   always_ff @(posedge south_clk) begin
-    south_flit <= slice_flit[3] | slice_flit[7] | slice_flit[2] | slice_flit[6];
+    south_flit <= row3_flit | slice_flit[2] | slice_flit[6];
   end
 
   always_ff @(posedge north_clk) begin
-    north_flit <= slice_flit[1] | slice_flit[5] | slice_flit[0] | slice_flit[4];
+    north_flit <= row1_flit | slice_flit[0] | slice_flit[4];
   end
 
   // ROUTER INJECT PORT

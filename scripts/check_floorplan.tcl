@@ -254,7 +254,10 @@ if {$level eq "ni_top"} {
 }
 
 # ROUTING LAYERS
-if {$::env(TOP_LAYER) ne $top_layer} { fail layers "the flow routes signals up to $::env(TOP_LAYER), the limit is $top_layer" }
+if {$::env(TOP_LAYER) ne $top_layer} { fail layers "the flow's top layer is $::env(TOP_LAYER), the limit is $top_layer" }
+if {[[[ord::get_db_tech] findLayer $::env(SIGNAL_LAYER)] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+  fail layers "the flow routes signals up to $::env(SIGNAL_LAYER), above the limit $top_layer"
+}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { fail layers "no $name net"; continue }

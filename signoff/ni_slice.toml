@@ -112,3 +112,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# Each SRAM and register file is counted at 2.5 mW.
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram_256x64 = 2.5

@@ -29,4 +29,13 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# TOP ROUTING OVER THE SLICE
+# The obstruction comes after the grid, so that the straps stand under it too.
+# The slice routes M6 only over its west part, where the core ports and macro pins crowd M2 and M4.
+# The rest of M6 carries only the supply straps, so the top can cross the slice there on M6 and M7.
+set layer [[ord::get_db_tech] findLayer [lindex $::env(TOP_ACCESS) 0]]
+set west_part [expr {round([lindex $::env(TOP_ACCESS) 1] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [[ord::get_db_block] getDieArea]
+odb::dbObstruction_create [ord::get_db_block] $layer $west_part [$die yMin] [$die xMax] [$die yMax]
+
 save_stage pdn

@@ -3,13 +3,16 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 load_stage global
 free_test_inputs
 keep_out_cells
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) 0.25
 
 # SCAN CHAINS
 foreach line [stitch_scan_chains] { puts $line }
 
 # REPAIR AND LEGALIZATION
+# The reset and scan enable each reach every flop, and the reset also every clock-gate enable, whose
+# check comes a gated subtree early. A fanout limit makes repair build balanced trees for them.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]

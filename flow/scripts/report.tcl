@@ -48,7 +48,7 @@ check_setup -verbose > $reports/placed_check_setup.txt
 # A global route of the placed design gives the overflow that routing will meet. At the top it takes
 # over half an hour, so make runs it there only on request (top-congestion).
 if {$::env(CONGESTION)} {
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M2-$::env(TOP_LAYER)
-  set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+  set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) 0.25
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/placed_congestion.rpt -verbose
 }

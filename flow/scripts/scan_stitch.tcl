@@ -87,3 +87,76 @@ proc scan_output_connect {block port net} {
     }
   }
 }
+
+# After the clock tree, each chain is put in order again so that neighbours share a clock leaf where
+# they can: a link between two leaves can see tens of picoseconds of skew, which hold repair would
+# otherwise mend with a buffer on every scan input. Groups follow each other in the chain's old
+# order, so the wiring stays short, and the chain keeps its ports, length and last flop.
+proc reorder_scan_chains {} {
+  set block [ord::get_db_block]
+  set report {}
+  foreach {clock count first} $::env(SCAN_CHAINS) {
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set port [expr {$first + $chain}]
+      set net [$block findNet scan_in_buffered_$port]
+      if {$net eq "NULL"} { error "chain $port has no scan input net" }
+      set order {}
+      while {[set next [scan_successor $net]] ne ""} {
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+      }
+      if {![llength $order]} { error "chain $port holds no flops" }
+      set last [lindex $order end]
+      set leaves {}
+      foreach inst [lrange $order 0 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+      set sorted {}
+      dict for {leaf members} $leaves { lappend sorted {*}$members }
+      lappend sorted $last
+      if {[llength $sorted] != [llength $order]} { error "chain $port lost flops in reordering" }
+
+      set net [$block findNet scan_in_buffered_$port]
+      foreach inst $sorted {
+        [$inst findITerm SI] disconnect
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+      }
+      lappend report "chain $port reordered over [dict size $leaves] clock leaves, [llength $sorted] flops"
+    }
+  }
+
+  # Buffers that repair put on the old scan links drive nothing now.
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set found 1
+    }
+  }
+  lappend report "buffers left without loads and removed: $removed"
+  return $report
+}
+
+# The flop whose scan input a net reaches, directly or through the buffers that repair added.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set next [scan_successor [[$inst findITerm Y] getNet]]
+      if {$next ne ""} { return $next }
+    }
+  }
+  return ""
+}

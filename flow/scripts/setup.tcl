@@ -68,7 +68,8 @@ proc save_stage {stage} {
   file rename -force $out/$stage.odb.tmp $out/$stage.odb
 }
 
-# Cells that synthesis keeps out stay out of repair too.
+# Cells that synthesis keeps out stay out of repair too. Clock gates may change size and threshold
+# voltage, since their enable checks come a gated subtree early.
 proc keep_out_cells {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFFASRHQN* DFFLQN* DHL* DLL*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFFASRHQN* DFFLQN* DHL* DLL*}
 }

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+load_stage cts
+free_test_inputs
+keep_out_cells
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set reports $out/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) $::env(LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/global_route_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/global_route_hold_ff.txt
+foreach {scene side} {ss max ff min} {
+  puts "worst slack $scene $side: [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
+}
+
+save_stage global_route
