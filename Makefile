@@ -21,3 +21,15 @@ include tb/unit/unit.mk
 include model/model.mk
 include tb/tb.mk
 include tb/reset_xcheck/reset_xcheck.mk
+include tb/scan_shift/scan_shift.mk
+include scripts/figures/figures.mk
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,
+# each of which is also run once on a bad input that must fail.
+OWN_CHECKS := scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad figures figures-bad tb_flit_depth
+
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-gds slice-views top-gds
+	OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh

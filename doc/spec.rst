@@ -727,14 +727,19 @@ Scan
 
 Scan is full mux-D on the kit's ``SDFH`` flops, inserted after synthesis by our own script.
 
-* Each slice has two chains, about 2,750 flops each for 5,500 flops.
+* Each slice has two chains of equal length. The estimate was about 2,750 flops each; the
+  synthesized slice has 13,712 flops, so each chain holds 6,856.
 * The top has two mesh chains, each no longer than a slice chain, and one chain that holds
   every ``ring_clk`` flop, so no chain mixes clocks. The top's mesh flops are mostly the
   eject staging FIFO (2 x 8 x 144 = 2,304) and the port and steering registers.
 * The 19 chains are numbered on ``scan_in`` and ``scan_out`` as the interface gives. Chains are
-  stitched by placement, never end on a synchronizer's first stage, and are each flushed in a
-  scan shift simulation. A load of the longest chain takes about 2,750 x 10 ns =
-  27.5 us at 100 MHz.
+  stitched by placement, put in order again by clock leaf once the tree is built, never end on a
+  synchronizer's first stage, and are each flushed in a scan shift simulation (``make
+  scan-shift``). A load of the longest chain takes 6,856 x 10 ns = 68.6 us at 100 MHz.
+* While ``scan_en`` and ``test_mode`` are 1, each chain shifts on the rising edge of its clock
+  (``ring_clk`` for chain 18, ``clk`` for the others). The kit's scan flop has only an inverted
+  output, so ``scan_out[k]`` returns ``scan_in[k]`` delayed by the chain's length in cycles and
+  inverted when that length is odd.
 
 Revision B
 ----------

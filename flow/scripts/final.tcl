@@ -1,4 +1,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
+
+# The SDC reads its port budgets off the built tree only when told that the tree exists.
+set ::clock_tree_built 1
 load_stage routed
 
 # The database and DEF are written before extraction, which drops the router's patches.
@@ -8,7 +11,6 @@ write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
 
 # PARASITICS AND TIMING
-set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

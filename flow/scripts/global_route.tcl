@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
+
+# The SDC reads its port budgets off the built tree only when told that the tree exists.
+set ::clock_tree_built 1
 load_stage cts
 free_test_inputs
 keep_out_cells
-set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set reports $out/reports
@@ -12,7 +14,10 @@ file mkdir $reports
 set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
 set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) $::env(LAYER_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+# The top may leave thin overflow along the spine to the detailed router (GR_ALLOW_CONGESTION).
+set congestion_args [list -congestion_iterations $::env(GR_ITERATIONS)]
+if {$::env(GR_ALLOW_CONGESTION)} { lappend congestion_args -allow_congestion }
+global_route {*}$congestion_args -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
