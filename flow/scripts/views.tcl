@@ -8,14 +8,19 @@ read_db $out/$stage.odb
 
 # The views leave out the port drivers, which write_timing_model would count into every arc.
 set ::views_without_drivers 1
-if {$stage eq "final"} {
+if {$stage eq "placed"} {
+  read_constraints
+  estimate_parasitics -placement
+} else {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $out/final.spef
-} else {
-  read_constraints
-  estimate_parasitics -placement
+  if {$stage eq "final"} {
+    read_spef $out/final.spef
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 }
 
 set views $::env(VIEW_DIR)
