@@ -632,6 +632,11 @@ In the slice's own frame the core ports are on the west edge and the spine ports
   between them and the macros. Reassembly read, alignment, strobes and the write port register
   form a short path beside the reassembly macros.
 * M5 and M6 cross over the macros.
+* The slice routes signals on M6 only west of x = 64.8 um, over its core ports and macro
+  columns, where M2 and M4 are crowded with pin escapes. East of it M6 carries only the supply
+  straps, so the top can leave the spine sideways on M6 and run on M7 over the slice. With the
+  slice's whole M6 closed to the top, a trial global route of the top overflowed 328,119
+  gcells in the spine (run top-gr2, ``runs/routing_layers.rst``).
 
 Pins
 ~~~~
@@ -699,8 +704,9 @@ Power
 -----
 
 Slices have their supply pins on M6 straps. The top routes signals on M1 to M7 and lays M8 and
-M9 straps over the whole block, which drop to the slices' M6 pins and to the top's own M5 and
-M6 straps. Supply drops stay out of the spine's vertical tracks.
+M9 straps over the whole block, which drop to the slices' M6 pins and to the top's own M5
+straps. The top has no M6 straps of its own, since its M6 is the signal layer that crosses the
+slices.
 
 Static IR drop may be at most 3% per rail across both levels, since their drops add. We give
 0.7% to the slice and 2.3% to the top, since the top carries the whole block's current on M9
