@@ -301,15 +301,19 @@ module ni_rx_frame
     end
   end
 
-  // The stage registers load on a plain enable, since the grant comes late in the cycle and a gate's
-  // check would come a gated subtree early.
   for (genvar v = 0; v < 2; v++) begin : g_stage
+    logic flit_clk;
     logic [FLIT_W-1:0] flit;
 
-    always_ff @(posedge clk) begin
-      if (grant[v] || rst) begin
-        flit <= fifo_head[v];
-      end
+    ni_clock_gate u_flit_gate (
+      .clk        (clk),
+      .enable     (grant[v] || rst),
+      .test_enable(test_enable),
+      .gclk       (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+      flit <= fifo_head[v];
     end
 
     assign stage_flit_vc[v] = flit;

@@ -42,6 +42,7 @@ module ni_rx_write_port
   logic             bypass;
   logic             enqueue;
   logic             dequeue;
+  logic             port_clk;
 
   // mwr_ready only reaches the port register's clock gate, the valid flag and the pointers
   assign from_queue = (count != '0);
@@ -92,15 +93,18 @@ module ni_rx_write_port
   end
 
   // PORT REGISTER
-  // A plain enable, not a clock gate: the enable follows mwr_ready from the core port, and a gate's
-  // check would come a gated subtree early.
-  always_ff @(posedge clk) begin
-    if ((load_port && have_beat) || rst) begin
-      if (from_queue) begin
-        port <= queue[read_ptr];
-      end else begin
-        port <= beat;
-      end
+  ni_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     ((load_port && have_beat) || rst),
+    .test_enable(test_enable),
+    .gclk       (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (from_queue) begin
+      port <= queue[read_ptr];
+    end else begin
+      port <= beat;
     end
   end
 
