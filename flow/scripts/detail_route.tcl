@@ -4,7 +4,7 @@ set reports $out/reports
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
-detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(SIGNAL_LAYER) -droute_end_iter 64 \
+detailed_route -droute_end_iter 64 \
   -output_drc $reports/detail_route_drc.rpt -output_maze $out/maze.log -verbose 1 -drc_report_iter_step 10
 
 # FILL

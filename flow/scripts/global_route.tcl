@@ -20,18 +20,22 @@ if {$::env(GR_ALLOW_CONGESTION)} { lappend congestion_args -allow_congestion }
 global_route {*}$congestion_args -congestion_report_file $reports/global_route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# GR_REPAIR=0 leaves it out at the top, where every incremental route reruns the overflow
+# iterations over the whole block.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
+if {$::env(GR_REPAIR)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5 -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

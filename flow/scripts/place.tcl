@@ -13,6 +13,10 @@ foreach line [stitch_scan_chains] { puts $line }
 # The reset and scan enable each reach every flop, and the reset also every clock-gate enable, whose
 # check comes a gated subtree early. A fanout limit makes repair build balanced trees for them.
 set_max_fanout 24 [current_design]
+
+# The slice's Liberty gives its input pins no slew limit, so at the top a broadcast to four slices
+# kept a 2.8 ns slew at the far pins. MAX_SLEW_PS bounds it for repair.
+if {[info exists ::env(MAX_SLEW_PS)]} { set_max_transition $::env(MAX_SLEW_PS) [current_design] }
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
