@@ -105,7 +105,11 @@ Architecture review
        centre, and supply drops stay out of the spine.
      - global-route congestion map of the top in the first placement run, one-cycle timing of
        each vertical run at SS
-     - open: the top's global route has not been run; placed WNS of the top is in run top-p2
+     - partly done differently: the inject merge ORs each outer row's pair first, and the slice
+       leaves M6 east of x = 64.8 um to the top, so the top leaves the spine on M6 and M7.
+       Overflow of a short global route fell from 328,119 to 2,235 gcells (runs top-gr2 and
+       top-gr5, ``runs/routing_layers.rst``). Open: the top's own M5 straps still drop to M8 in
+       the spine, and one-cycle timing of each vertical run is not met in run top-r1
    * - R9
      - high
      - With 1.5% of the IR drop for the top, the SRAMs alone at about 1 W/mm\ :sup:`2` and the
@@ -123,14 +127,23 @@ Architecture review
        tree built, routed) and checked against revision B before it joins the limits.
      - utilization script on the routed slice at freeze, revision B's trial synthesis area
        before freeze
-     - not run: the outline rests on the first synthesis (run slice-p3)
+     - partly done: after the tree, hold repair and global route (run slice-r1) the slice holds
+       9,195 um\ :sup:`2` of cells, 110 of taps and 1,732 of macros, 46.3% of today's core.
+       50% asks for a 22,074 um\ :sup:`2` core, so a 153.36 x 149.04 um slice (49.7%) and,
+       twice as tall as wide with the same spine, channels and bands, a 326.88 x 654.48 um
+       block. Revision B has no trial synthesis yet; the specification's 8% more slice logic
+       would put it at about 53.0% in that outline, an estimate only. The outline has not
+       been changed in this pass
    * - R11
      - medium
      - Insertion budgets of 300 + 260 ps sum to 560 ps, 588 ps with the 5% late derate, 2 ps
        under the cap, and the skew budgets sum to exactly 100 ps.
      - Top at most 280 ps and slice at most 250 ps (557 ps derated), skew 30 + 30 + 20 ps.
      - our flat insertion and skew script at every corner
-     - not run: no clock tree yet
+     - failed in the first pass: the slice's own insertion runs 245 to 351 ps at SS (its
+       views from run slice-r1), over the 250 ps budget and 106 ps apart, and the top's tree
+       balanced its flops to that with 29 delay buffers, about 944 ps at SS (run top-r1). The
+       flat insertion and skew script (``make figures``) has not run on routed levels
 
 Lesser points kept in the specification:
 

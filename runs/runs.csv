@@ -14,3 +14,11 @@ top-p4,ni_top,placed,-42.4,-786.5,15.0,not run,not run,3639,,spine_split.rst
 slice-p9,ni_slice,placed,-18.2,-323.2,-9.2,not run,not run,8507,42.9,spine_split.rst
 top-p5,ni_top,placed,-42.4,-737.1,15.0,not run,not run,3644,,spine_split.rst
 top-gr1,ni_top,global route stopped after 63 min in overflow iterations (GRT-0102 24/30),,,,not measured,not run,,,top_congestion.rst
+slice-gr1,ni_slice,global route of the slice after the tree on M2 to M5 (3 iterations),,,,5082,not run,,,routing_layers.rst
+slice-gr2,ni_slice,the same on M2 to M6,,,,15,not run,,,routing_layers.rst
+top-gr2,ni_top,global route of placed top-p5 (2 iterations),,,,328119,not run,,,routing_layers.rst
+top-gr3,ni_top,the same with the slice's M6 obstruction removed,,,,6702,not run,,,routing_layers.rst
+top-gr4,ni_top,slice M6 blocked only west of 64.8 um,,,,6702,not run,,,routing_layers.rst
+top-gr5,ni_top,inject merge by rows and new slice views (3 iterations),,,,2235,not run,,,routing_layers.rst
+slice-r1,ni_slice,global route after repair (detailed route running at the end of the session),-78.8,-2940.1,-2.0,0,not run,,,first_pass.rst
+top-r1,ni_top,global route without repair on the slice's views after its tree,-515.6,,-65.7,5973,not run,,,first_pass.rst

@@ -18,25 +18,24 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-This revision is the trial netlist: specification, protocol models, full-size RTL, testbench,
-constraints and a Tcl flow that carries both levels through placement. Nothing is signed off:
-no level has a clock tree, routing or GDS yet, and the RTL is not frozen. Figures from placed
-databases rest on ideal clocks and on the kit's typical-only SRAM views, so they are estimates.
+This revision is the first full pass: both levels go from the RTL through scan, clock tree,
+routing, fill and GDS in `make signoff`, and the sign-off command runs on each. Nothing is
+signed off. The pass is dirty, as planned for a first pass, and its misses stand in
+`signoff/pending`. The RTL is not frozen yet.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | `1f9dad5`, bench `+test=workload` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `1bea6d4`, `make tb_flit_depth`, `runs/flit_depth.rst` |
-| eject latency, north pins to last beat | at most 20 cycles | 18 cycles | `1f9dad5`, bench `+test=latency` |
-| bench runs on the RTL | all pass | 12 of 12, lines 99.6%, branches 99.4% | CI at `1743593`; coverage at `b7e8edb` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and the control draw passed | `signoff run --only mutants` on the final bench, `runs/function.rst` |
-| slice setup WNS, placed, SS | no worse than -44 ps | -18.2 ps | `295ef59`, run slice-p9 |
-| top setup WNS, placed, SS | no worse than -44 ps | -42.4 ps | `295ef59`, run top-p5 |
-| slice cells | about 26,000 estimated | 48,895 (13,712 flops) | run slice-p9 synthesis |
-| partition utilization | 50% at base freeze | 42.9% placed, outline from the first synthesis | run slice-p9, `runs/slice_outline.rst` |
-| insertion delay, skew | 590 ps, 100 ps | no clock tree yet | |
-| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT) | run slice-p9 |
-| static IR drop | 0.7% slice, 2.3% top | not run | |
+| eject latency, north pins to last beat | at most 20 cycles | 18 cycles | bench `+test=latency`, `a78c9f0` |
+| bench runs on the RTL | all pass, 90% lines and branches | 16 of 16 items, coverage passed | CI dry run on a clean clone at `a04f5e3` |
+| mutants | 85% of 30, 70% of 20 in control | both draws passed | CI dry run at `a04f5e3` |
+| slice setup WNS after global route, SS | 0 | -78.8 ps, worst at a clock-gate enable | run slice-r1, `runs/first_pass.rst` |
+| slice global-route overflow | 0 | 0 | run slice-r1 |
+| top setup WNS after the clock tree, SS | 0 | -471.0 ps | run top-r1 |
+| slice cells | about 26,000 estimated, 52,000 locked | 48,895 synthesized (13,712 flops) | run slice-r1 synthesis |
+| insertion delay, skew | 590 ps, 100 ps | slice alone 245 to 351 ps at SS; top's flops about 944 ps | run slice-r1 views, run top-r1 |
+| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT, repair swaps to LVT only) | run slice-r1 |
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
@@ -51,6 +50,10 @@ items stand in `signoff/pending`, one row each with its figure.
 | `make model`, `make model-broken` | the Murphi protocol models and their broken variants (not in CI) |
 | `make tb_flit_depth` | full rate into and out of one slice at `FLIT_DEPTH` 5 and 8 |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid, scan and placement of each level |
+| `make slice-gds`, `make top-gds` | each level on to its clock tree, routing, fill, final database and GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each with `--record`, then the own checks below, each with its bad input |
+| `make scan-shift`, `make scan-shift-bad` | scan shift through every chain of both final netlists |
+| `make figures`, `make figures-bad` | flat timing across both netlists, flat insertion delay and skew, threshold-voltage share, partition utilization and gaps |
 
 `build/` holds every result and can be removed at any time; every result is rebuilt from the
 committed files.
