@@ -46,3 +46,58 @@ The slice's views give the slice's own insertion delay (245 to 351 ps at SS, fro
 ``min_clock_tree_path`` and ``max_clock_tree_path``), and the top's tree builder balanced the
 top's registers against it with 29 delay buffers, about 944 ps to the top's flops at SS, far
 over the 280 ps budget to a slice pin.
+
+Routing
+-------
+
+The slice's global route (run slice-r1) has no overflow, and after repair on global routes
+its setup WNS at SS is -78.8 ps (TNS -2,940.1 ps over 324 endpoints), worst at the enable of
+``u_rx.u_write_port.u_port_gate``, with 926 more hold buffers and -2.0 ps of hold at FF. The
+slice then holds 55,739 cells, 9,195 um\ :sup:`2` of cells, 110 of taps and 1,732 of macros,
+46.3% of its core.
+
+The top's global route (run top-r1) took 36 minutes with three overflow iterations and no
+repair, and left 5,973 gcells of overflow, 4,885 of them on M6. Setup WNS at SS is -515.6 ps
+and hold at FF -65.7 ps on global-route parasitics.
+
+Detailed routing did not finish in this pass. The slice's run (8 threads, about 25 GB) went
+through these iterations in about 2 h 10 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 28,686
+     - 5,550
+     - 3,920
+     - 337
+     - 109
+     - 62
+     - 15
+     - 14
+     - 14
+
+It was still running when the session ended. The top's run (4 threads, about 14 GB) left
+34,238 violations after its first iteration, which took 47 minutes, and was stopped. Neither
+level has a final database or GDS, so the sign-off command has not run on a layout, and the
+flat timing, clock-tree, scan-shift and partition scripts have not run on routed netlists.
+
+Next
+----
+
+- Cap the detailed router's iterations and clear what is left by a scripted ECO, so that a
+  pass fits in a session.
+- Give the top's routing more room before detailed routing: its M5 straps out of the spine,
+  and repair on global routes once the overflow is gone.
+- Build the top's tree against the routed slice's views, and bound the delay that the tree
+  builder puts in front of the top's flops.

@@ -18,10 +18,12 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-This revision is the first full pass: both levels go from the RTL through scan, clock tree,
-routing, fill and GDS in `make signoff`, and the sign-off command runs on each. Nothing is
-signed off. The pass is dirty, as planned for a first pass, and its misses stand in
-`signoff/pending`. The RTL is not frozen yet.
+This revision carries the first full pass part of the way. The flow has every stage from the
+RTL to GDS for both levels (clock tree, global and detailed routing, fill, final database,
+GDS and the slice's views), and `make signoff` runs the sign-off command on each level and the
+project's own checks. Both levels have been routed globally; detailed routing did not finish
+in the first pass (`runs/first_pass.rst`), so no level has a GDS yet, the sign-off command has
+not run on a layout, and nothing is signed off. The RTL is not frozen.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
