@@ -60,43 +60,28 @@ The top's global route (run top-r1) took 36 minutes with three overflow iteratio
 repair, and left 5,973 gcells of overflow, 4,885 of them on M6. Setup WNS at SS is -515.6 ps
 and hold at FF -65.7 ps on global-route parasitics.
 
-Detailed routing did not finish in this pass. The slice's run (8 threads, about 25 GB) went
-through these iterations in about 2 h 10 min:
+The slice's detailed route (8 threads, about 25 GB) converged, but its database was lost. Its
+violations went 28,686, 5,550, 3,920, 337, 109, 62, 15, 14, 14 over iterations 0 to 8, and the
+router's last DRC report (written at the end of routing) is empty. It finished after 2 h 29 min
+36 s (14 h 24 min of CPU). The same stage then placed fillers, and that failed::
 
-.. list-table::
-   :header-rows: 1
+    [INFO DRT-0198] Complete detail routing.
+    [ERROR DPL-0050] No fillers found for LVTN.
 
-   * - iteration
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - violations
-     - 28,686
-     - 5,550
-     - 3,920
-     - 337
-     - 109
-     - 62
-     - 15
-     - 14
-     - 14
+so the routed database was never written, and the iteration log after iteration 8 was
+overwritten by a second run, which was stopped. The detailed-route stage now saves its database
+right after routing, and the final stage places fillers of both threshold-voltage flavours.
 
-It was still running when the session ended. The top's run (4 threads, about 14 GB) left
-34,238 violations after its first iteration, which took 47 minutes, and was stopped. Neither
-level has a final database or GDS, so the sign-off command has not run on a layout, and the
-flat timing, clock-tree, scan-shift and partition scripts have not run on routed netlists.
+The top's run (4 threads, about 14 GB) left 34,238 violations after its first iteration, which
+took 47 minutes, and was stopped. Neither level has a final database or GDS, so the sign-off
+command has not run on a layout, and the flat timing, clock-tree, scan-shift and partition
+scripts have not run on routed netlists.
 
 Next
 ----
 
-- Cap the detailed router's iterations and clear what is left by a scripted ECO, so that a
-  pass fits in a session.
+- Route the slice again (about 2.5 hours at 8 threads), or cap the router's iterations and
+  clear what is left by a scripted ECO, so that a pass fits in a session.
 - Give the top's routing more room before detailed routing: its M5 straps out of the spine,
   and repair on global routes once the overflow is gone.
 - Build the top's tree against the routed slice's views, and bound the delay that the tree

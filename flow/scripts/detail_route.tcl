@@ -7,9 +7,4 @@ set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER
 detailed_route -droute_end_iter 64 \
   -output_drc $reports/detail_route_drc.rpt -output_maze $out/maze.log -verbose 1 -drc_report_iter_step 10
 
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
 save_stage routed

@@ -4,6 +4,12 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
 load_stage routed
 
+# FILL
+# Both threshold-voltage flavours need their own fillers, since the implant layers follow the cells.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 write_def $out/final.def
