@@ -20,5 +20,5 @@ top-gr2,ni_top,global route of placed top-p5 (2 iterations),,,,328119,not run,,,
 top-gr3,ni_top,the same with the slice's M6 obstruction removed,,,,6702,not run,,,routing_layers.rst
 top-gr4,ni_top,slice M6 blocked only west of 64.8 um,,,,6702,not run,,,routing_layers.rst
 top-gr5,ni_top,inject merge by rows and new slice views (3 iterations),,,,2235,not run,,,routing_layers.rst
-slice-r1,ni_slice,global route after repair (detailed route running at the end of the session),-78.8,-2940.1,-2.0,0,not run,,,first_pass.rst
-top-r1,ni_top,global route without repair on the slice's views after its tree,-515.6,,-65.7,5973,not run,,,first_pass.rst
+slice-r1,ni_slice,global route after repair; detailed route converged but lost at fill (DPL-0050),-78.8,-2940.1,-2.0,0,not run,,,first_pass.rst
+top-r1,ni_top,global route without repair on the slice's views after its tree; detailed route stopped at 34238 violations,-515.6,,-65.7,5973,not run,,,first_pass.rst

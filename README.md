@@ -21,9 +21,10 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 This revision carries the first full pass part of the way. The flow has every stage from the
 RTL to GDS for both levels (clock tree, global and detailed routing, fill, final database,
 GDS and the slice's views), and `make signoff` runs the sign-off command on each level and the
-project's own checks. Both levels have been routed globally; detailed routing did not finish
-in the first pass (`runs/first_pass.rst`), so no level has a GDS yet, the sign-off command has
-not run on a layout, and nothing is signed off. The RTL is not frozen.
+project's own checks. Both levels have been routed globally. The slice's detailed route converged
+to an empty DRC report, but the stage's filler placement then failed and its database was lost,
+and the top's detailed route was stopped (`runs/first_pass.rst`). So no level has a GDS yet, the
+sign-off command has not run on a layout, and nothing is signed off. The RTL is not frozen.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
