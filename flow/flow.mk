@@ -21,13 +21,18 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
 SLICE_VIEW_STAGE     ?= final
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
+# The two slices of a row share a leaf across the spine. Clustered in fours over up to 320 um, one
+# leaf drove 101 fF and left a 420 ps slew at the farthest slice's pin. A cluster size of 1 crashes
+# the tree builder (signal 11 in writeClockNetsToDb).
+TOP_CTS_ARGS := -macro_clustering_size 2 -macro_clustering_max_diameter 30
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
 TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
   MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_VIEW_DIR) SDC_FILES="$(TOP_SDC)" \
-  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven -bin_grid_count 128" REPAIR_TIMING=1 \
+  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven" REPAIR_TIMING=1 \
+  PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl CTS_ARGS="$(TOP_CTS_ARGS)" \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=3 GR_ALLOW_CONGESTION=1 GR_REPAIR=0 MAX_SLEW_PS=120
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -127,7 +132,7 @@ $(TOP_OUT)/pdn.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/ni_top/pdn.tcl
 $(TOP_OUT)/scan.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan_swap.tcl
 	$(call run_stage,$(TOP_OUT),scan,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/scan_swap.tcl)
 
-$(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(FLOW_DIR)/scripts/global_place.tcl
+$(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/ni_top/regions.tcl
 	$(call run_stage,$(TOP_OUT),global,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl)
 
 $(TOP_OUT)/placed.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl

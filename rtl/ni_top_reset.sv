@@ -5,11 +5,11 @@ module ni_top_reset (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
 
-  output logic       rst_north,      // mesh domain, active high
-  output logic       rst_centre,
-  output logic       rst_south,
-  output logic [7:0] slice_rst_n,
-  output logic [7:0] seq_clear,
+  (* keep *) output logic       rst_north,      // mesh domain, active high
+  (* keep *) output logic       rst_centre,
+  (* keep *) output logic       rst_south,
+  (* keep *) output logic [7:0] slice_rst_n,
+  (* keep *) output logic [7:0] seq_clear,
 
   output logic       ring_rst,       // ring domain, active high
   output logic       mesh_rst_ring   // mesh reset state seen on ring_clk

@@ -23,7 +23,8 @@ puts "macro clock pins held out of the tree: [expr {[llength $macro_clock_pins] 
 
 # CLOCK TREE
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_args \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # Each macro clock pin joins the net that drives the register leaf buffer nearest to it, one stage

@@ -2,7 +2,7 @@
 # Streams the final DEF with the kit's cells and any hardened blocks' GDS into OUT/final.gds.
 set -euo pipefail
 platform=$FLOW_HOME/platforms/asap7
-tech=$OUT/gds
+tech=$(realpath -m $OUT)/gds
 mkdir -p $tech
 cp $platform/lef/asap7_tech_1x_201209.lef $tech/tech.lef
 

@@ -27,6 +27,13 @@ if {[llength $internal]} { remove_buffers {*}$internal }
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
+if {[info exists ::env(PLACE_REGIONS)]} { source $::env(PLACE_REGIONS) }
 global_placement {*}$::env(PLACE_ARGS) -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -skip_io
+
+# Regions only steer global placement. Legalization treats every region as a fence, which left the
+# port buffers under the north pins with no legal site.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 save_stage global

@@ -63,7 +63,16 @@ hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
 # No adder map: the kit's full-adder cells make slow ripple chains at this clock.
-synth -top $top -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten -noabc -run :coarse
+yosys proc
+yosys flatten
+
+# Registers declared with keep, such as one reset register for each region and each slice, load
+# equal data. They are split into single bits and marked, or opt_merge and opt_dff fold them into
+# one flop that drives the whole block.
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\]
+simplemap c:* a:keep %i
+synth -top $top -flatten -noabc -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
