@@ -17,6 +17,6 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayou
 cells="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 for gds in $GDS_MACROS; do cells="$cells $(realpath $gds)"; done
 GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$LEVEL -rd in_def=$(realpath $OUT/final.def) \
-  -rd in_files="$cells" -rd seal_file="" -rd out_file=$(realpath $OUT)/final.gds.tmp \
+  -rd in_files="$cells" -rd seal_file="" -rd out_file=$(realpath $OUT)/final.partial.gds \
   -rd tech_file=$tech/klayout.lyt -rd layer_map="" -r $FLOW_HOME/util/def2stream.py
-mv $OUT/final.gds.tmp $OUT/final.gds
+mv $OUT/final.partial.gds $OUT/final.gds

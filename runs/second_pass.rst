@@ -1,0 +1,74 @@
+Runs slice-r2 and top-r2: routed slice, top with band regions
+=============================================================
+
+Run slice-r2 is the slice's detailed route, fill and GDS from the global-route database of run
+slice-r1, at 8 threads. Run top-r2 rebuilds the top from synthesis on the slice's views after
+its tree (``SLICE_VIEW_STAGE=cts``), at 6 and 7 threads, while the slice was routing.
+
+Top reset registers
+-------------------
+
+The top's RTL has one reset register for each region (north, centre, south) and one for each
+slice. Synthesis had merged all of them, and the eight ``seq_clear`` registers, into one flop
+(``rst_centre``) that drove every reset in the block. In a trial placement the paths from it to
+the north band missed by 340 ps. The outputs of ``ni_top_reset`` are now declared ``keep``, and
+synthesis splits registers that drive kept wires into bits and marks them before ``opt_merge``,
+so the top has 19 reset registers. The slice's netlist came out byte-identical with the new
+script. Bench 16 of 16 items.
+
+Band regions
+------------
+
+In run top-r1 the placer put the eject staging FIFO and the steering register at the centroid of
+the eight slices, so the router buses ran down half the spine beside the two flit buses, and the
+spine's cuts between the slice rows carried about 1,000 vertical wires (guides counted across
+y = 250 and 413 um). Global placement now holds ``u_eject``, the steering and router port
+registers and the north reset register in an inclusive region over the north band, and the ring
+node and synchronizers in one over the south band. The regions are removed before legalization,
+which treats them as fences (2,652 cells, the port buffers under the north pins among them, found
+no site, ``DPL-0036``). The region placement diverges near iteration 300 and the placer reverts to
+its snapshot at overflow 0.249.
+
+Clock tree
+----------
+
+The tree builder had clustered the slice clock pins in fours over up to 320 um, so one leaf
+drove 101 fF and the farthest slice pin saw a 420 ps slew. Each row's two pins, which face each
+other across the spine, now share a leaf (``-macro_clustering_size 2``); the slew at the far pin
+fell to 164 ps (trial on the top-r1 placement). A cluster size of 1 crashes the tree builder
+(signal 11 in ``writeClockNetsToDb``). In run top-r2 the nearest slice pin is still 405.9 ps from
+the block pin at SS (budget 280 ps), the register tree gets 113 delay buffers to match the
+slices' internal 245 to 351 ps, and the latest top flop is at 1,137.1 ps, so R11 is not met
+(``report_clock_latency`` on the tree with placement parasitics).
+
+Results of run top-r2 at global route
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r1
+     - top-r2
+   * - global-route overflow after 3 iterations
+     - 5,973 (4,885 on M6), along the spine between slice rows 1 and 3
+     - 13,222 (6,902 on M6), all at y above 600 um and x from 150 to 190 um
+   * - global-route time
+     - 36 min
+     - 3 min
+   * - setup WNS at SS
+     - -515.6 ps
+     - -605.3 ps
+   * - hold WNS at FF
+     - -65.7 ps
+     - -90.4 ps
+
+The regions cleared the middle of the spine. The overflow now sits where the spine meets the
+north band. The band itself is 40 to 75% full near its centre, and the spine's top 50 um is half
+full of repair buffers. Thirty overflow iterations on the same database did not converge; the
+router began a second round of 30 after 61 minutes and was stopped.
+
+The worst setup paths run from the staging FIFO's read pointer through the steering decision to
+the steering register, about 1.1 ns of logic at SS (45 cells, half of them repair buffers) with
+170 ps of clock skew against it. This is a logic depth fault of the eject steering, not a wire
+fault, and needs a pipeline stage in the RTL.
