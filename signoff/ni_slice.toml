@@ -107,6 +107,19 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["mrd_req_addr[0]", "mrd_req_addr[1]", "mrd_req_addr[2]", "mrd_req_addr[3]",
+         "mwr_addr[0]", "mwr_addr[1]", "mwr_addr[2]", "mwr_addr[3]"]
+reason = "core memory beats are 16-byte aligned, so address bits 3:0 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ej_flit[128]", "ej_flit[129]", "ej_flit[130]", "ej_flit[131]", "ej_flit[132]", "ej_flit[133]",
+         "ej_flit[134]", "ej_flit[135]", "ej_flit[136]", "ej_flit[137]", "ej_flit[138]", "ej_flit[139]",
+         "ej_flit[140]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "flit bits 140:128 are reserved and ignored when received; no slice register has a writable field above bit 27"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
