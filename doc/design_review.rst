@@ -118,7 +118,9 @@ Architecture review
      - Split 0.7% to the slice and 2.3% to the top, with sources on the M9 straps under the
        bump pads, as the integration notes state.
      - ``signoff run`` IR check at both levels in the first full pass
-     - not run: no routed level yet
+     - slice met: 0.62% on VDD and 0.61% on VSS at the send request queue's SRAM, static
+       with the SRAMs at 2.5 mW, against 0.7% (run slice-r2, from the
+       sign-off command's IR check). The top's figure is in runs/second_pass.rst
    * - R10
      - high
      - An outline set from the first synthesis: scan and 8 to 24% growth to routing put base

@@ -572,6 +572,7 @@ package ni_ref_model_pkg;
         string reason;
         m = notify_expect[core][i];
         if (m.src_node != src_node || m.src_core != src_core || m.channel != index || m.len - 1 != len_m1) continue;
+        if (m.timeout_race && (status == STATUS_OK || status == STATUS_TIMEOUT)) m.expect_status = status;
         if (m.expect_status != status) begin
           why = $sformatf("status %0d where %0d was expected for %s", status, m.expect_status, m.name());
           continue;
@@ -643,6 +644,8 @@ package ni_ref_model_pkg;
         bit arrived;
         packet  = i / 64;
         arrived = m.expect_status == STATUS_OK || (packet < m.packet_arrived.size() && m.packet_arrived[packet]);
+        // A timed-out entry closed before its withheld packet was looked up, so that packet is discarded
+        if (m.timeout_race && packet == m.withheld_packet) arrived = m.expect_status == STATUS_OK;
         if (arrived) begin
           if (!shadow[core].byte_written(base + i))
             return $sformatf("byte %0d at %h not written before the notification of %s", i, base + i, m.name());

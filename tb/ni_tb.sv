@@ -943,6 +943,26 @@ module ni_tb;
         tb_error($sformatf("stalled slice %0d: only %0d of %0d messages notified", c, delivered, wave.size()));
     end
     drain(5000);
+
+    // core 0 writes one beat in 8 cycles while ten five-packet messages arrive on both VCs, so every
+    // reassembly slot is taken and heads of both VCs wait for the next slot that frees
+    begin
+      ni_message flood[$];
+      bit both_stalled;
+      core[0].throttle_writes(8, 1500);
+      for (int k = 0; k < 10; k++) flood.push_back(remote_send(remote_node(), k % 8, 0, 1, k % 2, 320, 0));
+      for (int w = 0; w < 6000; w++) begin
+        @(posedge clk);
+        if (router.ej_credits[0] == 0 && router.ej_credits[1] == 0) both_stalled = 1;
+        delivered = 0;
+        foreach (flood[k]) if (flood[k].notified) delivered++;
+        if (delivered == flood.size()) break;
+      end
+      if (delivered != flood.size())
+        tb_error($sformatf("slots full at core 0: only %0d of %0d messages notified", delivered, flood.size()));
+      if (!both_stalled) tb_error("slots full at core 0: the eject link never ran out of credits on both VCs");
+    end
+    drain(5000);
     check_flit_counter();
     reference.final_check();
   endtask
@@ -1846,6 +1866,9 @@ module ni_tb;
     if (wp != 64) tb_error($sformatf("request pair: wp %0d after one 64-byte grant", wp));
   endtask
 
+  // Entry timeouts are checked at core 0.
+  localparam int TIMEOUT_CORE = 0;
+
   // A granted message whose sender sends no data.
   function automatic ni_message silent_message(int src_core);
     ni_message m;
@@ -1853,7 +1876,7 @@ module ni_tb;
     m.src_node        = remote_node();
     m.src_core        = src_core;
     m.dst_node        = OWN_NODE;
-    m.dst_core        = 6;
+    m.dst_core        = TIMEOUT_CORE;
     m.channel         = 10;
     m.vc              = 1;
     m.len             = 64;
@@ -1867,7 +1890,7 @@ module ni_tb;
   task automatic admission_msg_timeout();
     ni_message m;
     longint written;
-    set_register(6, REG_MSG_TIMEOUT, 1);
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1);
     m = silent_message(0);
     for (int w = 0; w < 2000 && !m.notified; w++) @(posedge clk);
     if (!m.notified) tb_error("MSG_TIMEOUT 1: an entry with no data was never closed");
@@ -1875,18 +1898,84 @@ module ni_tb;
       tb_error($sformatf("MSG_TIMEOUT 1: entry closed %0d cycles after its request and %0d after its grant, expected at least 65 and at most 140",
                          m.notify_cycle - m.request_delivered_cycle, m.notify_cycle - m.grant_cycle));
 
-    set_register(6, REG_MSG_TIMEOUT, 0);
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 0);
     m = silent_message(1);
     for (int w = 0; w < 2000 && !m.granted; w++) @(posedge clk);
     wait_cycles(400);
     if (m.notified) tb_error($sformatf("MSG_TIMEOUT 0: entry closed %0d cycles after its grant", m.notify_cycle - m.grant_cycle));
-    set_register(6, REG_MSG_TIMEOUT, 1);
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1);
     written = cycle;
     for (int w = 0; w < 2000 && !m.notified; w++) @(posedge clk);
     if (!m.notified || m.notify_cycle - written > 64 + 140)
       tb_error($sformatf("MSG_TIMEOUT set from 0 to 1: open entry closed %0d, %0d cycles after the write", m.notified,
                          m.notify_cycle - written));
-    set_register(6, REG_MSG_TIMEOUT, 1024);
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1024);
+  endtask
+
+  int race_trials;
+  int race_discards;
+
+  // A one-packet message whose packet is let into the mesh a chosen number of cycles after its grant, with
+  // MSG_TIMEOUT 1. Each request starts on a multiple of 64 cycles with the table empty, so the entry
+  // closes at the same point in every trial.
+  task automatic race_trial(int delay, output int status);
+    ni_message m;
+    longint release_at;
+    while (cycle % 64 != 0) @(posedge clk);
+    m = reference.new_message();
+    m.src_node        = remote_node();
+    m.src_core        = race_trials % 8;
+    m.dst_node        = OWN_NODE;
+    m.dst_core        = TIMEOUT_CORE;
+    m.channel         = 10;
+    m.vc              = 0;
+    m.len             = 64;
+    m.withheld_packet = 0;
+    m.timeout_race    = 1;
+    race_trials++;
+    router.send_remote(m);
+    for (int w = 0; w < 1000 && !m.granted; w++) @(posedge clk);
+    if (!m.granted) tb_error($sformatf("timeout race: %s was not granted", m.name()));
+    release_at = m.grant_cycle + delay;
+    while (cycle < release_at) @(posedge clk);
+    router.release_withheld(m);
+    for (int w = 0; w < 1000 && !m.notified; w++) @(posedge clk);
+    wait_cycles(40);
+    status = m.notified ? m.expect_status : -1;
+    if (!m.notified) tb_error($sformatf("timeout race, packet %0d cycles after the grant: never notified", delay));
+    if (status == STATUS_TIMEOUT) race_discards++;
+  endtask
+
+  // A packet looked up before its entry times out is written and completes the message (status 0). One
+  // that comes later is discarded and counted, and the entry closes with status 3. The search finds the
+  // first delay that comes too late, and the delays just before it are tried one by one, since a close
+  // that misses a packet in the pipeline shows at one delay only.
+  task automatic admission_timeout_race();
+    int status, low, high, mid;
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1);
+    ring_write(TIMEOUT_CORE, REG_ERR_COUNT, 0);
+    race_discards = 0;
+    low  = 0;
+    high = 3 * 64;
+    race_trial(low, status);
+    if (status != STATUS_OK) tb_error($sformatf("timeout race: packet sent with the grant ended with status %0d", status));
+    race_trial(high, status);
+    if (status != STATUS_TIMEOUT) tb_error($sformatf("timeout race: packet sent %0d cycles after the grant ended with status %0d", high, status));
+    while (high - low > 1) begin
+      mid = (low + high) / 2;
+      race_trial(mid, status);
+      if (status == STATUS_TIMEOUT) high = mid;
+      else low = mid;
+    end
+    for (int d = high - 4; d <= high + 1; d++) begin
+      race_trial(d, status);
+      if (status != (d < high ? STATUS_OK : STATUS_TIMEOUT))
+        tb_error($sformatf("timeout race: packet sent %0d cycles after the grant ended with status %0d, first late delay %0d",
+                           d, status, high));
+    end
+    $display("note: with MSG_TIMEOUT 1 the packet of a one-packet message is discarded when sent %0d or more cycles after its grant", high);
+    expect_register(TIMEOUT_CORE, REG_ERR_COUNT, race_discards, "ERR_COUNT after the timeout race, one per entry closed with status 3");
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1024);
   endtask
 
   // Descriptors posted back to back by core 4, three of them with reserved bits set.
@@ -2026,13 +2115,14 @@ module ni_tb;
     router.later_packet_delay = 0;
 
     // entry timeout with a packet missing
-    set_register(6, REG_MSG_TIMEOUT, 3);
-    ring_write(6, REG_ERR_COUNT, 0);
+    open_channel(TIMEOUT_CORE, 10, 200000, 13);
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 3);
+    ring_write(TIMEOUT_CORE, REG_ERR_COUNT, 0);
     m = reference.new_message();
     m.src_node        = remote_node();
     m.src_core        = 3;
     m.dst_node        = OWN_NODE;
-    m.dst_core        = 6;
+    m.dst_core        = TIMEOUT_CORE;
     m.channel         = 10;
     m.vc              = 0;
     m.len             = 128;
@@ -2040,12 +2130,13 @@ module ni_tb;
     router.send_remote(m);
     for (int w = 0; w < 4000 && !m.notified; w++) @(posedge clk);
     if (!m.notified) tb_error("admission: the message missing a packet was never closed");
-    else if (m.notify_cycle - m.grant_cycle < 2 * 64 || m.notify_cycle - m.grant_cycle > 3 * 64 + 200)
-      tb_error($sformatf("entry closed %0d cycles after its grant with MSG_TIMEOUT 3", m.notify_cycle - m.grant_cycle));
+    else if (m.notify_cycle - m.request_delivered_cycle < 3 * 64 + 1 || m.notify_cycle - m.grant_cycle > 4 * 64 + 4 + 8)
+      tb_error($sformatf("MSG_TIMEOUT 3: entry closed %0d cycles after its request and %0d after its grant, expected at least 193 and at most 268",
+                         m.notify_cycle - m.request_delivered_cycle, m.notify_cycle - m.grant_cycle));
     router.release_withheld(m);
     wait_cycles(150);
-    expect_register(6, REG_ERR_COUNT, 1, "ERR_COUNT after a packet of a closed entry");
-    set_register(6, REG_MSG_TIMEOUT, 1024);
+    expect_register(TIMEOUT_CORE, REG_ERR_COUNT, 1, "ERR_COUNT after a packet of a closed entry");
+    set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1024);
 
     // a packet ended by an err tail, and one cut short by the next head
     cut = reference.new_message();
@@ -2116,6 +2207,8 @@ module ni_tb;
     admission_pair(11, 0);
     admission_pair(12, 1);
     admission_msg_timeout();
+    drain(3000);
+    admission_timeout_race();
     drain(3000);
     admission_seq_spacing();
     admission_request_timeout();

@@ -347,6 +347,7 @@ package ni_tb_pkg;
     int         cut_packet;       // remote sender ends this packet with an err tail
     int         headcut_packet;   // remote sender cuts this packet with the next head
     int         withheld_packet;  // remote sender keeps this packet back
+    bit         timeout_race;     // the withheld packet may reach the entry before or after its timeout
     bit         packet_arrived[];
 
     // receive side
