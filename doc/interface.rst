@@ -214,7 +214,7 @@ Clocks, resets and test (south edge, ``clk`` at the north edge)
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional mode
+     - scan shift enable; 0 in functional mode, and high only while ``test_mode`` is high
    * - ``test_mode``
      - in
      - 1
@@ -613,7 +613,7 @@ output comes from a register and every input goes to a register, except ``inj_po
    * - ``inj_push_tail``
      - out
      - 2
-     - with ``inj_push``: the flit is a tail
+     - bit v is high only together with bit v of ``inj_push``, when that flit is a tail
    * - ``inj_pop``, ``inj_pop_vc``
      - in
      - 1, 1
