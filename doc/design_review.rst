@@ -108,8 +108,11 @@ Architecture review
      - partly done differently: the inject merge ORs each outer row's pair first, and the slice
        leaves M6 east of x = 64.8 um to the top, so the top leaves the spine on M6 and M7.
        Overflow of a short global route fell from 328,119 to 2,235 gcells (runs top-gr2 and
-       top-gr5, ``runs/routing_layers.rst``). Open: the top's own M5 straps still drop to M8 in
-       the spine, and one-cycle timing of each vertical run is not met in run top-r1
+       top-gr5, ``runs/routing_layers.rst``). In run top-r2 the eject staging and steering
+       stand in the north band (a placement region), which cleared the middle of the spine,
+       but 13,222 gcells of overflow collect where the spine meets the band
+       (``runs/second_pass.rst``). Open: that overflow, the top's own M5 straps that still drop
+       to M8 in the spine, and the steering path, about 1.1 ns of logic at SS
    * - R9
      - high
      - With 1.5% of the IR drop for the top, the SRAMs alone at about 1 W/mm\ :sup:`2` and the
@@ -135,7 +138,8 @@ Architecture review
        twice as tall as wide with the same spine, channels and bands, a 326.88 x 654.48 um
        block. Revision B has no trial synthesis yet; the specification's 8% more slice logic
        would put it at about 53.0% in that outline, an estimate only. The outline has not
-       been changed in this pass
+       been changed in this pass. The routed slice (run slice-r2) holds the same areas, so the
+       figures stand. Revision B has still no trial synthesis
    * - R11
      - medium
      - Insertion budgets of 300 + 260 ps sum to 560 ps, 588 ps with the 5% late derate, 2 ps
@@ -144,8 +148,9 @@ Architecture review
      - our flat insertion and skew script at every corner
      - failed in the first pass: the slice's own insertion runs 245 to 351 ps at SS (its
        views from run slice-r1), over the 250 ps budget and 106 ps apart, and the top's tree
-       balanced its flops to that with 29 delay buffers, about 944 ps at SS (run top-r1). The
-       flat insertion and skew script (``make figures``) has not run on routed levels
+       balanced its flops to that with 29 delay buffers, about 944 ps at SS (run top-r1). In
+       run top-r2 the nearest slice pin is 405.9 ps from the block pin and the latest top flop
+       1,137.1 ps (113 delay buffers), so the budgets are missed at both levels
 
 Lesser points kept in the specification:
 

@@ -22,3 +22,5 @@ top-gr4,ni_top,slice M6 blocked only west of 64.8 um,,,,6702,not run,,,routing_l
 top-gr5,ni_top,inject merge by rows and new slice views (3 iterations),,,,2235,not run,,,routing_layers.rst
 slice-r1,ni_slice,global route after repair; detailed route converged but lost at fill (DPL-0050),-78.8,-2940.1,-2.0,0,not run,,,first_pass.rst
 top-r1,ni_top,global route without repair on the slice's views after its tree; detailed route stopped at 34238 violations,-515.6,,-65.7,5973,not run,,,first_pass.rst
+slice-r2,ni_slice,detailed route converged; fill and GDS; sign-off command figures in runs/signoff.csv,-55.2,-2888.3,-1.4,0,0,9195,46.3,second_pass.rst
+top-r2,ni_top,band regions and 19 reset registers on the slice views after its tree; detailed route held to 6 iterations; fill and GDS,-672.4,-332383.1,-54.4,13222,4727,,,second_pass.rst

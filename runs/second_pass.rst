@@ -72,3 +72,37 @@ The worst setup paths run from the staging FIFO's read pointer through the steer
 the steering register, about 1.1 ns of logic at SS (45 cells, half of them repair buffers) with
 170 ps of clock skew against it. This is a logic depth fault of the eject steering, not a wire
 fault, and needs a pipeline stage in the RTL.
+
+Detailed routing
+----------------
+
+The slice routed clean in 2 h 35 min at 8 threads (violations over the iterations: 28,686,
+5,550, 3,920, 337, 109, 62, 15, 14, 14, then 0 at the end of the search). Its final database
+gives -55.2 ps of setup at SS (TNS -2,888.3 ps) and -1.4 ps of hold at FF with the flow's own
+extraction, against -78.8 ps at global route.
+
+The top's router was held to six iterations (``DR_END_ITER`` 5, iterations 0 to 5): 25,240,
+9,629, 9,322, 5,336, 5,002 and 4,727 violations, 1 h 48 min at 7 threads, 14.9 GB at its peak.
+All but 50 of the 4,727 lie at x from 160 to 180 um and y above 600 um, the hotspot of the
+global route. By type: 1,918 shorts, 1,380 end-of-line keep-outs, 509 metal spacing, 491 cut
+spacing, 311 end-of-line spacing, 104 cut shorts. By layer: M7 1,169, M6 873, M3 851, M5 601,
+M4 415, V6 356.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-r2
+     - top-r2
+   * - detailed-route violations
+     - 0
+     - 4,727
+   * - detailed-route time
+     - 2 h 35 min, 8 threads
+     - 1 h 48 min, 7 threads
+   * - cells (taps and fill aside)
+     - 55,739
+     -
+   * - cell area
+     - 9,194.9 um\ :sup:`2` and 110.3 of taps, 1,732.2 of macros, 46.3% of the core
+     -

@@ -45,6 +45,47 @@ name = "scan_out*"
 output_ns = [0.0, 0.100]
 load_ff = 4
 
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_mesh_sync.stage1"]
+reason = "asynchronous mesh reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage1"]
+reason = "asynchronous ring reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst", "u_reset.rst_south"]
+reason = "each domain's reset state seen in the other domain through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.acknowledge"]
+reason = "request and acknowledge toggles of the ring node's handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_target", "u_ring_node.held_reg", "u_ring_node.held_data"]
+to = ["bus_req_write", "bus_req_target", "bus_req_addr", "bus_req_wdata"]
+reason = "request held in the ring domain, captured by a clock gate enabled from the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_word", "u_ring_node.result_rdata"]
+to = ["ring_out_data"]
+reason = "response held in the mesh domain, sent once the synchronized acknowledge toggle is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.mwr_addr", "u_slice*.mrd_req_addr"]
+to = ["core*_mwr_addr", "core*_mrd_req_addr"]
+reason = "only bits 3:0 cross: they are tied low in the slice, since beats are 16-byte aligned, so its view has no arc for them"
+
 [[macro]]
 name = "ni_slice"
 lef = "build/flow/ni_slice/views_$slice_views/ni_slice.lef"

@@ -47,6 +47,6 @@ write_verilog -remove_cells $physical $out/layout/final.v
 # The estimate writes one file a corner, named after the corner.
 estimate_parasitics -placement -spef_file $out/parasitics/estimate.spef
 foreach corner {ss tt ff} {
-  file rename -force $out/parasitics/estimate_$corner.spef $out/parasitics/$corner.spef
+  file rename -force $out/parasitics/estimate_$corner.spef $out/parasitics/[string toupper $corner].spef
 }
 puts "views of [$block getName] written to $out"

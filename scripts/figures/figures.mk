@@ -121,7 +121,7 @@ FIGURES_BAD := $(FIGURES_BUILD)/bad
 define figures_link_copy
   rm -rf $(2) && mkdir -p $(2)/layout $(2)/parasitics && \
   ln -s $(abspath $(1))/layout/final.v $(2)/layout/final.v && \
-  for corner in ss tt ff; do ln -s $(abspath $(1))/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; done
+  for corner in SS TT FF; do ln -s $(abspath $(1))/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; done
 endef
 
 # $(1) case, $(2) expected text, $(3) target and settings
@@ -149,10 +149,10 @@ endef
 flat-timing-bad: $(FIGURES_SEQ_LIBS)
 	@$(figures_broken_link) || { echo "flat-timing-bad: the broken netlist could not be made"; exit 1; }
 	@$(call figures_link_copy,$(FIGURES_SLICE_OUT),$(FIGURES_BAD)/inputs/missing_spef)
-	@rm $(FIGURES_BAD)/inputs/missing_spef/parasitics/ss.spef
+	@rm $(FIGURES_BAD)/inputs/missing_spef/parasitics/SS.spef
 	@$(call figures_link_copy,$(FIGURES_SLICE_OUT),$(FIGURES_BAD)/inputs/few_nets)
-	@rm $(FIGURES_BAD)/inputs/few_nets/parasitics/ss.spef
-	@awk '/^\*D_NET/ { nets++ } nets <= 500' $(FIGURES_SLICE_OUT)/parasitics/ss.spef > $(FIGURES_BAD)/inputs/few_nets/parasitics/ss.spef
+	@rm $(FIGURES_BAD)/inputs/few_nets/parasitics/SS.spef
+	@awk '/^\*D_NET/ { nets++ } nets <= 500' $(FIGURES_SLICE_OUT)/parasitics/SS.spef > $(FIGURES_BAD)/inputs/few_nets/parasitics/SS.spef
 	@: > $(FIGURES_BAD)/inputs/empty.sdc
 	@echo "set_clock_uncertainty -setup 2000 [get_clocks clk]" > $(FIGURES_BAD)/inputs/uncertainty.sdc
 	@missed=0; \

@@ -179,9 +179,11 @@ proc load_flat_design {mode corner} {
   set slice $::env(FIGURES_SLICE_OUT)
   set top $::env(FIGURES_TOP_OUT)
   set sdc_files $::env(FIGURES_SDC)
-  require $slice/layout/final.v $top/layout/final.v $slice/parasitics/$corner.spef $top/parasitics/$corner.spef {*}$sdc_files
+  # The sign-off command names its parasitics by corner in capitals (SS.spef).
+  set spef [string toupper $corner].spef
+  require $slice/layout/final.v $top/layout/final.v $slice/parasitics/$spef $top/parasitics/$spef {*}$sdc_files
   read_libraries $corner
   read_netlists $slice/layout/final.v $top/layout/final.v
   read_constraints $mode $corner $sdc_files
-  return [read_parasitics $slice/parasitics/$corner.spef $top/parasitics/$corner.spef]
+  return [read_parasitics $slice/parasitics/$spef $top/parasitics/$spef]
 }

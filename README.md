@@ -10,7 +10,7 @@ inject channel, steers eject flits to the slices, keeps the link credits of two 
 channels and hosts the register ring node. The block is built in the ASAP7 kit at 1.125 GHz,
 with five SRAMs in each slice and forty in the block.
 
-![Placed slice, run slice-p9](runs/ni_slice_placed.png)
+![Routed slice, run slice-r2](runs/ni_slice_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -18,27 +18,35 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-This revision carries the first full pass part of the way. The flow has every stage from the
-RTL to GDS for both levels (clock tree, global and detailed routing, fill, final database,
-GDS and the slice's views), and `make signoff` runs the sign-off command on each level and the
-project's own checks. Both levels have been routed globally. The slice's detailed route converged
-to an empty DRC report, but the stage's filler placement then failed and its database was lost,
-and the top's detailed route was stopped (`runs/first_pass.rst`). So no level has a GDS yet, the
-sign-off command has not run on a layout, and nothing is signed off. The RTL is not frozen.
+Both levels have been taken to GDS once (runs slice-r2 and top-r2, `runs/second_pass.rst`), and
+the sign-off command has run on each in every mode and check group, with its figures recorded in
+`runs/signoff.csv`. Neither level is signed off. The slice is routed clean and passes DRC, LVS,
+IR drop and 22 of 27 check groups. It misses setup by 56.9 ps at SS, hold by 1.4 ps, the slew
+limit at 78 pins and the port skew. The top's detailed route was held to six iterations and left
+4,727 violations where the spine meets the north band, and it misses timing by 672 ps (a logic
+depth fault of the eject steering), IR drop and the clock budgets. Every miss stands in
+`signoff/pending` with its figure.
+
+The RTL is frozen at commit `29eb725` (the top's reset registers kept apart). From there on an
+RTL change needs a reason from a report, a review or a failing test; the eject steering's
+pipeline stage is the first such change that the reports call for.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | `1f9dad5`, bench `+test=workload` |
-| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `1bea6d4`, `make tb_flit_depth`, `runs/flit_depth.rst` |
-| eject latency, north pins to last beat | at most 20 cycles | 18 cycles | bench `+test=latency`, `a78c9f0` |
-| bench runs on the RTL | all pass, 90% lines and branches | 16 of 16 items, coverage passed | CI dry run on a clean clone at `a04f5e3` |
-| mutants | 85% of 30, 70% of 20 in control | both draws passed | CI dry run at `a04f5e3` |
-| slice setup WNS after global route, SS | 0 | -78.8 ps, worst at a clock-gate enable | run slice-r1, `runs/first_pass.rst` |
-| slice global-route overflow | 0 | 0 | run slice-r1 |
-| top setup WNS after the clock tree, SS | 0 | -471.0 ps | run top-r1 |
-| slice cells | about 26,000 estimated, 52,000 locked | 48,895 synthesized (13,712 flops) | run slice-r1 synthesis |
-| insertion delay, skew | 590 ps, 100 ps | slice alone 245 to 351 ps at SS; top's flops about 944 ps | run slice-r1 views, run top-r1 |
-| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT, repair swaps to LVT only) | run slice-r1 |
+| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, sign-off run of top-r2 |
+| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `make tb_flit_depth` at `29eb725` |
+| eject latency, north pins to last beat | at most 20 cycles | 18 cycles | bench `+test=latency`, sign-off run of top-r2 |
+| bench runs on the RTL | all pass, 90% lines and branches | 16 of 16 items, coverage passed | sign-off runs of slice-r2 and top-r2 |
+| mutants | 85% of 30, 70% of 20 in control | top passed; slice 26 of 30 and 19 of 20 after the new checks | `signoff run --only mutants` at `bb22041` |
+| slice setup and hold | 0 | -56.9 ps at SS, -1.4 ps at FF | run slice-r2, sign-off |
+| slice DRC, LVS, routing | clean | clean (0 router violations) | run slice-r2, sign-off |
+| slice static IR drop | 0.7% of the 3% | 0.62% on VDD | run slice-r2, sign-off |
+| slice cells and area | 52,000 locked | 55,739 placed, 9,194.9 um2 of cells, 46.3% of the core | run slice-r2 |
+| top setup and hold | 0 | -672.4 ps at SS, -61.5 ps | run top-r2, sign-off |
+| top routing | clean | 4,727 router violations, 124 shorts | run top-r2 |
+| top static IR drop | 2.3% of the 3% | 7.41% on VDD, 13.73% on VSS | run top-r2, sign-off |
+| insertion delay, skew | 590 ps, 100 ps | slice alone 245 to 351 ps at SS; top's flops up to 1,137 ps | run slice-r2 views, run top-r2 tree |
+| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT, repair swaps to LVT only) | runs slice-r2 and top-r2 |
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
