@@ -106,3 +106,56 @@ M4 415, V6 356.
    * - cell area
      - 9,194.9 um\ :sup:`2` and 110.3 of taps, 1,732.2 of macros, 46.3% of the core
      -
+
+Sign-off
+--------
+
+``signoff run`` ran on each level in every mode and check group, with ``--record`` (figures in
+``runs/signoff.csv``). The slice's run took 17.5 minutes at 8 cores; the top's took 40 minutes
+at 14 cores, 2,387 s of it in DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ni_slice (slice-r2)
+     - ni_top (top-r2)
+   * - slack
+     - setup -56.9 ps at SS (249 of 27,943 endpoints), hold -1.4 ps at FF (3)
+     - setup -672.4 ps at SS (2,243 of 10,852), hold -61.5 ps at SS and -55.1 ps at FF
+   * - electrical
+     - 78 pins over the 320 ps slew limit
+     - 69 pins over the slew limit, 6 over the capacitance limit
+   * - clocks
+     - port skew 70.2 ps at SS against 44.4 ps
+     - port skew 115.4 ps at SS, clock slew 132.4 ps at TT against 60 ps
+   * - IR drop
+     - 0.62% on VDD, 0.61% on VSS (limit 0.7%)
+     - 7.41% on VDD, 13.73% on VSS (limit 2.3%)
+   * - routing, LVS
+     - 0 router violations, LVS passed
+     - the router's violations and 124 shorts
+   * - DRC
+     - passed (0 judged markers, on 52 of 256 windows)
+     - 20 rules fail, 2,474 markers on M4 to M7 alone, at the router's hotspot
+   * - power on the workload
+     - 50.09 mW at TT
+     - 419.5 mW at TT, each slice counted at its own 50.09 mW
+   * - structure
+     - tied-low address bits and unread reserved bits not yet listed; listed since
+     - passed
+   * - crossings
+     - passed
+     - 213 unlisted crossings; listed since (``--only crossings`` passes 9 of 9)
+   * - mutants
+     - 25 of 30; 26 of 30 and 19 of 20 after the new bench checks (``--only mutants``)
+     - passed
+
+Own checks
+----------
+
+``make scan-shift scan-shift-bad`` on both final netlists: every chain shifts (slice 2 chains of
+6,856 flops; top 19 chains, 113,591 flops in all, none off a chain), and the rewired scan input
+and the scan enable tied low each fail as they must, 7 min 39 s. Flat timing across both
+netlists with each slice's SPEF by instance (``make figures``): -672.4 ps of setup at SS in
+functional mode (4,570 endpoints), -95.7 ps of hold at FF, and +454.5 ps of setup in shift mode.

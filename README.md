@@ -20,9 +20,11 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 Both levels have been taken to GDS once (runs slice-r2 and top-r2, `runs/second_pass.rst`), and
 the sign-off command has run on each in every mode and check group, with its figures recorded in
-`runs/signoff.csv`. Neither level is signed off. The slice is routed clean and passes DRC, LVS,
-IR drop and 22 of 27 check groups. It misses setup by 56.9 ps at SS, hold by 1.4 ps, the slew
-limit at 78 pins and the port skew. The top's detailed route was held to six iterations and left
+`runs/signoff.csv`. Neither level is signed off. The slice is routed clean and passed 22 check
+groups, DRC, LVS and IR drop among them. Its structure and mutant misses have since been mended
+(allowed tied-low and reserved ports, sharper bench checks, each seen to pass in an `--only`
+run). It misses setup by 56.9 ps at SS, hold by 1.4 ps, the slew limit at 78 pins and the port
+skew. The top's detailed route was held to six iterations and left
 4,727 violations where the spine meets the north band, and it misses timing by 672 ps (a logic
 depth fault of the eject steering), IR drop and the clock budgets. Every miss stands in
 `signoff/pending` with its figure.
