@@ -150,7 +150,9 @@ Architecture review
        views from run slice-r1), over the 250 ps budget and 106 ps apart, and the top's tree
        balanced its flops to that with 29 delay buffers, about 944 ps at SS (run top-r1). In
        run top-r2 the nearest slice pin is 405.9 ps from the block pin and the latest top flop
-       1,137.1 ps (113 delay buffers), so the budgets are missed at both levels
+       1,137.1 ps (113 delay buffers). Flat on the routed levels at SS: 1,113.0 ps of
+       insertion and 294.6 ps of skew, 540.8 ps to the slice pins and up to 374.5 ps inside a
+       slice, so every budget is missed
 
 Lesser points kept in the specification:
 

@@ -158,4 +158,9 @@ Own checks
 6,856 flops; top 19 chains, 113,591 flops in all, none off a chain), and the rewired scan input
 and the scan enable tied low each fail as they must, 7 min 39 s. Flat timing across both
 netlists with each slice's SPEF by instance (``make figures``): -672.4 ps of setup at SS in
-functional mode (4,570 endpoints), -95.7 ps of hold at FF, and +454.5 ps of setup in shift mode.
+functional mode (4,570 endpoints), -95.7 ps of hold at FF, and +454.5 ps of setup in shift mode. Flat insertion and skew at SS (``make clock-tree``): ``clk`` 1,113.0 ps of insertion and
+294.6 ps of skew, 540.8 ps from the block pin to the slice pins and up to 374.5 ps inside a
+slice, against 590, 100, 280 and 250 ps; the script fails on the 18 broken budgets, as it must.
+``ring_clk`` 169.0 ps and 15.6 ps. SLVT share 0.00% of cells at both levels
+(``make vt-share``). Partitions (``make partitions``): slice utilization 46.30%, the top's
+cells 16.69% of its free area, spine 11.688 um and channels 10.800 um wide.

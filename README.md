@@ -47,8 +47,13 @@ pipeline stage is the first such change that the reports call for.
 | top setup and hold | 0 | -672.4 ps at SS, -61.5 ps | run top-r2, sign-off |
 | top routing | clean | 4,727 router violations, 124 shorts | run top-r2 |
 | top static IR drop | 2.3% of the 3% | 7.41% on VDD, 13.73% on VSS | run top-r2, sign-off |
-| insertion delay, skew | 590 ps, 100 ps | slice alone 245 to 351 ps at SS; top's flops up to 1,137 ps | run slice-r2 views, run top-r2 tree |
+| insertion delay, skew | 590 ps, 100 ps | 1,113.0 ps and 294.6 ps flat at SS (540.8 ps to the slice pins, up to 374.5 ps inside) | run top-r2, `make clock-tree` |
 | SLVT share | at most 32% | 0% (synthesis maps LVT and RVT, repair swaps to LVT only) | runs slice-r2 and top-r2 |
+
+`make signoff` has not been run end to end in one go. Its parts were run in this pass, and from
+their times it takes about 8 hours at 7 to 8 threads: the slice to GDS about 3 h 45 min (2 h 35
+min of it in detailed routing), the top about 2 h 10 min, the two sign-off runs 17.5 and 40
+minutes, and the own checks about 1 h 15 min (`runs/second_pass.rst`).
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
