@@ -161,6 +161,8 @@ netlists with each slice's SPEF by instance (``make figures``): -672.4 ps of set
 functional mode (4,570 endpoints), -95.7 ps of hold at FF, and +454.5 ps of setup in shift mode. Flat insertion and skew at SS (``make clock-tree``): ``clk`` 1,113.0 ps of insertion and
 294.6 ps of skew, 540.8 ps from the block pin to the slice pins and up to 374.5 ps inside a
 slice, against 590, 100, 280 and 250 ps; the script fails on the 18 broken budgets, as it must.
-``ring_clk`` 169.0 ps and 15.6 ps. SLVT share 0.00% of cells at both levels
+``ring_clk`` 169.0 ps and 15.6 ps. At TT ``clk`` has 880.0 ps and 236.1 ps, at FF 747.3 ps and
+204.2 ps. ``make figures`` took 28 min 23 s (flat timing and clock tree) and stopped at the broken
+clock budgets, so ``make vt-share partitions`` was run on its own. SLVT share 0.00% of cells at both levels
 (``make vt-share``). Partitions (``make partitions``): slice utilization 46.30%, the top's
 cells 16.69% of its free area, spine 11.688 um and channels 10.800 um wide.
