@@ -166,3 +166,6 @@ slice, against 590, 100, 280 and 250 ps; the script fails on the 18 broken budge
 clock budgets, so ``make vt-share partitions`` was run on its own. SLVT share 0.00% of cells at both levels
 (``make vt-share``). Partitions (``make partitions``): slice utilization 46.30%, the top's
 cells 16.69% of its free area, spine 11.688 um and channels 10.800 um wide.
+``make figures-bad`` (13 min 17 s): all ten bad inputs fail as they must, among them a missing
+SPEF, a broken link, too few annotated nets, a strict run on negative slack, an insertion cap of
+1 ps and a spine widened to 16.688 um.
