@@ -77,3 +77,7 @@ min = 1.0
 [[goal]]
 figure = "bench_eject_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 220000
