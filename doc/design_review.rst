@@ -259,3 +259,146 @@ case, gave six more faults. Each is fixed in the design as the interface states 
      - every run, since the bench checks core memory at each notification pop, in particular
        ``+test=backpressure`` with ``mwr_ready`` low around the last beat
      - passed (bench in the CI run at commit 295ef59, ``make model``)
+
+Review of the revised plan after the first full pass
+----------------------------------------------------
+
+The revised sections of the plan (size, admission cost, ejection, floorplan, clock and power,
+revision B) were read against the requirements by a reviewer who had no part in them, hunting
+faults against the budgets and limits. The reviewer recomputed the outline, the eject latency,
+the slice credit loop and the insertion sums, and found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R12
+     - high
+     - Admission adds a request flit and a reply flit to every message. With every slice
+       sending 64-byte messages the port carries one data packet every six cycles one way
+       (83.3% of the requirement's one every five) and every seven with every slice also
+       receiving (71.4%), while the workload's figure counts control flits and reads 1.0000.
+     - The bench reports the data rate beside the flit rate. The specification works through
+       designs at lower control cost and chooses eager single-packet messages (sent without a
+       request, completed on the receiver's grant), which reach one data packet every five
+       cycles one way and every six both ways; no design that keeps the guarantees of the
+       cases below reaches five both ways (section "Admission cost and throughput").
+     - ``+test=single_slice +data_rate`` (64-byte messages one way and both ways), the
+       workload's data-flit figures, ``model/message_eager.m`` and its three broken variants
+     - open: measured 0.1667 data packets per cycle one way and 0.1427 both ways on the
+       request design. The eager design is specified and model-checked; its RTL is not built
+   * - R13
+     - high
+     - A head register as the staging FIFO's output stage, with the router credit returned when
+       a flit leaves the FIFO, adds a cycle to the block's share of the router's credit loop.
+       A router that takes its published 5 cycles then sees a 9-cycle loop against
+       ``EJ_DEPTH`` = 8, and one VC runs at 8/9.
+     - The router credit is returned when a flit enters the head register, which becomes a
+       slot that the router does not count, so the block's share stays 3 cycles.
+     - ``+test=single_slice +ej_credit_delay=5``: block share 3 cycles, loop 8, 1.0000 flit
+       per cycle; with the credit moved back to the head register's exit the same run reads
+       0.8890 and fails
+     - passed with the eject pipeline RTL (bench 16 of 16)
+   * - R14
+     - high
+     - M8 straps at 21.6 um pitch and 5.4 um offset leave no M8 pair over the channel between
+       slice rows 1 and 2. The channel's M6 straps run parallel to M8 and its M7 stubs cross
+       nothing, so the centre cross is fed sideways over about 156 um of M6 and its 16 mV
+       budget is gone at 0.34 mA.
+     - M8 pairs are placed from the floorplan, one over the middle of every channel and band,
+       and the regions get their own M5, M6 and M7 straps that reach them.
+     - ``signoff run`` IR check of the top, with the drop map read at the centre cross
+     - open: grid built (``flow/ni_top/pdn.tcl``), the routed top's IR not yet measured
+   * - R15
+     - medium
+     - A slice skew of 40 ps cannot hold by construction. SRAM clock pins sit a leaf stage early
+       for hold (24 to 44 ps at SS), and a clock gate is about 31 ps slower than a buffer at the
+       same depth, at least 55 ps before any placement spread.
+     - Branches balanced by delay, the SRAM advance counted in the slice's skew, and a budget
+       of 55 ps in the slice, 25 ps between slice pins and 20 ps between the top's registers
+       and the slices'.
+     - our flat insertion and skew script at every corner, at the tree stage and on the final
+       layout
+     - open: the slice's registers spread over 86 ps at SS after its tree (run slice-r3), see
+       ``runs/clock_trees.rst``
+
+Eject pipeline change
+---------------------
+
+The change puts a head register at the end of each VC's staging FIFO, returns the router's
+eject credit when a flit enters it, and builds the steering register once for each column. We
+read it against the specification's Ejection, Credit loops and buffer depths, Eject latency and
+Resets sections and the interface's router eject port and reset rules, and worked these cases
+cycle by cycle and in simulation: a flit arriving while the FIFO is empty and the head is full
+and not steered, the head steered and refilled in the same cycle from the FIFO and from the
+input register, a full FIFO of 8 behind a waiting head (9 flits of one VC in the block), both
+VCs eligible together, a flag reaching zero on the send of the last credit, flits dropped before
+the first head, and mesh resets in mid-traffic, some with a flit in the head register and
+more in the FIFO. None of them loses, doubles or misplaces a credit or a flit. The registered
+flag always equals a non-zero count, so it is never stale, and the two steering copies never
+load together. The block's share of the router loop is 3 cycles, the top-to-slice loop 5, and
+the eject latency 19 cycles.
+
+The simulation used a bench of ``ni_top_eject`` alone that is not kept in the repository. Its
+router takes 5 cycles from a credit pulse to the flit it pays for, its slices drain at random
+rates, and it resets the block 30 times in mid-traffic. It checks credits against flits after
+every drain, the router's count against ``EJ_DEPTH``, each slice FIFO against ``FLIT_DEPTH`` and
+the order of every slice and VC. It passed at ``FLIT_DEPTH`` 5 and 8 over five seeds, and it
+failed on four altered copies of the block (credit owed on a free head, credit on steering,
+head valid kept through reset, flag set after the last credit is spent). The credit-on-steering
+copy gave 200 flits in 224 cycles, the 8/9 rate of R13.
+
+Two faults were found, both outside the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - medium
+     - The message model still returns the router's eject credit when a flit is steered out of
+       the staging FIFO (rule "top steers flit to slice" in ``model/message.m``), and its
+       invariant "eject credits are conserved" adds the router's credits to the FIFO's
+       occupancy. It cannot reach the state that the RTL now allows: VC 0's head register
+       holds a flit for a slice with no credit, and the 8 credits returned for the flits that
+       entered the head register have let the router fill the FIFO behind it, 9 flits of VC 0
+       in the block. The change's credit point is therefore
+       not model-checked, while the specification's Verification section and
+       ``doc/model.rst`` still say the model covers link credits with the top's steering.
+     - The model gains a head slot for each VC, with the credit returned as a flit enters it,
+       and its credit check counts the FIFO without the head slot.
+     - ``make model`` after that change
+     - fixed: the model has a head slot for each VC with the credit returned as a flit enters it,
+       an invariant that the staging FIFO stays within ``EJ_DEPTH``, and a cover point for a full
+       FIFO behind a waiting head (18,413,099 states, every cover point reached); the broken
+       variant with the credit on steering fails. The eager model still returns the credit on
+       steering
+   * - E2
+     - low
+     - The specification's Ejection section says that in run top-r2 the decision "read the
+       staging FIFO and the counters directly". The flags ``slice_credit_ok`` were registered
+       already in that RTL and are unchanged by this change, and the path recorded for that
+       run starts at the staging FIFO's read pointer. What the head register removes from the
+       decision is the FIFO read and the bypass from the input register.
+     - Reword the sentence to name the FIFO read and the bypass, not the counters.
+     - reading of ``rtl/ni_top_eject.sv`` at HEAD
+     - fixed in the specification's Ejection section
+
+Bench runs at ``FLIT_DEPTH`` 5 on the working tree with the change: ``+test=latency`` gives
+``eject_latency_cycles`` 19, and ``+test=single_slice +ej_credit_delay=5`` gives one flit per
+cycle each way with ``eject_credit_block_cycles`` 3 and ``eject_credit_loop_cycles`` 8.
+``+test=reset_mesh`` and ``+test=workload`` pass. Not checked: the timing of the new decision
+path and of the head register's clock-gate enable, which still hang on the decision, whether
+synthesis keeps the two steering copies apart, and the 620 um run to slices 3 and 7.

@@ -76,7 +76,11 @@ in order, and packets on one VC are not interleaved. Flits of the two VCs may in
   credit loop (credit pulse at the pin to flit at the pin) is at most 9 cycles (6 in the RTL,
   with 3 kept for wire stages that placement may add), so the router must return a slot's
   credit within 3 cycles of the flit reaching its input pin.
-* The block's eject staging buffer holds ``EJ_DEPTH`` = 8 flits per VC.
+* The block's eject staging buffer holds ``EJ_DEPTH`` = 8 flits per VC. A flit's slot is freed,
+  and its ``rt_ej_credit`` pulse sent, when the flit moves on to the VC's head register. The
+  pulse is at the pin 3 cycles after the flit at the earliest, so the router's part of the loop
+  may be up to 5 cycles. While a VC waits on a slice, the block holds up to ``EJ_DEPTH`` + 1 flits
+  of it, one of them in the head register.
 
 Core ports (west edge for cores 0 to 3, east edge for cores 4 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,9 +583,10 @@ Ordering and shared resources
 Slice spine ports
 -----------------
 
-The slice (``ni_slice``) has the core ports above and these ports towards the top. Every
-output comes from a register and every input goes to a register, except ``inj_pop`` and
-``inj_pop_vc``, which select the flit loaded into the ``inj_flit`` register.
+The slice (``ni_slice``) has the core ports above, except that its ``mrd_req_addr`` and
+``mwr_addr`` carry bits 27:4 only, since the top drives bits 3:0 low. It has these ports towards
+the top. Every output comes from a register and every input goes to a register, except
+``inj_pop`` and ``inj_pop_vc``, which select the flit loaded into the ``inj_flit`` register.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +634,7 @@ output comes from a register and every input goes to a register, except ``inj_po
    * - ``ej_flit``
      - in
      - 144
-     - eject flit, shared by all slices
+     - eject flit, shared by the four slices of a column
    * - ``ej_credit``
      - out
      - 2

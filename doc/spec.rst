@@ -184,12 +184,48 @@ Ejection
 ~~~~~~~~
 
 The north input register feeds the eject staging FIFO in the north band, ``EJ_DEPTH`` = 8
-flits for each VC, which is what the router's eject credits count. A credit pulse goes to the
-router when a flit leaves the staging FIFO. The head flit of each VC is steered to its slice
-when the top's eject credit counter for that slice and VC is not zero. The steering register
-drives one 144-bit bus south along the spine to all eight slices, with a valid for each
-slice. After a mesh reset the top discards eject flits until one has ``head`` set, and counts
-them in ``EJ_DROP_COUNT``.
+flits for each VC, which is what the router's eject credits count. Each VC's FIFO ends in a
+head register that holds the VC's next flit and its target slice. The head register is
+refilled in the cycle that its flit is steered, from the FIFO, or straight from the input
+register when the FIFO is empty. A credit pulse goes to the router when a flit enters the
+head register, so the head register is one slot more than the router counts.
+
+The top keeps an eject credit counter for each slice and VC, with a registered flag that is
+set while the count is not zero. A head flit may go when the flag of its target slice and VC
+is set, and the VCs alternate by flit when both may go. The steering decision is therefore a
+2-to-1 choice among registers. In run top-r2 the decision began at the staging FIFO's read
+pointer and took the FIFO read and the bypass from the input register as well, about 1.1 ns
+at SS. The head register takes both out of the decision.
+
+The steering register is built twice, one copy at the north end of each column. Each copy
+drives a 144-bit bus south to its own four slices, with a valid and a VC bit for each slice,
+and loads only for a flit to its own column. The two copies are therefore not equivalent
+registers, and synthesis keeps them apart.
+
+.. list-table:: Eject registers in the north band (in ``u_eject``)
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+   * - ``in_valid``, ``in_vc``, ``in_flit``
+     - 1, 1, 144
+     - north input register
+   * - ``g_head[v].flit``, ``g_head[v].target``, ``head_valid[v]``
+     - 144, 3, 1 for each VC
+     - head register of VC ``v``
+   * - ``g_slice[s].g_vc[v].count``, ``slice_credit_ok[s][v]``
+     - 3 (4 at ``FLIT_DEPTH`` 8), 1
+     - eject credit counter and flag of slice ``s``, VC ``v``
+   * - ``ej_valid_west``, ``ej_vc_west``, ``ej_flit_west``
+     - 4, 4, 144
+     - steering copy of the west column (slices 0 to 3)
+   * - ``ej_valid_east``, ``ej_vc_east``, ``ej_flit_east``
+     - 4, 4, 144
+     - steering copy of the east column (slices 4 to 7)
+
+After a mesh reset the top discards eject flits until one has ``head`` set, returns their
+credits and counts them in ``EJ_DROP_COUNT``.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -291,10 +327,10 @@ runs at ``min(1, D / L)`` flits per cycle, so full rate needs ``D >= L``.
      - buffer
      - spare
    * - router to block eject
-     - block: north input register, staging FIFO, credit register at the pin (3). Router:
-       credit input, counter, flit at the pin (about 3)
+     - block: north input register, owed count as the flit enters the head register, credit
+       register at the pin (3). Router: credit input, counter, flit at the pin (about 3)
      - about 6
-     - ``EJ_DEPTH`` = 8
+     - ``EJ_DEPTH`` = 8, and the head register as a slot that is not counted
      - 2
    * - block to router inject
      - block: credit input register, spine run to the centre cross, VC counter, grant
@@ -304,8 +340,8 @@ runs at ``min(1, D / L)`` flits per cycle, so full rate needs ``D >= L``.
      - ``RT_DEPTH`` = 12
      - 3, for the router's part
    * - top to slice eject credit
-     - steering register, slice eject FIFO and pop, ``ej_credit`` register, top input register,
-       counter
+     - column steering register, slice eject port register, slice eject FIFO and pop,
+       ``ej_credit`` register, top counter and its flag
      - 5
      - ``FLIT_DEPTH``
      - 0 at 5, 3 at 8
@@ -319,12 +355,20 @@ runs at ``min(1, D / L)`` flits per cycle, so full rate needs ``D >= L``.
 * ``EJ_DEPTH`` = 8 against a loop of about 6 leaves 2 cycles for wire stages that placement
   may add on the eject or credit path, or for a slower router. The router's part may be up to
   8 - 3 = 5 cycles.
+* The router's credit is returned when a flit enters the head register, not when it leaves
+  it. Returned on leaving, it would wait for the steering decision, the block's share would be
+  4 cycles, and a router that takes its 5 would see a 9-cycle loop and run one VC at 8/9 of
+  full rate. The early credit is safe because the flit has left the staging FIFO for a slot
+  of its own, so the FIFO keeps room for every flit that the router holds a credit for. The
+  ``+test=single_slice`` run, with the router model's eject credit delay at 5, measures a
+  block share of 3 cycles, a loop of 8 and one flit per cycle.
 * ``RT_DEPTH`` = 12 covers the block's 9 cycles with 3 left for the router's own part, from a
   flit at its input pin to the credit pulse for that slot at its output pin.
 * Both slice loops are 5 cycles with every wire stage counted, so at the flit level
   ``FLIT_DEPTH`` = 5 gives exactly one flit per cycle per slice and VC, with no spare cycle. Any further stage on the
   spine drops a slice at depth 5 to 5/6 of full rate, which is why the bench is built at
   depths 5 and 8 and runs ``+test=single_slice`` at both.
+* The head register stands ahead of the steering decision, so it is in neither slice loop.
 
 The arbiter starts a packet on its head flit, so the inject side adds no packet term to
 these loops. The staging buffer pushes a whole packet one flit per cycle while the FIFO has
@@ -348,9 +392,9 @@ held.
      - cycle
    * - north input register
      - 1
-   * - eject staging FIFO
+   * - head register (the staging FIFO bypassed when empty)
      - 2
-   * - steering register, bus south on the spine
+   * - column steering register, bus south on the spine
      - 3
    * - slice eject FIFO
      - 4
@@ -373,16 +417,33 @@ held.
    * - margin to the 20-cycle bound
      - 3
 
-As built, the flit reaches the slice pins 2 cycles after the block pins (north input register
-and steering register, the staging FIFO bypassed when empty), is registered at the slice pin,
-and the receive engine presents the fifth beat 15 cycles after the eject FIFO write. The
-``+test=latency`` run measures 18 cycles at commit ``1f9dad5``, 2 under the bound.
-The slice's eject port register adds one cycle to the top-to-slice eject credit loop, which
-is then 5 cycles, the most that ``FLIT_DEPTH`` = 5 allows.
+As built, the flit reaches the slice pins 3 cycles after the block pins (north input
+register, head register and column steering register), is registered at the slice pin, and the
+receive engine presents the fifth beat 15 cycles after that register. The slice's eject port
+register adds one cycle to the top-to-slice eject credit loop, which is then 5 cycles, the most
+that ``FLIT_DEPTH`` = 5 allows. The head register adds a cycle to the latency and none to a
+credit loop.
 
-An aligned packet ends at cycle 16. A data packet does not read the channel table, because its
-space was reserved at admission. The 3 spare cycles are for wire stages that placement may call
-for, and revision B's CRC compare uses the check stage that is already counted.
+.. list-table:: Eject latency measured by ``+test=latency``
+   :header-rows: 1
+
+   * - commit
+     - top stages to the slice pins
+     - cycles
+     - margin to the bound
+   * - ``1f9dad5``
+     - north input register, steering register
+     - 18
+     - 2
+   * - (this change)
+     - north input register, head register, column steering register
+     - 19
+     - 1
+
+An aligned packet ends one cycle before an unaligned one. A data packet does not read the
+channel table, because its space was reserved at admission. The spare cycle is for a wire
+stage that placement may call for, and revision B's CRC compare uses the check stage that is
+already counted.
 
 Reassembly slots and core write stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,65 +480,290 @@ the block drives comes from a register, with a two-entry skid buffer behind it.
 Admission cost and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Admission adds one request flit, from the sender, and one reply flit, from the receiver, to
-each message of ``P`` packets (``5P`` flits). Control packets are single flits with ``head``
-and ``tail`` set. The arbiter handles them as one-flit packets, the eject path steers them
-like any flit, and the receive engine takes them without stalling. The router port therefore
-still moves one flit per cycle in each direction, and the target, which is stated in flits at
-the port, holds. The cost falls on the payload share of those flits.
+The requirement is one flit per cycle each way at the router port, which for 64-byte messages
+means one data packet every 5 cycles. Every control flit that crosses the port takes a data
+flit's place. A message of ``P`` packets carries ``5P`` data flits, and it costs ``c`` more flits
+in each direction, so a loaded direction moves one data packet every ``(5P + c) / P`` cycles.
+We count two loads:
 
-.. list-table:: Payload share of port flits
+* one way: data in one direction only, so the other direction carries nothing but answers;
+* both ways: every slice sends and receives at the same rate, so each direction carries its
+  own messages' data and requests and the answers to the other direction's messages.
+
+In data flits per cycle at the port, which the workload reports beside its flit rate, these
+are 1.0 at 5 cycles a packet, 0.833 at 6 and 0.714 at 7.
+
+As built, each message sends a request with its data and gets an answer back. That costs one
+flit one way (``c`` = 1) and two both ways (``c`` = 2), so 64-byte messages move one data packet
+every 6 cycles one way (83.3%) and every 7 both ways (71.4%). We worked through the designs
+below, each of which keeps the rules of `Message flow`_, `Receive engine`_ and
+`Sequence numbers`_: no packet is kept that the receiver has no room for, a full message table
+neither deadlocks a VC nor loses a message, messages are known by source and 16-bit sequence
+number, incomplete entries time out, and a reset of either end loses nothing silently that the
+design keeps today.
+
+.. list-table:: Cycles per data packet at the router port
    :header-rows: 1
 
-   * - message
-     - packets
-     - one-way traffic, ``5P / (5P + 1)``
-     - every slice sending and receiving, ``5P / (5P + 2)``
-   * - 64 bytes
-     - 1
-     - 83.3%
-     - 71.4%
-   * - 256 bytes
+   * - design
+     - control flits a message, one way and both ways
+     - 64 B one way
+     - 64 B both ways
+     - 256 B one way
+     - 256 B both ways
+   * - request per message (as built)
+     - 1 and 2
+     - 6 (83.3%)
+     - 7 (71.4%)
+     - 5.25 (95.2%)
+     - 5.5 (90.9%)
+   * - batched grant, ``B`` messages to one channel under one request
+     - 1/B and 2/B
+     - 5.25 at B = 4, 6 at B = 1
+     - 5.5 at B = 4, 7 at B = 1
+     - 5.06 at B = 4
+     - 5.13 at B = 4
+   * - answers in spare bits of data going the other way
+     - 1 and 1 to 2
+     - 6
+     - 6 to 7
+     - 5.25
+     - 5.25 to 5.5
+   * - eager single-packet messages, one answer each
+     - 0 and 1
+     - 5 (100%)
+     - 6 (83.3%)
+     - 5.25
+     - 5.5
+   * - eager, up to ``k`` answers to one sender in a flit
+     - 0 and 1/k
+     - 5
+     - 5.25 at k = 4, 6 at k = 1
+     - 5.25
+     - 5.5
+   * - eager, refusal notice only
+     - 0 and 0
+     - 5
+     - 5
+     - 5.25
+     - 5.5
+
+Where a figure is a range, the worst end is the one that holds for any traffic: a batch of one
+when every queued message goes to a different channel, no carrier when a cluster's outgoing
+data goes to other clusters than the ones it owes answers, and one answer a flit when no two
+answers wait for the same sender.
+
+Designs
+^^^^^^^
+
+**Batched grant.** The send engine groups the messages in its window that go to the same
+``dst_node``, ``dst_core`` and ``channel``, and sends one request with a mask of their sequence
+numbers (4 bits over the window) and their lengths (4 x 14 bits in the request's unused
+``pkt_index``, ``pkt_bytes``, ``status``, reserved and ``crc`` fields). The receiver reserves the
+sum in one channel table operation, opens one entry for each message granted, and answers with
+the mask of the ones granted, which may be a leading part of the batch when the table has too
+few free entries. Each message keeps its own sequence number, entry, timeout and notification.
+
+* Adds about 250 flops and 2,500 cells: the grouping compare across the window, the mask and
+  lengths in the request, a four-way length sum in the channel pipeline, and a table that opens
+  up to four entries for one operation, which holds the channel pipeline for 3 more cycles.
+* At risk: a repeated batch request that finds some of its messages done and others open.
+  It must grant the open ones again and must not reserve space again for the done ones, which
+  the ``REQ_TIMEOUT`` rule gives only while no answer is in flight when it expires.
+* It gains only when messages to one channel queue up, so any traffic that spreads messages
+  over channels gets the as-built figures.
+
+**Answers in spare bits.** The receiver holds a grant, refuse or reject for a few cycles and
+puts it into a data header leaving for the requester's cluster, if one leaves in that time.
+An answer needs at least 21 bits (requester core, sequence number, kind). Revision B leaves 18
+header bits reserved, and flit bits 140:128 are reserved in the router format without a
+statement that the router carries them end to end.
+
+* Adds about 100 flops and 1,000 cells: a small hold buffer searched by ``dst_node`` at every
+  outgoing header, a merge into the header at the inject FIFO write, and a second answer
+  source in the receive engine.
+* At risk: an answer that loses its carrier (a cut packet, or one discarded after a reset) is
+  recovered like a dropped request, by ``REQ_TIMEOUT``.
+* It changes nothing one way, since answers already use the idle direction, and both ways it
+  helps only traffic between pairs of clusters. It does not fit revision B's header.
+
+**Eager single-packet messages.** A message of at most 64 bytes is sent at once as one data
+packet of a new kind, without a request, and the sender keeps it in core memory until its
+answer. The receiver admits the packet at its head with the checks and order that a request
+gets, and keeps the payload only on a grant. A grant is the message's acknowledgement, and
+the send completion waits for it. A refuse or a missing answer makes the sender ask again
+with an ordinary request, so every message is sent eagerly at most once.
+
+* One way, nothing but data crosses in the message's direction, so the rate is met. Both
+  ways, each direction carries one answer flit for every message coming in, 6 flits a message.
+* A refused eager packet costs its 5 flits and a refuse before the request. This happens only
+  while the receiver's table is full, and only once for each message.
+* Details, state and risks are given under the design chosen below.
+
+**Eager with coalesced answers.** As above, but an answer that reaches the reply queue while
+an answer to the same sender slice waits there is added to that flit, up to four
+(19 bits each for sequence number and outcome).
+
+* Adds about 230 flops and 1,500 cells to the reply queue (three more answer fields in each
+  of its four entries and a 9-bit compare for each), and a send engine that takes up to four
+  answers from one flit.
+* It gains only when answers queue up for the same sender, which one-to-one streams give
+  while the inject side is busy, and gives 6 cycles for any other traffic.
+
+**Refusal notice only.** An eager packet that is accepted gets no answer, and its sender
+posts the send completion after ``REQ_TIMEOUT`` unless a refuse or reject came. This is the
+only design here that reaches 5 cycles both ways, and it breaks two guarantees:
+
+* A refusal that finds the reply queue full can neither wait, because the eject path would
+  then wait on the inject path of the same VC and can deadlock across clusters, nor be
+  dropped, because the sender would then complete a message that the receiver discarded.
+* A packet lost in the mesh to a reset of a cluster on its path leaves no trace at either end.
+  Today the receiver's entry times out and posts status 3.
+
+Why none reaches the rate both ways
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A receiver cannot hold up its eject path for a message it has no entry or space for, and it
+cannot keep the packet either, so it must drop some packets or refuse them beforehand. The
+sender can then release a message only on positive word from the receiver, a grant before
+the data or an acknowledgement after it, because a notice of a drop can itself be lost (last
+design). That word names the message and must reach the sender's cluster. With both
+directions full of data, the only room for it is in flits going to that cluster, and for
+traffic in which a cluster's outgoing data goes elsewhere and no two answers are owed to one
+sender, each message needs one flit of its own in the reverse direction. So no design keeps
+these guarantees and moves one 64-byte data packet every 5 cycles both ways with any mix of
+traffic. The bound is 6 cycles (83.3%), and eager single-packet messages reach it.
+
+Chosen design: eager single-packet messages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We build eager single-packet messages with one answer each. The miss that stands is both
+ways with 64-byte messages, one data packet every 6 cycles (83.3%, 0.833 data flits per
+cycle) against every 5, because each message needs one answer flit in the direction opposite
+to its data. One way, and for messages of 256 bytes or more in either load, the figures are
+those of the table. Coalesced answers can be added later, but they do not change the figure
+that holds for any traffic.
+
+Sender:
+
+* A message of at most 64 bytes is sent as kind 5 (eager data): a header and four payload
+  flits, with ``seq`` and ``len_m1`` as in a request. Longer messages ask first, as now.
+* The message stays in the admission window until its answer, and the send completion is
+  posted when the grant arrives. A reject ends it with the reject's status.
+* A refuse, or no answer within ``REQ_TIMEOUT``, sends a request with the same ``seq``, and
+  the data goes again after that request's grant. The request timer counts from the eager
+  packet's entry into the inject FIFO.
+* ``REQ_TIMEOUT`` must now also exceed the eager packet's own time through the receiver, its
+  wait for a reassembly slot behind a write stall included, or the message is admitted twice.
+
+Receiver:
+
+* An eager head waits for a free reassembly slot like a data head, writes its payload into
+  the slot and enters the channel pipeline like a request, with the same order of checks
+  (open entry, full table, disabled channel, limit) and the same bypass and holds.
+* On a grant the entry opens with the packet already counted in the pipeline, so the entry
+  timeout cannot close it, and the drain takes its base from the open. On a refuse or reject
+  the slot is freed without a write. A reject posts its notification as now.
+* Without room for the answer in the reply queue the packet is dropped whole (no entry, no
+  reservation, slot freed) and counted in ``ERR_COUNT``, as a request is.
+* A data packet still waits only for a slot, and a slot is freed by a core write or by its
+  packet's admission result, neither of which waits for the inject side.
+
+Sizes and timing:
+
+* An eager head waits for the channel table as a request does, at most 4 cycles, and eager
+  heads reach a slice at most one every 5 cycles.
+* An eager packet's entry is open from its admission to its last write beat, under 12 cycles
+  without a write stall, so one slice receiving 64-byte messages at full rate holds about 3
+  of its 16 entries.
+* In the plan's count the admission result is known by cycle 11 (head decode at 5, then the
+  request queue and the channel pipeline), before the drain's alignment stage at cycle 12, so
+  an uncontended eager packet keeps the eject latency of the table above. An admission held
+  behind another operation on the channel delays the drain by up to 4 cycles.
+* A single-packet message is sent in 5 flits, so a number spacing of 6 cycles would hold a
+  lone slice at one message every 6 cycles. The spacing becomes 5 cycles. A number then comes
+  round after at least 65,536 x 5 = 327,680 cycles (291.3 us), which leaves 65,600 cycles
+  (58.3 us) after the longest entry timeout for the mesh to deliver a message's last packet.
+
+A message holds a slot of the admission window from its descriptor's take to its answer,
+about ``R + 5`` cycles, where ``R`` is the time from the eager packet entering the inject FIFO
+to its answer reaching the send engine. A lone slice at full rate therefore needs
+``(R + 5) / 5`` slots. The request-first design needs ``(R + 6) / 6`` at its own full rate, so
+the window of 4 limits a lone slice in either design. All eight slices together hold 32
+messages, which covers the port's rate up to ``R`` = 155.
+
+.. list-table:: Admission window for a lone slice at full rate
+   :header-rows: 1
+
+   * - round trip ``R`` (cycles)
+     - eager, slots
+     - request first, slots
+   * - 15
      - 4
-     - 95.2%
-     - 90.9%
-   * - 1 KiB
+     - 4
+   * - 35
+     - 8
+     - 7
+   * - 75
      - 16
-     - 98.8%
-     - 97.6%
-   * - 16 KiB
-     - 256
-     - 99.9%
-     - 99.8%
+     - 14
 
-The requirement's equivalent of one 64-byte packet every five cycles is therefore met for
-long messages and not for single-packet ones, which send one every six cycles one way.
+Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant
+to the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
+leaving the receive pipeline to the first data header at the receiver's north pins. At full
+rate a message arrives every ``5P + 1`` cycles, so 16 entries hold full rate while
+``(G + 5P + 12) / (5P + 1) <= 16``, that is ``G`` at most 16 x 21 - 32 = 304 cycles for
+256 bytes and 16 x 81 - 92 = 1,204 for 1 KiB. Past these, requests are refused and asked
+again after ``RETRY_DELAY``, which costs throughput and loses nothing.
 
-The round trip of the request is hidden only while the send engine has requests open for the
-messages queued behind the one it is sending. With a round trip of ``R`` cycles, a slice
-sending at full rate needs about ``R / (5P + 1)`` requests open, for example 17 for 64-byte
-messages and ``R`` = 100.
-
-The message table bounds the receiver in the same way. An entry lives from the grant to the
-last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant leaving
-the receive pipeline to the first data header at the receiver's north pins. At full rate a
-message arrives every ``5P + 1`` cycles, so 16 entries hold full rate while
-``(G + 5P + 12) / (5P + 1) <= 16``.
-
-.. list-table:: Longest grant-to-data time at full rate with 16 entries
+.. list-table:: State added to the slice, estimated
    :header-rows: 1
 
-   * - message
-     - ``G`` at most (cycles)
-   * - 64 bytes
-     - 16 x 6 - 17 = 79
-   * - 256 bytes
-     - 16 x 21 - 32 = 304
-   * - 1 KiB
-     - 16 x 81 - 92 = 1,204
+   * - part
+     - change
+     - flops
+     - cells
+   * - send engine (``ni_send_admit``, ``ni_send_packet``, ``ni_send_reader``)
+     - eager kind and state, completion on the grant, re-read after a refuse, spacing 5
+     - 10
+     - 400
+   * - receive admission (``ni_rx_frame``, ``ni_rx_admit``, ``ni_rx_drain``)
+     - eager heads into the channel pipeline with their slot, drain held for the result, slot
+       freed on a refuse, reject or drop
+     - 90
+     - 800
+   * - message table (``ni_rx_msg_table``)
+     - open with the packet counted as pending
+     - 0
+     - 50
+   * - admission window, 4 to 16 slots (needed by either design)
+     - twelve more slots of fields, state and timer
+     - 1,240
+     - 3,000
 
-Past these, requests are refused and asked again after ``RETRY_DELAY``, which costs throughput
-and loses nothing.
+Resets, timeouts and sequence numbers:
+
+* A sender's reset drops an eager message that awaits its answer, without a completion, and
+  the answer is discarded when it comes. A packet that the reset cuts ends with an ``err``
+  tail, and if its head was granted the entry closes with status 4.
+* A receiver's reset loses the entries and any grant still in its reply queue or its
+  router. The sender asks again after ``REQ_TIMEOUT``, and the request is rejected with
+  status 1 until the channel is enabled again. Such a reset leaves the sender's status of
+  messages in flight unreliable, as today, but in another way. Today a granted message may be
+  lost with status 0. An eager message accepted just before the reset may instead be reported
+  with status 1, or delivered a second time if the channel is enabled before the retry
+  arrives.
+* The entry timeout never closes an eager entry, because its packet is in the pipeline from
+  the open to the last write beat.
+* An eager packet is sent once and every retry is a request, so an eager head never finds an
+  open entry of its own key. The model checks this.
+
+What changes elsewhere when it is built: the interface's header kinds (kind 5) and message
+protocol, `Message flow`_ and `Receive engine`_ for eager heads, the spacing in
+`Sequence numbers`_ (5 cycles, with the figures above), and the bench, which must run
+64-byte messages one way and both ways with data-flit figures, eager refusals on a full
+table, a drop on a full reply queue, and ``REQ_TIMEOUT`` at its smallest allowed value under
+write stalls. The message model for eager admission is ``model/message_eager.m``.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -515,38 +801,33 @@ Floorplan
 Outline
 ~~~~~~~
 
-The slice's area is set by its cells and five macros at 50% utilization. We estimate the cells
-from their composition. A slice holds at least 5,500 flops, mostly the four flit FIFOs
-(4 x 6 x 144 = 3,456 at the planned depth), the staging buffer and the port registers.
+The outline comes from the routed slice of the first full pass (run slice-r2), which holds
+9,194.9 um\ :sup:`2` of cells, 110.3 of taps and 1,732.2 of macros, 11,037.4 um\ :sup:`2` in
+all. At 50% it needs a core of 22,075 um\ :sup:`2`. Every side of the slice is a multiple of
+2.16 um, the common step of the row height (0.27 um) and the M4 track pitch (0.048 um), so that
+each slice copy in the top, mirrored or not, puts its pins on the top's tracks and its rows on
+the top's rows.
 
-.. list-table:: Slice area estimate
+The block is twice as tall as it is wide, with two slice columns and four slice rows, so the
+slice's aspect ratio sets the height left for the north and south bands, about
+``4 (w - h) + 6`` um together for a slice ``w`` wide and ``h`` tall. The north band needs about
+30 um for the router port, the eject staging and steering and the turns of two flit buses, and
+the south band about 10 um for the ring node and the reset synchronizers, so the slice is
+8.64 um wider than tall.
+
+.. list-table:: Slice outline
    :header-rows: 1
 
    * - item
-     - area (um\ :sup:`2`)
-   * - five macros (see Memories)
-     - 1,732
-   * - 5,500 scan flops, ``SDFHx1`` (1.35 x 0.27 um)
-     - 2,005
-   * - 20,500 other cells, at an assumed 0.09 um\ :sup:`2` each
-     - 1,845
-   * - cells after scan, before placement
-     - 3,850
-   * - cells after 12% growth to routing (8 to 24% seen in earlier ASAP7 blocks here)
-     - 4,312
-   * - cells and macros
-     - 6,044
-   * - slice at 50% utilization
-     - 12,088, so 110 x 110 um (12,100)
-
-Across the 8 to 24% range of growth the side comes out at 108.5 to 114.1 um, and at
-110 x 110 um base utilization would be 48.7 to 53.8%, and revision B's (8% more slice logic)
-51.4 to 56.9%. The estimate is not good enough to fix the outline, so the outline is set from
-the slice's measured area after the first full pass (scanned, clock tree built, routed), at
-50% for the base and checked against revision B at about 54%, and joins the limits at RTL
-freeze.
-
-The block is a rectangle twice as tall as it is wide, with the slices in two columns of four.
+     - value
+   * - die
+     - 155.52 x 146.88 um, 22,842.8 um\ :sup:`2` (goal at most 22,900)
+   * - core, inside a 1.08 um margin
+     - 153.36 x 144.72 um, 22,194.3 um\ :sup:`2`
+   * - base utilization (run slice-r2 areas)
+     - 49.7%
+   * - revision B utilization, with its 12.3% more cell area at synthesis
+     - 54.8% (estimate)
 
 .. list-table:: Block outline (um)
    :header-rows: 1
@@ -555,33 +836,34 @@ The block is a rectangle twice as tall as it is wide, with the slices in two col
      - width
      - down (north to south)
      - height
-   * - west strip, one buffer per core port
-     - 4
-     - north band
-     - 16
+   * - margin and west strip, one buffer per core port
+     - 1.08 + 3.24
+     - margin and north band
+     - 1.08 + 31.32
    * - west slices 0 to 3
-     - 110
-     - slice rows 0 and 1, with a 2 um gap
-     - 222
+     - 155.52
+     - four slice rows
+     - 4 x 146.88
    * - spine
-     - 12
-     - centre channel
-     - 12
+     - 11.664
+     - three channels
+     - 3 x 10.8
    * - east slices 4 to 7
-     - 110
-     - slice rows 2 and 3, with a 2 um gap
-     - 222
-   * - east strip
-     - 4
-     - south band
-     - 8
+     - 155.52
+     - south band and margin
+     - 9.72 + 1.08
+   * - east strip and margin
+     - 3.24 + 1.08
+     -
+     -
    * - block
-     - 240
+     - 331.344
      - block
-     - 480
+     - 663.12
 
-Every gap between partitions, the spine included, is at most 12 um. The block's core area is
-115,200 um\ :sup:`2`, of which the slices take 96,800 (84%).
+The block covers 219,721 um\ :sup:`2` (goal at most 220,000) and is 2.001 times as tall as
+it is wide. Every gap between partitions is at most 12 um: the spine is 11.664 um and each
+channel 10.8 um. The offsets of the slices are multiples of 0.432 um across and 2.16 um down.
 
 Regions
 ~~~~~~~
@@ -751,11 +1033,192 @@ Revision B
 ----------
 
 Revision B adds a CRC-32 of each packet's payload. The send engine puts it in the header's
-``crc`` field, which this revision leaves zero. The receive engine computes it as the payload
-flits are written and compares it in the check stage, and on a mismatch posts an error
-completion in place of the drain, within the same 20 cycles. It keeps the outline, pins,
-floorplan and Vt cap, at about 54% slice utilization, and is delivered as a patch in ``eco/``
-that make applies to a copy of the RTL, with its own sign-off configuration.
+``crc`` field, which the base leaves zero, and the receive engine checks it in the check stage
+before the packet drains. It keeps the outline, pins, floorplan and Vt cap, and is delivered as
+a patch on the frozen base (see `Delivery`_).
+
+CRC
+~~~
+
+The CRC is the common reflected CRC-32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - polynomial
+     - 0x04C11DB7, used bit-reversed as 0xEDB88320
+   * - initial value
+     - 0xFFFFFFFF
+   * - bit order
+     - each byte from its bit 0 (input and output reflected)
+   * - final step
+     - the result is inverted (XOR 0xFFFFFFFF)
+
+It covers the 64 bytes of the packet's four payload flits as they are sent, in byte order:
+byte 0 is bits 7:0 of payload flit 0, byte 15 is bits 127:120 of flit 0, byte 16 is bits 7:0 of
+flit 1, and byte 63 is bits 127:120 of flit 3. Each byte enters from its bit 0, so the CRC takes
+the body bits of flit 0 from bit 0 to bit 127, then those of flit 1, and so on. The result is
+Python's ``zlib.crc32`` of the 64 bytes. A short last packet is covered over all four flits
+too, the zero bytes past ``pkt_bytes`` and its all-zero flits included. The receiver then always
+folds exactly four flits, and a damaged padding byte is caught like any other. The header and
+the flit sideband bits are not covered.
+
+The header's ``crc`` field (bits 31:0) holds the final value, with bit 0 of the CRC in bit 0 of
+the field. Control packets still send the field as zero.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Both packets are computed by ``eco/crc32_example.py`` with ``zlib.crc32``. The bench types in
+the two values, checks its own CRC function against them, and sends both packets through the
+receive engine. Flit bodies are written as 128-bit numbers, bit 127 on the left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - payload flit bodies (flit 0 to 3)
+     - ``crc``
+   * - 64 bytes 0x00 to 0x3F (``pkt_bytes`` 64)
+     - ``0x0F0E0D0C0B0A09080706050403020100``, ``0x1F1E...1110``, ``0x2F2E...2120``,
+       ``0x3F3E...3130``
+     - 0x100ECE8C
+   * - 20 bytes 0x00 to 0x13 (``pkt_bytes`` 20)
+     - ``0x0F0E0D0C0B0A09080706050403020100``, ``0x00000000000000000000000013121110``, zero,
+       zero
+     - 0xED7A7E80
+
+CRC in the send engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat written into the two-packet staging buffer is also copied into a 128-bit register
+and folded into a running CRC in the next cycle, so the XOR tree stays off the path from the
+read response FIFO into the buffer. A packet whose data ends in its fourth flit has its CRC one
+cycle after the packet is complete. A shorter last packet takes one more cycle, in which the
+running value is advanced over its one to three zero flits. The header is pushed only once the
+packet's CRC is in place. The CRC lands while the previous packet's four payload flits are
+pushed, so a slice still sends one flit per cycle.
+
+CRC check in the receive engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The header's ``crc`` is kept for each VC when the data head is looked up. The receive engine
+keeps a running CRC for each VC and folds each payload flit into it as the flit is written into
+its slot. One step serves both VCs, since one flit is written in a cycle. The check stage, one
+cycle after the tail is written, compares the two. The stage is already counted in the eject
+latency, so revision B adds no cycle to it. The ``latency`` run gives the base's own figure with
+the patch applied (18 cycles on commit ``fe561cf``, 19 once the top's eject head registers are
+in).
+
+A packet whose CRC does not match is treated like a packet whose tail has ``err``:
+
+* its slot is freed in the check stage and nothing of it is written to core memory;
+* it is counted in ``ERR_COUNT``;
+* if it matched an open entry and its ``pkt_index`` is in range, it counts as arrived and sets
+  the entry's error flag, so the message ends with one receive notification with status 4
+  (packet error), however many of its packets failed.
+
+Status 4 therefore also stands for a CRC mismatch in revision B. The sender is not told, and its
+send completion still has status 0.
+
+Logic depth
+~~~~~~~~~~~
+
+One 128-bit step (``ni_crc32``) makes every output bit as one XOR of 70 to 89 of its 160 state
+and data bits, seven levels of 2-input XOR gates. The send engine advances a short packet over
+its zero flits with two such trees, for two flits and for one, of 9 to 21 state bits a bit and
+five levels each. Three zero flits pass through both, ten levels in a cycle of their own. The
+send engine's step runs from its own beat register and the receive engine's from the slice's
+flit stage register through the VC multiplexer. The compare in the check stage is one XOR level
+and a 32-input AND, from registers.
+
+Delivery
+~~~~~~~~
+
+The RTL and bench changes are ``eco/revb.patch``, a unified diff against the repository's files,
+applied with ``patch -p1`` from the tree root. It adds ``rtl/ni_crc32.sv`` and
+``rtl/ni_rx_crc.sv`` to both design files, and the ``crc`` bench run. ``eco/revb.mk`` has the
+targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``revb-tree``
+     - copies the checkout's tracked files into ``build/revb/tree`` and applies the patch, and
+       fails when a hunk does not apply exactly
+   * - ``revb-bench``
+     - checks the bench's worked example against ``eco/crc32_example.py``, builds the bench of
+       the patched tree with Verilator and runs every run of its design file and ``+test=crc``
+   * - ``revb-synth-area``
+     - synthesizes the base slice (``build/revb/base``) and the revision-B slice with
+       ``flow/scripts/synth.tcl`` and compares cells and area
+
+The ``crc`` run sends both worked examples, then twelve messages of three packets (64, 64 and
+22 bytes) with one payload bit inverted by the router model, in the first, middle or last
+packet, on both VCs, from remote senders and from the block's own cores, while the write ports
+are held back. Each must end in one notification with status 4, with none of the damaged
+packet's bytes written and ``ERR_COUNT`` of each receiving slice at 6. Twelve more damaged
+packets then go in among random traffic. Every other run checks the ``crc`` of every data
+header that the block sends against the model's own.
+
+Results
+~~~~~~~
+
+The bench figures come from the revision-B bench at ``FLIT_DEPTH`` 5, built with Verilator on
+commit ``fe561cf`` and again through ``make revb-bench`` on a checkout that also has the top's
+eject head registers. The synthesis figures come from ``flow/scripts/synth.tcl`` run as
+``make revb-synth-area`` runs it, on commit ``fe561cf``. The areas are from synthesis, before scan and placement, and rest on the
+kit's typical-only SRAM views, so they are estimates.
+
+.. list-table:: Revision-B bench
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the twelve runs of the design file
+     - pass
+   * - ``crc``
+     - pass, 24 damaged packets and 24 notifications with status 4
+   * - ``eject_latency_cycles``
+     - 18 on commit ``fe561cf``, 19 with the eject head registers
+   * - ``inject_flits_per_cycle``, ``eject_flits_per_cycle`` (workload)
+     - 1.0000, 1.0000
+   * - ``slice_inject_flits_per_cycle``, ``slice_eject_flits_per_cycle``
+     - 1.0000, 1.0000
+
+.. list-table:: Slice synthesis
+   :header-rows: 1
+
+   * - item
+     - base
+     - revision B
+   * - cells (flops)
+     - 48,895 (13,712)
+     - 55,576 (14,075), +13.7%
+   * - standard-cell area
+     - 7,165.1 um\ :sup:`2`
+     - 8,060.1 um\ :sup:`2`, +12.5%
+   * - latest arrival at a CRC register (OpenSTA, SS, ideal clock, no wires), of 842 ps available
+     - none
+     - 571 ps
+
+Revision B grows the slice's logic by 12.5%, not the 8% that the plan assumed. Applied to the
+9,194.9 um\ :sup:`2` of cells in the routed base slice, with its 110.3 um\ :sup:`2` of taps and
+1,732.2 um\ :sup:`2` of macros, it fills 12,185.9 of the 22,194.3 um\ :sup:`2` core
+(153.36 x 144.72 um), 54.9% against the base's 49.7% and the requirement's "about 54%". With
+the slice's core addresses cut to bits 27:4 the slice has 48,645 and 55,203 cells, 12.3% more
+cell area and 54.8%.
+
+By their XOR inputs, the two zero-flit advances in the send engine account for about 1,000 of
+the added cells. Running the padding through the send engine's own step, one zero flit a cycle,
+would save them at the cost of up to three more cycles before a short last packet's header.
+
+Not run yet: the bench at ``FLIT_DEPTH`` 8, scan insertion, placement and routing in the base
+outline, sign-off, and the sign-off configurations ``ni_slice_revb`` and ``ni_top_revb``.
 
 Verification
 ------------

@@ -34,7 +34,7 @@ module ni_slice (
   // core memory read
   output logic         mrd_req_valid,
   input  logic         mrd_req_ready,
-  output logic [27:0]  mrd_req_addr,
+  output logic [27:4]  mrd_req_addr,
   input  logic         mrd_rsp_valid,
   output logic         mrd_rsp_ready,
   input  logic [127:0] mrd_rsp_data,
@@ -42,7 +42,7 @@ module ni_slice (
   // core memory write
   output logic         mwr_valid,
   input  logic         mwr_ready,
-  output logic [27:0]  mwr_addr,
+  output logic [27:4]  mwr_addr,
   output logic [127:0] mwr_data,
   output logic [15:0]  mwr_strb,
 
@@ -65,6 +65,10 @@ module ni_slice (
   logic         ej_valid_q;
   logic         ej_vc_q;
   logic [143:0] ej_flit_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0]  read_addr;       // byte addresses of the engines, bits 3:0 always zero
+  logic [27:0]  write_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [6:0]   irq_count;
   logic [15:0]  irq_timer;
@@ -116,6 +120,11 @@ module ni_slice (
   // Chains are stitched after synthesis
   assign scan_out = 2'b00;
 
+  // CORE ADDRESSES
+  // Beats are 16-byte aligned, so only bits 27:4 leave the slice and the top ties bits 3:0 low
+  assign mrd_req_addr = read_addr[27:4];
+  assign mwr_addr     = write_addr[27:4];
+
   // STATIC STRAPS
   always_ff @(posedge clk) begin
     node_id_q <= node_id;
@@ -153,7 +162,7 @@ module ni_slice (
     .dsc_post_data    (dsc_post_data),
     .mrd_req_valid    (mrd_req_valid),
     .mrd_req_ready    (mrd_req_ready),
-    .mrd_req_addr     (mrd_req_addr),
+    .mrd_req_addr     (read_addr),
     .mrd_rsp_valid    (mrd_rsp_valid),
     .mrd_rsp_ready    (mrd_rsp_ready),
     .mrd_rsp_data     (mrd_rsp_data),
@@ -188,7 +197,7 @@ module ni_slice (
     .ej_flit              (ej_flit_q),
     .ej_credit            (ej_credit),
     .mwr_valid            (mwr_valid),
-    .mwr_addr             (mwr_addr),
+    .mwr_addr             (write_addr),
     .mwr_data             (mwr_data),
     .mwr_strb             (mwr_strb),
     .mwr_ready            (mwr_ready),

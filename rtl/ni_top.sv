@@ -208,9 +208,12 @@ module ni_top (
   logic                grant_south;
   logic [1:0]          router_credit;
 
-  logic [7:0]          ej_valid;
-  logic [7:0]          ej_vc;
-  logic [143:0]        ej_flit;
+  logic [3:0]          ej_valid_west;
+  logic [3:0]          ej_vc_west;
+  logic [143:0]        ej_flit_west;
+  logic [3:0]          ej_valid_east;
+  logic [3:0]          ej_vc_east;
+  logic [143:0]        ej_flit_east;
   logic [15:0]         ej_credit;
   logic                drop_pulse;
 
@@ -233,6 +236,25 @@ module ni_top (
   // TEST
   assign test_enable     = test_mode | scan_en;
   assign scan_out[18:16] = 3'b000;
+
+  // CORE ADDRESS BITS 3:0
+  // Beats are 16-byte aligned. The slices have no pins for these bits, so the top ties them low.
+  assign core0_mrd_req_addr[3:0] = 4'h0;
+  assign core0_mwr_addr[3:0]     = 4'h0;
+  assign core1_mrd_req_addr[3:0] = 4'h0;
+  assign core1_mwr_addr[3:0]     = 4'h0;
+  assign core2_mrd_req_addr[3:0] = 4'h0;
+  assign core2_mwr_addr[3:0]     = 4'h0;
+  assign core3_mrd_req_addr[3:0] = 4'h0;
+  assign core3_mwr_addr[3:0]     = 4'h0;
+  assign core4_mrd_req_addr[3:0] = 4'h0;
+  assign core4_mwr_addr[3:0]     = 4'h0;
+  assign core5_mrd_req_addr[3:0] = 4'h0;
+  assign core5_mwr_addr[3:0]     = 4'h0;
+  assign core6_mrd_req_addr[3:0] = 4'h0;
+  assign core6_mwr_addr[3:0]     = 4'h0;
+  assign core7_mrd_req_addr[3:0] = 4'h0;
+  assign core7_mwr_addr[3:0]     = 4'h0;
 
   // RESETS
   ni_top_reset u_reset (
@@ -281,18 +303,21 @@ module ni_top (
 
   // EJECTION
   ni_top_eject u_eject (
-    .clk         (clk),
-    .rst         (rst_north),
-    .test_enable (test_enable),
-    .rt_ej_valid (rt_ej_valid),
-    .rt_ej_vc    (rt_ej_vc),
-    .rt_ej_flit  (rt_ej_flit),
-    .rt_ej_credit(rt_ej_credit),
-    .ej_valid    (ej_valid),
-    .ej_vc       (ej_vc),
-    .ej_flit     (ej_flit),
-    .ej_credit   (ej_credit),
-    .drop_pulse  (drop_pulse)
+    .clk          (clk),
+    .rst          (rst_north),
+    .test_enable  (test_enable),
+    .rt_ej_valid  (rt_ej_valid),
+    .rt_ej_vc     (rt_ej_vc),
+    .rt_ej_flit   (rt_ej_flit),
+    .rt_ej_credit (rt_ej_credit),
+    .ej_valid_west(ej_valid_west),
+    .ej_vc_west   (ej_vc_west),
+    .ej_flit_west (ej_flit_west),
+    .ej_valid_east(ej_valid_east),
+    .ej_vc_east   (ej_vc_east),
+    .ej_flit_east (ej_flit_east),
+    .ej_credit    (ej_credit),
+    .drop_pulse   (drop_pulse)
   );
 
   // REGISTER RING
@@ -356,9 +381,9 @@ module ni_top (
     .inj_pop       (inj_pop[0]),
     .inj_pop_vc    (inj_pop_vc[0]),
     .inj_flit      (inj_flit[0]),
-    .ej_valid      (ej_valid[0]),
-    .ej_vc         (ej_vc[0]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_west[0]),
+    .ej_vc         (ej_vc_west[0]),
+    .ej_flit       (ej_flit_west),
     .ej_credit     (ej_credit[1:0]),
     .reg_req_valid (reg_req_valid[0]),
     .reg_req_write (reg_req_write),
@@ -368,13 +393,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[0]),
     .mrd_req_valid (core0_mrd_req_valid),
     .mrd_req_ready (core0_mrd_req_ready),
-    .mrd_req_addr  (core0_mrd_req_addr),
+    .mrd_req_addr  (core0_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core0_mrd_rsp_valid),
     .mrd_rsp_ready (core0_mrd_rsp_ready),
     .mrd_rsp_data  (core0_mrd_rsp_data),
     .mwr_valid     (core0_mwr_valid),
     .mwr_ready     (core0_mwr_ready),
-    .mwr_addr      (core0_mwr_addr),
+    .mwr_addr      (core0_mwr_addr[27:4]),
     .mwr_data      (core0_mwr_data),
     .mwr_strb      (core0_mwr_strb),
     .dsc_post_valid(core0_dsc_post_valid),
@@ -401,9 +426,9 @@ module ni_top (
     .inj_pop       (inj_pop[1]),
     .inj_pop_vc    (inj_pop_vc[1]),
     .inj_flit      (inj_flit[1]),
-    .ej_valid      (ej_valid[1]),
-    .ej_vc         (ej_vc[1]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_west[1]),
+    .ej_vc         (ej_vc_west[1]),
+    .ej_flit       (ej_flit_west),
     .ej_credit     (ej_credit[3:2]),
     .reg_req_valid (reg_req_valid[1]),
     .reg_req_write (reg_req_write),
@@ -413,13 +438,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[1]),
     .mrd_req_valid (core1_mrd_req_valid),
     .mrd_req_ready (core1_mrd_req_ready),
-    .mrd_req_addr  (core1_mrd_req_addr),
+    .mrd_req_addr  (core1_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core1_mrd_rsp_valid),
     .mrd_rsp_ready (core1_mrd_rsp_ready),
     .mrd_rsp_data  (core1_mrd_rsp_data),
     .mwr_valid     (core1_mwr_valid),
     .mwr_ready     (core1_mwr_ready),
-    .mwr_addr      (core1_mwr_addr),
+    .mwr_addr      (core1_mwr_addr[27:4]),
     .mwr_data      (core1_mwr_data),
     .mwr_strb      (core1_mwr_strb),
     .dsc_post_valid(core1_dsc_post_valid),
@@ -446,9 +471,9 @@ module ni_top (
     .inj_pop       (inj_pop[2]),
     .inj_pop_vc    (inj_pop_vc[2]),
     .inj_flit      (inj_flit[2]),
-    .ej_valid      (ej_valid[2]),
-    .ej_vc         (ej_vc[2]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_west[2]),
+    .ej_vc         (ej_vc_west[2]),
+    .ej_flit       (ej_flit_west),
     .ej_credit     (ej_credit[5:4]),
     .reg_req_valid (reg_req_valid[2]),
     .reg_req_write (reg_req_write),
@@ -458,13 +483,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[2]),
     .mrd_req_valid (core2_mrd_req_valid),
     .mrd_req_ready (core2_mrd_req_ready),
-    .mrd_req_addr  (core2_mrd_req_addr),
+    .mrd_req_addr  (core2_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core2_mrd_rsp_valid),
     .mrd_rsp_ready (core2_mrd_rsp_ready),
     .mrd_rsp_data  (core2_mrd_rsp_data),
     .mwr_valid     (core2_mwr_valid),
     .mwr_ready     (core2_mwr_ready),
-    .mwr_addr      (core2_mwr_addr),
+    .mwr_addr      (core2_mwr_addr[27:4]),
     .mwr_data      (core2_mwr_data),
     .mwr_strb      (core2_mwr_strb),
     .dsc_post_valid(core2_dsc_post_valid),
@@ -491,9 +516,9 @@ module ni_top (
     .inj_pop       (inj_pop[3]),
     .inj_pop_vc    (inj_pop_vc[3]),
     .inj_flit      (inj_flit[3]),
-    .ej_valid      (ej_valid[3]),
-    .ej_vc         (ej_vc[3]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_west[3]),
+    .ej_vc         (ej_vc_west[3]),
+    .ej_flit       (ej_flit_west),
     .ej_credit     (ej_credit[7:6]),
     .reg_req_valid (reg_req_valid[3]),
     .reg_req_write (reg_req_write),
@@ -503,13 +528,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[3]),
     .mrd_req_valid (core3_mrd_req_valid),
     .mrd_req_ready (core3_mrd_req_ready),
-    .mrd_req_addr  (core3_mrd_req_addr),
+    .mrd_req_addr  (core3_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core3_mrd_rsp_valid),
     .mrd_rsp_ready (core3_mrd_rsp_ready),
     .mrd_rsp_data  (core3_mrd_rsp_data),
     .mwr_valid     (core3_mwr_valid),
     .mwr_ready     (core3_mwr_ready),
-    .mwr_addr      (core3_mwr_addr),
+    .mwr_addr      (core3_mwr_addr[27:4]),
     .mwr_data      (core3_mwr_data),
     .mwr_strb      (core3_mwr_strb),
     .dsc_post_valid(core3_dsc_post_valid),
@@ -536,9 +561,9 @@ module ni_top (
     .inj_pop       (inj_pop[4]),
     .inj_pop_vc    (inj_pop_vc[4]),
     .inj_flit      (inj_flit[4]),
-    .ej_valid      (ej_valid[4]),
-    .ej_vc         (ej_vc[4]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_east[0]),
+    .ej_vc         (ej_vc_east[0]),
+    .ej_flit       (ej_flit_east),
     .ej_credit     (ej_credit[9:8]),
     .reg_req_valid (reg_req_valid[4]),
     .reg_req_write (reg_req_write),
@@ -548,13 +573,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[4]),
     .mrd_req_valid (core4_mrd_req_valid),
     .mrd_req_ready (core4_mrd_req_ready),
-    .mrd_req_addr  (core4_mrd_req_addr),
+    .mrd_req_addr  (core4_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core4_mrd_rsp_valid),
     .mrd_rsp_ready (core4_mrd_rsp_ready),
     .mrd_rsp_data  (core4_mrd_rsp_data),
     .mwr_valid     (core4_mwr_valid),
     .mwr_ready     (core4_mwr_ready),
-    .mwr_addr      (core4_mwr_addr),
+    .mwr_addr      (core4_mwr_addr[27:4]),
     .mwr_data      (core4_mwr_data),
     .mwr_strb      (core4_mwr_strb),
     .dsc_post_valid(core4_dsc_post_valid),
@@ -581,9 +606,9 @@ module ni_top (
     .inj_pop       (inj_pop[5]),
     .inj_pop_vc    (inj_pop_vc[5]),
     .inj_flit      (inj_flit[5]),
-    .ej_valid      (ej_valid[5]),
-    .ej_vc         (ej_vc[5]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_east[1]),
+    .ej_vc         (ej_vc_east[1]),
+    .ej_flit       (ej_flit_east),
     .ej_credit     (ej_credit[11:10]),
     .reg_req_valid (reg_req_valid[5]),
     .reg_req_write (reg_req_write),
@@ -593,13 +618,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[5]),
     .mrd_req_valid (core5_mrd_req_valid),
     .mrd_req_ready (core5_mrd_req_ready),
-    .mrd_req_addr  (core5_mrd_req_addr),
+    .mrd_req_addr  (core5_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core5_mrd_rsp_valid),
     .mrd_rsp_ready (core5_mrd_rsp_ready),
     .mrd_rsp_data  (core5_mrd_rsp_data),
     .mwr_valid     (core5_mwr_valid),
     .mwr_ready     (core5_mwr_ready),
-    .mwr_addr      (core5_mwr_addr),
+    .mwr_addr      (core5_mwr_addr[27:4]),
     .mwr_data      (core5_mwr_data),
     .mwr_strb      (core5_mwr_strb),
     .dsc_post_valid(core5_dsc_post_valid),
@@ -626,9 +651,9 @@ module ni_top (
     .inj_pop       (inj_pop[6]),
     .inj_pop_vc    (inj_pop_vc[6]),
     .inj_flit      (inj_flit[6]),
-    .ej_valid      (ej_valid[6]),
-    .ej_vc         (ej_vc[6]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_east[2]),
+    .ej_vc         (ej_vc_east[2]),
+    .ej_flit       (ej_flit_east),
     .ej_credit     (ej_credit[13:12]),
     .reg_req_valid (reg_req_valid[6]),
     .reg_req_write (reg_req_write),
@@ -638,13 +663,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[6]),
     .mrd_req_valid (core6_mrd_req_valid),
     .mrd_req_ready (core6_mrd_req_ready),
-    .mrd_req_addr  (core6_mrd_req_addr),
+    .mrd_req_addr  (core6_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core6_mrd_rsp_valid),
     .mrd_rsp_ready (core6_mrd_rsp_ready),
     .mrd_rsp_data  (core6_mrd_rsp_data),
     .mwr_valid     (core6_mwr_valid),
     .mwr_ready     (core6_mwr_ready),
-    .mwr_addr      (core6_mwr_addr),
+    .mwr_addr      (core6_mwr_addr[27:4]),
     .mwr_data      (core6_mwr_data),
     .mwr_strb      (core6_mwr_strb),
     .dsc_post_valid(core6_dsc_post_valid),
@@ -671,9 +696,9 @@ module ni_top (
     .inj_pop       (inj_pop[7]),
     .inj_pop_vc    (inj_pop_vc[7]),
     .inj_flit      (inj_flit[7]),
-    .ej_valid      (ej_valid[7]),
-    .ej_vc         (ej_vc[7]),
-    .ej_flit       (ej_flit),
+    .ej_valid      (ej_valid_east[3]),
+    .ej_vc         (ej_vc_east[3]),
+    .ej_flit       (ej_flit_east),
     .ej_credit     (ej_credit[15:14]),
     .reg_req_valid (reg_req_valid[7]),
     .reg_req_write (reg_req_write),
@@ -683,13 +708,13 @@ module ni_top (
     .reg_rsp_rdata (reg_rsp_rdata[7]),
     .mrd_req_valid (core7_mrd_req_valid),
     .mrd_req_ready (core7_mrd_req_ready),
-    .mrd_req_addr  (core7_mrd_req_addr),
+    .mrd_req_addr  (core7_mrd_req_addr[27:4]),
     .mrd_rsp_valid (core7_mrd_rsp_valid),
     .mrd_rsp_ready (core7_mrd_rsp_ready),
     .mrd_rsp_data  (core7_mrd_rsp_data),
     .mwr_valid     (core7_mwr_valid),
     .mwr_ready     (core7_mwr_ready),
-    .mwr_addr      (core7_mwr_addr),
+    .mwr_addr      (core7_mwr_addr[27:4]),
     .mwr_data      (core7_mwr_data),
     .mwr_strb      (core7_mwr_strb),
     .dsc_post_valid(core7_dsc_post_valid),

@@ -1,4 +1,4 @@
-// Eject path in the north band: input register, staging FIFOs, steering and credits.
+// Eject path in the north band: input register, staging FIFOs, head registers, steering and credits.
 module ni_top_eject
   import ni_pkg::*;
 (
@@ -11,9 +11,12 @@ module ni_top_eject
   input  logic [143:0]     rt_ej_flit,
   output logic [1:0]       rt_ej_credit,
 
-  output logic [7:0]       ej_valid,
-  output logic [7:0]       ej_vc,
-  output logic [143:0]     ej_flit,
+  output logic [3:0]       ej_valid_west, // slices 0 to 3
+  output logic [3:0]       ej_vc_west,
+  output logic [143:0]     ej_flit_west,
+  output logic [3:0]       ej_valid_east, // slices 4 to 7
+  output logic [3:0]       ej_vc_east,
+  output logic [143:0]     ej_flit_east,
   input  logic [15:0]      ej_credit,     // bit 2s+v: slice s, VC v
 
   output logic             drop_pulse
@@ -42,9 +45,13 @@ module ni_top_eject
   logic [1:0][3:0]    fifo_count;
   logic [STAGE_W-1:0] fifo_head [2];
 
-  logic [1:0]         bypass;
-  logic [1:0]         candidate_valid;
-  logic [1:0][2:0]    candidate_target;
+  logic [1:0]         in_this_vc;
+  logic [1:0]         head_free;
+  logic [1:0]         head_load;          // a flit enters the head register, and its router credit is owed
+  logic [1:0]         head_valid;
+  logic [2:0]         head_target [2];
+  logic [143:0]       head_flit [2];
+
   logic [1:0]         candidate_ok;
   logic [1:0]         select;
   logic               any_ok;
@@ -52,10 +59,13 @@ module ni_top_eject
   logic               last_vc;
   logic [2:0]         send_target;
   logic [143:0]       send_flit;
-  logic               steer_clk;
+  logic               send_west;
+  logic               send_east;
+  logic               west_clk;
+  logic               east_clk;
 
   logic [7:0][1:0]    slice_credit_ok;
-  logic [1:0][1:0]    target_credit_ok;   // credit flags of each candidate's target slice
+  logic [1:0][1:0]    target_credit_ok;   // credit flags of each head's target slice
 
   // NORTH INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -108,56 +118,120 @@ module ni_top_eject
     );
   end
 
-  // STEERING CHOICE
-  // A flit that finds its VC's FIFO empty may go straight from the input register to the
-  // steering register. VCs alternate by flit when both can send.
+  // HEAD REGISTERS
+  // The head register is the staging FIFO's output stage. It is refilled in the cycle that
+  // its flit is steered, from the FIFO or, when the FIFO is empty, straight from the input
+  // register.
+  for (genvar v = 0; v < 2; v++) begin : g_head
+    logic         head_clk;
+    logic [2:0]   target;
+    logic [143:0] flit;
+
+    assign in_this_vc[v] = in_keep & (in_vc == 1'(v));
+    assign head_free[v]  = ~head_valid[v] | select[v];
+    assign head_load[v]  = head_free[v] & (~fifo_empty[v] | in_this_vc[v]);
+    assign fifo_pop[v]   = head_free[v] & ~fifo_empty[v];
+    assign fifo_push[v]  = in_this_vc[v] & ~(head_free[v] & fifo_empty[v]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_valid[v] <= 1'b0;
+      end else if (head_free[v]) begin
+        head_valid[v] <= head_load[v];
+      end
+    end
+
+    ni_clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (head_load[v] | rst),
+      .test_enable(test_enable),
+      .gclk       (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (fifo_empty[v]) begin
+        target <= in_target;
+        flit   <= in_flit;
+      end else begin
+        target <= fifo_head[v][146:144];
+        flit   <= fifo_head[v][143:0];
+      end
+    end
+
+    assign head_target[v] = target;
+    assign head_flit[v]   = flit;
+  end
+
+  // STEERING DECISION
+  // The decision reads only the head registers and the registered credit flags, so the
+  // staging FIFO's read and the counters stay out of it. VCs alternate by flit when both can
+  // send.
   for (genvar v = 0; v < 2; v++) begin : g_candidate
-    assign bypass[v]           = fifo_empty[v] & in_keep & (in_vc == 1'(v));
-    assign candidate_valid[v]  = ~fifo_empty[v] | bypass[v];
-    assign candidate_target[v] = fifo_empty[v] ? in_target : fifo_head[v][146:144];
-    assign target_credit_ok[v] = slice_credit_ok[candidate_target[v]];
-    assign candidate_ok[v]     = candidate_valid[v] & target_credit_ok[v][v];
-    assign fifo_pop[v]         = select[v] & ~fifo_empty[v];
-    assign fifo_push[v]        = in_keep & (in_vc == 1'(v)) & ~(select[v] & fifo_empty[v]);
+    assign target_credit_ok[v] = slice_credit_ok[head_target[v]];
+    assign candidate_ok[v]     = head_valid[v] & target_credit_ok[v][v];
   end
 
   assign any_ok      = |candidate_ok;
   assign chosen_vc   = (&candidate_ok) ? ~last_vc : candidate_ok[1];
   assign select[0]   = any_ok & ~chosen_vc;
   assign select[1]   = any_ok & chosen_vc;
-  assign send_target = candidate_target[chosen_vc];
-  assign send_flit   = fifo_empty[chosen_vc] ? in_flit : fifo_head[chosen_vc][143:0];
+  assign send_target = head_target[chosen_vc];
+  assign send_flit   = head_flit[chosen_vc];
+  assign send_west   = any_ok & ~send_target[2];
+  assign send_east   = any_ok & send_target[2];
 
-  // STEERING REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
-      ej_valid <= '0;
-      last_vc  <= 1'b0;
+      last_vc <= 1'b0;
+    end else if (any_ok) begin
+      last_vc <= chosen_vc;
+    end
+  end
+
+  // STEERING REGISTERS
+  // One copy stands at the north end of each column and drives that column's four slices.
+  // Each copy loads only for a flit to its own column, so the copies are not equivalent and
+  // synthesis keeps them apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ej_valid_west <= '0;
+      ej_valid_east <= '0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        ej_valid[s] <= any_ok & (send_target == 3'(s));
-      end
-      if (any_ok) begin
-        last_vc <= chosen_vc;
+      for (int s = 0; s < 4; s++) begin
+        ej_valid_west[s] <= send_west & (send_target[1:0] == 2'(s));
+        ej_valid_east[s] <= send_east & (send_target[1:0] == 2'(s));
       end
     end
   end
 
-  ni_clock_gate u_steer_gate (
+  ni_clock_gate u_steer_gate_west (
     .clk        (clk),
-    .enable     (any_ok | rst),
+    .enable     (send_west | rst),
     .test_enable(test_enable),
-    .gclk       (steer_clk)
+    .gclk       (west_clk)
   );
 
-  always_ff @(posedge steer_clk) begin
-    ej_vc   <= {8{chosen_vc}};
-    ej_flit <= send_flit;
+  always_ff @(posedge west_clk) begin
+    ej_vc_west   <= {4{chosen_vc}};
+    ej_flit_west <= send_flit;
+  end
+
+  ni_clock_gate u_steer_gate_east (
+    .clk        (clk),
+    .enable     (send_east | rst),
+    .test_enable(test_enable),
+    .gclk       (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    ej_vc_east   <= {4{chosen_vc}};
+    ej_flit_east <= send_flit;
   end
 
   // SLICE EJECT CREDITS
-  // The slice's credit pulse goes straight into the counter. The steering register and this
-  // counter take two cycles of the five-cycle loop, and the slice has the other three.
+  // The slice's credit pulse goes straight into the counter, and the flag of a non-zero count
+  // is registered beside it. The steering register and this counter take two cycles of the
+  // five-cycle loop, and the slice has the other three.
   for (genvar s = 0; s < 8; s++) begin : g_slice
     for (genvar v = 0; v < 2; v++) begin : g_vc
       logic [SLICE_CW-1:0] count;
@@ -191,8 +265,9 @@ module ni_top_eject
 
   // ROUTER CREDIT RETURN
   // Credits are owed from reset for the whole staging depth, and one more for every flit that
-  // leaves the staging FIFO or is dropped. They are paid one pulse per cycle per VC once the
-  // start delay has passed.
+  // enters a head register or is dropped. They are paid one pulse per cycle per VC once the
+  // start delay has passed. The head register is a slot that the router does not count,
+  // which keeps the block's share of the router's credit loop at three cycles.
   logic [DELAY_W-1:0] delay_count;
   logic               started;
 
@@ -210,24 +285,27 @@ module ni_top_eject
     logic [OWED_W-1:0] owed;
     logic              pay;
     logic              dropped;
+    logic              arriving;
 
-    assign pay     = started & (owed != '0);
-    assign dropped = in_drop & (in_vc == 1'(v));
+    assign pay      = started & (owed != '0);
+    assign dropped  = in_drop & (in_vc == 1'(v));
+    assign arriving = in_valid & (in_vc == 1'(v));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         owed            <= OWED_W'(EJ_DEPTH);
         rt_ej_credit[v] <= 1'b0;
       end else begin
-        owed            <= owed + OWED_W'(select[v]) + OWED_W'(dropped) - OWED_W'(pay);
+        owed            <= owed + OWED_W'(head_load[v]) + OWED_W'(dropped) - OWED_W'(pay);
         rt_ej_credit[v] <= pay;
       end
     end
 
-    // The router never sends a flit without a credit
+    // The router never sends a flit without a credit, so every flit not yet paid for fits in
+    // the staging FIFO
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert ({1'b0, owed} + 5'(fifo_count[v]) <= 5'(EJ_DEPTH));
+        assert ({1'b0, owed} + 5'(fifo_count[v]) + 5'(arriving) <= 5'(EJ_DEPTH));
         assert (!(fifo_push[v] && !fifo_pop[v] && fifo_full[v]));
       end
     end

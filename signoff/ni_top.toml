@@ -80,12 +80,6 @@ from = ["u_ring_node.response_word", "u_ring_node.result_rdata"]
 to = ["ring_out_data"]
 reason = "response held in the mesh domain, sent once the synchronized acknowledge toggle is seen"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.mwr_addr", "u_slice*.mrd_req_addr"]
-to = ["core*_mwr_addr", "core*_mrd_req_addr"]
-reason = "only bits 3:0 cross: they are tied low in the slice, since beats are 16-byte aligned, so its view has no arc for them"
-
 [[macro]]
 name = "ni_slice"
 lef = "build/flow/ni_slice/views_$slice_views/ni_slice.lef"

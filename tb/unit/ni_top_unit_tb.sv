@@ -417,7 +417,8 @@ module ni_top_unit_tb;
   logic [1:0]   b_credit_out;
   logic [7:0]   b_valid;
   logic [7:0]   b_vc;
-  logic [143:0] b_flit;
+  logic [143:0] b_flit_west;
+  logic [143:0] b_flit_east;
   logic [15:0]  b_slice_credit = '0;
   logic         b_drop;
 
@@ -429,9 +430,12 @@ module ni_top_unit_tb;
     .rt_ej_vc    (b_in_vc),
     .rt_ej_flit  (b_in_flit),
     .rt_ej_credit(b_credit_out),
-    .ej_valid    (b_valid),
-    .ej_vc       (b_vc),
-    .ej_flit     (b_flit),
+    .ej_valid_west (b_valid[3:0]),
+    .ej_vc_west    (b_vc[3:0]),
+    .ej_flit_west  (b_flit_west),
+    .ej_valid_east (b_valid[7:4]),
+    .ej_vc_east    (b_vc[7:4]),
+    .ej_flit_east  (b_flit_east),
     .ej_credit   (b_slice_credit),
     .drop_pulse  (b_drop)
   );
@@ -485,7 +489,7 @@ module ni_top_unit_tb;
         end
         bs_valid[s] = b_valid[s];
         bs_vc[s]    = b_vc[s];
-        bs_flit[s]  = b_flit;
+        bs_flit[s]  = s < 4 ? b_flit_west : b_flit_east;
         if (b_valid[s]) begin
           if (b_slice_flits[s] == 0) begin
             b_slice_first[s] = cycle;
