@@ -74,11 +74,11 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=single_slice",
+      "+test=single_slice +ej_credit_delay=5 +data_rate",
       "+test=ooo +seed=2",
       "+test=backpressure +seed=3",
       "+test=credit_starve +seed=4",

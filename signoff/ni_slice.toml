@@ -95,6 +95,12 @@ name = "irq"
 output_ns = [0.0, 0.470]
 load_ff = 10
 
+# The slice's own bench drives its spine ports, which the top's bench sees only through the top
+[[extra_bench]]
+top = "ni_slice_tb"
+files = ["tb/ni_tb_pkg.sv", "tb/slice/ni_slice_tb.sv"]
+plusargs = ["+test=send +seed=1", "+test=send +seed=2", "+test=msg_table +seed=3"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
@@ -106,12 +112,6 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
-
-[[allow]]
-what = "constant_output"
-names = ["mrd_req_addr[0]", "mrd_req_addr[1]", "mrd_req_addr[2]", "mrd_req_addr[3]",
-         "mwr_addr[0]", "mwr_addr[1]", "mwr_addr[2]", "mwr_addr[3]"]
-reason = "core memory beats are 16-byte aligned, so address bits 3:0 are always zero"
 
 [[allow]]
 what = "unread_input"

@@ -52,7 +52,11 @@ package ni_router_model_pkg;
 
     // eject side
     int          ej_credits[2];
-    int          ej_credits_incoming[2];
+    int          ej_credits_incoming[2];   // pulses seen at the pin and not yet usable
+    longint      ej_credit_due[2][$];
+    int          ej_credit_delay;          // cycles from a credit pulse at the pin to the first flit it pays for
+    longint      ej_flit_cycles[2][$];     // pin cycles of flits whose credits are still out
+    int          ej_return_min[2];         // fewest cycles from a flit at the pin to its credit pulse
     ni_packet    in_flight[$];
     ni_packet    ej_queue[2][$];
     ni_packet    ej_active[2];
@@ -94,6 +98,11 @@ package ni_router_model_pkg;
     longint      ej_flits;
     longint      inj_flits_vc[2];
     longint      ej_flits_vc[2];
+    longint      inj_data_flits;
+    longint      ej_data_flits;
+    longint      inj_data_packets;
+    longint      ej_data_packets;
+    bit          inj_open_data[2];
     int          remote_data_packets;
     int          loopback_packets;
     int          cut_packets;
@@ -103,6 +112,8 @@ package ni_router_model_pkg;
       rng                = new(seed * 7 + 5);
       drain_percent      = '{100, 100};
       credit_delay       = 1;
+      ej_credit_delay    = 1;
+      ej_return_min      = '{1000000, 1000000};
       reorder_window     = 4;
       mesh_delay_min     = 2;
       mesh_delay_max     = 20;
@@ -138,6 +149,8 @@ package ni_router_model_pkg;
         credit_due[v].delete();
         ej_credits[v]          = 0;
         ej_credits_incoming[v] = 0;
+        ej_credit_due[v].delete();
+        ej_flit_cycles[v].delete();
         startup_seen[v]        = 0;
         if (ej_active[v] != null && !both) begin
           ni_packet rest;
@@ -337,6 +350,11 @@ package ni_router_model_pkg;
         tb_error($sformatf("payload flit injected on vc %0d with no open packet", vc));
         return;
       end
+      if (f[143]) begin
+        inj_open_data[vc] = f[127:124] == 4'(KIND_DATA);
+        if (inj_open_data[vc]) inj_data_packets++;
+      end
+      if (inj_open_data[vc]) inj_data_flits++;
       inj_open[vc].push_back(f);
       if (f[142] || inj_open[vc].size() == 5) begin
         bit [143:0] flits[$];
@@ -416,6 +434,11 @@ package ni_router_model_pkg;
       f = p.flits[ej_pos[vc]];
       if (ej_pos[vc] == 0 && !p.stale) reference.eject_head(p.header, p.msg);
       if (p.stale) stale_sent++;
+      if (!p.control && !p.stale && p.header.kind == KIND_DATA) begin
+        ej_data_flits++;
+        if (ej_pos[vc] == 0) ej_data_packets++;
+      end
+      ej_flit_cycles[vc].push_back(cycle);
       ej_pos[vc]++;
       ej_credits[vc]--;
       ej_flits++;
@@ -479,18 +502,29 @@ package ni_router_model_pkg;
         end
       end
 
-      // eject credits from the block, usable from the next cycle
+      // eject credits from the block, usable ej_credit_delay cycles after the pulse
       for (int v = 0; v < 2; v++) begin
-        ej_credits[v] += ej_credits_incoming[v];
-        ej_credits_incoming[v] = 0;
+        while (ej_credit_due[v].size() != 0 && ej_credit_due[v][0] <= cycle) begin
+          void'(ej_credit_due[v].pop_front());
+          ej_credits[v]++;
+          ej_credits_incoming[v]--;
+        end
         if (o.ej_credit[v]) begin
           if (startup_seen[v] == 0 && cycle < block_rise_cycle + 3 + CREDIT_START_DELAY - 1)
             tb_error($sformatf("eject credit on vc %0d %0d cycles after rst_n rose, before CREDIT_START_DELAY",
                                v, cycle - block_rise_cycle));
-          startup_seen[v]++;
-          ej_credits_incoming[v] = 1;
-          if (ej_credits[v] + 1 > EJ_DEPTH)
+          if (ej_credits[v] + ej_credits_incoming[v] + 1 > EJ_DEPTH)
             tb_error($sformatf("eject credit on vc %0d beyond EJ_DEPTH", v));
+
+          // past the start-up pulses, the Nth pulse frees the slot of the Nth flit
+          if (startup_seen[v] >= EJ_DEPTH && ej_flit_cycles[v].size() != 0) begin
+            longint sent;
+            sent = ej_flit_cycles[v].pop_front();
+            if (cycle - sent < ej_return_min[v]) ej_return_min[v] = int'(cycle - sent);
+          end
+          startup_seen[v]++;
+          ej_credit_due[v].push_back(cycle + ej_credit_delay);
+          ej_credits_incoming[v]++;
         end
       end
       if (!startup_checked && cycle == block_rise_cycle + 3 + CREDIT_START_DELAY + EJ_DEPTH + 12) begin

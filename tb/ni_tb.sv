@@ -139,6 +139,7 @@ module ni_tb;
   string          test_name;
   longint unsigned seed;
   longint         watchdog_cycles = 200000;
+  int             ej_credit_delay;   // router's part of the eject credit loop, +ej_credit_delay
 
   // reset bookkeeping, in clk cycles and ring_clk cycles
   longint         rst_fall_cycle;
@@ -444,6 +445,7 @@ module ni_tb;
   endfunction
 
   function automatic int pick_length(int low, int high);
+    if (low == high) return low;
     case (rng.range(0, 3))
       0: return rng.range(1, 64);
       1: return rng.range(low, high);
@@ -671,8 +673,8 @@ module ni_tb;
   // TESTS
   // TEST: WORKLOAD
   task automatic test_workload();
-    longint inj_start, ej_start, window_start;
-    real inj_rate, ej_rate, window_start_ns;
+    longint inj_start, ej_start, inj_data_start, ej_data_start, window_start;
+    real inj_rate, ej_rate, inj_data_rate, ej_data_rate, window_start_ns;
     int window;
     watchdog_cycles = 40000;
     power_up(OWN_NODE);
@@ -699,13 +701,19 @@ module ni_tb;
     wait_cycles(1500);
     inj_start       = router.inj_flits;
     ej_start        = router.ej_flits;
+    inj_data_start  = router.inj_data_flits;
+    ej_data_start   = router.ej_data_flits;
     window_start    = cycle;
     window_start_ns = $realtime;
     wait_cycles(window);
-    inj_rate = rate(router.inj_flits - inj_start, cycle - window_start);
-    ej_rate  = rate(router.ej_flits - ej_start, cycle - window_start);
+    inj_rate      = rate(router.inj_flits - inj_start, cycle - window_start);
+    ej_rate       = rate(router.ej_flits - ej_start, cycle - window_start);
+    inj_data_rate = rate(router.inj_data_flits - inj_data_start, cycle - window_start);
+    ej_data_rate  = rate(router.ej_data_flits - ej_data_start, cycle - window_start);
     $display("FIGURE inject_flits_per_cycle %.4f", inj_rate);
     $display("FIGURE eject_flits_per_cycle %.4f", ej_rate);
+    $display("FIGURE inject_data_flits_per_cycle %.4f", inj_data_rate);
+    $display("FIGURE eject_data_flits_per_cycle %.4f", ej_data_rate);
     $display("FIGURE workload_window_start_ns %0d", longint'(window_start_ns));
     $display("FIGURE workload_window_end_ns %0d", longint'($realtime));
     stop_traffic();
@@ -773,19 +781,96 @@ module ni_tb;
     post_send(s, remote_node(), 4, 9, vc, 16384, second);
     for (int w = 0; w < 4000 && first.packets_seen < 16; w++) @(posedge clk);
     if (first.packets_seen < 16) tb_error("single slice: the first message is not flowing");
-    inj_start    = router.inj_flits;
-    ej_start     = router.ej_flits;
-    window_start = cycle;
+    inj_start                = router.inj_flits_vc[vc];
+    ej_start                 = router.ej_flits_vc[vc];
+    router.ej_return_min[vc] = 1000000;
+    window_start             = cycle;
     wait_cycles(1000);
-    inj_rate = rate(router.inj_flits - inj_start, cycle - window_start);
-    ej_rate  = rate(router.ej_flits - ej_start, cycle - window_start);
+    inj_rate = rate(router.inj_flits_vc[vc] - inj_start, cycle - window_start);
+    ej_rate  = rate(router.ej_flits_vc[vc] - ej_start, cycle - window_start);
     $display("FIGURE slice_inject_flits_per_cycle %.4f", inj_rate);
     $display("FIGURE slice_eject_flits_per_cycle %.4f", ej_rate);
+    $display("FIGURE eject_credit_block_cycles %0d", router.ej_return_min[vc]);
+    $display("FIGURE eject_credit_loop_cycles %0d", router.ej_return_min[vc] + router.ej_credit_delay);
     if (inj_rate < 1.0) tb_error($sformatf("slice %0d injects %.4f flits per cycle on vc %0d, below one", s, inj_rate, vc));
-    if (ej_rate < 1.0) tb_error($sformatf("slice %0d takes %.4f flits per cycle on vc %0d, below one", s, ej_rate, vc));
+    if (ej_rate < 1.0)
+      tb_error($sformatf("slice %0d takes %.4f flits per cycle on vc %0d, below one, with the router's eject credit delay at %0d",
+                         s, ej_rate, vc, router.ej_credit_delay));
     drain(20000);
     check_flit_counter();
     reference.final_check();
+  endtask
+
+  // TEST: DATA RATE
+  // 64-byte messages at full offered load, from every slice to remote receivers and then with remote
+  // senders writing to every slice as well. Data figures count the flits of data packets only.
+  task automatic data_rate_phase(string name, bit [7:0] receivers);
+    longint inj_start, ej_start, inj_data_start, ej_data_start, inj_packets_start, ej_packets_start;
+    longint window_start, cycles;
+    int window;
+    window         = 3000;
+    gen_recv_cores = receivers;
+    fork
+      run_traffic(1000 + window);
+    join_none
+    wait_cycles(1000);
+    inj_start         = router.inj_flits;
+    ej_start          = router.ej_flits;
+    inj_data_start    = router.inj_data_flits;
+    ej_data_start     = router.ej_data_flits;
+    inj_packets_start = router.inj_data_packets;
+    ej_packets_start  = router.ej_data_packets;
+    window_start      = cycle;
+    wait_cycles(window);
+    cycles = cycle - window_start;
+    $display("FIGURE %s_inject_flits_per_cycle %.4f", name, rate(router.inj_flits - inj_start, cycles));
+    $display("FIGURE %s_inject_data_flits_per_cycle %.4f", name, rate(router.inj_data_flits - inj_data_start, cycles));
+    $display("FIGURE %s_inject_data_packets_per_cycle %.4f", name,
+             rate(router.inj_data_packets - inj_packets_start, cycles));
+    $display("FIGURE %s_eject_flits_per_cycle %.4f", name, rate(router.ej_flits - ej_start, cycles));
+    $display("FIGURE %s_eject_data_flits_per_cycle %.4f", name, rate(router.ej_data_flits - ej_data_start, cycles));
+    $display("FIGURE %s_eject_data_packets_per_cycle %.4f", name,
+             rate(router.ej_data_packets - ej_packets_start, cycles));
+    stop_traffic();
+    drain(10000);
+  endtask
+
+  task automatic data_rate_phases();
+    watchdog_cycles = cycle + 25000;
+    for (int c = 0; c < 8; c++) begin
+      channels_of[c].delete();
+      open_channel(c, 20, 200000, (5 * c) % 64);
+      open_channel(c, 21, 200000, (c * 16 + 9) % 64);
+      core[c].read_latency_min  = 2;
+      core[c].read_latency_max  = 14;
+      core[c].cpl_ready_percent = 100;
+    end
+    router.mesh_delay_min  = 2;
+    router.mesh_delay_max  = 20;
+    router.reply_delay_min = 2;
+    router.reply_delay_max = 12;
+    router.reorder_window  = 4;
+    gen_post_percent       = 100;
+    gen_local_percent      = 0;
+    gen_max_tags           = 16;
+    gen_len_min            = 64;
+    gen_len_max            = 64;
+    gen_remote_per_core    = 6;
+    gen_remote_len_min     = 64;
+    gen_remote_len_max     = 64;
+    gen_bad_percent        = 0;
+    gen_vc                 = -1;
+    gen_send_cores         = 8'hff;
+    data_rate_phase("one_way", 8'h00);
+    data_rate_phase("both_ways", 8'hff);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  task automatic test_data_rate();
+    watchdog_cycles = 30000;
+    power_up(OWN_NODE);
+    data_rate_phases();
   endtask
 
   // TEST: OUT OF ORDER
@@ -2230,8 +2315,12 @@ module ni_tb;
       "reset_mesh":     test_reset_mesh();
       "reset_ring":     test_reset_ring();
       "admission":      test_admission();
+      "data_rate":      test_data_rate();
       default:          tb_error($sformatf("no test named %s", test_name));
     endcase
+
+    // Sign-off takes at most twelve bench runs, so the data-rate phases can follow another test's own checks.
+    if (test_name != "data_rate" && $test$plusargs("data_rate")) data_rate_phases();
   endtask
 
   initial begin
@@ -2241,6 +2330,10 @@ module ni_tb;
     rng       = new(seed);
     reference = new();
     router    = new(reference, seed);
+    if ($value$plusargs("ej_credit_delay=%d", ej_credit_delay)) begin
+      if (ej_credit_delay < 1) tb_error($sformatf("ej_credit_delay %0d, the router needs at least one cycle", ej_credit_delay));
+      else router.ej_credit_delay = ej_credit_delay;
+    end
     ring      = new();
     for (int c = 0; c < 8; c++) begin
       core[c]        = new(c, reference, seed);

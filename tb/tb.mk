@@ -1,6 +1,7 @@
 # FULL RATE AT THE ENDS OF THE FLIT_DEPTH RANGE
 # Sign-off builds the bench at the package's FLIT_DEPTH only, so this target rebuilds it at 5 and 8 and
-# runs the single-slice test, which fails below one flit per cycle in either direction.
+# runs the single-slice test, which fails below one flit per cycle in either direction. The router model
+# takes the 5 cycles that the specification allows it in the eject credit loop, so both loops are at their limit.
 
 TB_DEPTHS    ?= 5 8
 TB_BUILD     ?= build/tb
@@ -22,7 +23,7 @@ $(TB_BUILD)/depth%/obj/bench: $(TB_RTL_FILES) $(TB_FILES) sim/cells/ICGx1_ASAP7_
 	  $(TB_FILES) > $(TB_BUILD)/depth$*/build.log 2>&1 || (tail -20 $(TB_BUILD)/depth$*/build.log; exit 1)
 
 $(TB_BUILD)/depth%/rate.txt: $(TB_BUILD)/depth%/obj/bench
-	$< +verilator+seed+1 +test=single_slice +period_ns=0.8889 > $(TB_BUILD)/depth$*/run.log 2>&1; \
+	$< +verilator+seed+1 +test=single_slice +ej_credit_delay=5 +period_ns=0.8889 > $(TB_BUILD)/depth$*/run.log 2>&1; \
 	awk -v depth=$* ' \
 	  /^FIGURE slice_(inject|eject)_flits_per_cycle/ { figures++; text = text sprintf("FLIT_DEPTH %s %s %s\n", depth, $$2, $$3); \
 	                                                  if ($$3 + 0 < 1.0) low = 1 } \
