@@ -41,8 +41,8 @@ in 64-byte packets.
      - 1
      - 2
    * - ``EJ_DEPTH``, ``FLIT_DEPTH``, router input buffer
-     - 2, 2, 1 flits
-     - 8, 5 to 8, 12 flits
+     - 2 and a head slot, 2, 1 flits
+     - 8 and a head register, 5 to 8, 12 flits
    * - reply queue
      - 1
      - 4
@@ -58,8 +58,10 @@ The model contains:
   different messages arrive in every order;
 * the router's eject port with its credit counter, sending a packet's flits in order and
   not interleaving packets on the VC, and its inject port buffer for answers;
-* the top's eject staging FIFO, steering with the slice's eject credit counter, and the
-  slice eject FIFO;
+* the top's eject staging FIFO and its head slot, steering from the head slot with the
+  slice's eject credit counter, and the slice eject FIFO. A flit enters the head slot from
+  the FIFO in the step that steers the previous one, or straight from the link when the FIFO
+  is empty and the head slot is free, and the router's credit goes back at that moment;
 * the receive engine: framing (discard until a head after a reset, err tails), admission
   with the message table, the channel's ``enable``, ``wp`` and limit, the reply queue,
   slots, the drain to core memory, the count of missing packets, notifications and the
@@ -88,8 +90,10 @@ Checks:
 * unexpected packets and answers: a payload flit without a head (other than after a
   reset), a head that cuts a packet short, a data packet of a live message that finds no
   entry, and an answer that its sender is not waiting for are all errors;
-* credits: the router's eject credits plus the staging FIFO's occupancy equal the credits
-  returned, and the same for the inject side and for the slice's eject credits;
+* credits: the router's eject credits plus the staging FIFO's occupancy, without the head
+  slot, equal the credits returned, and the same for the inject side and for the slice's
+  eject credits. The staging FIFO never holds more than ``EJ_DEPTH`` flits, which is the
+  check that fails if the head slot is counted among the start-up credits;
 * deadlock: a state with nothing left to do and traffic still in the system is an error
   (rumur's ``stuck`` detection, with one idle rule allowed only when everything is done);
 * liveness: from every state, a state is reachable in which every message is finished or
@@ -107,18 +111,28 @@ timeout, and every VC drains.
 Cover points show that the collisions happen: a request dropped on a full reply queue, a
 refuse on a full table, rejects for a disabled channel and over the limit, message 1
 requested while message 0's entry is still open, a data head waiting for a slot, the second
-packet of a message written before the first, an err tail counted for its entry, packets
-discarded after a timeout and after a receiver reset, a stray flit after a reset, a
-receiver reset in the middle of a packet, and both orders of reset release. A cover point
-that is never reached fails the run.
+packet of a message written before the first, a full staging FIFO behind a head flit whose
+slice has no credit (``EJ_DEPTH`` + 1 flits of the VC in the top), an err tail counted for
+its entry, packets discarded after a timeout and after a receiver reset, a stray flit after
+a reset, a receiver reset in the middle of a packet, and both orders of reset release. A
+cover point that is never reached fails the run.
 
 Not modelled:
 
 * the second VC. The VCs share only the slots and the reply queue. A slot is taken when a
   head leaves the FIFO and its tail follows on the same VC, and a full reply queue drops
   the request, so neither makes one VC wait for the other;
-* the other seven slices. A flit for another slice at the head of the staging FIFO waits
-  only for that slice's credits, which its own drain returns, as for slice 0 here;
+* the other seven slices. A flit for another slice in the head slot waits only for that
+  slice's credits, which its own drain returns, as for slice 0 here;
+* the timing of the router's eject credit. The model returns it in the same step as the
+  flit enters the head slot, so it checks where the credit is returned but not how fast.
+  A credit returned only when the flit leaves the head slot is safe and is caught only by
+  the credit check (variant ``message_credit_on_steering``). The rate it costs, 8/9 of a
+  flit per cycle with a router share of 5 cycles, is measured by the ``+test=single_slice``
+  bench run, not here. The owed counter, ``CREDIT_START_DELAY`` and the top's drop of flits
+  before the first head (which returns their credits without the head slot) are not
+  modelled either, and dropped flits pass through the head slot to the slice, which
+  discards them;
 * the sending block's own inject path and credits (the senders' packets enter the mesh
   directly), and the mesh's internal buffering;
 * sequence-number wrap, which the specification excludes by timing;
@@ -186,12 +200,12 @@ finish within 300 s, or ``make model`` fails.
      - time
      - result
    * - ``message``
-     - 13,818,114
-     - 157 s
+     - 18,413,099
+     - 189 s
      - no error, every cover point reached
    * - ``message_late_timeout``
-     - 3,346,815
-     - 104 s
+     - 4,378,029
+     - 141 s
      - no error, liveness proved
    * - ``rx_pipeline``
      - 355,024
@@ -230,6 +244,9 @@ one reported.
    * - ``message_no_timeout``
      - ``MSG_TIMEOUT`` = 0, late-timeout run
      - deadlock
+   * - ``message_credit_on_steering``
+     - the router's eject credit is returned when a flit leaves the head slot
+     - eject credits are conserved
    * - ``rx_no_bypass``
      - no write-back bypass
      - operation saw a stale channel entry
@@ -314,6 +331,11 @@ Each trace below becomes a bench test, described in its last line.
     the command again. Test: send requests for one channel every third cycle while a
     ``CHAN_CMD`` of that channel is pending; check the ring response arrives within the
     stated bound.
+12. Credit on steering (``message_credit_on_steering``). After start-up the router sends a
+    request, which goes straight into the empty head slot, and no credit goes back until it
+    is steered, so the router holds one credit fewer than the FIFO has room for. Nothing
+    overflows, and the cost is rate only. Test: the ``+test=single_slice`` run with an eject
+    credit delay of 5 in the router model, which fails below one flit per cycle.
 
 Choices for the specification
 -----------------------------
@@ -362,6 +384,111 @@ The models had to decide the points below. Each is proposed for ``doc/interface.
   that the receiver never stalls its eject path for a control packet should allow, for
   example: "A control packet waits at most 4 cycles for the channel table, and never for
   a message table entry, a slot, the reply queue or core memory."
+
+Eager admission model
+---------------------
+
+``model/message_eager.m`` checks the design chosen in the specification's section on
+admission cost and throughput, in which a message of one packet is sent without a request.
+It is the message model with these changes:
+
+* sender 0 posts messages 0 and 1, one packet each, which go out eagerly; sender 1 posts
+  message 2, of two packets, which asks first. The channel holds 3 packets, so in some orders
+  one message does not fit;
+* an eager packet is a data packet of its own kind. Its sender keeps the message until the
+  answer: a grant completes it, a reject ends it with the reject's status, and a refuse or no
+  answer sends an ordinary request for it, after which the data goes again on the grant;
+* the receive engine admits an eager head with the checks and order of a request. It waits
+  for a free slot whatever the outcome, keeps the payload only on a grant, and drops the
+  packet whole when the reply queue has no room for its answer.
+
+The sizes are those of the message model apart from the messages and the channel: 2 entries,
+2 slots, a reply queue of 1, one VC, and the same resets (none, the sender's, both).
+
+Checks, in addition to those of the message model:
+
+* an eager head never finds an open entry of its own key (an eager packet is sent once, and
+  its retries are requests);
+* a send completion with status 0 is never posted for a message that the receiver neither
+  notified nor lost in its own reset, checked once all traffic has finished.
+
+New cover points: an eager packet refused on a full table, rejected for a disabled channel and
+over the limit, dropped on a full reply queue and cut by a sender reset; a refused eager
+message granted on its request; an eager packet asked for again after the request timeout;
+and an eager entry beside a granted two-packet message holding both entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - ``message_eager``
+     - 5,620,366
+     - 59 s
+     - no error, every cover point reached
+   * - ``message_eager_late_timeout``
+     - 2,227,742
+     - 60 s
+     - no error, liveness proved
+
+The broken variants run with ``make model-broken`` like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - check that fails
+   * - ``eager_answer_dropped``
+     - an eager packet is decided without room for its answer, and the answer is lost
+     - second notification for one message
+   * - ``eager_refuse_dropped``
+     - the sender completes an eager message on a refuse
+     - message completed as sent never reached its receiver
+   * - ``eager_early_retry``
+     - the request timeout does not wait for the eager packet itself
+     - second notification for one message
+
+Their traces, each of which becomes a bench test once the design is built:
+
+1. Answer dropped. Message 2's request is rejected on the disabled channel and its answer
+   waits in the reply queue. Message 0's eager packet is rejected as well, its notification
+   is posted and its answer is lost. Sender 0 asks again and the receiver rejects and notifies
+   a second time. Test: hold the receiving block's inject credits while two eager packets
+   reach a full reply queue; check one notification for each and the ``ERR_COUNT`` of the
+   dropped one.
+2. Refuse taken as done. Message 0's eager packet and message 2's request are granted, and
+   message 0's payload has not drained yet, so both entries are open when message 1's eager
+   packet arrives and is refused. Its sender completes
+   it, and the message is never delivered. Test: fill a receiver's message table with granted
+   messages whose data is withheld, send an eager message, and check that its send completion
+   follows the grant of its retry.
+3. Early retry. Sender 0 asks again for message 0 while its eager packet is still on its way.
+   Both reach the disabled channel and are rejected, and the receiver notifies twice. On an
+   enabled channel a request that arrives after the eager message was written opens a second
+   reservation. Test: hold ``mwr_ready`` low at the receiver while an eager packet waits for a
+   slot, with ``REQ_TIMEOUT`` at its smallest allowed value; check one notification.
+
+Decisions the model made, for the specification:
+
+* Every retry of an eager message is a request, never a second eager packet.
+* An eager packet that finds the reply queue full is dropped whole, as a request is.
+* The send completion of an eager message waits for its grant.
+
+Not modelled, besides what the message model leaves out:
+
+* the RTL's order inside the receiver, where the payload is written into its slot before
+  the admission result and the slot is freed on a refuse. The model decides at the head and
+  takes the slot only on a grant, after waiting for a free one;
+* the admission window: each sender has one message at a time, so answers never arrive out
+  of descriptor order, and coalesced answers are not modelled;
+* the re-read of a refused message from core memory, the number spacing of 5 cycles and the
+  wrap of sequence numbers;
+* a message of more than one packet sent eagerly, which the design does not allow, and a
+  channel enabled again after a receiver reset, so the second delivery of a message whose
+  grant that reset lost is not reached.
 
 Running the models
 ------------------

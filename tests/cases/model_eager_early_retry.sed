@@ -1,0 +1,1 @@
+/^  if Eager(m) & DataInFlight(m) then return true; end;$/d
