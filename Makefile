@@ -8,21 +8,28 @@ CI_OUT          := build/ci
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL through sign-off, the slice through global placement
-# with its own checks and bad inputs, and the early constraint checks of both levels.
-.PHONY: test
+# with its own checks and bad inputs, and the early constraint checks of both levels. The function
+# checks and the flow share no files, so they run side by side.
+.PHONY: test ci-function ci-slice-flow
 test:
+	$(MAKE) -j 2 ci-function ci-slice-flow
+
+ci-function:
 	signoff run signoff/ni_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ni_top.function
 	signoff run signoff/ni_slice.toml -j $(SIGNOFF_THREADS) --only lock,design --out $(CI_OUT)/ni_slice.function
+
+ci-slice-flow:
 	$(MAKE) ci-flow
 	$(MAKE) flow-cases
 	$(MAKE) top-synth SLICE_VIEW_STAGE=placed
-	signoff run signoff/ni_top.toml -j $(SIGNOFF_THREADS) --early $(TOP_OUT)/synth.v -D slice_views=placed --out $(CI_OUT)/ni_top.early
+	signoff run signoff/ni_top.toml -j $(FLOW_THREADS) --early $(TOP_OUT)/synth.v -D slice_views=placed --out $(CI_OUT)/ni_top.early
 include tb/unit/unit.mk
 include model/model.mk
 include tb/tb.mk
 include tb/reset_xcheck/reset_xcheck.mk
 include tb/scan_shift/scan_shift.mk
 include scripts/figures/figures.mk
+include eco/revb.mk
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,

@@ -1,0 +1,75 @@
+# REVISION B
+# Revision B's RTL and bench changes are eco/revb.patch on the frozen base. Make copies the
+# checkout's tracked files, applies the patch to the copy and works only there, so the base's own
+# files and databases stay as they are.
+
+REVB_BUILD   ?= build/revb
+REVB_TREE    := $(REVB_BUILD)/tree
+REVB_BASE    := $(REVB_BUILD)/base
+REVB_PATCH   := eco/revb.patch
+REVB_THREADS ?= 3
+REVB_SLICE_ENV = LEVEL=ni_slice FLOW_DIR=flow THREADS=1 TMPDIR=/tmp DESIGN_JSON=designs/ni_slice.json \
+  BLACKBOXES="" CLOCK_PERIOD_PS=888.9 MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)"
+
+define revb_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(1)
+endef
+
+.PHONY: revb-tree revb-base revb-bench revb-synth-area
+
+revb-tree:
+	$(call revb_copy,$(REVB_TREE))
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REVB_TREE) < $(REVB_PATCH) > $(REVB_BUILD)/patch.log \
+	  || { cat $(REVB_BUILD)/patch.log; echo "eco/revb.patch does not apply to this checkout"; exit 1; }
+	@echo "revision-B tree in $(REVB_TREE)"
+
+revb-base:
+	$(call revb_copy,$(REVB_BASE))
+
+# BENCH
+# Every run of the revision-B top design file, and the CRC run, on a Verilator build as in tb/tb.mk.
+# The worked example that the bench types in must be the one that eco/crc32_example.py computes.
+REVB_BENCH := $(abspath $(REVB_BUILD)/bench)
+REVB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --x-initial unique --x-assign unique -j $(REVB_THREADS) -CFLAGS -O1 --top-module ni_tb -o bench
+REVB_JSON_FILES := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))'
+REVB_JSON_RUNS  := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["plusargs"]))'
+
+revb-bench: revb-tree
+	python3 eco/crc32_example.py > $(REVB_BUILD)/crc_example.txt
+	for name in FULL SHORT; do \
+	  value=$$(awk -v n=$$name '$$2 == tolower(n) { print tolower($$4) }' $(REVB_BUILD)/crc_example.txt | sed 's/^0x//'); \
+	  grep -Eqi "CRC_EXAMPLE_$$name += 32'h$$value;" $(REVB_TREE)/tb/ni_tb.sv \
+	    || { echo "the bench's CRC_EXAMPLE_$$name is not the worked example's 0x$$value"; exit 1; }; \
+	done
+	rm -rf $(REVB_BENCH)
+	mkdir -p $(REVB_BENCH)/runs
+	cd $(REVB_TREE) && $(REVB_VERILATOR) --Mdir $(REVB_BENCH)/obj \
+	  $$($(REVB_JSON_FILES) designs/ni_top.json) sim/macros/*.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
+	  > $(REVB_BENCH)/build.log 2>&1 || { tail -20 $(REVB_BENCH)/build.log; exit 1; }
+	cd $(REVB_TREE) && { $(REVB_JSON_RUNS) designs/ni_top.json; echo "+test=crc +seed=9"; } | \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',-'); \
+	  $(REVB_BENCH)/obj/bench $$args +period_ns=0.8889 > $(REVB_BENCH)/runs/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(REVB_BENCH)/runs/$$name.log && \
+	     ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' $(REVB_BENCH)/runs/$$name.log; \
+	  then echo "PASS $$args"; else echo "FAIL $$args"; fi; \
+	  grep '^FIGURE' $(REVB_BENCH)/runs/$$name.log | sed 's/^/  /'; \
+	done | tee $(REVB_BENCH)/results.txt
+	@! grep -q '^FAIL' $(REVB_BENCH)/results.txt
+
+# SYNTHESIS AREA
+# The revision-B slice and the base slice through the flow's synthesis script, one yosys each.
+REVB_SYNTH_BASE := $(abspath $(REVB_BUILD)/synth_base)
+REVB_SYNTH_REVB := $(abspath $(REVB_BUILD)/synth_revb)
+
+revb-synth-area: revb-tree revb-base
+	rm -rf $(REVB_SYNTH_BASE) $(REVB_SYNTH_REVB)
+	mkdir -p $(REVB_SYNTH_BASE) $(REVB_SYNTH_REVB)
+	cd $(REVB_BASE) && env $(REVB_SLICE_ENV) OUT=$(REVB_SYNTH_BASE) yosys -c flow/scripts/synth.tcl \
+	  > $(REVB_SYNTH_BASE)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH_BASE)/synth.log; exit 1; }
+	cd $(REVB_TREE) && env $(REVB_SLICE_ENV) OUT=$(REVB_SYNTH_REVB) yosys -c flow/scripts/synth.tcl \
+	  > $(REVB_SYNTH_REVB)/synth.log 2>&1 || { tail -20 $(REVB_SYNTH_REVB)/synth.log; exit 1; }
+	python3 eco/revb_area.py $(REVB_SYNTH_BASE) $(REVB_SYNTH_REVB) | tee $(REVB_BUILD)/area.txt
