@@ -6,36 +6,41 @@ OPENROAD     := openroad -exit -no_init -threads $(FLOW_THREADS)
 KIT_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 
 # SLICE SETTINGS
+# Leaves of at most eight sinks, and clock gates kept at the depth of the free branches. Each clock gate
+# is copied for every 24 of its registers (GATE_GROUP), which took the slowest register from 419 to
+# 382 ps at SS after the tree (runs/clock_trees.rst).
+SLICE_CTS_ARGS     := -sink_clustering_size 8 -balance_levels
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
 SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(SLICE_DESIGN_JSON) BLACKBOXES="" CLOCK_PERIOD_PS=888.9 \
   MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
-  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 SEND_QUEUE_MATCH="u_send.*" \
+  SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 \
-  DR_END_ITER=64
+  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)"
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
 SLICE_VIEW_STAGE     ?= final
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
-# The two slices of a row share a leaf across the spine. Clustered in fours over up to 320 um, one
-# leaf drove 101 fF and left a 420 ps slew at the farthest slice's pin. A cluster size of 1 crashes
-# the tree builder (signal 11 in writeClockNetsToDb).
-TOP_CTS_ARGS := -macro_clustering_size 2 -macro_clustering_max_diameter 30
+# The slices' clock pins hang from the H-tree in flow/ni_top/clock_tree.tcl. The top's registers hang
+# from taps that are delayed to the slices' insertion delay below their pins, read from the slice's
+# clock report, and the tree builder builds only below those taps and the top's clock gates.
+TOP_CTS_ARGS   := -sink_clustering_size 8 -balance_levels
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
 TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
   MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_VIEW_DIR) SDC_FILES="$(TOP_SDC)" \
-  SLICE_WIDTH=159.84 SLICE_HEIGHT=153.36 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven" REPAIR_TIMING=1 \
+  SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven" REPAIR_TIMING=1 \
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl CTS_ARGS="$(TOP_CTS_ARGS)" \
-  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=3 GR_ALLOW_CONGESTION=1 GR_REPAIR=0 MAX_SLEW_PS=120 \
-  DR_END_ITER=5
+  CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
+  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 MAX_SLEW_PS=120 \
+  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600"
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -88,7 +93,7 @@ slice-place: $(SLICE_OUT)/reports/placed_metrics.txt
 slice-image: $(SLICE_OUT)/placed.png
 
 # SLICE BACK END
-$(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl
+$(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clone_gates.tcl
 	$(call run_stage,$(SLICE_OUT),cts,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 
 $(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
@@ -97,7 +102,10 @@ $(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_r
 $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
 	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
-$(SLICE_OUT)/final.odb: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/final.tcl
+$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/eco.tcl
+	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(SLICE_OUT),final,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.odb $(FLOW_DIR)/scripts/gds.sh
@@ -108,6 +116,11 @@ slice-cts: $(SLICE_OUT)/cts.odb
 slice-route: $(SLICE_OUT)/routed.odb
 slice-final: $(SLICE_OUT)/final.odb
 slice-gds: $(SLICE_OUT)/final.gds
+
+# CLOCK REPORT
+# Insertion delay below the slice's clock pin at SS, which the top's tree balances its registers to.
+$(SLICE_OUT)/reports/clock_%_ss.txt: $(SLICE_OUT)/%.odb $(FLOW_DIR)/scripts/clock_report.tcl
+	$(call run_stage,$(SLICE_OUT),clock_report_$*,$(SLICE_ENV) REPORT_CORNER=ss REPORT_STAGE=$*,$(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
 
 # SLICE VIEWS
 # The slice's abstract and timing models for the top, one session a corner.
@@ -148,7 +161,9 @@ $(TOP_OUT)/placed.png: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/image.py
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/image.py $(TOP_OUT)/placed.def $@ 400 $(KIT_LEFS) $(SLICE_VIEW_DIR)/ni_slice.lef
 
 # TOP BACK END
-$(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl
+SLICE_CLOCK_REPORT := $(SLICE_OUT)/reports/clock_$(SLICE_VIEW_STAGE)_ss.txt
+
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/ni_top/clock_tree.tcl $(SLICE_CLOCK_REPORT)
 	$(call run_stage,$(TOP_OUT),cts,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 
 $(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
@@ -157,7 +172,10 @@ $(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route
 $(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
 	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/final.tcl
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/eco.tcl
+	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(TOP_OUT),final,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/gds.sh

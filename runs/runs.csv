@@ -24,3 +24,12 @@ slice-r1,ni_slice,global route after repair; detailed route converged but lost a
 top-r1,ni_top,global route without repair on the slice's views after its tree; detailed route stopped at 34238 violations,-515.6,,-65.7,5973,not run,,,first_pass.rst
 slice-r2,ni_slice,detailed route converged; fill and GDS; sign-off command figures in runs/signoff.csv,-55.2,-2888.3,-1.4,0,0,9195,46.3,second_pass.rst
 top-r2,ni_top,band regions and 19 reset registers on the slice views after its tree; detailed route held to 6 iterations; fill and GDS,-672.4,-332383.1,-54.4,13222,4727,,,second_pass.rst
+slice-t0,ni_slice,clock tree and its repair on one placement in the new outline (stock tree settings),-62.6,,5.0,not run,not run,,,clock_trees.rst
+slice-t1,ni_slice,clock tree with clock gates copied per 24 registers and leaves of 8,-55.8,,5.0,not run,not run,,,clock_trees.rst
+slice-t2,ni_slice,clock tree with gate copies per 16 and BUFx16f,-85.9,,5.0,not run,not run,,,clock_trees.rst
+slice-t3,ni_slice,clock tree with gate copies per 40 and BUFx16f and BUFx24,-95.8,,5.0,not run,not run,,,clock_trees.rst
+slice-t4,ni_slice,clock tree with gate copies per 24 and a 40 um leaf diameter,-78.0,,4.9,not run,not run,,,clock_trees.rst
+slice-t5,ni_slice,clock tree as slice-t1 with clock-gate clusters of 16 over 50 um,-81.6,,5.0,not run,not run,,,clock_trees.rst
+slice-t6,ni_slice,clock tree as slice-t1 with a 40 ps clock slew limit and BUFx16f,-66.3,,5.0,not run,not run,,,clock_trees.rst
+slice-r3a,ni_slice,global route in the new outline (port registers left where the placer put them),-36.1,,-59.4,0,not run,,,third_pass.rst
+slice-r3,ni_slice,global route with port registers beside their port buffers; detailed route started,-21.9,,4.6,0,not run,,,third_pass.rst

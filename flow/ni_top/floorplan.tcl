@@ -14,8 +14,8 @@ set margin  1.08
 set strip   3.24                         ;# west and east port buffers
 set spine   11.664                       ;# under the 12 um limit for every gap
 set channel 10.8                         ;# between slice rows
-set south   7.56                         ;# ring node, reset synchronizers, scan ports
-set north   16.2                         ;# router port registers, eject staging
+set south   9.72                         ;# ring node, reset synchronizers, scan ports
+set north   31.32                        ;# router port registers, eject staging and steering
 set west_x  [expr {$margin + $strip}]
 set east_x  [expr {$west_x + $slice_width + $spine}]
 set width   [expr {$east_x + $slice_width + $strip + $margin}]
@@ -37,8 +37,8 @@ for {set row 0} {$row < 4} {incr row} {
 foreach inst [instances_of ni_slice] { $inst setPlacementStatus FIRM }
 
 # PINS
-# Each core port faces its slice pin at the same height. Router ports on the north edge over the spine
-# and the inner halves of the top slices, with clk at the centre. Ring, reset and scan ports on the south.
+# Each core port faces its slice pin at the same height. Router ports on the north edge, with clk at the
+# centre. Ring, reset and scan ports on the south.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set slice 0} {$slice < 8} {incr slice} {
@@ -52,14 +52,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
     place_side [list core${slice}_$name] $side M4 $y $y
   }
 }
+# The inject pins spread over the west column and the eject pins over the east column, each pin
+# above the register that drives or takes it, so that neither flit bus turns at the spine's north end.
 set centre [expr {$width / 2.0}]
 set router {}
 foreach pattern {rt_inj_valid rt_inj_vc rt_inj_credit* rt_inj_flit*} { lappend router {*}[ports_in_order $pattern] }
-place_side $router north M5 [expr {$centre - 86.0}] [expr {$centre - 1.0}]
+place_side $router north M5 [expr {$west_x + 2.0}] [expr {$west_x + $slice_width - 2.0}]
 place_side clk north M5 $centre $centre
 set router {}
 foreach pattern {rt_ej_valid rt_ej_vc rt_ej_credit* rt_ej_flit*} { lappend router {*}[ports_in_order $pattern] }
-place_side $router north M5 [expr {$centre + 1.0}] [expr {$centre + 86.0}]
+place_side $router north M5 [expr {$east_x + 2.0}] [expr {$east_x + $slice_width - 2.0}]
 set south_pins {}
 foreach pattern {ring_clk ring_rst_n ring_in_* ring_out_* rst_n scan_en test_mode scan_in* scan_out*} {
   lappend south_pins {*}[ports_in_order $pattern]

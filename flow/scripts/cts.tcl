@@ -21,11 +21,26 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held out of the tree: [expr {[llength $macro_clock_pins] / 2}]"
 
+# CLOCK GATES BY THEIR REGISTERS
+if {[info exists ::env(GATE_GROUP)]} {
+  source $::env(FLOW_DIR)/scripts/clone_gates.tcl
+  puts [clone_clock_gates $::env(GATE_GROUP)]
+  legalize
+}
+
 # CLOCK TREE
 set_wire_rc -clock -layer M5
+if {[info exists ::env(CTS_MAX_SLEW_PS)]} { set_max_transition -clock_path $::env(CTS_MAX_SLEW_PS) [all_clocks] }
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+if {[info exists ::env(CLOCK_HTREE)]} {
+  source $::env(CLOCK_HTREE)
+  legalize
+  lappend cts_args -clk_nets [join $::clock_taps]
+}
+set cts_buffers [expr {[info exists ::env(CTS_BUFFERS)] ? $::env(CTS_BUFFERS) : "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_args \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end]
+if {[info exists ::env(CLOCK_HTREE)]} { balance_clock_taps }
 
 # Each macro clock pin joins the net that drives the register leaf buffer nearest to it, one stage
 # ahead of the flops around it, since the macros' inputs need 50 ps of hold.
@@ -70,15 +85,14 @@ set_propagated_clock [all_clocks]
 free_test_inputs
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-detailed_placement
-
+legalize
 # TIMING REPAIR
 # Hold buffers may stand in the keep-outs in front of the macro pins.
 foreach blockage [$block getBlockages] { $blockage setSoft }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -30,9 +30,56 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 if {[info exists ::env(PLACE_REGIONS)]} { source $::env(PLACE_REGIONS) }
 global_placement {*}$::env(PLACE_ARGS) -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -skip_io
 
+# PORT BUFFERS AT THEIR PINS
+# Global placement pulled some port buffers tens of microns into the logic, and the pin's wire then
+# cost up to 93 ps at SS (mwr_ready, run slice-r2). Each one goes back to its pin before legalization.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set inset [expr {round(1.0 * $dbu)}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "port buffers moved to their pins: $moved"
+
+# PORT REGISTERS BESIDE THEIR BUFFERS
+# The placer pulled port registers towards their logic, up to 130 um from their pins (ej_flit_q,
+# run slice-r3), which spread the port registers' clock arrivals and made their hold at FF depend
+# on a long wire. A register that alone takes an input buffer's output, or alone drives an output
+# buffer, stands beside that buffer.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set inner ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [$iterm getSigType] ni {POWER GROUND}} { set inner [$iterm getNet] }
+  }
+  if {$inner eq "" || [llength [$inner getITerms]] != 2} continue
+  foreach iterm [$inner getITerms] {
+    set register [$iterm getInst]
+    if {$register eq $buffer || ![string match SDFH* [[$register getMaster] getName]] || [$register isFixed]} continue
+    $register setLocation {*}[$buffer getLocation]
+    incr moved
+  }
+}
+puts "port registers moved beside their buffers: $moved"
+
 # Regions only steer global placement. Legalization treats every region as a fence, which left the
 # port buffers under the north pins with no legal site.
-set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 

@@ -26,14 +26,14 @@ estimate_parasitics -global_routing
 if {$::env(GR_REPAIR)} {
   repair_design
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -skip_last_gasp
   repair_timing -hold -hold_margin 5
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
 }
 check_placement -verbose

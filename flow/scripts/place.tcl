@@ -21,11 +21,11 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
-detailed_placement
+legalize
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -skip_last_gasp
-  detailed_placement
+  legalize
 }
 check_placement -verbose
 global_connect

@@ -73,3 +73,13 @@ proc save_stage {stage} {
 proc keep_out_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *DFFASRHQN* DFFLQN* DHL* DLL*}
 }
+
+# Repair puts long-wire buffers along straight lines, which at the top run over the slices, where
+# there are no rows. DPL_MAX_DISPLACEMENT lets legalization take them to the spine, channels and bands.
+proc legalize {} {
+  if {[info exists ::env(DPL_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
+}

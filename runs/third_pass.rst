@@ -1,0 +1,44 @@
+Third pass: outline, port registers and the slice's route (run slice-r3)
+=========================================================================
+
+The slice was synthesized again with its core address ports narrowed to bits 27:4 and laid out
+in the outline of the specification (155.52 x 146.88 um die), with the clock-gate copies and
+leaves of eight sinks of run slice-t1 (``runs/clock_trees.rst``). Each port buffer now stands at
+its pin after global placement.
+
+Port registers
+--------------
+
+The first global route of this outline (run slice-r3a) met setup within 36.1 ps at SS but missed
+hold by 59.4 ps at FF on the eject input registers::
+
+   Startpoint: ej_flit[33] (input port clocked by clk)
+   Endpoint: ej_flit_q[33]$_DFF_P_
+      358.5 ^ ej_flit_q[33]$_DFF_P_/CLK      (FF)
+     -55.4   slack (VIOLATED)                 (one-corner session, same database)
+
+The register stood at x = 25 um, 130 um from its pin on the spine edge, on a leaf that also
+clocks the descriptor port registers on the far side of the slice. The placer had pulled it
+towards the frame FIFOs that it feeds. Global placement now puts every register that alone
+takes an input buffer's output, or alone drives an output buffer, beside that buffer (270
+registers), before legalization.
+
+.. list-table:: Global route at SS and FF (ps)
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS
+     - hold WNS at FF
+     - overflow
+   * - slice-r3a, port registers where the placer put them
+     - -36.1
+     - -59.4
+     - 0
+   * - slice-r3, port registers beside their buffers
+     - -21.9
+     - 4.6
+     - 0
+
+The worst setup path of run slice-r3 runs from ``reg_req_valid`` to the register port's write
+data registers. The detailed route of run slice-r3 was started from this database with 10
+threads.
