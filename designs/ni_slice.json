@@ -73,7 +73,7 @@
       "+test=credit_starve +seed=4",
       "+test=chan_reprogram +seed=5",
       "+test=ring",
-      "+test=irq",
+      "+test=irq +eager",
       "+test=reset_mesh +seed=6",
       "+test=reset_ring +seed=7 +verilator+rand+reset+2",
       "+test=admission +seed=8"

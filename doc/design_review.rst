@@ -291,8 +291,11 @@ the slice credit loop and the insertion sums, and found these faults.
        cases below reaches five both ways (section "Admission cost and throughput").
      - ``+test=single_slice +data_rate`` (64-byte messages one way and both ways), the
        workload's data-flit figures, ``model/message_eager.m`` and its three broken variants
-     - open: measured 0.1667 data packets per cycle one way and 0.1427 both ways on the
-       request design. The eager design is specified and model-checked; its RTL is not built
+     - partly done: the request design measured 0.1667 data packets per cycle one way and
+       0.1427 both ways. With the eager design built (reviewed below, bench 16 of 16) the bench
+       reads 1.0000 data flits per cycle one way and 0.8343 in, 0.8327 out both ways, one
+       64-byte packet every six cycles both ways. Five cycles both ways stays missed, as the
+       specification explains
    * - R13
      - high
      - A head register as the staging FIFO's output stage, with the router credit returned when
@@ -402,3 +405,134 @@ cycle each way with ``eject_credit_block_cycles`` 3 and ``eject_credit_loop_cycl
 ``+test=reset_mesh`` and ``+test=workload`` pass. Not checked: the timing of the new decision
 path and of the head register's clock-gate enable, which still hang on the decision, whether
 synthesis keeps the two steering copies apart, and the 620 um run to slices 3 and 7.
+
+Eager admission change
+----------------------
+
+We read the specification at 7de25b6 (spec.rst sections Message flow, Send engine, Receive
+engine, Injection, Eject latency, Admission cost and throughput, Sequence numbers, Request
+timeout and Verification, and interface.rst Eager header, Message protocol, Eager messages,
+Receive side rules, Ordering and shared resources and the slice registers). We also read the
+eager section of doc/model.rst, the requirements and the six cases of the design review. On
+the RTL side we read the 104fd2a diff of ni_send_admit, ni_send_packet, ni_send_reader,
+ni_rx_frame, ni_rx_admit, ni_rx_drain, ni_rx_msg_table, ni_rx_engine and ni_slice_regs. We
+only skimmed model/message_eager.m itself.
+
+Cases worked by reading the RTL:
+
+* Send completion ordering. A slot retires only in ``STATE_GRANT`` with ``slot_sent`` set and
+  no pending re-read.
+* Answers that arrive in ``STATE_EAGER`` are ignored.
+* The request timer starts when the eager head is pushed.
+* A refuse or timeout request cannot overtake the eager tail, because requests go out only
+  between packets.
+* A re-read clears ``slot_sent``, so the completion waits for the kind 0 tail.
+* Sequence numbers are spaced 5 cycles apart (``seq_hold`` loaded with 4).
+* The per-VC result holder, ``tail_seen`` and the late queue for results and drops arriving
+  before, with and after the tail. This includes a drop at the queue front that overtakes an
+  earlier eager result, and a cut followed by an eager head.
+* The eager open with its packet pending, and the failed open.
+* VC waits on the reply queue and on slots.
+
+A grant that arrives after ``REQ_TIMEOUT`` gives a re-read and a second reservation. This is
+the admitted-twice outcome that the Request timeout section accepts when the register is set
+below its bound, so we did not list it.
+
+We simulated with a scratch testbench,
+``/var/cache/laberge-ni/review_eager/scratch/eager_review_tb.sv``. It is built from the unit
+receive-engine bench's drivers and monitors, with Verilator 5.046 on 2 threads. It ran these
+cases:
+
+* an uncontended eager packet;
+* an eager packet behind a request on its channel;
+* a damaged eager packet dropped on a full reply queue;
+* a granted eager packet with an ``err`` tail in three arrival set-ups;
+* an eager packet refused on a full message table.
+
+In the last two cases the bench's own expected addresses were wrong, so its memory checks
+there do not count. Only these results from those cases count: each damaged eager packet got a
+status 4 notification, the refused packet got a refuse, and no slot or entry stayed held and
+no assertion fired. We stopped the full-bench build (``+test=eager``, ``latency``,
+``data_rate``) at the time box, so no signoff or bench run was made.
+
+Author's decisions:
+
+1. **Bypass of an empty request queue.** Safe. The bypass is taken only when the queue is
+   empty, so order is kept, and commands keep their priority. It is what makes the uncontended
+   case meet. In the trace the eager head is on ``ej_flit`` at 53, stage 4 and the tail meet at
+   the check stage at 60, and the last beat is at 67, as for a data packet. The new path runs
+   from the pop-stage VC multiplexer through the candidate compares to the pipeline
+   clock-gate enable. Its timing is unchecked.
+2. **Late queue of 4.** Safe by argument. A late push needs one eager packet, which is at most
+   one per 5 popped flits. The queue drains in every cycle without a check-stage push, and
+   such pushes are at most 2 in 5 cycles. The queue costs a cycle, see A2.
+3. **Result before tail, 2 cycles.** Correct as stated. A result after the tail costs 3, see A2.
+4. **Damaged tail counted twice on a drop or open-key refuse.** Not what the interface says,
+   see A1.
+5. **Failed tail before the grant.** Safe and as the interface says (entry closed with status 4,
+   nothing written). The sender posts status 0 on the grant, as the specification accepts for
+   a granted packet lost to ``err``.
+6. **Injection contradiction.** The RTL starts a packet on its head, as the Credit loops
+   section and the interface say. This is safe for eager messages because completion needs
+   both the grant and ``slot_sent``. The Injection sentence is wrong, see A3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 44 24 12 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - A1
+     - low
+     - The receiver's reply queue holds 4 answers (``reply_ready`` held low). One eager packet
+       (channel 5, 40 bytes) arrives with ``err`` on its tail and is dropped at the request
+       queue front. ``request_drop`` gives one discard, and ``check_discard`` (eager end with
+       ``check_error``) gives a second. ``discard_pulse`` fires twice (scratch bench: "one
+       damaged eager packet counted 2 times"). The interface's Receive side rules say such a
+       packet is counted in ``ERR_COUNT`` once, whatever the admission result. An open-key
+       refuse (``eager_duplicate``) with an ``err`` tail counts twice in the same way.
+     - open. Either the interface states the sum (once for the damage, and once more for a
+       drop or open-key refuse), or the drain suppresses ``check_discard`` for an eager end
+       whose result was a drop or duplicate.
+     - ``+test=eager`` case with an ``err`` tail on a full reply queue, checking
+       ``ERR_COUNT``. Scratch bench case E.
+     - shown in simulation
+   * - A2
+     - low
+     - An eager head comes right behind a request on its channel, on one VC with no other
+       traffic. Cycles from the scratch trace:
+
+       * request head on ``ej_flit`` at 108, eager head at 109;
+       * request taken at 110;
+       * eager candidate blocked 111 to 113 and taken at 114;
+       * eager tail in the check stage at 116, with no result, so it waits;
+       * result in stage 4 at 119, which is ``late_good`` into the late queue;
+       * ``drain_valid`` at 123. From the RTL, and not in the trace, the record moves from the
+         late queue into the drain queue at 120, ``head_loaded`` is set at 121 and the drain is
+         taken at 122;
+       * last beat at 129, against 67 - 53 = 14 cycles alone.
+
+       That is 6 cycles more for a 3-cycle hold. The Eject latency section states the hold
+       plus one cycle ("by up to 4 cycles, ends up to 5 cycles later"). At a 4-cycle hold the
+       RTL gives 7. This is contention, so the 20-cycle bound is not broken.
+     - open. Push a good late result straight into the drain queue when the check stage does
+       not push, and keep the late queue for the collision. Or load the drain from
+       ``result_dest`` when it is free and the queue empty, as ``take_check`` does. Otherwise
+       correct the figure to the hold plus 3.
+     - ``+test=latency`` with an eager head behind a request on its channel, against the
+       stated figure. Scratch bench case L.
+     - shown in simulation
+   * - A3
+     - low
+     - spec.rst Injection says the arbiter "starts a packet only when the mirror holds the
+       packet's tail". Credit loops and buffer depths and the interface say it starts on the
+       head, and ``ni_top_arbiter`` starts on the head. A verifier who works from the
+       Injection section would expect no eager grant before the sender's own tail is pushed,
+       but that ordering does occur. The RTL handles it (completion waits for ``slot_sent``).
+     - Correct the Injection sentence to the head.
+     - document review
+     - fixed in the specification's Injection section

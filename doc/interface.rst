@@ -258,11 +258,11 @@ Flit format
      - body
      - header fields in a head flit, 16 payload bytes otherwise
 
-A data packet is a head flit and four payload flits, with ``tail`` on the fourth payload
-flit. A control packet (request, grant, refuse, reject) is a single flit with ``head`` and
-``tail`` both set. Payload flit ``k`` (0 to 3) of a data packet carries bytes ``16k`` to
-``16k+15`` of the packet. A short last packet still has four payload flits, and bytes past
-its byte count are zero.
+A data packet (kind 0) and an eager packet (kind 5) are each a head flit and four payload
+flits, with ``tail`` on the fourth payload flit. A control packet (request, grant, refuse,
+reject) is a single flit with ``head`` and ``tail`` both set. Payload flit ``k`` (0 to 3) of a
+data or eager packet carries bytes ``16k`` to ``16k+15`` of the packet. A short last packet
+still has four payload flits, and bytes past its byte count are zero.
 
 Header format
 -------------
@@ -275,7 +275,8 @@ Header format
      - meaning
    * - 127:124
      - ``kind``
-     - 0 data, 1 request, 2 grant, 3 refuse, 4 reject; other values are discarded and counted
+     - 0 data, 1 request, 2 grant, 3 refuse, 4 reject, 5 eager; other values are discarded and
+       counted
    * - 123:118
      - ``dst_node``
      - destination cluster
@@ -302,7 +303,7 @@ Header format
      - message length in bytes minus one (1 to 16,384 bytes)
    * - 59:53
      - ``pkt_bytes``
-     - bytes in this packet, 1 to 64 (data packets)
+     - bytes in this packet, 1 to 64 (data and eager packets)
    * - 52:50
      - ``status``
      - reason in a reject, zero otherwise (completion status codes)
@@ -317,10 +318,78 @@ A message of ``L`` bytes has ``ceil(L/64)`` packets. Packet ``i`` carries bytes 
 ``min(64i+63, L-1)``. Control packets carry ``kind``, both addresses, ``channel``, ``seq`` and
 ``len_m1``, and in a reject the ``status``. Their ``pkt_index`` and ``pkt_bytes`` are zero. An
 answer carries this node's ``NODE_ID`` as ``src_node``. For a grant, refuse or reject, the ``dst`` fields
-name the requesting sender and the ``src`` fields the receiver.
+name the sender of the request or eager packet and the ``src`` fields the receiver.
 
 A message is identified at the receiver by (``src_node``, ``src_core``, ``seq``). The sender's
 tag never leaves the slice.
+
+Eager header
+~~~~~~~~~~~~
+
+A message of at most 64 bytes is sent as one eager packet, which carries its own admission
+request (see `Eager messages`_). Its header fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value in an eager packet
+   * - ``kind``
+     - 5
+   * - ``dst_node``, ``dst_core``, ``channel``
+     - from the descriptor
+   * - ``src_node``, ``src_core``
+     - ``NODE_ID`` and the sending core
+   * - ``seq``
+     - the message's sequence number, as a request would carry it
+   * - ``pkt_index``
+     - 0
+   * - ``len_m1``
+     - 0 to 63
+   * - ``pkt_bytes``
+     - ``len_m1`` + 1
+   * - ``status``, reserved
+     - zero
+   * - ``crc``
+     - zero in this revision; in revision B the CRC-32 of the four payload flits, as for a data
+       packet
+
+The receiver treats a kind 5 head as malformed when ``tail`` is set on it, ``len_m1`` is over
+63, ``pkt_index`` is not 0 or ``pkt_bytes`` is not ``len_m1`` + 1. A malformed eager packet is
+discarded whole and counted in ``ERR_COUNT``, and gets no answer.
+
+The receiver answers an eager packet with one control flit, built as the answer to a request:
+``dst_node`` and ``dst_core`` name the eager packet's source, ``src_node`` and ``src_core`` the
+receiving core, ``channel``, ``seq`` and ``len_m1`` are copied, ``pkt_index`` and ``pkt_bytes``
+are zero, and the flit travels on the eager packet's VC.
+
+.. list-table:: Receiver's answer to an eager packet
+   :header-rows: 1
+
+   * - outcome
+     - answer flit
+     - at the receiver
+   * - granted
+     - grant (kind 2), ``status`` 0
+     - entry opened, ``len_m1`` + 1 bytes reserved at ``base + wp``, payload written there,
+       receive notification after the last write beat
+   * - message table full
+     - refuse (kind 3), ``status`` 0
+     - payload discarded, channel table not read, counted in ``EAGER_COUNT``
+   * - channel disabled
+     - reject (kind 4), ``status`` 1
+     - payload discarded, receive notification with status 1
+   * - over the channel's limit
+     - reject (kind 4), ``status`` 2
+     - payload discarded, receive notification with status 2
+   * - open entry with the same (source, ``seq``)
+     - refuse (kind 3), ``status`` 0
+     - payload discarded, counted in ``ERR_COUNT``; a sender that keeps the protocol never
+       causes it
+   * - no room in the reply queue
+     - none
+     - packet dropped whole (no entry, no reservation, no notification), counted in
+       ``ERR_COUNT`` and ``EAGER_COUNT``
 
 Descriptor and completion formats
 ---------------------------------
@@ -400,17 +469,19 @@ Completion (``dsc_cpl_data``):
      - receive notification
    * - 0
      - ok
-     - all packets injected
+     - all packets injected after a grant, or the eager packet granted
      - all bytes written to core memory
    * - 1
      - disabled
-     - receiver's channel is disabled; nothing sent after the request
-     - a request for a disabled channel was rejected (offset is the channel's ``wp`` at the
-       time, length as requested)
+     - receiver's channel is disabled; nothing sent after the request, or the eager packet
+       was discarded
+     - a request or eager packet for a disabled channel was rejected (offset is the channel's
+       ``wp`` at the time, length as requested)
    * - 2
      - over limit
-     - message does not fit the receiver's channel; nothing sent
-     - a request that would pass the channel's limit was rejected
+     - message does not fit the receiver's channel; nothing sent after the request, or the
+       eager packet was discarded
+     - a request or eager packet that would pass the channel's limit was rejected
    * - 3
      - timeout
      - not used
@@ -448,8 +519,9 @@ Each channel also has an ``enable`` bit held in flops, cleared by the mesh reset
 Message protocol
 ----------------
 
-A message is sent in two steps, so that a receiver never has to take a packet it has no
-room for.
+A message of more than 64 bytes is sent in two steps, so that a receiver never has to keep a
+packet it has no room for. A message of at most 64 bytes is sent at once, and the receiver
+admits it on arrival (see `Eager messages`_).
 
 1. **Admission.** The sender gives the message the slice's next sequence number and sends a
    request with the message's channel, length and ``seq``. The receiver answers with one of:
@@ -465,47 +537,106 @@ room for.
    A request is answered in this order: an open entry for its (source, ``seq``) gives a
    grant without a new reservation; a full message table gives a refuse, without reading the
    channel table; a disabled channel gives a reject with status 1; a message over the limit
-   gives a reject with status 2; otherwise it is granted. A receiver whose reply queue is full drops the request, and the sender
-   asks again after ``REQ_TIMEOUT`` cycles without an answer. ``REQ_TIMEOUT`` must exceed the
-   longest time from a request to its answer, so that a request is repeated only when it was
-   dropped. A sender discards an answer for a sequence number that it is not waiting on.
+   gives a reject with status 2; otherwise it is granted. A receiver whose reply queue is full
+   drops the request, and the sender asks again after ``REQ_TIMEOUT`` cycles without an
+   answer. ``REQ_TIMEOUT`` must exceed the longest time from a request or eager packet
+   entering the inject FIFO to its answer reaching the send engine, so that a message is asked
+   for again only when its request or eager packet was dropped. The specification's Request
+   timeout section gives the bound. A sender discards an answer for a sequence number that it
+   is not waiting on.
 2. **Data.** After the grant, the sender sends the message's packets in index order, on the
    message's VC. The receiver finds the entry by (source, ``seq``), writes the packet's
    ``pkt_bytes`` bytes to ``entry base + 64 x pkt_index`` with strobes on those bytes only, and decrements the entry's count of missing
    packets when the packet's last write beat has been accepted at the core memory port.
    When the count reaches zero it posts the receive notification and frees the entry.
 
-A request travels on the message's VC, and its answer on the request's VC. A slice keeps
-at most 4 requests open and sends the data of granted messages in descriptor order. The
-sender may read a message from core memory before its grant; if the request is rejected,
-the data read is discarded. The request timer counts from when the request enters the inject FIFO and stops at any
-answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles after it entered the
-inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon after as the inject
-FIFO allows. Send completions are posted in descriptor order.
+A request or eager packet travels on the message's VC, and its answer on the same VC. A slice
+keeps at most 4 messages between descriptor and answer, requests and eager packets together,
+and sends data and eager packets in descriptor order, with one exception: an eager message that
+is asked for again sends its data packet once its grant arrives, behind the packets already
+staged. The sender may read a message from core memory before its grant; if the request is
+rejected, the data read is discarded. The request timer counts from when the request, or the
+eager packet's head flit, enters the inject FIFO and stops at any answer. A request is sent
+again no sooner than ``REQ_TIMEOUT`` cycles after the request or eager head entered the
+inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon after as the inject FIFO
+allows. Send completions are posted in descriptor order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
-inject FIFO. Every posted descriptor with a good format ends in exactly one send completion,
-unless a mesh reset drops it first.
+inject FIFO, or for a message sent eagerly as the table of `Eager messages`_ gives. Every
+posted descriptor with a good format ends in exactly one send completion, unless a mesh reset
+drops it first. A core must leave a message's bytes unchanged in core memory until it has
+popped the message's send completion.
 
 A control packet waits at most 4 cycles for the channel table, and never for a message
 table entry, a slot, the reply queue or core memory, so requests and replies can share a VC
-with data without deadlock. A data packet waits only for a free reassembly slot,
-and slots are freed by writes to core memory alone.
+with data without deadlock. A data packet waits only for a free reassembly slot. An eager
+packet waits for a free slot and for a place in the receive engine's request queue, which the
+channel pipeline frees within 8 cycles. Slots are freed by writes to core memory and by the
+admission results of eager packets, and neither waits for the inject side.
+
+Eager messages
+~~~~~~~~~~~~~~
+
+A descriptor whose ``len_m1`` is at most 63 is sent as one eager packet (see `Eager header`_)
+without a request, once its data has been read and it reaches the front of the staging buffer.
+There is no register to turn this off. The receiver admits the packet at its head with the
+checks and order of a request, and keeps the payload only when it grants. The grant is the
+message's acknowledgement, so the send completion waits for it. A message is sent eagerly at
+most once, and every later attempt is an ordinary request followed, after its grant, by a data
+packet (kind 0, ``pkt_index`` 0).
+
+.. list-table:: Eager message at the descriptor and completion ports
+   :header-rows: 1
+
+   * - event at the sender
+     - what follows
+     - send completion status
+   * - grant for the eager packet
+     - send completion posted once the grant has reached the send engine and the eager
+       packet's tail has entered the inject FIFO, after the completions of every earlier
+       descriptor
+     - 0
+   * - reject for the eager packet
+     - send completion posted
+     - the reject's status, 1 or 2
+   * - refuse for the eager packet
+     - a request with the same ``seq``, ``RETRY_DELAY`` cycles after the refuse
+     - none yet
+   * - no answer ``REQ_TIMEOUT`` cycles after the eager head entered the inject FIFO
+     - a request with the same ``seq``
+     - none yet
+   * - grant for that request
+     - the message is read from core memory again and sent as one data packet; send
+       completion once its tail has entered the inject FIFO
+     - 0
+   * - reject for that request
+     - send completion posted
+     - the reject's status, 1 or 2
+   * - refuse or no answer for that request
+     - asked again as for any request
+     - none yet
+   * - mesh reset of the sending cluster before the completion
+     - message dropped, its answer discarded when it comes
+     - no completion
+
+The receive notification of a granted eager message is posted after its last write beat, as
+for any message. A reject posts a notification with the reject's status, and a refuse or a
+drop posts none.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
 Each slice numbers its messages with a 16-bit counter in posting order and starts at most
-one message every 6 cycles, so a number is used for at least 6 cycles even when its
+one message every 5 cycles, so a number is used for at least 5 cycles even when its
 message is rejected. The first message posted after both resets gets 0. A descriptor
 that completes with status 5 takes no number and starts no gap, though it may wait for the
 rest of a running gap. A mesh reset alone does not clear the
 counter, so a number is not reused after a mesh reset while packets of the old message may still
 be in the mesh or in a receiver's table. The counter is cleared only when both resets are
 asserted together, which the chip does at power-up. A number comes round again after 65,536
-messages, at least 393,216 cycles (350 us). The receiver's entry timeout (``MSG_TIMEOUT``, at
+messages, at least 327,680 cycles (291 us). The receiver's entry timeout (``MSG_TIMEOUT``, at
 most 262,080 cycles) closes any entry before its number can come round, and the mesh must
-deliver every packet within the remaining 131,136 cycles.
+deliver every packet within the remaining 65,600 cycles.
 
 Receive side rules
 ~~~~~~~~~~~~~~~~~~
@@ -529,6 +660,13 @@ VCs, and a reply queue of 4 flits.
 * A data packet whose ``pkt_index`` is past the message, or whose ``pkt_bytes`` is 0 or over
   64, is discarded and counted, and leaves its entry as it was. A sender never sends a
   packet index of a message twice.
+* A granted eager packet opens its entry with its own packet already counted as in the
+  receive pipeline, so the entry timeout cannot close it before the packet is written or
+  discarded.
+* An eager packet whose tail has ``err`` set, or that a new head cuts short, is still
+  admitted, because its head has gone to the channel pipeline. If it is granted, the entry
+  closes with status 4 and nothing is written; otherwise the slot is freed. It is counted in
+  ``ERR_COUNT`` once, whatever the admission result.
 * The receive notification of a message is posted only after every byte of the message has
   been accepted at the core memory write port, so a core that pops the notification and then
   reads its buffer sees the data.
@@ -563,6 +701,36 @@ Ordering and shared resources
    * - a register command and a request on one channel
      - served in the order in which they enter the receive pipeline; a register write
        applies to every request that enters after it
+   * - an eager packet and a request or eager packet of another message, same channel
+     - both go through the channel pipeline in the order in which their heads leave the
+       slice's eject FIFOs, with the same holds and bypass as two requests; the second sees
+       the first's ``wp``, and each granted message has its own range
+   * - an eager packet and a register command on its channel
+     - as a request and a register command
+   * - an eager packet arriving while the message table is full
+     - refused without reading the channel table, payload discarded; the sender asks again
+       with a request ``RETRY_DELAY`` cycles after the refuse
+   * - an eager packet arriving while every reassembly slot is held
+     - waits at the front of its eject FIFO, as a data head does, until a core write or
+       another eager packet's admission result frees a slot; the VC waits behind it
+   * - an eager packet whose answer finds the reply queue full
+     - dropped whole when it reaches the front of the request queue; the sender asks again
+       with a request ``REQ_TIMEOUT`` cycles after the eager head entered its inject FIFO
+   * - an eager packet and the mesh reset of its sending cluster
+     - the sender drops the message without a completion and discards its answer. A packet
+       cut by the reset ends with an ``err`` tail: granted, its entry closes with status 4,
+       otherwise its slot is freed. A packet that left whole is admitted as usual, so the
+       receiver may write and notify a message whose sender posted no completion
+   * - an eager packet and the mesh reset of its receiving cluster
+     - the entry, slot, payload and any answer still in the reply queue or the router are
+       lost. The sender asks again after ``REQ_TIMEOUT``; while the channel stays disabled
+       the request is rejected with status 1, and if the channel is enabled first the
+       message is granted and written a second time
+   * - an eager packet and an entry timeout
+     - an eager packet is answered or dropped before its sender can ask again
+       (``REQ_TIMEOUT`` rule), so it never meets the entry of its own retry, open or timed
+       out; its own entry cannot time out, and an entry that another message frees by a
+       timeout is free for the next admission decision
    * - a notification and a send completion in one cycle
      - the notification is written first
    * - a pop and a push of the completion queue in one cycle
@@ -752,7 +920,9 @@ Slice registers (``target`` 0 to 7)
      - ``REQ_TIMEOUT``
      - RW
      - 512
-     - 11:0 cycles without an answer before a request is sent again
+     - 11:0 cycles without an answer before a request is sent again, or before an eager
+       message is asked for by a request; must exceed the round trip bound of the
+       specification's Request timeout section
    * - 0x04
      - ``RETRY_DELAY``
      - RW
@@ -768,14 +938,16 @@ Slice registers (``target`` 0 to 7)
      - RO, cleared by any write
      - 0
      - 15:0 discarded packets and headers, saturating: headers of an unknown kind, data heads
-       that also carry ``tail``, discarded data packets and requests dropped on a full reply
-       queue. Flits dropped while waiting for a head are not counted here
+       that also carry ``tail``, malformed eager packets, discarded data and eager packets,
+       eager packets that found an open entry of their own key, and requests and eager
+       packets dropped on a full reply queue. Flits dropped while waiting for a head are not
+       counted here
    * - 0x07
      - ``PKT_COUNT``
      - RO
      - 0
-     - 15:0 data packets whose tail entered the inject FIFO, 31:16 head flits taken from the
-       eject FIFOs (any kind), both wrapping
+     - 15:0 data and eager packets whose tail entered the inject FIFO, 31:16 head flits taken
+       from the eject FIFOs (any kind), both wrapping
    * - 0x08
      - ``CHAN_INDEX``
      - RW
@@ -801,6 +973,12 @@ Slice registers (``target`` 0 to 7)
      - WO (reads give ``enable`` of the last read in bit 0)
      - 0
      - 1:0 command (below)
+   * - 0x0D
+     - ``EAGER_COUNT``
+     - RO, cleared by any write
+     - 0
+     - 15:0 eager packets dropped whole on a full reply queue, 31:16 eager packets refused on a
+       full message table, both saturating
 
 ``CHAN_CMD`` commands enter the receive pipeline as one atomic read-modify-write of the
 channel's entry, held behind any request of the same channel that is between its read and

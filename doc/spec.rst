@@ -17,8 +17,8 @@ and margins. A cycle is a ``clk`` cycle (0.8889 ns) unless we say otherwise.
 Message flow
 ------------
 
-We follow one message of ``P`` packets from a core in one cluster to a receive channel of a
-core in another cluster, with no contention.
+We follow one message of ``P`` packets, more than 64 bytes, from a core in one cluster to a
+receive channel of a core in another cluster, with no contention.
 
 1. The core posts a send descriptor. The slice's send engine pops it from the send request
    queue, gives it the slice's next sequence number and sends a request, a single flit.
@@ -42,6 +42,24 @@ core in another cluster, with no contention.
    queue and the entry is freed. The sender has already posted its send completion, when
    the last tail entered its inject FIFO.
 
+A message of at most 64 bytes is sent eagerly, without a request:
+
+1. The send engine takes the descriptor, gives it the next sequence number and reads the
+   message. The staged packet goes out as an eager packet (kind 5), the header and four
+   payload flits, carrying what a request would carry.
+2. In the receiving slice the eager head takes a free reassembly slot, as a data head does,
+   and goes into the request queue and the channel pipeline, as a request does. Its payload
+   is written into the slot meanwhile.
+3. On a grant the entry is opened with the packet counted as in the pipeline, the grant goes
+   into the reply queue, and the slot drains to ``base + wp`` as soon as the tail has passed
+   the check stage. On a refuse or a reject the slot is freed without a write.
+4. The grant reaches the sender, which posts the send completion with status 0 once the eager
+   packet's tail is in its inject FIFO. The receive notification follows the last write beat
+   as for any message.
+
+A refused eager message, or one without an answer after ``REQ_TIMEOUT``, is asked for again
+with a request, and after its grant is read again and sent as an ordinary data packet.
+
 A receiver whose message table is full answers with a refuse, and the sender asks again
 after ``RETRY_DELAY`` cycles with the same sequence number. A request for a disabled channel,
 or one that would pass the channel's size, is rejected, and both ends post a completion with
@@ -57,35 +75,73 @@ Send engine
 * It pops descriptors from the send request queue (64 entries). A descriptor with reserved
   bits set completes at once with status 5 and sends nothing.
 * It numbers messages with a 16-bit sequence counter, which a mesh reset alone does not
-  clear (see `Sequence numbers`_).
-* It sends the request and waits for the answer. A refuse restarts the request after
-  ``RETRY_DELAY`` cycles, and a request without an answer is sent again after
-  ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that carries the
-  reject's status.
-* For a granted message it reads the data with up to 16 reads outstanding and builds packets
+  clear, and takes a new number at most once every 5 cycles (see `Sequence numbers`_).
+* The admission window holds 4 messages, from the descriptor's take to the slot's retire.
+  A message of more than 64 bytes sends a request and waits for the answer. A refuse
+  restarts the request after ``RETRY_DELAY`` cycles, and a request without an answer is sent
+  again after ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that
+  carries the reject's status.
+* It reads the data with up to 16 reads outstanding, before the grant, and builds packets
   in the staging buffer. A short last packet still carries four payload flits, zero past its
   byte count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so
   that revision B can put the payload CRC into the header before the header is pushed.
-* The send completion is posted when the last packet's tail enters the inject FIFO.
+* A message of at most 64 bytes (``len_m1`` up to 63) is marked eager when its descriptor is
+  taken. Its staged packet is pushed as kind 5 without waiting for a grant, with
+  ``pkt_index`` 0 and ``pkt_bytes`` = ``len_m1`` + 1. The slot's timer is loaded with
+  ``REQ_TIMEOUT`` when the eager head enters the inject FIFO, and the slot then waits for
+  the answer as a request's slot does.
+* Answers to an eager slot: a grant marks it done; a reject ends it with the reject's
+  status; a refuse clears its eager mark and sends a request after ``RETRY_DELAY``; a timer
+  that runs out clears the mark and sends a request at once. From then on the slot is an
+  ordinary request-first message, so an eager packet is never sent twice.
+* The data of a slot that lost its eager mark is read again when the grant of its request
+  arrives, and not before, so the re-read packet does not stand in the staging buffer ahead
+  of later eager packets. The reader takes a pending re-read ahead of the next slot in its
+  order, because that slot may hold no descriptor yet and would otherwise stall the reader.
+  The re-read packet goes out as kind 0, behind whatever is already staged.
+* The send completion is posted when the last packet's tail enters the inject FIFO, and for
+  an eager message when both its grant has arrived and its tail has entered the inject
+  FIFO. Slots retire in descriptor order, so completions keep that order.
 
 Receive engine
 ~~~~~~~~~~~~~~
 
 * The eject FIFOs (one per VC) feed a framing stage that follows ``head``, ``tail`` and
   ``err``. A packet that a new head cuts short, or whose tail has ``err`` set, is discarded.
-* Requests and ``CHAN_CMD`` operations share one pipeline around the channel table. The
-  table is single-port without a write mask, so each operation is an atomic read-modify-write
-  of the whole entry. An operation is held while an earlier one on the same channel is
-  between its read and its write-back, and takes the entry from the write-back bypass.
+* Requests, eager heads and ``CHAN_CMD`` operations share one pipeline around the channel
+  table. The table is single-port without a write mask, so each operation is an atomic
+  read-modify-write of the whole entry. An operation is held while an earlier one on the
+  same channel is between its read and its write-back, and takes the entry from the
+  write-back bypass.
 * A request checks the channel's enable bit (in flops) and whether ``wp + len_m1 + 1`` fits
   in ``size``. It then opens a message table entry (16 entries) and queues a grant, or queues
   a refuse or a reject. The reply queue holds four replies. A request that finds it full is
   dropped, and the sender's ``REQ_TIMEOUT`` brings it back. A request whose source and
   sequence number already have an open entry is granted again with no new reservation.
+* An eager head leaves its eject FIFO only when a reassembly slot is free and the request
+  queue (2 places) has room. It takes the slot as a data head does and enters the request
+  queue with its slot number, and its payload flits are written into the slot as they come.
+  It has no message table lookup. A malformed eager head (interface, Eager header) is treated
+  as a data packet without an entry instead.
+* In the channel pipeline an eager operation is decided with the checks and order of a
+  request, in stage 3. An open entry of its own key gives a refuse, counted in
+  ``ERR_COUNT``, not a grant. A grant opens the entry with a missing count of 1 and the
+  packet already counted as pending. A full reply queue drops it at the front of the request
+  queue, as a request, and counts it in ``ERR_COUNT`` and ``EAGER_COUNT``. A refuse on a full
+  table is counted in ``EAGER_COUNT``.
+* The admission result (grant or not, entry, and ``base + wp``) goes from stage 4 to the
+  drain with the slot number. The slot drains once its tail has passed the check stage and
+  its result is a grant, in whichever order the two come. When they meet in the same cycle,
+  which is the uncontended case, the check stage loads the drain with ``base + wp`` from the
+  result. Otherwise the packet's record waits, holding nothing but its slot, and enters the
+  drain queue when the second of the two comes, and the drain takes the base from the entry.
+  Any other result, or a tail with ``err`` or a cut, frees the slot without a write. A
+  granted packet with a bad tail closes its entry with status 4.
 * Grants, refuses and rejects addressed to this slice are passed to the send engine.
 * A data packet looks up its entry by source and sequence number, and is discarded and
-  counted if there is none. Its four payload flits go into one of 32 reassembly slots of
-  64 bytes (two ``fakeregfile_128x64`` side by side, 128 bits wide). A check stage follows,
+  counted if there is none. A data packet never waits for the channel pipeline. Its four
+  payload flits go into one of 32 reassembly slots of 64 bytes (two ``fakeregfile_128x64``
+  side by side, 128 bits wide). A check stage follows,
   empty in this revision. The drain reads the slot, aligns the 64 bytes to
   ``entry base + 64 x pkt_index`` and writes four beats, or five when the address is not
   16-byte aligned, with byte strobes (fewer for a short last packet).
@@ -167,8 +223,8 @@ Injection
 Each slice reports a pulse on ``inj_push`` for every flit it writes into an inject FIFO, and
 the top mirrors the occupancy of all sixteen FIFOs, so the arbiter can grant every cycle
 without a round trip to the slice. There is one round-robin 8-to-1 arbiter for each VC at
-the centre cross. It starts a packet only when the mirror holds the packet's tail, and stays
-on that slice for the packet's flits. A 2-to-1 choice then alternates between the VCs that
+the centre cross. It starts a packet on its head flit, and stays on that slice for the
+packet's flits. A 2-to-1 choice then alternates between the VCs that
 hold a router credit. The grant is registered and pops the slice's flit into its
 ``inj_flit`` register. Every other slice holds ``inj_flit`` at zero, so the merge is an OR
 chain that runs north along the spine from the south slices, and every cut of the spine
@@ -286,12 +342,14 @@ each reset clears are in the table of the interface's Resets section. Here we ad
 reset alone does to the rest of the block.
 
 * **Mesh reset alone.** The mesh domain restarts. Posted sends are dropped without
-  completions, and open message table entries and channel enables are cleared, while SRAM
-  contents survive. Until the ring enables a channel again, a request for it is rejected
-  with status 1. ``NODE_ID`` and every other register return to their reset values, so the ring
-  must write them again before traffic. The sequence counters keep their values, so no number
-  is reused while the old messages may still be in the mesh. A ring transfer open in the mesh
-  domain ends with status 2, and the held crossing data, which has no reset, is not touched.
+  completions, an eager message that awaits its answer among them although its receiver may
+  already have written it, and open message table entries and channel enables are cleared,
+  while SRAM contents survive. Until the ring enables a channel again, a request for it is
+  rejected with status 1. ``NODE_ID`` and every other register return to their reset values,
+  so the ring must write them again before traffic. The sequence counters keep their values,
+  so no number is reused while the old messages may still be in the mesh. A ring transfer
+  open in the mesh domain ends with status 2, and the held crossing data, which has no reset,
+  is not touched.
   The router's link logic and the cores' memory and descriptor ports take the same reset.
 * **Ring reset alone.** The ring node and the ring side of the crossing restart. Mesh traffic
   goes on. A register access already open in the mesh domain finishes there, and its response
@@ -439,6 +497,54 @@ credit loop.
      - north input register, head register, column steering register
      - 19
      - 1
+
+An eager packet has no open entry when it arrives, so the drain needs its admission result
+before the first slot read. The result comes from the channel pipeline in the cycle in which
+the tail passes the check stage, so an uncontended eager packet ends in the same cycle as a
+data packet. The table gives the as-built cycles, counted as above.
+
+.. list-table:: Eject latency of a data and an eager packet, as built
+   :header-rows: 1
+
+   * - step
+     - data packet
+     - eager packet
+   * - slice eject FIFO write
+     - 4
+     - 4
+   * - head in the pop stage register
+     - 5
+     - 5
+   * - message table compare, or the request queue
+     - 6
+     - 6
+   * - entry fields registered, or channel table read (stage 0)
+     - 7
+     - 7
+   * - table data or bypass (stage 1), sums (stage 2)
+     -
+     - 8, 9
+   * - admission decided (stage 3), tail written into the slot
+     - tail 10
+     - 10
+   * - check stage; for the eager packet also stage 4 (entry open, answer queued, result to
+       the check stage)
+     - 11
+     - 11
+   * - first slot read, rotation, port register
+     - 12 to 14
+     - 12 to 14
+   * - write beats 0 to 4 at the core port
+     - 15 to 19
+     - 15 to 19
+
+The receive pipeline decides an eager packet in cycle 10 and uses the result in cycle 11, and
+the fifth beat is at cycle 19, within the 20-cycle bound with the same one cycle to spare. The
+path from the stage-4 result registers through the check stage's choice to the drain
+registers is new and must fit in one cycle. An eager packet held behind another operation on
+its channel, by up to 4 cycles, ends up to 5 cycles later (the hold and a cycle to read the
+entry's base in the drain queue), which is contention and lies outside the bound.
+``+test=latency`` measures both kinds, and ``FIGURE eject_latency_cycles`` is the larger.
 
 An aligned packet ends one cycle before an unaligned one. A data packet does not read the
 channel table, because its space was reserved at admission. The spare cycle is for a wire
@@ -654,7 +760,8 @@ Sender:
   the data goes again after that request's grant. The request timer counts from the eager
   packet's entry into the inject FIFO.
 * ``REQ_TIMEOUT`` must now also exceed the eager packet's own time through the receiver, its
-  wait for a reassembly slot behind a write stall included, or the message is admitted twice.
+  wait for a reassembly slot behind a write stall included, or the message is admitted twice
+  (see `Request timeout`_).
 
 Receiver:
 
@@ -676,14 +783,11 @@ Sizes and timing:
 * An eager packet's entry is open from its admission to its last write beat, under 12 cycles
   without a write stall, so one slice receiving 64-byte messages at full rate holds about 3
   of its 16 entries.
-* In the plan's count the admission result is known by cycle 11 (head decode at 5, then the
-  request queue and the channel pipeline), before the drain's alignment stage at cycle 12, so
-  an uncontended eager packet keeps the eject latency of the table above. An admission held
-  behind another operation on the channel delays the drain by up to 4 cycles.
+* The admission result is known in time for the drain, so an uncontended eager packet keeps
+  the eject latency of a data packet (see `Eject latency`_).
 * A single-packet message is sent in 5 flits, so a number spacing of 6 cycles would hold a
-  lone slice at one message every 6 cycles. The spacing becomes 5 cycles. A number then comes
-  round after at least 65,536 x 5 = 327,680 cycles (291.3 us), which leaves 65,600 cycles
-  (58.3 us) after the longest entry timeout for the mesh to deliver a message's last packet.
+  lone slice at one message every 6 cycles. The spacing becomes 5 cycles (see
+  `Sequence numbers`_).
 
 A message holds a slot of the admission window from its descriptor's take to its answer,
 about ``R + 5`` cycles, where ``R`` is the time from the eager packet entering the inject FIFO
@@ -736,10 +840,13 @@ again after ``RETRY_DELAY``, which costs throughput and loses nothing.
      - open with the packet counted as pending
      - 0
      - 50
-   * - admission window, 4 to 16 slots (needed by either design)
+   * - admission window, 4 to 16 slots (needed by either design, not built)
      - twelve more slots of fields, state and timer
      - 1,240
      - 3,000
+
+The window stays at 4 slots. The port's rate is reached by the eight slices together, and a
+lone slice sending 64-byte messages is held to 4 messages a round trip.
 
 Resets, timeouts and sequence numbers:
 
@@ -758,27 +865,92 @@ Resets, timeouts and sequence numbers:
 * An eager packet is sent once and every retry is a request, so an eager head never finds an
   open entry of its own key. The model checks this.
 
-What changes elsewhere when it is built: the interface's header kinds (kind 5) and message
-protocol, `Message flow`_ and `Receive engine`_ for eager heads, the spacing in
-`Sequence numbers`_ (5 cycles, with the figures above), and the bench, which must run
-64-byte messages one way and both ways with data-flit figures, eager refusals on a full
-table, a drop on a full reply queue, and ``REQ_TIMEOUT`` at its smallest allowed value under
-write stalls. The message model for eager admission is ``model/message_eager.m``.
+The interface gives the eager header, answers, ports and ordering rules (sections Eager
+header, Eager messages and Ordering and shared resources). Here `Message flow`_,
+`Send engine`_, `Receive engine`_, `Eject latency`_, `Sequence numbers`_ and
+`Request timeout`_ carry the design, and `Verification`_ the bench runs. The message model
+for eager admission is ``model/message_eager.m``.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
 Each slice numbers its messages with a 16-bit counter, so a number comes round after 65,536
-messages. A message that is granted puts at least six flits through its slice's injection
-(one request and one data packet), and the slice injects at most one flit per cycle, so
-65,536 such messages take at least 65,536 x 6 = 393,216 cycles, or 349.5 us. The longest
-entry timeout is 4,095 x 64 = 262,080 cycles (233 us), which leaves 131,136 cycles (116.6 us)
-for the mesh to deliver the last packet of a message. The reset value of ``MSG_TIMEOUT``
-gives 1,024 x 64 = 65,536 cycles (58.3 us).
+messages. A message that is delivered puts at least five flits through its slice's
+injection (one eager packet, or a request and a data packet), and the slice injects at most
+one flit per cycle. A rejected message takes a number with only its request flit or its
+eager packet, so the slice gives out a new number at most once every 5 cycles, which costs
+nothing for traffic that is delivered. 65,536 messages then take at least 65,536 x 5 =
+327,680 cycles, or 291.3 us, against 393,216 cycles (349.5 us) at the former spacing of 6.
 
-A rejected message takes a number with only its request flit. The bound above therefore
-holds only while a slice gives out a new number at most once every six cycles, which costs
-nothing for granted traffic, whose messages take at least six cycles each.
+The longest entry timeout is 4,095 x 64 = 262,080 cycles (233 us), which leaves 65,600
+cycles (58.3 us) for the mesh to deliver the last packet of a message, against 131,136 at
+the spacing of 6. The reset value of ``MSG_TIMEOUT`` gives 1,024 x 64 = 65,536 cycles
+(58.3 us) and leaves 262,144. An eager message's own entry never times out, but a retried
+one's does, so the bound applies to both kinds. The spacing is a minimum, so a slice that
+waits longer for descriptors, answers or credits only widens the margin.
+
+Request timeout
+~~~~~~~~~~~~~~~
+
+A message is asked for again only after ``REQ_TIMEOUT`` cycles without an answer, and this is
+safe only when by then its request or eager packet has been answered or dropped, and the
+answer has reached the send engine. Otherwise the receiver sees the message twice: a second
+notification on a rejecting channel, or a second reservation after the first has been
+written (the early-retry traces of the protocol models). The timer starts when the request or
+the eager head enters the sender's inject FIFO and stops when an answer reaches the send
+engine. The round trip is bounded by the terms below, at ``FLIT_DEPTH`` 8.
+
+.. list-table:: Round trip of a request or eager packet
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - sending block, inject FIFO to the north pins: one packet from each other slice on
+       the VC ahead, with router credits returning, (``FLIT_DEPTH`` + 8 x 5) x 2
+     - 96
+   * - mesh, there and back
+     - ``T_mesh``
+   * - receiving block, north pins to the slice eject FIFO
+     - 4
+   * - receiving block, wait before the receive engine takes the head
+     - ``W_recv``
+   * - receiving slice, eject FIFO to the answer in the reply queue, a 4-cycle hold in the
+       channel pipeline included
+     - 12
+   * - reply queue to the inject FIFO, behind three answers and a packet in progress
+     - 8
+   * - receiving block, inject FIFO to the north pins
+     - 96
+   * - sending block, north pins to the send engine's answer register
+     - 7
+   * - sending block, wait before the receive engine takes the answer
+     - ``W_send``
+
+So ``REQ_TIMEOUT`` must exceed ``T_mesh + W_recv + W_send + 223``. ``T_mesh`` is the chip's
+longest transit of a head flit across the mesh, there and back together. ``W_recv`` is the
+longest wait of the eager head or request in the receiving block's staging FIFO, head register
+and slice eject FIFO, and for an eager head its own wait for a free slot and a request queue
+place. ``W_send`` is the same wait for the answer in the sending block.
+
+* While every slice of the cluster has a free reassembly slot, a head waits behind at most
+  ``EJ_DEPTH`` + 1 + ``FLIT_DEPTH`` = 17 flits of its own VC and as many of the other, taken
+  one a cycle, so ``W`` is at most 34 cycles. A single write stall of up to 64 cycles does
+  not use up the slots (see `Reassembly slots and core write stalls`_), so it adds nothing.
+* When every slot of a slice is held, a head for that slice waits for the drain. The
+  oldest slot frees once its last beat is issued, after at most 9 beats have been accepted
+  at the write port (4 in the write path and 5 of that packet), and the other VC may take
+  that slot first, which costs 5 beats more. An eager head at the front of its FIFO thus
+  waits for at most 14 accepted beats, and every data or eager head ahead of it on either VC
+  adds 5. A core that holds ``mwr_ready`` low for 64 cycles out of every 65, as its limit
+  allows, accepts a beat every 65 cycles, so 14 beats take 910 cycles.
+
+The reset value of ``REQ_TIMEOUT`` stays 512. With free slots at both ends it leaves
+512 - 223 - 2 x 34 = 221 cycles for ``T_mesh``. Software must raise it, up to 4,095, on a
+chip whose mesh round trip is longer, or whose cores may keep their reassembly slots full,
+by the write time of the second bullet. A larger value costs only the recovery time of a
+request or eager packet dropped on a full reply queue. The same rule held for requests
+before; what the eager design adds is the eager head's own wait for a slot, which a request
+does not have.
 
 Reset lengths and link start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1235,7 +1407,8 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
      - every slice on both VCs, sustained, ``FIGURE inject_flits_per_cycle`` and
        ``FIGURE eject_flits_per_cycle`` over a steady-state window, activity for power
    * - ``latency``
-     - one packet at a time, aligned and unaligned channels, ``FIGURE eject_latency_cycles``
+     - one packet at a time, data and eager packets, aligned and unaligned channels,
+       ``FIGURE eject_latency_cycles``
    * - ``single_slice``
      - one slice at full rate in each direction on one VC, built at ``FLIT_DEPTH`` 5 and 8
    * - ``ooo``
@@ -1256,14 +1429,116 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
        after the reset ends
    * - ``admission``
      - full message tables, refuses and retries, rejects, dropped requests, entry timeouts
+   * - ``eager``
+     - the three cases of the eager model below, and eager packets rejected over the limit,
+       beside a request and a ``CHAN_CMD`` on the same channel in consecutive cycles, with an
+       ``err`` tail after a grant and after a refuse, malformed, with the key of an open
+       entry, and at each end's mesh reset
+   * - ``data_rate``
+     - 64-byte messages one way and both ways, with the figures of the table below
 
 The tag assertions for tagged requests (completion within a window, no reuse before
 completion, one completion per tag) are applied to send tags and completions. The bench checks
 every notification, when it is popped, against the bytes in core memory.
 
-Two Murphi models are checked before their RTL, and ``make model`` runs them. The message model
-(``model/message.m``) covers admission, the message table and slots, link credits with the
+Three Murphi models are checked before their RTL, and ``make model`` runs them. The message
+model (``model/message.m``) covers admission, the message table and slots, link credits with the
 top's steering and the slice FIFOs, lost and cut packets, and a reset of one side, at two
-messages of two packets. The pipeline model (``model/rx_pipeline.m``) covers the channel
-table's read and write-back with requests, register operations and the bypass on one channel,
-cycle by cycle. Any counterexample becomes a bench test.
+messages of two packets. The eager model (``model/message_eager.m``) is the message model with
+two single-packet messages sent eagerly beside one of two packets. The pipeline model
+(``model/rx_pipeline.m``) covers the channel table's read and write-back with requests,
+register operations and the bypass on one channel, cycle by cycle. Any counterexample becomes
+a bench test.
+
+Every message of at most 64 bytes in every run goes eagerly, so the reference model, the
+router model's remote senders and receivers, and the checks on injected packets follow the
+interface's Eager messages section throughout. For each message the reference model checks
+at most one eager packet, every later attempt a request, a send completion with status 0 only
+after a grant for it has reached the block and its last tail has been injected, and at most
+one notification between receiver resets.
+
+Eager cases
+~~~~~~~~~~~
+
+Each case is a trace of the eager model turned into a bench case of ``+test=eager``. The
+sender is a core of the block sending to another slice of the block through the router
+model's loopback, so that both the send and the receive side are the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (model variant)
+     - drive
+     - check
+   * - answer dropped (``eager_answer_dropped``)
+     - the router model stops returning inject credits on VC 0 until the receiving slice's
+       reply queue holds 4 answers to remote requests on VC 0; two eager packets on VC 1, one
+       for a disabled channel and one for an enabled channel, then reach that slice; the
+       credits are returned 200 cycles later
+     - both eager packets dropped whole: ``ERR_COUNT`` and ``EAGER_COUNT`` bits 15:0 up by 2,
+       no notification for either until their requests arrive; then exactly one
+       notification each (status 1 and status 0), one send completion each with the same
+       status, and the enabled channel's ``wp`` advanced once
+   * - refuse (``eager_refuse_dropped``)
+     - the receiving slice's 16 entries are held by granted messages whose data the router
+       model withholds; an eager message is sent to it; the withheld data is released
+       after 500 cycles
+     - a refuse and ``EAGER_COUNT`` bits 31:16 at 1; no send completion before the grant of
+       a later request; the message then goes as one kind 0 packet, its send completion has
+       status 0 and follows that packet's tail, and its bytes are in place at the
+       notification
+   * - early retry (``eager_early_retry``)
+     - the receiving core holds ``mwr_ready`` low 64 cycles out of every 65 until all 32
+       slots are held and no other head waits; an eager message is sent to it with the
+       sender's ``REQ_TIMEOUT`` at the smallest value that `Request timeout`_ allows for
+       this case, once for a disabled and once for an enabled channel
+     - no request for the message, exactly one notification (status 1, then status 0), one
+       send completion with that status, and ``wp`` advanced once
+
+For the early-retry case the bench takes ``T_mesh`` as the router model's largest mesh delay
+plus its largest reply delay (20 + 12 = 32), ``W_recv`` as 34 + 14 x 65 = 944 and ``W_send``
+as 34, so ``REQ_TIMEOUT`` is 223 + 32 + 944 + 34 = 1,233. The same case on the disabled
+channel with ``REQ_TIMEOUT`` at 32, below the shortest round trip that the loopback allows,
+must end in a bench error (a request before the answer and a second notification). It is run
+as a separate bench invocation that is expected to fail, which shows that the check can fail.
+
+Data rate
+~~~~~~~~~
+
+``+test=data_rate`` sends 64-byte messages from all eight slices on both VCs to remote
+receivers that grant every message, with read latencies of 2 to 14 cycles, mesh delays of 2
+to 20 and reply delays of 2 to 12 cycles, ``REQ_TIMEOUT`` at its reset value, and measures
+over 3,000 cycles after 1,000 cycles of start-up. Both ways, the router model's remote
+senders also send 64-byte messages eagerly to every slice, offering more than the eject side
+can carry. Eager and kind 0 packets both count as data. The figures are printed with the
+phase's name in front (``FIGURE one_way_inject_data_flits_per_cycle`` and so on), and a figure
+below its limit fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one way, expected
+     - one way, limit
+     - both ways, expected
+     - both ways, limit
+   * - ``inject_data_flits_per_cycle``
+     - 1.0 (a data packet every 5 cycles)
+     - 0.98
+     - 0.833 (every 6 cycles)
+     - 0.82
+   * - ``eject_data_flits_per_cycle``
+     - 0
+     -
+     - 0.833
+     - 0.82
+   * - request flits injected in the window
+     - 0
+     - 0
+     -
+     -
+
+A lone slice does not reach the port's rate with 64-byte messages, because its admission
+window of 4 covers a round trip of only 15 cycles (see `Admission cost and throughput`_), so
+the rate is measured with all eight slices.
+

@@ -30,6 +30,7 @@ package ni_pkg;
   localparam logic [3:0] KIND_GRANT  = 4'h2;
   localparam logic [3:0] KIND_REFUSE = 4'h3;
   localparam logic [3:0] KIND_REJECT = 4'h4;
+  localparam logic [3:0] KIND_EAGER  = 4'h5;
 
   // COMPLETION STATUS
   localparam logic [2:0] STATUS_OK         = 3'd0;

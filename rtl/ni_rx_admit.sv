@@ -9,9 +9,11 @@ module ni_rx_admit
   input  logic [5:0]         node_id,
   input  logic [2:0]         core_id,
 
-  // requests from the pop stage
+  // requests and eager heads from the pop stage
   input  logic               request_valid,
   input  logic               request_vc,
+  input  logic               request_eager,
+  input  logic [SLOT_W-1:0]  request_slot,
   /* verilator lint_off UNUSEDSIGNAL */
   input  header_t            request_header,    // admission needs only some of the fields
   /* verilator lint_on UNUSEDSIGNAL */
@@ -37,6 +39,7 @@ module ni_rx_admit
   input  logic               free_valid,
   input  logic               second_free_valid,
   output logic               open_valid,
+  output logic               open_eager,
   output logic [KEY_W-1:0]   open_key,
   output logic [27:0]        open_base,
   output logic [17:0]        open_offset,
@@ -51,7 +54,23 @@ module ni_rx_admit
 
   // reject notifications
   output logic               reject_valid,
-  output logic [63:0]        reject_data
+  output logic [63:0]        reject_data,
+
+  // admission results of eager packets towards the drain
+  output logic               result_valid,
+  output logic               result_vc,
+  output logic [SLOT_W-1:0]  result_slot,
+  output logic               result_granted,
+  output logic [27:0]        result_dest,
+  output logic [3:0]         result_end_lane,
+  output logic [2:0]         result_last_beat,
+  output logic               drop_valid,
+  output logic               drop_vc,
+  output logic [SLOT_W-1:0]  drop_slot,
+
+  // eager events for the counters
+  output logic               eager_refused,      // message table full
+  output logic               eager_duplicate     // open entry of its own key
 );
 
   localparam logic [1:0] CMD_READ    = 2'd0;
@@ -93,6 +112,8 @@ module ni_rx_admit
   logic                     queue_full;
 
   always_comb begin
+    incoming.eager    = request_eager;
+    incoming.slot     = request_slot;
     incoming.vc       = request_vc;
     incoming.src_node = request_header.src_node;
     incoming.src_core = request_header.src_core;
@@ -101,6 +122,10 @@ module ni_rx_admit
     incoming.len_m1   = request_header.len_m1;
   end
 
+  logic                     queue_push;
+  request_t                 candidate;
+  logic                     candidate_valid;
+
   ni_flit_fifo #(
     .DEPTH(OPQ_DEPTH),
     .WIDTH($bits(request_t))
@@ -108,7 +133,7 @@ module ni_rx_admit
     .clk        (clk),
     .rst        (rst),
     .test_enable(test_enable),
-    .push       (request_valid),
+    .push       (queue_push),
     .push_data  (incoming),
     .pop        (queue_pop),
     .head_data  (queue_head),
@@ -119,6 +144,11 @@ module ni_rx_admit
 
   // A request popped now reaches the queue two edges later; pops are not counted on
   assign request_space = ({1'b0, queue_count} + {{OPQ_COUNT_W{1'b0}}, request_valid}) < (OPQ_COUNT_W + 1)'(OPQ_DEPTH);
+
+  // An empty queue is passed by, so an uncontended eager head reaches stage 4 in the cycle
+  // in which its tail reaches the check stage
+  assign candidate_valid = !queue_empty || request_valid;
+  assign candidate       = queue_empty ? incoming : queue_head;
 
   // CHANNEL PIPELINE
   //   stage 0  table read, enable bit, request key compare
@@ -146,6 +176,10 @@ module ni_rx_admit
   logic [27:0]  s3_new_base;
   logic [3:0]   s4_kind;
   logic [2:0]   s4_status;
+  logic         s4_refused;
+  logic         s4_duplicate;
+  logic [3:0]   s4_end_lane;
+  logic [2:0]   s4_last_beat;
   logic         s4_write;
   logic         s4_open;
   logic         s4_reject;
@@ -180,7 +214,7 @@ module ni_rx_admit
     command_op.command         = chan_cmd_op;
     command_op.request.channel = chan_cmd_index;
     request_op                 = '0;
-    request_op.request         = queue_head;
+    request_op.request         = candidate;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -197,14 +231,14 @@ module ni_rx_admit
                          same_channel(stage_valid[2], op2, chan_cmd_index),
                          same_channel(stage_valid[1], op1, chan_cmd_index),
                          same_channel(stage_valid[0], op0, chan_cmd_index)};
-  assign request_same = {same_channel(stage_valid[3], op3, queue_head.channel),
-                         same_channel(stage_valid[2], op2, queue_head.channel),
-                         same_channel(stage_valid[1], op1, queue_head.channel),
-                         same_channel(stage_valid[0], op0, queue_head.channel)};
-  assign request_twin = {same_key(stage_valid[3], op3, queue_head),
-                         same_key(stage_valid[2], op2, queue_head),
-                         same_key(stage_valid[1], op1, queue_head),
-                         same_key(stage_valid[0], op0, queue_head)};
+  assign request_same = {same_channel(stage_valid[3], op3, candidate.channel),
+                         same_channel(stage_valid[2], op2, candidate.channel),
+                         same_channel(stage_valid[1], op1, candidate.channel),
+                         same_channel(stage_valid[0], op0, candidate.channel)};
+  assign request_twin = {same_key(stage_valid[3], op3, candidate),
+                         same_key(stage_valid[2], op2, candidate),
+                         same_key(stage_valid[1], op1, candidate),
+                         same_key(stage_valid[0], op0, candidate)};
 
   // An op that enters now reads the table while the op now in stage 3 writes it back
   assign s3_may_write = stage_valid[3]
@@ -216,9 +250,14 @@ module ni_rx_admit
   assign reply_room      = ({1'b0, reply_count} + {1'b0, reserved}) < 4'(REPLY_DEPTH);
 
   assign take_command = command_pending && !command_blocked;
-  assign request_drop = !take_command && !queue_empty && !reply_room;
-  assign take_request = !take_command && !queue_empty && reply_room && !request_blocked;
-  assign queue_pop    = request_drop || take_request;
+  assign request_drop = !take_command && candidate_valid && !reply_room;
+  assign take_request = !take_command && candidate_valid && reply_room && !request_blocked;
+  assign queue_pop    = !queue_empty && (request_drop || take_request);
+  assign queue_push   = request_valid && !(queue_empty && (request_drop || take_request));
+
+  assign drop_valid   = request_drop && candidate.eager;
+  assign drop_vc      = candidate.vc;
+  assign drop_slot    = candidate.slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,26 +353,35 @@ module ni_rx_admit
   logic        decide_write;
   logic        decide_open;
   logic        decide_reject;
+  logic        decide_refused;
+  logic        decide_duplicate;
   channel_t    decide_entry;
   logic        decide_enable;
+  logic [6:0]  eager_span;
 
   // The open in stage 4 takes the free entry, so this one needs the next
   assign available  = s4_open ? second_free_valid : free_valid;
   assign over_limit = s3_sum > {1'b0, s3_entry.size};
 
   always_comb begin
-    decide_kind   = KIND_GRANT;
-    decide_status = STATUS_OK;
-    decide_write  = 1'b0;
-    decide_open   = 1'b0;
-    decide_reject = 1'b0;
-    decide_entry  = s3_entry;
-    decide_enable = s3_enable;
+    decide_kind      = KIND_GRANT;
+    decide_status    = STATUS_OK;
+    decide_write     = 1'b0;
+    decide_open      = 1'b0;
+    decide_reject    = 1'b0;
+    decide_refused   = 1'b0;
+    decide_duplicate = 1'b0;
+    decide_entry     = s3_entry;
+    decide_enable    = s3_enable;
     if (!op3.is_command) begin
-      if (s3_hit) begin
+      if (s3_hit && op3.request.eager) begin
+        decide_kind      = KIND_REFUSE;
+        decide_duplicate = 1'b1;
+      end else if (s3_hit) begin
         decide_kind = KIND_GRANT;
       end else if (!available) begin
-        decide_kind = KIND_REFUSE;
+        decide_kind    = KIND_REFUSE;
+        decide_refused = 1'b1;
       end else if (!s3_enable) begin
         decide_kind   = KIND_REJECT;
         decide_status = STATUS_DISABLED;
@@ -369,15 +417,22 @@ module ni_rx_admit
     end
   end
 
+  // An eager packet's drain record, from base + wp and its length
+  assign eager_span = {3'd0, s3_new_base[3:0]} + {1'b0, op3.request.len_m1[5:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_write  <= 1'b0;
-      s4_open   <= 1'b0;
-      s4_reject <= 1'b0;
+      s4_write     <= 1'b0;
+      s4_open      <= 1'b0;
+      s4_reject    <= 1'b0;
+      s4_refused   <= 1'b0;
+      s4_duplicate <= 1'b0;
     end else begin
-      s4_write  <= stage_valid[3] && decide_write;
-      s4_open   <= stage_valid[3] && decide_open;
-      s4_reject <= stage_valid[3] && decide_reject;
+      s4_write     <= stage_valid[3] && decide_write;
+      s4_open      <= stage_valid[3] && decide_open;
+      s4_reject    <= stage_valid[3] && decide_reject;
+      s4_refused   <= stage_valid[3] && decide_refused && op3.request.eager;
+      s4_duplicate <= stage_valid[3] && decide_duplicate;
     end
   end
 
@@ -389,6 +444,8 @@ module ni_rx_admit
     s4_new_entry  <= decide_entry;
     s4_new_enable <= decide_enable;
     s4_new_base   <= s3_new_base;
+    s4_end_lane   <= eager_span[3:0] + 4'd1;
+    s4_last_beat  <= eager_span[6:4];
   end
 
   // STAGE 4: WRITE-BACK, OPEN, REPLY, NOTIFICATION
@@ -412,6 +469,7 @@ module ni_rx_admit
   end
 
   assign open_valid   = stage_valid[4] && s4_open;
+  assign open_eager   = op4.request.eager;
   assign open_key     = key_of(op4.request);
   assign open_base    = s4_new_base;
   assign open_offset  = s4_old_wp;
@@ -421,6 +479,19 @@ module ni_rx_admit
   assign reject_valid = stage_valid[4] && s4_reject;
   assign reject_data  = {1'b1, s4_status, 11'd0, op4.request.len_m1, s4_old_wp,
                          op4.request.src_node, op4.request.src_core, op4.request.channel};
+
+  // EAGER RESULT
+  // Every eager head in the request queue ends here or as a drop at the queue front
+  assign result_valid     = stage_valid[4] && !op4.is_command && op4.request.eager;
+  assign result_vc        = op4.request.vc;
+  assign result_slot      = op4.request.slot;
+  assign result_granted   = s4_open;
+  assign result_dest      = s4_new_base;
+  assign result_end_lane  = s4_end_lane;
+  assign result_last_beat = s4_last_beat;
+
+  assign eager_refused   = s4_refused;
+  assign eager_duplicate = s4_duplicate;
 
   // COMMAND RESULT
   logic result_clk;

@@ -54,7 +54,9 @@ module ni_rx_engine
   // configuration and counters
   input  logic [11:0]        msg_timeout,
   output logic               discard_pulse,
-  output logic               packet_received_pulse
+  output logic               packet_received_pulse,
+  output logic               eager_drop_pulse,
+  output logic               eager_refuse_pulse
 );
 
   // DATA PACKET TIMING
@@ -71,6 +73,9 @@ module ni_rx_engine
   //   10     aligned beat loaded into the port register
   //   11-15  write beats 0 to 4 presented on mwr_*
   // The fifth beat of an unaligned packet is presented 15 cycles after the head's FIFO write.
+  //
+  // An eager head passes the empty request queue and enters the channel pipeline from the stage
+  // register, so it is in stage 0 at 3 and in stage 4 at 7, when its tail is in the check stage.
 
   // FRAMING AND POP STAGE
   header_t            stage_header;
@@ -79,6 +84,8 @@ module ni_rx_engine
   logic               lookup_vc;
   logic               request_valid;
   logic               request_vc;
+  logic               request_eager;
+  logic [SLOT_W-1:0]  request_slot;
   logic               request_space;
   logic               slot_free_valid;
   logic [SLOT_W-1:0]  slot_free;
@@ -94,6 +101,8 @@ module ni_rx_engine
   logic [1:0]         write_beat;
   logic [127:0]       write_data;
   logic               end_valid;
+  logic               end_vc;
+  logic               end_eager;
   logic [SLOT_W-1:0]  end_slot;
   logic               end_error;
   logic               end_hit;
@@ -130,11 +139,15 @@ module ni_rx_engine
     .lookup_vc      (lookup_vc),
     .request_valid  (request_valid),
     .request_vc     (request_vc),
+    .request_eager  (request_eager),
+    .request_slot   (request_slot),
     .write_valid    (write_valid),
     .write_slot     (write_slot),
     .write_beat     (write_beat),
     .write_data     (write_data),
     .end_valid      (end_valid),
+    .end_vc         (end_vc),
+    .end_eager      (end_eager),
     .end_slot       (end_slot),
     .end_error      (end_error),
     .end_hit        (end_hit),
@@ -157,7 +170,10 @@ module ni_rx_engine
   logic               compare_hit;
   logic               free_valid;
   logic               second_free_valid;
+  logic [ENTRY_W-1:0] open_entry;
   logic               open_valid;
+  logic               open_eager;
+  logic               open_failed;
   logic [KEY_W-1:0]   open_key;
   logic [27:0]        open_base;
   logic [17:0]        open_offset;
@@ -193,7 +209,10 @@ module ni_rx_engine
     .request_hit      (compare_hit),
     .free_valid       (free_valid),
     .second_free_valid(second_free_valid),
+    .open_entry       (open_entry),
     .open_valid       (open_valid),
+    .open_eager       (open_eager),
+    .open_failed      (open_failed),
     .open_key         (open_key),
     .open_base        (open_base),
     .open_offset      (open_offset),
@@ -213,7 +232,19 @@ module ni_rx_engine
   );
 
   // ADMISSION AND CHANNEL TABLE
-  logic request_drop;
+  logic               request_drop;
+  logic               eager_result_valid;
+  logic               eager_result_vc;
+  logic [SLOT_W-1:0]  eager_result_slot;
+  logic               eager_result_granted;
+  logic [27:0]        eager_result_dest;
+  logic [3:0]         eager_result_end_lane;
+  logic [2:0]         eager_result_last_beat;
+  logic               eager_drop_valid;
+  logic               eager_drop_vc;
+  logic [SLOT_W-1:0]  eager_drop_slot;
+  logic               eager_refused;
+  logic               eager_duplicate;
 
   ni_rx_admit u_admit (
     .clk              (clk),
@@ -223,6 +254,8 @@ module ni_rx_engine
     .core_id          (core_id),
     .request_valid    (request_valid),
     .request_vc       (request_vc),
+    .request_eager    (request_eager),
+    .request_slot     (request_slot),
     .request_header   (stage_header),
     .request_space    (request_space),
     .request_drop     (request_drop),
@@ -242,6 +275,7 @@ module ni_rx_engine
     .free_valid       (free_valid),
     .second_free_valid(second_free_valid),
     .open_valid       (open_valid),
+    .open_eager       (open_eager),
     .open_key         (open_key),
     .open_base        (open_base),
     .open_offset      (open_offset),
@@ -252,7 +286,19 @@ module ni_rx_engine
     .reply_flit       (reply_flit),
     .reply_ready      (reply_ready),
     .reject_valid     (reject_valid),
-    .reject_data      (reject_data)
+    .reject_data      (reject_data),
+    .result_valid     (eager_result_valid),
+    .result_vc        (eager_result_vc),
+    .result_slot      (eager_result_slot),
+    .result_granted   (eager_result_granted),
+    .result_dest      (eager_result_dest),
+    .result_end_lane  (eager_result_end_lane),
+    .result_last_beat (eager_result_last_beat),
+    .drop_valid       (eager_drop_valid),
+    .drop_vc          (eager_drop_vc),
+    .drop_slot        (eager_drop_slot),
+    .eager_refused    (eager_refused),
+    .eager_duplicate  (eager_duplicate)
   );
 
   // REASSEMBLY AND DRAIN
@@ -272,6 +318,8 @@ module ni_rx_engine
     .write_beat          (write_beat),
     .write_data          (write_data),
     .end_valid           (end_valid),
+    .end_vc              (end_vc),
+    .end_eager           (end_eager),
     .end_slot            (end_slot),
     .end_error           (end_error),
     .end_hit             (end_hit),
@@ -281,6 +329,18 @@ module ni_rx_engine
     .end_bytes           (end_bytes),
     .end_index_ok        (end_index_ok),
     .end_bytes_ok        (end_bytes_ok),
+    .result_valid        (eager_result_valid),
+    .result_vc           (eager_result_vc),
+    .result_slot         (eager_result_slot),
+    .result_granted      (eager_result_granted),
+    .result_entry        (open_entry),
+    .result_dest         (eager_result_dest),
+    .result_end_lane     (eager_result_end_lane),
+    .result_last_beat    (eager_result_last_beat),
+    .result_failed       (open_failed),
+    .drop_valid          (eager_drop_valid),
+    .drop_vc             (eager_drop_vc),
+    .drop_slot           (eager_drop_slot),
     .base_entry          (base_entry),
     .base_value          (base_value),
     .check_update_valid  (check_update_valid),
@@ -310,7 +370,7 @@ module ni_rx_engine
   );
 
   // COUNTER PULSES
-  // Up to three discards can meet in one cycle but at most one comes per popped flit, so a
+  // Up to four discards can meet in one cycle but at most one comes per popped flit, so a
   // short backlog turns them into one pulse a cycle without losing any.
   logic [2:0] discard_backlog;
   logic [3:0] discard_total;
@@ -318,14 +378,19 @@ module ni_rx_engine
   assign discard_total = {1'b0, discard_backlog}
                        + {3'd0, header_discard}
                        + {3'd0, check_discard}
-                       + {3'd0, request_drop};
+                       + {3'd0, request_drop}
+                       + {3'd0, eager_duplicate};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_backlog       <= '0;
       discard_pulse         <= 1'b0;
       packet_received_pulse <= 1'b0;
+      eager_drop_pulse      <= 1'b0;
+      eager_refuse_pulse    <= 1'b0;
     end else begin
+      eager_drop_pulse      <= eager_drop_valid;
+      eager_refuse_pulse    <= eager_refused;
       discard_pulse         <= (discard_total != 4'd0);
       if (discard_total == 4'd0) begin
         discard_backlog <= 3'd0;

@@ -36,6 +36,8 @@ module ni_rx_frame
   output logic               lookup_vc,
   output logic               request_valid,
   output logic               request_vc,
+  output logic               request_eager,
+  output logic [SLOT_W-1:0]  request_slot,
 
   // reassembly write
   output logic               write_valid,
@@ -45,6 +47,8 @@ module ni_rx_frame
 
   // packet end towards the check stage
   output logic               end_valid,
+  output logic               end_vc,
+  output logic               end_eager,
   output logic [SLOT_W-1:0]  end_slot,
   output logic               end_error,
   output logic               end_hit,
@@ -71,6 +75,8 @@ module ni_rx_frame
     ACT_PAYLOAD,
     ACT_CUT,
     ACT_DATA_HEAD,
+    ACT_EAGER_HEAD,
+    ACT_STRAY_HEAD,                               // malformed eager head, a data packet without an entry
     ACT_REQUEST,
     ACT_CONTROL
   } action_t;
@@ -81,6 +87,8 @@ module ni_rx_frame
   logic [1:0]              overflow;
   logic [SLOT_W-1:0]       slot [2];
   logic [1:0]              ctx_ready;
+  logic [1:0]              ctx_lookup;            // the packet's head was looked up
+  logic [1:0]              ctx_eager;
   logic [1:0]              ctx_hit;
   logic [ENTRY_W-1:0]      ctx_entry [2];
   logic [27:0]             ctx_dest [2];
@@ -98,10 +106,32 @@ module ni_rx_frame
   logic [1:0]              tail_flag;
   logic [1:0]              head_is_data;
   logic [1:0]              head_is_request;
+  logic [1:0]              head_is_eager;
+  logic [1:0]              head_eager_ok;
   logic [1:0]              fifo_pop;
-  logic [3:0]              flags_in;
+  logic [5:0]              flags_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t                 in_header;             // only the fields of the eager check are read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                    in_eager;
+  logic                    in_eager_ok;
 
-  assign flags_in = {ej_flit[FLIT_HEAD], ej_flit[FLIT_TAIL], (ej_flit[127:124] == KIND_DATA), (ej_flit[127:124] == KIND_REQ)};
+  // An eager head is well formed when it has no tail, fits one packet, and has index 0 and
+  // the byte count that its length gives
+  assign in_header   = header_t'(ej_flit[127:0]);
+  assign in_eager    = (in_header.kind == KIND_EAGER);
+  assign in_eager_ok = in_eager
+                    && !ej_flit[FLIT_TAIL]
+                    && (in_header.len_m1[13:6] == 8'd0)
+                    && (in_header.pkt_index == 8'd0)
+                    && (in_header.pkt_bytes == ({1'b0, in_header.len_m1[5:0]} + 7'd1));
+
+  assign flags_in = {ej_flit[FLIT_HEAD],
+                     ej_flit[FLIT_TAIL],
+                     (in_header.kind == KIND_DATA),
+                     (in_header.kind == KIND_REQ),
+                     in_eager,
+                     in_eager_ok};
 
   for (genvar v = 0; v < 2; v++) begin : g_fifo
     // The top keeps the occupancy in its credit counters
@@ -109,7 +139,7 @@ module ni_rx_frame
     logic [$clog2(FLIT_DEPTH+1)-1:0] fill;
     /* verilator lint_on UNUSEDSIGNAL */
     logic                            full;
-    logic [3:0]                      flags;
+    logic [5:0]                      flags;
 
     ni_flit_fifo #(
       .DEPTH(FLIT_DEPTH),
@@ -129,7 +159,7 @@ module ni_rx_frame
 
     ni_rx_head_queue #(
       .DEPTH(FLIT_DEPTH),
-      .WIDTH(4)
+      .WIDTH(6)
     ) u_flags (
       .clk       (clk),
       .rst       (rst),
@@ -140,10 +170,12 @@ module ni_rx_frame
       .head_data (flags)
     );
 
-    assign head_flag[v]       = flags[3];
-    assign tail_flag[v]       = flags[2];
-    assign head_is_data[v]    = flags[1];
-    assign head_is_request[v] = flags[0];
+    assign head_flag[v]       = flags[5];
+    assign tail_flag[v]       = flags[4];
+    assign head_is_data[v]    = flags[3];
+    assign head_is_request[v] = flags[2];
+    assign head_is_eager[v]   = flags[1];
+    assign head_eager_ok[v]   = flags[0];
 
     // The top writes only while it holds a credit; the flag queue follows its FIFO
     always_ff @(posedge clk) begin
@@ -160,6 +192,9 @@ module ni_rx_frame
   logic [1:0] act_payload;
   logic [1:0] act_cut;
   logic [1:0] act_data_head;
+  logic [1:0] act_eager_head;
+  logic [1:0] act_stray_head;
+  logic [1:0] act_slot_head;                      // any head that takes a slot
   logic [1:0] act_request;
   logic [1:0] act_control;
   logic [1:0] eligible;
@@ -171,18 +206,22 @@ module ni_rx_frame
     assign head = head_flag[v];
     assign tail = tail_flag[v];
 
-    assign act_payload[v]   = in_data[v] && !head;
-    assign act_cut[v]       = in_data[v] && head;
-    assign act_data_head[v] = !in_data[v] && head && head_is_data[v] && !tail;
-    assign act_request[v]   = !in_data[v] && head && head_is_request[v];
-    assign act_control[v]   = !in_data[v] && head && !(head_is_data[v] && !tail) && !head_is_request[v];
+    assign act_payload[v]    = in_data[v] && !head;
+    assign act_cut[v]        = in_data[v] && head;
+    assign act_data_head[v]  = !in_data[v] && head && head_is_data[v] && !tail;
+    assign act_eager_head[v] = !in_data[v] && head && head_eager_ok[v];
+    assign act_stray_head[v] = !in_data[v] && head && head_is_eager[v] && !head_eager_ok[v] && !tail;
+    assign act_slot_head[v]  = act_data_head[v] || act_eager_head[v] || act_stray_head[v];
+    assign act_request[v]    = !in_data[v] && head && head_is_request[v];
+    assign act_control[v]    = !in_data[v] && head && !((head_is_data[v] || head_is_eager[v]) && !tail) && !head_is_request[v];
 
-    // A tail or a cutting head waits until the packet's lookup has returned
+    // A tail or a cutting head waits until the packet's lookup has returned. An eager head
+    // needs a slot and a place in the request queue.
     assign eligible[v] = head_valid[v]
                       && !(act_cut[v] && !ctx_ready[v])
                       && !(act_payload[v] && tail && !ctx_ready[v])
-                      && !(act_data_head[v] && !slot_free_valid)
-                      && !(act_request[v] && !request_space);
+                      && !(act_slot_head[v] && !slot_free_valid)
+                      && !((act_request[v] || act_eager_head[v]) && !request_space);
   end
 
   // VC ARBITER
@@ -198,7 +237,7 @@ module ni_rx_frame
   assign grant_vc    = grant[1];
   assign fifo_pop[0] = grant[0] && !act_cut[0];
   assign fifo_pop[1] = grant[1] && !act_cut[1];
-  assign slot_alloc  = |(grant & act_data_head);
+  assign slot_alloc  = |(grant & act_slot_head);
 
   always_comb begin
     grant_action = ACT_DROP;
@@ -208,6 +247,10 @@ module ni_rx_frame
       grant_action = ACT_CUT;
     end else if (|(grant & act_data_head)) begin
       grant_action = ACT_DATA_HEAD;
+    end else if (|(grant & act_eager_head)) begin
+      grant_action = ACT_EAGER_HEAD;
+    end else if (|(grant & act_stray_head)) begin
+      grant_action = ACT_STRAY_HEAD;
     end else if (|(grant & act_request)) begin
       grant_action = ACT_REQUEST;
     end else if (|(grant & act_control)) begin
@@ -228,23 +271,29 @@ module ni_rx_frame
   end
 
   // PER-VC STATE UPDATE
+  // Only a data head is looked up in the message table. Eager and stray heads have their
+  // context ready at once, and a stray packet ends without a hit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_data   <= '0;
-      beat[0]   <= '0;
-      beat[1]   <= '0;
-      overflow  <= '0;
-      ctx_ready <= '0;
+      in_data    <= '0;
+      beat[0]    <= '0;
+      beat[1]    <= '0;
+      overflow   <= '0;
+      ctx_ready  <= '0;
+      ctx_lookup <= '0;
+      ctx_eager  <= '0;
     end else begin
       for (int v = 0; v < 2; v++) begin
         if (result_valid && (result_vc == 1'(v))) begin
           ctx_ready[v] <= 1'b1;
         end
-        if (grant[v] && act_data_head[v]) begin
-          in_data[v]   <= 1'b1;
-          beat[v]      <= 2'd0;
-          overflow[v]  <= 1'b0;
-          ctx_ready[v] <= 1'b0;
+        if (grant[v] && act_slot_head[v]) begin
+          in_data[v]    <= 1'b1;
+          beat[v]       <= 2'd0;
+          overflow[v]   <= 1'b0;
+          ctx_ready[v]  <= !act_data_head[v];
+          ctx_lookup[v] <= act_data_head[v];
+          ctx_eager[v]  <= act_eager_head[v];
         end
         if (grant[v] && act_payload[v]) begin
           if (tail_flag[v]) begin
@@ -264,7 +313,7 @@ module ni_rx_frame
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      if (grant[v] && act_data_head[v]) begin
+      if (grant[v] && act_slot_head[v]) begin
         slot[v] <= slot_free;
       end
     end
@@ -338,7 +387,7 @@ module ni_rx_frame
     stage_answer_kind <= (grant_header.kind == KIND_GRANT)
                       || (grant_header.kind == KIND_REFUSE)
                       || (grant_header.kind == KIND_REJECT);
-    stage_slot        <= (|(grant & act_data_head)) ? slot_free : slot[grant_vc];
+    stage_slot        <= (|(grant & act_slot_head)) ? slot_free : slot[grant_vc];
     stage_beat        <= beat[grant_vc];
     stage_write       <= (|(grant & act_payload)) && !overflow[grant_vc];
     stage_error       <= (|(grant & act_cut))
@@ -351,8 +400,10 @@ module ni_rx_frame
   assign lookup_key    = stage_key;
   assign lookup_valid  = stage_valid && (stage_action == ACT_DATA_HEAD);
   assign lookup_vc     = stage_vc;
-  assign request_valid = stage_valid && (stage_action == ACT_REQUEST);
+  assign request_valid = stage_valid && ((stage_action == ACT_REQUEST) || (stage_action == ACT_EAGER_HEAD));
   assign request_vc    = stage_vc;
+  assign request_eager = (stage_action == ACT_EAGER_HEAD);
+  assign request_slot  = stage_slot;
 
   // REASSEMBLY WRITE
   assign write_valid = stage_valid && stage_write;
@@ -398,9 +449,11 @@ module ni_rx_frame
   // PACKET END
   assign end_valid    = stage_valid
                      && (((stage_action == ACT_PAYLOAD) && stage_flit[FLIT_TAIL]) || (stage_action == ACT_CUT));
+  assign end_vc       = stage_vc;
+  assign end_eager    = ctx_eager[stage_vc];
   assign end_slot     = stage_slot;
   assign end_error    = stage_error;
-  assign end_hit      = ctx_hit[stage_vc];
+  assign end_hit      = ctx_hit[stage_vc] && ctx_lookup[stage_vc];
   assign end_entry    = ctx_entry[stage_vc];
   assign end_dest     = ctx_dest[stage_vc];
   assign end_index    = ctx_index[stage_vc];
@@ -434,6 +487,8 @@ module ni_rx_frame
   assign header_discard = stage_control && !stage_answer;
   assign header_taken   = stage_valid
                        && ((stage_action == ACT_DATA_HEAD)
+                        || (stage_action == ACT_EAGER_HEAD)
+                        || (stage_action == ACT_STRAY_HEAD)
                         || (stage_action == ACT_REQUEST)
                         || (stage_action == ACT_CONTROL));
 

@@ -27,7 +27,10 @@ module ni_rx_msg_table
   // entry allocation
   output logic               free_valid,
   output logic               second_free_valid,  // a free entry besides the one that opens next
+  output logic [ENTRY_W-1:0] open_entry,         // the entry that the next open takes
   input  logic               open_valid,
+  input  logic               open_eager,         // its one packet is already in the pipeline
+  input  logic               open_failed,        // and that packet has already failed its check
   input  logic [KEY_W-1:0]   open_key,
   input  logic [27:0]        open_base,
   input  logic [17:0]        open_offset,
@@ -123,6 +126,7 @@ module ni_rx_msg_table
   end
 
   assign second_free_valid = second_found;
+  assign open_entry        = free_entry;
 
   // OPEN
   logic [NUM_ENTRIES-1:0] entry_open;
@@ -353,7 +357,7 @@ module ni_rx_msg_table
       for (int e = 0; e < NUM_ENTRIES; e++) begin
         if (entry_open[e]) begin
           valid[e]   <= 1'b1;
-          error[e]   <= 1'b0;
+          error[e]   <= open_eager && open_failed;
           expired[e] <= 1'b0;
         end else begin
           if (close_commit_map[e]) begin
@@ -380,9 +384,15 @@ module ni_rx_msg_table
       from_done  = done_valid && (done_entry == ENTRY_W'(e));
       arrived    = {1'b0, from_check && check_arrived} + {1'b0, from_done};
 
+      // An eager entry opens with its packet pending, or already arrived when it failed
       if (entry_open[e]) begin
-        missing[e] <= {1'b0, open_len_m1[13:6]} + 9'd1;
-        pending[e] <= '0;
+        if (open_eager && open_failed) begin
+          missing[e] <= '0;
+          pending[e] <= '0;
+        end else begin
+          missing[e] <= {1'b0, open_len_m1[13:6]} + 9'd1;
+          pending[e] <= {5'd0, open_eager};
+        end
         ticks[e]   <= '0;
       end else begin
         pending[e] <= pending[e] + {5'd0, l1_hit_onehot[e]} - {5'd0, from_check} - {5'd0, from_done};

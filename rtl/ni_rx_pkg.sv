@@ -36,13 +36,16 @@ package ni_rx_pkg;
   } channel_t;
 
   // REQUEST AS HELD IN THE OPERATION QUEUE
+  // An eager packet's head is held the same way, with the slot that its payload went into.
   typedef struct packed {
-    logic        vc;
-    logic [5:0]  src_node;
-    logic [2:0]  src_core;
-    logic [7:0]  channel;
-    logic [15:0] seq;
-    logic [13:0] len_m1;
+    logic              eager;
+    logic [SLOT_W-1:0] slot;
+    logic              vc;
+    logic [5:0]        src_node;
+    logic [2:0]        src_core;
+    logic [7:0]        channel;
+    logic [15:0]       seq;
+    logic [13:0]       len_m1;
   } request_t;
 
   // PACKET WAITING TO DRAIN

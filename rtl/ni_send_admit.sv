@@ -40,6 +40,9 @@ module ni_send_admit
   output logic        read_vc,
   input  logic        read_done,
   input  logic        read_issue,
+  output logic        reread_valid,
+  output logic [1:0]  reread_slot,
+  input  logic        reread_start,
 
   // beats leaving the response buffer
   input  logic [1:0]  beat_slot,
@@ -54,7 +57,9 @@ module ni_send_admit
   output logic [15:0] header_seq,
   output logic [13:0] header_len_m1,
   output logic        header_granted,
+  output logic        header_eager,
   output logic        header_rejected,
+  input  logic        eager_sent,
   input  logic [3:0]  staged_slots,
   input  logic        message_sent,
   input  logic [1:0]  message_sent_slot,
@@ -71,8 +76,9 @@ module ni_send_admit
   localparam logic [2:0] STATE_GRANT  = 3'd3;
   localparam logic [2:0] STATE_REJECT = 3'd4;
   localparam logic [2:0] STATE_BAD    = 3'd5;  // reserved descriptor bits set
+  localparam logic [2:0] STATE_EAGER  = 3'd6;  // eager packet not yet in the inject FIFO
 
-  localparam int SEQ_SPACING = 6;               // cycles between numbers taken
+  localparam int SEQ_SPACING = 5;               // cycles between numbers taken
 
   // SLOT STATE
   logic [3:0]  slot_valid;
@@ -81,6 +87,9 @@ module ni_send_admit
   logic [2:0]  slot_status [4];
   logic [3:0]  slot_read_done;
   logic [3:0]  slot_sent;
+  logic [3:0]  slot_eager;       // sent eagerly and not yet refused or timed out
+  logic [3:0]  slot_resend;      // lost its eager mark, data to be read again after the grant
+  logic [3:0]  slot_closed;      // rejected or bad, nothing more to read
   logic [4:0]  slot_beats  [4];  // beats read and not yet out of the response buffer
 
   // SLOT FIELDS
@@ -97,6 +106,7 @@ module ni_send_admit
   logic [1:0]  alloc_ptr;
   logic [1:0]  head_ptr;
   logic        desc_bad;
+  logic        desc_small;
   logic [15:0] seq_counter;
   logic        seq_clk;
   logic [2:0]  seq_hold;                 // cycles before the next number may be taken
@@ -109,6 +119,12 @@ module ni_send_admit
 
   logic [3:0]  req_pending;
   logic [3:0]  req_sent_onehot;
+  logic [3:0]  eager_sent_onehot;
+  logic [3:0]  reread_candidate;
+  logic [3:0]  reread_rotated;
+  logic [1:0]  reread_rotated_pick;
+  logic        reread_pick_valid;
+  logic [1:0]  reread_pick_slot;
   logic [3:0]  req_candidate;
   logic [3:0]  req_rotated;
   logic [1:0]  req_rotated_pick;
@@ -119,11 +135,12 @@ module ni_send_admit
   logic        retire;
 
   // ALLOCATION
-  // A number stays in use for at least 6 cycles, so a descriptor is taken no sooner than
-  // 6 cycles after the last good one. A bad descriptor waits out the same gap, which keeps
+  // A number stays in use for at least 5 cycles, so a descriptor is taken no sooner than
+  // 5 cycles after the last good one. A bad descriptor waits out the same gap, which keeps
   // the descriptor SRAM's read data off the take, but it takes no number and starts no gap.
-  assign desc_bad  = desc_data[63] | desc_data[62];
-  assign desc_take = desc_valid & ~slot_valid[alloc_ptr] & (seq_hold == 3'd0);
+  assign desc_bad   = desc_data[63] | desc_data[62];
+  assign desc_small = (desc_data[37:30] == 8'd0);
+  assign desc_take  = desc_valid & ~slot_valid[alloc_ptr] & (seq_hold == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,7 +232,9 @@ module ni_send_admit
 
   // SLOT UPDATE
   // A slot is allocated only while it is free and retires only once it is idle, so the
-  // allocation and retire terms stay off the state and timer logic of a busy slot.
+  // allocation and retire terms stay off the state and timer logic of a busy slot. An eager
+  // slot waits in STATE_EAGER for its packet's head, and then for the answer in STATE_WAIT.
+  // A refuse or a timeout clears its eager mark, and from then on it asks like any other.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (rst) begin
@@ -236,29 +255,40 @@ module ni_send_admit
         slot_status[i]    <= STATUS_OK;
         slot_read_done[i] <= 1'b0;
         slot_sent[i]      <= 1'b0;
+        slot_eager[i]     <= 1'b0;
+        slot_resend[i]    <= 1'b0;
       end else if (!slot_valid[i]) begin
         if (desc_take && (alloc_ptr == 2'(i))) begin
-          slot_state[i]     <= desc_bad ? STATE_BAD : STATE_REQ;
+          slot_state[i]     <= desc_bad ? STATE_BAD : (desc_small ? STATE_EAGER : STATE_REQ);
           slot_timer[i]     <= 12'd0;
           slot_status[i]    <= desc_bad ? STATUS_BAD_DESC : STATUS_OK;
           slot_read_done[i] <= 1'b0;
           slot_sent[i]      <= 1'b0;
+          slot_eager[i]     <= !desc_bad && desc_small;
+          slot_resend[i]    <= 1'b0;
         end
       end else begin
         if (answer_match[i] && (answer_kind_q == KIND_GRANT)) begin
           slot_state[i] <= STATE_GRANT;
         end else if (answer_match[i] && (answer_kind_q == KIND_REFUSE)) begin
-          slot_state[i] <= STATE_RETRY;
-          slot_timer[i] <= retry_delay;
+          slot_state[i]  <= STATE_RETRY;
+          slot_timer[i]  <= retry_delay;
+          slot_eager[i]  <= 1'b0;
+          slot_resend[i] <= slot_resend[i] | slot_eager[i];
         end else if (answer_match[i] && (answer_kind_q == KIND_REJECT)) begin
           slot_state[i]  <= STATE_REJECT;
           slot_status[i] <= answer_status_q;
         end else if (req_sent_onehot[i] && (slot_state[i] == STATE_REQ)) begin
           slot_state[i] <= STATE_WAIT;
           slot_timer[i] <= req_timeout;
+        end else if (eager_sent_onehot[i] && (slot_state[i] == STATE_EAGER)) begin
+          slot_state[i] <= STATE_WAIT;
+          slot_timer[i] <= req_timeout;
         end else if ((slot_state[i] == STATE_WAIT) || (slot_state[i] == STATE_RETRY)) begin
           if (slot_timer[i] == 12'd0) begin
-            slot_state[i] <= STATE_REQ;
+            slot_state[i]  <= STATE_REQ;
+            slot_eager[i]  <= 1'b0;
+            slot_resend[i] <= slot_resend[i] | slot_eager[i];
           end else begin
             slot_timer[i] <= slot_timer[i] - 12'd1;
           end
@@ -268,6 +298,11 @@ module ni_send_admit
         end
         if (message_sent && (message_sent_slot == 2'(i))) begin
           slot_sent[i] <= 1'b1;
+        end
+        // The eager packet's tail set slot_sent before the request went out
+        if (reread_start && (read_slot == 2'(i))) begin
+          slot_sent[i]   <= 1'b0;
+          slot_resend[i] <= 1'b0;
         end
       end
     end
@@ -299,7 +334,8 @@ module ni_send_admit
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      req_sent_onehot[i] = req_sent & (pick_slot == 2'(i));
+      req_sent_onehot[i]   = req_sent & (pick_slot == 2'(i));
+      eager_sent_onehot[i] = eager_sent & (header_slot == 2'(i));
     end
   end
 
@@ -339,11 +375,55 @@ module ni_send_admit
   assign req_seq      = slot_seq[pick_slot];
   assign req_len_m1   = slot_len_m1[pick_slot];
 
+  // RE-READ PICK
+  // The oldest granted slot that lost its eager mark is read again. The pick is registered
+  // and checked again at use. The reader stays busy in the cycle after a start, and by then
+  // the pick no longer shows the slot that it started.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      reread_candidate[i] = slot_valid[i] & slot_resend[i] & (slot_state[i] == STATE_GRANT);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      reread_rotated[i] = reread_candidate[2'(i) + head_ptr];
+    end
+  end
+
+  always_comb begin
+    reread_rotated_pick = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (reread_rotated[i]) begin
+        reread_rotated_pick = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reread_pick_valid <= 1'b0;
+      reread_pick_slot  <= 2'd0;
+    end else begin
+      reread_pick_valid <= |reread_candidate;
+      reread_pick_slot  <= reread_rotated_pick + head_ptr;
+    end
+  end
+
+  assign reread_valid = reread_pick_valid & reread_candidate[reread_pick_slot];
+  assign reread_slot  = reread_pick_slot;
+
   // READER AND HEADER VIEWS
   // Reads start before the grant, so that the read latency overlaps the request's
   // round trip. The reader comes round to a slot again before the slot retires.
-  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_state[read_slot] <= STATE_GRANT);
-  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_state[read_slot] >= STATE_REJECT);
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_closed[i] = (slot_state[i] == STATE_REJECT) | (slot_state[i] == STATE_BAD);
+    end
+  end
+
+  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot];
+  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & slot_closed[read_slot];
   assign read_abort = (slot_state[read_slot] == STATE_REJECT);
 
   assign beat_rejected = (slot_state[beat_slot] == STATE_REJECT);
@@ -357,14 +437,17 @@ module ni_send_admit
   assign header_seq      = slot_seq[header_slot];
   assign header_len_m1   = slot_len_m1[header_slot];
   assign header_granted  = (slot_state[header_slot] == STATE_GRANT);
+  assign header_eager    = (slot_state[header_slot] == STATE_EAGER);
   assign header_rejected = (slot_state[header_slot] == STATE_REJECT);
 
   // RETIRE
   // Slots retire in order: a granted one after its last tail entered the inject FIFO,
   // a rejected one when none of its data is left, a bad one once the reader passed it.
+  // A granted eager slot also needs its tail in, and a slot that lost its eager mark waits
+  // for the tail of the packet read again.
   always_comb begin
     case (slot_state[head_ptr])
-      STATE_GRANT:  head_done = slot_sent[head_ptr];
+      STATE_GRANT:  head_done = slot_sent[head_ptr] & ~slot_resend[head_ptr];
       STATE_REJECT: head_done = (slot_beats[head_ptr] == 5'd0) & ~staged_slots[head_ptr];
       STATE_BAD:    head_done = 1'b1;
       default:      head_done = 1'b0;

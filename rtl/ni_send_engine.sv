@@ -68,6 +68,9 @@ module ni_send_engine (
   logic [13:0]  read_len_m1;
   logic         read_vc;
   logic         read_done;
+  logic         reread_valid;
+  logic [1:0]   reread_slot;
+  logic         reread_start;
 
   logic [1:0]   header_slot;
   logic [5:0]   header_dst_node;
@@ -76,7 +79,9 @@ module ni_send_engine (
   logic [15:0]  header_seq;
   logic [13:0]  header_len_m1;
   logic         header_granted;
+  logic         header_eager;
   logic         header_rejected;
+  logic         eager_sent;
   logic [3:0]   staged_slots;
   logic         message_sent;
   logic [1:0]   message_sent_slot;
@@ -136,6 +141,9 @@ module ni_send_engine (
     .read_vc          (read_vc),
     .read_done        (read_done),
     .read_issue       (read_issue),
+    .reread_valid     (reread_valid),
+    .reread_slot      (reread_slot),
+    .reread_start     (reread_start),
     .beat_slot        (beat_info[11:10]),
     .beat_consumed    (beat_pop),
     .beat_rejected    (beat_rejected),
@@ -146,7 +154,9 @@ module ni_send_engine (
     .header_seq       (header_seq),
     .header_len_m1    (header_len_m1),
     .header_granted   (header_granted),
+    .header_eager     (header_eager),
     .header_rejected  (header_rejected),
+    .eager_sent       (eager_sent),
     .staged_slots     (staged_slots),
     .message_sent     (message_sent),
     .message_sent_slot(message_sent_slot),
@@ -168,6 +178,9 @@ module ni_send_engine (
     .read_vc      (read_vc),
     .read_done    (read_done),
     .read_issue   (read_issue),
+    .reread_valid (reread_valid),
+    .reread_slot  (reread_slot),
+    .reread_start (reread_start),
     .mrd_req_valid(mrd_req_valid),
     .mrd_req_ready(mrd_req_ready),
     .mrd_req_addr (mrd_req_addr),
@@ -198,7 +211,9 @@ module ni_send_engine (
     .header_seq       (header_seq),
     .header_len_m1    (header_len_m1),
     .header_granted   (header_granted),
+    .header_eager     (header_eager),
     .header_rejected  (header_rejected),
+    .eager_sent       (eager_sent),
     .staged_slots     (staged_slots),
     .message_sent     (message_sent),
     .message_sent_slot(message_sent_slot),

@@ -23,7 +23,9 @@ module ni_send_packet
   input  logic [15:0]  header_seq,
   input  logic [13:0]  header_len_m1,
   input  logic         header_granted,
+  input  logic         header_eager,
   input  logic         header_rejected,
+  output logic         eager_sent,
   output logic [3:0]   staged_slots,
   output logic         message_sent,
   output logic [1:0]   message_sent_slot,
@@ -187,10 +189,11 @@ module ni_send_packet
 
   // PUSH SELECTION
   // Replies go first, then requests, then data, always between packets. A source whose
-  // VC FIFO is full does not hold up one for the other VC.
+  // VC FIFO is full does not hold up one for the other VC. An eager packet goes without
+  // a grant.
   assign mid_packet = (phase != 3'd0);
   assign data_vc    = stage_vc[push_ptr];
-  assign data_ready  = stage_complete[push_ptr] & header_granted & ~inject_full[data_vc];
+  assign data_ready  = stage_complete[push_ptr] & (header_granted | header_eager) & ~inject_full[data_vc];
   assign drop_packet = ~mid_packet & stage_complete[push_ptr] & header_rejected;
   assign req_ready  = req_valid & ~inject_full[req_vc];
 
@@ -200,12 +203,13 @@ module ni_send_packet
   assign push_header  = ~mid_packet & ~push_reply & ~req_ready & data_ready;
   assign push_payload = mid_packet & ~inject_full[data_vc];
   assign req_sent     = push_request;
+  assign eager_sent   = push_header & header_eager;
 
   // PACKET FLITS
   assign header_slot   = stage_slot[push_ptr];
   assign payload_index = 2'(phase - 3'd1);
 
-  assign header_body = {KIND_DATA,
+  assign header_body = {header_eager ? KIND_EAGER : KIND_DATA,
                         header_dst_node,
                         header_dst_core,
                         node_id,

@@ -14,6 +14,9 @@ module ni_send_reader (
   input  logic         read_vc,
   output logic         read_done,
   output logic         read_issue,
+  input  logic         reread_valid,
+  input  logic [1:0]   reread_slot,
+  output logic         reread_start,
 
   // core memory read port
   output logic         mrd_req_valid,
@@ -37,7 +40,9 @@ module ni_send_reader (
   logic [9:0]   beat_index;
   logic [9:0]   last_beat;
   logic [3:0]   last_bytes_m1;
-  logic [1:0]   message_slot;
+  logic [1:0]   message_slot;               // next slot in descriptor order
+  logic [1:0]   current_slot;
+  logic         again;                      // the message being read is read a second time
   logic         message_vc;
   logic [4:0]   credits_used;
   logic         is_last;
@@ -67,9 +72,12 @@ module ni_send_reader (
   logic [4:0]   info_count;
 
   // MESSAGE START
-  assign start = ~active & read_start;
-  assign skip  = ~active & read_skip;
-  assign abort = active & read_abort;
+  // A granted slot that lost its eager mark is read again ahead of the next slot in order,
+  // which may not hold a descriptor yet. The order pointer stays where it is.
+  assign reread_start = ~active & reread_valid;
+  assign start        = ~active & (reread_valid | read_start);
+  assign skip         = ~active & ~reread_valid & read_skip;
+  assign abort        = active & read_abort;
 
   // READ ISSUE
   // The response buffer is reserved when a request is issued into the request queue and
@@ -80,7 +88,7 @@ module ni_send_reader (
 
   // slot, vc, first in message, beat in packet, last in packet, last in message,
   // bytes in beat minus one
-  assign issue_info = {message_slot,
+  assign issue_info = {current_slot,
                        message_vc,
                        beat_index == 10'd0,
                        beat_index[1:0],
@@ -99,7 +107,7 @@ module ni_send_reader (
       end else if ((issue && is_last) || abort) begin
         active <= 1'b0;
       end
-      if (skip || (issue && is_last) || abort) begin
+      if (skip || (((issue && is_last) || abort) && !again)) begin
         message_slot <= message_slot + 2'd1;
       end
       if (issue && !beat_pop) begin
@@ -112,6 +120,8 @@ module ni_send_reader (
 
   always_ff @(posedge clk) begin
     if (start) begin
+      current_slot  <= read_slot;
+      again         <= reread_valid;
       next_addr     <= read_addr;
       beat_index    <= 10'd0;
       last_beat     <= read_len_m1[13:4];
@@ -123,7 +133,7 @@ module ni_send_reader (
     end
   end
 
-  assign read_slot = message_slot;
+  assign read_slot = active ? current_slot : (reread_valid ? reread_slot : message_slot);
   assign read_done  = skip | (issue & is_last) | abort;
   assign read_issue = issue;
 

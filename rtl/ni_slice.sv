@@ -106,6 +106,8 @@ module ni_slice (
   logic         overflow_pulse;
   logic         discard_pulse;
   logic         packet_received_pulse;
+  logic         eager_drop_pulse;
+  logic         eager_refuse_pulse;
   logic         packet_sent_pulse;
 
   // RESET AND TEST
@@ -224,7 +226,9 @@ module ni_slice (
     .chan_rd_enable       (chan_rd_enable),
     .msg_timeout          (msg_timeout),
     .discard_pulse        (discard_pulse),
-    .packet_received_pulse(packet_received_pulse)
+    .packet_received_pulse(packet_received_pulse),
+    .eager_drop_pulse     (eager_drop_pulse),
+    .eager_refuse_pulse   (eager_refuse_pulse)
   );
 
   // COMPLETION LOGIC
@@ -266,6 +270,8 @@ module ni_slice (
     .discard_pulse        (discard_pulse),
     .packet_received_pulse(packet_received_pulse),
     .packet_sent_pulse    (packet_sent_pulse),
+    .eager_drop_pulse     (eager_drop_pulse),
+    .eager_refuse_pulse   (eager_refuse_pulse),
     .chan_cmd_valid       (chan_cmd_valid),
     .chan_cmd_op          (chan_cmd_op),
     .chan_cmd_index       (chan_cmd_index),

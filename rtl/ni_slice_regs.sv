@@ -24,6 +24,8 @@ module ni_slice_regs (
   input  logic        discard_pulse,
   input  logic        packet_received_pulse,
   input  logic        packet_sent_pulse,
+  input  logic        eager_drop_pulse,
+  input  logic        eager_refuse_pulse,
 
   // channel table commands
   output logic        chan_cmd_valid,
@@ -52,6 +54,7 @@ module ni_slice_regs (
   localparam logic [7:0] ADDR_CHAN_SIZE   = 8'h0A;
   localparam logic [7:0] ADDR_CHAN_WP     = 8'h0B;
   localparam logic [7:0] ADDR_CHAN_CMD    = 8'h0C;
+  localparam logic [7:0] ADDR_EAGER_COUNT = 8'h0D;
 
   logic        req_valid_q;
   logic        req_write_q;
@@ -67,6 +70,9 @@ module ni_slice_regs (
   logic [15:0] err_count;
   logic [15:0] sent_count;
   logic [15:0] received_count;
+  logic [15:0] eager_drop_count;
+  logic [15:0] eager_refuse_count;
+  logic        eager_clear;
   logic        chan_enable_read;
   logic [31:0] read_value;
 
@@ -150,18 +156,23 @@ module ni_slice_regs (
   // COUNTERS AND STATUS
   ni_clock_gate u_counter_gate (
     .clk        (clk),
-    .enable     (write_strobe | overflow_pulse | discard_pulse | packet_received_pulse | packet_sent_pulse | rst),
+    .enable     (write_strobe | overflow_pulse | discard_pulse | packet_received_pulse | packet_sent_pulse
+                 | eager_drop_pulse | eager_refuse_pulse | rst),
     .test_enable(test_enable),
     .gclk       (counter_clk)
   );
 
+  assign eager_clear = write_strobe && (req_addr_q == ADDR_EAGER_COUNT);
+
   // An event in the cycle of a clearing write is kept
   always_ff @(posedge counter_clk) begin
     if (rst) begin
-      overflow       <= 1'b0;
-      err_count      <= 16'd0;
-      sent_count     <= 16'd0;
-      received_count <= 16'd0;
+      overflow           <= 1'b0;
+      err_count          <= 16'd0;
+      sent_count         <= 16'd0;
+      received_count     <= 16'd0;
+      eager_drop_count   <= 16'd0;
+      eager_refuse_count <= 16'd0;
     end else begin
       if (overflow_pulse) begin
         overflow <= 1'b1;
@@ -178,6 +189,16 @@ module ni_slice_regs (
       end
       if (packet_received_pulse) begin
         received_count <= received_count + 16'd1;
+      end
+      if (eager_clear) begin
+        eager_drop_count <= {15'd0, eager_drop_pulse};
+      end else if (eager_drop_pulse && (eager_drop_count != 16'hFFFF)) begin
+        eager_drop_count <= eager_drop_count + 16'd1;
+      end
+      if (eager_clear) begin
+        eager_refuse_count <= {15'd0, eager_refuse_pulse};
+      end else if (eager_refuse_pulse && (eager_refuse_count != 16'hFFFF)) begin
+        eager_refuse_count <= eager_refuse_count + 16'd1;
       end
     end
   end
@@ -198,6 +219,7 @@ module ni_slice_regs (
       ADDR_CHAN_SIZE:   read_value = {14'd0, chan_cmd_size};
       ADDR_CHAN_WP:     read_value = {14'd0, chan_cmd_wp};
       ADDR_CHAN_CMD:    read_value = {31'd0, chan_enable_read};
+      ADDR_EAGER_COUNT: read_value = {eager_refuse_count, eager_drop_count};
       default:          read_value = 32'd0;
     endcase
   end

@@ -60,6 +60,10 @@ package ni_core_model_pkg;
     longint      throttle_until;      // ready one cycle in throttle_period until then
     int          throttle_period;
 
+    // send buffers
+    int          generation[longint]; // by 16-byte line, bumped when the core rewrites it
+    bit          rewrite_at_read;     // a faulty core that rewrites a buffer the block is still reading
+
     // handshake stability
     bit          last_req_waiting;
     bit [27:0]   last_req_addr;
@@ -116,6 +120,36 @@ package ni_core_model_pkg;
       throttle_until  = cycle + cycles;
     endfunction
 
+    function void throttle_end();
+      throttle_until = cycle;
+    endfunction
+
+    // SEND BUFFERS
+    function int line_generation(longint line);
+      return generation.exists(line) ? generation[line] : 0;
+    endfunction
+
+    function void snapshot(ni_message m);
+      m.line_generation = new[(m.len + 15) / 16];
+      foreach (m.line_generation[k]) m.line_generation[k] = line_generation((m.addr >> 4) + k);
+    endfunction
+
+    // A popped send completion frees the buffer, and the core writes new data into every line that no
+    // other outstanding send of this core covers.
+    function void rewrite_buffer(ni_message m);
+      for (longint line = m.addr >> 4; line < (m.addr >> 4) + (m.len + 15) / 16; line++) begin
+        bit covered;
+        covered = 0;
+        for (int t = 0; t < 64; t++) begin
+          ni_message other;
+          other = reference.tags[index][t];
+          if (other != null && other != m && other.reserved_bits == 0 && line >= (other.addr >> 4) &&
+              line < (other.addr >> 4) + (other.len + 15) / 16) covered = 1;
+        end
+        if (!covered) generation[line] = line_generation(line) + 1;
+      end
+    endfunction
+
     // The core takes the same reset as the block, so everything in flight is dropped.
     function void reset();
       post_queue.delete();
@@ -125,6 +159,7 @@ package ni_core_model_pkg;
       response_due.delete();
       outstanding      = 0;
       last_due         = 0;
+      throttle_until   = 0;
       stall_left       = 0;
       low_streak       = 0;
       forced_stall     = 0;
@@ -164,7 +199,9 @@ package ni_core_model_pkg;
         due = cycle + 1 + longint'(rng.range(read_latency_min, read_latency_max));
         if (due < last_due) due = last_due;
         last_due = due;
-        response_data.push_back(core_memory_beat(index, longint'(o.mrd_req_addr)));
+        if (rewrite_at_read) generation[longint'(o.mrd_req_addr) >> 4] = line_generation(longint'(o.mrd_req_addr) >> 4) + 1;
+        response_data.push_back(core_memory_beat(index, longint'(o.mrd_req_addr),
+                                                 line_generation(longint'(o.mrd_req_addr) >> 4)));
         response_due.push_back(due);
         outstanding++;
         reads++;
@@ -211,6 +248,7 @@ package ni_core_model_pkg;
         i.dsc_post_data  = make_descriptor(posting.addr, posting.len, posting.tag, posting.vc, posting.channel,
                                            posting.dst_node, posting.dst_core, posting.reserved_bits);
         if (o.dsc_post_ready) begin
+          snapshot(posting);
           reference.post(index, posting);
           posting = null;
           posts++;
@@ -226,7 +264,10 @@ package ni_core_model_pkg;
       if (o.dsc_cpl_valid && !cpl_valid) cpl_valid_rise_cycle = cycle;
       cpl_valid = o.dsc_cpl_valid;
       if (o.dsc_cpl_valid && cpl_ready) begin
+        ni_message sent;
+        sent = o.dsc_cpl_data[63] ? null : reference.tags[index][o.dsc_cpl_data[5:0]];
         reference.completion(index, o.dsc_cpl_data);
+        if (sent != null && sent.reserved_bits == 0) rewrite_buffer(sent);
         if (!o.dsc_cpl_data[63]) tag_busy[o.dsc_cpl_data[5:0]] = 0;
         if (pop_budget > 0) pop_budget--;
         pops++;

@@ -11,6 +11,7 @@ package ni_ref_model_pkg;
     int              next_id;
     ni_message       by_key[longint];
     ni_message       posted[NUM_CORES][$];
+    ni_message       send_order[NUM_CORES][2][$];  // posted messages by VC, until their data or eager packet leaves
     ni_message       tags[NUM_CORES][64];
     bit              tag_late[NUM_CORES][64];
     ni_message       notify_expect[NUM_CORES][$];
@@ -41,12 +42,20 @@ package ni_ref_model_pkg;
     int              latency_left[NUM_CORES];
     int              latency_max;
     int              latency_samples;
+    bit              latency_is_eager[NUM_CORES];
+    int              latency_max_kind[2];       // data, eager
+    int              latency_samples_kind[2];
 
     // counts
     int              send_completions;
     int              notifications;
     int              status_seen[8];
     int              block_data_packets;
+    int              block_eager_packets;
+    int              eager_grants;
+    int              eager_refusals;
+    int              eager_rejects;
+    longint          inject_head_cycle;   // head flit of the packet handed to check_inject
     int              block_control_packets;
     int              refusals;
     int              duplicate_grants;
@@ -124,6 +133,7 @@ package ni_ref_model_pkg;
         m.first_after_clear = seq_from_zero[core];
         seq_from_zero[core] = 0;
         posted[core].push_back(m);
+        send_order[core][m.vc].push_back(m);
       end
     endfunction
 
@@ -153,8 +163,9 @@ package ni_ref_model_pkg;
         tb_error($sformatf("injected header with reserved %h crc %h: %s", h.reserved, h.crc, header_text(h)));
       if (h.src_node != own_node)
         tb_error($sformatf("injected header src_node %0d, NODE_ID is %0d", h.src_node, own_node));
-      if (h.kind == KIND_DATA) begin
-        block_data_packets++;
+      if (h.kind == KIND_DATA || h.kind == KIND_EAGER) begin
+        if (h.kind == KIND_DATA) block_data_packets++;
+        else block_eager_packets++;
         if (!cut && flits.size() != 5) tb_error($sformatf("data packet of %0d flits", flits.size()));
         if (!cut && !flits[flits.size() - 1][142]) tb_error("data packet without tail");
         for (int i = 0; i + 1 < flits.size(); i++)
@@ -173,6 +184,7 @@ package ni_ref_model_pkg;
       end
       case (h.kind)
         KIND_DATA:    m = inject_data(vc, flits, h);
+        KIND_EAGER:   m = inject_eager(vc, flits, h);
         KIND_REQUEST: m = inject_request(vc, h);
         KIND_GRANT, KIND_REFUSE, KIND_REJECT: m = inject_reply(vc, h);
         default: tb_error($sformatf("injected header of unknown kind: %s", header_text(h)));
@@ -202,31 +214,14 @@ package ni_ref_model_pkg;
           tb_error($sformatf("request repeated %0d cycles after the last with no answer between, REQ_TIMEOUT %0d, %s",
                              cycle - m.last_request_cycle, req_timeout[m.src_core], m.name()));
         end
+        // The message lost its eager mark, so its data goes again as a kind 0 packet.
+        if (m.eager_packets > 0 && m.requests == 0) m.all_sent = 0;
       end else begin
-        // Requests of different VCs may leave in either order, so the oldest posted message with the
-        // request's fields is taken.
-        m = null;
-        foreach (posted[h.src_core][i]) begin
-          ni_message p;
-          p = posted[h.src_core][i];
-          if (p.dst_node == h.dst_node && p.dst_core == h.dst_core && p.channel == h.channel &&
-              p.len - 1 == h.len_m1 && p.vc == vc) begin
-            m = p;
-            posted[h.src_core].delete(i);
-            break;
-          end
-        end
-        if (m == null) begin
-          tb_error($sformatf("request on vc %0d matches no posted descriptor: %s", vc, header_text(h)));
-          return null;
-        end
-        if (seq_used[h.src_core][h.seq])
-          tb_error($sformatf("core %0d gave seq %0d to a second message", h.src_core, h.seq));
-        if (m.first_after_clear && h.seq != 0)
-          tb_error($sformatf("core %0d first message after both resets has seq %0d, not 0", h.src_core, h.seq));
-        seq_used[h.src_core][h.seq] = 1;
-        m.seq       = h.seq;
-        by_key[key] = m;
+        m = first_attempt(vc, h, "request");
+        if (m == null) return null;
+        if (m.eager())
+          tb_error($sformatf("request as the first attempt of a message of %0d bytes, which goes eagerly, %s", m.len,
+                             m.name()));
       end
       if (h.channel != m.channel || h.len_m1 != m.len - 1 || h.dst_node != m.dst_node || h.dst_core != m.dst_core)
         tb_error($sformatf("repeated request fields changed: %s for %s", header_text(h), m.name()));
@@ -235,6 +230,90 @@ package ni_ref_model_pkg;
       tb_note($sformatf("request %0d of %s on vc %0d, previous at %0d", m.requests, m.name(), vc, m.last_request_cycle));
       m.last_request_cycle = cycle;
       return m;
+    endfunction
+
+    // Requests and eager packets of different VCs may leave in either order, so the oldest posted message
+    // with the header's fields is taken.
+    function ni_message first_attempt(int vc, ni_header_t h, string what);
+      ni_message m;
+      m = null;
+      foreach (posted[h.src_core][i]) begin
+        ni_message p;
+        p = posted[h.src_core][i];
+        if (p.dst_node == h.dst_node && p.dst_core == h.dst_core && p.channel == h.channel &&
+            p.len - 1 == h.len_m1 && p.vc == vc) begin
+          m = p;
+          posted[h.src_core].delete(i);
+          break;
+        end
+      end
+      if (m == null) begin
+        tb_error($sformatf("%s on vc %0d matches no posted descriptor: %s", what, vc, header_text(h)));
+        return null;
+      end
+      if (seq_used[h.src_core][h.seq])
+        tb_error($sformatf("core %0d gave seq %0d to a second message", h.src_core, h.seq));
+      if (m.first_after_clear && h.seq != 0)
+        tb_error($sformatf("core %0d first message after both resets has seq %0d, not 0", h.src_core, h.seq));
+      seq_used[h.src_core][h.seq] = 1;
+      m.seq = h.seq;
+      by_key[message_key(h.src_node, h.src_core, h.seq)] = m;
+      return m;
+    endfunction
+
+    function ni_message inject_eager(int vc, bit [143:0] flits[$], ni_header_t h);
+      ni_message m;
+      longint key;
+      key = message_key(h.src_node, h.src_core, h.seq);
+      if (by_key.exists(key) && by_key[key].from_core) begin
+        m = by_key[key];
+        tb_error($sformatf("eager packet for a message that already had its first attempt (%0d eager, %0d requests), %s",
+                           m.eager_packets, m.requests, m.name()));
+        m.eager_packets++;
+        return m;
+      end
+      m = first_attempt(vc, h, "eager packet");
+      if (m == null) return null;
+      if (!m.eager()) tb_error($sformatf("eager packet for a message of %0d bytes, %s", m.len, m.name()));
+      if (h.pkt_index != 0 || h.pkt_bytes != m.len || h.status != 0 || h.len_m1 > EAGER_MAX_BYTES - 1)
+        tb_error($sformatf("eager header %s for %s", header_text(h), m.name()));
+      if (flits.size() == 5)
+        for (int beat = 0; beat < 4; beat++)
+          if (flits[beat + 1][127:0] != m.payload(0, beat)) begin
+            tb_error($sformatf("eager payload beat %0d: %h, expected %h, %s", beat, flits[beat + 1][127:0],
+                               m.payload(0, beat), m.name()));
+            break;
+          end
+      check_order(m, vc, "eager packet");
+      m.eager_packets++;
+      m.eager_cycle        = inject_head_cycle;
+      m.last_request_cycle = inject_head_cycle;
+      m.tail_cycle         = cycle;
+      m.all_sent           = 1;
+      tb_note($sformatf("eager packet of %s on vc %0d", m.name(), vc));
+      return m;
+    endfunction
+
+    // A slice sends data and eager packets of one VC in descriptor order. The one exception is the data
+    // packet of a message that lost its eager mark, which goes once its request is granted.
+    function bit order_passed(ni_message m);
+      return m.all_sent || m.eager_packets > 0 || m.reject_delivered || m.abandoned;
+    endfunction
+
+    function void check_order(ni_message m, int vc, string what);
+      int core;
+      core = m.src_core;
+      while (send_order[core][vc].size() != 0 && send_order[core][vc][0] != m && order_passed(send_order[core][vc][0]))
+        void'(send_order[core][vc].pop_front());
+      foreach (send_order[core][vc][i]) begin
+        ni_message p;
+        p = send_order[core][vc][i];
+        if (p == m) break;
+        if (!order_passed(p)) begin
+          tb_error($sformatf("%s of %s left ahead of the earlier descriptor's %s", what, m.name(), p.name()));
+          break;
+        end
+      end
     endfunction
 
     function ni_message inject_reply(int vc, ni_header_t h);
@@ -252,6 +331,12 @@ package ni_ref_model_pkg;
       m = by_key[key];
       m.replies++;
       tb_note($sformatf("reply %s for %s", header_text(h), m.name()));
+      if (m.last_attempt_eager && m.eager_answer < 0) begin
+        m.eager_answer = h.kind;
+        if (h.kind == KIND_GRANT) eager_grants++;
+        if (h.kind == KIND_REFUSE) eager_refusals++;
+        if (h.kind == KIND_REJECT) eager_rejects++;
+      end
       if (m.dst_core != core || (h.src_node != (m.misrouted ? own_node : m.dst_node) && !m.abandoned) ||
           m.channel != h.channel || m.len - 1 != h.len_m1)
         tb_error($sformatf("reply fields do not match the request: %s for %s", header_text(h), m.name()));
@@ -292,7 +377,9 @@ package ni_ref_model_pkg;
       exact = ch != null && m.reply_exact && m.delivery_number == ch.deliveries && !channel_uncertain(ch, m);
       case (h.kind)
         KIND_GRANT: begin
-          if (m.early_notified) begin
+          if (m.early_granted && !m.early_grant_seen) begin
+            m.early_grant_seen = 1;
+          end else if (m.early_notified) begin
             tb_error($sformatf("grant for a message already notified as rejected, %s", m.name()));
           end else if (m.granted) begin
             duplicate_grants++;
@@ -309,25 +396,7 @@ package ni_ref_model_pkg;
           end else if (m.rejected) begin
             tb_error($sformatf("grant after a reject, %s", m.name()));
           end else begin
-            if (ch == null) begin
-              tb_error($sformatf("grant for a channel never enabled, %s", m.name()));
-              return m;
-            end
-            if (exact && !ch.enabled) tb_error($sformatf("grant for a disabled channel, %s", m.name()));
-            if (!exact && !ch.enabled && !ch.prev_enabled) tb_error($sformatf("grant for a disabled channel, %s", m.name()));
-            if (exact && ch.wp + m.len > ch.size)
-              tb_error($sformatf("grant past the limit: wp %0d + %0d > size %0d, %s", ch.wp, m.len, ch.size, m.name()));
-            m.granted     = 1;
-            m.grant_cycle = cycle;
-            m.epoch       = ch;
-            ch.wp    += m.len;
-            if (ch.wp > ch.max_size_since(m.request_delivered_cycle))
-              tb_error($sformatf("reservation reaches %0d, past every size since the request, %s", ch.wp, m.name()));
-            m.expect_notify = 1;
-            m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0) ? STATUS_PKT_ERROR :
-                              (m.withheld_packet >= 0) ? STATUS_TIMEOUT : STATUS_OK;
-            notify_expect[core].push_back(m);
-            open_entries[core]++;
+            if (!take_grant(m, core, ch, exact)) return m;
           end
         end
         KIND_REFUSE: begin
@@ -337,6 +406,11 @@ package ni_ref_model_pkg;
           bound = open_entries[core] + pending_requests[core] + entries_closed[core] - m.closed_at_delivery;
           refusals++;
           tb_note($sformatf("refuse at core %0d with at most %0d entries open", core, bound));
+          // An eager packet that meets an open entry of its own key is refused whatever the table holds.
+          if (m.open_key_probe && m.last_attempt_eager) begin
+            m.open_key_probe = 0;
+            return m;
+          end
           if (m.granted && !m.notified) tb_error($sformatf("refuse for a message with an open entry, %s", m.name()));
           if (bound < TABLE_ENTRIES)
             tb_error($sformatf("refuse with at most %0d entries open at core %0d, %s", bound, core, m.name()));
@@ -371,6 +445,33 @@ package ni_ref_model_pkg;
         default: ;
       endcase
       return m;
+    endfunction
+
+    // Opens the model's entry for a grant; returns 0 when there is no channel to grant on.
+    function bit take_grant(ni_message m, int core, ni_channel ch, bit exact);
+      if (ch == null) begin
+        tb_error($sformatf("grant for a channel never enabled, %s", m.name()));
+        return 0;
+      end
+      if (exact && !ch.enabled) tb_error($sformatf("grant for a disabled channel, %s", m.name()));
+      if (!exact && !ch.enabled && !ch.prev_enabled) tb_error($sformatf("grant for a disabled channel, %s", m.name()));
+      if (exact && ch.wp + m.len > ch.size)
+        tb_error($sformatf("grant past the limit: wp %0d + %0d > size %0d, %s", ch.wp, m.len, ch.size, m.name()));
+      m.granted     = 1;
+      m.grant_cycle = cycle;
+      m.epoch       = ch;
+      ch.wp    += m.len;
+      if (ch.wp > ch.max_size_since(m.request_delivered_cycle))
+        tb_error($sformatf("reservation reaches %0d, past every size since the request, %s", ch.wp, m.name()));
+      m.expect_notify = 1;
+      if (m.last_attempt_eager)
+        m.expect_status = m.eager_cut ? STATUS_PKT_ERROR : STATUS_OK;
+      else
+        m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0) ? STATUS_PKT_ERROR :
+                          (m.withheld_packet >= 0) ? STATUS_TIMEOUT : STATUS_OK;
+      notify_expect[core].push_back(m);
+      open_entries[core]++;
+      return 1;
     endfunction
 
     function void release_pending(ni_message m);
@@ -416,6 +517,12 @@ package ni_ref_model_pkg;
         end
       end
       if (h.pkt_index == 0 || h.pkt_index + 1 == m.packets()) tb_note($sformatf("data packet %0d of %s", h.pkt_index, m.name()));
+      if (m.eager_packets > 0) begin
+        if (m.requests == 0) tb_error($sformatf("data packet of an eager message that was never asked for again, %s", m.name()));
+      end else begin
+        check_order(m, vc, "data packet");
+      end
+      m.tail_cycle  = cycle;
       m.next_packet = h.pkt_index + 1;
       m.packets_seen++;
       if (m.packets_seen == m.packets()) m.all_sent = 1;
@@ -429,9 +536,22 @@ package ni_ref_model_pkg;
       if (m == null) return;
       if (h.kind != KIND_DATA) tb_note($sformatf("delivered %s for %s", header_text(h), m.name()));
       case (h.kind)
-        KIND_REQUEST: begin
+        KIND_REQUEST, KIND_EAGER: begin
           m.requests_delivered++;
           m.request_delivered_cycle = cycle;
+          m.last_attempt_eager      = h.kind == KIND_EAGER;
+          if (h.kind == KIND_EAGER) begin
+            m.eager_delivered++;
+            if (latency_tracking) begin
+              if (latency_left[h.dst_core] > 0)
+                tb_error($sformatf("latency run: a packet for core %0d arrived with another in flight", h.dst_core));
+              latency_head[h.dst_core]     = cycle;
+              latency_left[h.dst_core]     = h.pkt_bytes;
+              latency_is_eager[h.dst_core] = 1;
+            end
+          end else if (m.first_request_delivered < 0) begin
+            m.first_request_delivered = cycle;
+          end
           // A request of a message dropped by a mesh reset may still be answered with a reject.
           if (m.abandoned && !m.stale_listed) begin
             m.stale_listed    = 1;
@@ -473,8 +593,9 @@ package ni_ref_model_pkg;
           if (latency_tracking) begin
             if (latency_left[h.dst_core] > 0)
               tb_error($sformatf("latency run: a packet for core %0d arrived with another in flight", h.dst_core));
-            latency_head[h.dst_core] = cycle;
-            latency_left[h.dst_core] = h.pkt_bytes;
+            latency_head[h.dst_core]     = cycle;
+            latency_left[h.dst_core]     = h.pkt_bytes;
+            latency_is_eager[h.dst_core] = 0;
           end
         end
         default: ;
@@ -511,6 +632,8 @@ package ni_ref_model_pkg;
           latency = int'(cycle - latency_head[core]);
           latency_samples++;
           if (latency > latency_max) latency_max = latency;
+          latency_samples_kind[latency_is_eager[core]]++;
+          if (latency > latency_max_kind[latency_is_eager[core]]) latency_max_kind[latency_is_eager[core]] = latency;
           latency_left[core] = 0;
         end
       end
@@ -546,8 +669,11 @@ package ni_ref_model_pkg;
       if (status == STATUS_OK && (!m.grant_delivered || m.packets() - m.packets_seen > 2))
         tb_error($sformatf("core %0d tag %0d completed with %0d of %0d packets injected, grant %0d, %s", core, tag,
                            m.packets_seen, m.packets(), m.grant_delivered, m.name()));
+      if (status == STATUS_OK && m.eager() && m.eager_packets == 0)
+        tb_error($sformatf("core %0d tag %0d completed with status 0 and no eager packet sent, %s", core, tag, m.name()));
       tags[core][tag]  = null;
       m.send_completed = 1;
+      m.send_completion_cycle = cycle;
     endfunction
 
     function void notification(int core, bit [63:0] data);
@@ -586,6 +712,32 @@ package ni_ref_model_pkg;
         found_at = i;
         break;
       end
+      if (found == null && (status == STATUS_OK || status == STATUS_PKT_ERROR)) begin
+        // A granted eager packet may be written and notified before its grant leaves the block.
+        foreach (unanswered[core][i]) begin
+          ni_message m;
+          ni_channel ch;
+          m = unanswered[core][i];
+          if (m.src_node != src_node || m.src_core != src_core || m.channel != index || m.len - 1 != len_m1 ||
+              !m.last_attempt_eager || m.granted || m.rejected || m.early_notified) continue;
+          ch = channel[core][m.channel];
+          if (!take_grant(m, core, ch, ch != null && m.reply_exact && m.delivery_number == ch.deliveries &&
+                          !channel_uncertain(ch, m))) continue;
+          m.early_granted = 1;
+          found_at = notify_expect[core].size() - 1;
+          if (m.expect_status != status) begin
+            why = $sformatf("status %0d where %0d was expected for %s", status, m.expect_status, m.name());
+            break;
+          end
+          why = notified_data_problem(core, m, offset);
+          if (why == "") found = m;
+          break;
+        end
+        if (found == null && found_at >= 0) begin
+          tb_error($sformatf("core %0d notification %h before the grant left the block: %s", core, data, why));
+          return;
+        end
+      end
       if (found == null && (status == STATUS_DISABLED || status == STATUS_OVER_LIMIT)) begin
         // The notification of a reject may be popped before the reject leaves the block.
         foreach (unanswered[core][i]) begin
@@ -594,6 +746,7 @@ package ni_ref_model_pkg;
           if (m.src_node == src_node && m.src_core == src_core && m.channel == index && m.len - 1 == len_m1 &&
               !m.early_notified && !m.granted) begin
             m.early_notified = 1;
+            m.notifications++;
             m.reject_status  = status;
             m.expect_status  = status;
             m.notified       = 1;
@@ -609,6 +762,7 @@ package ni_ref_model_pkg;
         return;
       end
       notify_expect[core].delete(found_at);
+      found.notifications++;
       found.notified      = 1;
       found.notify_cycle  = cycle;
       found.notify_offset = offset;
@@ -664,6 +818,8 @@ package ni_ref_model_pkg;
       for (int c = 0; c < NUM_CORES; c++) begin
         for (int t = 0; t < 64; t++) tags[c][t] = null;
         posted[c].delete();
+        send_order[c][0].delete();
+        send_order[c][1].delete();
         foreach (notify_expect[c][i]) notify_expect[c][i].abandoned = 1;
         notify_expect[c].delete();
         epochs[c].delete();
@@ -687,7 +843,8 @@ package ni_ref_model_pkg;
       foreach (by_key[key]) begin
         ni_message m;
         m = by_key[key];
-        if (!(m.notified || (m.from_core && m.send_completed && m.all_sent && m.dst_node != own_node))) m.abandoned = 1;
+        if (!(m.notified || (m.from_core && m.send_completed && m.all_sent && m.dst_node != own_node) || m.survives_reset))
+          m.abandoned = 1;
       end
       own_node = 0;
     endfunction

@@ -48,6 +48,7 @@ package ni_router_model_pkg;
     bit [143:0]  inj_open[2][$];
     int          drain_percent[2];
     bit          drain_stop[2];
+    bit          credit_hold[2];      // inject credits kept back from the block
     int          credit_delay;
 
     // eject side
@@ -103,6 +104,10 @@ package ni_router_model_pkg;
     longint      inj_data_packets;
     longint      ej_data_packets;
     bit          inj_open_data[2];
+    longint      inj_head_cycle[2];
+    longint      inj_request_flits;
+    longint      inj_eager_packets;
+    longint      ej_eager_packets;
     int          remote_data_packets;
     int          loopback_packets;
     int          cut_packets;
@@ -163,8 +168,14 @@ package ni_router_model_pkg;
         ej_active[v] = null;
         ej_pos[v]    = 0;
       end
-      foreach (waiting[i]) waiting[i].abandoned = 1;
-      waiting.delete();
+      // A remote sender in another cluster may keep its message over the block's reset.
+      begin
+        ni_message keep[$];
+        foreach (waiting[i])
+          if (waiting[i].survives_reset && !both) keep.push_back(waiting[i]);
+          else waiting[i].abandoned = 1;
+        waiting = keep;
+      end
       foreach (held[i]) ej_queue[held[i].vc].push_back(held[i]);
       held.delete();
       hold_on         = 0;
@@ -194,7 +205,48 @@ package ni_router_model_pkg;
       reference.by_key[message_key(m.src_node, m.src_core, m.seq)] = m;
       m.waiting_reply = 1;
       waiting.push_back(m);
-      enqueue_request(m, delay);
+      if (m.eager() && !m.force_request) enqueue_eager(m, delay);
+      else enqueue_request(m, delay);
+    endfunction
+
+    // A remote sender's eager packet enters the mesh as its data would, so it waits for the eject backlog.
+    function void enqueue_eager(ni_message m, int delay = 1);
+      ni_packet p;
+      p     = eager_packet(m);
+      p.due = delay;
+      remote_pending.push_back(p);
+      m.eager_packets++;
+      // the timer starts once the packet enters the mesh
+      m.retry_due = 64'h7fffffffffffffff;
+    endfunction
+
+    function ni_packet eager_packet(ni_message m);
+      ni_packet p;
+      p        = new();
+      p.header = m.header(KIND_EAGER, 0);
+      p.msg    = m;
+      p.vc     = m.vc;
+      p.good   = !m.eager_cut;
+      p.flits.push_back(make_flit(1, 0, 0, pack_header(p.header)));
+      for (int beat = 0; beat < 4; beat++) begin
+        if (m.eager_cut && beat == 2) break;
+        p.flits.push_back(make_flit(0, beat == 3, 0, m.payload(0, beat)));
+      end
+      if (m.eager_cut) p.flits.push_back(make_flit(0, 1, 1, '0));
+      return p;
+    endfunction
+
+    // A packet of the given flits, sent as is.
+    function ni_packet raw_packet(ni_header_t h, ni_message m, int vc, bit [143:0] flits[$], int delay);
+      ni_packet p;
+      p        = new();
+      p.header = h;
+      p.msg    = m;
+      p.vc     = vc;
+      p.flits  = flits;
+      p.due    = cycle + delay;
+      in_flight.push_back(p);
+      return p;
     endfunction
 
     function void enqueue_request(ni_message m, int delay = 1);
@@ -260,7 +312,8 @@ package ni_router_model_pkg;
           if (!m.data_queued) begin
             m.data_queued   = 1;
             m.waiting_reply = 0;
-            queue_remote_data(m);
+            // A grant before any request answers the eager packet, which carried the data.
+            if (m.requests != 0) queue_remote_data(m);
           end
         end
         KIND_REFUSE: begin
@@ -275,7 +328,8 @@ package ni_router_model_pkg;
     function void remote_receiver(ni_message m, ni_header_t h, int vc);
       ni_header_t r;
       if (m == null || m.abandoned) return;
-      if (m.requests == 1 && rng.chance(reject_percent))
+      if (m.requests + m.eager_packets == 1 && m.replies == 0 && m.drops == 0 && m.refusals == 0 &&
+          rng.chance(reject_percent))
         m.remote_reject = rng.chance(50) ? STATUS_DISABLED : STATUS_OVER_LIMIT;
       r          = h;
       r.dst_node = h.src_node;
@@ -312,7 +366,7 @@ package ni_router_model_pkg;
       if (h.dst_node == reference.own_node) begin
         ni_packet p;
         loopback_packets++;
-        if (h.kind != KIND_DATA && !cut) begin
+        if (h.kind != KIND_DATA && h.kind != KIND_EAGER && !cut) begin
           void'(control_packet(h, m, vc, rng.range(reply_delay_min, reply_delay_max)));
         end else begin
           p        = new();
@@ -329,6 +383,10 @@ package ni_router_model_pkg;
       if (cut) return;
       case (h.kind)
         KIND_REQUEST: remote_receiver(m, h, vc);
+        KIND_EAGER: begin
+          remote_data_packets++;
+          remote_receiver(m, h, vc);
+        end
         KIND_DATA:    remote_data_packets++;
         KIND_GRANT, KIND_REFUSE, KIND_REJECT: remote_sender_reply(m, h);
         default: ;
@@ -351,8 +409,11 @@ package ni_router_model_pkg;
         return;
       end
       if (f[143]) begin
-        inj_open_data[vc] = f[127:124] == 4'(KIND_DATA);
+        inj_head_cycle[vc] = cycle;
+        inj_open_data[vc]  = f[127:124] == 4'(KIND_DATA) || f[127:124] == 4'(KIND_EAGER);
         if (inj_open_data[vc]) inj_data_packets++;
+        if (f[127:124] == 4'(KIND_EAGER)) inj_eager_packets++;
+        if (f[127:124] == 4'(KIND_REQUEST)) inj_request_flits++;
       end
       if (inj_open_data[vc]) inj_data_flits++;
       inj_open[vc].push_back(f);
@@ -360,6 +421,7 @@ package ni_router_model_pkg;
         bit [143:0] flits[$];
         flits = inj_open[vc];
         inj_open[vc].delete();
+        reference.inject_head_cycle = inj_head_cycle[vc];
         inject_packet(vc, flits, 0);
       end
     endfunction
@@ -394,6 +456,7 @@ package ni_router_model_pkg;
         ni_packet p;
         p = remote_pending[k];
         if (queued[p.vc] < backlog_limit && !p.msg.abandoned) begin
+          if (p.header.kind == KIND_EAGER) p.msg.retry_due = cycle + p.due + remote_timeout;
           p.due = cycle + p.due;
           in_flight.push_back(p);
           queued[p.vc]++;
@@ -434,9 +497,10 @@ package ni_router_model_pkg;
       f = p.flits[ej_pos[vc]];
       if (ej_pos[vc] == 0 && !p.stale) reference.eject_head(p.header, p.msg);
       if (p.stale) stale_sent++;
-      if (!p.control && !p.stale && p.header.kind == KIND_DATA) begin
+      if (!p.control && !p.stale && (p.header.kind == KIND_DATA || p.header.kind == KIND_EAGER)) begin
         ej_data_flits++;
         if (ej_pos[vc] == 0) ej_data_packets++;
+        if (ej_pos[vc] == 0 && p.header.kind == KIND_EAGER) ej_eager_packets++;
       end
       ej_flit_cycles[vc].push_back(cycle);
       ej_pos[vc]++;
@@ -444,7 +508,7 @@ package ni_router_model_pkg;
       ej_flits++;
       ej_flits_vc[vc]++;
       if (ej_pos[vc] == p.flits.size()) begin
-        if (p.good && p.msg != null && p.header.kind == KIND_DATA) begin
+        if (p.good && p.msg != null && (p.header.kind == KIND_DATA || p.header.kind == KIND_EAGER)) begin
           if (p.msg.packet_arrived.size() < p.msg.packets()) p.msg.packet_arrived = new[p.msg.packets()] (p.msg.packet_arrived);
           p.msg.packet_arrived[p.header.pkt_index] = 1;
         end
@@ -494,7 +558,7 @@ package ni_router_model_pkg;
           inj_buffer[v]--;
           credit_due[v].push_back(cycle + credit_delay);
         end
-        if (credit_due[v].size() != 0 && credit_due[v][0] <= cycle) begin
+        if (credit_due[v].size() != 0 && credit_due[v][0] <= cycle && !credit_hold[v]) begin
           void'(credit_due[v].pop_front());
           i.inj_credit[v] = 1;
           inj_credits[v]++;

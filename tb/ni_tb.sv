@@ -276,6 +276,9 @@ module ni_tb;
     $display("counts: %0d control packets injected, %0d duplicate grants, %0d loopback and %0d remote data packets, %0d reads, %0d writes",
              reference.block_control_packets, reference.duplicate_grants, router.loopback_packets,
              router.remote_data_packets, total_reads(), total_writes());
+    $display("eager: %0d packets injected, %0d ejected, block answers %0d grants %0d refuses %0d rejects",
+             reference.block_eager_packets, router.ej_eager_packets, reference.eager_grants, reference.eager_refusals,
+             reference.eager_rejects);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -430,9 +433,10 @@ module ni_tb;
   endtask
 
   function automatic ni_message remote_send(int src_node, int src_core, int dst_core, int index, int vc, int len,
-                                            int delay = 1);
+                                            int delay = 1, bit force_request = 0);
     ni_message m;
     m          = reference.new_message();
+    m.force_request = force_request;
     m.src_node = src_node;
     m.src_core = src_core;
     m.dst_node = reference.own_node;
@@ -750,8 +754,14 @@ module ni_tb;
       wait_cycles(20);
     end
     $display("FIGURE eject_latency_cycles %0d", reference.latency_max);
+    $display("note: eject latency %0d cycles over %0d data packets and %0d cycles over %0d eager packets",
+             reference.latency_max_kind[0], reference.latency_samples_kind[0], reference.latency_max_kind[1],
+             reference.latency_samples_kind[1]);
     if (reference.latency_samples < 40)
       tb_error($sformatf("latency run measured only %0d packets", reference.latency_samples));
+    if (reference.latency_samples_kind[1] < 24 || reference.latency_samples_kind[0] < 8)
+      tb_error($sformatf("latency run measured %0d eager and %0d data packets, expected at least 24 and 8",
+                         reference.latency_samples_kind[1], reference.latency_samples_kind[0]));
     if (reference.latency_max > 20)
       tb_error($sformatf("eject latency %0d cycles, above 20", reference.latency_max));
     drain(5000);
@@ -804,9 +814,11 @@ module ni_tb;
   // TEST: DATA RATE
   // 64-byte messages at full offered load, from every slice to remote receivers and then with remote
   // senders writing to every slice as well. Data figures count the flits of data packets only.
-  task automatic data_rate_phase(string name, bit [7:0] receivers);
-    longint inj_start, ej_start, inj_data_start, ej_data_start, inj_packets_start, ej_packets_start;
+  task automatic data_rate_phase(string name, bit [7:0] receivers, real inject_limit, real eject_limit,
+                                 bit requests_allowed);
+    longint inj_start, ej_start, inj_data_start, ej_data_start, inj_packets_start, ej_packets_start, request_start;
     longint window_start, cycles;
+    real inj_data_rate, ej_data_rate;
     int window;
     window         = 3000;
     gen_recv_cores = receivers;
@@ -820,9 +832,12 @@ module ni_tb;
     ej_data_start     = router.ej_data_flits;
     inj_packets_start = router.inj_data_packets;
     ej_packets_start  = router.ej_data_packets;
+    request_start     = router.inj_request_flits;
     window_start      = cycle;
     wait_cycles(window);
     cycles = cycle - window_start;
+    inj_data_rate = rate(router.inj_data_flits - inj_data_start, cycles);
+    ej_data_rate  = rate(router.ej_data_flits - ej_data_start, cycles);
     $display("FIGURE %s_inject_flits_per_cycle %.4f", name, rate(router.inj_flits - inj_start, cycles));
     $display("FIGURE %s_inject_data_flits_per_cycle %.4f", name, rate(router.inj_data_flits - inj_data_start, cycles));
     $display("FIGURE %s_inject_data_packets_per_cycle %.4f", name,
@@ -831,6 +846,14 @@ module ni_tb;
     $display("FIGURE %s_eject_data_flits_per_cycle %.4f", name, rate(router.ej_data_flits - ej_data_start, cycles));
     $display("FIGURE %s_eject_data_packets_per_cycle %.4f", name,
              rate(router.ej_data_packets - ej_packets_start, cycles));
+    $display("FIGURE %s_inject_request_flits %0d", name, router.inj_request_flits - request_start);
+    if (inj_data_rate < inject_limit)
+      tb_error($sformatf("%s: %.4f injected data flits per cycle, below %.2f", name, inj_data_rate, inject_limit));
+    if (ej_data_rate < eject_limit)
+      tb_error($sformatf("%s: %.4f ejected data flits per cycle, below %.2f", name, ej_data_rate, eject_limit));
+    if (!requests_allowed && router.inj_request_flits != request_start)
+      tb_error($sformatf("%s: %0d request flits injected in the window, where 64-byte messages go eagerly", name,
+                         router.inj_request_flits - request_start));
     stop_traffic();
     drain(10000);
   endtask
@@ -861,8 +884,8 @@ module ni_tb;
     gen_bad_percent        = 0;
     gen_vc                 = -1;
     gen_send_cores         = 8'hff;
-    data_rate_phase("one_way", 8'h00);
-    data_rate_phase("both_ways", 8'hff);
+    data_rate_phase("one_way", 8'h00, 0.98, 0.0, 0);
+    data_rate_phase("both_ways", 8'hff, 0.82, 0.82, 1);
     check_flit_counter();
     reference.final_check();
   endtask
@@ -880,6 +903,9 @@ module ni_tb;
     int tag;
     watchdog_cycles = 30000;
     power_up(OWN_NODE);
+    // Mesh delays of up to 80 cycles each way, behind reordered data, pass the round trip that the reset
+    // value of REQ_TIMEOUT allows, and an eager message asked for again too early is admitted twice.
+    for (int c = 0; c < 8; c++) set_register(c, REG_REQ_TIMEOUT, 4095);
     open_channel(2, 3, 100000, 9);
     open_channel(4, 3, 100000, 30);
 
@@ -944,7 +970,9 @@ module ni_tb;
         core[c].write_stall_max     = 64;
       end
       if (c % 4 == 0 || c == 6) core[c].cpl_ready_percent = 20;
-      set_register(c, REG_REQ_TIMEOUT, 400);
+      // An eager head waits for a reassembly slot behind the write stalls, so REQ_TIMEOUT is at its largest
+      // to keep within the specification's rule.
+      set_register(c, REG_REQ_TIMEOUT, 4095);
     end
     router.drop_percent   = 10;
     router.refuse_percent = 10;
@@ -1061,6 +1089,9 @@ module ni_tb;
     reference.retry_timing_check  = 0;
     reference.answer_timing_check = 0;
     router.credit_delay = 6;
+    // Withheld credits hold answers in the block for hundreds of cycles, and an eager message asked for
+    // again in that time could be admitted twice, so REQ_TIMEOUT is at its largest.
+    for (int c = 0; c < 8; c++) set_register(c, REG_REQ_TIMEOUT, 4095);
     fork
       run_traffic(5000);
     join_none
@@ -1221,8 +1252,9 @@ module ni_tb;
                          d, base, size, enable, new_base, RACE_SIZE));
   endtask
 
-  // Disable command on an enabled channel, and a request of 100 bytes d cycles behind.
-  task automatic race_disable_trial(int d, output bit after);
+  // Disable command on an enabled channel, and a request of 100 bytes, or an eager packet of len bytes,
+  // d cycles behind.
+  task automatic race_disable_trial(int d, output bit after, input int len = 100);
     ni_message m;
     longint drive;
     int id;
@@ -1230,16 +1262,16 @@ module ni_tb;
     open_channel(RACE_CORE, RACE_INDEX, RACE_SIZE, 3, 0);
     reference.channel_command_open(RACE_CORE, RACE_INDEX, CMD_DISABLE, 0);
     issue_aligned(1, RACE_CORE, REG_CHAN_CMD, CMD_DISABLE, id, drive);
-    m = remote_send(remote_node(), 3, RACE_CORE, RACE_INDEX, 0, 100, d);
+    m = remote_send(remote_node(), 3, RACE_CORE, RACE_INDEX, 0, len, d);
     race_wait(m, id, "disable race");
     reference.channel_command_done(RACE_CORE, RACE_INDEX, CMD_DISABLE, 0);
     race_settle();
     read_channel(RACE_CORE, RACE_INDEX, base, size, wp, enable);
     after = !m.granted;
     if (m.granted) begin
-      if (m.notify_offset != 0 || wp != 100)
-        tb_error($sformatf("disable race, request %0d cycles behind: granted at offset %0d with wp %0d read back, expected 0 and 100",
-                           d, m.notify_offset, wp));
+      if (m.notify_offset != 0 || wp != len)
+        tb_error($sformatf("disable race, %0d bytes %0d cycles behind: granted at offset %0d with wp %0d read back, expected 0 and %0d",
+                           len, d, m.notify_offset, wp, len));
     end else if (!(m.rejected && m.reject_status == STATUS_DISABLED) || m.notify_offset != 0 || wp != 0) begin
       tb_error($sformatf("disable race, request %0d cycles behind: rejected %0d status %0d offset %0d wp %0d, expected status 1 at 0 and wp 0",
                          d, m.rejected, m.reject_status, m.notify_offset, wp));
@@ -1326,7 +1358,8 @@ module ni_tb;
     ring_wait(id, 400, got);
     quiet_length = got ? int'(ring.done_cycle[id] - ring.sent_cycle[id]) : 0;
     node = remote_node();
-    for (int k = 0; k < 150; k++) stream.push_back(remote_send(node, 6, RACE_CORE, RACE_INDEX + 1, k % 2, 64, 1 + 3 * k));
+    for (int k = 0; k < 150; k++)
+      stream.push_back(remote_send(node, 6, RACE_CORE, RACE_INDEX + 1, k % 2, 64, 1 + 3 * k, 1));
     wait_cycles(60);
     id = ring.issue(1, RACE_CORE, REG_CHAN_CMD, CMD_READ, 0);
     ring_wait(id, 400, got);
@@ -1436,13 +1469,13 @@ module ni_tb;
     int unsigned value;
     int status, first, second;
     bit got;
-    int masks[13];
-    int resets[13];
+    int masks[14];
+    int resets[14];
     watchdog_cycles = 40000;
     power_up(OWN_NODE);
     masks  = '{32'h7f, 32'hffff, 32'hfff, 32'hfff, 32'hfff, 32'h1, 32'hffff, 32'hffffffff, 32'hff, 32'hfffffff,
-               32'h3ffff, 32'h3ffff, 32'h1};
-    resets = '{1, 0, 1024, 512, 16, 0, 0, 0, 0, 0, 0, 0, 0};
+               32'h3ffff, 32'h3ffff, 32'h1, 32'hffffffff};
+    resets = '{1, 0, 1024, 512, 16, 0, 0, 0, 0, 0, 0, 0, 0, 0};
 
     // reset values
     foreach (resets[a]) begin
@@ -1472,6 +1505,8 @@ module ni_tb;
     expect_register(2, REG_PKT_COUNT, 0, "PKT_COUNT ignores writes");
     ring_write(2, REG_ERR_COUNT, 32'h1234);
     expect_register(2, REG_ERR_COUNT, 0, "ERR_COUNT after a write");
+    ring_write(2, REG_EAGER_COUNT, 32'hffffffff);
+    expect_register(2, REG_EAGER_COUNT, 0, "EAGER_COUNT after a write");
     ring_write(2, REG_STATUS, 32'hffffffff);
     expect_register(2, REG_STATUS, 0, "STATUS after writing ones");
     ring_write(TOP_TARGET, REG_INJ_FLIT_COUNT, 32'h55);
@@ -1480,7 +1515,7 @@ module ni_tb;
     // addresses with no register
     for (int k = 0; k < 4; k++) begin
       int a;
-      a = k == 0 ? 'h0d : k == 1 ? 'h0f : k == 2 ? 'h40 : 'hff;
+      a = k == 0 ? 'h0e : k == 1 ? 'h0f : k == 2 ? 'h40 : 'hff;
       ring_write(2, a, 32'hffffffff);
       expect_register(2, a, 0, "unused slice address");
     end
@@ -1537,8 +1572,8 @@ module ni_tb;
     open_channel(2, 1, 20000, 0);
     for (int k = 0; k < 3; k++) begin
       ni_message m;
-      post_send(k, OWN_NODE, 2, 1, k % 2, 100 + 50 * k, m);
-      void'(remote_send(remote_node(), k, 2, 1, k % 2, 90));
+      post_send(k, OWN_NODE, 2, 1, k % 2, k == 0 ? 48 : 100 + 50 * k, m);
+      void'(remote_send(remote_node(), k, 2, 1, k % 2, 40 + 25 * k));
     end
     drain(8000);
     check_flit_counter();
@@ -1555,6 +1590,7 @@ module ni_tb;
       size = 32'h3ffff ^ (c << 4);
       wp   = 32'h15555 ^ c;
       expect_register(c, REG_ERR_COUNT, 0, "ERR_COUNT after traffic with nothing discarded");
+      expect_register(c, REG_EAGER_COUNT, 0, "EAGER_COUNT after traffic with nothing dropped or refused");
       set_chan_register(c, REG_CHAN_INDEX, 250);
       set_chan_register(c, REG_CHAN_BASE, base);
       set_chan_register(c, REG_CHAN_SIZE, size);
@@ -1933,8 +1969,8 @@ module ni_tb;
     ni_message first, second, early, late;
     int unsigned base, size, wp, enable;
     open_channel(6, index, 100, 5);
-    first  = remote_send(remote_node(), 1, 6, index, 0, 64, 5);
-    second = remote_send(remote_node(), 2, 6, index, second_vc, 64, 5);
+    first  = remote_send(remote_node(), 1, 6, index, 0, 64, 5, 1);
+    second = remote_send(remote_node(), 2, 6, index, second_vc, 64, 5, 1);
     for (int w = 0; w < 3000 && !(first.notified && second.notified); w++) @(posedge clk);
     early = first.request_delivered_cycle <= second.request_delivered_cycle ? first : second;
     late  = early == first ? second : first;
@@ -1966,6 +2002,7 @@ module ni_tb;
     m.vc              = 1;
     m.len             = 64;
     m.withheld_packet = 0;
+    m.force_request   = 1;
     router.send_remote(m);
     return m;
   endfunction
@@ -2017,6 +2054,7 @@ module ni_tb;
     m.len             = 64;
     m.withheld_packet = 0;
     m.timeout_race    = 1;
+    m.force_request   = 1;
     race_trials++;
     router.send_remote(m);
     for (int w = 0; w < 1000 && !m.granted; w++) @(posedge clk);
@@ -2063,8 +2101,17 @@ module ni_tb;
     set_register(TIMEOUT_CORE, REG_MSG_TIMEOUT, 1024);
   endtask
 
-  // Descriptors posted back to back by core 4, three of them with reserved bits set.
-  task automatic admission_seq_spacing();
+  // First attempts of a message at the pins: its eager head, if any, then its requests.
+  function automatic void attempt_cycles(ni_message m, ref longint attempts[$]);
+    attempts.delete();
+    if (m.eager_packets > 0) attempts.push_back(m.eager_cycle);
+    foreach (m.request_cycles[k]) attempts.push_back(m.request_cycles[k]);
+  endfunction
+
+  // Descriptors posted back to back by core 4, three of them with reserved bits set. Numbers are taken at
+  // least 5 cycles apart, which the requests of long messages show at the pins. Eager packets leave once
+  // their data is read, so only their numbering is checked.
+  task automatic admission_seq_spacing(int len);
     ni_message burst[$];
     ni_message previous;
     int node;
@@ -2073,7 +2120,7 @@ module ni_tb;
     node = remote_node();
     for (int k = 0; k < 10; k++) begin
       ni_message m;
-      m = try_post(4, node, 3, 7, 0, 64, (k == 2 || k == 4 || k == 5) ? 1 : 0);
+      m = try_post(4, node, 3, 7, 0, len, (k == 2 || k == 4 || k == 5) ? 1 : 0);
       if (m == null) tb_error("sequence spacing: no free tag");
       else burst.push_back(m);
     end
@@ -2087,80 +2134,94 @@ module ni_tb;
     previous = null;
     foreach (burst[k]) begin
       ni_message m;
+      longint attempts[$];
       m = burst[k];
+      attempt_cycles(m, attempts);
       if (m.reserved_bits != 0) begin
-        if (m.request_cycles.size() != 0) tb_error($sformatf("sequence spacing: a bad descriptor sent a request, %s", m.name()));
+        if (attempts.size() != 0) tb_error($sformatf("sequence spacing: a bad descriptor was sent, %s", m.name()));
         continue;
       end
-      if (m.request_cycles.size() == 0) begin
-        tb_error($sformatf("sequence spacing: no request for %s", m.name()));
+      if (attempts.size() == 0) begin
+        tb_error($sformatf("sequence spacing: nothing sent for %s", m.name()));
         continue;
       end
       if (previous != null) begin
+        longint previous_attempts[$];
+        attempt_cycles(previous, previous_attempts);
         if (m.seq != ((previous.seq + 1) & 16'hffff))
           tb_error($sformatf("sequence spacing: seq %0d follows seq %0d in posting order", m.seq, previous.seq));
-        if (m.request_cycles[0] - previous.request_cycles[0] < 6)
-          tb_error($sformatf("sequence spacing: core 4 requests of seq %0d and %0d left %0d cycles apart, under 6",
-                             previous.seq, m.seq, m.request_cycles[0] - previous.request_cycles[0]));
+        if (!m.eager() && attempts[0] - previous_attempts[0] < 5)
+          tb_error($sformatf("sequence spacing: core 4 requests of seq %0d and %0d left %0d cycles apart, under 5",
+                             previous.seq, m.seq, attempts[0] - previous_attempts[0]));
       end
       previous = m;
     end
   endtask
 
-  // A remote receiver answers core 3's request a chosen number of cycles after the request left the pins.
+  // A remote receiver answers core 3's request or eager packet a chosen number of cycles after the packet's
+  // tail left the pins.
   localparam int TIMEOUT_TEST = 96;
 
-  task automatic timeout_trial(int delay, output bit repeated);
+  task automatic timeout_trial(int len, int delay, output bit repeated);
     ni_message m;
+    longint attempts[$];
+    longint sent;
     router.reply_delay_min = delay;
     router.reply_delay_max = delay;
-    post_send(3, remote_node(), 1, 9, 0, 64, m);
-    for (int w = 0; w < 3000 && m.request_cycles.size() == 0; w++) @(posedge clk);
-    if (m.request_cycles.size() == 0) begin
-      tb_error("request timeout: no request");
+    post_send(3, remote_node(), 1, 9, 0, len, m);
+    for (int w = 0; w < 3000 && m.eager_packets + m.request_cycles.size() == 0; w++) @(posedge clk);
+    attempt_cycles(m, attempts);
+    if (attempts.size() == 0) begin
+      tb_error("request timeout: nothing sent");
       return;
     end
-    while (cycle < m.request_cycles[0] + TIMEOUT_TEST + 60 || !m.send_completed) begin
+    while (cycle < attempts[0] + TIMEOUT_TEST + 60 || !m.send_completed) begin
       @(posedge clk);
-      if (cycle > m.request_cycles[0] + 3000) break;
+      if (cycle > attempts[0] + 3000) break;
     end
     wait_cycles(40);
-    repeated = m.request_cycles.size() > 1;
+    attempt_cycles(m, attempts);
+    sent     = m.eager_packets > 0 ? m.tail_cycle : attempts[0];
+    repeated = attempts.size() > 1;
     if (!m.send_completed) tb_error($sformatf("request timeout, answer after %0d cycles: no send completion", delay));
-    if (m.answer_cycle - m.request_cycles[0] != delay)
-      tb_error($sformatf("request timeout: answer reached the pins %0d cycles after the request, not %0d",
-                         m.answer_cycle - m.request_cycles[0], delay));
-    if (repeated && m.request_cycles[1] - m.request_cycles[0] < TIMEOUT_TEST)
-      tb_error($sformatf("request timeout, answer after %0d cycles: request repeated %0d cycles after the first, REQ_TIMEOUT %0d",
-                         delay, m.request_cycles[1] - m.request_cycles[0], TIMEOUT_TEST));
-    if (m.request_cycles.size() > 2)
-      tb_error($sformatf("request timeout, answer after %0d cycles: %0d requests", delay, m.request_cycles.size()));
+    if (m.answer_cycle - sent != delay)
+      tb_error($sformatf("request timeout: answer reached the pins %0d cycles after the first attempt's tail, not %0d",
+                         m.answer_cycle - sent, delay));
+    // An eager head reaches the pins about 4 cycles later after its FIFO entry than a request does, because
+    // the top starts a packet only once its tail is in the FIFO.
+    if (repeated && attempts[1] - attempts[0] < TIMEOUT_TEST - (m.eager_packets > 0 ? 5 : 0))
+      tb_error($sformatf("request timeout, answer after %0d cycles: request %0d cycles after the first attempt's head, REQ_TIMEOUT %0d",
+                         delay, attempts[1] - attempts[0], TIMEOUT_TEST));
+    if (attempts.size() > 2)
+      tb_error($sformatf("request timeout, answer after %0d cycles: %0d attempts", delay, attempts.size()));
   endtask
 
-  task automatic admission_request_timeout();
+  task automatic admission_request_timeout(int len);
     bit repeated;
     int low, high, mid;
+    string what;
+    what = len <= EAGER_MAX_BYTES ? "eager packet" : "request";
     set_register(3, REG_REQ_TIMEOUT, TIMEOUT_TEST);
     router.reject_percent = 100;
     low  = 1;
     high = TIMEOUT_TEST + 30;
-    timeout_trial(low, repeated);
-    if (repeated) tb_error("request timeout: request repeated with its answer 1 cycle after it");
-    timeout_trial(high, repeated);
-    if (!repeated) tb_error($sformatf("request timeout: no repeat with the answer %0d cycles after the request", high));
+    timeout_trial(len, low, repeated);
+    if (repeated) tb_error($sformatf("request timeout: %s followed by a request with its answer 1 cycle after it", what));
+    timeout_trial(len, high, repeated);
+    if (!repeated) tb_error($sformatf("request timeout: no request after an %s answered %0d cycles later", what, high));
     while (high - low > 1) begin
       mid = (low + high) / 2;
-      timeout_trial(mid, repeated);
+      timeout_trial(len, mid, repeated);
       if (repeated) high = mid;
       else low = mid;
     end
-    $display("note: with REQ_TIMEOUT %0d a request is repeated when its answer reaches the pins %0d or more cycles after it",
-             TIMEOUT_TEST, high);
+    $display("note: with REQ_TIMEOUT %0d a request follows a %0d-byte %s when its answer reaches the pins %0d or more cycles after its tail",
+             TIMEOUT_TEST, len, what, high);
     // the last answer in time, again, and the next ones
-    timeout_trial(high - 1, repeated);
+    timeout_trial(len, high - 1, repeated);
     if (repeated) tb_error($sformatf("request timeout: repeated with the answer %0d cycles after it, one before the timeout", high - 1));
     for (int d = high; d < high + 3; d++) begin
-      timeout_trial(d, repeated);
+      timeout_trial(len, d, repeated);
       if (!repeated) tb_error($sformatf("request timeout: not repeated with the answer %0d cycles after it", d));
     end
     router.reject_percent  = 0;
@@ -2295,10 +2356,506 @@ module ni_tb;
     drain(3000);
     admission_timeout_race();
     drain(3000);
-    admission_seq_spacing();
-    admission_request_timeout();
+    admission_seq_spacing(100);
+    admission_seq_spacing(64);
+    admission_request_timeout(100);
+    admission_request_timeout(48);
     drain(3000);
     reference.final_check();
+  endtask
+
+  // TEST: EAGER
+  // The cases send from core 5 to other slices of the block through the router model's loopback, so both
+  // ends are the design's.
+  localparam int EAGER_SENDER   = 5;
+  localparam int EAGER_RECEIVER = 2;
+  localparam int EARLY_RECEIVER = 3;
+
+  task automatic wait_notified(ni_message m, int limit, string what);
+    for (int w = 0; w < limit && !m.notified; w++) @(posedge clk);
+    if (!m.notified) tb_error($sformatf("%s: %s was never notified", what, m.name()));
+  endtask
+
+  // The receiver's answer to an eager packet may leave the block after the notification is popped.
+  task automatic wait_answered(ni_message m, int limit);
+    for (int w = 0; w < limit && m.eager_answer < 0; w++) @(posedge clk);
+  endtask
+
+  task automatic clear_counts(int c);
+    ring_write(c, REG_ERR_COUNT, 0);
+    ring_write(c, REG_EAGER_COUNT, 0);
+  endtask
+
+  task automatic expect_counts(int c, int unsigned errs, int unsigned eager_count, string what);
+    expect_register(c, REG_ERR_COUNT, errs, {what, ": ERR_COUNT"});
+    expect_register(c, REG_EAGER_COUNT, eager_count, {what, ": EAGER_COUNT"});
+  endtask
+
+  function automatic ni_message remote_message(int dst_core, int index, int vc, int len);
+    ni_message m;
+    m          = reference.new_message();
+    m.src_node = remote_node();
+    m.src_core = rng.range(0, 7);
+    m.dst_node = OWN_NODE;
+    m.dst_core = dst_core;
+    m.channel  = index;
+    m.vc       = vc;
+    m.len      = len;
+    return m;
+  endfunction
+
+  // Granted remote messages of two packets whose second packets are withheld keep every message table
+  // entry of core c open.
+  task automatic hold_table(int c, int index, ref ni_message holders[$]);
+    int granted;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      ni_message m;
+      m = remote_message(c, index, k % 2, 128);
+      m.withheld_packet = 1;
+      router.send_remote(m);
+      holders.push_back(m);
+    end
+    for (int w = 0; w < 3000; w++) begin
+      @(posedge clk);
+      granted = 0;
+      foreach (holders[k]) if (holders[k].granted) granted++;
+      if (granted == holders.size()) break;
+    end
+    if (granted != holders.size()) tb_error($sformatf("table hold: only %0d of %0d messages granted", granted, holders.size()));
+    wait_cycles(100);
+  endtask
+
+  function automatic void release_table(ni_message holders[$]);
+    foreach (holders[k]) begin
+      holders[k].expect_status = STATUS_OK;
+      router.release_withheld(holders[k]);
+    end
+  endfunction
+
+  // Model counterexample eager_answer_dropped. The slice's VC 0 answers are held in its inject FIFO and
+  // reply queue by withheld router credits, and requests are added until one is dropped, so the queue is
+  // surely full when the two eager packets reach the front of the request queue.
+  task automatic eager_answer_dropped();
+    ni_message probes[$];
+    ni_message to_disabled, to_enabled;
+    int unsigned errs, eager_count, base, size, wp_before, wp_after, enable;
+    int unanswered;
+    longint delivered;
+    open_channel(EAGER_RECEIVER, 30, 100000, 5);
+    read_channel(EAGER_RECEIVER, 30, base, size, wp_before, enable);
+    clear_counts(EAGER_RECEIVER);
+    set_register(EAGER_SENDER, REG_REQ_TIMEOUT, 1500);
+    router.remote_timeout = 1500;
+    router.credit_hold[0] = 1;
+    for (int k = 0; k < 48; k++) begin
+      unanswered = 0;
+      foreach (probes[i]) if (probes[i].requests_delivered > 0 && probes[i].replies == 0) unanswered++;
+      if (unanswered >= 16) break;
+      probes.push_back(remote_send(remote_node(), k % 8, EAGER_RECEIVER, 33, 0, 200));
+      wait_cycles(10);
+    end
+    wait_cycles(30);
+    ring_read(EAGER_RECEIVER, REG_ERR_COUNT, errs);
+    ring_read(EAGER_RECEIVER, REG_EAGER_COUNT, eager_count);
+    if (errs == 0) tb_error("answer dropped: no request was dropped, so the reply queue never filled");
+    if (eager_count != 0) tb_error($sformatf("answer dropped: EAGER_COUNT %h before any eager packet", eager_count));
+
+    post_send(EAGER_SENDER, OWN_NODE, EAGER_RECEIVER, 32, 1, 40, to_disabled);
+    post_send(EAGER_SENDER, OWN_NODE, EAGER_RECEIVER, 30, 1, 64, to_enabled);
+    for (int w = 0; w < 2000 && !(to_disabled.eager_delivered > 0 && to_enabled.eager_delivered > 0); w++) @(posedge clk);
+    if (to_disabled.eager_delivered == 0 || to_enabled.eager_delivered == 0)
+      tb_error("answer dropped: the eager packets did not reach the receiving slice");
+    delivered = cycle;
+    wait_cycles(60);
+    expect_counts(EAGER_RECEIVER, errs + 2, 2, "answer dropped, two eager packets on a full reply queue");
+    if (to_disabled.eager_answer >= 0 || to_enabled.eager_answer >= 0 || to_disabled.notified || to_enabled.notified)
+      tb_error($sformatf("answer dropped: answers %0d %0d, notified %0d %0d for eager packets that met a full reply queue",
+                         to_disabled.eager_answer, to_enabled.eager_answer, to_disabled.notified, to_enabled.notified));
+    while (cycle < delivered + 200) @(posedge clk);
+    router.credit_hold[0] = 0;
+
+    for (int w = 0; w < 6000 && !(to_disabled.notified && to_enabled.notified && to_disabled.send_completed &&
+                                  to_enabled.send_completed); w++) @(posedge clk);
+    read_channel(EAGER_RECEIVER, 30, base, size, wp_after, enable);
+    for (int k = 0; k < 2; k++) begin
+      ni_message m;
+      m = k == 0 ? to_disabled : to_enabled;
+      if (!m.notified || !m.send_completed || m.eager_packets != 1 || m.requests == 0 || m.notifications != 1)
+        tb_error($sformatf("answer dropped: notified %0d, completed %0d, %0d eager packets, %0d requests, %0d notifications, %s",
+                           m.notified, m.send_completed, m.eager_packets, m.requests, m.notifications, m.name()));
+      else if (m.first_request_delivered < 0 || m.notify_cycle <= m.first_request_delivered)
+        tb_error($sformatf("answer dropped: notification at %0d, before the request reached the slice at %0d, %s",
+                           m.notify_cycle, m.first_request_delivered, m.name()));
+    end
+    if (to_disabled.expect_status != STATUS_DISABLED || !to_disabled.reject_delivered)
+      tb_error($sformatf("answer dropped: notification status %0d for the disabled channel", to_disabled.expect_status));
+    if (to_enabled.expect_status != STATUS_OK || to_enabled.packets_seen != 1)
+      tb_error($sformatf("answer dropped: status %0d and %0d data packets for the enabled channel", to_enabled.expect_status,
+                         to_enabled.packets_seen));
+    if (wp_after != wp_before + 64)
+      tb_error($sformatf("answer dropped: wp %0d after one 64-byte message on wp %0d", wp_after, wp_before));
+    set_register(EAGER_SENDER, REG_REQ_TIMEOUT, 512);
+    router.remote_timeout = 3000;
+  endtask
+
+  // Model counterexample eager_refuse_dropped. The sender's read latency is raised, so a completion posted
+  // on the grant rather than after the re-read data packet would stand well before that packet's tail.
+  task automatic eager_refuse();
+    ni_message holders[$];
+    ni_message m;
+    int unsigned base, size, wp_before, wp_after, enable;
+    int latency_min, latency_max;
+    open_channel(EAGER_RECEIVER, 34, 100000, 3);
+    hold_table(EAGER_RECEIVER, 34, holders);
+    read_channel(EAGER_RECEIVER, 34, base, size, wp_before, enable);
+    clear_counts(EAGER_RECEIVER);
+    latency_min = core[EAGER_SENDER].read_latency_min;
+    latency_max = core[EAGER_SENDER].read_latency_max;
+    core[EAGER_SENDER].read_latency_min = 20;
+    core[EAGER_SENDER].read_latency_max = 20;
+    post_send(EAGER_SENDER, OWN_NODE, EAGER_RECEIVER, 34, 0, 48, m);
+    for (int w = 0; w < 2000 && m.eager_answer < 0; w++) @(posedge clk);
+    if (m.eager_answer != KIND_REFUSE) tb_error($sformatf("refuse: the eager packet on a full table was answered with kind %0d", m.eager_answer));
+    while (cycle < m.eager_cycle + 500) @(posedge clk);
+    if (m.send_completed) tb_error("refuse: send completion of a refused eager message before its request was granted");
+    release_table(holders);
+    for (int w = 0; w < 4000 && !(m.notified && m.send_completed); w++) @(posedge clk);
+    core[EAGER_SENDER].read_latency_min = latency_min;
+    core[EAGER_SENDER].read_latency_max = latency_max;
+    expect_register(EAGER_RECEIVER, REG_EAGER_COUNT, 32'h0001_0000, "refuse: EAGER_COUNT after one eager packet refused");
+    read_channel(EAGER_RECEIVER, 34, base, size, wp_after, enable);
+    if (!m.notified || !m.send_completed || m.notifications != 1 || m.expect_status != STATUS_OK)
+      tb_error($sformatf("refuse: notified %0d (%0d times, status %0d), completed %0d, %s", m.notified, m.notifications,
+                         m.expect_status, m.send_completed, m.name()));
+    if (m.eager_packets != 1 || m.packets_seen != 1 || m.requests == 0)
+      tb_error($sformatf("refuse: %0d eager packets, %0d data packets and %0d requests, expected 1, 1 and some, %s",
+                         m.eager_packets, m.packets_seen, m.requests, m.name()));
+    else if (m.answer_cycle <= m.request_cycles[0] || m.send_completion_cycle < m.answer_cycle ||
+             m.send_completion_cycle + 10 < m.tail_cycle)
+      tb_error($sformatf("refuse: first request at %0d, its grant at %0d, send completion popped at %0d, data tail at the pins at %0d",
+                         m.request_cycles[0], m.answer_cycle, m.send_completion_cycle, m.tail_cycle));
+    if (wp_after != wp_before + 48)
+      tb_error($sformatf("refuse: wp %0d after one 48-byte message on wp %0d", wp_after, wp_before));
+  endtask
+
+  // Model counterexample eager_early_retry. The receiving core takes one write beat in 65 cycles until
+  // every reassembly slot holds a packet and no other head waits, so the eager head waits for a slot.
+  task automatic eager_early_retry(int timeout, bit enabled);
+    ni_message fill[$];
+    ni_message m;
+    int unsigned base, size, wp, enable;
+    int arrived, drained, writes_start, index;
+    string what;
+    what  = $sformatf("early retry on the %s channel, REQ_TIMEOUT %0d", enabled ? "enabled" : "disabled", timeout);
+    index = enabled ? 40 : 41;
+    open_channel(EARLY_RECEIVER, 40, 200000, 0);
+    core[EARLY_RECEIVER].write_ready_percent = 100;
+    core[EARLY_RECEIVER].throttle_writes(65, 30000);
+    writes_start = core[EARLY_RECEIVER].writes;
+    for (int k = 0; k < 9; k++) fill.push_back(remote_send(remote_node(), k % 8, EARLY_RECEIVER, 40, k % 2, 256, 1));
+    for (int w = 0; w < 6000; w++) begin
+      @(posedge clk);
+      arrived = 0;
+      foreach (fill[k]) foreach (fill[k].packet_arrived[i]) arrived += fill[k].packet_arrived[i];
+      drained = (core[EARLY_RECEIVER].writes - writes_start) / 4;
+      if (arrived == 36 && arrived - drained <= 32) break;
+    end
+    if (arrived != 36 || arrived - drained != 32)
+      tb_error($sformatf("%s: %0d packets arrived and %0d written, so the 32 slots were not all held", what, arrived, drained));
+
+    set_register(EAGER_SENDER, REG_REQ_TIMEOUT, timeout);
+    post_send(EAGER_SENDER, OWN_NODE, EARLY_RECEIVER, index, 0, 64, m);
+    for (int w = 0; w < 3000 && !(m.grant_delivered || m.reject_delivered); w++) @(posedge clk);
+    core[EARLY_RECEIVER].throttle_end();
+    for (int w = 0; w < 6000 && !(m.notified && m.send_completed); w++) @(posedge clk);
+    foreach (fill[k]) wait_notified(fill[k], 3000, what);
+    wait_cycles(200);
+    set_register(EAGER_SENDER, REG_REQ_TIMEOUT, 512);
+    if (m.requests != 0)
+      tb_error($sformatf("%s: request %0d cycles after the eager head, before the answer reached the sender",
+                         what, m.request_cycles[0] - m.eager_cycle));
+    if (!m.notified || m.notifications != 1 || !m.send_completed)
+      tb_error($sformatf("%s: %0d notifications, send completed %0d, %s", what, m.notifications, m.send_completed, m.name()));
+    if (m.expect_status != (enabled ? STATUS_OK : STATUS_DISABLED))
+      tb_error($sformatf("%s: notification status %0d", what, m.expect_status));
+    if (enabled) begin
+      read_channel(EARLY_RECEIVER, 40, base, size, wp, enable);
+      if (wp != 9 * 256 + 64) tb_error($sformatf("%s: wp %0d, expected %0d", what, wp, 9 * 256 + 64));
+    end
+  endtask
+
+  // An eager packet over the channel's limit from a core and from a remote sender, then one that fits exactly.
+  task automatic eager_over_limit();
+    ni_message local_send, remote, fits;
+    open_channel(EAGER_RECEIVER, 35, 100, 0, 60);
+    post_send(EAGER_SENDER, OWN_NODE, EAGER_RECEIVER, 35, 1, 41, local_send);
+    remote = remote_send(remote_node(), 2, EAGER_RECEIVER, 35, 0, 64);
+    wait_notified(local_send, 2000, "over limit");
+    wait_notified(remote, 2000, "over limit");
+    wait_answered(local_send, 500);
+    wait_answered(remote, 500);
+    for (int w = 0; w < 1000 && !local_send.send_completed; w++) @(posedge clk);
+    for (int k = 0; k < 2; k++) begin
+      ni_message m;
+      m = k == 0 ? local_send : remote;
+      if (m.eager_answer != KIND_REJECT || m.expect_status != STATUS_OVER_LIMIT || m.notify_offset != 60)
+        tb_error($sformatf("over limit: answer kind %0d, notification status %0d at offset %0d, %s", m.eager_answer,
+                           m.expect_status, m.notify_offset, m.name()));
+    end
+    if (!local_send.send_completed || local_send.reject_status != STATUS_OVER_LIMIT)
+      tb_error("over limit: the core's send did not complete with status 2");
+    post_send(EAGER_SENDER, OWN_NODE, EAGER_RECEIVER, 35, 0, 40, fits);
+    wait_notified(fits, 2000, "exact fit");
+    if (fits.expect_status != STATUS_OK || fits.notify_offset != 60)
+      tb_error($sformatf("exact fit: status %0d at offset %0d, expected 0 at 60", fits.expect_status, fits.notify_offset));
+  endtask
+
+  // An eager packet and a request for a channel with room for one of them reach the pins in consecutive cycles.
+  task automatic eager_pair(int index, int eager_vc);
+    ni_message eager, request, winner, loser;
+    int unsigned base, size, wp, enable;
+    longint apart;
+    open_channel(EAGER_RECEIVER, index, 100, 5);
+    eager   = remote_send(remote_node(), 1, EAGER_RECEIVER, index, eager_vc, 64, 5);
+    request = remote_send(remote_node(), 2, EAGER_RECEIVER, index, 1 - eager_vc, 65, 5);
+    wait_notified(eager, 3000, "eager pair");
+    wait_notified(request, 3000, "eager pair");
+    apart = eager.request_delivered_cycle - request.request_delivered_cycle;
+    if (apart != 1 && apart != -1)
+      tb_error($sformatf("eager pair: the eager head and the request reached the pins %0d cycles apart, not 1", apart));
+    winner = eager.granted ? eager : request;
+    loser  = eager.granted ? request : eager;
+    if (eager.granted == request.granted || winner.notify_offset != 0 || !loser.rejected ||
+        loser.reject_status != STATUS_OVER_LIMIT)
+      tb_error($sformatf("eager pair: granted %0d and %0d, the winner at offset %0d, the other rejected %0d with status %0d",
+                         eager.granted, request.granted, winner.notify_offset, loser.rejected, loser.reject_status));
+    read_channel(EAGER_RECEIVER, index, base, size, wp, enable);
+    if (wp != winner.len) tb_error($sformatf("eager pair: wp %0d after granting %0d bytes", wp, winner.len));
+  endtask
+
+  // Eager packets of 60 bytes a chosen number of cycles behind an aligned disable command.
+  task automatic eager_command_race();
+    bit after;
+    int low, high, mid, first_after;
+    low  = 1;
+    high = 200;
+    race_disable_trial(low, after, 60);
+    if (after) tb_error("eager race: an eager packet 1 cycle after the disable command was ordered behind it");
+    race_disable_trial(high, after, 60);
+    if (!after) tb_error("eager race: an eager packet 200 cycles after the disable command was ordered ahead of it");
+    while (high - low > 1) begin
+      mid = (low + high) / 2;
+      race_disable_trial(mid, after, 60);
+      if (after) high = mid;
+      else low = mid;
+    end
+    $display("note: the first eager packet ordered behind an aligned disable command is %0d cycles behind its ring word", high);
+    first_after = -1;
+    for (int d = high - 2; d <= high + 2; d++) begin
+      race_disable_trial(d, after, 60);
+      if (after && first_after < 0) first_after = d;
+      if (!after && first_after >= 0)
+        tb_error($sformatf("eager race: granted %0d cycles behind after one %0d cycles behind was rejected", d, first_after));
+    end
+  endtask
+
+  // An eager packet with an err tail, granted, and one refused on a full table.
+  task automatic eager_err_tails();
+    ni_message cut, refused;
+    ni_message holders[$];
+    clear_counts(EAGER_RECEIVER);
+    cut = remote_message(EAGER_RECEIVER, 36, 1, 64);
+    cut.eager_cut = 1;
+    router.send_remote(cut);
+    wait_notified(cut, 2000, "err tail after a grant");
+    wait_answered(cut, 500);
+    if (cut.eager_answer != KIND_GRANT || cut.expect_status != STATUS_PKT_ERROR)
+      tb_error($sformatf("err tail after a grant: answer kind %0d, notification status %0d", cut.eager_answer, cut.expect_status));
+    wait_cycles(20);
+    expect_counts(EAGER_RECEIVER, 1, 0, "err tail after a grant");
+
+    open_channel(EAGER_RECEIVER, 39, 100000, 0);
+    hold_table(EAGER_RECEIVER, 39, holders);
+    clear_counts(EAGER_RECEIVER);
+    refused = remote_message(EAGER_RECEIVER, 39, 0, 40);
+    refused.eager_cut = 1;
+    router.send_remote(refused);
+    for (int w = 0; w < 2000 && refused.eager_answer < 0; w++) @(posedge clk);
+    if (refused.eager_answer != KIND_REFUSE)
+      tb_error($sformatf("err tail after a refuse: answer kind %0d on a full table", refused.eager_answer));
+    wait_cycles(100);
+    expect_counts(EAGER_RECEIVER, 1, 32'h0001_0000, "err tail after a refuse");
+    release_table(holders);
+    wait_notified(refused, 4000, "err tail after a refuse");
+    if (refused.expect_status != STATUS_OK || refused.notifications != 1)
+      tb_error($sformatf("err tail after a refuse: %0d notifications, status %0d after the request's data", refused.notifications,
+                         refused.expect_status));
+    foreach (holders[k]) wait_notified(holders[k], 2000, "table hold");
+  endtask
+
+  // Malformed eager packets are discarded and counted and get no answer. The reference model has no
+  // message for their keys, so any answer is an error.
+  task automatic eager_malformed();
+    ni_message m;
+    clear_counts(EAGER_RECEIVER);
+    for (int k = 0; k < 4; k++) begin
+      ni_message fake;
+      ni_header_t h;
+      bit [143:0] flits[$];
+      fake = remote_message(EAGER_RECEIVER, 36, k % 2, 64);
+      fake.seq = 1000 + k;
+      h = fake.header(KIND_EAGER, 0);
+      case (k)
+        1: h.len_m1    = 99;
+        2: h.pkt_index = 1;
+        3: h.pkt_bytes = 10;
+        default: ;
+      endcase
+      if (k == 0) begin
+        flits.push_back(make_flit(1, 1, 0, pack_header(h)));
+      end else begin
+        flits.push_back(make_flit(1, 0, 0, pack_header(h)));
+        for (int beat = 0; beat < 4; beat++) flits.push_back(make_flit(0, beat == 3, 0, fake.payload(0, beat)));
+      end
+      void'(router.raw_packet(h, null, fake.vc, flits, 1));
+      wait_cycles(30);
+    end
+    wait_cycles(100);
+    expect_counts(EAGER_RECEIVER, 4, 0, "four malformed eager packets");
+    m = remote_send(remote_node(), 1, EAGER_RECEIVER, 36, 0, 33);
+    wait_notified(m, 2000, "eager packet after malformed ones");
+  endtask
+
+  // An eager packet with the key of an open entry is refused and counted, and the entry is left as it was.
+  task automatic eager_open_key();
+    ni_message m;
+    ni_packet p;
+    int unsigned base, size, wp_before, wp_after, enable;
+    read_channel(EAGER_RECEIVER, 36, base, size, wp_before, enable);
+    clear_counts(EAGER_RECEIVER);
+    m = remote_message(EAGER_RECEIVER, 36, 0, 64);
+    m.force_request   = 1;
+    m.withheld_packet = 0;
+    router.send_remote(m);
+    for (int w = 0; w < 2000 && !m.granted; w++) @(posedge clk);
+    if (!m.granted) tb_error("open key: the request was not granted");
+    m.open_key_probe = 1;
+    p     = router.eager_packet(m);
+    p.due = cycle + 1;
+    router.in_flight.push_back(p);
+    for (int w = 0; w < 1000 && m.open_key_probe; w++) @(posedge clk);
+    if (m.open_key_probe) tb_error("open key: no refuse for an eager packet with the key of an open entry");
+    wait_cycles(30);
+    expect_counts(EAGER_RECEIVER, 1, 0, "eager packet with the key of an open entry");
+    m.expect_status = STATUS_OK;
+    router.release_withheld(m);
+    wait_notified(m, 2000, "open key");
+    read_channel(EAGER_RECEIVER, 36, base, size, wp_after, enable);
+    if (wp_after != wp_before + 64 || m.notifications != 1 || m.expect_status != STATUS_OK)
+      tb_error($sformatf("open key: wp %0d on %0d, %0d notifications with status %0d", wp_after, wp_before, m.notifications,
+                         m.expect_status));
+  endtask
+
+  // A remote eager packet cut by the receiving block's mesh reset: its sender asks again after its timeout and
+  // is rejected, since the reset disabled the channel.
+  task automatic eager_receiver_reset();
+    ni_message m;
+    bit cut;
+    open_channel(EAGER_RECEIVER, 37, 100000, 0);
+    m = remote_message(EAGER_RECEIVER, 37, 1, 64);
+    m.survives_reset = 1;
+    router.send_remote(m);
+    for (int w = 0; w < 2000 && !cut; w++) begin
+      @(negedge clk);
+      #(period_ns * 0.05);
+      cut = router.ej_active[1] != null && router.ej_active[1].msg == m && router.ej_pos[1] >= 1 && router.ej_pos[1] <= 3;
+    end
+    if (!cut) tb_error("receiver reset: the eager packet was never caught in mid-ejection");
+    router_offset = rng.range(-16, 16);
+    mesh_reset_assert(0);
+    #(mesh_reset_ns());
+    mesh_reset_release();
+    wait_cycles(60);
+    set_node(OWN_NODE);
+    m.retry_due = cycle + 200;
+    wait_notified(m, 3000, "receiver reset");
+    wait_cycles(20);
+    if (m.eager_answer >= 0 || m.requests == 0 || !m.rejected || m.reject_status != STATUS_DISABLED ||
+        m.notifications != 1 || m.waiting_reply)
+      tb_error($sformatf("receiver reset: eager answer %0d, %0d requests, rejected %0d status %0d, %0d notifications, waiting %0d",
+                         m.eager_answer, m.requests, m.rejected, m.reject_status, m.notifications, m.waiting_reply));
+    expect_register(TOP_TARGET, REG_EJ_DROP_COUNT, router.stale_sent, "receiver reset: flits discarded before a head");
+  endtask
+
+  // The sending block's mesh reset while its eager packet awaits a remote grant: the grant comes after the
+  // reset and is discarded, and nothing more is sent for the dropped message.
+  task automatic eager_sender_reset();
+    ni_message stale, fresh;
+    int dst_node;
+    router.reply_delay_min = 60;
+    router.reply_delay_max = 60;
+    dst_node = remote_node();
+    post_send(EAGER_SENDER, dst_node, 2, 9, 1, 50, stale);
+    for (int w = 0; w < 2000 && stale.eager_packets == 0; w++) @(posedge clk);
+    if (stale.eager_packets == 0) tb_error("sender reset: no eager packet");
+    router_offset = 0;
+    #(period_ns * 0.3);
+    mesh_reset_assert(0);
+    #(mesh_reset_ns());
+    mesh_reset_release();
+    fresh = try_post(EAGER_SENDER, dst_node, 2, 9, 1, 50, 0);
+    for (int w = 0; w < 3000 && !fresh.send_completed; w++) @(posedge clk);
+    router.reply_delay_min = 2;
+    router.reply_delay_max = 12;
+    if (!fresh.send_completed) tb_error("sender reset: the message posted after the reset did not complete");
+    if (!stale.grant_delivered || stale.answer_cycle <= rst_rise_cycle + 3)
+      tb_error("sender reset: the grant of the dropped eager packet did not reach the block after its reset");
+    if (fresh.seq == stale.seq) tb_error($sformatf("sender reset: seq %0d used again after rst_n alone", fresh.seq));
+    if (stale.send_completed || stale.requests != 0 || stale.packets_seen != 0 || stale.eager_packets != 1)
+      tb_error($sformatf("sender reset: the dropped message completed %0d, sent %0d requests, %0d data and %0d eager packets",
+                         stale.send_completed, stale.requests, stale.packets_seen, stale.eager_packets));
+    set_node(OWN_NODE);
+  endtask
+
+  task automatic eager_cases();
+    int timeout;
+    watchdog_cycles = cycle + 80000;
+    // A run with +eager_timeout=N repeats the early retry on the disabled channel at that REQ_TIMEOUT alone.
+    if ($value$plusargs("eager_timeout=%d", timeout)) begin
+      eager_early_retry(timeout, 0);
+      drain(10000);
+      reference.final_check();
+      return;
+    end
+    open_channel(EAGER_RECEIVER, 36, 100000, 9);
+    eager_malformed();
+    eager_open_key();
+    eager_err_tails();
+    eager_over_limit();
+    eager_pair(38, 0);
+    eager_pair(42, 1);
+    drain(5000);
+    eager_refuse();
+    drain(5000);
+    eager_answer_dropped();
+    drain(8000);
+    // 223 cycles of block stages, T_mesh 20 + 12, W_recv 34 + 14 x 65 and W_send 34
+    eager_early_retry(1233, 0);
+    eager_early_retry(1233, 1);
+    drain(5000);
+    eager_command_race();
+    drain(5000);
+    eager_receiver_reset();
+    drain(5000);
+    eager_sender_reset();
+    drain(5000);
+    check_flit_counter();
+    reference.final_check();
+  endtask
+
+  task automatic test_eager();
+    power_up(OWN_NODE);
+    eager_cases();
   endtask
 
   task automatic run_test();
@@ -2316,17 +2873,21 @@ module ni_tb;
       "reset_ring":     test_reset_ring();
       "admission":      test_admission();
       "data_rate":      test_data_rate();
+      "eager":          test_eager();
       default:          tb_error($sformatf("no test named %s", test_name));
     endcase
 
-    // Sign-off takes at most twelve bench runs, so the data-rate phases can follow another test's own checks.
+    // Sign-off takes at most twelve bench runs, so the data-rate phases and the eager cases can follow another
+    // test's own checks.
     if (test_name != "data_rate" && $test$plusargs("data_rate")) data_rate_phases();
+    if (test_name != "eager" && $test$plusargs("eager")) eager_cases();
   endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose   = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
     rng       = new(seed);
     reference = new();
     router    = new(reference, seed);
@@ -2338,6 +2899,8 @@ module ni_tb;
     for (int c = 0; c < 8; c++) begin
       core[c]        = new(c, reference, seed);
       write_space[c] = 28'h8000000 + 28'h0800000 * c;
+      // a faulty core, for showing that payload checks see a buffer changed under a send
+      core[c].rewrite_at_read = $test$plusargs("core_rewrites_buffer");
     end
     models_ready = 1;
     run_test();

@@ -17,6 +17,8 @@ package ni_tb_pkg;
   localparam int KIND_GRANT   = 2;
   localparam int KIND_REFUSE  = 3;
   localparam int KIND_REJECT  = 4;
+  localparam int KIND_EAGER   = 5;
+  localparam int EAGER_MAX_BYTES = 64;
 
   // COMPLETION STATUS
   localparam int STATUS_OK         = 0;
@@ -40,6 +42,7 @@ package ni_tb_pkg;
   localparam int REG_CHAN_SIZE   = 'h0A;
   localparam int REG_CHAN_WP     = 'h0B;
   localparam int REG_CHAN_CMD    = 'h0C;
+  localparam int REG_EAGER_COUNT = 'h0D;
 
   // TOP REGISTERS
   localparam int TOP_TARGET         = 8;
@@ -176,15 +179,17 @@ package ni_tb_pkg;
     return x;
   endfunction
 
-  function automatic byte unsigned core_memory_byte(int core, longint addr);
+  // A core rewrites a send buffer once it has popped the send completion, which moves the buffer's
+  // lines to a new generation.
+  function automatic byte unsigned core_memory_byte(int core, longint addr, int generation = 0);
     int unsigned h;
-    h = mix32(32'(addr) ^ (32'(core) << 28) ^ 32'h5bd1e995);
+    h = mix32(32'(addr) ^ (32'(core) << 28) ^ 32'h5bd1e995 ^ (32'(generation) * 32'h2545f491));
     return h[7:0];
   endfunction
 
-  function automatic bit [127:0] core_memory_beat(int core, longint addr);
+  function automatic bit [127:0] core_memory_beat(int core, longint addr, int generation = 0);
     bit [127:0] beat;
-    for (int i = 0; i < 16; i++) beat[8*i +: 8] = core_memory_byte(core, addr + i);
+    for (int i = 0; i < 16; i++) beat[8*i +: 8] = core_memory_byte(core, addr + i, generation);
     return beat;
   endfunction
 
@@ -304,6 +309,7 @@ package ni_tb_pkg;
     int         seq;
     bit         first_after_clear; // first message posted after both resets, so seq 0
     longint     post_cycle;
+    int         line_generation[];  // send buffer contents as posted, one entry per 16 bytes
 
     // admission
     int         requests;
@@ -360,6 +366,23 @@ package ni_tb_pkg;
     ni_channel  epoch;
     bit         abandoned;
     bit         send_completed;
+    longint     send_completion_cycle;
+
+    // eager admission
+    int         eager_packets;      // eager packets the sender injected
+    longint     eager_cycle;        // the eager head at the pins
+    int         eager_delivered;    // eager packets that reached a receiver
+    bit         last_attempt_eager; // the latest attempt delivered was the eager packet
+    bit         early_granted;      // notified before its grant was seen leaving the receiver
+    bit         early_grant_seen;
+    int         eager_answer;       // kind of the first answer to the eager packet, -1 for none yet
+    bit         eager_cut;          // remote sender ends its eager packet with an err tail
+    bit         force_request;      // remote sender asks first although the message is short
+    bit         open_key_probe;     // an eager packet with this key is sent while its entry is open
+    bit         survives_reset;     // remote sender keeps the message over the block's mesh reset
+    longint     first_request_delivered;
+    longint     tail_cycle;         // tail of the last data or eager packet at the pins
+    int         notifications;
 
     function new(int message_id);
       id              = message_id;
@@ -369,6 +392,13 @@ package ni_tb_pkg;
       withheld_packet = -1;
       refuse_delivered_cycle  = -1;
       request_delivered_cycle = -1;
+      eager_answer            = -1;
+      first_request_delivered = -1;
+      tail_cycle              = -1;
+    endfunction
+
+    function bit eager();
+      return len <= EAGER_MAX_BYTES;
     endfunction
 
     function int packets();
@@ -382,7 +412,8 @@ package ni_tb_pkg;
     endfunction
 
     function byte unsigned data_byte(int index);
-      if (from_core) return core_memory_byte(src_core, addr + index);
+      if (from_core)
+        return core_memory_byte(src_core, addr + index, index / 16 < line_generation.size() ? line_generation[index / 16] : 0);
       return remote_byte(src_node, src_core, serial, index);
     endfunction
 
@@ -397,7 +428,7 @@ package ni_tb_pkg;
       h.channel   = channel;
       h.seq       = seq;
       h.len_m1    = len - 1;
-      if (kind == KIND_DATA) begin
+      if (kind == KIND_DATA || kind == KIND_EAGER) begin
         h.pkt_index = index;
         h.pkt_bytes = packet_bytes(index);
       end

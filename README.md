@@ -30,25 +30,27 @@ depth fault of the eject steering), IR drop and the clock budgets. Every miss st
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit `29eb725` (the top's reset registers kept apart). From there on an
-RTL change needs a reason from a report, a review or a failing test. Two have landed since: the
+RTL change needs a reason from a report, a review or a failing test. Three have landed since: the
 eject steering is pipelined once more (a head register for each VC and one steering register for
 each column, for the 672 ps setup miss of run top-r2, read against the specification by a
 reviewer, `doc/design_review.rst`), and the slice's core address ports lose bits 3:0, which the
-top ties low with its own cells (the top's 64 unconstrained endpoints).
+top ties low with its own cells (the top's 64 unconstrained endpoints), and eager admission of
+single-packet messages (the data-rate finding R12, below).
 
-Admission costs each message a request flit and a reply flit, so 64-byte messages move one data
+Admission cost each message a request flit and a reply flit, so 64-byte messages moved one data
 packet every six cycles one way and every seven both ways, against the requirement's one every
-five. The specification works through cheaper designs; eager single-packet messages reach five
-cycles one way and six both ways, and no design that keeps the protocol's guarantees reaches
-five both ways. That design is specified and model-checked, its RTL is not built yet, and the
-miss stands in `signoff/pending`.
+five. The specification works through cheaper designs and builds eager single-packet messages:
+a message of at most 64 bytes goes out without a request and completes on the receiver's grant.
+The bench now reads one 64-byte packet every five cycles one way and every six both ways (the
+third RTL change, model-checked and reviewed). No design that keeps the protocol's guarantees
+reaches five cycles both ways, and that miss stands in `signoff/pending`.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, sign-off run of top-r2 |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `make tb_flit_depth` at `29eb725` |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles | bench `+test=latency`, `signoff run --only bench` on the eject pipeline |
-| data rate, 64-byte messages | one data packet every 5 cycles (0.2 a cycle) | 0.1667 one way, 0.1427 both ways | bench `+test=single_slice +data_rate`, same run |
+| data rate, 64-byte messages | one data packet every 5 cycles (1.0 data flit a cycle) | 1.0000 data flits a cycle one way, 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` on the eager RTL |
 | bench runs on the RTL | all pass, 90% lines and branches | 16 of 16 items, coverage passed | sign-off runs of slice-r2 and top-r2 |
 | mutants | 85% of 30, 70% of 20 in control | top passed; slice 26 of 30 and 19 of 20 after the new checks | `signoff run --only mutants` at `bb22041` |
 | slice setup and hold | 0 | -56.9 ps at SS, -1.4 ps at FF | run slice-r2, sign-off |
