@@ -98,3 +98,40 @@ Run slice-t1 is the best of these on every count and its settings are the flow's
 from the plan: about 340 ps from the pin to the slowest register, against 250. The gate clock pins
 sit 199 to 278 ps after the edge, and the level above the leaves drives up to 66 fF with a slow
 slew, which costs about 50 ps in the leaf buffer.
+
+The top's H-tree (runs top-t1 and top-t2)
+------------------------------------------
+
+The top's tree to the eight slice pins is now our own (``flow/ni_top/clock_tree.tcl``): a trunk
+down the spine from the north pin, a branch for each half from the centre cross, and a buffer for
+each row between the row's two facing slice pins, with the top's registers on four taps near them
+(north band, each half's spine and channels, south band) and the tree builder working only below
+those taps. Each tap is then delayed by buffers in two passes until its registers' mean arrival
+meets the slices' registers, that is the mean arrival at the slice pins plus the slice's own mean
+insertion below its pin (290.1 ps at SS after the tree of run slice-r3). Both trials were read at
+SS in a one-corner session on the placed top of run top-r3 with the slice's views after its tree.
+
+.. list-table:: Top tree at SS, before repair (ps)
+   :header-rows: 1
+
+   * - run
+     - tree
+     - slice pins
+     - top registers, median and max
+   * - top-t1
+     - BUFx16f, four trunk repeaters, a pair stage, the row buffer 79 um from its pins, taps behind
+       16 buffers at the root
+     - 401.8 to 402.5
+     - 1,138.7 and 1,359.4
+   * - top-t2
+     - BUFx24, two trunk repeaters, a pair stage, the row buffer between its pins, four balanced
+       taps
+     - 407.0 to 444.9
+     - 722.7 and 795.3
+
+The slice pins are balanced within 0.7 ps in run top-t1 and within 38 ps in run top-t2, where the
+south half's buffers were moved further in legalization. The balanced taps bring the top's
+registers to within a few ps of the slices' mean. Every figure is far over the plan's 260 ps to
+the slice pins: each BUFx24 stage takes 30 to 46 ps and each 110 to 170 um of wire between stages
+20 to 50 ps with clock wires estimated on M5. With 290 ps inside the slice the flat insertion
+would come to about 700 ps at SS against 590. This target is open.

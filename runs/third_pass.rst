@@ -42,3 +42,26 @@ registers), before legalization.
 The worst setup path of run slice-r3 runs from ``reg_req_valid`` to the register port's write
 data registers. The detailed route of run slice-r3 was started from this database with 10
 threads.
+
+The top's north end (run top-r3)
+--------------------------------
+
+The top was built on the slice's views after its tree (run slice-r3, LEF of the new outline) with
+the revised north end: a 31.32 um north band and a 9.72 um south band in a 331.344 x 663.12 um
+block, the inject pins spread over the west column and the eject pins over the east column, the
+inject output register and router credit inputs in the band's west part, the eject input
+register, staging FIFOs and head registers in its east part, and each column's steering copy in
+a 40 um region at the head of the spine beside its column. Placement showed no cell cluster at
+the spine's north end any more (``runs/ni_top_placed.png``).
+
+Two faults of the first attempts:
+
+* Repair put 746 long-wire buffers over the slices, where there are no rows, and legalization
+  stopped (DPL-0036, ``wire`` buffers on the nets from the north band to the spine). Legalization
+  at the top may now move a cell up to 3000 sites and 600 rows (``DPL_MAX_DISPLACEMENT``), so such
+  buffers land in the spine, the channels and the bands.
+* The router's pin access stopped with signal 11 in
+  ``TopLayerBTermHandler::stackVias``, and global routing with GRT-0042 ("Pin
+  core0_mrd_req_addr[0] does not have geometries in a valid routing layer"). The 64 core address
+  ports that the top now ties low had no slice pin to face and were never placed. They now stand
+  in the free 2 um at the north end of each slice's edge.

@@ -68,16 +68,19 @@ for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
 set trunk $net
 
 # BRANCHES
-# A buffer at the centre cross drives each half's branch to the channel between its two rows, where
-# one buffer for each row drives that row's two slice pins.
+# A buffer at the centre cross drives each half's branch to the channel between its two rows, and a
+# buffer there drives one leaf buffer in each row, which stands between the row's two slice pins.
+# With the leaf by the pins, no long wire carries the slice pins' load (a leaf 79 um away from the
+# pins took about 100 ps of wire delay at SS).
 set half_nets {}
 foreach {half low high} [list north [lindex $row_heights 2] [lindex $row_heights 3] \
                               south [lindex $row_heights 0] [lindex $row_heights 1]] {
   set pair_y [expr {($low + $high) / 2}]
   set branch [tree_buffer clktree_${half}_branch $buffer_master $spine_x $centre_y $trunk]
   dict set half_nets $half $branch
+  set pair [tree_buffer clktree_${half}_pair $buffer_master $spine_x $pair_y $branch]
   foreach row_y [list $low $high] {
-    set leaf [tree_buffer clktree_row_$row_y $buffer_master $spine_x $pair_y $branch]
+    set leaf [tree_buffer clktree_row_$row_y $buffer_master $spine_x $row_y $pair]
     foreach iterm [dict get $rows $row_y] {
       $iterm disconnect
       $iterm connect $leaf
@@ -187,8 +190,9 @@ proc balance_clock_taps {} {
       if {![llength $times]} continue
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set short [expr {$target - $mean}]
+      # The first pass goes half way, since a delay buffer's delay is not known before it stands.
       set stage_ps [expr {$pass == 1 ? 20.0 : [dict get $added $part stage_ps]}]
-      set count [expr {max(0, int(round($short / $stage_ps)))}]
+      set count [expr {max(0, int(round($short / $stage_ps / ($pass == 1 ? 2.0 : 1.0))))}]
       puts [format "clock tap %s pass %d: %d registers at %.1f ps, target %.1f ps, %d delay buffers" \
         $part $pass [llength $times] $mean $target $count]
       if {$pass == 1} { dict set added $part before $mean }

@@ -51,6 +51,17 @@ for {set slice 0} {$slice < 8} {incr slice} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     place_side [list core${slice}_$name] $side M4 $y $y
   }
+
+  # Address bits 3:0 have no slice pin, since the top ties them low. They stand in the free 2 um at
+  # the north end of the slice's edge.
+  set tied {}
+  foreach pattern [list core${slice}_mrd_req_addr* core${slice}_mwr_addr*] {
+    foreach name [ports_in_order $pattern] {
+      if {![llength [[$block findBTerm $name] getBPins]]} { lappend tied $name }
+    }
+  }
+  set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  place_side $tied $side M4 [expr {$top - 0.5}] [expr {$top - 0.5 - 0.192 * ([llength $tied] - 1)}]
 }
 # The inject pins spread over the west column and the eject pins over the east column, each pin
 # above the register that drives or takes it, so that neither flit bus turns at the spine's north end.

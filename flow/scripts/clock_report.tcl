@@ -81,7 +81,7 @@ foreach cell [get_cells -quiet -filter "ref_name == ni_slice" *] {
 # The clock port's own arrival, at the cells it drives, so that the insertion below the pin can be
 # told apart from the driver that the SDC puts in front of it.
 set port_times {}
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   set time [arrival_ps $pin]
   if {$time ne ""} { lappend port_times $time }
 }
