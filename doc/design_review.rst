@@ -112,7 +112,11 @@ Architecture review
        stand in the north band (a placement region), which cleared the middle of the spine,
        but 13,222 gcells of overflow collect where the spine meets the band
        (``runs/second_pass.rst``). Open: that overflow, the top's own M5 straps that still drop
-       to M8 in the spine, and the steering path, about 1.1 ns of logic at SS
+       to M8 in the spine, and the steering path, about 1.1 ns of logic at SS. Third pass (run top-r3): router
+       pins over the two columns, a 31.32 um north band with regions for the steering copies,
+       the inject output register and the staging FIFOs; the global route still overflows
+       (36,237 gcells before rip-up, in the band's east part and along the spine) and did not
+       converge, ``runs/third_pass.rst``
    * - R9
      - high
      - With 1.5% of the IR drop for the top, the SRAMs alone at about 1 W/mm\ :sup:`2` and the
@@ -123,7 +127,11 @@ Architecture review
      - ``signoff run`` IR check at both levels in the first full pass
      - slice met: 0.62% on VDD and 0.61% on VSS at the send request queue's SRAM, static
        with the SRAMs at 2.5 mW, against 0.7% (run slice-r2, from the
-       sign-off command's IR check). The top's figure is in runs/second_pass.rst
+       sign-off command's IR check). The top's figure is in runs/second_pass.rst. The top's VSS drop was twice its VDD
+       drop because the VDD bump grid put a source on the spine's M9 strap and the VSS grid did
+       not, while the top's M8 straps stopped at the slices. The third pass gives the spine,
+       channels and bands M5, M6 and M7 straps and M8 pairs over every channel and band; not yet
+       measured
    * - R10
      - high
      - An outline set from the first synthesis: scan and 8 to 24% growth to routing put base
@@ -139,7 +147,10 @@ Architecture review
        block. Revision B has no trial synthesis yet; the specification's 8% more slice logic
        would put it at about 53.0% in that outline, an estimate only. The outline has not
        been changed in this pass. The routed slice (run slice-r2) holds the same areas, so the
-       figures stand. Revision B has still no trial synthesis
+       figures stand. Revision B has still no trial synthesis. Third pass: the outline is set from
+       run slice-r2's areas at 155.52 x 146.88 um (49.7% of the core); with the eager RTL the
+       slice places at 47.0%, routed not yet measured; revision B synthesizes 12.3% more cell
+       area than the base before eager (about 54.8%, an estimate)
    * - R11
      - medium
      - Insertion budgets of 300 + 260 ps sum to 560 ps, 588 ps with the 5% late derate, 2 ps
@@ -152,7 +163,9 @@ Architecture review
        run top-r2 the nearest slice pin is 405.9 ps from the block pin and the latest top flop
        1,137.1 ps (113 delay buffers). Flat on the routed levels at SS: 1,113.0 ps of
        insertion and 294.6 ps of skew, 540.8 ps to the slice pins and up to 374.5 ps inside a
-       slice, so every budget is missed
+       slice, so every budget is missed. Third pass: own H-tree to the slice
+       pins (407 to 445 ps at SS, runs top-t1 and top-t2) and clock-gate copies in the slice
+       (290.1 ps mean below the pin, run slice-r3), about 700 ps flat; still missed
 
 Lesser points kept in the specification:
 
@@ -328,7 +341,7 @@ the slice credit loop and the insertion sums, and found these faults.
        and the slices'.
      - our flat insertion and skew script at every corner, at the tree stage and on the final
        layout
-     - open: the slice's registers spread over 86 ps at SS after its tree (run slice-r3), see
+     - open: the slice's registers spread over 110.7 ps at SS after its tree and sit 290.1 ps (mean) below its pin (run slice-r3, flow's clock report), see
        ``runs/clock_trees.rst``
 
 Eject pipeline change

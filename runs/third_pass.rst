@@ -65,3 +65,26 @@ Two faults of the first attempts:
   core0_mrd_req_addr[0] does not have geometries in a valid routing layer"). The 64 core address
   ports that the top now ties low had no slice pin to face and were never placed. They now stand
   in the free 2 um at the north end of each slice's edge.
+
+With the pins placed, pin access and global routing ran (run top-r3, H-tree of run top-t2, band
+regions as above). The global route did not converge: after five rounds of ten rip-up iterations
+(52 minutes at 4 threads) it was still disabling the non-default rules of clock nets at the
+spine's north end (``clktree_root_out``, ``clktree_trunk1_out``, the north band's tap) to reduce
+congestion, and the run was stopped. A global route of the same database without rip-up
+iterations (``global_route -congestion_iterations 0``) reads 36,237 gcells of overflow, 19,295
+horizontal and 16,942 vertical. By 40 um bins:
+
+* about 14,000 in the north band between x = 200 and 240 um, where the staging FIFOs and head
+  registers crowd the west end of the band's east part, next to the steering copies;
+* about 20,000 along the spine from y = 120 to 600 um, where the inject OR chain and the two eject
+  buses (one from each steering copy) run side by side with the register bus and the slice pins.
+
+So the north end is still not routable. The band's east part needs its FIFO columns spread under
+the eject pins, and the eject buses need to leave the spine for M7 over the slices' inner parts,
+as the plan has them; the global router did not take that route by itself.
+
+After the tree and its repair the flow's worst setup slack was -955.8 ps at SS. It is a scan link,
+timed because the flow leaves ``scan_en`` free: ``scan_in[16]``'s port buffer in the south band
+drives 129 fF straight to the first flop of its chain, ``rt_inj_flit[88]`` in the north band,
+with a 3.4 ns slew and 1,140 ps of wire. The top's chains are still stitched in 4 um strips over
+the whole height; they need stitching by region, starting and ending at the scan ports.

@@ -18,55 +18,49 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Both levels have been taken to GDS once (runs slice-r2 and top-r2, `runs/second_pass.rst`), and
-the sign-off command has run on each in every mode and check group, with its figures recorded in
-`runs/signoff.csv`. Neither level is signed off. The slice is routed clean and passed 22 check
-groups, DRC, LVS and IR drop among them. Its structure and mutant misses have since been mended
-(allowed tied-low and reserved ports, sharper bench checks, each seen to pass in an `--only`
-run). It misses setup by 56.9 ps at SS, hold by 1.4 ps, the slew limit at 78 pins and the port
-skew. The top's detailed route was held to six iterations and left
-4,727 violations where the spine meets the north band, and it misses timing by 672 ps (a logic
-depth fault of the eject steering), IR drop and the clock budgets. Every miss stands in
-`signoff/pending` with its figure.
+Neither level is signed off. The last complete layouts and sign-off runs are those of the second
+pass (runs slice-r2 and top-r2, `runs/second_pass.rst`, figures in `runs/signoff.csv`). The third
+pass (`runs/third_pass.rst`, `runs/clock_trees.rst`) changed the RTL three times, moved the slice
+to the outline of the specification and rebuilt both levels' front ends; its slice is in detailed
+routing and its top stops at global routing, so it has no sign-off figures yet.
 
-The RTL is frozen at commit `29eb725` (the top's reset registers kept apart). From there on an
-RTL change needs a reason from a report, a review or a failing test. Three have landed since: the
-eject steering is pipelined once more (a head register for each VC and one steering register for
-each column, for the 672 ps setup miss of run top-r2, read against the specification by a
-reviewer, `doc/design_review.rst`), and the slice's core address ports lose bits 3:0, which the
-top ties low with its own cells (the top's 64 unconstrained endpoints), and eager admission of
-single-packet messages (the data-rate finding R12, below).
+The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
+review or a failing test, and three have landed:
 
-Admission cost each message a request flit and a reply flit, so 64-byte messages moved one data
-packet every six cycles one way and every seven both ways, against the requirement's one every
-five. The specification works through cheaper designs and builds eager single-packet messages:
-a message of at most 64 bytes goes out without a request and completes on the receiver's grant.
-The bench now reads one 64-byte packet every five cycles one way and every six both ways (the
-third RTL change, model-checked and reviewed). No design that keeps the protocol's guarantees
-reaches five cycles both ways, and that miss stands in `signoff/pending`.
+- The eject steering is pipelined once more, with a head register for each VC and one steering
+  register for each column (the 672 ps setup miss of run top-r2). Eject latency 19 cycles.
+- The slice's core address ports lose bits 3:0, which the top ties low with its own cells (the
+  top's 64 unconstrained endpoints).
+- Eager admission of single-packet messages (review finding R12): a message of at most 64 bytes
+  goes out without a request and completes on the receiver's grant. 64-byte messages now move one
+  data packet every five cycles one way and every six both ways. No design that keeps the
+  protocol's guarantees reaches five cycles both ways (specification, "Admission cost and
+  throughput"), and that miss stands in `signoff/pending`.
+
+Each change was specified first, and read against the specification by a reviewer who had no part
+in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is written as
+`eco/revb.patch` with its own bench runs.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, sign-off run of top-r2 |
-| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8 | `make tb_flit_depth` at `29eb725` |
-| eject latency, north pins to last beat | at most 20 cycles | 19 cycles | bench `+test=latency`, `signoff run --only bench` on the eject pipeline |
-| data rate, 64-byte messages | one data packet every 5 cycles (1.0 data flit a cycle) | 1.0000 data flits a cycle one way, 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` on the eager RTL |
-| bench runs on the RTL | all pass, 90% lines and branches | 16 of 16 items, coverage passed | sign-off runs of slice-r2 and top-r2 |
-| mutants | 85% of 30, 70% of 20 in control | top passed; slice 26 of 30 and 19 of 20 after the new checks | `signoff run --only mutants` at `bb22041` |
-| slice setup and hold | 0 | -56.9 ps at SS, -1.4 ps at FF | run slice-r2, sign-off |
-| slice DRC, LVS, routing | clean | clean (0 router violations) | run slice-r2, sign-off |
-| slice static IR drop | 0.7% of the 3% | 0.62% on VDD | run slice-r2, sign-off |
-| slice cells and area | 52,000 locked | 55,739 placed, 9,194.9 um2 of cells, 46.3% of the core | run slice-r2 |
-| top setup and hold | 0 | -672.4 ps at SS, -61.5 ps | run top-r2, sign-off |
-| top routing | clean | 4,727 router violations, 124 shorts | run top-r2 |
-| top static IR drop | 2.3% of the 3% | 7.41% on VDD, 13.73% on VSS | run top-r2, sign-off |
-| insertion delay, skew | 590 ps, 100 ps | 1,113.0 ps and 294.6 ps flat at SS (540.8 ps to the slice pins, up to 374.5 ps inside) | run top-r2, `make clock-tree` |
-| SLVT share | at most 32% | 0% (synthesis maps LVT and RVT, repair swaps to LVT only) | runs slice-r2 and top-r2 |
+| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, `signoff run --only bench` at `e71ef43` |
+| data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) | 1.0000 one way; 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` at `e71ef43` |
+| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | see `make tb_flit_depth` below | |
+| eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
+| router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
+| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
+| slice setup and hold at global route | 0 | -21.9 ps at SS, +4.6 ps at FF (flow's estimate) | run slice-r3 |
+| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
+| top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
+| top routing | no overflow, then clean | 36,237 gcells of overflow before rip-up; the global route did not converge | run top-r3 |
+| insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
+| slice setup, hold, DRC, LVS, IR at sign-off | clean, 0.7% IR | last measured in run slice-r2: -56.9 ps setup, -1.4 ps hold, clean DRC and LVS, 0.62% IR | run slice-r2, sign-off |
+| top setup, routing, IR at sign-off | clean, 2.3% IR | last measured in run top-r2: -672.4 ps setup, 4,727 router violations, 7.41% and 13.73% IR | run top-r2, sign-off |
+| SLVT share | at most 32% | 0% | runs slice-r2 and top-r2 |
 
-`make signoff` has not been run end to end in one go. Its parts were run in this pass, and from
-their times it takes about 8 hours at 7 to 8 threads: the slice to GDS about 3 h 45 min (2 h 35
-min of it in detailed routing), the top about 2 h 10 min, the two sign-off runs 17.5 and 40
-minutes, and the own checks about 1 h 15 min (`runs/second_pass.rst`).
+`make signoff` has not been run end to end in one go. From the times of its parts in the second
+pass it takes about 8 hours at 7 to 8 threads, most of it in the two detailed routes.
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
