@@ -88,3 +88,29 @@ timed because the flow leaves ``scan_en`` free: ``scan_in[16]``'s port buffer in
 drives 129 fF straight to the first flop of its chain, ``rt_inj_flit[88]`` in the north band,
 with a 3.4 ns slew and 1,140 ps of wire. The top's chains are still stitched in 4 um strips over
 the whole height; they need stitching by region, starting and ending at the scan ports.
+
+Scan links at the top
+---------------------
+
+The top's chains are now ordered by region (south band west to east, spine and channels by
+height, north band in 4 um strips) before they are cut into chains. On the placed top of run
+top-r3, counted from flop to flop through any buffers between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - links
+     - over 50 um
+     - longest
+   * - strips over the whole height
+     - 4,333
+     - 9
+     - 625.5 um (``u_ring_node.result_rdata[30]`` to ``ej_flit_east[86]``)
+   * - by region
+     - 4,333
+     - 2
+     - 101.6 um (``u_merge.north_flit[2]`` to ``rt_inj_flit[39]``)
+
+The links from the scan ports in the south band to a chain's first flop, and from its last flop
+back, are not counted here.

@@ -12,19 +12,19 @@ proc stitch_scan_chains {} {
       set inst [sta::sta_to_db_inst $cell]
       if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
     }
-    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+    if {[info exists ::env(SCAN_BY_REGION)]} {
+      set flops [order_by_region $flops $strip]
+    } else {
+      set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+    }
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     for {set chain 0} {$chain < $count} {incr chain} {
       set members [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-      set x0 [lindex [[lindex $members 0] getLocation] 0]
-      set keyed {}
-      foreach inst $members {
-        lassign [$inst getLocation] x y
-        set column [expr {int(($x - $x0) / $strip)}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+      if {[info exists ::env(SCAN_BY_REGION)]} {
+        set order $members
+      } else {
+        set order [serpentine $members $strip]
       }
-      set order [lmap item [lsort -command {apply {{a b} {
-          expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] - [lindex $b 1]}}}} $keyed] {lindex $item 2}]
 
       # A chain must not end on a synchronizer's first stage, so the last other flop moves to the end.
       for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -159,4 +159,48 @@ proc scan_successor {net} {
     }
   }
   return ""
+}
+
+# Flops in strips of the given width, north and south in turn.
+proc serpentine {members strip} {
+  set x0 [tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 0}]]
+  set keyed {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - $x0) / $strip)}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap item [lsort -command {apply {{a b} {
+      expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] - [lindex $b 1]}}}} $keyed] {lindex $item 2}]
+}
+
+# At the top, strips over the whole height made links of up to 600 um between the north band and
+# the spine. The order runs through the south band west to east, up the spine and channels by
+# height, and through the north band in strips, so that only the chain's ends reach far.
+proc order_by_region {flops strip} {
+  set block [ord::get_db_block]
+  set slices_bottom [[$block getCoreArea] yMax]
+  set slices_top [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set slices_bottom [expr {min($slices_bottom, [[$inst getBBox] yMin])}]
+    set slices_top [expr {max($slices_top, [[$inst getBBox] yMax])}]
+  }
+  set south {}
+  set middle {}
+  set north {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    if {$y < $slices_bottom} {
+      lappend south [list $x $inst]
+    } elseif {$y >= $slices_top} {
+      lappend north $inst
+    } else {
+      lappend middle [list $y $inst]
+    }
+  }
+  set order [lmap item [lsort -integer -index 0 $south] {lindex $item 1}]
+  lappend order {*}[lmap item [lsort -integer -index 0 $middle] {lindex $item 1}]
+  if {[llength $north]} { lappend order {*}[serpentine $north $strip] }
+  return $order
 }
