@@ -30,13 +30,15 @@ TOP_LAYER_ADJUSTMENT ?= 0.15
 # from taps that are delayed to the slices' insertion delay below their pins, read from the slice's
 # clock report, and the tree builder builds only below those taps and the top's clock gates.
 TOP_CTS_ARGS   := -sink_clustering_size 8 -balance_levels
+TOP_PLACE_ARGS    ?= -timing_driven
+TOP_PLACE_DENSITY ?= 0.50
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
 TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) TMPDIR=/tmp \
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
   MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_VIEW_DIR) SDC_FILES="$(TOP_SDC)" \
-  SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=0.50 PLACE_ARGS="-timing_driven" REPAIR_TIMING=1 \
+  SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_ARGS="$(TOP_PLACE_ARGS)" REPAIR_TIMING=1 \
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 MAX_SLEW_PS=120 \

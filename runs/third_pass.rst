@@ -114,3 +114,14 @@ top-r3, counted from flop to flop through any buffers between them:
 
 The links from the scan ports in the south band to a chain's first flop, and from its last flop
 back, are not counted here.
+
+Congestion of the placed top
+----------------------------
+
+A global route of the placed top (run top-r3 with the region scan order, before the tree) without
+rip-up iterations reads 30,336 gcells of overflow: 11,217 in the north band, nearly all between
+x = 200 and 240 um, and 17,952 along the spine below it. The spine's overflow sits in the bins of
+the three channels (y = 160 to 200, 320 to 360 and 480 to 520 um: 3,152, 2,250 and 2,762) and at
+the head of the spine (y = 520 to 600 um), where the buses meet the horizontal traffic of the
+channels and the slices' spine pins. Placement with ``-routability_driven`` added (run top-t3,
+``TOP_PLACE_ARGS``) gave a byte-identical congestion report: its congestion pass never started.
