@@ -18,7 +18,8 @@ The router must:
   at once, so that with the block's 9 cycles one VC runs at full rate
 * use a returned credit within 5 cycles, from the pulse at its input pin to the flit at its
   output pin, which with the block's 3 cycles stays within the loop that ``EJ_DEPTH`` = 8
-  covers
+  covers. The block returns an eject credit when the flit enters the head register behind its
+  staging FIFO, one slot that the router does not count.
 * start with zero credits, and after its internal reset ends wait ``CREDIT_START_DELAY`` = 32
   cycles, then return its buffer depth on ``rt_inj_credit`` as one pulse per cycle per VC
 * take the same ``rst_n`` as the block and leave reset within 16 cycles of it
@@ -39,8 +40,16 @@ Each core must:
   cycles. A slower memory works at a lower rate.
 * hold ``mwr_ready`` low for at most 64 consecutive cycles. A longer stall can back up the
   eject path, which holds that VC for all eight slices.
+* keep a posted message's buffer unchanged until its send completion is popped. A message of at
+  most 64 bytes goes out at once without a request, and is read again from core memory if the
+  receiver refuses it or does not answer within ``REQ_TIMEOUT``.
 * take the same ``rst_n`` as the block on its memory and descriptor ports, so that nothing is in
   flight across them when the reset ends.
+
+Software sets ``REQ_TIMEOUT`` above the longest answer time that the specification's "Request
+timeout" rule gives for the mesh in use. Its reset value covers a mesh round trip of up to 221
+cycles with free slots at both ends. Where cores may keep the receiver's reassembly slots full,
+it must be raised, or a late answer can admit a message twice.
 
 Resets
 ------
@@ -82,12 +91,15 @@ Timing and pins
 
 * The router port is timed with 360 ps of input and output delay, the core ports with 440 ps,
   and the ring with 2.0 ns on ``ring_clk``, from the mean clock arrival at the port registers.
-* The insertion delay from the ``clk`` pin to any flop or SRAM is at most 590 ps, with skew
-  within 100 ps, so that the block's port registers balance with the router's and the cores'.
-* Pins: the router port and ``clk`` on the north edge over the spine and the inner halves of
-  slices 0 and 4, the ports of cores 0 to 3 on the west edge and 4 to 7 on the east edge, each
-  in its slice's pin order, and the ring, resets and scan on the south edge. The pin order is
-  the same for both revisions.
+* The insertion delay from the ``clk`` pin to any flop or SRAM is to be at most 590 ps, with
+  skew within 100 ps, so that the block's port registers balance with the router's and the
+  cores'. The layouts so far miss it (README, status table); the figure at hand-off will be the
+  measured one.
+* Pins: on the north edge the router's inject port over the west column of slices, its eject
+  port over the east column, and ``clk`` at the centre; the ports of cores 0 to 3 on the west
+  edge and 4 to 7 on the east edge, each beside its slice pin (address bits 3:0, tied low, at
+  the north end of each slice's edge); the ring, resets and scan on the south edge. The pin
+  order is the same for both revisions.
 * ``scan_en`` and ``test_mode`` are 0 in functional mode. The 19 chains shift at 100 MHz.
 
 Hand-off views
