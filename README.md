@@ -79,6 +79,7 @@ items stand in `signoff/pending`, one row each with its figure.
 | `make revb-bench`, `make revb-synth-area` | revision B (`eco/revb.patch`) applied to a copy of the tree: its bench, and its slice's synthesized area against the base |
 | `make signoff` | both levels to GDS, `signoff run` on each with `--record`, then the own checks below, each with its bad input |
 | `make scan-shift`, `make scan-shift-bad` | scan shift through every chain of both final netlists |
+| `make pin-order`, `make pin-order-bad` | each level's pin order (edge, layer, order, offset) written from its final database into `build/handoff` and read back against it; a moved pin must fail |
 | `make figures`, `make figures-bad` | flat timing across both netlists, flat insertion delay and skew, threshold-voltage share, partition utilization and gaps |
 
 `build/` holds every result and can be removed at any time; every result is rebuilt from the
