@@ -123,5 +123,11 @@ rip-up iterations reads 30,336 gcells of overflow: 11,217 in the north band, nea
 x = 200 and 240 um, and 17,952 along the spine below it. The spine's overflow sits in the bins of
 the three channels (y = 160 to 200, 320 to 360 and 480 to 520 um: 3,152, 2,250 and 2,762) and at
 the head of the spine (y = 520 to 600 um), where the buses meet the horizontal traffic of the
-channels and the slices' spine pins. Placement with ``-routability_driven`` added (run top-t3,
+channels and the slices' spine pins. The channel crossings are one column of gcells at
+x = 160.2 um, the spine's first column beside the west slices, with a vertical capacity of 30
+and up to 65 nets each, every one of them a net that repair created when it buffered long
+wires, and whose buffers legalization stacked into that column. Which long nets they belong to
+was not traced. So the spine again holds a wall of repair buffers; the long nets need planned
+repeater places across the spine and the channels.
+Placement with ``-routability_driven`` added (run top-t3,
 ``TOP_PLACE_ARGS``) gave a byte-identical congestion report: its congestion pass never started.
