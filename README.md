@@ -45,7 +45,7 @@ in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packe
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, `signoff run --only bench` at `e71ef43` |
 | data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) | 1.0000 one way; 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` at `e71ef43` |
-| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | see `make tb_flit_depth` below | |
+| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`, about 60 min, most of it in compiling |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
