@@ -1269,20 +1269,20 @@ Each beat written into the two-packet staging buffer is also copied into a 128-b
 and folded into a running CRC in the next cycle, so the XOR tree stays off the path from the
 read response FIFO into the buffer. A packet whose data ends in its fourth flit has its CRC one
 cycle after the packet is complete. A shorter last packet takes one more cycle, in which the
-running value is advanced over its one to three zero flits. The header is pushed only once the
-packet's CRC is in place. The CRC lands while the previous packet's four payload flits are
-pushed, so a slice still sends one flit per cycle.
+running value is advanced over its one to three zero flits. The header of a data or an eager
+packet (kind 0 or 5) is pushed only once the packet's CRC is in place, so an eager packet, which
+needs no grant, can leave up to two cycles later than in the base. The CRC lands while the
+previous packet's four payload flits are pushed, so a slice still sends one flit per cycle.
 
 CRC check in the receive engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The header's ``crc`` is kept for each VC when the data head is looked up. The receive engine
-keeps a running CRC for each VC and folds each payload flit into it as the flit is written into
-its slot. One step serves both VCs, since one flit is written in a cycle. The check stage, one
+The header's ``crc`` is kept for each VC when a data head is looked up, or when an eager head
+enters the request queue from the same stage register. The receive engine keeps a running CRC
+for each VC and folds each payload flit into it as the flit is written into its slot. One step serves both VCs, since one flit is written in a cycle. The check stage, one
 cycle after the tail is written, compares the two. The stage is already counted in the eject
-latency, so revision B adds no cycle to it. The ``latency`` run gives the base's own figure with
-the patch applied (18 cycles on commit ``fe561cf``, 19 once the top's eject head registers are
-in).
+latency, so revision B adds no cycle to it. The ``latency`` run, which sends data and eager
+packets, gives 19 cycles with the patch applied, the base's own figure.
 
 A packet whose CRC does not match is treated like a packet whose tail has ``err``:
 
@@ -1292,8 +1292,18 @@ A packet whose CRC does not match is treated like a packet whose tail has ``err`
   the entry's error flag, so the message ends with one receive notification with status 4
   (packet error), however many of its packets failed.
 
-Status 4 therefore also stands for a CRC mismatch in revision B. The sender is not told, and its
-send completion still has status 0.
+An eager packet (kind 5) whose CRC does not match follows the interface's rule for an eager
+packet whose tail has ``err`` (Receive side rules). Its head has already gone to the channel
+pipeline, so it is admitted as usual:
+
+* on a grant its entry closes with status 4 and nothing is written;
+* on a refuse, a reject or a drop on a full reply queue its slot is freed, and a reject still
+  posts its notification with the reject's status;
+* it is counted in ``ERR_COUNT`` once, whatever the answer.
+
+A refused or dropped eager message is asked for again with a request and its data goes as a kind
+0 packet, which is checked afresh. Status 4 therefore also stands for a CRC mismatch in revision
+B. The sender is not told, and its send completion still has status 0.
 
 Logic depth
 ~~~~~~~~~~~
@@ -1304,15 +1314,17 @@ its zero flits with two such trees, for two flits and for one, of 9 to 21 state 
 five levels each. Three zero flits pass through both, ten levels in a cycle of their own. The
 send engine's step runs from its own beat register and the receive engine's from the slice's
 flit stage register through the VC multiplexer. The compare in the check stage is one XOR level
-and a 32-input AND, from registers.
+and a 32-input AND, from registers. Its result joins the tail's ``err`` flag in the check stage,
+so it also drives the eager packet's drain, slot release and entry close in that cycle.
 
 Delivery
 ~~~~~~~~
 
 The RTL and bench changes are ``eco/revb.patch``, a unified diff against the repository's files,
 applied with ``patch -p1`` from the tree root. It adds ``rtl/ni_crc32.sv`` and
-``rtl/ni_rx_crc.sv`` to both design files, and the ``crc`` bench run. ``eco/revb.mk`` has the
-targets:
+``rtl/ni_rx_crc.sv`` to both design files, and the CRC cases to the bench. Sign-off takes at most
+twelve bench runs, so the CRC cases follow the ``ooo`` run as ``+crc`` in both design files
+(``+test=crc`` runs them alone). ``eco/revb.mk`` has the targets:
 
 .. list-table::
    :header-rows: 1
@@ -1324,27 +1336,42 @@ targets:
        fails when a hunk does not apply exactly
    * - ``revb-bench``
      - checks the bench's worked example against ``eco/crc32_example.py``, builds the bench of
-       the patched tree with Verilator and runs every run of its design file and ``+test=crc``
+       the patched tree with Verilator, runs every run of its design file, and fails when no
+       run prints the CRC cases' summary
    * - ``revb-synth-area``
      - synthesizes the base slice (``build/revb/base``) and the revision-B slice with
        ``flow/scripts/synth.tcl`` and compares cells and area
 
-The ``crc`` run sends both worked examples, then twelve messages of three packets (64, 64 and
-22 bytes) with one payload bit inverted by the router model, in the first, middle or last
-packet, on both VCs, from remote senders and from the block's own cores, while the write ports
-are held back. Each must end in one notification with status 4, with none of the damaged
-packet's bytes written and ``ERR_COUNT`` of each receiving slice at 6. Twelve more damaged
-packets then go in among random traffic. Every other run checks the ``crc`` of every data
-header that the block sends against the model's own.
+The CRC cases run with the write ports held back. The router model inverts one payload bit of a
+packet after its header's ``crc`` was made.
+
+* Both worked examples come from remote senders, once as eager packets and once as kind 0
+  packets after a request, and must be delivered with status 0.
+* Twelve messages of three packets (64, 64 and 22 bytes) have a damaged first, middle or last
+  packet, on both VCs, from remote senders and from the block's own cores. Each must end in one
+  notification with status 4, with none of the damaged packet's bytes written, and ``ERR_COUNT``
+  of each receiving slice must read 6.
+* Four damaged eager packets are granted, two from remote senders and two from the block's own
+  cores (one bit in a padding byte). Each must end in one notification with status 4, the own
+  cores' sends complete with status 0, and ``ERR_COUNT`` reads 2 at each receiver.
+* A damaged eager packet refused on a full message table gives ``ERR_COUNT`` 1 and
+  ``EAGER_COUNT`` 0x0001_0000, and its message must then arrive undamaged as a kind 0 packet
+  with status 0. One for a disabled channel must be rejected with status 1 and counted once.
+* Sixteen more damaged packets, data and eager, go in among random traffic. The notifications
+  with status 4 must number the damaged data packets plus the damaged eager packets that were
+  granted.
+
+Every run checks the ``crc`` of every data and eager header that the block sends against the
+model's own.
 
 Results
 ~~~~~~~
 
-The bench figures come from the revision-B bench at ``FLIT_DEPTH`` 5, built with Verilator on
-commit ``fe561cf`` and again through ``make revb-bench`` on a checkout that also has the top's
-eject head registers. The synthesis figures come from ``flow/scripts/synth.tcl`` run as
-``make revb-synth-area`` runs it, on commit ``fe561cf``. The areas are from synthesis, before scan and placement, and rest on the
-kit's typical-only SRAM views, so they are estimates.
+The bench figures come from ``make revb-bench`` (bench at ``FLIT_DEPTH`` 5, Verilator), and the
+synthesis figures from ``make revb-synth-area``, which runs ``flow/scripts/synth.tcl`` once on
+the base slice and once on the revision-B slice. Both were run on the base with eager admission.
+The areas are from synthesis, before scan and placement, and rest on the kit's typical-only SRAM
+views, so they are estimates.
 
 .. list-table:: Revision-B bench
    :header-rows: 1
@@ -1353,14 +1380,19 @@ kit's typical-only SRAM views, so they are estimates.
      - result
    * - the twelve runs of the design file
      - pass
-   * - ``crc``
-     - pass, 24 damaged packets and 24 notifications with status 4
+   * - CRC cases (``+test=ooo +seed=2 +crc``)
+     - pass, 16 damaged packets in traffic and 16 notifications with status 4, besides the
+       fixed cases
    * - ``eject_latency_cycles``
-     - 18 on commit ``fe561cf``, 19 with the eject head registers
+     - 19
    * - ``inject_flits_per_cycle``, ``eject_flits_per_cycle`` (workload)
      - 1.0000, 1.0000
    * - ``slice_inject_flits_per_cycle``, ``slice_eject_flits_per_cycle``
      - 1.0000, 1.0000
+   * - ``inject_data_flits_per_cycle`` with 64-byte messages, one way
+     - 1.0000
+   * - ``inject_data_flits_per_cycle``, ``eject_data_flits_per_cycle``, both ways
+     - 0.8323, 0.8337
 
 .. list-table:: Slice synthesis
    :header-rows: 1
@@ -1369,28 +1401,28 @@ kit's typical-only SRAM views, so they are estimates.
      - base
      - revision B
    * - cells (flops)
-     - 48,895 (13,712)
-     - 55,576 (14,075), +13.7%
+     - 50,622 (14,001)
+     - 56,538 (14,364), +11.7%
    * - standard-cell area
-     - 7,165.1 um\ :sup:`2`
-     - 8,060.1 um\ :sup:`2`, +12.5%
-   * - latest arrival at a CRC register (OpenSTA, SS, ideal clock, no wires), of 842 ps available
-     - none
-     - 571 ps
+     - 7,374.2 um\ :sup:`2`
+     - 8,204.7 um\ :sup:`2`, +11.3%
 
-Revision B grows the slice's logic by 12.5%, not the 8% that the plan assumed. Applied to the
+Revision B grows the slice's logic by 11.3%, not the 8% that the plan assumed. Applied to the
 9,194.9 um\ :sup:`2` of cells in the routed base slice, with its 110.3 um\ :sup:`2` of taps and
-1,732.2 um\ :sup:`2` of macros, it fills 12,185.9 of the 22,194.3 um\ :sup:`2` core
-(153.36 x 144.72 um), 54.9% against the base's 49.7% and the requirement's "about 54%". With
-the slice's core addresses cut to bits 27:4 the slice has 48,645 and 55,203 cells, 12.3% more
-cell area and 54.8%.
+1,732.2 um\ :sup:`2` of macros, it fills 12,073.0 of the 22,194.3 um\ :sup:`2` core
+(153.36 x 144.72 um), 54.4% against the base's 49.7% and the requirement's "about 54%". The
+routed base figures predate eager admission, so this estimate holds the eager logic at its
+routed share. The latest arrival at a CRC register (571 ps of 842 ps, OpenSTA at SS with an
+ideal clock and no wires) was measured before eager admission and has not been repeated.
 
 By their XOR inputs, the two zero-flit advances in the send engine account for about 1,000 of
 the added cells. Running the padding through the send engine's own step, one zero flit a cycle,
 would save them at the cost of up to three more cycles before a short last packet's header.
 
 Not run yet: the bench at ``FLIT_DEPTH`` 8, scan insertion, placement and routing in the base
-outline, sign-off, and the sign-off configurations ``ni_slice_revb`` and ``ni_top_revb``.
+outline, sign-off, and the sign-off configurations ``ni_slice_revb`` and ``ni_top_revb``. The
+slice-level bench (``tb/slice/ni_slice_tb.sv``) still sends and expects a zero ``crc``, so it does
+not pass on the revision-B slice until the patch covers it.
 
 Verification
 ------------

@@ -29,8 +29,9 @@ revb-base:
 	$(call revb_copy,$(REVB_BASE))
 
 # BENCH
-# Every run of the revision-B top design file, and the CRC run, on a Verilator build as in tb/tb.mk.
-# The worked example that the bench types in must be the one that eco/crc32_example.py computes.
+# Every run of the revision-B top design file on a Verilator build as in tb/tb.mk. Sign-off takes at most
+# twelve runs, so the CRC cases follow one of them (+crc), and the target fails when no run prints their
+# summary. The worked example that the bench types in must be the one that eco/crc32_example.py computes.
 REVB_BENCH := $(abspath $(REVB_BUILD)/bench)
 REVB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   --x-initial unique --x-assign unique -j $(REVB_THREADS) -CFLAGS -O1 --top-module ni_tb -o bench
@@ -49,16 +50,17 @@ revb-bench: revb-tree
 	cd $(REVB_TREE) && $(REVB_VERILATOR) --Mdir $(REVB_BENCH)/obj \
 	  $$($(REVB_JSON_FILES) designs/ni_top.json) sim/macros/*.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
 	  > $(REVB_BENCH)/build.log 2>&1 || { tail -20 $(REVB_BENCH)/build.log; exit 1; }
-	cd $(REVB_TREE) && { $(REVB_JSON_RUNS) designs/ni_top.json; echo "+test=crc +seed=9"; } | \
+	cd $(REVB_TREE) && $(REVB_JSON_RUNS) designs/ni_top.json | \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',-'); \
 	  $(REVB_BENCH)/obj/bench $$args +period_ns=0.8889 > $(REVB_BENCH)/runs/$$name.log 2>&1; \
 	  if grep -q '^BENCH PASS' $(REVB_BENCH)/runs/$$name.log && \
 	     ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' $(REVB_BENCH)/runs/$$name.log; \
 	  then echo "PASS $$args"; else echo "FAIL $$args"; fi; \
-	  grep '^FIGURE' $(REVB_BENCH)/runs/$$name.log | sed 's/^/  /'; \
+	  grep -E '^FIGURE|^crc: ' $(REVB_BENCH)/runs/$$name.log | sed 's/^/  /'; \
 	done | tee $(REVB_BENCH)/results.txt
 	@! grep -q '^FAIL' $(REVB_BENCH)/results.txt
+	@grep -q '^  crc: .* damaged in traffic' $(REVB_BENCH)/results.txt || { echo "no run carried the CRC cases"; exit 1; }
 
 # SYNTHESIS AREA
 # The revision-B slice and the base slice through the flow's synthesis script, one yosys each.

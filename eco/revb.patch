@@ -13,6 +13,15 @@
      "rtl/ni_rx_drain.sv",
      "rtl/ni_rx_engine.sv",
      "rtl/ni_rx_frame.sv",
+@@ -68,7 +70,7 @@
+       "+test=workload",
+       "+test=latency",
+       "+test=single_slice",
+-      "+test=ooo +seed=2",
++      "+test=ooo +seed=2 +crc",
+       "+test=backpressure +seed=3",
+       "+test=credit_starve +seed=4",
+       "+test=chan_reprogram +seed=5",
 --- a/designs/ni_top.json
 +++ b/designs/ni_top.json
 @@ -4,10 +4,12 @@
@@ -28,6 +37,15 @@
      "rtl/ni_rx_drain.sv",
      "rtl/ni_rx_engine.sv",
      "rtl/ni_rx_frame.sv",
+@@ -79,7 +81,7 @@
+       "+test=workload",
+       "+test=latency",
+       "+test=single_slice +ej_credit_delay=5 +data_rate",
+-      "+test=ooo +seed=2",
++      "+test=ooo +seed=2 +crc",
+       "+test=backpressure +seed=3",
+       "+test=credit_starve +seed=4",
+       "+test=chan_reprogram +seed=5",
 --- /dev/null
 +++ b/rtl/ni_crc32.sv
 @@ -0,0 +1,40 @@
@@ -78,7 +96,7 @@
 +module ni_rx_crc (
 +  input  logic         clk,
 +
-+  // data head at the lookup
++  // data or eager head in the stage register
 +  input  logic         header_valid,
 +  input  logic         header_vc,
 +  input  logic [31:0]  header_crc,
@@ -137,41 +155,49 @@
 +endmodule
 --- a/rtl/ni_rx_drain.sv
 +++ b/rtl/ni_rx_drain.sv
-@@ -29,6 +29,7 @@
+@@ -31,6 +31,7 @@
    input  logic [6:0]         end_bytes,
    input  logic               end_index_ok,
    input  logic               end_bytes_ok,
 +  input  logic               check_crc_match,
  
-   // entry base for the packet at the head of the drain queue
-   output logic [ENTRY_W-1:0] base_entry,
-@@ -131,7 +132,7 @@
+   // admission results of eager packets
+   input  logic               result_valid,
+@@ -151,11 +152,13 @@
    );
  
    // CHECK STAGE
 -  // Revision B compares the payload CRC here. The base only sorts packets into drain and discard.
-+  // A packet whose payload CRC does not match is discarded like one that ended with err.
++  // A packet whose payload CRC does not match is handled as one that ended with err, data and
++  // eager packets alike.
    logic               check_valid;
+   logic               check_vc;
+   logic               check_eager;
    logic [SLOT_W-1:0]  check_slot;
++  logic               check_tail_err;
    logic               check_error;
-@@ -165,11 +166,12 @@
+   logic               check_hit;
+   logic [ENTRY_W-1:0] check_entry;
+@@ -180,7 +183,7 @@
+     check_vc       <= end_vc;
+     check_eager    <= end_eager;
+     check_slot     <= end_slot;
+-    check_error    <= end_error;
++    check_tail_err <= end_error;
+     check_hit      <= end_hit;
+     check_entry    <= end_entry;
+     check_dest     <= end_dest;
+@@ -190,6 +193,7 @@
      check_bytes_ok <= end_bytes_ok;
    end
  
--  assign check_good           = check_valid && check_hit && check_index_ok && check_bytes_ok && !check_error;
-+  assign check_good           = check_valid && check_hit && check_index_ok && check_bytes_ok && !check_error
-+                             && check_crc_match;
-   assign check_discard        = check_valid && !check_good;
-   assign check_update_valid   = check_discard && check_hit;
-   assign check_update_entry   = check_entry;
--  assign check_update_arrived = check_error && check_index_ok;
-+  assign check_update_arrived = (check_error || !check_crc_match) && check_index_ok;
-   assign release_check        = check_discard;
-   assign release_check_slot   = check_slot;
++  assign check_error  = check_tail_err || !check_crc_match;
+   assign check_good   = check_valid && !check_eager && check_hit && check_index_ok && check_bytes_ok && !check_error;
+   assign data_discard = check_valid && !check_eager && !check_good;
  
 --- a/rtl/ni_rx_engine.sv
 +++ b/rtl/ni_rx_engine.sv
-@@ -65,7 +65,7 @@
+@@ -67,7 +67,7 @@
    //   4      destination address added; payload 1 written
    //   5      packet context ready for the tail; payload 2 written
    //   6      tail written; packet end registered in the check stage
@@ -180,7 +206,7 @@
    //   8      first slot read
    //   9      read data rotated to the destination byte lanes and registered
    //   10     aligned beat loaded into the port register
-@@ -90,6 +90,7 @@
+@@ -97,6 +97,7 @@
    logic [27:0]        result_dest;
    logic               result_index_ok;
    logic               write_valid;
@@ -188,24 +214,26 @@
    logic [SLOT_W-1:0]  write_slot;
    logic [1:0]         write_beat;
    logic [127:0]       write_data;
-@@ -131,6 +132,7 @@
-     .request_valid  (request_valid),
-     .request_vc     (request_vc),
+@@ -142,6 +143,7 @@
+     .request_eager  (request_eager),
+     .request_slot   (request_slot),
      .write_valid    (write_valid),
 +    .write_vc       (write_vc),
      .write_slot     (write_slot),
      .write_beat     (write_beat),
      .write_data     (write_data),
-@@ -255,6 +257,22 @@
-     .reject_data      (reject_data)
+@@ -301,6 +303,24 @@
+     .eager_duplicate  (eager_duplicate)
    );
  
 +  // PAYLOAD CRC
++  // An eager head has no lookup, so its header loads the expected value as it enters the
++  // request queue, in the same stage as a data head.
 +  logic check_crc_match;
 +
 +  ni_rx_crc u_crc (
 +    .clk         (clk),
-+    .header_valid(lookup_valid),
++    .header_valid(lookup_valid || (request_valid && request_eager)),
 +    .header_vc   (lookup_vc),
 +    .header_crc  (stage_header.crc),
 +    .write_valid (write_valid),
@@ -219,17 +247,17 @@
    // REASSEMBLY AND DRAIN
    logic        beat_valid;
    write_beat_t beat;
-@@ -281,6 +299,7 @@
+@@ -329,6 +349,7 @@
      .end_bytes           (end_bytes),
      .end_index_ok        (end_index_ok),
      .end_bytes_ok        (end_bytes_ok),
 +    .check_crc_match     (check_crc_match),
-     .base_entry          (base_entry),
-     .base_value          (base_value),
-     .check_update_valid  (check_update_valid),
+     .result_valid        (eager_result_valid),
+     .result_vc           (eager_result_vc),
+     .result_slot         (eager_result_slot),
 --- a/rtl/ni_rx_frame.sv
 +++ b/rtl/ni_rx_frame.sv
-@@ -39,6 +39,7 @@
+@@ -41,6 +41,7 @@
  
    // reassembly write
    output logic               write_valid,
@@ -237,7 +265,7 @@
    output logic [SLOT_W-1:0]  write_slot,
    output logic [1:0]         write_beat,
    output logic [127:0]       write_data,
-@@ -356,6 +357,7 @@
+@@ -407,6 +408,7 @@
  
    // REASSEMBLY WRITE
    assign write_valid = stage_valid && stage_write;
@@ -247,7 +275,7 @@
    assign write_data  = stage_flit[127:0];
 --- a/rtl/ni_send_packet.sv
 +++ b/rtl/ni_send_packet.sv
-@@ -96,6 +96,26 @@
+@@ -98,6 +98,26 @@
    logic [127:0] header_body;
    logic [127:0] request_body;
  
@@ -274,7 +302,7 @@
    // BEAT INTO STAGING
    assign {info_slot,
            info_vc,
-@@ -185,12 +205,86 @@
+@@ -187,13 +207,87 @@
      end
    end
  
@@ -354,15 +382,16 @@
 +
    // PUSH SELECTION
    // Replies go first, then requests, then data, always between packets. A source whose
-   // VC FIFO is full does not hold up one for the other VC.
+   // VC FIFO is full does not hold up one for the other VC. An eager packet goes without
+   // a grant.
    assign mid_packet = (phase != 3'd0);
    assign data_vc    = stage_vc[push_ptr];
--  assign data_ready  = stage_complete[push_ptr] & header_granted & ~inject_full[data_vc];
-+  assign data_ready  = stage_complete[push_ptr] & ~crc_busy[push_ptr] & header_granted & ~inject_full[data_vc];
+-  assign data_ready  = stage_complete[push_ptr] & (header_granted | header_eager) & ~inject_full[data_vc];
++  assign data_ready  = stage_complete[push_ptr] & ~crc_busy[push_ptr] & (header_granted | header_eager) & ~inject_full[data_vc];
    assign drop_packet = ~mid_packet & stage_complete[push_ptr] & header_rejected;
    assign req_ready  = req_valid & ~inject_full[req_vc];
  
-@@ -217,7 +311,7 @@
+@@ -221,7 +315,7 @@
                          stage_pkt_bytes[push_ptr],
                          3'd0,
                          18'd0,
@@ -373,25 +402,37 @@
                           req_dst_node,
 --- a/tb/ni_ref_model.sv
 +++ b/tb/ni_ref_model.sv
-@@ -149,7 +149,7 @@
+@@ -159,7 +159,7 @@
          if (i > 0 && flits[i][143]) tb_error("injected payload flit with head set");
        end
        if (!flits[0][143]) tb_error("injected packet without a head flit");
 -      if (h.reserved != 0 || h.crc != 0)
-+      if (h.reserved != 0 || (h.kind != KIND_DATA && h.crc != 0))
++      if (h.reserved != 0 || (h.kind != KIND_DATA && h.kind != KIND_EAGER && h.crc != 0))
          tb_error($sformatf("injected header with reserved %h crc %h: %s", h.reserved, h.crc, header_text(h)));
        if (h.src_node != own_node)
          tb_error($sformatf("injected header src_node %0d, NODE_ID is %0d", h.src_node, own_node));
-@@ -324,7 +324,7 @@
-             if (ch.wp > ch.max_size_since(m.request_delivered_cycle))
-               tb_error($sformatf("reservation reaches %0d, past every size since the request, %s", ch.wp, m.name()));
-             m.expect_notify = 1;
--            m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0) ? STATUS_PKT_ERROR :
-+            m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0 || m.crc_packet >= 0) ? STATUS_PKT_ERROR :
-                               (m.withheld_packet >= 0) ? STATUS_TIMEOUT : STATUS_OK;
-             notify_expect[core].push_back(m);
-             open_entries[core]++;
-@@ -415,6 +415,9 @@
+@@ -284,6 +284,8 @@
+                                m.payload(0, beat), m.name()));
+             break;
+           end
++      if (h.crc != m.packet_crc(0))
++        tb_error($sformatf("eager header crc %h, the payload gives %h, %s", h.crc, m.packet_crc(0), m.name()));
+       check_order(m, vc, "eager packet");
+       m.eager_packets++;
+       m.eager_cycle        = inject_head_cycle;
+@@ -465,9 +467,9 @@
+         tb_error($sformatf("reservation reaches %0d, past every size since the request, %s", ch.wp, m.name()));
+       m.expect_notify = 1;
+       if (m.last_attempt_eager)
+-        m.expect_status = m.eager_cut ? STATUS_PKT_ERROR : STATUS_OK;
++        m.expect_status = (m.eager_cut || m.crc_eager) ? STATUS_PKT_ERROR : STATUS_OK;
+       else
+-        m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0) ? STATUS_PKT_ERROR :
++        m.expect_status = (m.cut_packet >= 0 || m.headcut_packet >= 0 || m.crc_packet >= 0) ? STATUS_PKT_ERROR :
+                           (m.withheld_packet >= 0) ? STATUS_TIMEOUT : STATUS_OK;
+       notify_expect[core].push_back(m);
+       open_entries[core]++;
+@@ -516,6 +518,9 @@
            end
          end
        end
@@ -399,11 +440,11 @@
 +        tb_error($sformatf("header crc %h of packet %0d, the payload gives %h, %s", h.crc, h.pkt_index,
 +                           m.packet_crc(h.pkt_index), m.name()));
        if (h.pkt_index == 0 || h.pkt_index + 1 == m.packets()) tb_note($sformatf("data packet %0d of %s", h.pkt_index, m.name()));
-       m.next_packet = h.pkt_index + 1;
-       m.packets_seen++;
+       if (m.eager_packets > 0) begin
+         if (m.requests == 0) tb_error($sformatf("data packet of an eager message that was never asked for again, %s", m.name()));
 --- a/tb/ni_router_model.sv
 +++ b/tb/ni_router_model.sv
-@@ -97,6 +97,7 @@
+@@ -111,6 +111,7 @@
      int          remote_data_packets;
      int          loopback_packets;
      int          cut_packets;
@@ -411,7 +452,15 @@
  
      function new(ni_ref_model model, longint unsigned seed);
        reference          = model;
-@@ -219,9 +220,20 @@
+@@ -233,6 +234,7 @@
+         p.flits.push_back(make_flit(0, beat == 3, 0, m.payload(0, beat)));
+       end
+       if (m.eager_cut) p.flits.push_back(make_flit(0, 1, 1, '0));
++      if (m.crc_eager) corrupt_payload(p, m.crc_bit);
+       return p;
+     endfunction
+ 
+@@ -284,9 +286,20 @@
          p.flits.push_back(make_flit(0, beat == 3, 0, m.payload(index, beat)));
        end
        if (index == m.cut_packet) p.flits.push_back(make_flit(0, 1, 1, '0));
@@ -432,60 +481,65 @@
      function void queue_remote_data(ni_message m);
        for (int index = 0; index < m.packets(); index++) begin
          ni_packet p;
-@@ -309,6 +321,7 @@
+@@ -376,6 +389,8 @@
            p.vc     = vc;
            p.good   = !cut;
            p.due    = cycle + rng.range(mesh_delay_min, mesh_delay_max);
 +          if (!cut && m != null && h.kind == KIND_DATA && h.pkt_index == m.crc_packet) corrupt_payload(p, m.crc_bit);
++          if (!cut && m != null && h.kind == KIND_EAGER && m.crc_eager) corrupt_payload(p, m.crc_bit);
            in_flight.push_back(p);
          end
          return;
 --- a/tb/ni_tb.sv
 +++ b/tb/ni_tb.sv
-@@ -2216,8 +2216,128 @@
-     reference.final_check();
+@@ -2858,6 +2858,221 @@
+     eager_cases();
    endtask
  
 +  // TEST: PAYLOAD CRC
 +  // The specification's worked example, typed in from the output of eco/crc32_example.py.
 +  localparam int unsigned CRC_EXAMPLE_FULL  = 32'h100ECE8C;   // bytes 0x00 to 0x3F
 +  localparam int unsigned CRC_EXAMPLE_SHORT = 32'hED7A7E80;   // bytes 0x00 to 0x13, then 44 zero bytes
++  localparam int          CRC_CHANNEL       = 90;
++  localparam int          CRC_HOLD_CHANNEL  = 91;
++  localparam int          CRC_OFF_CHANNEL   = 92;             // never enabled
++  localparam int          CRC_PAD_BIT       = 8 * 40 + 5;     // a zero byte past a short packet's data
 +
 +  // A bit of the first byte, the last bit of flit 3, and a padding byte of a short last packet
 +  function automatic int crc_bit_for(int position);
 +    case (position)
 +      0:       return 0;
 +      1:       return 511;
-+      default: return 8 * 40 + 5;
++      default: return CRC_PAD_BIT;
 +    endcase
 +  endfunction
 +
-+  function automatic ni_message crc_remote(int dst_core, int vc, int len, int position, bit counting = 0);
++  function automatic ni_message crc_remote(int dst_core, int vc, int len, int position, bit counting = 0,
++                                           bit force_request = 0);
 +    ni_message m;
-+    m = reference.new_message();
++    m = remote_message(dst_core, CRC_CHANNEL, vc, len);
 +    m.counting_payload = counting;
-+    m.src_node   = remote_node();
-+    m.src_core   = rng.range(0, 7);
-+    m.dst_node   = OWN_NODE;
-+    m.dst_core   = dst_core;
-+    m.channel    = 1;
-+    m.vc         = vc;
-+    m.len        = len;
-+    m.crc_packet = position;
++    m.force_request    = force_request;
++    m.crc_packet       = position;
 +    if (position >= 0) m.crc_bit = crc_bit_for(position);
 +    router.send_remote(m);
 +    return m;
 +  endfunction
 +
-+  task automatic test_crc();
-+    ni_message example_full, example_short, m;
-+    ni_message damaged[$];
-+    ni_header_t full_header, short_header;
-+    bit [511:0] payload;
-+    int pkt_errors_at_start, corrupted_at_start, pkt_errors, corrupted;
-+    watchdog_cycles = 60000;
++  function automatic ni_message crc_remote_eager(int dst_core, int index, int vc, int len, int position);
++    ni_message m;
++    m = remote_message(dst_core, index, vc, len);
++    m.crc_eager = 1;
++    m.crc_bit   = position;
++    router.send_remote(m);
++    return m;
++  endfunction
 +
-+    // worked example against the bench's own CRC
++  // The worked example as eager and as kind 0 packets, from remote senders.
++  task automatic crc_worked_example();
++    ni_message examples[4];
++    ni_header_t h;
++    bit [511:0] payload;
 +    payload = '0;
 +    for (int i = 0; i < 64; i++) payload[8*i +: 8] = 8'(i);
 +    if (payload_crc(payload) != CRC_EXAMPLE_FULL)
@@ -495,37 +549,34 @@
 +    if (payload_crc(payload) != CRC_EXAMPLE_SHORT)
 +      tb_error($sformatf("crc: bytes 0 to 19 give %h, the worked example %h", payload_crc(payload), CRC_EXAMPLE_SHORT));
 +
-+    power_up(OWN_NODE);
-+    open_all_channels(200000);
-+    for (int c = 0; c < 8; c++) begin
-+      core[c].read_ready_percent  = 80;
-+      core[c].write_ready_percent = 60;
-+      core[c].write_stall_max     = 32;
++    for (int k = 0; k < 4; k++) begin
++      examples[k] = crc_remote(1 + k % 2, k % 2, (k % 2 == 0) ? 64 : 20, -1, 1, k >= 2);
++      h = examples[k].header(k >= 2 ? KIND_DATA : KIND_EAGER, 0);
++      if (h.crc != ((k % 2 == 0) ? CRC_EXAMPLE_FULL : CRC_EXAMPLE_SHORT))
++        tb_error($sformatf("crc: the router's header carries %h, not the worked example's, %s", h.crc, examples[k].name()));
 +    end
++    foreach (examples[k]) wait_notified(examples[k], 3000, "crc worked example");
++    foreach (examples[k])
++      if (examples[k].expect_status != STATUS_OK || examples[k].eager_packets != (k < 2 ? 1 : 0) ||
++          (k >= 2 && examples[k].requests == 0))
++        tb_error($sformatf("crc: worked example with status %0d, %0d eager packets and %0d requests, %s",
++                           examples[k].expect_status, examples[k].eager_packets, examples[k].requests, examples[k].name()));
++  endtask
 +
-+    // worked example through the receive engine
-+    pkt_errors_at_start = reference.status_seen[STATUS_PKT_ERROR];
-+    corrupted_at_start  = router.crc_corrupted;
-+    example_full  = crc_remote(1, 0, 64, -1, 1);
-+    example_short = crc_remote(2, 1, 20, -1, 1);
-+    full_header   = example_full.header(KIND_DATA, 0);
-+    short_header  = example_short.header(KIND_DATA, 0);
-+    if (full_header.crc != CRC_EXAMPLE_FULL || short_header.crc != CRC_EXAMPLE_SHORT)
-+      tb_error($sformatf("crc: the router's headers carry %h and %h, not the worked example's", full_header.crc,
-+                         short_header.crc));
-+    drain(5000);
-+    if (!example_full.notified || !example_short.notified) tb_error("crc: a worked example packet was not delivered");
-+
-+    // one damaged packet in each message: first, middle and last, on both VCs, from remote senders
-+    // to core 6 and from the block's own cores to core 7, with the write ports held back
++  // One damaged kind 0 packet in each message: first, middle and last, on both VCs, from remote senders to
++  // core 6 and from the block's own cores to core 7.
++  task automatic crc_data_packets();
++    ni_message damaged[$];
++    ni_message m;
++    int pkt_errors, corrupted;
 +    pkt_errors = reference.status_seen[STATUS_PKT_ERROR];
 +    corrupted  = router.crc_corrupted;
-+    ring_write(6, REG_ERR_COUNT, 0);
-+    ring_write(7, REG_ERR_COUNT, 0);
++    clear_counts(6);
++    clear_counts(7);
 +    for (int vc = 0; vc < 2; vc++) begin
 +      for (int position = 0; position < 3; position++) begin
 +        damaged.push_back(crc_remote(6, vc, 150, position));
-+        post_send(position + 3 * vc, OWN_NODE, 7, 1, vc, 150, m);
++        post_send(position + 3 * vc, OWN_NODE, 7, CRC_CHANNEL, vc, 150, m);
 +        m.crc_packet = position;
 +        m.crc_bit    = crc_bit_for(position);
 +        damaged.push_back(m);
@@ -534,46 +585,156 @@
 +    end
 +    drain(20000);
 +    foreach (damaged[i])
-+      if (!damaged[i].notified) tb_error($sformatf("crc: %s with a damaged packet was not notified", damaged[i].name()));
++      if (!damaged[i].notified || damaged[i].expect_status != STATUS_PKT_ERROR)
++        tb_error($sformatf("crc: %s with a damaged packet notified %0d, status %0d", damaged[i].name(), damaged[i].notified,
++                           damaged[i].expect_status));
 +    if (router.crc_corrupted - corrupted != 12)
-+      tb_error($sformatf("crc: %0d packets damaged, expected 12", router.crc_corrupted - corrupted));
++      tb_error($sformatf("crc: %0d data packets damaged, expected 12", router.crc_corrupted - corrupted));
 +    if (reference.status_seen[STATUS_PKT_ERROR] - pkt_errors != 12)
 +      tb_error($sformatf("crc: %0d notifications with status 4, expected 12", reference.status_seen[STATUS_PKT_ERROR] - pkt_errors));
-+    expect_register(6, REG_ERR_COUNT, 6, "ERR_COUNT after six damaged packets from remote senders");
-+    expect_register(7, REG_ERR_COUNT, 6, "ERR_COUNT after six damaged packets from the block's own cores");
++    expect_counts(6, 6, 0, "crc: six damaged data packets from remote senders");
++    expect_counts(7, 6, 0, "crc: six damaged data packets from the block's own cores");
++  endtask
 +
-+    // damaged packets in random traffic under back-pressure
++  // Damaged eager packets follow the rule for an eager packet with an err tail: admitted as usual, a grant
++  // closes the entry with status 4 and writes nothing, any other answer frees the slot, and ERR_COUNT
++  // counts each once.
++  task automatic crc_eager_packets();
++    ni_message granted[$];
++    ni_message holders[$];
++    ni_message m, refused, rejected;
++    clear_counts(6);
++    clear_counts(7);
++    for (int vc = 0; vc < 2; vc++) begin
++      granted.push_back(crc_remote_eager(6, CRC_CHANNEL, vc, 64, vc == 0 ? 0 : 511));
++      post_send(vc, OWN_NODE, 7, CRC_CHANNEL, vc, 24, m);
++      m.crc_eager = 1;
++      m.crc_bit   = CRC_PAD_BIT;
++      granted.push_back(m);
++    end
++    foreach (granted[k]) wait_notified(granted[k], 3000, "crc eager grant");
++    foreach (granted[k]) wait_answered(granted[k], 500);
++    wait_cycles(50);
++    foreach (granted[k])
++      if (granted[k].eager_answer != KIND_GRANT || granted[k].expect_status != STATUS_PKT_ERROR ||
++          granted[k].notifications != 1 || granted[k].requests != 0)
++        tb_error($sformatf("crc eager grant: answer kind %0d, status %0d, %0d notifications, %0d requests, %s",
++                           granted[k].eager_answer, granted[k].expect_status, granted[k].notifications,
++                           granted[k].requests, granted[k].name()));
++    foreach (granted[k])
++      if (granted[k].from_core && !granted[k].send_completed)
++        tb_error($sformatf("crc eager grant: no send completion for %s", granted[k].name()));
++    expect_counts(6, 2, 0, "crc: two damaged eager packets granted");
++    expect_counts(7, 2, 0, "crc: two damaged eager packets from the block's own cores granted");
++
++    open_channel(6, CRC_HOLD_CHANNEL, 100000, 0);
++    hold_table(6, CRC_HOLD_CHANNEL, holders);
++    clear_counts(6);
++    refused = crc_remote_eager(6, CRC_HOLD_CHANNEL, 1, 40, CRC_PAD_BIT);
++    for (int w = 0; w < 2000 && refused.eager_answer < 0; w++) @(posedge clk);
++    if (refused.eager_answer != KIND_REFUSE)
++      tb_error($sformatf("crc eager refuse: answer kind %0d on a full table", refused.eager_answer));
++    wait_cycles(100);
++    expect_counts(6, 1, 32'h0001_0000, "crc: damaged eager packet refused");
++    release_table(holders);
++    wait_notified(refused, 4000, "crc eager refuse");
++    if (refused.expect_status != STATUS_OK || refused.notifications != 1 || refused.requests == 0)
++      tb_error($sformatf("crc eager refuse: %0d notifications, status %0d, %0d requests", refused.notifications,
++                         refused.expect_status, refused.requests));
++    foreach (holders[k]) wait_notified(holders[k], 2000, "table hold");
++
++    clear_counts(6);
++    rejected = crc_remote_eager(6, CRC_OFF_CHANNEL, 0, 64, 0);
++    wait_notified(rejected, 3000, "crc eager reject");
++    wait_answered(rejected, 500);
++    wait_cycles(50);
++    if (rejected.eager_answer != KIND_REJECT || rejected.expect_status != STATUS_DISABLED)
++      tb_error($sformatf("crc eager reject: answer kind %0d, notification status %0d", rejected.eager_answer,
++                         rejected.expect_status));
++    expect_counts(6, 1, 0, "crc: damaged eager packet rejected");
++  endtask
++
++  // Damaged data and eager packets among random traffic under write back-pressure. A damaged eager packet
++  // ends in status 4 only when it is granted; refused or dropped, its message goes again undamaged.
++  task automatic crc_traffic();
++    ni_message damaged[$];
++    int pkt_errors, corrupted, expected;
++    pkt_errors         = reference.status_seen[STATUS_PKT_ERROR];
++    corrupted          = router.crc_corrupted;
 +    gen_len_max        = 600;
 +    gen_remote_len_max = 600;
++    gen_bad_percent    = 0;
 +    fork
 +      run_traffic(3000);
 +    join_none
-+    for (int k = 0; k < 12; k++) begin
++    for (int k = 0; k < 16; k++) begin
 +      int position;
-+      wait_cycles(200);
-+      position = rng.range(0, 2);
-+      m = crc_remote(rng.range(0, 7), rng.range(0, 1), 129 + rng.range(0, 62), position);
++      wait_cycles(150);
++      position = rng.range(0, 3);
++      if (position == 3)
++        damaged.push_back(crc_remote_eager(rng.range(0, 7), CRC_CHANNEL, rng.range(0, 1), rng.range(1, 64),
++                                           rng.range(0, 511)));
++      else
++        damaged.push_back(crc_remote(rng.range(0, 7), rng.range(0, 1), 129 + rng.range(0, 62), position));
 +    end
 +    stop_traffic();
 +    drain(30000);
-+    corrupted  = router.crc_corrupted - corrupted_at_start;
-+    pkt_errors = reference.status_seen[STATUS_PKT_ERROR] - pkt_errors_at_start;
-+    $display("crc: %0d packets damaged, %0d notifications with status 4", corrupted, pkt_errors);
-+    if (corrupted != 24 || pkt_errors != 24)
-+      tb_error($sformatf("crc: %0d packets damaged and %0d notifications with status 4, expected 24 of each", corrupted,
-+                         pkt_errors));
++    expected = 0;
++    foreach (damaged[i]) begin
++      if (!damaged[i].notified) tb_error($sformatf("crc: %s with a damaged packet was not notified", damaged[i].name()));
++      if (!damaged[i].crc_eager || damaged[i].eager_answer == KIND_GRANT) expected++;
++    end
++    $display("crc: %0d packets damaged in traffic, %0d notifications with status 4", router.crc_corrupted - corrupted,
++             reference.status_seen[STATUS_PKT_ERROR] - pkt_errors);
++    if (router.crc_corrupted - corrupted != 16 || reference.status_seen[STATUS_PKT_ERROR] - pkt_errors != expected)
++      tb_error($sformatf("crc: %0d packets damaged and %0d notifications with status 4, expected 16 and %0d",
++                         router.crc_corrupted - corrupted, reference.status_seen[STATUS_PKT_ERROR] - pkt_errors, expected));
++  endtask
++
++  task automatic crc_cases();
++    watchdog_cycles = cycle + 80000;
++    for (int c = 0; c < 8; c++) begin
++      open_channel(c, CRC_CHANNEL, 200000, (11 * c) % 64);
++      core[c].read_ready_percent  = 80;
++      core[c].write_ready_percent = 60;
++      core[c].write_stall_max     = 32;
++    end
++    crc_worked_example();
++    crc_data_packets();
++    crc_eager_packets();
++    crc_traffic();
 +    reference.final_check();
++  endtask
++
++  task automatic test_crc();
++    power_up(OWN_NODE);
++    crc_cases();
 +  endtask
 +
    task automatic run_test();
      case (test_name)
-+      "crc":            test_crc();
        "workload":       test_workload();
-       "latency":        test_latency();
-       "single_slice":   test_single_slice();
+@@ -2874,13 +3089,15 @@
+       "admission":      test_admission();
+       "data_rate":      test_data_rate();
+       "eager":          test_eager();
++      "crc":            test_crc();
+       default:          tb_error($sformatf("no test named %s", test_name));
+     endcase
+ 
+-    // Sign-off takes at most twelve bench runs, so the data-rate phases and the eager cases can follow another
+-    // test's own checks.
++    // Sign-off takes at most twelve bench runs, so the data-rate phases, the eager cases and the CRC cases can
++    // follow another test's own checks.
+     if (test_name != "data_rate" && $test$plusargs("data_rate")) data_rate_phases();
+     if (test_name != "eager" && $test$plusargs("eager")) eager_cases();
++    if (test_name != "crc" && $test$plusargs("crc")) crc_cases();
+   endtask
+ 
+   initial begin
 --- a/tb/ni_tb_pkg.sv
 +++ b/tb/ni_tb_pkg.sv
-@@ -135,6 +135,19 @@
+@@ -138,6 +138,19 @@
                       h.pkt_index, h.len_m1, h.pkt_bytes, h.status);
    endfunction
  
@@ -593,34 +754,35 @@
    function automatic bit [143:0] make_flit(bit head, bit tail, bit err, bit [127:0] body);
      return {head, tail, err, 13'd0, body};
    endfunction
-@@ -348,6 +361,9 @@
+@@ -354,6 +367,10 @@
      int         headcut_packet;   // remote sender cuts this packet with the next head
      int         withheld_packet;  // remote sender keeps this packet back
      bit         timeout_race;     // the withheld packet may reach the entry before or after its timeout
 +    int         crc_packet;       // the router flips one payload bit of this packet
 +    int         crc_bit;          // 0 to 511, bit 0 of payload flit 0 first
++    bit         crc_eager;        // the router flips payload bit crc_bit of the eager packet
 +    bit         counting_payload; // remote payload bytes are their own index, as in the worked example
      bit         packet_arrived[];
  
      // receive side
-@@ -367,6 +383,7 @@
+@@ -390,6 +407,7 @@
        notify_offset   = -1;
        headcut_packet  = -1;
        withheld_packet = -1;
 +      crc_packet      = -1;
        refuse_delivered_cycle  = -1;
        request_delivered_cycle = -1;
-     endfunction
-@@ -383,6 +400,7 @@
- 
+       eager_answer            = -1;
+@@ -414,6 +432,7 @@
      function byte unsigned data_byte(int index);
-       if (from_core) return core_memory_byte(src_core, addr + index);
+       if (from_core)
+         return core_memory_byte(src_core, addr + index, index / 16 < line_generation.size() ? line_generation[index / 16] : 0);
 +      if (counting_payload) return 8'(index);
        return remote_byte(src_node, src_core, serial, index);
      endfunction
  
-@@ -400,10 +418,17 @@
-       if (kind == KIND_DATA) begin
+@@ -431,10 +450,17 @@
+       if (kind == KIND_DATA || kind == KIND_EAGER) begin
          h.pkt_index = index;
          h.pkt_bytes = packet_bytes(index);
 +        h.crc       = packet_crc(index);
