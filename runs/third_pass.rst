@@ -131,3 +131,25 @@ was not traced. So the spine again holds a wall of repair buffers; the long nets
 repeater places across the spine and the channels.
 Placement with ``-routability_driven`` added (run top-t3,
 ``TOP_PLACE_ARGS``) gave a byte-identical congestion report: its congestion pass never started.
+
+Detailed route of the slice (run slice-r3)
+------------------------------------------
+
+The slice's detailed route ran from the global route above at 10 threads, alongside the top's runs
+and the function checks, so its times are not comparable with run slice-r2's. The violation counts
+it reported, against run slice-r2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations reported, iteration by iteration
+   * - slice-r2
+     - 28,686, 5,550, 3,920, 337, 109, 62, 15, 14, 14, 0
+   * - slice-r3
+     - 31,843, 6,473, 5,279, 908, 407, 202, 157, 74, 56, 37, 9, 5, 5 (still routing when this
+       pass ended, 3 h 17 min after it started)
+
+It was not finished when the pass ended, so the ECO stage, the final stage and the sign-off
+command have not run on the new outline. Its netlist predates eager admission, so this layout
+would not be signed off in any case; the next slice run starts from the eager RTL.

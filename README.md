@@ -51,6 +51,7 @@ in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packe
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
 | slice setup and hold at global route | 0 | -21.9 ps at SS, +4.6 ps at FF (flow's estimate) | run slice-r3 |
+| slice detailed route | 0 violations | 5 router violations after 13 reports, not finished when the pass ended | run slice-r3 |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 36,237 gcells of overflow before rip-up; the global route did not converge | run top-r3 |
