@@ -422,13 +422,14 @@ synthesis keeps the two steering copies apart, and the 620 um run to slices 3 an
 Eager admission change
 ----------------------
 
-We read the specification at 7de25b6 (spec.rst sections Message flow, Send engine, Receive
+We read the specification of the change, the text that landed in commit e71ef43 apart from
+its Injection sentence, which was corrected after this review (spec.rst sections Message flow, Send engine, Receive
 engine, Injection, Eject latency, Admission cost and throughput, Sequence numbers, Request
 timeout and Verification, and interface.rst Eager header, Message protocol, Eager messages,
 Receive side rules, Ordering and shared resources and the slice registers). We also read the
 eager section of doc/model.rst, the requirements and the six cases of the design review. On
-the RTL side we read the 104fd2a diff of ni_send_admit, ni_send_packet, ni_send_reader,
-ni_rx_frame, ni_rx_admit, ni_rx_drain, ni_rx_msg_table, ni_rx_engine and ni_slice_regs. We
+the RTL side we read the change that landed in the same commit in ni_send_admit, ni_send_packet,
+ni_send_reader, ni_rx_frame, ni_rx_admit, ni_rx_drain, ni_rx_msg_table, ni_rx_engine and ni_slice_regs. We
 only skimmed model/message_eager.m itself.
 
 Cases worked by reading the RTL:
