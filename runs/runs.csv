@@ -32,7 +32,7 @@ slice-t4,ni_slice,clock tree with gate copies per 24 and a 40 um leaf diameter,-
 slice-t5,ni_slice,clock tree as slice-t1 with clock-gate clusters of 16 over 50 um,-81.6,,5.0,not run,not run,,,clock_trees.rst
 slice-t6,ni_slice,clock tree as slice-t1 with a 40 ps clock slew limit and BUFx16f,-66.3,,5.0,not run,not run,,,clock_trees.rst
 slice-r3a,ni_slice,global route in the new outline (port registers left where the placer put them),-36.1,,-59.4,0,not run,,,third_pass.rst
-slice-r3,ni_slice,global route with port registers beside their port buffers; detailed route at 5 violations after 13 reports when the pass ended,-21.9,,4.6,0,5 (router),,,third_pass.rst
+slice-r3,ni_slice,detailed route converged (0 violations after 12111 s); ECO stage stopped (router pass at 970847 violations); fill and GDS from the routed database,-43.2,-2252.0,-4.0,0,0,,,third_pass.rst
 top-t1,ni_top,clock tree trial at SS: H-tree of BUFx16f and registers behind 16 delay buffers at the root (slice views after their tree),,,,not run,not run,,,clock_trees.rst
 top-t2,ni_top,clock tree trial at SS: BUFx24 H-tree with the leaf between each row's pins and four balanced register taps,,,,not run,not run,,,clock_trees.rst
 top-r3,ni_top,new outline and north end to the tree; global route stopped after 5 rounds of rip-up (36237 gcells of overflow before rip-up),-955.8,-27082.2,-55.0,36237,not run,,,third_pass.rst

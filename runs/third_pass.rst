@@ -147,9 +147,18 @@ it reported, against run slice-r2's:
    * - slice-r2
      - 28,686, 5,550, 3,920, 337, 109, 62, 15, 14, 14, 0
    * - slice-r3
-     - 31,843, 6,473, 5,279, 908, 407, 202, 157, 74, 56, 37, 9, 5, 5 (still routing when this
-       pass ended, 3 h 17 min after it started)
+     - 31,843, 6,473, 5,279, 908, 407, 202, 157, 74, 56, 37, 9, 5, 5, 0 (12,111 s)
 
-It was not finished when the pass ended, so the ECO stage, the final stage and the sign-off
-command have not run on the new outline. Its netlist predates eager admission, so this layout
-would not be signed off in any case; the next slice run starts from the eager RTL.
+Its netlist predates eager admission, so this layout cannot be the signed-off slice; the next
+slice run starts from the eager RTL.
+
+ECO stage on run slice-r3
+-------------------------
+
+The ECO stage read its own extraction into every corner and found setup at -43.2 ps at SS, hold at
+-2.4 ps at FF, 30 slew violations and 52 hold endpoints. Repair added 91 cells (11 of them hold
+buffers) and 152 nets were to be routed again. The router's first pass then reported 0
+violations at 10% and 20% of the block and 970,847 at 30%, and the stage was stopped: the
+incremental route had not left the rest of the routing in place. So the stage does not work yet,
+and the final stage of this run was made from the routed database unchanged (the file the final
+stage reads was copied from it by hand). The sign-off figures below are therefore without ECO.

@@ -10,7 +10,7 @@ inject channel, steers eject flits to the slices, keeps the link credits of two 
 channels and hosts the register ring node. The block is built in the ASAP7 kit at 1.125 GHz,
 with five SRAMs in each slice and forty in the block.
 
-![Routed slice, run slice-r2](runs/ni_slice_routed.png)
+![Routed slice in the outline of the specification, run slice-r3](runs/ni_slice_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -21,8 +21,9 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 Neither level is signed off. The last complete layouts and sign-off runs are those of the second
 pass (runs slice-r2 and top-r2, `runs/second_pass.rst`, figures in `runs/signoff.csv`). The third
 pass (`runs/third_pass.rst`, `runs/clock_trees.rst`) changed the RTL three times, moved the slice
-to the outline of the specification and rebuilt both levels' front ends; its slice is in detailed
-routing and its top stops at global routing, so it has no sign-off figures yet.
+to the outline of the specification and rebuilt both levels' front ends. Its slice (run slice-r3,
+on the RTL before eager admission) is routed clean and was taken through the sign-off command;
+its top stops at global routing.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test, and three have landed:
@@ -51,7 +52,7 @@ in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packe
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
 | slice setup and hold at global route | 0 | -21.9 ps at SS, +4.6 ps at FF (flow's estimate) | run slice-r3 |
-| slice detailed route | 0 violations | 5 router violations after 13 reports, not finished when the pass ended | run slice-r3 |
+| slice detailed route | 0 violations | 0 after 12,111 s; the ECO stage's router pass broke the routing and was stopped | run slice-r3 |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 36,237 gcells of overflow before rip-up; the global route did not converge | run top-r3 |
