@@ -162,3 +162,37 @@ violations at 10% and 20% of the block and 970,847 at 30%, and the stage was sto
 incremental route had not left the rest of the routing in place. So the stage does not work yet,
 and the final stage of this run was made from the routed database unchanged (the file the final
 stage reads was copied from it by hand). The sign-off figures below are therefore without ECO.
+
+Sign-off of run slice-r3
+------------------------
+
+``signoff run --record`` on run slice-r3 (from a checkout of commit e96463d, the layout's RTL and
+flow; excerpt in ``runs/signoff_excerpts.txt``): SIGNOFF FAIL with 24 groups passed, DRC, LVS,
+routing, IR drop (0.63% against 0.7%), equivalence, the gate-level bench, mutants, power
+(50.78 mW at TT) and the die-area goal (22,842.8 um2) among them.
+
+.. list-table:: Misses against run slice-r2
+   :header-rows: 1
+
+   * - item
+     - slice-r2
+     - slice-r3
+   * - setup at SS
+     - -56.9 ps, 249 endpoints, at the write port's clock-gate enable
+     - -43.2 ps, 331 endpoints, message table to ``notify_data``
+   * - output budget at SS
+     - met
+     - -8.7 ps, 3 outputs (``inj_flit``)
+   * - hold at FF
+     - -1.4 ps, 3 endpoints
+     - -2.4 ps, 17 endpoints
+   * - slew over 320 ps at SS
+     - 78 pins
+     - 187 pins, worst 355.6 ps
+   * - port skew at SS
+     - 70.2 ps, 75 of 1,033 over
+     - 53.9 ps, 4 of 1,035 over
+
+The write port's enable is no longer among the worst paths, and the port registers stand close to
+their mean. The remaining misses are the ones the ECO stage is for, and that stage does not work
+yet (above).

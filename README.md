@@ -51,13 +51,12 @@ in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packe
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
-| slice setup and hold at global route | 0 | -21.9 ps at SS, +4.6 ps at FF (flow's estimate) | run slice-r3 |
 | slice detailed route | 0 violations | 0 after 12,111 s; the ECO stage's router pass broke the routing and was stopped | run slice-r3 |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 36,237 gcells of overflow before rip-up; the global route did not converge | run top-r3 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
-| slice setup, hold, DRC, LVS, IR at sign-off | clean, 0.7% IR | last measured in run slice-r2: -56.9 ps setup, -1.4 ps hold, clean DRC and LVS, 0.62% IR | run slice-r2, sign-off |
+| slice at sign-off (run slice-r3, RTL before eager, no ECO) | clean, 0.7% IR | 24 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants, die area 22,842.8 um2); setup -43.2 ps at SS, hold -2.4 ps at FF, 187 slew pins at SS, port skew 53.9 ps against 44.4 | run slice-r3, sign-off |
 | top setup, routing, IR at sign-off | clean, 2.3% IR | last measured in run top-r2: -672.4 ps setup, 4,727 router violations, 7.41% and 13.73% IR | run top-r2, sign-off |
 | SLVT share | at most 32% | 0% | runs slice-r2 and top-r2 |
 
