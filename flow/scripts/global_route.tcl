@@ -22,16 +22,18 @@ global_route {*}$congestion_args -congestion_report_file $reports/global_route_c
 # REPAIR ON GLOBAL ROUTES
 # GR_REPAIR=0 leaves it out at the top, where every incremental route reruns the overflow
 # iterations over the whole block.
+# The margins cover what routing added on run slice-r3: slew up to 355.6 ps against 320 after
+# extraction, hold 7 ps and setup 21 ps worse at sign-off than on global routes.
 estimate_parasitics -global_routing
 if {$::env(GR_REPAIR)} {
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 5 -skip_last_gasp
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin 25 -skip_last_gasp
+  repair_timing -hold -hold_margin 12
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
