@@ -18,18 +18,25 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
-  REPAIR_TIMING=1 CONGESTION=1 SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 \
+  REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)"
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
 SLICE_VIEW_STAGE     ?= final
+CONGESTION_ITERATIONS ?= 30
+# The ECO stage repairs and reroutes only with ECO_ROUTE=1 (flow/scripts/eco.tcl says why).
+ECO_ROUTE ?= 0
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
 # The slices' clock pins hang from the H-tree in flow/ni_top/clock_tree.tcl. The top's registers hang
 # from taps that are delayed to the slices' insertion delay below their pins, read from the slice's
 # clock report, and the tree builder builds only below those taps and the top's clock gates.
 TOP_CTS_ARGS   := -sink_clustering_size 8 -balance_levels
+# Repair bounds the top's slew at 250 ps, below the 320 ps limit by the 11% that routing added on the
+# slice (run slice-r3). At 120 ps it strung about seven buffers on every bit of the eject buses and
+# legalization stacked them in the spine's first column (run top-r3).
+TOP_MAX_SLEW_PS   ?= 250
 TOP_PLACE_ARGS    ?= -timing_driven
 TOP_PLACE_DENSITY ?= 0.50
 TOP_OUT         := $(FLOW_BUILD)/ni_top
@@ -39,9 +46,9 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   DESIGN_JSON=$(TOP_DESIGN_JSON) BLACKBOXES="ni_slice" CLOCK_PERIOD_PS=888.9 \
   MACROS="ni_slice" KIT_MACROS="$(KIT_MACROS)" MACRO_LIB_DIR=$(SLICE_VIEW_DIR) SDC_FILES="$(TOP_SDC)" \
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_ARGS="$(TOP_PLACE_ARGS)" REPAIR_TIMING=1 \
-  PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl CTS_ARGS="$(TOP_CTS_ARGS)" \
+  PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl TOP_CHANNEL=10.8 REPEATERS=$(FLOW_DIR)/ni_top/repeaters.tcl CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
-  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 MAX_SLEW_PS=120 \
+  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600"
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -152,7 +159,7 @@ $(TOP_OUT)/scan.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan_swap.tcl
 $(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/ni_top/regions.tcl
 	$(call run_stage,$(TOP_OUT),global,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl)
 
-$(TOP_OUT)/placed.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
+$(TOP_OUT)/placed.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/ni_top/repeaters.tcl
 	$(call run_stage,$(TOP_OUT),place,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
 
 $(TOP_OUT)/reports/placed_metrics.txt: $(TOP_OUT)/placed.odb $(FLOW_DIR)/scripts/report.tcl
@@ -194,7 +201,7 @@ top-image: $(TOP_OUT)/placed.png
 
 .PHONY: top-congestion
 top-congestion: $(TOP_OUT)/placed.odb
-	$(call run_stage,$(TOP_OUT),congestion,$(TOP_ENV) CONGESTION=1,$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+	$(call run_stage,$(TOP_OUT),congestion,$(TOP_ENV) CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS),$(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
 
 .PHONY: slice-views top-synth top-floorplan top-place
 slice-views: $(SLICE_VIEWS)

@@ -13,7 +13,7 @@ set reports $out/reports
 # Only the nets that the repair touches are routed again. Repair builds their buffer trees on
 # placement estimates, since the routed database keeps global routes of some nets that do not reach
 # every pin (RSZ-0074 on a net of the mwr_ready path, run slice-r2).
-global_route -start_incremental
+if {$::env(ECO_ROUTE)} { global_route -start_incremental }
 estimate_parasitics -placement
 
 # PARASITICS OF THE ROUTED NETS
@@ -27,6 +27,18 @@ foreach {scene side} {ss max ff min} {
   puts "before the ECO, worst slack $scene $side: [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
 }
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/eco_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/eco_hold_ff.txt
+
+# The router's incremental pass still visits the whole block. On the slice it needed about 8 GB more
+# for every tenth of the block at four threads (run slice-r3's routed database), more than this
+# machine holds beside another run. ECO_ROUTE=0 keeps this stage to the reports above and passes the
+# routed database on unchanged.
+if {!$::env(ECO_ROUTE)} {
+  puts "ECO: reports only, the routed database is passed on unchanged"
+  save_stage eco
+  exit
+}
 
 # Cells as they stand, so that the nets of new, moved and resized cells can be rerouted.
 set before {}
@@ -59,9 +71,18 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "ECO: [expr {[$block getInsts] eq "" ? 0 : [llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
+
+# Only the rerouted nets keep guides. The detailed router then assigns tracks to these nets alone,
+# and leaves every other net's wires as they are.
+set kept 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} { incr kept; continue }
+  $net clearGuides
+}
+puts "ECO: guides kept on $kept nets"
 
 # ROUTE THE CHANGED NETS
 # The router passes over the whole block even for a few nets, so it runs only when repair changed one.

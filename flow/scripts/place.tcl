@@ -17,6 +17,7 @@ set_max_fanout 24 [current_design]
 # The slice's Liberty gives its input pins no slew limit, so at the top a broadcast to four slices
 # kept a 2.8 ns slew at the far pins. MAX_SLEW_PS bounds it for repair.
 if {[info exists ::env(MAX_SLEW_PS)]} { set_max_transition $::env(MAX_SLEW_PS) [current_design] }
+if {[info exists ::env(REPEATERS)]} { source $::env(REPEATERS) }
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]

@@ -46,9 +46,10 @@ check_setup -verbose > $reports/placed_check_setup.txt
 
 # CONGESTION
 # A global route of the placed design gives the overflow that routing will meet. At the top it takes
-# over half an hour, so make runs it there only on request (top-congestion).
+# over half an hour, so make runs it there only on request (top-congestion). A trial reads it without
+# rip-up (CONGESTION_ITERATIONS=0), which shows where the demand is in minutes.
 if {$::env(CONGESTION)} {
   set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
   set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) 0.25
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/placed_congestion.rpt -verbose
+  global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $reports/placed_congestion.rpt -verbose
 }
