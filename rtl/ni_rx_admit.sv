@@ -284,9 +284,11 @@ module ni_rx_admit
 
   logic pipe_clk;
 
+  // The enable leaves out the blocking compares, which were its deepest logic. A blocked command
+  // or request always has an op in stages 0 to 3, so this equals the load condition in every state.
   ni_clock_gate u_pipe_gate (
     .clk        (clk),
-    .enable     (take_command || take_request || (|stage_valid[3:0]) || rst),
+    .enable     (command_pending || (candidate_valid && reply_room) || (|stage_valid[3:0]) || rst),
     .test_enable(test_enable),
     .gclk       (pipe_clk)
   );

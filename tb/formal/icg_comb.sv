@@ -1,0 +1,11 @@
+// Combinational clock gate for proofs over one clock edge.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  assign GCLK = CLK & (ENA | SE);
+
+endmodule
