@@ -81,15 +81,16 @@ puts "eject columns: $count instances in $columns columns"
 # INJECT MERGE REGISTERS
 # The north and south merge registers stand in the west channel between the rows whose flits they
 # take, away from the spine, so that their outputs climb to the inject register over the west
-# slices on M7 instead of in the spine beside the eject buses (run top-t4).
+# slices' inner part on M7 instead of in the spine beside the eject buses (run top-t4). The slice
+# routes M6 in its outer 64.8 um, so nothing climbs there.
 set channel [expr {round($::env(TOP_CHANNEL) * $dbu)}]
 foreach {name slice patterns} {
   inject_north u_slice0 {u_merge.north_flit* u_merge.u_north_gate*}
   inject_south u_slice2 {u_merge.south_flit* u_merge.u_south_gate* u_merge.south_loaded*}
 } {
   set box [[$block findInst $slice] getBBox]
-  band_region $name [expr {[$box xMax] - round(115.0 * $dbu)}] [expr {[$box yMin] - $channel}] \
-    [expr {[$box xMax] - round(60.0 * $dbu)}] [$box yMin] $patterns
+  band_region $name [expr {[$box xMax] - round(90.0 * $dbu)}] [expr {[$box yMin] - $channel}] \
+    [expr {[$box xMax] - round(56.0 * $dbu)}] [$box yMin] $patterns
 }
 
 band_region steer_west [expr {$centre - $steer_width}] $slices_top $centre [$core yMax] \

@@ -69,8 +69,9 @@ puts "planned eject repeaters: $inserted inserted, $skipped bits skipped"
 
 # SOUTH MERGE OUTPUT
 # The south merge register's outputs climb about 470 um to the inject register in the north band.
-# Each bit gets a repeater in the two west channels above it, further from the spine than the eject
-# repeaters and the north merge register.
+# Each bit gets a repeater in the two west channels above it, beyond the eject repeaters and over
+# the slices' inner part (run top-t5 had them over the outer part, where only M7 is free, and
+# overflowed there).
 set inserted 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_merge\.south_flit\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bit]} continue
@@ -85,7 +86,7 @@ foreach inst [$block getInsts] {
     if {![llength $loads]} break
     set below [[[$block findInst u_slice$k] getBBox] yMin]
     set edge [[[$block findInst u_slice$k] getBBox] xMax]
-    set x [expr {$edge - (118.0 + ($bit % 36) * 0.9) * $dbu}]
+    set x [expr {$edge - (58.0 + ($bit % 36) * 0.9) * $dbu}]
     set y [expr {$below - (2.0 + ($bit / 36) * 2.2) * $dbu}]
     set repeater [insert_repeater $loads [expr {$x / $dbu}] [expr {$y / $dbu}] inject_repeater_${k}_$bit]
     set net [[[$block findInst $repeater] findITerm Y] getNet]
