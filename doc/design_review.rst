@@ -550,3 +550,181 @@ Author's decisions:
      - Correct the Injection sentence to the head.
      - document review
      - fixed in the specification's Injection section
+
+Revision B change
+-----------------
+
+Revision B adds the payload CRC-32. We read it as ``eco/revb.patch`` at commit ``f28a616``
+(the patch and the RTL are the same at ``c061bae``), applied by ``make revb-tree`` to a copy of
+the tree. On the document side we read the revision-B paragraphs of the requirements and the plan,
+the specification's Revision B section with its Request timeout and Eject latency sections, the
+interface's header tables and Receive side rules, ``model/message.m``, ``model/message_eager.m``
+and ``doc/model.rst``. On the RTL side we read ``ni_crc32``, ``ni_rx_crc``, the patched
+``ni_rx_drain``, ``ni_rx_frame``, ``ni_rx_engine`` and ``ni_send_packet``, and the parts of
+``ni_rx_msg_table``, ``ni_rx_admit`` and ``ni_send_admit`` that a damaged packet reaches. On the
+bench side we read the CRC cases in ``tb/ni_tb.sv``, the router model's damage and the reference
+model's header and notification checks.
+
+The message models have no CRC. For them a mismatch is a packet with an ``err`` tail, and the
+RTL joins the two into one flag (``check_error``) in the check stage, so the models' err-tail
+cases stand for it.
+
+Cases worked by reading the RTL, with bench runs where noted:
+
+* **Damaged last packet of a message.** The specification asks for one notification with status
+  4, the packet counted as arrived, its slot freed and nothing written, within the 20-cycle
+  bound. The mismatch clears ``check_good``, so no drain record is made. ``release_check`` frees
+  the slot in the check stage, ``check_update_valid`` with ``check_arrived`` sets the entry's
+  error flag and brings its count to zero, and ``check_discard`` counts it in ``ERR_COUNT``.
+  The entry closes with status 4. Uncontended, the notification is on ``dsc_cpl_valid`` 18
+  cycles after the damaged head is on ``rt_ej_flit`` (B4).
+* **Damaged packet after an entry timeout.** The interface discards and counts a packet whose
+  entry has closed, with no second notification. The closed entry misses the lookup, so the
+  packet ends without a hit and is discarded, counted and its slot freed, with nothing written.
+  A head looked up before the close keeps the entry open through its pending count, and the
+  damaged packet then counts as arrived. The entry closes with status 3 while packets are
+  missing, or status 4 when it was the last, as for an ``err`` tail. The CRC cases have no such
+  packet.
+* **Damaged packet during a mesh reset.** Everything in flight is dropped without a
+  notification. The reset clears the stage register, the check stage, the eager holders, the
+  slot map and the message table. ``ni_rx_crc`` has no reset, but no stale value is used: the
+  running value restarts from all ones on payload beat 0, the expected value is loaded by the
+  packet's own head and ``check_vc`` by its tail, and flits before the next head are dropped.
+  The send engine loads a packet's CRC again before its header can be pushed. A ring reset
+  alone reaches neither engine. ``+test=reset_mesh +seed=6 +crc`` passes with the CRC cases
+  after the resets, but no damaged packet is cut by a reset, and the four-state reset check
+  does not build (B2).
+* **Damaged eager packet (kind 5).** The rule is that of an eager packet with an ``err`` tail.
+  All three orders are handled (result held before the tail, result meeting the tail in the
+  check stage, tail first with ``tail_bad``). A grant gives status 4 with nothing written
+  (``eager_close`` or ``result_failed``), and any other answer frees the slot. ``ERR_COUNT``
+  counts the packet once, except after a drop or an open-key refuse (B3). Uncontended, the
+  notification comes 18 cycles after the head for 64-byte and 20-byte packets.
+* **Damaged packet under write back-pressure.** The discard does not wait for the drain. The
+  slot is freed and the count goes down in the check stage, while the notification still
+  waits for every other packet of the message to be accepted at the write port (C6). The CRC
+  cases hold ``mwr_ready`` at 60% with stalls of up to 32 cycles, and pass after ``ooo``,
+  ``backpressure`` and ``reset_mesh``.
+
+On the send side a kind 0 or kind 5 header is pushed only once ``crc_busy`` has cleared, one
+cycle after its packet is complete or two for a short one. The staging half is not refilled
+before its packet is pushed, so a header's ``crc`` always belongs to its own payload. We found
+no fault in the RTL.
+
+We built the bench as ``make revb-bench`` does, with the Verilator options of ``eco/revb.mk``
+and 2 threads, but compiled it at -O0, because the compile of the largest model file at -O1
+was stopped twice when the machine ran out of memory. All twelve runs of the design file pass
+with the specification's figures (eject latency 19 cycles, 1.0000 flit per cycle). Runs
+outside the design file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - result
+   * - ``+test=ring +crc``
+     - fail, 5 errors (core 6 writes a byte a second time), 1 duplicate grant
+   * - ``+test=ring +crc +seed=3``
+     - fail, 4 errors of the same kind on core 7, 3 duplicate grants
+   * - ``+test=crc``
+     - pass, with 2 duplicate grants
+   * - ``+test=reset_mesh +seed=6 +crc``, ``+test=backpressure +seed=3 +crc``
+     - pass
+   * - probe copy, ``REQ_TIMEOUT`` 4095 set at the start of the CRC cases: ``+test=ring +crc``
+       at seeds 1, 3, 5 and 6, and ``+test=crc``
+     - pass, no duplicate grant
+   * - probe copy, ``+test=probe_crc_latency`` (one message at a time, 24 messages)
+     - pass. Damaged single or last packet: 18 cycles from the head to ``dsc_cpl_valid``.
+       Good 64-byte packet: last beat at 18 (aligned) and 19 (unaligned)
+
+The probe copy is a scratch copy of the revision-B tree
+(``/var/cache/laberge-ni/review_revb/scratch/tree_probe``), not kept in the repository. It
+prints slice 6's answers, lookups, check stage and free-slot flag, the top's VC 0 head register
+while it is blocked, and the heads, write beats and notifications of cores 0 and 1.
+
+The second write in ``+test=ring +crc`` comes from the bench. Message 202 goes from core 6 to
+its own channel 90 as one eager packet of 64 bytes, and its trace reads:
+
+* eager head leaves the block at 19240, its grant is on ``rt_ej_flit`` at 19594;
+* from 19597 to 19692 the top's VC 0 head register holds a flit for slice 7, whose
+  ``slot_free_valid`` is low, so the grant waits behind it;
+* the grant reaches slice 6's answer register at 19710, but ``REQ_TIMEOUT`` (512, its reset
+  value) has expired, and a request leaves at 19724;
+* the request meets the entry, which is still open (its only notification comes at 21113),
+  and the grant leaves at 19922. The kind 0 copy leaves at 20168 and is looked up at 20194;
+* it is written over the eager copy at ``0xb000db0`` to ``0xb000df0`` from 21000 to 21108,
+  and the single notification (status 0, offset 3503) follows at 21113.
+
+The RTL does what the Request timeout section says happens below the bound. The ``ooo`` test sets
+``REQ_TIMEOUT`` to 4095 on every slice before its own traffic, and the CRC cases inherit that
+value only when they follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 44 24 12 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - B1
+     - medium
+     - The CRC cases hold the core write ports back (60% ``mwr_ready``, stalls of up to 32
+       cycles) but leave ``REQ_TIMEOUT`` at whatever the test before them set. After
+       ``+test=ring`` it is 512, below the bound of the specification's Request timeout section
+       when a slice keeps its slots full. An eager grant that waited behind slice 7's flit
+       arrived after the timeout, and the message was admitted twice (trace above). The ring run
+       fails with 5 errors at seed 1 and 4 at seed 3, and ``+test=crc`` passes only because its
+       2 duplicate grants met closed entries. The Request timeout section does not list this
+       outcome (a repeated request that meets the still-open entry, with the data written twice
+       under one notification).
+     - The CRC cases set ``REQ_TIMEOUT`` to 4095 on every slice and check that no grant is
+       duplicated. The Request timeout section lists the third outcome.
+     - ``+test=crc``, ``+test=ring +crc`` at seeds 1 and 3
+     - open
+   * - B2
+     - medium
+     - ``make reset-xcheck`` on the revision-B tree stops before simulating: Icarus 13.0 gives
+       "rtl/ni_crc32.sv:33: sorry: packed array parameters are not supported yet". The
+       four-state check cannot show that the CRC flops without reset (``expected``,
+       ``running`` and ``check_vc`` in ``ni_rx_crc``, and ``crc_state`` and the staged CRCs in
+       ``ni_send_packet``) stay away from the control outputs after reset.
+     - Build each output bit's mask in ``ni_crc32`` without a packed two-dimensional parameter,
+       for example from a function that returns one row for each ``genvar``.
+     - ``make reset-xcheck`` in the revision-B tree
+     - open
+   * - B3
+     - low
+     - A1 also applies to a CRC mismatch. A damaged eager packet that is dropped on a full reply
+       queue, or refused because its key has an open entry, is counted in ``ERR_COUNT`` twice
+       (``request_drop`` or ``eager_duplicate``, and ``check_discard``). The specification's CRC
+       section says once. The CRC cases cover grant, full-table refuse and reject only.
+     - The fix of A1, and a damaged eager packet on a full reply queue in the CRC cases.
+     - CRC cases with ``ERR_COUNT`` read after a drop
+     - open
+   * - B4
+     - low
+     - The requirements ask for the error completion within the 20-cycle bound. Neither the
+       specification nor the bench gives its time. ``+test=latency`` measures good packets only.
+       The probe run measured 18 cycles.
+     - State the figure in the CRC check section, and have ``+test=latency`` send damaged
+       packets and check ``dsc_cpl_valid`` within 20 cycles of the head.
+     - ``+test=latency``
+     - open
+   * - B5
+     - low
+     - The patch leaves ``doc/interface.rst`` as in the base. Its header tables still say that
+       ``crc`` is zero in this revision, and its Receive side rules do not list a CRC
+       mismatch. A verifier who works from the interface would not expect status 4 or an
+       ``ERR_COUNT`` step for a damaged packet.
+     - The patch adds the ``crc`` field's content and the mismatch rule to the interface.
+     - document review
+     - open
+
+Not checked: the timing of the compare, whose result now also drives ``take_check``, the drain
+gate and, through ``result_failed``, the message table's entry open. The latest arrival of 571
+ps was measured before eager admission. We also did not check a damaged ``crc`` field with a
+good payload, the bench at ``FLIT_DEPTH`` 8, the slice-level bench or synthesis.
