@@ -18,6 +18,11 @@ set_max_fanout 24 [current_design]
 # kept a 2.8 ns slew at the far pins. MAX_SLEW_PS bounds it for repair.
 if {[info exists ::env(MAX_SLEW_PS)]} { set_max_transition $::env(MAX_SLEW_PS) [current_design] }
 if {[info exists ::env(REPEATERS)]} { source $::env(REPEATERS) }
+
+# At the top the long nets can only cross the slices on M6 and M7, so placement estimates them
+# there (PLACE_WIRE_LAYERS). The platform's average of M2 to M7 put a slew buffer every 50 um on
+# the eject buses, all in the spine (run top-t7). Repair at global route uses the real layers.
+if {[info exists ::env(PLACE_WIRE_LAYERS)]} { set_wire_rc -signal -layers $::env(PLACE_WIRE_LAYERS) }
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
