@@ -1,0 +1,170 @@
+Fourth pass: the eager slice, the ECO stage and the top's spine
+================================================================
+
+Slice on the eager RTL (run slice-r4)
+-------------------------------------
+
+Run slice-r4 is the first layout of the slice with eager single-packet admission (RTL at
+``f28a616``, flow at ``c061bae``). Global-route repair now works with margins taken from what
+routing added on run slice-r3: slew 15% and capacitance 10% for ``repair_design``, 25 ps for setup
+and 12 ps for hold (slice-r3 read 355.6 ps of slew against 320 after extraction, and hold 7 ps and
+setup 21 ps worse at sign-off than on its global routes).
+
+.. list-table:: After global-route repair, at SS and FF (flow's estimate)
+   :header-rows: 1
+
+   * - run
+     - setup WNS
+     - hold WNS
+     - slew buffers
+     - hold buffers
+   * - slice-r3
+     - -21.9 ps
+     - +4.6 ps
+     - 155 in 80 nets
+     - 295
+   * - slice-r4
+     - -132.0 ps
+     - +11.6 ps
+     - 349 in 182 nets
+     - 965
+
+The setup miss is new with eager admission. Its worst endpoints are clock-gate enables in the
+admission unit, grouped from the 2,000 worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst (ps)
+     - endpoint
+   * - 27
+     - -132.0
+     - ``u_rx.u_admit.u_pipe_gate`` copies, ``ENA``
+   * - 6
+     - -112.1
+     - ``u_rx.u_admit.u_request_queue`` entry gates, ``ENA``
+   * - 38
+     - -63.5
+     - ``u_regs.req_*`` from ``reg_req_valid``
+   * - 5
+     - -23.0 to -15.7
+     - admission counters and the request queue's pointer
+
+The pipeline gate's path runs from ``u_rx.end_vc`` through the request decode, the candidate
+multiplexer and the channel and key compares of ``request_blocked`` (about 790 ps of logic at SS),
+and the gate's clock arrives 133 ps before the launching register's (203.5 against 336.9 ps), since
+the gate sits a gated subtree ahead of its registers. The detailed route of run slice-r4 went on,
+since its figures for everything but this path still decide the ECO stage and the slice's views.
+
+Pipeline gate enable
+~~~~~~~~~~~~~~~~~~~~
+
+The gate's enable was ``take_command || take_request || (|stage_valid[3:0]) || rst``. A blocked
+command or request always has an op in stages 0 to 3, since every blocking term needs a valid
+stage, so the enable can leave the compares out:
+``command_pending || (candidate_valid && reply_room) || (|stage_valid[3:0]) || rst``. The two are
+equal in every state, reachable or not: ``make formal-admit-enable`` proves it with Yosys ``sat``
+with every register cut into a free input, and ``make formal-admit-enable-bad`` (the reply-room
+term left out) gives a counterexample. The request queue's entry gates take ``queue_push``, a real
+load condition, and are not changed. This RTL change is after freeze, for the reason above, and
+is in no layout yet.
+
+Clock-gate copies per 8 registers (run slice-t7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To put each gate at the depth of the free leaves, run slice-t7 built the tree from run slice-r4's
+placement with a copy of each gate for every 8 registers (``GATE_GROUP=8``). It made 1,389 copies,
+and before repair the worst setup slack after the tree was -1,089.6 ps with 6,017 endpoints failing
+(the admission gate's copy 56 first). The trial was stopped; copies per 24 stay.
+
+The ECO stage
+-------------
+
+The router's pass that stopped the ECO stage of run slice-r3 at 970,847 violations was read in the
+router's own source: the detailed router finds nets that already have wires, and then runs its
+first three iterations in an incremental mode that leaves those nets alone. It still builds
+workers over the whole block, assigns tracks from every guide in the database, and checks every
+region. Two trials on run slice-r3's routed database:
+
+* the routed database alone, routed again (4 threads): 0 violations at 10% and 20% of the block,
+  with the router at 8.4 GB and 17.2 GB. The run was then ended by the kernel's out-of-memory
+  killer, beside the detailed route of run slice-r4;
+* the ECO stage with the guides of every net but the 152 rerouted ones cleared (3 threads):
+  0 violations at 10%, the router at 17.7 GB after 36 minutes; stopped, since it endangered the
+  detailed route of run slice-r4.
+
+So on this machine the incremental pass needs more memory than is left beside a detailed route,
+and about as long as a first routing iteration. The ECO stage now writes its reports (worst paths
+at SS and FF, slew and capacitance violators on the extracted routed database) and passes the
+routed database on unchanged. ``ECO_ROUTE=1`` keeps the repair and reroute for a machine with
+room for it. The cause of the 970,847 violations was not found.
+
+The top's spine (runs top-t4 to top-t5)
+---------------------------------------
+
+All trials are on the eager RTL and on run slice-r3's views after its tree (LEF as the routed
+slice's), judged by a global route of the placed top without rip-up (``make top-congestion
+CONGESTION_ITERATIONS=0``), the same measure that read 30,336 gcells on run top-r3.
+
+.. list-table:: Global route of the placed top without rip-up
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (gcells)
+     - where
+   * - top-r3
+     - north end of the third pass
+     - 30,336
+     - north band x 200 to 240 um (11,217), spine (17,952)
+   * - top-t4a
+     - eject FIFO in 8 columns under the eject pins, slew bound 250 ps (was 120)
+     - 45,383
+     - spine only, y 120 to 640 um; the band is clean
+   * - top-t4b
+     - planned eject repeaters in the channels (each bit's three repeaters drove one slice pin
+       each, since the chain was not joined)
+     - 26,365
+     - spine, y 480 to 600 um (15,755)
+   * - top-t5
+     - eject repeaters chained; merge registers in the west channels; south merge output with
+       two repeaters 118 to 150 um from the spine
+     - 44,825
+     - west edge x 0 to 40 um, y 320 to 480 um, over the slices' outer part
+   * - top-t6
+     - merge registers and south merge repeaters over the slices' inner part
+     - 17,944
+     - spine head, y 520 to 600 um (7,551)
+   * - top-t7
+     - north merge register beside the west steering copy, south merge register between rows 1
+       and 2 with one repeater
+     - 12,964
+     - spine head, y 520 to 600 um (6,945)
+
+In run top-r3 a bit of the west eject bus (``ej_flit_west[5]``) had ten slew buffers about 53 um
+apart, all at x = 160.5 um, the spine's first column. The columns took the FIFO's crowding out of
+the band. The planned repeaters (one ``BUFx8`` for each bit in each channel, 48 side by side at
+1.08 um and three rows deep, 2 to 55 um from the spine) give each slice pin its own segment, and
+the merge registers moved out of the spine to where their inputs are: the slices' inject pins sit
+in the top third of their spine edge (``inj_flit`` at y = 97.7 to 142.0 um in the slice), the
+eject pins in the bottom half (7.8 to 70.7 um).
+
+What is left at the spine's head in run top-t7: 775 slew buffers and 655 gates. The buffers hang
+mostly from the steering copies' output inverters (``INVx3`` at y = 630 um), on the first segment
+of each eject bit to slice 0's pin and the first repeater; placement estimated those wires with
+the platform's average resistance of M2 to M7 (32 ohm/um), while across the slices only M6 and
+M7 (12 ohm/um) are free.
+
+Run top-t8 estimates the top's signal wires on M6 and M7 at placement (``PLACE_WIRE_LAYERS``);
+repair at global route still uses the routed layers. Placement repair then inserted 2,557 buffers
+in 824 nets (3,901 in 1,477 in run top-t7) and placement met setup (+0.2 ps at SS, -231.8 ps in
+run top-t4a). Without rip-up it reads 15,917 gcells: the spine head halved (3,808 at y = 520 to
+600 um), while horizontal overflow on M6 doubled (7,016) in the channels beside the spine, where
+each eject repeater's output turns to its slice pin.
+
+The same placement of run top-t8, routed globally with rip-up (``make top-congestion``, 30
+iterations allowed, 4 threads), finishes with no overflow on any layer after 12 iterations in
+4 min 21 s: 677,175 um of wire, M7 at 13.6% and M3 at 20.6% of their capacity. Run top-r3's
+placement had not converged after five rounds of ten iterations. This is the first placement of
+the top whose global route converges; its picture is ``runs/ni_top_placed.png``.
