@@ -126,9 +126,11 @@ module ni_rx_admit
   request_t                 candidate;
   logic                     candidate_valid;
 
+  // The push depends on the blocking compares, too late for a clock-gate enable
   ni_flit_fifo #(
-    .DEPTH(OPQ_DEPTH),
-    .WIDTH($bits(request_t))
+    .DEPTH      (OPQ_DEPTH),
+    .WIDTH      ($bits(request_t)),
+    .GATED_ENTRY(1'b0)
   ) u_request_queue (
     .clk        (clk),
     .rst        (rst),
