@@ -799,3 +799,361 @@
      function bit [127:0] payload(int index, int beat);
        bit [127:0] body;
        int first;
+--- a/tb/slice/ni_slice_tb.sv
++++ b/tb/slice/ni_slice_tb.sv
+@@ -14,6 +14,11 @@
+   localparam int RESEND_MARGIN = 64;   // a retry after REQ_TIMEOUT waits at most this for the FIFO
+   localparam int SEQ_SPACING   = 5;
+ 
++  // Worked example of the payload CRC, typed in from eco/crc32_example.py
++  localparam int unsigned CRC_EXAMPLE_FULL  = 32'h100ECE8C;   // bytes 0x00 to 0x3F
++  localparam int unsigned CRC_EXAMPLE_SHORT = 32'hED7A7E80;   // bytes 0x00 to 0x13, then 44 zero bytes
++  localparam int          CRC_MESSAGE_BYTES = 150;            // packets of 64, 64 and 22 bytes
++
+   // CLOCK
+   real  period_ns;
+   logic clk = 1'b0;
+@@ -182,10 +187,17 @@
+     int     status = -1;
+     int     written = 0;
+     bit     sweep = 1'b0;
++    bit     counting = 1'b0;        // payload bytes are their own index, as in the worked example
++    int     damaged = -1;           // packet that the slice must discard, none when -1
+ 
+     function byte unsigned data_byte(int index);
++      if (counting) return 8'(index);
+       return remote_byte(src_node, src_core, seq, index);
+     endfunction
++
++    function int packet_bytes(int index);
++      return (len - 64 * index > 64) ? 64 : len - 64 * index;
++    endfunction
+   endclass
+ 
+   rx_message rx_messages [$];
+@@ -247,6 +259,7 @@
+ 
+   int sweep_ok = 0;
+   int sweep_timeout = 0;
++  int packet_error_notifications = 0;
+ 
+   // CHECKS ON ONE POPPED FLIT
+   task automatic take_inject_flit(popped_t p, bit [143:0] flit);
+@@ -296,8 +309,11 @@
+       return;
+     end
+     h = unpack_header(flit[127:0]);
+-    if (h.src_node != NODE || h.src_core != CORE || h.reserved != 0 || h.crc != 0)
++    if (h.src_node != NODE || h.src_core != CORE || h.reserved != 0)
+       tb_error($sformatf("header from the slice: %s", header_text(h)));
++    if (h.crc != expected_crc(h))
++      tb_error($sformatf("header from the slice with crc %08h, %08h expected: %s", h.crc, expected_crc(h),
++                         header_text(h)));
+ 
+     case (h.kind)
+       KIND_REQUEST: begin
+@@ -379,6 +395,19 @@
+     endcase
+   endtask
+ 
++  // A data or eager header carries the CRC of its four payload flits as read from core memory,
++  // and every other header a zero crc
++  function automatic int unsigned expected_crc(ni_header_t h);
++    tx_message  m;
++    bit [511:0] payload;
++    if ((h.kind != KIND_DATA && h.kind != KIND_EAGER) || !tx_by_seq.exists(h.seq)) return 0;
++    m       = tx_messages[tx_by_seq[h.seq]];
++    payload = '0;
++    for (int i = 0; i < 64 && 64 * h.pkt_index + i < m.len; i++)
++      payload[8*i +: 8] = core_memory_byte(CORE, m.addr + 64 * h.pkt_index + i);
++    return payload_crc(payload);
++  endfunction
++
+   // EMULATED REMOTE ENDS
+   // An eager packet or request that had no answer is over once the next request shows
+   task automatic take_attempt(tx_message m, ni_header_t h, bit vc, longint push);
+@@ -413,6 +442,7 @@
+     h.kind      = kind;
+     h.status    = (kind == KIND_REJECT) ? m.reject_status : 0;
+     h.pkt_bytes = 0;
++    h.crc       = 0;
+     eject_queue.push_back('{make_flit(1, 1, 0, pack_header(h)), vc, now + rng.range(1, answer_delay_max), -1});
+   endtask
+ 
+@@ -453,9 +483,9 @@
+     end
+     m = rx_messages[rx_by_key[key]];
+     if (h.src_node != NODE || h.src_core != CORE || h.channel != m.channel || h.len_m1 != m.len - 1 ||
+-        h.pkt_index != 0 || h.pkt_bytes != 0 || p.vc != m.vc ||
++        h.pkt_index != 0 || h.pkt_bytes != 0 || p.vc != m.vc || h.reserved != 0 || h.crc != 0 ||
+         h.status != ((m.expect_kind == KIND_REJECT) ? m.expect_status : 0))
+-      tb_error($sformatf("answer to message %0d: %s on VC %0d", m.id, header_text(h), p.vc));
++      tb_error($sformatf("answer to message %0d: %s crc %08h on VC %0d", m.id, header_text(h), h.crc, p.vc));
+     if (m.expect_kind < 0) tb_error($sformatf("malformed message %0d answered with kind %0d", m.id, h.kind));
+     else if (h.kind != m.expect_kind)
+       tb_error($sformatf("message %0d answered with kind %0d, kind %0d expected", m.id, h.kind, m.expect_kind));
+@@ -503,8 +533,12 @@
+                                now - m.grant_cycle, m.timeout));
+         end
+         STATUS_PKT_ERROR: begin
+-          if (m.written != 0) tb_error($sformatf("message %0d closed with a packet error after %0d bytes written", m.id,
+-                                                 m.written));
++          packet_error_notifications++;
++          if (m.damaged < 0)
++            tb_error($sformatf("message %0d notified with a packet error, though no packet of it was damaged", m.id));
++          else if (m.written != m.len - m.packet_bytes(m.damaged))
++            tb_error($sformatf("message %0d closed with a packet error after %0d bytes written, %0d expected", m.id,
++                               m.written, m.len - m.packet_bytes(m.damaged)));
+         end
+         STATUS_DISABLED, STATUS_OVER_LIMIT: begin
+           if (m.expect_kind != KIND_REJECT)
+@@ -547,6 +581,8 @@
+                            m.status));
+       if (data[8*i +: 8] != m.data_byte(int'(addr + i - m.base - m.offset)))
+         tb_error($sformatf("byte %07h of message %0d is %02h", addr + i, m.id, data[8*i +: 8]));
++      if (m.damaged >= 0 && (addr + i - m.base - m.offset) / 64 == m.damaged)
++        tb_error($sformatf("write to %07h in the damaged packet %0d of message %0d", addr + i, m.damaged, m.id));
+       m.written++;
+     end
+   endtask
+@@ -890,11 +926,20 @@
+     eject_queue.push_back('{make_flit(1, 1, 0, pack_header(h)), 1'(m.vc), when, -1});
+   endfunction
+ 
+-  // A stray packet has an index past every message and no entry
+-  function automatic void send_packet(rx_message m, longint when, bit stray = 1'b0);
++  // PACKETS TO THE SLICE
++  // The header's crc covers the payload as built. A damaged packet then has one payload bit
++  // inverted (bit 0 of flit 0 first), which the slice must find.
++  function automatic void packet_flits(rx_message m, int kind, int index, int header_index, int message,
++                                       longint when, int damage, output eject_t flits [$]);
+     ni_header_t h;
++    bit [511:0] payload;
++
++    payload = '0;
++    for (int i = 0; i < 64; i++)
++      if (64 * index + i < m.len) payload[8*i +: 8] = m.data_byte(64 * index + i);
++
+     h           = '{default: 0};
+-    h.kind      = KIND_DATA;
++    h.kind      = kind;
+     h.dst_node  = NODE;
+     h.dst_core  = CORE;
+     h.src_node  = m.src_node;
+@@ -902,44 +947,48 @@
+     h.channel   = m.channel;
+     h.seq       = m.seq;
+     h.len_m1    = m.len - 1;
+-    h.pkt_bytes = m.len;
+-    h.pkt_index = stray ? 200 : 0;
+-    eject_queue.push_back('{make_flit(1, 0, 0, pack_header(h)), 1'(m.vc), when, stray ? -1 : m.id});
+-    for (int beat = 0; beat < 4; beat++) begin
+-      bit [127:0] body;
+-      body = '0;
+-      for (int i = 0; i < 16; i++)
+-        if (16 * beat + i < m.len) body[8*i +: 8] = m.data_byte(16 * beat + i);
+-      eject_queue.push_back('{make_flit(0, beat == 3, 0, body), 1'(m.vc), when, -1});
++    h.pkt_bytes = m.packet_bytes(index);
++    h.pkt_index = header_index;
++    h.crc       = payload_crc(payload);
++    if (damage >= 0) payload[damage] = ~payload[damage];
++
++    flits.delete();
++    flits.push_back('{make_flit(1, 0, 0, pack_header(h)), 1'(m.vc), when, message});
++    for (int beat = 0; beat < 4; beat++)
++      flits.push_back('{make_flit(0, beat == 3, 0, payload[128*beat +: 128]), 1'(m.vc), when, -1});
++  endfunction
++
++  function automatic void send_flits(eject_t flits [$]);
++    foreach (flits[i]) eject_queue.push_back(flits[i]);
++  endfunction
++
++  // Two packets on different VCs go flit by flit, so the slice folds both running CRCs in turn
++  function automatic void send_interleaved(eject_t first [$], eject_t second [$]);
++    while (first.size() != 0 || second.size() != 0) begin
++      if (first.size() != 0) eject_queue.push_back(first.pop_front());
++      if (second.size() != 0) eject_queue.push_back(second.pop_front());
+     end
+   endfunction
+ 
++  // A stray packet has an index past every message and no entry
++  function automatic void send_packet(rx_message m, longint when, bit stray = 1'b0);
++    eject_t flits [$];
++    packet_flits(m, KIND_DATA, 0, stray ? 200 : 0, stray ? -1 : m.id, when, -1, flits);
++    send_flits(flits);
++  endfunction
++
+   function automatic bit notify_due(rx_message m);
+     return m.expect_kind == KIND_GRANT || m.expect_kind == KIND_REJECT;
+   endfunction
+ 
+   function automatic void send_eager(rx_message m, longint when, bit malformed, bit bad_tail = 1'b0);
+-    ni_header_t h;
+-    h           = '{default: 0};
+-    h.kind      = KIND_EAGER;
+-    h.dst_node  = NODE;
+-    h.dst_core  = CORE;
+-    h.src_node  = m.src_node;
+-    h.src_core  = m.src_core;
+-    h.channel   = m.channel;
+-    h.seq       = m.seq;
+-    h.len_m1    = m.len - 1;
+-    h.pkt_bytes = m.len;
+-    h.pkt_index = malformed ? 1 : 0;
+-    eject_queue.push_back('{make_flit(1, 0, 0, pack_header(h)), 1'(m.vc), when, -1});
+-    for (int beat = 0; beat < 4; beat++) begin
+-      bit [127:0] body;
+-      body = '0;
+-      for (int i = 0; i < 16; i++)
+-        if (16 * beat + i < m.len) body[8*i +: 8] = m.data_byte(16 * beat + i);
+-      eject_queue.push_back('{make_flit(0, beat == 3, bad_tail && beat == 3, body), 1'(m.vc),
+-                              bad_tail ? when + 40 : when, -1});
++    eject_t flits [$];
++    packet_flits(m, KIND_EAGER, 0, malformed ? 1 : 0, -1, when, -1, flits);
++    if (bad_tail) begin
++      flits[4].flit[141] = 1'b1;
++      for (int beat = 1; beat < 5; beat++) flits[beat].not_before = when + 40;
+     end
++    send_flits(flits);
+   endfunction
+ 
+   // A rejected message is notified at the channel's write offset, with nothing reserved
+@@ -1039,6 +1088,7 @@
+     $display("msg_table: %0d messages, sweep %0d complete and %0d timed out", rx_messages.size(), sweep_ok,
+              sweep_timeout);
+     run_eager_receive(seq);
++    run_crc_receive(seq);
+   endtask
+ 
+   // Eager packets granted in place, rejected on a disabled channel and over the limit, one that
+@@ -1092,6 +1142,7 @@
+ 
+     m = new_rx_message(12, seq[12]++, rng.range(1, 64), 16);
+     m.expect_status = STATUS_PKT_ERROR;
++    m.damaged       = 0;
+     reserve(m);
+     send_eager(m, start + 130, 0, 1);
+ 
+@@ -1109,6 +1160,122 @@
+     $display("msg_table: %0d eager messages received", rx_messages.size() - first);
+   endtask
+ 
++  // PAYLOAD CRC TEST
++  task automatic wait_granted(int first, int last, int limit);
++    for (int count = 0; count < limit; count++) begin
++      bit all;
++      all = 1;
++      for (int i = first; i <= last; i++) if (rx_messages[i].grant_cycle < 0) all = 0;
++      if (all) return;
++      @(posedge clk);
++    end
++    for (int i = first; i <= last; i++)
++      if (rx_messages[i].grant_cycle < 0) tb_error($sformatf("message %0d had no answer to its request", i));
++  endtask
++
++  // The worked example goes as eager and as kind 0 packets. Then three-packet messages have their
++  // first, middle or last packet damaged on either VC, and two granted eager packets are damaged,
++  // one in a padding byte. Each damaged packet is sent flit by flit against a packet of the other VC.
++  task automatic run_crc_receive(ref int seq [20]);
++    int unsigned value;
++    int          first;
++    int          errors_before;
++    int          damage [2][3];
++    bit [511:0]  payload;
++    rx_message   examples [4];
++    rx_message   pairs [4][2];
++    eject_t      flits [2][$];
++
++    payload = '0;
++    for (int i = 0; i < 64; i++) payload[8*i +: 8] = 8'(i);
++    if (payload_crc(payload) != CRC_EXAMPLE_FULL)
++      tb_error($sformatf("crc: bytes 0 to 63 give %08h, the worked example %08h", payload_crc(payload), CRC_EXAMPLE_FULL));
++    payload = '0;
++    for (int i = 0; i < 20; i++) payload[8*i +: 8] = 8'(i);
++    if (payload_crc(payload) != CRC_EXAMPLE_SHORT)
++      tb_error($sformatf("crc: bytes 0 to 19 give %08h, the worked example %08h", payload_crc(payload), CRC_EXAMPLE_SHORT));
++
++    reg_write(REG_ERR_COUNT, 0);
++    reg_write(REG_EAGER_COUNT, 0);
++    errors_before = packet_error_notifications;
++
++    // worked example, eager from senders 4 and 5, by request from 6 and 7
++    first = rx_messages.size();
++    for (int k = 0; k < 4; k++) begin
++      examples[k] = new_rx_message(4 + k, seq[4 + k]++, (k % 2 == 0) ? 64 : 20, 16);
++      examples[k].counting      = 1;
++      examples[k].expect_status = STATUS_OK;
++      reserve(examples[k]);
++    end
++    send_request(examples[2], now + 2);
++    send_request(examples[3], now + 2);
++    wait_granted(first + 2, first + 3, 400);
++    for (int k = 0; k < 4; k++) begin
++      ni_header_t h;
++      packet_flits(examples[k], (k < 2) ? KIND_EAGER : KIND_DATA, 0, 0, (k < 2) ? -1 : examples[k].id, now, -1,
++                   flits[k % 2]);
++      h = unpack_header(flits[k % 2][0].flit[127:0]);
++      if (h.crc != ((k % 2 == 0) ? CRC_EXAMPLE_FULL : CRC_EXAMPLE_SHORT))
++        tb_error($sformatf("crc: worked example header carries %08h", h.crc));
++      if (k % 2 == 1) send_interleaved(flits[0], flits[1]);
++    end
++    wait_notified(first, first + 3, 600);
++
++    // damaged kind 0 packets, paired with an undamaged message on the other VC
++    damage = '{'{0, 511, 8 * 40 + 5}, '{8 * 16 + 3, 8 * 35 + 1, 8 * 25 + 6}};
++    first  = rx_messages.size();
++    for (int pair = 0; pair < 4; pair++) begin
++      for (int vc = 0; vc < 2; vc++) begin
++        rx_message m;
++        m = new_rx_message(2 * pair + vc, seq[2 * pair + vc]++, CRC_MESSAGE_BYTES, 16);
++        m.damaged       = (pair < 3) ? pair : -1;
++        m.expect_status = (pair < 3) ? STATUS_PKT_ERROR : STATUS_OK;
++        reserve(m);
++        send_request(m, now + 2 + 6 * (2 * pair + vc));
++        pairs[pair][vc] = m;
++      end
++    end
++    wait_granted(first, rx_messages.size() - 1, 600);
++    for (int index = 0; index < 3; index++) begin
++      for (int pair = 0; pair < 4; pair++) begin
++        for (int vc = 0; vc < 2; vc++) begin
++          rx_message m;
++          m = pairs[pair][vc];
++          packet_flits(m, KIND_DATA, index, index, m.id, now, (m.damaged == index) ? damage[vc][index] : -1, flits[vc]);
++        end
++        send_interleaved(flits[0], flits[1]);
++      end
++    end
++    wait_notified(first, rx_messages.size() - 1, 1200);
++
++    // damaged eager packets, each beside an undamaged one on the other VC
++    first = rx_messages.size();
++    for (int pair = 0; pair < 2; pair++) begin
++      for (int vc = 0; vc < 2; vc++) begin
++        rx_message m;
++        m = new_rx_message(8 + 2 * pair + vc, seq[8 + 2 * pair + vc]++, (vc == pair) ? ((vc == 0) ? 64 : 9) : 33, 16);
++        m.damaged       = (vc == pair) ? 0 : -1;
++        m.expect_status = (vc == pair) ? STATUS_PKT_ERROR : STATUS_OK;
++        reserve(m);
++        packet_flits(m, KIND_EAGER, 0, 0, -1, now + 2, (vc == pair) ? ((vc == 0) ? 8 * 7 + 2 : 8 * 50) : -1, flits[vc]);
++      end
++      send_interleaved(flits[0], flits[1]);
++    end
++    wait_notified(first, rx_messages.size() - 1, 600);
++    wait_cycles(100);
++    for (int i = first; i < rx_messages.size(); i++)
++      if (rx_messages[i].grant_cycle < 0) tb_error($sformatf("crc: eager message %0d had no answer", i));
++
++    reg_read(REG_ERR_COUNT, value);
++    if (value[15:0] != 16'd8) tb_error($sformatf("crc: ERR_COUNT %0d after 8 damaged packets", value[15:0]));
++    reg_read(REG_EAGER_COUNT, value);
++    if (value != 0) tb_error($sformatf("crc: EAGER_COUNT %08h with no eager packet refused or dropped", value));
++    $display("crc: 8 packets damaged, %0d notifications with status 4", packet_error_notifications - errors_before);
++    if (packet_error_notifications - errors_before != 8)
++      tb_error($sformatf("crc: %0d notifications with status 4 after 8 damaged packets",
++                         packet_error_notifications - errors_before));
++  endtask
++
+   // WATCHDOG
+   initial begin
+     wait_cycles(150000);
