@@ -79,22 +79,19 @@ foreach inst [$block getInsts] {
 puts "eject columns: $count instances in $columns columns"
 
 # INJECT MERGE REGISTERS
-# The north and south merge registers stand in the west channel between the rows whose flits they
-# take, away from the spine, so that their outputs climb to the inject register over the west
-# slices' inner part on M7 instead of in the spine beside the eject buses (run top-t4). The slice
-# routes M6 in its outer 64.8 um, so nothing climbs there.
+# The slices' inject pins sit in the top third of their spine edge. The north merge register stands
+# beside the west steering copy at the head of the spine, just above row 0's inject pins, and the
+# south merge register in the west channel between rows 1 and 2, just above row 2's. Each output
+# then climbs to the inject register over the west slices' inner part on M7 instead of in the spine
+# beside the eject buses (runs top-t4 to top-t6). The slice routes M6 in its outer 64.8 um, so
+# nothing climbs there.
 set channel [expr {round($::env(TOP_CHANNEL) * $dbu)}]
-foreach {name slice patterns} {
-  inject_north u_slice0 {u_merge.north_flit* u_merge.u_north_gate*}
-  inject_south u_slice2 {u_merge.south_flit* u_merge.u_south_gate* u_merge.south_loaded*}
-} {
-  set box [[$block findInst $slice] getBBox]
-  band_region $name [expr {[$box xMax] - round(90.0 * $dbu)}] [expr {[$box yMin] - $channel}] \
-    [expr {[$box xMax] - round(56.0 * $dbu)}] [$box yMin] $patterns
-}
+set box [[$block findInst u_slice1] getBBox]
+band_region inject_south [expr {[$box xMax] - round(90.0 * $dbu)}] [expr {[$box yMin] - $channel}] \
+  [expr {[$box xMax] - round(56.0 * $dbu)}] [$box yMin] {u_merge.south_flit* u_merge.u_south_gate* u_merge.south_loaded*}
 
 band_region steer_west [expr {$centre - $steer_width}] $slices_top $centre [$core yMax] \
-  {ej_*_west* u_eject.*west*}
+  {ej_*_west* u_eject.*west* u_merge.north_flit* u_merge.u_north_gate*}
 band_region steer_east $centre $slices_top [expr {$centre + $steer_width}] [$core yMax] \
   {ej_*_east* u_eject.* rt_ej_credit*}
 band_region north_west [$core xMin] $slices_top [expr {$centre - $steer_width}] [$core yMax] \

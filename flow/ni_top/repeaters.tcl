@@ -68,9 +68,9 @@ foreach {column slices} {west {0 1 2 3} east {4 5 6 7}} {
 puts "planned eject repeaters: $inserted inserted, $skipped bits skipped"
 
 # SOUTH MERGE OUTPUT
-# The south merge register's outputs climb about 470 um to the inject register in the north band.
-# Each bit gets a repeater in the two west channels above it, beyond the eject repeaters and over
-# the slices' inner part (run top-t5 had them over the outer part, where only M7 is free, and
+# The south merge register's outputs climb about 310 um to the inject register in the north band.
+# Each bit gets a repeater in the west channel between rows 0 and 1, beyond the eject repeaters and
+# over the slices' inner part (run top-t5 had them over the outer part, where only M7 is free, and
 # overflowed there).
 set inserted 0
 foreach inst [$block getInsts] {
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   set net ""
   foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
   if {$net eq "" || $net eq "NULL"} { incr skipped; continue }
-  foreach k {1 0} {
+  foreach k {0} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { lappend loads [sta_pin $iterm] }
