@@ -1,8 +1,7 @@
 // Flop-based flit FIFO with a gated storage clock.
 module ni_flit_fifo #(
-  parameter int DEPTH       = 6,
-  parameter int WIDTH       = 144,
-  parameter bit GATED_ENTRY = 1'b1               // 0: entries load through an enable on clk
+  parameter int DEPTH = 6,
+  parameter int WIDTH = 144
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -47,30 +46,20 @@ module ni_flit_fifo #(
 
   // STORAGE
   // Each entry has its own clock gate, which takes the place of a load multiplexer on
-  // every storage flop. A FIFO whose push comes late in the cycle loads through an enable
-  // instead, since a gate's enable is checked a gated subtree ahead of its registers.
+  // every storage flop.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
-    if (GATED_ENTRY) begin : g_gated
-      logic entry_clk;
+    ni_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((push & (write_ptr == PTR_W'(i))) | rst),
+      .test_enable(test_enable),
+      .gclk       (entry_clk)
+    );
 
-      ni_clock_gate u_entry_gate (
-        .clk        (clk),
-        .enable     ((push & (write_ptr == PTR_W'(i))) | rst),
-        .test_enable(test_enable),
-        .gclk       (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry <= push_data;
-      end
-    end else begin : g_enabled
-      always_ff @(posedge clk) begin
-        if (push && (write_ptr == PTR_W'(i))) begin
-          entry <= push_data;
-        end
-      end
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
 
     assign storage[i] = entry;

@@ -126,23 +126,46 @@ module ni_rx_admit
   request_t                 candidate;
   logic                     candidate_valid;
 
-  // The push depends on the blocking compares, too late for a clock-gate enable
-  ni_flit_fifo #(
-    .DEPTH      (OPQ_DEPTH),
-    .WIDTH      ($bits(request_t)),
-    .GATED_ENTRY(1'b0)
-  ) u_request_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .test_enable(test_enable),
-    .push       (queue_push),
-    .push_data  (incoming),
-    .pop        (queue_pop),
-    .head_data  (queue_head),
-    .empty      (queue_empty),
-    .full       (queue_full),
-    .count      (queue_count)
-  );
+  // The entry at the write pointer loads on every request, pushed or not, because the push
+  // depends on the blocking compares and comes late in the cycle. That slot is always free when a
+  // request comes, since a request never meets a full queue.
+  localparam int OPQ_PTR_W = (OPQ_DEPTH > 1) ? $clog2(OPQ_DEPTH) : 1;
+
+  logic [OPQ_PTR_W-1:0] queue_write_ptr;
+  logic [OPQ_PTR_W-1:0] queue_read_ptr;
+  request_t             queue_entry [OPQ_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr  <= '0;
+      queue_count     <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write_ptr <= (queue_write_ptr == OPQ_PTR_W'(OPQ_DEPTH - 1)) ? '0 : queue_write_ptr + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read_ptr <= (queue_read_ptr == OPQ_PTR_W'(OPQ_DEPTH - 1)) ? '0 : queue_read_ptr + 1'b1;
+      end
+      if (queue_push && !queue_pop) begin
+        queue_count <= queue_count + 1'b1;
+      end else if (queue_pop && !queue_push) begin
+        queue_count <= queue_count - 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < OPQ_DEPTH; i++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (request_valid && (queue_write_ptr == OPQ_PTR_W'(i))) begin
+        queue_entry[i] <= incoming;
+      end
+    end
+  end
+
+  assign queue_head  = queue_entry[queue_read_ptr];
+  assign queue_empty = (queue_count == '0);
+  assign queue_full  = (queue_count == OPQ_COUNT_W'(OPQ_DEPTH));
 
   // A request popped now reaches the queue two edges later; pops are not counted on
   assign request_space = ({1'b0, queue_count} + {{OPQ_COUNT_W{1'b0}}, request_valid}) < (OPQ_COUNT_W + 1)'(OPQ_DEPTH);
@@ -592,6 +615,8 @@ module ni_rx_admit
       assert (!(table_read && table_write));
       assert (!(reply_push && reply_full));
       assert (!(request_valid && queue_full));
+      assert (!(queue_pop && queue_empty));
+      assert (!(queue_push && queue_full && !queue_pop));
     end
   end
 
