@@ -85,12 +85,12 @@ module ni_slice_regs (
     end
   end
 
+  // Loaded every cycle, since the valid comes late from the top and every use is qualified by
+  // req_valid_q
   always_ff @(posedge clk) begin
-    if (reg_req_valid) begin
-      req_write_q <= reg_req_write;
-      req_addr_q  <= reg_req_addr;
-      req_wdata_q <= reg_req_wdata[27:0];
-    end
+    req_write_q <= reg_req_write;
+    req_addr_q  <= reg_req_addr;
+    req_wdata_q <= reg_req_wdata[27:0];
   end
 
   assign write_strobe  = req_valid_q & req_write_q;
