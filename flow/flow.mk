@@ -52,7 +52,8 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600"
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SLICE_MACRO_LEFS := $(foreach macro,$(KIT_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Each stage runs one tool session, logs into logs/ and leaves one database.

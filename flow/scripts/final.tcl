@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 load_stage eco
 
 # FILL
-# Both threshold-voltage flavours need their own fillers, since the implant layers follow the cells.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold-voltage flavour needs its own fillers, since the implant layers follow the cells.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -12,10 +12,12 @@ proc read_libraries {{corners {ss tt ff}}} {
 
   # CORNERS
   # Each corner reads its own cell libraries. The kit's macros have one typical view, which every corner reads.
+  # SLVT cells are read for repair only: synthesis maps to LVT and RVT, and the share of SLVT stays under the
+  # specification's cap of 32%.
   define_corners {*}$corners
   foreach corner $corners {
     set tag [string toupper $corner]
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
       read_liberty -corner $corner $libdir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $libdir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
       read_liberty -corner $corner $libdir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
@@ -35,6 +37,7 @@ proc read_libraries {{corners {ss tt ff}}} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   foreach macro $::env(MACROS) {
     if {[info exists ::env(MACRO_LIB_DIR)] && [file exists $::env(MACRO_LIB_DIR)/$macro.lef]} {
       read_lef $::env(MACRO_LIB_DIR)/$macro.lef

@@ -14,7 +14,7 @@ from netlist import NetlistError, read_cell_pins, read_modules  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(os.path.dirname(HERE))
-SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[LR]$")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 SEQUENTIAL = re.compile(r"^(SDF[HL]|DFF|DHL|DLL)\w*_ASAP7_75t_[A-Z]+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[A-Z]+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[A-Z]+$")
@@ -110,7 +110,7 @@ def cell_library(modules, simulator):
     texts = []
     physical = []
     for master, connected in sorted(used.items()):
-        source = re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_R", master)
+        source = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
         if source in cells:
             text, pins[master] = cells[source]
             text = re.sub(rf"\b{source}\b", master, text)
