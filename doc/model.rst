@@ -403,7 +403,9 @@ It is the message model with these changes:
   packet whole when the reply queue has no room for its answer.
 
 The sizes are those of the message model apart from the messages and the channel: 2 entries,
-2 slots, a reply queue of 1, one VC, and the same resets (none, the sender's, both).
+2 slots, a reply queue of 1, one VC, and the same resets (none, the sender's, both). The eject
+path is also the message model's, a staging FIFO of ``EJ_DEPTH`` = 2 behind a head slot, and the
+router's eject credit goes back as a flit enters the head slot, where the RTL returns it.
 
 Checks, in addition to those of the message model:
 
@@ -425,12 +427,12 @@ and an eager entry beside a granted two-packet message holding both entries.
      - time
      - result
    * - ``message_eager``
-     - 5,620,366
-     - 59 s
+     - 6,836,199
+     - 84 s
      - no error, every cover point reached
    * - ``message_eager_late_timeout``
-     - 2,227,742
-     - 60 s
+     - 2,643,240
+     - 77 s
      - no error, liveness proved
 
 The broken variants run with ``make model-broken`` like the others.
@@ -450,6 +452,9 @@ The broken variants run with ``make model-broken`` like the others.
    * - ``eager_early_retry``
      - the request timeout does not wait for the eager packet itself
      - second notification for one message
+   * - ``eager_credit_on_steering``
+     - the router's eject credit is returned when a flit leaves the head slot
+     - eject credits are conserved
 
 Their traces, each of which becomes a bench test once the design is built:
 
@@ -470,6 +475,8 @@ Their traces, each of which becomes a bench test once the design is built:
    enabled channel a request that arrives after the eager message was written opens a second
    reservation. Test: hold ``mwr_ready`` low at the receiver while an eager packet waits for a
    slot, with ``REQ_TIMEOUT`` at its smallest allowed value; check one notification.
+4. Credit on steering. The trace is that of the message model's counterexample 12, with
+   message 2's request in the empty head slot, and the test is the same.
 
 Decisions the model made, for the specification:
 

@@ -37,8 +37,8 @@ type
   MeshCount: 0..MESH_SIZE;
   ReplyIndex: 0..REPLY_MESH_SIZE-1;
   ReplyCount: 0..REPLY_MESH_SIZE;
-  StagingIndex: 0..EJ_DEPTH-1;
-  StagingCount: 0..EJ_DEPTH;
+  StagingIndex: 0..EJ_DEPTH;          -- one spare place, so that an overflow reaches the invariant
+  StagingCount: 0..EJ_DEPTH+1;
   SliceIndex: 0..FLIT_DEPTH-1;
   SliceCount: 0..FLIT_DEPTH;
   RouterCount: 0..RT_DEPTH;
@@ -105,6 +105,7 @@ var
   ejReturned: array [Vc] of StagingCount;
   blockInjCredit: array [Vc] of RouterCount;
   staging: array [Vc] of record count: StagingCount; flit: array [StagingIndex] of Flit; end;
+  head: array [Vc] of record valid: boolean; flit: Flit; end;
   sliceCredit: array [Vc] of SliceCount;
 
   -- RECEIVE ENGINE OF SLICE 0
@@ -277,23 +278,42 @@ begin
   undefine replies[REPLY_MESH_SIZE-1].r;
 end;
 
-procedure StagingPush(v: Vc; f: Flit);
+procedure ReturnEjectCredit(v: Vc);
 begin
-  assert !blockInReset "router sent a flit into a block in reset";
-  assert staging[v].count < EJ_DEPTH "router sent a flit without an eject credit";
-  staging[v].flit[staging[v].count] := f;
-  staging[v].count := staging[v].count + 1;
+  if !routerInReset then
+    routerEjCredit[v] := routerEjCredit[v] + 1;
+  end;
+end;
+
+-- The router's credit goes back as a flit enters the head slot, which the router does not
+-- count.
+procedure HeadLoad(v: Vc; f: Flit);
+begin
+  head[v].valid := true;
+  head[v].flit := f;
+  ReturnEjectCredit(v);
 end;
 
 procedure StagingPop(v: Vc);
 begin
   for i: StagingIndex do
-    if i < EJ_DEPTH - 1 then
+    if i < EJ_DEPTH then
       staging[v].flit[i] := staging[v].flit[i+1];
     end;
   end;
-  undefine staging[v].flit[EJ_DEPTH-1];
+  undefine staging[v].flit[EJ_DEPTH];
   staging[v].count := staging[v].count - 1;
+end;
+
+procedure StagingPush(v: Vc; f: Flit);
+begin
+  assert !blockInReset "router sent a flit into a block in reset";
+  if !head[v].valid & staging[v].count = 0 then
+    HeadLoad(v, f);
+  else
+    staging[v].flit[staging[v].count] := f;
+    staging[v].count := staging[v].count + 1;
+  end;
 end;
 
 procedure SlicePop(v: Vc);
@@ -321,6 +341,11 @@ begin
   for v: Vc do
     if routerPending[v].valid then
       if routerPending[v].p.msg = m then return true; end;
+    end;
+    if head[v].valid then
+      if !head[v].flit.head | head[v].flit.kind != REQUEST then
+        if head[v].flit.msg = m then return true; end;
+      end;
     end;
     for i: StagingIndex do
       if i < staging[v].count then
@@ -352,6 +377,9 @@ begin
     end;
   end;
   for v: Vc do
+    if head[v].valid then
+      if head[v].flit.head & head[v].flit.kind = REQUEST & head[v].flit.msg = m then return true; end;
+    end;
     for i: StagingIndex do
       if i < staging[v].count then
         if staging[v].flit[i].head & staging[v].flit[i].kind = REQUEST & staging[v].flit[i].msg = m then return true; end;
@@ -401,7 +429,7 @@ begin
   end;
   for v: Vc do
     if routerPending[v].valid | routerInj[v].valid then return false; end;
-    if staging[v].count != 0 | sliceFifo[v].count != 0 | frame[v].state != WAIT_HEAD then return false; end;
+    if staging[v].count != 0 | head[v].valid | sliceFifo[v].count != 0 | frame[v].state != WAIT_HEAD then return false; end;
   end;
   for s: SlotId do
     if slot[s].valid then return false; end;
@@ -664,6 +692,8 @@ begin
     blockInjCredit[v] := 0;
     staging[v].count := 0;
     undefine staging[v].flit;
+    head[v].valid := false;
+    undefine head[v].flit;
     sliceCredit[v] := 0;
     sliceFifo[v].count := 0;
     undefine sliceFifo[v].flit;
@@ -923,17 +953,20 @@ ruleset v: Vc do
 
   -- TOP
 
+  -- the head slot is refilled from the FIFO in the cycle that its flit is steered
   rule "top steers flit to slice"
-    !blockInReset & staging[v].count > 0 & sliceCredit[v] > 0
+    !blockInReset & head[v].valid & sliceCredit[v] > 0
   ==>
   begin
     assert sliceFifo[v].count < FLIT_DEPTH "slice FIFO overflow";
-    sliceFifo[v].flit[sliceFifo[v].count] := staging[v].flit[0];
+    sliceFifo[v].flit[sliceFifo[v].count] := head[v].flit;
     sliceFifo[v].count := sliceFifo[v].count + 1;
     sliceCredit[v] := sliceCredit[v] - 1;
-    StagingPop(v);
-    if !routerInReset then
-      routerEjCredit[v] := routerEjCredit[v] + 1;
+    head[v].valid := false;
+    undefine head[v].flit;
+    if staging[v].count > 0 then
+      HeadLoad(v, staging[v].flit[0]);
+      StagingPop(v);
     end;
   end;
 
@@ -1111,6 +1144,8 @@ begin
     blockInjCredit[v] := 0;
     staging[v].count := 0;
     undefine staging[v].flit;
+    head[v].valid := false;
+    undefine head[v].flit;
     sliceCredit[v] := 0;
     sliceFifo[v].count := 0;
     undefine sliceFifo[v].flit;
@@ -1152,6 +1187,9 @@ ruleset v: Vc do
   invariant "eject credits are conserved"
     routerInReset | routerEjCredit[v] + staging[v].count = ejReturned[v];
 
+  invariant "staging FIFO within EJ_DEPTH"
+    staging[v].count <= EJ_DEPTH;
+
   invariant "inject credits are conserved"
     blockInReset | blockInjCredit[v] + (routerInj[v].valid ? 1 : 0) = injReturned[v];
 
@@ -1178,6 +1216,8 @@ ruleset m: MsgId do
 end;
 
 cover "data head waits for a slot" exists v: Vc do HeadWaitsForSlot(v) end;
+cover "staging FIFO full behind a waiting head"
+  exists v: Vc do head[v].valid & staging[v].count = EJ_DEPTH & sliceCredit[v] = 0 end;
 cover "both entries open" forall e: EntryId do entry[e].valid end;
 cover "eager packet and a granted message hold both entries"
   exists a: EntryId do entry[a].valid & entry[a].owner = 2 end &

@@ -15,7 +15,7 @@ MODEL_RUNS := message message_late_timeout message_eager message_eager_late_time
 MODEL_BROKEN := \
   message_tag_key message_seq_cleared message_count_on_arrival message_early_credit \
   message_early_retry message_no_timeout message_credit_on_steering \
-  eager_answer_dropped eager_refuse_dropped eager_early_retry \
+  eager_answer_dropped eager_refuse_dropped eager_early_retry eager_credit_on_steering \
   rx_no_bypass rx_no_header_bypass rx_header_bypass_only rx_disable_skips_write_cycle rx_no_hold rx_request_first
 
 expect_message_tag_key              := two messages share one entry
@@ -28,6 +28,7 @@ expect_message_credit_on_steering   := eject credits are conserved
 expect_eager_answer_dropped         := second notification for one message
 expect_eager_refuse_dropped         := message completed as sent never reached its receiver
 expect_eager_early_retry            := second notification for one message
+expect_eager_credit_on_steering     := eject credits are conserved
 expect_rx_no_bypass                 := operation saw a stale channel entry
 expect_rx_no_header_bypass          := two requests reserved one range
 expect_rx_header_bypass_only        := operation saw a stale channel entry

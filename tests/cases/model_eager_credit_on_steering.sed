@@ -1,0 +1,6 @@
+/^procedure HeadLoad/,/^end;/{
+/^  ReturnEjectCredit(v);$/d
+}
+/^  rule "top steers flit to slice"$/,/^  end;$/{
+s/^    undefine head\[v\]\.flit;$/&\n    ReturnEjectCredit(v);/
+}
