@@ -56,6 +56,10 @@ multiplexer and the channel and key compares of ``request_blocked`` (about 790 p
 and the gate's clock arrives 133 ps before the launching register's (203.5 against 336.9 ps), since
 the gate sits a gated subtree ahead of its registers. The detailed route of run slice-r4 went on,
 since its figures for everything but this path still decide the ECO stage and the slice's views.
+It was ended by the kernel's out-of-memory killer 74 minutes in, in its second iteration (32,778
+violations after the first, 18,980 at 70% of the second, 26 GB), when a trial compile of the
+bench's largest C++ file with clang++ grew to about 26 GB beside it. Since then every process but the detailed route
+is marked to be killed first.
 
 Pipeline gate enable
 ~~~~~~~~~~~~~~~~~~~~
@@ -69,6 +73,94 @@ with every register cut into a free input, and ``make formal-admit-enable-bad`` 
 term left out) gives a counterexample. The request queue's entry gates take ``queue_push``, a real
 load condition, and are not changed. This RTL change is after freeze, for the reason above, and
 is in no layout yet.
+
+Admission timing at global route (run slice-t8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run slice-t8 is run slice-r4's flow from synthesis with two RTL changes: the pipeline gate's
+enable above, and the request queue's entries loading through an enable on the free clock instead
+of clock gates (a parameter of the FIFO, since then replaced, see below). Synthesis: 50,945 cells
+and 9,102.2 um2 (50,622 and 9,071.2 um2 before), 144 clock gates. At global route, 3 threads:
+
+.. list-table:: Worst setup endpoints at SS after global-route repair, grouped
+   :header-rows: 1
+
+   * - endpoints
+     - slice-r4 (ps)
+     - slice-t8 (ps)
+   * - ``u_admit.u_pipe_gate`` copies
+     - -132.0
+     - better than -30
+   * - request queue entries (gate enables in slice-r4, data enables in slice-t8)
+     - -112.1
+     - -92.8
+   * - ``u_regs.req_*`` from ``reg_req_valid``
+     - -63.5
+     - -79.3
+   * - ``u_send.u_queue`` skid gate
+     - not among the worst
+     - -72.4
+   * - admission counters and queue pointer
+     - -23.0 to -15.7
+     - -68.0 to -58.5
+   * - inject FIFO entry gates
+     - -11.4
+     - -57.9
+   * - whole slice
+     - -132.0 (hold +11.6)
+     - -92.8 (hold +2.2)
+
+The pipeline gate left the worst paths. The request queue's load still waits for the push, which
+depends on the blocking compares. The other groups moved by 15 to 45 ps between the two
+placements, which was not traced.
+The queue now loads the entry at its write pointer on every request, pushed or not: that slot is
+always free when a request comes, since a request never meets a full queue (an assertion of the
+admission unit, checked in every bench run). The FIFO parameter was taken out again, and the
+queue is written out in the admission unit.
+
+SLVT for repair, and the register port (runs slice-t9 and slice-t10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow had never read the kit's SLVT libraries, so repair could only size within LVT and RVT.
+Run slice-t9 is run slice-t8 with the request queue written out as above and SLVT libraries read
+for placement and repair (synthesis still maps to LVT and RVT). After the tree 2,125 of about
+60,500 cells were SLVT. Worst setup at SS after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after the tree
+     - after global-route repair
+     - failing endpoints after global-route repair
+   * - slice-r4
+     - -140.3 ps
+     - -130.5 ps
+     - 890
+   * - slice-t8
+     - -84.6 ps
+     - -92.0 ps
+     - 2,057
+   * - slice-t9
+     - -46.4 ps
+     - -26.8 ps
+     - 125
+
+Hold at FF after repair was +7.4 ps. Of the 125 failing endpoints, the 2,000 worst paths give
+the register port's request data and address registers (``u_regs.req_wdata_q`` -26.9 ps, 20
+endpoints, ``u_regs.req_addr_q`` -16.1 ps, 8) and then only ``ej_flit_q``, ``skid_data``,
+``req_write_q`` and ``mrd_req_addr`` between -3.0 and -0.4 ps. The request registers load under
+``reg_req_valid``, which arrives 600 ps into the cycle from the top. Every use of those registers is qualified by the registered valid, so they now load
+every cycle (run slice-t10).
+
+Run slice-t10 is run slice-t9 with that change (RTL and flow as at ``4c29212``). After
+global-route repair setup reads -3.6 ps at SS (78 endpoints, -6.1 ps in all, worst at the write
+port's clock-gate enable), the nearest the slice has come. Hold, however, reads -19.3 ps at FF:
+hold repair started from -90.1 ps (1,408 endpoints), inserted 16 buffers and stopped
+(RSZ-0064). Its worst path runs from ``dsc_cpl_ready`` to the ``dsc_cpl_data`` port registers,
+whose clock arrives 322.7 ps after the edge at FF against the port's reference of 171.3 ps. In
+run slice-t9 hold repair started from -21.7 ps and ended at +6.7 ps with 1,623 buffers. Why the
+tree of run slice-t10 put those port registers 150 ps late was not traced.
 
 Clock-gate copies per 8 registers (run slice-t7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,3 +260,19 @@ iterations allowed, 4 threads), finishes with no overflow on any layer after 12 
 4 min 21 s: 677,175 um of wire, M7 at 13.6% and M3 at 20.6% of their capacity. Run top-r3's
 placement had not converged after five rounds of ten iterations. This is the first placement of
 the top whose global route converges; its picture is ``runs/ni_top_placed.png``.
+
+The top through its tree and global route (run top-t8)
+------------------------------------------------------
+
+From run top-t8's placement the top was taken through the flow's tree stage (own H-tree, taps
+balanced to the slice's clock report of run slice-r3) and its global-route stage with repair (10
+rip-up iterations allowed, 4 threads, 1,033 s). The global route ends with no overflow on any
+layer after repair (M7 at 10.9%, M3 at 20.7% of capacity). Repair inserted 213 slew buffers in
+144 nets, 103 setup buffers and 7 hold buffers. The flow's estimate after it:
+
+* setup -170.5 ps at SS, 1,112 endpoints, worst at the eject unit's slice credit counters
+  (``u_eject.g_slice[7].g_vc[1].count``);
+* hold -49.3 ps at FF at slice input pins (``u_slice7/dsc_cpl_ready``), which repair left, so
+  these hold paths run from the block's core ports straight to the slices' port registers.
+
+Its detailed route started from this database (5 threads, ``DR_END_ITER=30``).

@@ -36,3 +36,14 @@ slice-r3,ni_slice,detailed route converged (0 violations after 12111 s); ECO sta
 top-t1,ni_top,clock tree trial at SS: H-tree of BUFx16f and registers behind 16 delay buffers at the root (slice views after their tree),,,,not run,not run,,,clock_trees.rst
 top-t2,ni_top,clock tree trial at SS: BUFx24 H-tree with the leaf between each row's pins and four balanced register taps,,,,not run,not run,,,clock_trees.rst
 top-r3,ni_top,new outline and north end to the tree; global route stopped after 5 rounds of rip-up (36237 gcells of overflow before rip-up),-955.8,-27082.2,-55.0,36237,not run,,,third_pass.rst
+slice-r4,ni_slice,eager RTL with global-route margins; detailed route ended by the out-of-memory killer in its second iteration (32778 violations after the first),-132.0,,11.6,0,not run,,,fourth_pass.rst
+slice-t7,ni_slice,clock tree with gate copies per 8 registers (1389 copies); stopped before repair,-1089.6,-274781.6,,not run,not run,,,fourth_pass.rst
+slice-t8,ni_slice,global route with the admission pipeline gate enable and request queue load enables,-92.8,,2.2,0,not run,,,fourth_pass.rst
+slice-t9,ni_slice,global route with the request queue written out and SLVT for repair,-26.9,,7.4,0,not run,,,fourth_pass.rst
+slice-t10,ni_slice,global route with the register port loading every cycle,-3.6,,-19.3,0,not run,,,fourth_pass.rst
+top-t4a,ni_top,placement with eject FIFO columns and a 250 ps slew bound; global route without rip-up,-231.8,,,45383,not run,,,fourth_pass.rst
+top-t4b,ni_top,placement with unchained eject repeaters; global route without rip-up,,,,26365,not run,,,fourth_pass.rst
+top-t5,ni_top,placement with merge registers in the channels; global route without rip-up,,,,44825,not run,,,fourth_pass.rst
+top-t6,ni_top,placement with merge registers over the slices' inner part; global route without rip-up,,,,17944,not run,,,fourth_pass.rst
+top-t7,ni_top,placement with the north merge register in the band; global route without rip-up,,,,12964,not run,,,fourth_pass.rst
+top-t8,ni_top,placement with wires estimated on M6 and M7; global route converged with no overflow (placed and after the tree and repair); detailed route running,-170.5,-1727.3,-49.3,0,3235 after 3 iterations,,,fourth_pass.rst

@@ -19,14 +19,15 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 ## Status
 
 Neither level is signed off. The last complete layouts and sign-off runs are those of the second
-pass (runs slice-r2 and top-r2, `runs/second_pass.rst`, figures in `runs/signoff.csv`). The third
-pass (`runs/third_pass.rst`, `runs/clock_trees.rst`) changed the RTL three times, moved the slice
-to the outline of the specification and rebuilt both levels' front ends. Its slice (run slice-r3,
-on the RTL before eager admission) is routed clean and was taken through the sign-off command;
-its top stops at global routing.
+pass (runs slice-r2 and top-r2, `runs/second_pass.rst`) and the slice of the third pass (run
+slice-r3, on the RTL before eager admission, `runs/third_pass.rst`); their figures are in
+`runs/signoff.csv`. The fourth pass (`runs/fourth_pass.rst`) made the top routable and brought the
+eager slice's timing at global route from -130.5 ps to -3.6 ps, but built no new routed database of
+either level: the eager slice's detailed route (run slice-r4) was ended by the out-of-memory killer,
+and the top's detailed route of run top-t8 was still converging when this status was written.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
-review or a failing test, and three have landed:
+review or a failing test. These have landed:
 
 - The eject steering is pipelined once more, with a head register for each VC and one steering
   register for each column (the 672 ps setup miss of run top-r2). Eject latency 19 cycles.
@@ -37,24 +38,31 @@ review or a failing test, and three have landed:
   data packet every five cycles one way and every six both ways. No design that keeps the
   protocol's guarantees reaches five cycles both ways (specification, "Admission cost and
   throughput"), and that miss stands in `signoff/pending`.
+- Three timing changes from run slice-r4's global route, none of which changes what is seen at a
+  port: the admission pipeline's clock-gate enable leaves out the blocking compares (proved equal
+  to its registers' load condition in every state, `make formal-admit-enable`), the admission
+  request queue loads its free entry on every request, and the register port loads its request
+  fields every cycle.
 
-Each change was specified first, and read against the specification by a reviewer who had no part
-in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is written as
-`eco/revb.patch` with its own bench runs.
+Each architectural change was specified first, and read against the specification by a reviewer who
+had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
+written as `eco/revb.patch` with its own bench runs; its second reading found no RTL fault and five
+open findings, and its slice sends 16 eager messages in 92 cycles against the base's 88.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, `signoff run --only bench` at `e71ef43` |
 | data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) | 1.0000 one way; 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` at `e71ef43` |
-| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`, about 60 min, most of it in compiling |
+| one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
-| slice detailed route | 0 violations | 0 after 12,111 s; the ECO stage's router pass broke the routing and was stopped | run slice-r3 |
+| slice detailed route | 0 violations | 0 after 12,111 s (RTL before eager admission); the eager slice's route (run slice-r4) was ended by the out-of-memory killer; the ECO stage only reports | runs slice-r3 and slice-r4 |
+| slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -3.6 ps (78 endpoints) with the admission and register-port changes and SLVT for repair, against -130.5 ps on the eager RTL before them; hold -19.3 ps at FF, where repair stopped on the core-side port registers | run slice-t10 (RTL and flow as at `4c29212`), run slice-r4 (`c061bae`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 36,237 gcells of overflow before rip-up; the global route did not converge | run top-r3 |
+| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 3,235 violations after three iterations, still running at this writing | run top-t8 at `b042b9d` |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
 | slice at sign-off (run slice-r3, RTL before eager, no ECO) | clean, 0.7% IR | 24 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants, die area 22,842.8 um2); setup -43.2 ps at SS, hold -2.4 ps at FF, 187 slew pins at SS, port skew 53.9 ps against 44.4 | run slice-r3, sign-off |
 | top setup, routing, IR at sign-off | clean, 2.3% IR | last measured in run top-r2: -672.4 ps setup, 4,727 router violations, 7.41% and 13.73% IR | run top-r2, sign-off |
