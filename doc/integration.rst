@@ -118,12 +118,21 @@ slice (``ni_slice``):
    * - LEF abstract
      - outline, pins, blockages on M1 to M7 (M1 to M6 for the slice), supply straps
    * - Liberty timing model
-     - SS and FF. Paths through the SRAMs rest on their typical view and are estimates.
+     - SS, TT and FF, each written in a session with that corner alone and from constraints
+       without driving cells. Paths through the SRAMs rest on their typical view and are
+       estimates.
    * - netlist
      - Verilog, after the last ECO
    * - SPEF
-     - extracted parasitics
+     - extracted parasitics, one file for each corner (the kit has one extraction rule set, so
+       the three files hold the same values)
    * - SDC
      - ``func`` and ``shift`` modes
    * - pin order
      - edge, layer and position of every pin
+
+``make handoff`` writes these views for each revision and level into ``build/handoff``, with a
+SHA-256 list of every file, and fails naming any input that is missing or older than its final
+database. ``make compare-pins`` compares every pin's name, layer and shapes, the macro places and
+the outline of revision B against the base at both levels, and ``make compare-pins-bad`` must
+fail on a moved pin.
