@@ -275,4 +275,20 @@ layer after repair (M7 at 10.9%, M3 at 20.7% of capacity). Repair inserted 213 s
 * hold -49.3 ps at FF at slice input pins (``u_slice7/dsc_cpl_ready``), which repair left, so
   these hold paths run from the block's core ports straight to the slices' port registers.
 
-Its detailed route started from this database (5 threads, ``DR_END_ITER=30``).
+Its detailed route (5 threads, ``DR_END_ITER=30``) converged with no violations after 11
+iterations, 6,616 s in all, 15.5 GB at its peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations, iteration by iteration
+   * - top-r2
+     - 4,727 after six iterations (stopped), 13,222 gcells of overflow under it
+   * - top-t8
+     - 19,125, 4,422, 3,235, 343, 131, 88, 34, 34, 2, 1, 1, 0
+
+This is the first top routed clean. It stands on run slice-r3's views after its tree, whose
+pins and blockages are those of the routed slice, so the top has to be rebuilt on the routed
+eager slice's views for sign-off, and its timing and hold are still those of the flow's estimate
+above.

@@ -46,4 +46,4 @@ top-t4b,ni_top,placement with unchained eject repeaters; global route without ri
 top-t5,ni_top,placement with merge registers in the channels; global route without rip-up,,,,44825,not run,,,fourth_pass.rst
 top-t6,ni_top,placement with merge registers over the slices' inner part; global route without rip-up,,,,17944,not run,,,fourth_pass.rst
 top-t7,ni_top,placement with the north merge register in the band; global route without rip-up,,,,12964,not run,,,fourth_pass.rst
-top-t8,ni_top,placement with wires estimated on M6 and M7; global route converged with no overflow (placed and after the tree and repair); detailed route running,-170.5,-1727.3,-49.3,0,3235 after 3 iterations,,,fourth_pass.rst
+top-t8,ni_top,placement with wires estimated on M6 and M7; global route with no overflow placed and after the tree and repair; detailed route converged (0 violations after 6616 s),-170.5,-1727.3,-49.3,0,0,,,fourth_pass.rst

@@ -22,9 +22,9 @@ Neither level is signed off. The last complete layouts and sign-off runs are tho
 pass (runs slice-r2 and top-r2, `runs/second_pass.rst`) and the slice of the third pass (run
 slice-r3, on the RTL before eager admission, `runs/third_pass.rst`); their figures are in
 `runs/signoff.csv`. The fourth pass (`runs/fourth_pass.rst`) made the top routable and brought the
-eager slice's timing at global route from -130.5 ps to -3.6 ps, but built no new routed database of
-either level: the eager slice's detailed route (run slice-r4) was ended by the out-of-memory killer,
-and the top's detailed route of run top-t8 was still converging when this status was written.
+eager slice's timing at global route from -130.5 ps to -3.6 ps. Its top (run top-t8) is the first
+to route clean, on the slice's views after its tree; the eager slice has no routed database, since
+its detailed route (run slice-r4) was ended by the out-of-memory killer.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -62,7 +62,7 @@ open findings, and its slice sends 16 eager messages in 92 cycles against the ba
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -3.6 ps (78 endpoints) with the admission and register-port changes and SLVT for repair, against -130.5 ps on the eager RTL before them; hold -19.3 ps at FF, where repair stopped on the core-side port registers | run slice-t10 (RTL and flow as at `4c29212`), run slice-r4 (`c061bae`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 3,235 violations after three iterations, still running at this writing | run top-t8 at `b042b9d` |
+| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 0 violations after 11 iterations (6,616 s), on the slice's views after its tree | run top-t8 at `b042b9d` |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
 | slice at sign-off (run slice-r3, RTL before eager, no ECO) | clean, 0.7% IR | 24 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants, die area 22,842.8 um2); setup -43.2 ps at SS, hold -2.4 ps at FF, 187 slew pins at SS, port skew 53.9 ps against 44.4 | run slice-r3, sign-off |
 | top setup, routing, IR at sign-off | clean, 2.3% IR | last measured in run top-r2: -672.4 ps setup, 4,727 router violations, 7.41% and 13.73% IR | run top-r2, sign-off |
