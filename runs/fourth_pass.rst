@@ -288,7 +288,47 @@ iterations, 6,616 s in all, 15.5 GB at its peak:
    * - top-t8
      - 19,125, 4,422, 3,235, 343, 131, 88, 34, 34, 2, 1, 1, 0
 
+The ECO stage (reports only) read the routed top on its own extraction: setup -362.7 ps at SS,
+hold -161.4 ps at FF and 229 pins over the 320 ps slew limit at SS (worst 449.5 ps). The worst
+hold paths run from the core ports (``core7_dsc_cpl_ready``) into the slices' input pins, the
+same paths that repair left at -49.3 ps on global routes. The final stage and the GDS were made
+from the routed database (fill, extraction, merge with run slice-r3's GDS).
+
 This is the first top routed clean. It stands on run slice-r3's views after its tree, whose
 pins and blockages are those of the routed slice, so the top has to be rebuilt on the routed
 eager slice's views for sign-off, and its timing and hold are still those of the flow's estimate
 above.
+
+Sign-off groups on run top-t8
+-----------------------------
+
+The routed top of run top-t8 was put where the sign-off configuration reads it, and the command
+was run on some groups only (``signoff run signoff/ni_top.toml -D slice_views=cts --only
+lock,routing,lvs,ir,grid,antenna,macros,parasitics`` and ``--only drc`` apart), since the slice
+under it is run slice-r3's and no full run could pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - grid, macros, parasitics, lock
+     - pass (grid 7 of 7, the new straps of the spine, channels and bands connect)
+   * - LVS
+     - 6 of 8: the 124 shorts of run top-r2 are gone; 12 wires, vias or pins of the database are
+       missing from the GDS (M2 and M5, first at 98.616, 315.945 um)
+   * - routing
+     - 5 of 19: Min_Area on M2 17,755, M4 3,616, M3 1,825; Corner_Spacing on M3 1,983, M4 1,479,
+       M2 343, M5 281 and a few on M6 and M7; the first of each in the spine at x = 160 to 163 um,
+       although the router itself ended with none
+   * - IR
+     - the bump sources of the configuration lay on the old grid's M9 straps; printed again from
+       the new grid with ``scripts/bump_sources.tcl``, the drop reads 14.77% on VDD (103 mV) and
+       24.36% on VSS (171 mV) against 2.3%, both in the north band's west part at y = 631 um
+       (the inject register and the band's clock tap), worse than run top-r2 (7.41% and 13.73%)
+   * - DRC
+     - started apart, not finished when this record was written
+
+Why the sign-off check finds routing violations that the router does not was not traced; the
+slice's routing passed the same check in run slice-r3. Nor was the drop map read: the grid of the
+north band's west part has to be looked at before the next top run.

@@ -1,6 +1,6 @@
 # Prints the [power] sources of the top: one point a bump, on a 50 um grid for each rail, each
-# moved onto the nearest M9 strap of its net. The VSS grid sits half a pitch off the VDD grid. Run: openroad -exit scripts/bump_sources.tcl with
-# CHECK_DB set to the top's database and the LEFs read by setup.
+# moved onto the nearest M9 strap of its net. The VSS grid sits half a pitch off the VDD grid. Source it
+# in an OpenROAD session that has read the top's final database.
 set pitch 50.0
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

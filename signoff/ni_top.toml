@@ -107,5 +107,5 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 # The block is fed at the chip's bumps over its M9 straps, on a 50 um grid for each rail (integration
 # notes). The source lists below are printed by scripts/bump_sources.tcl from the top's grid.
 [power]
-sources.VDD = [["M9", 30.080, 25.0], ["M9", 30.080, 75.0], ["M9", 30.080, 125.0], ["M9", 30.080, 175.0], ["M9", 30.080, 225.0], ["M9", 30.080, 275.0], ["M9", 30.080, 325.0], ["M9", 30.080, 375.0], ["M9", 30.080, 425.0], ["M9", 30.080, 475.0], ["M9", 30.080, 525.0], ["M9", 30.080, 575.0], ["M9", 30.080, 625.0], ["M9", 73.280, 25.0], ["M9", 73.280, 75.0], ["M9", 73.280, 125.0], ["M9", 73.280, 175.0], ["M9", 73.280, 225.0], ["M9", 73.280, 275.0], ["M9", 73.280, 325.0], ["M9", 73.280, 375.0], ["M9", 73.280, 425.0], ["M9", 73.280, 475.0], ["M9", 73.280, 525.0], ["M9", 73.280, 575.0], ["M9", 73.280, 625.0], ["M9", 116.480, 25.0], ["M9", 116.480, 75.0], ["M9", 116.480, 125.0], ["M9", 116.480, 175.0], ["M9", 116.480, 225.0], ["M9", 116.480, 275.0], ["M9", 116.480, 325.0], ["M9", 116.480, 375.0], ["M9", 116.480, 425.0], ["M9", 116.480, 475.0], ["M9", 116.480, 525.0], ["M9", 116.480, 575.0], ["M9", 116.480, 625.0], ["M9", 168.996, 25.0], ["M9", 168.996, 75.0], ["M9", 168.996, 125.0], ["M9", 168.996, 175.0], ["M9", 168.996, 225.0], ["M9", 168.996, 275.0], ["M9", 168.996, 325.0], ["M9", 168.996, 375.0], ["M9", 168.996, 425.0], ["M9", 168.996, 475.0], ["M9", 168.996, 525.0], ["M9", 168.996, 575.0], ["M9", 168.996, 625.0], ["M9", 224.480, 25.0], ["M9", 224.480, 75.0], ["M9", 224.480, 125.0], ["M9", 224.480, 175.0], ["M9", 224.480, 225.0], ["M9", 224.480, 275.0], ["M9", 224.480, 325.0], ["M9", 224.480, 375.0], ["M9", 224.480, 425.0], ["M9", 224.480, 475.0], ["M9", 224.480, 525.0], ["M9", 224.480, 575.0], ["M9", 224.480, 625.0], ["M9", 267.680, 25.0], ["M9", 267.680, 75.0], ["M9", 267.680, 125.0], ["M9", 267.680, 175.0], ["M9", 267.680, 225.0], ["M9", 267.680, 275.0], ["M9", 267.680, 325.0], ["M9", 267.680, 375.0], ["M9", 267.680, 425.0], ["M9", 267.680, 475.0], ["M9", 267.680, 525.0], ["M9", 267.680, 575.0], ["M9", 267.680, 625.0], ["M9", 332.480, 25.0], ["M9", 332.480, 75.0], ["M9", 332.480, 125.0], ["M9", 332.480, 175.0], ["M9", 332.480, 225.0], ["M9", 332.480, 275.0], ["M9", 332.480, 325.0], ["M9", 332.480, 375.0], ["M9", 332.480, 425.0], ["M9", 332.480, 475.0], ["M9", 332.480, 525.0], ["M9", 332.480, 575.0], ["M9", 332.480, 625.0]]
-sources.VSS = [["M9", 49.680, 50.0], ["M9", 49.680, 100.0], ["M9", 49.680, 150.0], ["M9", 49.680, 200.0], ["M9", 49.680, 250.0], ["M9", 49.680, 300.0], ["M9", 49.680, 350.0], ["M9", 49.680, 400.0], ["M9", 49.680, 450.0], ["M9", 49.680, 500.0], ["M9", 49.680, 550.0], ["M9", 49.680, 600.0], ["M9", 49.680, 650.0], ["M9", 92.880, 50.0], ["M9", 92.880, 100.0], ["M9", 92.880, 150.0], ["M9", 92.880, 200.0], ["M9", 92.880, 250.0], ["M9", 92.880, 300.0], ["M9", 92.880, 350.0], ["M9", 92.880, 400.0], ["M9", 92.880, 450.0], ["M9", 92.880, 500.0], ["M9", 92.880, 550.0], ["M9", 92.880, 600.0], ["M9", 92.880, 650.0], ["M9", 157.680, 50.0], ["M9", 157.680, 100.0], ["M9", 157.680, 150.0], ["M9", 157.680, 200.0], ["M9", 157.680, 250.0], ["M9", 157.680, 300.0], ["M9", 157.680, 350.0], ["M9", 157.680, 400.0], ["M9", 157.680, 450.0], ["M9", 157.680, 500.0], ["M9", 157.680, 550.0], ["M9", 157.680, 600.0], ["M9", 157.680, 650.0], ["M9", 200.880, 50.0], ["M9", 200.880, 100.0], ["M9", 200.880, 150.0], ["M9", 200.880, 200.0], ["M9", 200.880, 250.0], ["M9", 200.880, 300.0], ["M9", 200.880, 350.0], ["M9", 200.880, 400.0], ["M9", 200.880, 450.0], ["M9", 200.880, 500.0], ["M9", 200.880, 550.0], ["M9", 200.880, 600.0], ["M9", 200.880, 650.0], ["M9", 244.080, 50.0], ["M9", 244.080, 100.0], ["M9", 244.080, 150.0], ["M9", 244.080, 200.0], ["M9", 244.080, 250.0], ["M9", 244.080, 300.0], ["M9", 244.080, 350.0], ["M9", 244.080, 400.0], ["M9", 244.080, 450.0], ["M9", 244.080, 500.0], ["M9", 244.080, 550.0], ["M9", 244.080, 600.0], ["M9", 244.080, 650.0], ["M9", 308.880, 50.0], ["M9", 308.880, 100.0], ["M9", 308.880, 150.0], ["M9", 308.880, 200.0], ["M9", 308.880, 250.0], ["M9", 308.880, 300.0], ["M9", 308.880, 350.0], ["M9", 308.880, 400.0], ["M9", 308.880, 450.0], ["M9", 308.880, 500.0], ["M9", 308.880, 550.0], ["M9", 308.880, 600.0], ["M9", 308.880, 650.0]]
+sources.VDD = [["M9", 14.672, 25.0], ["M9", 14.672, 75.0], ["M9", 14.672, 125.0], ["M9", 14.672, 175.0], ["M9", 14.672, 225.0], ["M9", 14.672, 275.0], ["M9", 14.672, 325.0], ["M9", 14.672, 375.0], ["M9", 14.672, 425.0], ["M9", 14.672, 475.0], ["M9", 14.672, 525.0], ["M9", 14.672, 575.0], ["M9", 14.672, 625.0], ["M9", 79.472, 25.0], ["M9", 79.472, 75.0], ["M9", 79.472, 125.0], ["M9", 79.472, 175.0], ["M9", 79.472, 225.0], ["M9", 79.472, 275.0], ["M9", 79.472, 325.0], ["M9", 79.472, 375.0], ["M9", 79.472, 425.0], ["M9", 79.472, 475.0], ["M9", 79.472, 525.0], ["M9", 79.472, 575.0], ["M9", 79.472, 625.0], ["M9", 122.672, 25.0], ["M9", 122.672, 75.0], ["M9", 122.672, 125.0], ["M9", 122.672, 175.0], ["M9", 122.672, 225.0], ["M9", 122.672, 275.0], ["M9", 122.672, 325.0], ["M9", 122.672, 375.0], ["M9", 122.672, 425.0], ["M9", 122.672, 475.0], ["M9", 122.672, 525.0], ["M9", 122.672, 575.0], ["M9", 122.672, 625.0], ["M9", 165.872, 25.0], ["M9", 165.872, 75.0], ["M9", 165.872, 125.0], ["M9", 165.872, 175.0], ["M9", 165.872, 225.0], ["M9", 165.872, 275.0], ["M9", 165.872, 325.0], ["M9", 165.872, 375.0], ["M9", 165.872, 425.0], ["M9", 165.872, 475.0], ["M9", 165.872, 525.0], ["M9", 165.872, 575.0], ["M9", 165.872, 625.0], ["M9", 230.672, 25.0], ["M9", 230.672, 75.0], ["M9", 230.672, 125.0], ["M9", 230.672, 175.0], ["M9", 230.672, 225.0], ["M9", 230.672, 275.0], ["M9", 230.672, 325.0], ["M9", 230.672, 375.0], ["M9", 230.672, 425.0], ["M9", 230.672, 475.0], ["M9", 230.672, 525.0], ["M9", 230.672, 575.0], ["M9", 230.672, 625.0], ["M9", 273.872, 25.0], ["M9", 273.872, 75.0], ["M9", 273.872, 125.0], ["M9", 273.872, 175.0], ["M9", 273.872, 225.0], ["M9", 273.872, 275.0], ["M9", 273.872, 325.0], ["M9", 273.872, 375.0], ["M9", 273.872, 425.0], ["M9", 273.872, 475.0], ["M9", 273.872, 525.0], ["M9", 273.872, 575.0], ["M9", 273.872, 625.0], ["M9", 329.236, 25.0], ["M9", 329.236, 75.0], ["M9", 329.236, 125.0], ["M9", 329.236, 175.0], ["M9", 329.236, 225.0], ["M9", 329.236, 275.0], ["M9", 329.236, 325.0], ["M9", 329.236, 375.0], ["M9", 329.236, 425.0], ["M9", 329.236, 475.0], ["M9", 329.236, 525.0], ["M9", 329.236, 575.0], ["M9", 329.236, 625.0]]
+sources.VSS = [["M9", 55.872, 50.0], ["M9", 55.872, 100.0], ["M9", 55.872, 150.0], ["M9", 55.872, 200.0], ["M9", 55.872, 250.0], ["M9", 55.872, 300.0], ["M9", 55.872, 350.0], ["M9", 55.872, 400.0], ["M9", 55.872, 450.0], ["M9", 55.872, 500.0], ["M9", 55.872, 550.0], ["M9", 55.872, 600.0], ["M9", 55.872, 650.0], ["M9", 99.072, 50.0], ["M9", 99.072, 100.0], ["M9", 99.072, 150.0], ["M9", 99.072, 200.0], ["M9", 99.072, 250.0], ["M9", 99.072, 300.0], ["M9", 99.072, 350.0], ["M9", 99.072, 400.0], ["M9", 99.072, 450.0], ["M9", 99.072, 500.0], ["M9", 99.072, 550.0], ["M9", 99.072, 600.0], ["M9", 99.072, 650.0], ["M9", 142.272, 50.0], ["M9", 142.272, 100.0], ["M9", 142.272, 150.0], ["M9", 142.272, 200.0], ["M9", 142.272, 250.0], ["M9", 142.272, 300.0], ["M9", 142.272, 350.0], ["M9", 142.272, 400.0], ["M9", 142.272, 450.0], ["M9", 142.272, 500.0], ["M9", 142.272, 550.0], ["M9", 142.272, 600.0], ["M9", 142.272, 650.0], ["M9", 207.072, 50.0], ["M9", 207.072, 100.0], ["M9", 207.072, 150.0], ["M9", 207.072, 200.0], ["M9", 207.072, 250.0], ["M9", 207.072, 300.0], ["M9", 207.072, 350.0], ["M9", 207.072, 400.0], ["M9", 207.072, 450.0], ["M9", 207.072, 500.0], ["M9", 207.072, 550.0], ["M9", 207.072, 600.0], ["M9", 207.072, 650.0], ["M9", 250.272, 50.0], ["M9", 250.272, 100.0], ["M9", 250.272, 150.0], ["M9", 250.272, 200.0], ["M9", 250.272, 250.0], ["M9", 250.272, 300.0], ["M9", 250.272, 350.0], ["M9", 250.272, 400.0], ["M9", 250.272, 450.0], ["M9", 250.272, 500.0], ["M9", 250.272, 550.0], ["M9", 250.272, 600.0], ["M9", 250.272, 650.0], ["M9", 293.472, 50.0], ["M9", 293.472, 100.0], ["M9", 293.472, 150.0], ["M9", 293.472, 200.0], ["M9", 293.472, 250.0], ["M9", 293.472, 300.0], ["M9", 293.472, 350.0], ["M9", 293.472, 400.0], ["M9", 293.472, 450.0], ["M9", 293.472, 500.0], ["M9", 293.472, 550.0], ["M9", 293.472, 600.0], ["M9", 293.472, 650.0]]

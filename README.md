@@ -65,7 +65,7 @@ open findings, and its slice sends 16 eager messages in 92 cycles against the ba
 | top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 0 violations after 11 iterations (6,616 s), on the slice's views after its tree | run top-t8 at `b042b9d` |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
 | slice at sign-off (run slice-r3, RTL before eager, no ECO) | clean, 0.7% IR | 24 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants, die area 22,842.8 um2); setup -43.2 ps at SS, hold -2.4 ps at FF, 187 slew pins at SS, port skew 53.9 ps against 44.4 | run slice-r3, sign-off |
-| top setup, routing, IR at sign-off | clean, 2.3% IR | last measured in run top-r2: -672.4 ps setup, 4,727 router violations, 7.41% and 13.73% IR | run top-r2, sign-off |
+| top setup, routing, IR at sign-off | clean, 2.3% IR | run top-t8 (groups only): routing check 5 of 19 items (Min_Area and Corner_Spacing, mostly M2 to M4 in the spine), LVS 6 of 8 (shorts gone, 12 wires missing from the GDS), IR 14.77% VDD and 24.36% VSS in the north band, grid pass; setup last measured at sign-off in run top-r2 (-672.4 ps), -362.7 ps on the routed top's own extraction | runs top-t8 and top-r2 |
 | SLVT share | at most 32% | 0% | runs slice-r2 and top-r2 |
 
 `make signoff` has not been run end to end in one go. From the times of its parts in the second
