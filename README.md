@@ -56,7 +56,7 @@ open findings, and its slice sends 16 eager messages in 92 cycles against the ba
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
-| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass; slice: 29 of 30 and 19 of 20 with its own bench | `signoff run --only bench,coverage,mutants` at `e71ef43` and `9a346da` |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
 | slice detailed route | 0 violations | 0 after 12,111 s (RTL before eager admission); the eager slice's route (run slice-r4) was ended by the out-of-memory killer; the ECO stage only reports | runs slice-r3 and slice-r4 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -3.6 ps (78 endpoints) with the admission and register-port changes and SLVT for repair, against -130.5 ps on the eager RTL before them; hold -19.3 ps at FF, where repair stopped on the core-side port registers | run slice-t10 (RTL and flow as at `4c29212`), run slice-r4 (`c061bae`) |
