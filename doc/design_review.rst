@@ -683,8 +683,8 @@ value only when they follow it.
        under one notification).
      - The CRC cases set ``REQ_TIMEOUT`` to 4095 on every slice and check that no grant is
        duplicated. The Request timeout section lists the third outcome.
-     - ``+test=crc``, ``+test=ring +crc`` at seeds 1 and 3
-     - open
+     - ``+test=ring +crc`` at seeds 1, 3, 5 and 6 and ``+test=crc`` at seeds 1 and 2: pass, 0 duplicate grants
+     - fixed in ``eco/revb.patch``
    * - B2
      - medium
      - ``make reset-xcheck`` on the revision-B tree stops before simulating: Icarus 13.0 gives
@@ -694,8 +694,8 @@ value only when they follow it.
        ``ni_send_packet``) stay away from the control outputs after reset.
      - Build each output bit's mask in ``ni_crc32`` without a packed two-dimensional parameter,
        for example from a function that returns one row for each ``genvar``.
-     - ``make reset-xcheck`` in the revision-B tree
-     - open
+     - ``make reset-xcheck`` in the revision-B tree: RESET XCHECK PASS, and its bad input fails
+     - fixed in ``eco/revb.patch``
    * - B3
      - low
      - A1 also applies to a CRC mismatch. A damaged eager packet that is dropped on a full reply
@@ -722,7 +722,7 @@ value only when they follow it.
        ``ERR_COUNT`` step for a damaged packet.
      - The patch adds the ``crc`` field's content and the mismatch rule to the interface.
      - document review
-     - open
+     - fixed in ``eco/revb.patch``
 
 Not checked: the timing of the compare, whose result now also drives ``take_check``, the drain
 gate and, through ``result_failed``, the message table's entry open. The latest arrival of 571
