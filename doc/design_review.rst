@@ -611,6 +611,13 @@ cycle after its packet is complete or two for a short one. The staging half is n
 before its packet is pushed, so a header's ``crc`` always belongs to its own payload. We found
 no fault in the RTL.
 
+The send side read above is that of the patch at ``f28a616``. To keep the base's send rate, the
+patch now folds each beat into the CRC as it is written to staging and keeps the result with its
+packet's header fields, and a short packet's zero flits are folded as its header is pushed;
+``crc_busy`` is gone. That version was not read by a second reader. At synthesis (OpenSTA at SS,
+ideal clock, no wires) its CRC paths are the slice's latest, 745 ps at the inject FIFO entries
+against the base's worst of 613 ps.
+
 We built the bench as ``make revb-bench`` does, with the Verilator options of ``eco/revb.mk``
 and 2 threads, but compiled it at -O0, because the compile of the largest model file at -O1
 was stopped twice when the machine ran out of memory. All twelve runs of the design file pass
