@@ -112,7 +112,10 @@ $(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_r
 $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
 	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
-$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/eco.tcl
+$(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(SLICE_OUT),extract,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl
 	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
@@ -182,7 +185,10 @@ $(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route
 $(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
 	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/eco.tcl
+$(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(TOP_OUT),extract,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl
 	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl

@@ -64,9 +64,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# The slices' M6 supply straps are reached from the M9 straps that cross them.
-define_pdn_grid -name slices -macro -cells ni_slice -voltage_domains Core -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.078
+# The slices' M6 supply straps are reached from the M9 straps that cross them. The cuts of the stack
+# stand 0.114 um apart, since V8 needs 57 nm between cuts (at 0.078 um the stack broke V8.S.1-2 about
+# 100,000 times in sign-off's DRC of run top-t8), and at most three columns wide, so that its M7 landing
+# is 0.516 um wide, under M7's limit of 0.64 um (M7.W.2; the full crossing gave 1.536 um).
+# The top's straps keep 0.54 um from the slices' sides but only 0.135 um from their north and south
+# edges: the first cell row beside a slice starts 0.27 um from it (the tap halo), and with 0.54 um its
+# rails had no strap above them, so the row next to the slices' north edge was fed only from the spine
+# and the die edge (103 mV on VDD and 171 mV on VSS at y = 631 um in run top-t8's sign-off IR).
+define_pdn_grid -name slices -macro -cells ni_slice -voltage_domains Core -halo {0.54 0.135 0.54 0.135}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 
 pdngen
 check_power_grid -net VDD

@@ -6,7 +6,7 @@ load_stage routed
 free_test_inputs
 keep_out_cells
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
+flow_routing_layers
 set block [ord::get_db_block]
 set reports $out/reports
 
@@ -17,11 +17,8 @@ if {$::env(ECO_ROUTE)} { global_route -start_incremental }
 estimate_parasitics -placement
 
 # PARASITICS OF THE ROUTED NETS
-# The kit has one extraction rule set. Its parasitics are read into every corner, since extraction
-# alone annotates only the first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_before.spef
+# The routed database's SPEF comes from a session of its own (extract.tcl), since extraction rewrites
+# the wires that it reads. The kit has one extraction rule set; its parasitics go into every corner.
 foreach corner {ss tt ff} { read_spef -corner $corner $out/eco_before.spef }
 foreach {scene side} {ss max ff min} {
   puts "before the ECO, worst slack $scene $side: [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
@@ -30,13 +27,15 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/eco_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/eco_hold_ff.txt
 
-# The router's incremental pass still visits the whole block. On the slice it needed about 8 GB more
-# for every tenth of the block at four threads (run slice-r3's routed database), more than this
-# machine holds beside another run. ECO_ROUTE=0 keeps this stage to the reports above and passes the
+# The router's incremental pass visited the whole block and needed about 8 GB more for every tenth of
+# it at four threads (run slice-r3's routed database). That database had been extracted in the same
+# session, which rewrites the wires, so the figure may not hold for the stage as it now stands; it
+# has not been measured again. ECO_ROUTE=0 keeps this stage to the reports above and passes the
 # routed database on unchanged.
 if {!$::env(ECO_ROUTE)} {
   puts "ECO: reports only, the routed database is passed on unchanged"
-  save_stage eco
+  file copy -force $out/routed.odb $out/eco.odb.tmp
+  file rename -force $out/eco.odb.tmp $out/eco.odb
   exit
 }
 

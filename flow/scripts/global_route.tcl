@@ -11,7 +11,7 @@ set reports $out/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock M2-$::env(SIGNAL_LAYER)
+flow_routing_layers
 set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) $::env(LAYER_ADJUSTMENT)
 pin_access
 # The top may leave thin overflow along the spine to the detailed router (GR_ALLOW_CONGESTION).

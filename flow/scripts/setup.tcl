@@ -47,6 +47,14 @@ proc read_libraries {{corners {ss tt ff}}} {
   }
 }
 
+# Clock nets may be kept off the thin lower layers (CLOCK_LAYERS), where the tree's long branches are
+# slower than the M5 wires that the tree builder assumes.
+proc flow_routing_layers {} {
+  set clock_layers M2-$::env(SIGNAL_LAYER)
+  if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} { set clock_layers $::env(CLOCK_LAYERS) }
+  set_routing_layers -signal M2-$::env(SIGNAL_LAYER) -clock $clock_layers
+}
+
 proc read_constraints {} {
   foreach file $::env(SDC_FILES) { read_sdc $file }
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
