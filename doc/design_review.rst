@@ -614,9 +614,26 @@ no fault in the RTL.
 The send side read above is that of the patch at ``f28a616``. To keep the base's send rate, the
 patch now folds each beat into the CRC as it is written to staging and keeps the result with its
 packet's header fields, and a short packet's zero flits are folded as its header is pushed;
-``crc_busy`` is gone. That version was not read by a second reader. At synthesis (OpenSTA at SS,
+``crc_busy`` is gone. That version was first read only by its writer. At synthesis (OpenSTA at SS,
 ideal clock, no wires) its CRC paths are the slice's latest, 745 ps at the inject FIFO entries
 against the base's worst of 613 ps.
+
+We then read that version on its own, applied to a copy of the tree at ``8af3f71``. We read
+``ni_send_packet`` and ``ni_crc32`` against the specification's CRC section and worked example,
+the interface's header tables and read response rule, and the revision-B paragraphs of the
+requirements and the plan, with ``ni_send_reader`` and ``ni_send_admit`` for the order of beats
+and for when they are dropped. The fold is right as long as each packet's beats are written in
+order from beat 0, with no beat of another packet between them. The reader gives that, because
+responses return in request order, every read of a message starts at beat 0, and a rejected
+message stays rejected until its slot retires. The kept value is loaded at the same edge as
+``stage_complete``, and a complete half is never refilled, so a header always takes its own
+packet's value. The zero-flit advance follows ``~stage_last_beat`` (three, two or one zero
+flits after a last beat of 0, 1 or 2). The cases worked are listed in B6. A scratch Icarus bench
+of ``ni_send_packet`` alone, not kept in the repository, checks every data and eager header's
+``crc`` against the CRC of its message's bytes and of the four flits sent. Four seeds of 200,000
+cycles checked 98,813 headers without an error, and five altered copies of the module (the
+zero-flit count inverted, no start value on beat 0, the running value in place of the kept
+one, the other half's kept value, no byte mask in the fold) each failed.
 
 We built the bench as ``make revb-bench`` does, with the Verilator options of ``eco/revb.mk``
 and 2 threads, but compiled it at -O0, because the compile of the largest model file at -O1
@@ -730,6 +747,28 @@ value only when they follow it.
      - The patch adds the ``crc`` field's content and the mismatch rule to the interface.
      - document review
      - fixed in ``eco/revb.patch``
+   * - B6
+     - none
+     - No fault found in the send-side fold in the cases worked. In each the header's ``crc``
+       equals the specification's CRC over the four payload flits as sent:
+
+       * a short last packet of one, two and three beats, with the bytes past ``pkt_bytes``
+         masked in the fold as in staging and the zero flits folded at the header push;
+       * a full 64-byte eager message;
+       * back-to-back packets, the next packet's beats (its last beat included) folded while
+         the previous header is pushed;
+       * a read gap in mid-packet, and inject FIFO back-pressure during a push;
+       * a reject in mid-packet, where the next message refills the half from beat 0, and a
+         complete staged packet dropped;
+       * a mesh reset during a fill and during a push;
+       * packets on both VCs, which share the staging buffer and never interleave their flits;
+       * an eager packet that loses its eager mark and goes as kind 0 with the kept value;
+       * the first packet after reset, where the running value has no reset and beat 0 starts
+         from all ones.
+     - None needed.
+     - the header ``crc`` checks of the top and slice benches, and a scratch Icarus bench of
+       ``ni_send_packet`` (not kept)
+     - no fault found
 
 Not checked: the timing of the compare, whose result now also drives ``take_check``, the drain
 gate and, through ``result_failed``, the message table's entry open. The latest arrival of 571

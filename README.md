@@ -48,7 +48,8 @@ Each architectural change was specified first, and read against the specificatio
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
 runs pass, the slice at the base's send rate); its second reading found no RTL fault, and three of
-its five findings are fixed in the patch. Its synthesized slice is 14.4% larger in cells (12.5% in
+its five findings are fixed in the patch. The send-side CRC fold that restored the send rate was read
+again on its own (finding B6, no fault in the cases worked). Its synthesized slice is 14.4% larger in cells (12.5% in
 area), about 54.9% of the base outline.
 
 | target | required | measured | commit, run |
