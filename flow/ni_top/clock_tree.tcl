@@ -72,15 +72,15 @@ set trunk $net
 # buffer there drives one leaf buffer in each row, which stands between the row's two slice pins.
 # With the leaf by the pins, no long wire carries the slice pins' load (a leaf 79 um away from the
 # pins took about 100 ps of wire delay at SS).
-set half_nets {}
+set row_nets {}
 foreach {half low high} [list north [lindex $row_heights 2] [lindex $row_heights 3] \
                               south [lindex $row_heights 0] [lindex $row_heights 1]] {
   set pair_y [expr {($low + $high) / 2}]
   set branch [tree_buffer clktree_${half}_branch $buffer_master $spine_x $centre_y $trunk]
-  dict set half_nets $half $branch
   set pair [tree_buffer clktree_${half}_pair $buffer_master $spine_x $pair_y $branch]
   foreach row_y [list $low $high] {
     set leaf [tree_buffer clktree_row_$row_y $buffer_master $spine_x $row_y $pair]
+    dict set row_nets $row_y $leaf
     foreach iterm [dict get $rows $row_y] {
       $iterm disconnect
       $iterm connect $leaf
@@ -89,20 +89,20 @@ foreach {half low high} [list north [lindex $row_heights 2] [lindex $row_heights
 }
 
 # REGISTER TAPS
-# The top's registers take the clock from the node of the tree nearest them: the north band from
-# the root, the spine and channels of each half from that half's branch, and the south band from
-# the south branch.
-set taps {
-  north_band root
-  north_half north
-  south_half south
-  south_band south
-}
+# Each part's tap hangs from the row leaf nearest it, the same node that drives the slice pins, and
+# its delay chain then stands in for the slices' own tree below their pins. The tap thus sees the
+# trunk's long wires as the slices do. Taps hung from the root or the half branches were balanced at
+# SS but 100 ps early at FF, since their delay was nearly all in cells (run top-t8, hold at the
+# slices' core inputs).
+set taps [list \
+  north_band [lindex $row_heights 3] [expr {$slices_top + round(3.0 * $dbu)}] \
+  north_half [lindex $row_heights 2] [lindex $row_heights 2] \
+  south_half [lindex $row_heights 1] [lindex $row_heights 1] \
+  south_band [lindex $row_heights 0] [expr {$slices_bottom - round(3.0 * $dbu)}]]
 set tap_nets {}
-foreach {part source} $taps {
-  set source_net [expr {$source eq "root" ? $root : [dict get $half_nets $source]}]
+foreach {part row_y tap_y} $taps {
   dict set tap_nets $part [tree_buffer clktree_tap_$part [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
-    $spine_x [expr {$source eq "root" ? $root_y : $centre_y}] $source_net]
+    $spine_x $tap_y [dict get $row_nets $row_y]]
 }
 set counts {}
 foreach iterm $register_pins {
