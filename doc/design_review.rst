@@ -509,12 +509,13 @@ Author's decisions:
        damaged eager packet counted 2 times"). The interface's Receive side rules say such a
        packet is counted in ``ERR_COUNT`` once, whatever the admission result. An open-key
        refuse (``eager_duplicate``) with an ``err`` tail counts twice in the same way.
-     - open. Either the interface states the sum (once for the damage, and once more for a
-       drop or open-key refuse), or the drain suppresses ``check_discard`` for an eager end
-       whose result was a drop or duplicate.
-     - ``+test=eager`` case with an ``err`` tail on a full reply queue, checking
-       ``ERR_COUNT``. Scratch bench case E.
-     - shown in simulation
+     - The interface's Receive side rules and the specification's CRC section now state the
+       sum: one count for the damage, and one more for a drop or an open-key refuse, 2 in all.
+       The RTL is unchanged.
+     - ``+test=eager``: an ``err`` tail on a full reply queue (``eager_answer_dropped``) and
+       with the key of an open entry (``eager_open_key``), each read through the register port
+       as an increase of exactly 2
+     - fixed in the documents
    * - A2
      - low
      - An eager head comes right behind a request on its channel, on one VC with no other
@@ -726,18 +727,23 @@ value only when they follow it.
        queue, or refused because its key has an open entry, is counted in ``ERR_COUNT`` twice
        (``request_drop`` or ``eager_duplicate``, and ``check_discard``). The specification's CRC
        section says once. The CRC cases cover grant, full-table refuse and reject only.
-     - The fix of A1, and a damaged eager packet on a full reply queue in the CRC cases.
-     - CRC cases with ``ERR_COUNT`` read after a drop
-     - open
+     - The sum of A1, stated in the patch's Receive side rules and in the CRC section, and a
+       damaged eager packet on a full reply queue in the CRC cases. A damaged packet refused on
+       an open key is covered by the ``err`` tail case of A1 only, since the RTL joins the two
+       into ``check_error``.
+     - CRC cases (``crc_eager_dropped``): ``ERR_COUNT`` up by exactly 2 after the drop
+     - fixed in ``eco/revb.patch``
    * - B4
      - low
      - The requirements ask for the error completion within the 20-cycle bound. Neither the
        specification nor the bench gives its time. ``+test=latency`` measures good packets only.
        The probe run measured 18 cycles.
-     - State the figure in the CRC check section, and have ``+test=latency`` send damaged
-       packets and check ``dsc_cpl_valid`` within 20 cycles of the head.
-     - ``+test=latency``
-     - open
+     - The CRC check section states 18 cycles. ``+test=latency`` sends 24 damaged packets one
+       at a time (eager, single kind 0 and last of a message) and fails when ``dsc_cpl_valid``
+       rises more than 20 cycles after the damaged head.
+     - ``+test=latency`` on revision B, 18 cycles in each form
+       (``error_completion_cycles``)
+     - fixed in ``eco/revb.patch``
    * - B5
      - low
      - The patch leaves ``doc/interface.rst`` as in the base. Its header tables still say that

@@ -665,8 +665,9 @@ VCs, and a reply queue of 4 flits.
   discarded.
 * An eager packet whose tail has ``err`` set, or that a new head cuts short, is still
   admitted, because its head has gone to the channel pipeline. If it is granted, the entry
-  closes with status 4 and nothing is written; otherwise the slot is freed. It is counted in
-  ``ERR_COUNT`` once, whatever the admission result.
+  closes with status 4 and nothing is written; otherwise the slot is freed. The damage adds one
+  to ``ERR_COUNT``, whatever the admission result. A drop on a full reply queue, or a refuse
+  because its key has an open entry, adds one more, so such a packet raises ``ERR_COUNT`` by 2.
 * The receive notification of a message is posted only after every byte of the message has
   been accepted at the core memory write port, so a core that pops the notification and then
   reads its buffer sees the data.

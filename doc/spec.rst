@@ -1299,7 +1299,8 @@ pipeline, so it is admitted as usual:
 * on a grant its entry closes with status 4 and nothing is written;
 * on a refuse, a reject or a drop on a full reply queue its slot is freed, and a reject still
   posts its notification with the reject's status;
-* it is counted in ``ERR_COUNT`` once, whatever the answer.
+* the mismatch adds one to ``ERR_COUNT``, whatever the answer, and a drop on a full reply
+  queue or a refuse because its key has an open entry adds one more, 2 in all.
 
 A refused or dropped eager message is asked for again with a request and its data goes as a kind
 0 packet, which is checked afresh. Status 4 therefore also stands for a CRC mismatch in revision
@@ -1464,8 +1465,8 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
    * - ``eager``
      - the three cases of the eager model below, and eager packets rejected over the limit,
        beside a request and a ``CHAN_CMD`` on the same channel in consecutive cycles, with an
-       ``err`` tail after a grant and after a refuse, malformed, with the key of an open
-       entry, and at each end's mesh reset
+       ``err`` tail after a grant, after a refuse and on a full reply queue, malformed, with the
+       key of an open entry (with a good and with an ``err`` tail), and at each end's mesh reset
    * - ``data_rate``
      - 64-byte messages one way and both ways, with the figures of the table below
 
@@ -1505,12 +1506,15 @@ model's loopback, so that both the send and the receive side are the RTL's.
    * - answer dropped (``eager_answer_dropped``)
      - the router model stops returning inject credits on VC 0 until the receiving slice's
        reply queue holds 4 answers to remote requests on VC 0; two eager packets on VC 1, one
-       for a disabled channel and one for an enabled channel, then reach that slice; the
-       credits are returned 200 cycles later
+       for a disabled channel and one for an enabled channel, then reach that slice, and after
+       them a remote eager packet with an ``err`` tail; the credits are returned once its
+       count is read, and no sooner than 200 cycles after the first two arrived
      - both eager packets dropped whole: ``ERR_COUNT`` and ``EAGER_COUNT`` bits 15:0 up by 2,
        no notification for either until their requests arrive; then exactly one
        notification each (status 1 and status 0), one send completion each with the same
-       status, and the enabled channel's ``wp`` advanced once
+       status, and the enabled channel's ``wp`` advanced once. The packet with the ``err``
+       tail raises ``ERR_COUNT`` by 2 and gets no answer, and its message later arrives as a
+       kind 0 packet with status 0
    * - refuse (``eager_refuse_dropped``)
      - the receiving slice's 16 entries are held by granted messages whose data the router
        model withholds; an eager message is sent to it; the withheld data is released

@@ -2437,7 +2437,7 @@ module ni_tb;
   // surely full when the two eager packets reach the front of the request queue.
   task automatic eager_answer_dropped();
     ni_message probes[$];
-    ni_message to_disabled, to_enabled;
+    ni_message to_disabled, to_enabled, damaged;
     int unsigned errs, eager_count, base, size, wp_before, wp_after, enable;
     int unanswered;
     longint delivered;
@@ -2471,12 +2471,24 @@ module ni_tb;
     if (to_disabled.eager_answer >= 0 || to_enabled.eager_answer >= 0 || to_disabled.notified || to_enabled.notified)
       tb_error($sformatf("answer dropped: answers %0d %0d, notified %0d %0d for eager packets that met a full reply queue",
                          to_disabled.eager_answer, to_enabled.eager_answer, to_disabled.notified, to_enabled.notified));
+
+    // err tail on the same full queue
+    ring_read(EAGER_RECEIVER, REG_ERR_COUNT, errs);
+    damaged = remote_message(EAGER_RECEIVER, 30, 1, 40);
+    damaged.eager_cut = 1;
+    router.send_remote(damaged);
+    for (int w = 0; w < 2000 && damaged.eager_delivered == 0; w++) @(posedge clk);
+    if (damaged.eager_delivered == 0) tb_error("answer dropped: the eager packet with an err tail did not reach the slice");
+    wait_cycles(60);
+    expect_register(EAGER_RECEIVER, REG_ERR_COUNT, errs + 2, "answer dropped: ERR_COUNT after an err tail on a full reply queue");
+    if (damaged.eager_answer >= 0 || damaged.notified)
+      tb_error($sformatf("answer dropped: answer %0d, notified %0d for an eager packet with an err tail on a full reply queue",
+                         damaged.eager_answer, damaged.notified));
     while (cycle < delivered + 200) @(posedge clk);
     router.credit_hold[0] = 0;
 
     for (int w = 0; w < 6000 && !(to_disabled.notified && to_enabled.notified && to_disabled.send_completed &&
                                   to_enabled.send_completed); w++) @(posedge clk);
-    read_channel(EAGER_RECEIVER, 30, base, size, wp_after, enable);
     for (int k = 0; k < 2; k++) begin
       ni_message m;
       m = k == 0 ? to_disabled : to_enabled;
@@ -2492,8 +2504,13 @@ module ni_tb;
     if (to_enabled.expect_status != STATUS_OK || to_enabled.packets_seen != 1)
       tb_error($sformatf("answer dropped: status %0d and %0d data packets for the enabled channel", to_enabled.expect_status,
                          to_enabled.packets_seen));
-    if (wp_after != wp_before + 64)
-      tb_error($sformatf("answer dropped: wp %0d after one 64-byte message on wp %0d", wp_after, wp_before));
+    wait_notified(damaged, 4000, "answer dropped, err tail");
+    if (damaged.expect_status != STATUS_OK || damaged.notifications != 1 || damaged.requests == 0)
+      tb_error($sformatf("answer dropped: %0d notifications with status %0d after %0d requests, %s", damaged.notifications,
+                         damaged.expect_status, damaged.requests, damaged.name()));
+    read_channel(EAGER_RECEIVER, 30, base, size, wp_after, enable);
+    if (wp_after != wp_before + 64 + 40)
+      tb_error($sformatf("answer dropped: wp %0d after a 64-byte and a 40-byte message on wp %0d", wp_after, wp_before));
     set_register(EAGER_SENDER, REG_REQ_TIMEOUT, 512);
     router.remote_timeout = 3000;
   endtask
@@ -2727,10 +2744,14 @@ module ni_tb;
   endtask
 
   // An eager packet with the key of an open entry is refused and counted, and the entry is left as it was.
-  task automatic eager_open_key();
+  // With an err tail it is counted once more for the tail.
+  task automatic eager_open_key(bit damaged);
     ni_message m;
     ni_packet p;
     int unsigned base, size, wp_before, wp_after, enable;
+    string what;
+    what = damaged ? "eager packet with an err tail and the key of an open entry" :
+                     "eager packet with the key of an open entry";
     read_channel(EAGER_RECEIVER, 36, base, size, wp_before, enable);
     clear_counts(EAGER_RECEIVER);
     m = remote_message(EAGER_RECEIVER, 36, 0, 64);
@@ -2740,13 +2761,14 @@ module ni_tb;
     for (int w = 0; w < 2000 && !m.granted; w++) @(posedge clk);
     if (!m.granted) tb_error("open key: the request was not granted");
     m.open_key_probe = 1;
+    m.eager_cut      = damaged;
     p     = router.eager_packet(m);
     p.due = cycle + 1;
     router.in_flight.push_back(p);
     for (int w = 0; w < 1000 && m.open_key_probe; w++) @(posedge clk);
-    if (m.open_key_probe) tb_error("open key: no refuse for an eager packet with the key of an open entry");
+    if (m.open_key_probe) tb_error($sformatf("open key: no refuse for an %s", what));
     wait_cycles(30);
-    expect_counts(EAGER_RECEIVER, 1, 0, "eager packet with the key of an open entry");
+    expect_counts(EAGER_RECEIVER, damaged ? 2 : 1, 0, what);
     m.expect_status = STATUS_OK;
     router.release_withheld(m);
     wait_notified(m, 2000, "open key");
@@ -2829,7 +2851,8 @@ module ni_tb;
     end
     open_channel(EAGER_RECEIVER, 36, 100000, 9);
     eager_malformed();
-    eager_open_key();
+    eager_open_key(0);
+    eager_open_key(1);
     eager_err_tails();
     eager_over_limit();
     eager_pair(38, 0);

@@ -47,9 +47,11 @@ review or a failing test. These have landed:
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
-runs pass, the slice at the base's send rate); its second reading found no RTL fault, and three of
-its five findings are fixed in the patch. The send-side CRC fold that restored the send rate was read
-again on its own (finding B6, no fault in the cases worked). Its synthesized slice is 14.4% larger in cells (12.5% in
+runs pass, the slice at the base's send rate); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
+and two (a damaged eager packet that is also dropped or refused counts twice in `ERR_COUNT`; the
+error completion's time, 18 cycles against the 20-cycle bound) stated in the documents and checked
+by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
+B6, no fault in the cases worked). Its synthesized slice is 14.4% larger in cells (12.5% in
 area), about 54.9% of the base outline.
 
 | target | required | measured | commit, run |
