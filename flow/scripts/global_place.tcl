@@ -57,7 +57,24 @@ puts "port buffers moved to their pins: $moved"
 # The placer pulled port registers towards their logic, up to 130 um from their pins (ej_flit_q,
 # run slice-r3), which spread the port registers' clock arrivals and made their hold at FF depend
 # on a long wire. A register that alone takes an input buffer's output, or alone drives an output
-# buffer, stands beside that buffer.
+# buffer, stands beside that buffer. Scan flops have only QN, so an output register often drives
+# its buffer through one inverter, which then moves too (ej_credit's register stood so far from its
+# pin that its inverter and buffer took 252 ps at SS, run slice-t10).
+proc sole_other {net inst} {
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend others [$iterm getInst] }
+  }
+  if {[llength $others] == 1} { return [lindex $others 0] }
+  return ""
+}
+proc inner_net {inst outer} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne $outer && [$iterm getSigType] ni {POWER GROUND}} { return $net }
+  }
+  return ""
+}
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -69,12 +86,17 @@ foreach bterm [$block getBTerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [$iterm getSigType] ni {POWER GROUND}} { set inner [$iterm getNet] }
   }
   if {$inner eq "" || [llength [$inner getITerms]] != 2} continue
-  foreach iterm [$inner getITerms] {
-    set register [$iterm getInst]
-    if {$register eq $buffer || ![string match SDFH* [[$register getMaster] getName]] || [$register isFixed]} continue
-    $register setLocation {*}[$buffer getLocation]
-    incr moved
+  set register [sole_other $inner $buffer]
+  set inverter ""
+  if {$register ne "" && [string match INV* [[$register getMaster] getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    set inverter $register
+    set input [inner_net $inverter $inner]
+    set register [expr {$input ne "" && [llength [$input getITerms]] == 2 ? [sole_other $input $inverter] : ""}]
   }
+  if {$register eq "" || ![string match SDFH* [[$register getMaster] getName]] || [$register isFixed]} continue
+  $register setLocation {*}[$buffer getLocation]
+  if {$inverter ne "" && ![$inverter isFixed]} { $inverter setLocation {*}[$buffer getLocation] }
+  incr moved
 }
 puts "port registers moved beside their buffers: $moved"
 
