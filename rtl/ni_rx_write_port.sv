@@ -42,9 +42,8 @@ module ni_rx_write_port
   logic             bypass;
   logic             enqueue;
   logic             dequeue;
-  logic             port_clk;
 
-  // mwr_ready only reaches the port register's clock gate, the valid flag and the pointers
+  // mwr_ready only reaches the port register's load enable, the valid flag and the pointers
   assign from_queue = (count != '0);
   assign have_beat  = from_queue || beat_valid;
   assign load_port  = !mwr_valid || mwr_ready;
@@ -93,18 +92,15 @@ module ni_rx_write_port
   end
 
   // PORT REGISTER
-  ni_clock_gate u_port_gate (
-    .clk        (clk),
-    .enable     ((load_port && have_beat) || rst),
-    .test_enable(test_enable),
-    .gclk       (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    if (from_queue) begin
-      port <= queue[read_ptr];
-    end else begin
-      port <= beat;
+  // A load enable rather than a clock gate, because mwr_ready arrives late in the cycle and a gate's
+  // enable is due a gated subtree early (135 ps at SS, run slice-t11).
+  always_ff @(posedge clk) begin
+    if ((load_port && have_beat) || rst) begin
+      if (from_queue) begin
+        port <= queue[read_ptr];
+      end else begin
+        port <= beat;
+      end
     end
   end
 
