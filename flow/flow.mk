@@ -10,6 +10,9 @@ KIT_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 # is copied for every 24 of its registers (GATE_GROUP), which took the slowest register from 419 to
 # 382 ps at SS after the tree (runs/clock_trees.rst).
 SLICE_CTS_ARGS     := -sink_clustering_size 8 -balance_levels
+# Clock nets route on M4 to M6: on M2 and M3 the 120 fF leaf net of dsc_cpl_data took about 100 ps of
+# wire and missed hold by 19.3 ps at FF (run slice-t10); on M4 to M6 hold met by 3.7 ps (run slice-t11).
+SLICE_CLOCK_LAYERS := M4-M6
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
@@ -19,7 +22,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
-  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)"
+  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).

@@ -1,0 +1,111 @@
+Fifth pass: the routed database kept whole, the top's grid edges and clock taps
+===============================================================================
+
+Extraction rewrote the routed database
+--------------------------------------
+
+Run top-t8 routed with 0 router violations, yet the sign-off routing check found 17,755 Min_Area
+markers on M2, thousands of Corner_Spacing markers and shorts, and LVS missed 12 wires. The ECO
+stage, in its report-only form, had run ``extract_parasitics`` and then saved the database that the
+final stage reads. Extraction rewrites the wires that it reads (the router's patches and via
+encodings are lost). We checked one 5 x 8 um box of the spine with ``drt::check_drc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database of run top-t8
+     - markers in the box
+   * - routed (detailed route's output)
+     - 0
+   * - ECO stage's output
+     - 5,813 (3,241 shorts, 1,303 rect-only, 608 min area, 260 spacing)
+   * - final stage's output
+     - 5,813
+
+Extraction now runs in a session of its own (``extract.tcl``), which writes only the SPEF, and the
+report-only ECO stage copies the routed database on. Run top-t8b is top-t8's routed database taken
+through the new extraction, ECO and final stages and the GDS. Its sign-off routing check passes
+every rule item and LVS passes every item; the only misses were the pending rows for these two
+groups, which are removed. The ECO trials of the fourth pass (970,847 violations at 30% on run
+slice-r3's routed database, and the memory figures) read a database extracted in the same session,
+so they do not describe the incremental route of an intact database, which has not been tried
+again.
+
+Top grid at the slices' edges
+-----------------------------
+
+Run top-t8's sign-off IR put its worst drop (103 mV on VDD, 171 mV on VSS) in the two cell rows
+just above the top row of slices, at y = 631 um. Read in 20 x 10 um tiles, the drop map is flat
+(1 to 7 mV) everywhere in the band but that strip, where it rises from the die edge and the spine
+towards x = 100 um. The top's straps kept 0.54 um from every slice edge, while the first cell row
+starts 0.27 um above a slice (the tap halo), so those rows' rails had no strap over them and were
+fed only from their ends. The straps now keep 0.135 um from the slices' north and south edges; the
+lowest M5 strap in the band's west part starts at 630.967 um, under the first rail (630.99 um).
+
+The same run's DRC (sampled windows) failed V8.S.1-2 about 100,000 times and M7.W.2 612 times. Both
+come from the stack that joins the slices' M6 straps to the M9 straps: its cuts stood 0.078 um
+apart on every level (V8 needs 57 nm between 40 nm cuts) and its M7 landing took the full 1.536 um
+of the crossing. The stack now has a cut pitch of 0.114 um and at most three columns, which gives
+a 0.516 um landing (checked on a trial grid from run top-t8's floorplan). Its other DRC rules
+(V1.M2.EN.2 15,219, M3.S.6 1,529, M2.S.6 318, V1.S.3 7) lay where the routing check had found the
+lost patches; they have not been measured on a layout made with the new extraction stage yet.
+
+Top clock taps
+--------------
+
+Run top-t8's routed top read hold -161.4 ps at FF from the core ports into the slices' inputs
+(``core7_dsc_cpl_ready`` into ``u_slice7``). The ports count from the mean arrival at the top's
+registers, and the slices' inputs need their own tree's delay below the pin. The taps were
+balanced to the slices at SS, but hung from the root and the half branches, so their delay was
+nearly all in cells (16 delay buffers for the north band), while the slice pins sit behind the
+trunk's long wires. At FF the cells shrink more than the wires, and the top's registers came about
+100 ps early. Each tap now hangs from the row leaf that drives the nearest slice pins.
+
+.. list-table:: After the tree, before hold repair, at FF (flow's estimate)
+   :header-rows: 1
+
+   * - run
+     - hold endpoints
+     - worst
+     - hold buffers
+     - after repair
+   * - top-t8 (taps from root and branches)
+     - 2,178
+     - -124.7 ps
+     - 6,038
+     - -56.7 ps
+   * - top-r5 (taps from the row leaves)
+     - 630
+     - -68.7 ps
+     - 1,137
+     - +5.0 ps
+
+A first try of run top-r5 with the old taps stopped in hold repair (RSZ-0060, 7,314 buffers).
+
+Slice clock wires (trial slice-t11)
+-----------------------------------
+
+Run slice-t10 read hold -19.3 ps at FF at global route, at the ``dsc_cpl_data`` registers, whose
+clock came at 322.7 ps against the port reference of 171.3 ps. Their leaf buffer's input wire took
+about 100 ps (a 120 fF net from ``clkbuf_5_8__f_clk_regs``): the tree builder assumes M5 wires, and
+the global router had put that branch on M2 and M3. Trial slice-t11 is run slice-t10's tree routed
+again with clock nets on M4 to M6 (``CLOCK_LAYERS``).
+
+.. list-table:: After global-route repair (flow's estimate)
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS
+     - hold WNS at FF
+   * - slice-t10 (clock on M2 to M6)
+     - -3.6 ps
+     - -19.3 ps
+   * - slice-t11 (clock on M4 to M6)
+     - -49.9 ps
+     - +3.7 ps
+
+Hold is met, but the write port's clock-gate copies now miss setup from ``mwr_ready`` (470 ps of
+input budget, then a NOR2 with 108.6 ps of wire), since their clock now comes at 192 ps against
+the port reference of 327 ps. The write port's register now loads under an enable instead of behind
+a clock gate, and the slice's flow routes its clock nets on M4 to M6; run slice-r6 is the first run
+from synthesis with both.
