@@ -92,16 +92,31 @@ module ni_rx_write_port
   end
 
   // PORT REGISTER
-  // A load enable rather than a clock gate, because mwr_ready arrives late in the cycle and a gate's
-  // enable is due a gated subtree early (135 ps at SS, run slice-t11).
+  // mwr_ready arrives 470 ps into the cycle and decides, for about 180 bits, whether the register
+  // holds. Both outcomes are formed from early signals, and mwr_ready only selects between them in
+  // the last gate before each bit (ni_late_select). As one load enable
+  // built from mwr_ready, the decision took four gates and a fanout tree of nine buffers, and the
+  // port register missed setup by 108 ps at global route (run slice-r6); as a clock gate, its
+  // enable was due a gated subtree early (run slice-t11). Loads as before: when mwr_ready is high,
+  // with a beat or in reset; when low, only into an empty port register with a beat or in reset.
+  write_beat_t next_beat;
+  write_beat_t port_if_ready;
+  write_beat_t port_if_wait;
+  write_beat_t port_next;
+
+  assign next_beat     = from_queue ? queue[read_ptr] : beat;
+  assign port_if_ready = (have_beat || rst) ? next_beat : port;
+  assign port_if_wait  = ((!mwr_valid && have_beat) || rst) ? next_beat : port;
+
+  ni_late_select #(.WIDTH($bits(write_beat_t))) u_ready_select (
+    .select   (mwr_ready),
+    .when_high(port_if_ready),
+    .when_low (port_if_wait),
+    .out      (port_next)
+  );
+
   always_ff @(posedge clk) begin
-    if ((load_port && have_beat) || rst) begin
-      if (from_queue) begin
-        port <= queue[read_ptr];
-      end else begin
-        port <= beat;
-      end
-    end
+    port <= port_next;
   end
 
   always_ff @(posedge clk) begin
@@ -129,4 +144,34 @@ module ni_rx_write_port
     end
   end
 
+endmodule
+
+// A two-way select whose select input arrives late. For synthesis each bit is one of the kit's
+// AO22 cells, which mapping leaves as it is, so the select stays in the last gate before each bit
+// and no load enable is inferred around it; our simulations read the same function as an assign.
+module ni_late_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             select,
+  input  logic [WIDTH-1:0] when_high,
+  input  logic [WIDTH-1:0] when_low,
+  output logic [WIDTH-1:0] out
+);
+`ifdef SYNTHESIS
+  logic select_n;
+
+  assign select_n = !select;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AO22x1_ASAP7_75t_L u_select (
+      .A1(select),
+      .A2(when_high[i]),
+      .B1(select_n),
+      .B2(when_low[i]),
+      .Y (out[i])
+    );
+  end
+`else
+  assign out = select ? when_high : when_low;
+`endif
 endmodule

@@ -109,3 +109,46 @@ input budget, then a NOR2 with 108.6 ps of wire), since their clock now comes at
 the port reference of 327 ps. The write port's register now loads under an enable instead of behind
 a clock gate, and the slice's flow routes its clock nets on M4 to M6; run slice-r6 is the first run
 from synthesis with both.
+
+Slice from synthesis at commit 729634e (run slice-r6) and two trials
+--------------------------------------------------------------------
+
+Run slice-r6 is the first slice built from synthesis with the write port's load enable (commit
+a021544), the port-register placement of commit 8f5a20b and clock nets on M4 to M6. It reached
+global route with no overflow, but repair left -111.1 ps at SS, at ``mwr_strb[15]``:
+
+* ``mwr_ready`` arrives 470 ps after the port reference (``inj_flit[59]``'s clock pin, 361.6 ps at
+  SS), and reached the port register's D pins through four gates of enable logic, 42.8 ps of wire
+  to them, and a fanout of about 180 selects strung as nine buffers (1,244.5 ps against a required
+  1,136.4 ps);
+* ``inj_flit[142]`` missed by 99.1 ps: its register, moved beside its pin with its inverter, took
+  the pop select ``inj_pop_vc`` through 148 ps of wire and drove its D pin through 104 ps more;
+* of the 400 worst endpoints, 128 were ``mwr_data``, 104 ``inj_flit``, 24 ``mwr_addr`` and 16
+  ``mwr_strb``.
+
+Two changes follow, each tried from the point where it enters:
+
+* Placement (trial slice-t12, from global placement): an output register behind an inverter moves
+  beside its pin only for a control output (a port of at most two bits, such as ``ej_credit``);
+  a data bus's registers stay by the logic whose late select spans the whole bus. 315 port
+  registers moved against 477.
+* Write port (trial slice-t13, from synthesis with the placement change): ``mwr_ready`` only
+  selects, in the last gate before each bit, between the register's next value when the core is
+  ready and when it is not, both formed from early signals (``ni_late_select``, one AO22 cell a bit
+  in synthesis, so that mapping neither restructures it nor infers a load enable around it).
+
+.. list-table:: After global-route repair at SS and FF (flow's estimate)
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS
+     - worst setup endpoint
+     - hold WNS at FF
+   * - slice-r6
+     - -111.1 ps
+     - ``mwr_strb[15]``
+     - +12.0 ps
+   * - slice-t12 (placement rule)
+     - -46.9 ps
+     - ``mwr_data[125]``
+     - +12.0 ps

@@ -58,8 +58,12 @@ puts "port buffers moved to their pins: $moved"
 # run slice-r3), which spread the port registers' clock arrivals and made their hold at FF depend
 # on a long wire. A register that alone takes an input buffer's output, or alone drives an output
 # buffer, stands beside that buffer. Scan flops have only QN, so an output register often drives
-# its buffer through one inverter, which then moves too (ej_credit's register stood so far from its
-# pin that its inverter and buffer took 252 ps at SS, run slice-t10).
+# its buffer through one inverter. For a control output (a port of at most two bits) the register
+# and its inverter move too: ej_credit's register stood so far from its pin that its inverter and
+# buffer took 252 ps at SS (run slice-t10). A data bus's registers stay by their logic: each takes a
+# late select that fans out over the whole bus (inj_pop_vc, mwr_ready), and with every bit beside
+# its pin that fanout spread over the edge; run slice-r6 missed setup by 108 ps at mwr_strb and by
+# 99 ps at inj_flit at global route, and those buses held 232 of its 400 worst endpoints.
 proc sole_other {net inst} {
   set others {}
   foreach iterm [$net getITerms] {
@@ -75,6 +79,8 @@ proc inner_net {inst outer} {
   }
   return ""
 }
+set port_width [dict create]
+foreach bterm [$block getBTerms] { dict incr port_width [regsub {\[[0-9]+\]$} [$bterm getName] ""] }
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -89,6 +95,7 @@ foreach bterm [$block getBTerms] {
   set register [sole_other $inner $buffer]
   set inverter ""
   if {$register ne "" && [string match INV* [[$register getMaster] getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    if {[dict get $port_width [regsub {\[[0-9]+\]$} [$bterm getName] ""]] > 2} continue
     set inverter $register
     set input [inner_net $inverter $inner]
     set register [expr {$input ne "" && [llength [$input getITerms]] == 2 ? [sole_other $input $inverter] : ""}]
