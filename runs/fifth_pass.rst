@@ -152,3 +152,22 @@ Two changes follow, each tried from the point where it enters:
      - -46.9 ps
      - ``mwr_data[125]``
      - +12.0 ps
+   * - slice-t13 (placement rule and write port)
+     - -19.0 ps
+     - an inject FIFO entry's clock-gate enable
+     - +12.0 ps
+
+Trial slice-t13's global route is routed on as run slice-r7. Its clock report after the tree reads
+300.8 ps mean and 385.2 ps max below the slice's clock pin at SS (run slice-r6: 302.7 and 387.7);
+the port registers still spread by about 115 ps there (run slice-r6: 307.6 to 423.2 ps, mean
+336.8 ps, against 44.4 ps either side of the mean), which the slice's tree does not balance yet.
+
+Top on the new slice's views (trial top-t9)
+-------------------------------------------
+
+Trial top-t9 placed and routed the top globally on run slice-r6's views after its tree, with the
+taps from the row leaves and ``ej_credit``'s register beside its pin. Global route had no overflow;
+repair left -45.1 ps at SS, at ``u_slice5/mwr_ready`` (the slice's own write-port path, which sets
+that pin's setup time in its view), against -147.0 ps at the eject credit counters in run top-r5,
+and -4.7 ps of hold at FF at ``u_slice7/dsc_cpl_ready`` (top-r5: -12.3 ps). The top is now built
+again on run slice-t13's views after its tree (run top-r7).

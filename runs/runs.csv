@@ -47,3 +47,11 @@ top-t5,ni_top,placement with merge registers in the channels; global route witho
 top-t6,ni_top,placement with merge registers over the slices' inner part; global route without rip-up,,,,17944,not run,,,fourth_pass.rst
 top-t7,ni_top,placement with the north merge register in the band; global route without rip-up,,,,12964,not run,,,fourth_pass.rst
 top-t8,ni_top,placement with wires estimated on M6 and M7; global route with no overflow placed and after the tree and repair; detailed route converged (0 violations after 6616 s),-170.5,-1727.3,-49.3,0,0,,,fourth_pass.rst
+slice-t11,ni_slice,global route of slice-t10's tree with clock nets on M4 to M6,-49.9,,3.7,0,not run,,,fifth_pass.rst
+slice-r5,ni_slice,detailed route of slice-t10's global route; ended unfinished by the machine's shutdown,,,,0,not run,,,fifth_pass.rst
+top-t8b,ni_top,top-t8's routed database through the new extraction and ECO stages and the GDS; sign-off routing and LVS pass every rule item,,,,0,not run,,,fifth_pass.rst
+top-r5,ni_top,global route on slice-t10's views after its tree with clock taps from the row leaves; detailed route ended unfinished by the machine's shutdown,-147.0,,-12.3,0,not run,,,fifth_pass.rst
+slice-r6,ni_slice,global route from synthesis at 729634e (write port load enable; every inverter-fed output register beside its pin; clock nets on M4 to M6),-111.1,-47133.7,12.0,0,not run,,,fifth_pass.rst
+slice-t12,ni_slice,global route from slice-r6's scan database with inverter-fed output registers moved only for ports of at most two bits,-46.9,-3616.8,12.0,0,not run,,,fifth_pass.rst
+top-t9,ni_top,global route on slice-r6's views after its tree,-45.1,-892.2,-4.7,0,not run,,,fifth_pass.rst
+slice-t13,ni_slice,global route from synthesis at d725698 (write port select in the last gate and the placement rule of slice-t12); continued as run slice-r7,-19.0,-381.4,12.0,0,not run,,,fifth_pass.rst
