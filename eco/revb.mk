@@ -56,7 +56,7 @@ revb-bench: revb-tree
 	rm -rf $(REVB_BENCH)
 	mkdir -p $(REVB_BENCH)/runs
 	cd $(REVB_TREE) && $(REVB_VERILATOR) --top-module ni_tb --Mdir $(REVB_BENCH)/obj \
-	  $$($(REVB_JSON_FILES) designs/ni_top.json) sim/macros/*.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
+	  $$($(REVB_JSON_FILES) designs/ni_top.json) sim/macros/*.sv sim/cells/*.sv \
 	  > $(REVB_BENCH)/build.log 2>&1 || { tail -20 $(REVB_BENCH)/build.log; exit 1; }
 	cd $(REVB_TREE) && $(REVB_JSON_RUNS) designs/ni_top.json | \
 	while read -r args; do \
@@ -70,7 +70,7 @@ revb-bench: revb-tree
 	rm -rf $(REVB_SLICE_BENCH)
 	mkdir -p $(REVB_SLICE_BENCH)/runs
 	cd $(REVB_TREE) && $(REVB_VERILATOR) --top-module ni_slice_tb --Mdir $(REVB_SLICE_BENCH)/obj \
-	  $$($(REVB_SLICE_FILES) designs/ni_slice.json signoff/ni_slice.toml) sim/macros/*.sv sim/cells/ICGx1_ASAP7_75t_R.sv \
+	  $$($(REVB_SLICE_FILES) designs/ni_slice.json signoff/ni_slice.toml) sim/macros/*.sv sim/cells/*.sv \
 	  > $(REVB_SLICE_BENCH)/build.log 2>&1 || { tail -20 $(REVB_SLICE_BENCH)/build.log; exit 1; }
 	cd $(REVB_TREE) && $(REVB_SLICE_RUNS) signoff/ni_slice.toml | \
 	while read -r args; do \

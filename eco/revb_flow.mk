@@ -17,7 +17,7 @@ REVB_OPENROAD    = openroad -exit -no_init -threads 2
 # PATCHED COPY
 # A patched file takes the time of the newer of the patch and the file that it replaces, so a fresh
 # copy of an unchanged checkout leaves the revision-B stages up to date.
-REVB_TREE_SOURCES := $(REVB_PATCH) $(wildcard Makefile designs/*.json rtl/*.sv constraints/*.sdc sim/macros/*.sv \
+REVB_TREE_SOURCES := $(REVB_PATCH) $(wildcard Makefile designs/*.json rtl/*.sv constraints/*.sdc sim/macros/*.sv sim/cells/*.sv \
   flow/flow.mk flow/scripts/* flow/ni_slice/* flow/ni_top/*)
 
 $(REVB_FLOW_STAMP): $(REVB_TREE_SOURCES)

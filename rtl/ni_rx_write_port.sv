@@ -146,9 +146,9 @@ module ni_rx_write_port
 
 endmodule
 
-// A two-way select whose select input arrives late. For synthesis each bit is one of the kit's
-// AO22 cells, which mapping leaves as it is, so the select stays in the last gate before each bit
-// and no load enable is inferred around it; our simulations read the same function as an assign.
+// A two-way select whose select input arrives late: one of the kit's AO22 cells a bit, which
+// mapping leaves as it is, so the select stays in the last gate before each bit and synthesis infers
+// no load enable around it. Our own simulations read the cell's model in sim/cells.
 module ni_late_select #(
   parameter int WIDTH = 1
 ) (
@@ -157,7 +157,6 @@ module ni_late_select #(
   input  logic [WIDTH-1:0] when_low,
   output logic [WIDTH-1:0] out
 );
-`ifdef SYNTHESIS
   logic select_n;
 
   assign select_n = !select;
@@ -171,7 +170,4 @@ module ni_late_select #(
       .Y (out[i])
     );
   end
-`else
-  assign out = select ? when_high : when_low;
-`endif
 endmodule

@@ -22,9 +22,9 @@ tb_flit_depth:
 	@$(MAKE) --no-print-directory -j $(TB_JOBS) $(TB_RATES)
 	@cat $(TB_RATES)
 
-$(TB_BUILD)/depth%/obj/bench: $(TB_RTL_FILES) $(TB_FILES) sim/cells/ICGx1_ASAP7_75t_R.sv
+$(TB_BUILD)/depth%/obj/bench: $(TB_RTL_FILES) $(TB_FILES) $(wildcard sim/cells/*.sv)
 	mkdir -p $(TB_BUILD)/depth$*
-	$(TB_VERILATOR) +define+NI_FLIT_DEPTH=$* --Mdir $(TB_BUILD)/depth$*/obj $(TB_RTL_FILES) sim/cells/ICGx1_ASAP7_75t_R.sv \
+	$(TB_VERILATOR) +define+NI_FLIT_DEPTH=$* --Mdir $(TB_BUILD)/depth$*/obj $(TB_RTL_FILES) $(wildcard sim/cells/*.sv) \
 	  $(TB_FILES) > $(TB_BUILD)/depth$*/build.log 2>&1 || (tail -20 $(TB_BUILD)/depth$*/build.log; exit 1)
 	+$(MAKE) -C $(TB_BUILD)/depth$*/obj -f Vni_tb.mk bench >> $(TB_BUILD)/depth$*/build.log 2>&1 || \
 	  (tail -20 $(TB_BUILD)/depth$*/build.log; exit 1)

@@ -9,7 +9,7 @@ RESET_XCHECK_SWAP  ?=
 RESET_XCHECK_LIMIT ?= 300
 RESET_XCHECK_RTL   := $(shell sed -n '/"files"/,/\]/s/^ *"\(rtl\/[^"]*\)".*/\1/p' designs/ni_top.json)
 RESET_XCHECK_FILES  = $(foreach file,$(RESET_XCHECK_RTL),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(RESET_XCHECK_SWAP))),$(file))) \
-                      $(wildcard sim/macros/*.sv) sim/cells/ICGx1_ASAP7_75t_R.sv tb/reset_xcheck/ni_reset_xcheck_tb.sv
+                      $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv) tb/reset_xcheck/ni_reset_xcheck_tb.sv
 
 .PHONY: reset-xcheck reset-xcheck-bad
 

@@ -5,7 +5,7 @@ UNIT_BUILD    ?= build/unit
 UNIT_THREADS  ?= 2
 UNIT_BENCHES  := ni_rx_engine_tb ni_send_engine_tb ni_completion_tb ni_top_unit_tb
 UNIT_SOURCES  := rtl/ni_pkg.sv rtl/ni_rx_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) \
-                 $(wildcard sim/macros/*.sv) sim/cells/ICGx1_ASAP7_75t_R.sv
+                 $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)
 UNIT_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -j $(UNIT_THREADS) -CFLAGS -O1
 
