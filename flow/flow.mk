@@ -251,3 +251,15 @@ FLOW_CASES := sdc_typo:ci:sdc sdc_no_outputs:ci:constrained macro_overlap:ci:mac
 .PHONY: flow-cases
 flow-cases: $(SLICE_OUT)/placed.odb
 	env $(SLICE_ENV) $(FLOW_DIR)/scripts/cases.sh $< $(FLOW_CASES)
+
+# LAYOUT PICTURES
+# Each level's final GDS as KLayout draws it (runs/ni_slice_routed.png and runs/ni_top_routed.png are
+# copies of these).
+$(SLICE_OUT)/final.png: $(SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/layout_image.py
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/layout_image.py $< $@ 800
+
+$(TOP_OUT)/final.png: $(TOP_OUT)/final.gds $(FLOW_DIR)/scripts/layout_image.py
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/layout_image.py $< $@ 500
+
+.PHONY: layout-pictures
+layout-pictures: $(SLICE_OUT)/final.png $(TOP_OUT)/final.png

@@ -51,8 +51,9 @@ runs pass, the slice at the base's send rate); its second reading found no RTL f
 and two (a damaged eager packet that is also dropped or refused counts twice in `ERR_COUNT`; the
 error completion's time, 18 cycles against the 20-cycle bound) stated in the documents and checked
 by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
-B6, no fault in the cases worked). Its synthesized slice is 14.4% larger in cells (12.5% in
-area), about 54.9% of the base outline.
+B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cells (58,676 against
+51,781) and 12.1% in cell area, about 54.8% of the base outline (`make revb-synth-area` at
+`d725698`, whose slice netlist is the one at `abeb9c6`).
 
 | target | required | measured | commit, run |
 |---|---|---|---|
