@@ -39,7 +39,7 @@ include scripts/handoff.mk
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,
 # each of which is also run once on a bad input that must fail.
-OWN_CHECKS := scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad figures figures-bad tb_flit_depth pin-order pin-order-bad formal-admit-enable formal-admit-enable-bad
+OWN_CHECKS := scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad figures figures-bad tb_flit_depth pin-order pin-order-bad formal-admit-enable formal-admit-enable-bad formal-write-port formal-write-port-bad
 
 .PHONY: signoff
 signoff:

@@ -171,3 +171,14 @@ repair left -45.1 ps at SS, at ``u_slice5/mwr_ready`` (the slice's own write-por
 that pin's setup time in its view), against -147.0 ps at the eject credit counters in run top-r5,
 and -4.7 ps of hold at FF at ``u_slice7/dsc_cpl_ready`` (top-r5: -12.3 ps). The top is now built
 again on run slice-t13's views after its tree (run top-r7).
+
+Run top-r7 on trial slice-t13's views after its tree: global route had no overflow; repair left
+-32.8 ps of setup at SS at ``core7_dsc_post_ready`` (a core output that the slice drives, whose
+clock-to-output in the slice's SS view grew from 558.7 ps in run slice-r6 to 589.9 ps) and -32.8 ps
+of hold at FF from ``core7_dsc_cpl_ready`` into ``u_slice7`` (the slice's FF view asks 123.8 ps of
+hold at that pin). Hold repair at global route took most of the stage's 3,555 s and stopped with
+RSZ-0064 after 80 buffers. The taps balance the top's registers to the slices' at SS (686 to 697 ps
+against a target of 697.7 ps); at FF the top's port reference comes at 372.4 ps while the slice
+pins come at 284.9 ps and the slices' registers a further tree below, so the core ports into the
+slices are about 30 ps short of hold at FF. That path is the one the ECO stage is for; it stays in
+``signoff/pending`` with its figure until the stage repairs it.

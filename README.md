@@ -97,6 +97,7 @@ items stand in `signoff/pending`, one row each with its figure.
 | `make pin-order`, `make pin-order-bad` | each level's pin order (edge, layer, order, offset) written from its final database into `build/handoff` and read back against it; a moved pin must fail |
 | `make figures`, `make figures-bad` | flat timing across both netlists, flat insertion delay and skew, threshold-voltage share, partition utilization and gaps |
 | `make formal-admit-enable`, `make formal-admit-enable-bad` | proof that the admission pipeline gate's enable equals its registers' load condition in every state, and a wrong enable that must give a counterexample |
+| `make formal-write-port`, `make formal-write-port-bad` | proof that the write port's register, with `mwr_ready` in the last gate before each bit, equals the earlier form that loaded it under one enable, register for register; a wrong select that must stay unproven |
 | `make revb-layout`, `make revb-signoff` | revision B's slice placed and routed in the base outline and pins, the top's final stage with its views, and the sign-off command on both revision-B configurations (not run yet) |
 | `make compare-pins`, `make compare-pins-bad` | every pin, macro place and the outline of revision B against the base; a moved pin must fail |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and both levels into `build/handoff`, with a checksum list |
