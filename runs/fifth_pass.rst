@@ -182,3 +182,22 @@ against a target of 697.7 ps); at FF the top's port reference comes at 372.4 ps 
 pins come at 284.9 ps and the slices' registers a further tree below, so the core ports into the
 slices are about 30 ps short of hold at FF. That path is the one the ECO stage is for; it stays in
 ``signoff/pending`` with its figure until the stage repairs it.
+
+Port registers late in the slice's tree
+---------------------------------------
+
+After the tree of trial slice-t13 (SS, flow's placement estimate) the port registers arrive from
+213 ps (the inject port's clock-gate copies, which the clock report leaves out) to 421 ps; the last
+30 are ``dsc_cpl_data`` registers on three leaves (``clknet_leaf_47/48/50_clk_regs``, 381 to 421 ps)
+and the send queue's skid registers with ``dsc_post_ready`` (402 ps). ``dsc_cpl_data[30]``'s clock
+passes ``clkbuf_5_8__f_clk_regs``, which drives 13 leaf buffers over 97 fF of wire; the slow edge
+at its far end makes ``clkbuf_leaf_47_clk_regs`` take 102.5 ps against about 30 ps for a leaf
+elsewhere. The ``dsc_cpl_data`` registers stand beside their pins at the core edge, away from the
+rest of that branch, and the tree builder put no repeater on the long net. This is the same net
+that missed hold in run slice-t10 (120 fF then). Not changed in this pass: the next slice tree
+should give such nets repeaters (the tree builder's buffer distance) or a branch of their own.
+
+Trial slice-t14 rebuilt trial slice-t13's tree with ``-distance_between_buffers 40`` added to the
+tree builder's arguments. The port registers still spread from 301.1 to 416.5 ps at SS (115.3 ps,
+against 303.0 to 420.9 ps without it), and hold repair after the tree stopped at -35.7 ps at a send
+queue SRAM input where trial slice-t13 reached +5.0 ps. The setting is not taken.
