@@ -201,3 +201,42 @@ Trial slice-t14 rebuilt trial slice-t13's tree with ``-distance_between_buffers 
 tree builder's arguments. The port registers still spread from 301.1 to 416.5 ps at SS (115.3 ps,
 against 303.0 to 420.9 ps without it), and hold repair after the tree stopped at -35.7 ps at a send
 queue SRAM input where trial slice-t13 reached +5.0 ps. The setting is not taken.
+
+Run slice-r7: the slice routed and signed off
+---------------------------------------------
+
+Trial slice-t13's global route went through detailed route (0 violations after 6 iterations,
+7,138 s at 11 threads, peak 27 GB), extraction (57 s), the report-only ECO stage, the final stage
+and the GDS. The flow's own extraction read -26.0 ps of setup at SS and -1.3 ps of hold at FF.
+The clock report on the final layout reads 294.1 ps mean and 383.5 ps max below the pin at SS.
+
+Sign-off (``signoff run signoff/ni_slice.toml -j 8 --record``, 1,445 s, at commit d6739be) passed
+25 check groups, among them DRC, LVS, routing, IR (0.63%, 4.4 mV), equivalence, the gate-level
+bench, mutants (96.7%, control 95.0%) and the die-area goal, and failed three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - worst
+   * - setup at SS
+     - -26.0 ps, 154 of 28,922 endpoints
+     - the reset register ``rst`` to a message-table entry's clock-gate enable
+   * - hold at FF (both modes)
+     - -1.3 ps, 5 endpoints
+     - ``u_rx.end_slot`` to an SRAM's write address
+   * - port skew
+     - 87.8 ps at SS, 73.7 at TT, 64.5 at FF (limit 44.4), 24 of 1,039 registers
+     - ``dsc_cpl_data`` registers (see above)
+   * - clock slew at TT
+     - 96.4 ps (limit 60), 4 pins
+     - a frame FIFO entry's registers
+   * - signal slew
+     - 47 pins at SS (worst 428.8 ps), 25 at TT, 29 at FF (limit 320 ps)
+     - ``u_rx.u_admit.s1_bypass_entry[16]``; clock-gate scan enables
+
+Against run slice-r3 (the last slice signed off, on the RTL before eager admission): setup -43.2 to
+-26.0 ps, hold -2.4 to -1.3 ps, slew pins at SS 187 to 47, port skew 53.9 to 87.8 ps. The sign-off
+row for the inject port's output setup had nothing left under it and is removed. Utilization is
+52.3% of the core (9,760.2 um2 of cells and 1,732.2 um2 of macros).

@@ -57,3 +57,4 @@ top-t9,ni_top,global route on slice-r6's views after its tree,-45.1,-892.2,-4.7,
 slice-t13,ni_slice,global route from synthesis at d725698 (write port select in the last gate and the placement rule of slice-t12); continued as run slice-r7,-19.0,-381.4,12.0,0,not run,,,fifth_pass.rst
 top-r7,ni_top,global route on slice-t13's views after its tree; detailed route started,-32.8,-1237.8,-32.8,0,not run,,,fifth_pass.rst
 slice-t14,ni_slice,clock tree of slice-t13's placement with -distance_between_buffers 40 (port registers 301.1 to 416.5 ps at SS; not taken),-25.0,-2182.6,-35.7,,not run,,,fifth_pass.rst
+slice-r7,ni_slice,detailed route of slice-t13 (0 violations after 7138 s); extraction; report-only ECO; final; GDS; sign-off FAIL on setup and hold and clock slew with port skew and slew open,-26.0,,-1.3,0,0,9760.2,52.3,fifth_pass.rst
