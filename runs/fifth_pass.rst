@@ -212,7 +212,7 @@ The clock report on the final layout reads 294.1 ps mean and 383.5 ps max below 
 
 Sign-off (``signoff run signoff/ni_slice.toml -j 8 --record``, 1,445 s, at commit d6739be) passed
 25 check groups, among them DRC, LVS, routing, IR (0.63%, 4.4 mV), equivalence, the gate-level
-bench, mutants (96.7%, control 95.0%) and the die-area goal, and failed three:
+bench, mutants (96.7%, control 95.0%) and the die-area goal; setup and hold (slack) and the clock checks failed, and signal slew stayed open under its pending rows:
 
 .. list-table::
    :header-rows: 1

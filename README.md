@@ -18,13 +18,13 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Neither level is signed off. The last complete layouts and sign-off runs are those of the second
-pass (runs slice-r2 and top-r2, `runs/second_pass.rst`) and the slice of the third pass (run
-slice-r3, on the RTL before eager admission, `runs/third_pass.rst`); their figures are in
-`runs/signoff.csv`. The fourth pass (`runs/fourth_pass.rst`) made the top routable and brought the
-eager slice's timing at global route from -130.5 ps to -3.6 ps. Its top (run top-t8) is the first
-to route clean, on the slice's views after its tree; the eager slice has no routed database, since
-its detailed route (run slice-r4) was ended by the out-of-memory killer.
+Neither level is signed off. The slice of the fifth pass (run slice-r7, `runs/fifth_pass.rst`) is
+routed clean and passes 25 of the sign-off command's check groups, DRC, LVS and IR among them; it
+misses setup by 26.0 ps and hold by 1.3 ps, and its port skew, clock slew and signal slew are over
+their limits (table below, `signoff/pending`). The top of the fifth pass (run top-r7) is built on
+that slice's views after its tree; its state is in the table. Earlier complete layouts and sign-off
+runs are those of the second pass (runs slice-r2 and top-r2) and the third pass's slice (run
+slice-r3); all sign-off figures are in `runs/signoff.csv`.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -43,6 +43,9 @@ review or a failing test. These have landed:
   to its registers' load condition in every state, `make formal-admit-enable`), the admission
   request queue loads its free entry on every request, and the register port loads its request
   fields every cycle.
+- The write port's register takes `mwr_ready` in the last gate before each bit, as a select
+  between its next values for a ready and a stalled core (run slice-r6's -111.1 ps at global
+  route); proved equal, register for register, to the earlier form (`make formal-write-port`).
 
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
@@ -63,16 +66,16 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
-| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 47.0% placed with the eager RTL | placement in the CI run at `4c38b6b` |
-| slice detailed route | 0 violations | 0 after 12,111 s (RTL before eager admission); the eager slice's route (run slice-r4) was ended by the out-of-memory killer; the ECO stage only reports | runs slice-r3 and slice-r4 |
-| slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -3.6 ps (78 endpoints) with the admission and register-port changes and SLVT for repair, against -130.5 ps on the eager RTL before them; hold -19.3 ps at FF, where repair stopped on the core-side port registers | run slice-t10 (RTL and flow as at `4c29212`), run slice-r4 (`c061bae`) |
-| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 290.1 ps mean and 367.5 ps max below the pin, registers spread over 110.7 ps (flow's clock report after the tree) | run slice-r3 |
+| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.3% of the core routed (9,760.2 um2 of cells, 1,732.2 um2 of macros) | run slice-r7, sign-off at `d6739be` |
+| slice detailed route | 0 violations | 0 after 6 iterations (7,138 s at 11 threads, 27 GB); the ECO stage only reports | run slice-r7 |
+| slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
+| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 294.1 ps mean and 383.5 ps max below the pin; port registers 286.6 to 413.8 ps, late ones behind one long branch net (flow's clock report on the final layout) | run slice-r7 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 0 violations after 11 iterations (6,616 s), on the slice's views after its tree | run top-t8 at `b042b9d` |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
-| slice at sign-off (run slice-r3, RTL before eager, no ECO) | clean, 0.7% IR | 24 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants, die area 22,842.8 um2); setup -43.2 ps at SS, hold -2.4 ps at FF, 187 slew pins at SS, port skew 53.9 ps against 44.4 | run slice-r3, sign-off |
+| slice at sign-off | clean, 0.7% IR | 25 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants 96.7%, die area 22,842.8 um2); setup -26.0 ps at SS (154 endpoints, the reset register into clock-gate enables), hold -1.3 ps at FF (5 endpoints), port skew 87.8 ps against 44.4, clock slew 96.4 ps at TT against 60, 47 slew pins at SS | run slice-r7, sign-off at `d6739be` (1,445 s) |
 | top setup, routing, IR at sign-off | clean, 2.3% IR | run top-t8 (groups only): routing check 5 of 19 items (Min_Area and Corner_Spacing, mostly M2 to M4 in the spine), LVS 6 of 8 (shorts gone, 12 wires missing from the GDS), IR 14.77% VDD and 24.36% VSS in the north band, grid pass; setup last measured at sign-off in run top-r2 (-672.4 ps), -362.7 ps on the routed top's own extraction | runs top-t8 and top-r2 |
-| SLVT share | at most 32% | 0% | runs slice-r2 and top-r2 |
+| SLVT share | at most 32% | slice: 3,160 of 59,907 cells (5.3%, 3.6% of cell area), counted on the final database, not by `make vt-share`; top: not measured since run top-r2 (0%) | run slice-r7 |
 
 `make signoff` has not been run end to end in one go. From the times of its parts in the second
 pass it takes about 8 hours at 7 to 8 threads, most of it in the two detailed routes.
