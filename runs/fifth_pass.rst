@@ -240,3 +240,27 @@ Against run slice-r3 (the last slice signed off, on the RTL before eager admissi
 -26.0 ps, hold -2.4 to -1.3 ps, slew pins at SS 187 to 47, port skew 53.9 to 87.8 ps. The sign-off
 row for the inject port's output setup had nothing left under it and is removed. Utilization is
 52.3% of the core (9,760.2 um2 of cells and 1,732.2 um2 of macros).
+
+ECO stage with repair and incremental route (trial slice-eco1)
+--------------------------------------------------------------
+
+The ECO stage was run with ``ECO_ROUTE=1`` on a copy of run slice-r7's routed database and its
+extraction, the first time on an intact routed database. Repair found 5 slew violations (sign-off
+counts 47 at SS on the same layout) and 15 hold endpoints on the flow's parasitics, added 17 cells
+and rerouted 38 nets. The router's pass, with guides kept only on those 38 nets, visited the whole
+block: 0 violations to 20%, 1,976 after the pass, 1,952 at 30% of the next iteration, with 26 GB in
+use at 6 threads. A first attempt beside the top's detailed route and the slice's sign-off was
+ended by the out-of-memory killer at 18 GB. The trial was stopped after 65 minutes without
+converging; the stage stays report-only. Two things follow from it: the flow's repair sees far
+fewer slew misses than sign-off, so its margin must grow before an ECO can close slew, and the
+router's incremental pass disturbs nets that were not touched.
+
+Run top-r7: the top routed on the slice's views after its tree
+--------------------------------------------------------------
+
+Run top-r7's detailed route (4 threads, 30 iterations, 7,526 s, 14 GB) went 18,201, 4,168 and
+down to 6, where it stayed from iteration 26 to 30: six Rect Only markers on M4 at two places in
+the spine (x = 159.9 and 171.4 um, y = 241.9 and 399.6 um). The flow's extraction after routing
+read setup -92.8 ps at SS and hold -44.0 ps at FF, the latter at the core ports into the slices
+(``core3_dsc_cpl_ready`` into ``u_slice3``). The final database and the GDS (with run slice-r7's
+final GDS) were built from it.

@@ -58,3 +58,4 @@ slice-t13,ni_slice,global route from synthesis at d725698 (write port select in 
 top-r7,ni_top,global route on slice-t13's views after its tree; detailed route started,-32.8,-1237.8,-32.8,0,not run,,,fifth_pass.rst
 slice-t14,ni_slice,clock tree of slice-t13's placement with -distance_between_buffers 40 (port registers 301.1 to 416.5 ps at SS; not taken),-25.0,-2182.6,-35.7,,not run,,,fifth_pass.rst
 slice-r7,ni_slice,detailed route of slice-t13 (0 violations after 7138 s); extraction; report-only ECO; final; GDS; sign-off FAIL on setup and hold and clock slew with port skew and slew open,-26.0,,-1.3,0,0,9760.2,52.3,fifth_pass.rst
+slice-eco1,ni_slice,ECO stage with repair and incremental route on slice-r7's routed database (17 cells; 1976 violations after the router's first pass; stopped at 65 min without converging),,,,,1976,,,fifth_pass.rst
