@@ -264,3 +264,32 @@ the spine (x = 159.9 and 171.4 um, y = 241.9 and 399.6 um). The flow's extractio
 read setup -92.8 ps at SS and hold -44.0 ps at FF, the latter at the core ports into the slices
 (``core3_dsc_cpl_ready`` into ``u_slice3``). The final database and the GDS (with run slice-r7's
 final GDS) were built from it.
+
+Sign-off groups on run top-r7 (``signoff run signoff/ni_top.toml -j 6 --only`` every group but the
+bench, coverage, mutants, gate-level bench, RTL, lock and DRC; 1,457 s, on run slice-r7's final
+views) passed 13 groups, LVS among them (7 of 7, with run slice-r7's GDS merged in), and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup at SS
+     - -103.1 ps, 252 of 11,737 endpoints, ``ej_flit_east[109]`` into ``u_slice7``'s ``ej_flit[109]``
+   * - hold at FF
+     - -9.2 ps, 15 endpoints, an inject arbiter into a mirror register
+   * - IR
+     - 6.49% on VDD (45.4 mV) and 5.83% on VSS (40.8 mV), each at a slice's supply connection
+   * - clocks
+     - port skew 78.8 ps at SS (141 of 300); clock slew 154.1 ps at TT (10 pins)
+   * - signal slew
+     - 203 pins at SS (worst 473.9 ps), 62 at TT, 32 at FF
+   * - routing
+     - 6 Rect Only markers on M4, the router's last six
+   * - structure
+     - 64 constant outputs: the core address bits 3:0 that the top ties low; they are now listed
+       as allowed constant outputs (``signoff run --only structure`` then passes, 7 of 7)
+
+The goals group reported the bench figures as not measured, since the bench was left out of this
+run. Against run top-t8 (the last top measured): IR 14.77% and 24.36% to 6.49% and 5.83%, the
+routing check from 5 of 19 items to one rule's 6 markers, LVS from 6 of 8 to 7 of 7.

@@ -59,3 +59,4 @@ top-r7,ni_top,global route on slice-t13's views after its tree; detailed route s
 slice-t14,ni_slice,clock tree of slice-t13's placement with -distance_between_buffers 40 (port registers 301.1 to 416.5 ps at SS; not taken),-25.0,-2182.6,-35.7,,not run,,,fifth_pass.rst
 slice-r7,ni_slice,detailed route of slice-t13 (0 violations after 7138 s); extraction; report-only ECO; final; GDS; sign-off FAIL on setup and hold and clock slew with port skew and slew open,-26.0,,-1.3,0,0,9760.2,52.3,fifth_pass.rst
 slice-eco1,ni_slice,ECO stage with repair and incremental route on slice-r7's routed database (17 cells; 1976 violations after the router's first pass; stopped at 65 min without converging),,,,,1976,,,fifth_pass.rst
+top-r7-signoff,ni_top,sign-off groups without DRC and the bench on run top-r7 with run slice-r7's final views: 13 pass (LVS; grid; parasitics; corners; equivalence; sdc) and structure passes with the tied address bits allowed; routing 6 Rect Only markers; setup; hold; IR; clocks; slew open,-103.1,-7264.0,-9.2,0,not run,,86.1,fifth_pass.rst

@@ -107,6 +107,30 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+
+[[allow]]
+what = "constant_output"
+names = ["core0_mrd_req_addr[0]", "core0_mrd_req_addr[1]", "core0_mrd_req_addr[2]",
+         "core0_mrd_req_addr[3]", "core0_mwr_addr[0]", "core0_mwr_addr[1]", "core0_mwr_addr[2]",
+         "core0_mwr_addr[3]", "core1_mrd_req_addr[0]", "core1_mrd_req_addr[1]",
+         "core1_mrd_req_addr[2]", "core1_mrd_req_addr[3]", "core1_mwr_addr[0]",
+         "core1_mwr_addr[1]", "core1_mwr_addr[2]", "core1_mwr_addr[3]", "core2_mrd_req_addr[0]",
+         "core2_mrd_req_addr[1]", "core2_mrd_req_addr[2]", "core2_mrd_req_addr[3]",
+         "core2_mwr_addr[0]", "core2_mwr_addr[1]", "core2_mwr_addr[2]", "core2_mwr_addr[3]",
+         "core3_mrd_req_addr[0]", "core3_mrd_req_addr[1]", "core3_mrd_req_addr[2]",
+         "core3_mrd_req_addr[3]", "core3_mwr_addr[0]", "core3_mwr_addr[1]", "core3_mwr_addr[2]",
+         "core3_mwr_addr[3]", "core4_mrd_req_addr[0]", "core4_mrd_req_addr[1]",
+         "core4_mrd_req_addr[2]", "core4_mrd_req_addr[3]", "core4_mwr_addr[0]",
+         "core4_mwr_addr[1]", "core4_mwr_addr[2]", "core4_mwr_addr[3]", "core5_mrd_req_addr[0]",
+         "core5_mrd_req_addr[1]", "core5_mrd_req_addr[2]", "core5_mrd_req_addr[3]",
+         "core5_mwr_addr[0]", "core5_mwr_addr[1]", "core5_mwr_addr[2]", "core5_mwr_addr[3]",
+         "core6_mrd_req_addr[0]", "core6_mrd_req_addr[1]", "core6_mrd_req_addr[2]",
+         "core6_mrd_req_addr[3]", "core6_mwr_addr[0]", "core6_mwr_addr[1]", "core6_mwr_addr[2]",
+         "core6_mwr_addr[3]", "core7_mrd_req_addr[0]", "core7_mrd_req_addr[1]",
+         "core7_mrd_req_addr[2]", "core7_mrd_req_addr[3]", "core7_mwr_addr[0]",
+         "core7_mwr_addr[1]", "core7_mwr_addr[2]", "core7_mwr_addr[3]"]
+reason = "core memory addresses are 16-byte aligned: bits 3:0 of the read and write addresses are tied low by the top's own tie cells (the slice has no ports for them)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

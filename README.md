@@ -71,14 +71,20 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 294.1 ps mean and 383.5 ps max below the pin; port registers 286.6 to 413.8 ps, late ones behind one long branch net (flow's clock report on the final layout) | run slice-r7 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route 0 violations after 11 iterations (6,616 s), on the slice's views after its tree | run top-t8 at `b042b9d` |
+| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route down to 6 Rect Only markers on M4 (the clock tree's row net) after 30 iterations (7,526 s at 4 threads), on the slice's views after its tree | run top-r7 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
 | slice at sign-off | clean, 0.7% IR | 25 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants 96.7%, die area 22,842.8 um2); setup -26.0 ps at SS (154 endpoints, the reset register into clock-gate enables), hold -1.3 ps at FF (5 endpoints), port skew 87.8 ps against 44.4, clock slew 96.4 ps at TT against 60, 47 slew pins at SS | run slice-r7, sign-off at `d6739be` (1,445 s) |
-| top setup, routing, IR at sign-off | clean, 2.3% IR | run top-t8 (groups only): routing check 5 of 19 items (Min_Area and Corner_Spacing, mostly M2 to M4 in the spine), LVS 6 of 8 (shorts gone, 12 wires missing from the GDS), IR 14.77% VDD and 24.36% VSS in the north band, grid pass; setup last measured at sign-off in run top-r2 (-672.4 ps), -362.7 ps on the routed top's own extraction | runs top-t8 and top-r2 |
+| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 13 groups pass, LVS 7 of 7 among them; setup -103.1 ps at SS (eject registers into the slices' ej_flit pins), hold -9.2 ps at FF, IR 6.49% VDD and 5.83% VSS (at the slices' supply connections), port skew 78.8 ps, clock slew 154.1 ps at TT, 203 slew pins at SS, routing 6 markers; DRC not run | run top-r7 on run slice-r7's final views, sign-off at `314b05c` (1,457 s) |
 | SLVT share | at most 32% | slice: 3,160 of 59,907 cells (5.3%, 3.6% of cell area), counted on the final database, not by `make vt-share`; top: not measured since run top-r2 (0%) | run slice-r7 |
 
-`make signoff` has not been run end to end in one go. From the times of its parts in the second
-pass it takes about 8 hours at 7 to 8 threads, most of it in the two detailed routes.
+`make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
+from synthesis to global route about 40 minutes, its detailed route 7,138 s at 11 threads, its
+last stages and views 8 minutes and its sign-off 1,445 s; the top from synthesis to global route
+about 65 minutes on the slice's views after its tree (beside the slice's route), its detailed route
+7,526 s at 4 threads, its last stages 4 minutes, and its sign-off without DRC 1,457 s, with DRC
+about 75 minutes more (run top-t8). `make signoff` as written builds the levels one after the
+other, about 8 hours at these thread counts; with the top started on the slice's views after its
+tree, as in this pass, about 5 hours.
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
