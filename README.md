@@ -72,7 +72,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 294.1 ps mean and 383.5 ps max below the pin; port registers 286.6 to 413.8 ps, late ones behind one long branch net (flow's clock report on the final layout) | run slice-r7 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route down to 6 Rect Only markers on M4 (the clock tree's row net) after 30 iterations (7,526 s at 4 threads), on the slice's views after its tree | run top-r7 |
-| insertion delay, skew | 590 ps, 100 ps at every corner | slice pins 407 to 445 ps from the block pin at SS, about 700 ps flat estimated | runs top-t2 and slice-r3 |
+| insertion delay, skew | 590 ps, 100 ps at every corner | top: 717.7 ps mean arrival at the top's registers at SS and 145.4 ps skew (sign-off's clock figures, the top's own sinks); slice: 294.1 ps mean below its pin; flat insertion through the slices not measured (`make clock-tree` not run on these layouts) | runs top-r7 and slice-r7 |
 | slice at sign-off | clean, 0.7% IR | 25 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants 96.7%, die area 22,842.8 um2); setup -26.0 ps at SS (154 endpoints, the reset register into clock-gate enables), hold -1.3 ps at FF (5 endpoints), port skew 87.8 ps against 44.4, clock slew 96.4 ps at TT against 60, 47 slew pins at SS | run slice-r7, sign-off at `d6739be` (1,445 s) |
 | top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 13 groups pass, LVS 7 of 7 among them; setup -103.1 ps at SS (eject registers into the slices' ej_flit pins), hold -9.2 ps at FF, IR 6.49% VDD and 5.83% VSS (at the slices' supply connections), port skew 78.8 ps, clock slew 154.1 ps at TT, 203 slew pins at SS, routing 6 markers; DRC not run | run top-r7 on run slice-r7's final views, sign-off at `314b05c` (1,457 s) |
 | SLVT share | at most 32% | slice: 3,160 of 59,907 cells (5.3%, 3.6% of cell area), counted on the final database, not by `make vt-share`; top: not measured since run top-r2 (0%) | run slice-r7 |
