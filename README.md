@@ -24,7 +24,9 @@ misses setup by 26.0 ps and hold by 1.3 ps, and its port skew, clock slew and si
 their limits (table below, `signoff/pending`). The top of the fifth pass (run top-r7) is built on
 that slice's views after its tree; its state is in the table. Earlier complete layouts and sign-off
 runs are those of the second pass (runs slice-r2 and top-r2) and the third pass's slice (run
-slice-r3); all sign-off figures are in `runs/signoff.csv`.
+slice-r3). `runs/signoff.csv` holds run slice-r7's sign-off figures (`--record`) and still run
+top-r2's for the top, since run top-r7's sign-off left groups out and was not recorded; its figures
+are in `runs/fifth_pass.rst`.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
