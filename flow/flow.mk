@@ -13,6 +13,9 @@ SLICE_CTS_ARGS     := -sink_clustering_size 8 -balance_levels
 # Clock nets route on M4 to M6: on M2 and M3 the 120 fF leaf net of dsc_cpl_data took about 100 ps of
 # wire and missed hold by 19.3 ps at FF (run slice-t10); on M4 to M6 hold met by 3.7 ps (run slice-t11).
 SLICE_CLOCK_LAYERS := M4-M6
+# Repair on global routes bounds slew at 260 ps: at the 320 ps limit, 47 pins went over it after
+# routing, up to 428.8 ps (run slice-r7).
+SLICE_GR_MAX_SLEW_PS ?= 260
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
@@ -22,13 +25,15 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
-  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS)
+  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+  GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
 SLICE_VIEW_STAGE     ?= final
 CONGESTION_ITERATIONS ?= 30
-# The ECO stage repairs and reroutes only with ECO_ROUTE=1 (flow/scripts/eco.tcl says why).
+# The ECO stage swaps threshold-voltage flavours only (flow/scripts/eco_vt.tcl); with ECO_ROUTE=1 it
+# repairs with new cells and reroutes their nets (flow/scripts/eco.tcl says why that stays off).
 ECO_ROUTE ?= 0
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
@@ -51,7 +56,7 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 TOP_LAYER=M7 SIGNAL_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_ARGS="$(TOP_PLACE_ARGS)" REPAIR_TIMING=1 \
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl TOP_CHANNEL=10.8 REPEATERS=$(FLOW_DIR)/ni_top/repeaters.tcl PLACE_WIRE_LAYERS="M6 M7" CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
-  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
+  CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600"
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -118,7 +123,7 @@ $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detai
 $(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl
+$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
@@ -191,7 +196,7 @@ $(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_ro
 $(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl

@@ -26,6 +26,13 @@ global_route {*}$congestion_args -congestion_report_file $reports/global_route_c
 # extraction, hold 7 ps and setup 21 ps worse at sign-off than on global routes.
 estimate_parasitics -global_routing
 if {$::env(GR_REPAIR)} {
+  # GR_MAX_SLEW_PS bounds slew below the 320 ps limit here too. On the top's dense spine buses the
+  # routed nets carry about 1.3 times the capacitance that global routes estimate (u_merge.row1_flit[22]
+  # in run top-r7: 25.4 fF on its global routes, 32.9 fF in the sign-off SPEF of its routed layout),
+  # and sign-off counted 203 pins at SS over 320 ps where repair here had seen two.
+  if {[info exists ::env(GR_MAX_SLEW_PS)] && $::env(GR_MAX_SLEW_PS) ne ""} {
+    set_max_transition $::env(GR_MAX_SLEW_PS) [current_design]
+  }
   repair_design -slew_margin 15 -cap_margin 10
   global_route -start_incremental
   legalize
