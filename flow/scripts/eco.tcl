@@ -13,8 +13,12 @@ set reports $out/reports
 # Only the nets that the repair touches are routed again. Repair builds their buffer trees on
 # placement estimates, since the routed database keeps global routes of some nets that do not reach
 # every pin (RSZ-0074 on a net of the mwr_ready path, run slice-r2).
-if {$::env(ECO_ROUTE)} { global_route -start_incremental }
-estimate_parasitics -placement
+# Without ECO_ROUTE the stage makes no estimate at all, so that the timer keeps the extracted
+# parasitics of every net through each swap.
+if {$::env(ECO_ROUTE)} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+}
 
 # PARASITICS OF THE ROUTED NETS
 # The routed database's SPEF comes from a session of its own (extract.tcl), since extraction rewrites
@@ -27,15 +31,15 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/eco_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/eco_hold_ff.txt
 
-# The router's incremental pass visited the whole block and needed about 8 GB more for every tenth of
-# it at four threads (run slice-r3's routed database). That database had been extracted in the same
-# session, which rewrites the wires, so the figure may not hold for the stage as it now stands; it
-# has not been measured again. ECO_ROUTE=0 keeps this stage to the reports above and passes the
-# routed database on unchanged.
+# ECO_ROUTE=0: only threshold-voltage swaps, which keep every wire (eco_vt.tcl). ECO_ROUTE=1 repairs
+# with new and resized cells and reroutes their nets; on run slice-r7's routed database the router's
+# incremental pass visited the whole block and had not converged after 65 minutes (trial slice-eco1).
 if {!$::env(ECO_ROUTE)} {
-  puts "ECO: reports only, the routed database is passed on unchanged"
-  file copy -force $out/routed.odb $out/eco.odb.tmp
-  file rename -force $out/eco.odb.tmp $out/eco.odb
+  source $::env(FLOW_DIR)/scripts/eco_vt.tcl
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_after.txt
+  report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/eco_setup_ss_after.txt
+  report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/eco_hold_ff_after.txt
+  save_stage eco
   exit
 }
 

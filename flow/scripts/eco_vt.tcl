@@ -1,0 +1,173 @@
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
+# Each kit cell comes in three flavours of one footprint and pin layout: _R (regular), _L (low) and
+# _SL (super-low threshold), slowest to fastest. Swapping a cell's flavour leaves every wire valid, so
+# this ECO needs no placement or routing, and the extracted parasitics of the routed nets stay exact.
+# It mends what routing left: slew (drivers of slow nets go to _SL), setup (data-path cells of
+# failing paths go to _SL) and hold (data-path cells of failing paths go one step slower, where the
+# setup slack through the cell allows it). Clock-tree cells and clock gates are never swapped, so
+# the tree's arrivals stay as built. Sourced by eco.tcl with the routed database and its SPEF loaded.
+
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 4.0}]
+set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 2.0}]
+set eco_slew_limit   [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : 310.0}]
+set eco_log [open $reports/eco_swaps.txt w]
+set eco_swaps 0
+
+proc vt_parts {ref} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> base vt]} { return [list $base $vt] }
+  return {}
+}
+
+# Cells that the ECO leaves alone: clock gates, macros, fillers and taps.
+proc vt_fixed {ref} {
+  return [regexp {^(ICG|fake|FILLER|TAP|DECAP)} $ref]
+}
+
+proc vt_swap {inst vt why} {
+  global eco_log eco_swaps
+  set ref [get_property $inst ref_name]
+  lassign [vt_parts $ref] base old
+  set cells [get_lib_cells -quiet */$base$vt]
+  if {$cells eq ""} { return 0 }
+  replace_cell $inst [lindex $cells 0]
+  puts $eco_log "[get_full_name $inst] $ref -> $base$vt ($why)"
+  incr eco_swaps
+  return 1
+}
+
+# The data part of a timing path: the pins after the launching register's clock pin, or after the
+# input port. Clock-network pins before it are never touched.
+proc data_instances {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set first 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    if {[get_property [lindex $pins $i] is_register_clock]} { set first $i }
+  }
+  set insts {}
+  foreach pin [lrange $pins $first end] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_full_name $inst] eq ""} continue
+    if {[vt_fixed [get_property $inst ref_name]]} continue
+    if {[lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+  }
+  return $insts
+}
+
+proc worst_setup_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set s [get_property $pin slack_max]
+    if {$s ne "" && $s ne "INF" && $s < $worst} { set worst $s }
+  }
+  return $worst
+}
+
+proc slew_violators {limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} $line -> name slew] && $slew > $limit} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The worst slacks come from path searches: after replace_cell the timer's cached worst slack kept
+# a required time of zero at a swapped register's input (-1,040.8 ps at rst's D pin on run
+# slice-r7's routed database, where the path itself had +72.8 ps).
+proc worst_path_slack {side scene} {
+  set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {$ends eq ""} { return 0.0 }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc eco_summary {when} {
+  set line [format "ECO %s: worst setup %.1f ps at SS, worst hold %.1f ps at FF, %d pins over 320 ps of slew" \
+    $when [worst_path_slack max ss] [worst_path_slack min ff] [llength [slew_violators 320.0]]]
+  puts $line
+  return $line
+}
+
+set eco_before [eco_summary before]
+
+# SLEW: each slow net's driver goes to _SL, rounds until nothing changes.
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach name [slew_violators $eco_slew_limit] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$driver instance]
+      if {$inst eq "NULL"} continue
+      set ref [get_property $inst ref_name]
+      if {[vt_fixed $ref] || [vt_parts $ref] eq "" || [lindex [vt_parts $ref] 1] eq "SL"} continue
+      if {[get_property $driver is_clock]} continue
+      incr changed [vt_swap $inst SL "slew $name"]
+    }
+  }
+  if {!$changed} break
+}
+
+# SETUP: every cell of a failing path's data part goes to _SL. Paths are read out in full before
+# the first swap, since a netlist edit frees the timer's path objects.
+proc failing_paths {side margin count} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    set names {}
+    foreach inst [data_instances $path_end] { lappend names [get_full_name $inst] }
+    lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] $names]
+  }
+  return $found
+}
+
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  foreach path [failing_paths max $eco_setup_margin 5000] {
+    lassign $path endpoint slack names
+    foreach name $names {
+      set inst [sta::find_instance $name]
+      if {$inst eq "NULL"} continue
+      set parts [vt_parts [get_property $inst ref_name]]
+      if {$parts eq "" || [lindex $parts 1] eq "SL"} continue
+      incr changed [vt_swap $inst SL "setup $endpoint"]
+    }
+  }
+  if {!$changed} break
+}
+
+# HOLD: a failing path's data cells go one step slower (SL to L, L to R) while the setup slack
+# through each stays above the margin; a swap that takes it below is undone.
+array set slower {SL L L R}
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  foreach path [failing_paths min $eco_hold_margin 2000] {
+    lassign $path endpoint slack names
+    if {$slack >= $eco_hold_margin} continue
+    foreach name $names {
+      set inst [sta::find_instance $name]
+      if {$inst eq "NULL"} continue
+      set parts [vt_parts [get_property $inst ref_name]]
+      if {$parts eq "" || ![info exists slower([lindex $parts 1])]} continue
+      if {[worst_setup_through $inst] < $eco_setup_margin + 15.0} continue
+      vt_swap $inst $slower([lindex $parts 1]) "hold $endpoint"
+      if {[worst_setup_through $inst] < $eco_setup_margin} {
+        vt_swap $inst [lindex $parts 1] "undo, setup"
+      } else {
+        incr changed
+        break
+      }
+    }
+  }
+  if {!$changed} break
+}
+
+set eco_after [eco_summary after]
+puts $eco_log "# $eco_before"
+puts $eco_log "# $eco_after"
+puts $eco_log "# $eco_swaps swaps"
+close $eco_log
+puts "ECO: $eco_swaps threshold-voltage swaps (reports/eco_swaps.txt)"
