@@ -24,6 +24,13 @@ if {$::env(ECO_ROUTE)} {
 # The routed database's SPEF comes from a session of its own (extract.tcl), since extraction rewrites
 # the wires that it reads. The kit has one extraction rule set; its parasitics go into every corner.
 foreach corner {ss tt ff} { read_spef -corner $corner $out/eco_before.spef }
+# The port budgets count from the mean clock arrival, which the SDC reads when it is sourced: read
+# once more with the SPEF in place, it picks sign-off's reference register (input paths of run
+# slice-r7 read 7.6 ps worse with the reference taken before the SPEF: mwr_addr[4] -25.6 ps against
+# sign-off's -18.0; -18.3 after this).
+read_constraints
+set_propagated_clock [all_clocks]
+free_test_inputs
 foreach {scene side} {ss max ff min} {
   puts "before the ECO, worst slack $scene $side: [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
 }
