@@ -42,8 +42,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_args \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers end]
 if {[info exists ::env(CLOCK_HTREE)]} { balance_clock_taps }
 
-# Each macro clock pin joins the net that drives the register leaf buffer nearest to it, one stage
-# ahead of the flops around it, since the macros' inputs need 50 ps of hold.
+# Each macro's clock pins get a buffer of their own, driven from the net one level above the
+# register leaf buffer nearest to them, so that the macro is clocked about one stage ahead of the
+# flops around it (its inputs need 50 ps of hold). Hung directly on the leaf buffer's feed net, the
+# three macro pins near the completion unit (25 fF each) loaded that branch with 75 of its 97 fF,
+# and the ten leaves under it, among them the dsc_cpl_data port registers, came about 85 ps after
+# the mean (run slice-r7, port skew 87.8 ps at SS).
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -57,6 +61,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The net that drives a net's own driver, or the net itself where that is a port or a clock root.
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach in [[$iterm getInst] getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getMTerm] getSigType] ne "POWER"} {
+        return [$in getNet]
+      }
+    }
+  }
+  return $net
+}
+
+set macro_groups {}
 foreach {iterm root} $macro_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -70,8 +88,24 @@ foreach {iterm root} $macro_clock_pins {
     if {$best eq "" || $d < $distance} { set best $leaf; set distance $d }
   }
   if {$best eq ""} { error "no register leaf of $root for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName]"
+  set parent [parent_net $best]
+  set key "[[$iterm getInst] getName] [$parent getName]"
+  if {![dict exists $macro_groups $key]} { dict set macro_groups $key [list $parent $x $y {}] }
+  lassign [dict get $macro_groups $key] parent gx gy pins
+  $iterm connect $parent
+  lappend pins $iterm
+  dict set macro_groups $key [list $parent $gx $gy $pins]
+}
+set macro_buffer 0
+dict for {key group} $macro_groups {
+  lassign $group parent x y pins
+  set names {}
+  foreach iterm $pins { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  set name clkbuf_macro_$macro_buffer
+  insert_buffer -net [$parent getName] -load_pins [get_pins $names] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name clknet_macro_$macro_buffer
+  puts "[join $names {, }] join $name, driven from [$parent getName]"
+  incr macro_buffer
 }
 
 # SCAN ORDER BY CLOCK LEAF
@@ -85,6 +119,50 @@ set_propagated_clock [all_clocks]
 free_test_inputs
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# USEFUL SKEW AT LATE INPUTS
+# An input in LATE_INPUTS arrives late and fans out wide: the slice's mwr_ready selects each bit of
+# the write port's output registers (mwr_data, mwr_addr, mwr_strb), and missed setup by 18 ps into
+# them on run slice-r7 with 470 ps of its period outside. Its capture registers that also drive an
+# output port get one buffer more on their clock, which their output paths (+119 ps at SS) can
+# spare, and port registers stay within the port-skew window of the mean.
+if {[info exists ::env(LATE_INPUTS)] && $::env(LATE_INPUTS) ne ""} {
+  set output_registers {}
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    dict set output_registers [get_full_name [get_cells -of_objects [[[$path_end path] start_path] pin]]] 1
+  }
+  set skew_groups {}
+  foreach port $::env(LATE_INPUTS) {
+    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+      set cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+      if {![dict exists $output_registers $cell]} continue
+      set clock_pin [sta::find_pin $cell/CLK]
+      if {$clock_pin eq "NULL"} continue
+      dict set skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $cell 1
+    }
+  }
+  set skew_buffer 0
+  dict for {net cells} $skew_groups {
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach cell [dict keys $cells] {
+      lappend pins [sta::find_pin $cell/CLK]
+      lassign [[sta::sta_to_db_inst [sta::find_instance $cell]] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $pins]
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clkbuf_skew_$skew_buffer \
+      -net_name clknet_skew_$skew_buffer -location [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]]
+    incr skew_buffer
+  }
+  puts "useful skew: [dict size $skew_groups] clock buffers for the capture registers of $::env(LATE_INPUTS)"
+  read_constraints
+  set_propagated_clock [all_clocks]
+  free_test_inputs
+  estimate_parasitics -placement
+}
 legalize
 # TIMING REPAIR
 # Hold buffers may stand in the keep-outs in front of the macro pins.
