@@ -1,0 +1,74 @@
+Sixth pass: threshold-voltage ECO, macro clock buffers, slew bound at global route
+=================================================================================
+
+Figures in this record come from the runs named beside them; the run table is ``runs/runs.csv``.
+Thread counts: detailed routes at 6 (top) and 8 (slice) threads, other stages at 4 or 6, sign-off
+at 5 or 6 jobs.
+
+What run slice-r7 and run top-r7 left, read at their causes
+-----------------------------------------------------------
+
+* Slice port skew (87.8 ps at SS). The late port registers (dsc_cpl_data, dsc_post_valid, up to
+  420.9 ps at the tree stage against a mean of 336.4 ps) hang from ten leaves under one branch net
+  of 97 fF. 75 fF of it were three macro clock pins (u_completion.u_sram's rclk, u_slots_low's rclk
+  and wclk, 25 fF each), which the tree stage hung on the feed net of their nearest register leaf.
+  The branch's slew was 108 ps and each leaf under it took about 110 ps.
+* Slice setup (-26.0 ps at SS, 154 endpoints). The misses were small (median -6.3 ps) and of three
+  kinds: the reset register into message-table clock-gate enables (51), ``mwr_ready`` into the write
+  port's output registers and counters (about 75), and the admission pipeline into notify_data (15).
+* Slice slew (47 pins at SS). After routing, the worst were clock-gate scan enables of the send
+  reader's data FIFO (copies made by the gate cloning), on one net each over 320 ps.
+* Top slew (203 pins at SS). Repair on global routes had found two pins over the limit: the
+  ``MAX_SLEW_PS`` bound of 250 ps was set only in the placement session, so that stage repaired to
+  320 ps less 15%, and the routed spine buses carry more capacitance than their global routes
+  estimate (u_merge.row1_flit[22]: 25.4 fF on the global routes of run top-r7, 32.9 fF in the
+  sign-off SPEF, for 157 um on M5 driven by an OR2x2).
+* Top IR (6.49% on VDD). The sign-off IR check puts each slice's power (52.1 mW) on one node of
+  its supply pins, the one nearest the slice's centre (u_slice4: 249.288, 556.584 um, on the middle
+  M6 strap), and the worst drop of each slice is that node. The top's own cells in the same run
+  read up to 24.4 mV (3.48%) on VDD and 20.0 mV (2.86%) on VSS, so the top's grid is over the
+  2.3% limit even apart from those nodes. Not changed in this pass.
+* Top clock slew (154.1 ps at TT). u_merge.south_loaded was placed at x = 101.1 um in the channel
+  between slices, 59 um from the other sinks of its clock net (near x = 160 um). Not changed in
+  this pass.
+
+Changes
+-------
+
+* ECO stage (``flow/scripts/eco_vt.tcl``): threshold-voltage swaps on the routed database. Every
+  kit cell has _R, _L and _SL flavours of one footprint, so a swap keeps every wire and the
+  extracted parasitics stay exact. Drivers of nets over 310 ps of slew and the data cells of paths
+  under +4 ps of setup slack go to _SL; data cells of paths under +2 ps of hold slack go one step
+  slower where the setup slack through them stays above the margin. Clock-tree cells and clock
+  gates are not swapped. The stage reads the SDC again after the SPEF, so that its port budgets
+  count from the same reference register as sign-off's.
+* Clock tree stage: each macro's clock pins get their own BUFx12f, driven from the net one level
+  above their nearest register leaf, which keeps the macro about one stage ahead of its flops.
+* Clock tree stage, ``LATE_INPUTS`` (slice: ``mwr_ready``): the input's capture registers that also
+  drive an output port (mwr_data, mwr_addr, mwr_strb) get one BUFx4 more on their clock.
+* Global route: ``GR_MAX_SLEW_PS`` bounds slew in repair there too (top 250 ps, slice 260 ps).
+
+Trial slice-r7e: the ECO on run slice-r7's routed database
+----------------------------------------------------------
+
+Run slice-r7's routed database and extraction went through the new ECO stage (2 minutes), the
+final stage, GDS and views. The stage's own figures (first version, port budgets taken before the
+SPEF): setup -26.0 to -18.8 ps, 445 swaps. With the SDC read again after the SPEF: setup at SS
+-26.0 to -11.5 ps, hold at FF -1.3 to +2.7 ps, pins over 320 ps 50 to 30; 359 swaps (341 for setup,
+13 for hold, 5 for slew).
+
+Sign-off (``signoff run signoff/ni_slice.toml -j 6``, 1,929 s, not recorded, at commit 5c14de0
+with the tree-stage change not yet committed; it does not enter this layout): 26 groups pass (DRC,
+LVS, routing, IR 0.63%, equivalence, gate-level bench, bench, coverage, mutants, goals). Setup
+-11.5 ps at SS (``mwr_ready`` to u_rx.u_write_port.count[1], 46 of 28,922 endpoints, 223.2 ps in
+all); hold passes at every corner (+2.7 ps at FF); slew 26 pins at SS, 22 at TT, 26 at FF, all at
+the send reader's clock-gate scan enables (worst 355.0 ps at SS); port skew and clock slew as in
+run slice-r7 (same tree). Power 52.1 mW (leakage 0.77 mW).
+
+Trial slice-t15: the macro clock buffers at the tree stage
+----------------------------------------------------------
+
+The tree stage alone on run slice-r7's placement, with the macro clock buffers (placement
+parasitics, SS): the port registers' arrivals went from 303.0 to 420.9 ps (run slice-r7's tree) to
+303.0 to 358.2 ps, mean of all registers 334.8 ps; the dsc_cpl_data registers 333.1 to 350.4 ps.
+Hold buffers at the tree stage fell from 2,710 to 2,057.
