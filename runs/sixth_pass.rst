@@ -72,3 +72,27 @@ The tree stage alone on run slice-r7's placement, with the macro clock buffers (
 parasitics, SS): the port registers' arrivals went from 303.0 to 420.9 ps (run slice-r7's tree) to
 303.0 to 358.2 ps, mean of all registers 334.8 ps; the dsc_cpl_data registers 333.1 to 350.4 ps.
 Hold buffers at the tree stage fell from 2,710 to 2,057.
+
+Run top-r8: the top on the routed slice's views
+-----------------------------------------------
+
+From synthesis on run slice-r7's final views (6 threads to global route, 6 for the detailed
+route, 4 after it), with the global-route slew bound. Global route: no overflow, setup -34.9 ps at
+SS (``core5_mwr_ready`` into u_slice5, the slice's own ``mwr_ready`` path showing through its
+view), hold +8.5 ps at FF (run top-r7 on the slice's views after its tree: -32.8 ps); repair there
+found 598 slew violations and buffered 575 nets (run top-r7: 113), and put in 407 hold buffers.
+Detailed route: 28 iterations, 6,288 s, peak 15.7 GB, ended at 3 Rect Only markers on M5 on the
+row net clktree_row_241932_out at u_slice6's clock pin (x = 171.4 um). ECO stage: setup -89.5 to
+-55.5 ps at SS, hold -25.6 to -12.9 ps at FF, slew pins 46 to 24, 1,527 swaps.
+
+Sign-off (groups without DRC, the bench and the other function groups; ``-j 5``, 1,593 s, not
+recorded, at commit 87dbc45, on trial slice-r7e's final views and GDS): 14 groups pass, LVS 7 of 7
+and structure 7 of 7 among them. Setup -55.5 ps at SS (u_reset.rst_centre to reg_req_valid[1],
+34 endpoints; its last wire takes 132.5 ps and arrives at 401 ps of slew), hold -12.9 ps at FF (134
+endpoints) and -0.4 ps at TT (one core input into u_slice2), slew 24 pins at SS (worst 591.8 ps at
+wire9972/A), IR 6.49% VDD and 5.83% VSS as in run top-r7, port skew 85.2 ps at SS, clock slew
+146.1 ps at TT (u_merge.south_loaded), routing 3 Rect Only markers. Power 429.4 mW, of which the
+slices 416.7 mW.
+
+The top's row nets into the slice clock pins now keep the default routing rule (commit 87dbc45);
+that has not been routed yet.
