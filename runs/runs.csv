@@ -60,3 +60,7 @@ slice-t14,ni_slice,clock tree of slice-t13's placement with -distance_between_bu
 slice-r7,ni_slice,detailed route of slice-t13 (0 violations after 7138 s); extraction; report-only ECO; final; GDS; sign-off FAIL on setup and hold and clock slew with port skew and slew open,-26.0,,-1.3,0,0,9760.2,52.3,fifth_pass.rst
 slice-eco1,ni_slice,ECO stage with repair and incremental route on slice-r7's routed database (17 cells; 1976 violations after the router's first pass; stopped at 65 min without converging),,,,,1976,,,fifth_pass.rst
 top-r7-signoff,ni_top,sign-off groups without DRC and the bench on run top-r7 with run slice-r7's final views: 13 pass (LVS; grid; parasitics; corners; equivalence; sdc) and structure passes with the tied address bits allowed; routing 6 Rect Only markers; setup; hold; IR; clocks; slew open,-103.1,-7264.0,-9.2,0,not run,,86.1,fifth_pass.rst
+slice-t15,ni_slice,clock tree of slice-r7's placement with a buffer of its own for each macro's clock pins (port registers 303.0 to 358.2 ps at SS against 303.0 to 420.9; 2057 hold buffers against 2710),,,,,not run,,,sixth_pass.rst
+slice-r7e,ni_slice,threshold-voltage ECO on slice-r7's routed database (359 swaps); final; GDS; views; sign-off FAIL on setup (-11.5 ps) with slew and clocks open; hold passes,-11.5,-223.2,2.7,0,0,9760.2,52.3,sixth_pass.rst
+top-r8,ni_top,synthesis to GDS on slice-r7's final views; global route no overflow (-34.9 setup and +8.5 hold); detailed route 3 Rect Only markers after 28 iterations; threshold-voltage ECO (1527 swaps),-55.5,-569.4,-12.9,0,not run,,86.0,sixth_pass.rst
+top-r8-signoff,ni_top,sign-off groups without DRC and the function groups on top-r8 with slice-r7e's final views: 14 pass (LVS; structure; grid; equivalence); setup; hold; IR; clocks; slew open; routing 3 markers,-55.5,-569.4,-12.9,0,not run,,86.0,sixth_pass.rst

@@ -11,6 +11,7 @@ channels and hosts the register ring node. The block is built in the ASAP7 kit a
 with five SRAMs in each slice and forty in the block.
 
 ![Routed slice in the outline of the specification, run slice-r3](runs/ni_slice_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r8](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -18,15 +19,18 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Neither level is signed off. The slice of the fifth pass (run slice-r7, `runs/fifth_pass.rst`) is
-routed clean and passes 25 of the sign-off command's check groups, DRC, LVS and IR among them; it
-misses setup by 26.0 ps and hold by 1.3 ps, and its port skew, clock slew and signal slew are over
-their limits (table below, `signoff/pending`). The top of the fifth pass (run top-r7) is built on
-that slice's views after its tree; its state is in the table. Earlier complete layouts and sign-off
-runs are those of the second pass (runs slice-r2 and top-r2) and the third pass's slice (run
-slice-r3). `runs/signoff.csv` holds run slice-r7's sign-off figures (`--record`) and still run
-top-r2's for the top, since run top-r7's sign-off left groups out and was not recorded; its figures
-are in `runs/fifth_pass.rst`.
+Neither level is signed off. The sixth pass (`runs/sixth_pass.rst`) added an ECO stage that swaps
+threshold-voltage flavours on the routed database (no cell moves and no wire changes), gave each
+macro's clock pins a buffer of their own, added one clock buffer for the write port's output
+registers behind `mwr_ready`, and bounded slew at global-route repair. Its trial slice-r7e (run
+slice-r7's routed slice through the new ECO stage) passes 26 sign-off groups, hold among them, and
+misses setup by 11.5 ps; its port skew, clock slew and slew at clock-gate scan enables stay over
+their limits. Run top-r8 is routed on the routed slice's views: setup -55.5 ps, hold -12.9 ps, 24
+slew pins and 3 router markers at sign-off, IR as before (table below, `signoff/pending`). Run
+slice-r8, the slice with the new tree stage from run slice-r7's placement, is described in the
+sixth-pass record. `runs/signoff.csv` holds run slice-r7's recorded sign-off figures for the slice
+and run top-r2's for the top; the later sign-off runs were not recorded, and their figures are in
+the fifth- and sixth-pass records and `runs/signoff_excerpts_sixth.txt`.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -73,11 +77,11 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 294.1 ps mean and 383.5 ps max below the pin; port registers 286.6 to 413.8 ps, late ones behind one long branch net (flow's clock report on the final layout) | run slice-r7 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | no overflow after the tree and global-route repair; detailed route down to 6 Rect Only markers on M4 (the clock tree's row net) after 30 iterations (7,526 s at 4 threads), on the slice's views after its tree | run top-r7 |
+| top routing | no overflow, then clean | no overflow at global route; detailed route down to 3 Rect Only markers on M5 at a slice clock pin (the clock tree's row net, now given the default rule, not yet routed) after 28 iterations (6,288 s at 6 threads, 15.7 GB) | run top-r8 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | top: 717.7 ps mean arrival at the top's registers at SS and 145.4 ps skew (sign-off's clock figures, the top's own sinks); slice: 294.1 ps mean below its pin; flat insertion through the slices not measured (`make clock-tree` not run on these layouts) | runs top-r7 and slice-r7 |
-| slice at sign-off | clean, 0.7% IR | 25 check groups pass (DRC, LVS, routing, IR 0.63%, equivalence, gate-level bench, mutants 96.7%, die area 22,842.8 um2); setup -26.0 ps at SS (154 endpoints, the reset register into clock-gate enables), hold -1.3 ps at FF (5 endpoints), port skew 87.8 ps against 44.4, clock slew 96.4 ps at TT against 60, 47 slew pins at SS | run slice-r7, sign-off at `d6739be` (1,445 s) |
-| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 13 groups pass, LVS 7 of 7 among them; setup -103.1 ps at SS (eject registers into the slices' ej_flit pins), hold -9.2 ps at FF, IR 6.49% VDD and 5.83% VSS (at the slices' supply connections), port skew 78.8 ps, clock slew 154.1 ps at TT, 203 slew pins at SS, routing 6 markers; DRC not run | run top-r7 on run slice-r7's final views, sign-off at `314b05c` (1,457 s) |
-| SLVT share | at most 32% | slice: 3,160 of 59,907 cells (5.3%, 3.6% of cell area), counted on the final database, not by `make vt-share`; top: not measured since run top-r2 (0%) | run slice-r7 |
+| slice at sign-off | clean, 0.7% IR | trial slice-r7e (run slice-r7 through the threshold-voltage ECO): 26 check groups pass (DRC, LVS, routing, IR 0.63%, hold at every corner, equivalence, gate-level bench, mutants, die area); setup -11.5 ps at SS (46 endpoints, `mwr_ready` into the write port), port skew 87.8 ps against 44.4, clock slew 96.4 ps at TT against 60, 26 slew pins at SS (clock-gate scan enables); run slice-r7 before it: setup -26.0 ps, hold -1.3 ps, 47 slew pins | trial slice-r7e, sign-off at `5c14de0` (1,929 s, not recorded); run slice-r7 at `d6739be` |
+| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 14 groups pass, LVS 7 of 7 among them; setup -55.5 ps at SS (the reset register into a register-port valid, 34 endpoints), hold -12.9 ps at FF (134 endpoints), IR 6.49% VDD and 5.83% VSS (each slice's power on one node; the top's own cells up to 3.48%), port skew 85.2 ps, clock slew 146.1 ps at TT, 24 slew pins at SS, routing 3 Rect Only markers | run top-r8 on trial slice-r7e's final views, sign-off at `87dbc45` (1,593 s, not recorded) |
+| SLVT share | at most 32% | slice: 3,506 of 59,907 cells (5.9%, 4.4% of cell area); top: 2,268 of 24,190 cells (9.4%, 10.5% of cell area); counted on the final databases by a short odb script, not by `make vt-share` | trial slice-r7e, run top-r8 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
 from synthesis to global route about 40 minutes, its detailed route 7,138 s at 11 threads, its
