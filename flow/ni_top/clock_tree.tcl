@@ -135,11 +135,13 @@ foreach inst [$block getInsts] {
 lappend ::clock_taps ring_clk
 
 # WIRES
-# The H-tree's trunk nets route at double width and spacing. The row nets, which run about 12 um
-# across the spine into the two slice clock pins, keep the default rule: at double width, the east
-# pin's net ended in Rect Only markers at that pin after every detailed route (runs top-r7 and
-# top-r8: clktree_row_241932_out at x = 171.4 um, where u_slice6's pin stands).
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# The H-tree's trunk nets route at double spacing and the default width: the kit's deck forbids a
+# width that is an even multiple of the minimum (M4.W.3, M5.W.3 and M7.W.3 on the trunk and row
+# nets at double width, run top-r8's DRC). The row nets, which run about 12 um across the spine
+# into the two slice clock pins, keep the default rule: at double width, the east pin's net ended
+# in Rect Only markers at that pin after every detailed route (runs top-r7 and top-r8:
+# clktree_row_241932_out at x = 171.4 um, where u_slice6's pin stands).
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [$block getNets] {
   if {[string match clktree_* [$net getName]] && ![string match clktree_tap* [$net getName]]
       && ![string match clktree_row_* [$net getName]]} {
