@@ -96,3 +96,11 @@ slices 416.7 mW.
 
 The top's row nets into the slice clock pins now keep the default routing rule (commit 87dbc45);
 that has not been routed yet.
+
+Run top-r8's DRC (``signoff run signoff/ni_top.toml -j 4 --only drc``, 7,786 s beside the slice's
+detailed route): 3 of 7 items pass. Four rules fail with 15 markers, all on the clock tree's
+nets at double width, a width that the deck forbids as an even multiple of the minimum: M4.W.3
+(4, on the trunk in the spine at x = 165 um), M5.W.3 (5) and M7.W.3 (4) and M5.AUX.3 (2, a bend)
+at the row net clktree_row_241932_out by u_slice6's clock pin. The slices' supply stacks, which
+failed V8.S.1-2 and M7.W.2 in run top-t8, have no marker. The trunk nets now route at double
+spacing and the default width (commit 6dcb085).
