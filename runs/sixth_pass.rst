@@ -104,3 +104,19 @@ nets at double width, a width that the deck forbids as an even multiple of the m
 at the row net clktree_row_241932_out by u_slice6's clock pin. The slices' supply stacks, which
 failed V8.S.1-2 and M7.W.2 in run top-t8, have no marker. The trunk nets now route at double
 spacing and the default width (commit 6dcb085).
+
+Run slice-r8: the new tree stage on run slice-r7's placement (not finished)
+---------------------------------------------------------------------------
+
+Run slice-r7's netlist and placement (unchanged in content) went through the new tree stage (macro
+clock buffers and the useful skew for ``mwr_ready``, 472 s), global route with the 260 ps slew
+bound (2,023 s) and a detailed route at 8 threads. Tree stage (placement parasitics, SS): port
+registers 303.0 to 369.4 ps against a mean of 335.1 ps over all registers, mwr_data 356.8 to
+369.4 ps (one buffer later than the others), dsc_cpl_data 333.1 to 350.4 ps; 2,277 hold buffers
+(run slice-r7: 2,710). Global route: no overflow, setup -19.2 ps at SS on four endpoints, all from
+u_send.u_packet.push_ptr into inject FIFO entries (the ``mwr_ready`` paths are no longer among the
+ten worst), hold +11.1 ps at FF; repair found 628 slew violations and buffered 575 nets.
+Detailed route: 28,812, 6,046, 4,387 and 184 violations after iterations 0 to 3 (35, 47, 54 and 36
+minutes), then 13, 3 and 3. The session ended here, with the route still iterating at 3 violations,
+so this run has no routed database, ECO or sign-off; its global-route database is the place to
+start from.

@@ -27,8 +27,9 @@ slice-r7's routed slice through the new ECO stage) passes 26 sign-off groups, ho
 misses setup by 11.5 ps; its port skew, clock slew and slew at clock-gate scan enables stay over
 their limits. Run top-r8 is routed on the routed slice's views: setup -55.5 ps, hold -12.9 ps, 24
 slew pins and 3 router markers at sign-off, IR as before (table below, `signoff/pending`). Run
-slice-r8, the slice with the new tree stage from run slice-r7's placement, is described in the
-sixth-pass record. `runs/signoff.csv` holds run slice-r7's recorded sign-off figures for the slice
+slice-r8, the slice with the new tree stage from run slice-r7's placement, reached global route
+with no overflow (setup -19.2 ps on four endpoints, hold +11.1 ps) and was still in detailed route,
+at 3 violations, when the session ended; it has no sign-off yet. `runs/signoff.csv` holds run slice-r7's recorded sign-off figures for the slice
 and run top-r2's for the top; the later sign-off runs were not recorded, and their figures are in
 the fifth- and sixth-pass records and `runs/signoff_excerpts_sixth.txt`.
 
@@ -91,6 +92,10 @@ about 65 minutes on the slice's views after its tree (beside the slice's route),
 about 75 minutes more (run top-t8). `make signoff` as written builds the levels one after the
 other, about 8 hours at these thread counts; with the top started on the slice's views after its
 tree, as in this pass, about 5 hours.
+
+In the sixth pass the top's detailed route took 6,288 s at 6 threads (run top-r8), its DRC
+7,786 s beside other runs, and the slice's detailed route at 8 threads had not finished after
+about 3.5 hours (run slice-r8); the ECO stage takes about 2 minutes at either level.
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
