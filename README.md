@@ -74,7 +74,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.3% of the core routed (9,760.2 um2 of cells, 1,732.2 um2 of macros) | run slice-r7, sign-off at `d6739be` |
-| slice detailed route | 0 violations | 0 after 6 iterations (7,138 s at 11 threads, 27 GB); the ECO stage only reports | run slice-r7 |
+| slice detailed route | 0 violations | 0 after 6 iterations (7,138 s at 11 threads, 27 GB); the ECO stage now swaps threshold-voltage flavours (trial slice-r7e) | run slice-r7 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 294.1 ps mean and 383.5 ps max below the pin; port registers 286.6 to 413.8 ps, late ones behind one long branch net (flow's clock report on the final layout) | run slice-r7 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
