@@ -18,6 +18,9 @@ SLICE_CLOCK_LAYERS := M4-M6
 # Repair on global routes bounds slew at 260 ps: at the 320 ps limit, 47 pins went over it after
 # routing, up to 428.8 ps (run slice-r7).
 SLICE_GR_MAX_SLEW_PS ?= 260
+# Clock nets whose global route runs more than this over their box are routed again once every net
+# has its route (flow/scripts/clock_detours.tcl).
+SLICE_CLOCK_DETOUR_UM ?= 30
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
@@ -28,7 +31,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
-  GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready
+  GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
@@ -50,7 +53,10 @@ TOP_MAX_SLEW_PS   ?= 250
 # Register clock pins farther than this from their leaf driver get a buffer beside them (run top-r8:
 # 146.1 ps of clock slew at TT, 142 um from the driver), and port registers more than
 # TOP_PORT_ALIGN_PS before the mean clock arrival get delay buffers (run top-r8: port skew 85.2 ps).
-TOP_CLOCK_REACH_UM ?= 45
+# At 45 um, reg_req_valid[2] and [6], 32.0 and 32.9 um from their driver, kept 74.5 ps of clock slew at
+# TT (run top-r9). The buffers hang one level up (CLOCK_REACH_FEED), so that far port registers keep
+# their leaf's depth.
+TOP_CLOCK_REACH_UM ?= 30
 TOP_PORT_ALIGN_PS  ?= 20
 TOP_PLACE_ARGS    ?= -timing_driven
 TOP_PLACE_DENSITY ?= 0.50
@@ -64,7 +70,7 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl TOP_CHANNEL=10.8 REPEATERS=$(FLOW_DIR)/ni_top/repeaters.tcl PLACE_WIRE_LAYERS="M6 M7" CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
-  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS)
+  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -124,7 +130,7 @@ CTS_SCRIPTS := $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clone_gates.tcl $
 $(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(CTS_SCRIPTS)
 	$(call run_stage,$(SLICE_OUT),cts,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 
-$(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
+$(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/clock_detours.tcl
 	$(call run_stage,$(SLICE_OUT),global_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 
 $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl

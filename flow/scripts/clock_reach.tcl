@@ -6,7 +6,11 @@
 # sparse spine and band taps. Each register clock pin more than CLOCK_REACH_UM from the buffer that
 # drives it gets a buffer beside it, shared by the far pins of the same net within reach_group_um of
 # each other, so that the long wire carries one buffer input instead of the registers.
-proc repair_clock_reach {reach_um {reach_group_um 25.0}} {
+# With feed 1 the buffer hangs from the net that feeds the leaf driver, one level up, so that its
+# registers keep the depth of the rest of the leaf: hung below the leaf driver, the inject port's
+# valid and VC registers at the block's north-west corner came one buffer late and 62.4 ps after the
+# mean clock arrival, against 44.4 ps (run top-r9).
+proc repair_clock_reach {reach_um {reach_group_um 25.0} {feed 0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set reach [expr {$reach_um * $dbu}]
@@ -28,6 +32,7 @@ proc repair_clock_reach {reach_um {reach_group_um 25.0}} {
   }
   set count 0
   set moved 0
+  set fed 0
   dict for {net_name far} $far_by_net {
     while {[llength $far]} {
       lassign [lindex $far 0] seed sx sy
@@ -49,11 +54,38 @@ proc repair_clock_reach {reach_um {reach_group_um 25.0}} {
       }
       set n [llength $pins]
       set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-      insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $cell -buffer_name clkbuf_reach_${count}_ \
+      set target_net $net_name
+      if {$feed} {
+        set feed_net [reach_feed_net [$block findNet $net_name]]
+        if {$feed_net ne ""} {
+          foreach entry $group {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $feed_net
+          }
+          set target_net [$feed_net getName]
+          incr fed
+        }
+      }
+      insert_buffer -net [get_nets $target_net] -load_pins $pins -buffer_cell $cell -buffer_name clkbuf_reach_${count}_ \
         -net_name clknet_reach_${count}_ -location [list [expr {$cx / $n / double($dbu)}] [expr {$cy / $n / double($dbu)}]]
       incr count
       incr moved $n
     }
   }
-  return "far clock sinks: $moved register clock pins beyond $reach_um um of their drivers, $count buffers beside them"
+  return "far clock sinks: $moved register clock pins beyond $reach_um um of their drivers, $count buffers beside them, $fed of them one level up"
+}
+
+# The clock net that feeds a net's buffer driver, or "" where the driver is no buffer or its input is
+# no clock net.
+proc reach_feed_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] eq "CLOCK"} { return [$in getNet] }
+    }
+  }
+  return ""
 }

@@ -3,7 +3,36 @@
 # clock pin about 175 ps ahead of its registers (run slice-r2) and the registers 60 ps behind the free
 # tree. Each gate is copied until no copy clocks more than GATE_GROUP registers, and every copy stands
 # at the middle of its own group, so that a copy drives one or two leaf buffers.
+# A group never reaches round a macro: registers on both sides of a macro, within its height, split
+# at the macro first. A copy that drove registers on both sides of the west macro column had its leaf
+# routed round the column's end, up to 290 um over its box, and 295.4 ps of clock slew at TT against
+# 60 ps (run slice-r8).
+proc macro_between {iterms} {
+  foreach box $::clone_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set west 0
+    set east 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {$y < $y0 || $y > $y1} continue
+      if {$x < $x0} { set west 1 } elseif {$x > $x1} { set east 1 }
+    }
+    if {$west && $east} { return [expr {($x0 + $x1) / 2}] }
+  }
+  return ""
+}
+
 proc split_by_location {iterms size} {
+  set middle [macro_between $iterms]
+  if {$middle ne ""} {
+    set west {}
+    set east {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {$x < $middle} { lappend west $iterm } else { lappend east $iterm }
+    }
+    return [concat [split_by_location $west $size] [split_by_location $east $size]]
+  }
   if {[llength $iterms] <= $size} { return [list $iterms] }
   set xs {}
   set ys {}
@@ -29,6 +58,12 @@ proc split_by_location {iterms size} {
 
 proc clone_clock_gates {size} {
   set block [ord::get_db_block]
+  set ::clone_macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::clone_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }

@@ -111,7 +111,8 @@ dict for {key group} $macro_groups {
 # Registers far from their leaf driver get a buffer beside them (flow/scripts/clock_reach.tcl).
 if {[info exists ::env(CLOCK_REACH_UM)] && $::env(CLOCK_REACH_UM) ne ""} {
   source $::env(FLOW_DIR)/scripts/clock_reach.tcl
-  puts [repair_clock_reach $::env(CLOCK_REACH_UM)]
+  set reach_feed [expr {[info exists ::env(CLOCK_REACH_FEED)] ? $::env(CLOCK_REACH_FEED) : 0}]
+  puts [repair_clock_reach $::env(CLOCK_REACH_UM) 25.0 $reach_feed]
   legalize
 }
 

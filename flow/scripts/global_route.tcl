@@ -45,6 +45,11 @@ if {$::env(GR_REPAIR)} {
   legalize
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
 }
+# CLOCK DETOURS
+if {[info exists ::env(CLOCK_DETOUR_UM)] && $::env(CLOCK_DETOUR_UM) ne ""} {
+  source $::env(FLOW_DIR)/scripts/clock_detours.tcl
+  reroute_clock_detours $::env(CLOCK_DETOUR_UM)
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
