@@ -1158,9 +1158,18 @@ Power
 -----
 
 Slices have their supply pins on M6 straps. The top routes signals on M1 to M7 and lays M8 and
-M9 straps over the whole block, which drop to the slices' M6 pins and to the top's own M5
-straps. The top has no M6 straps of its own, since its M6 is the signal layer that crosses the
-slices.
+M9 straps over the whole block; they drop to the slices' M6 pins and to the top's own straps.
+
+* The top's own logic stands in the spine, the channels, the bands and the edge strips, where it
+  has rails on M1 and M2 and straps on M5, M6 and M7 of its own, each about a tenth of its
+  layer's tracks. M6 straps stand only there: over the slices M6 is the slices' own layer and
+  the top's signal layer that crosses them.
+* M8 runs east to west: a pair of 2.0 um straps over the middle of every channel and of the north
+  band, and over each slice one 1.6 um strap in every gap between the slice's M6 pin pairs,
+  VDD and VSS in turn.
+* M9 runs north to south in pairs of 2.0 um straps (VDD and VSS, 0.4 um apart) every 7.2 um, so
+  that every bump pad has at least two straps of its rail under it. Where an M9 strap crosses a
+  slice's M6 pin of its net, a via stack of at most three columns joins them.
 
 Static IR drop may be at most 3% per rail across both levels, since their drops add. We give
 0.7% to the slice and 2.3% to the top, since the top carries the whole block's current on M9
@@ -1170,10 +1179,12 @@ top.
 
 * Each SRAM is counted at 2.5 mW, 100 mW for the 40 in the block, which over 0.1152 mm\ :sup:`2`
   is 0.87 W/mm\ :sup:`2` for the SRAMs alone.
-* The top is fed at source points on its M9 straps under the chip's bump pads, assumed on a
-  50 um grid for each rail, 4.8 x 9.6, about 46 sources per rail over the block. At the review's
-  1.4 to 1.75 W/mm\ :sup:`2` for the block, 161 to 202 mW or 230 to 288 mA at 0.7 V, each
-  source carries 5.0 to 6.3 mA.
+* The top is fed by the chip's bump pads, assumed on a 50 um grid for each rail (the VSS grid
+  half a pitch off the VDD grid in both directions): over the 331 x 662 um block that is 7 x 13
+  VDD pads and 6 x 13 VSS pads, each pad 16 um across. A pad feeds every M9 strap of its rail
+  that runs under it; the IR analysis puts a source point on each such strap every 4 um along
+  the pad (``scripts/bump_sources.tcl`` prints them). At the review's 1.4 to 1.75 W/mm\ :sup:`2`
+  for the block, 161 to 202 mW or 230 to 288 mA at 0.7 V, each pad carries 2.5 to 3.7 mA.
 
 Vt policy
 ---------
