@@ -81,10 +81,14 @@ and ``NODE_ID`` must be written over the ring before the block sends.
 Power
 -----
 
-The block's IR drop figures assume that the chip feeds its M9 straps at source points under the
-bump pads, on a 50 um grid for each rail (VDD and VSS) over the whole block, and that the chip's
-own drop to those points is outside the block's 3% (0.7% in the slice and 2.3% in the top). A
-bump map with fewer points over the block needs a new IR run. Each SRAM is counted at 2.5 mW.
+The block's IR drop figures assume that the chip feeds its M9 straps through bump pads 16 um
+across, on a 50 um grid for each rail (VDD from (25, 25) um and VSS from (50, 50) um from the
+block's lower left corner) over the whole block, that each pad joins every M9 strap of its rail
+under it, and that the chip's own drop to the pads is outside the block's 3% (0.7% in the slice and
+2.3% in the top). The IR analysis puts a source point every 4 um along each strap under a pad.
+The block's M9 straps are 2.0 um wide, in VDD and VSS pairs every 7.2 um, so any pad of 16 um
+on any grid covers at least two straps of its rail. A bump map with fewer or smaller pads over the
+block needs a new IR run. Each SRAM is counted at 2.5 mW.
 
 Timing and pins
 ---------------

@@ -36,13 +36,20 @@ foreach {name start} {VDD 25.0 VSS 50.0} {
         set middle [expr {($x0 + $x1) / 2.0}]
         for {set py [expr {$y - $pad_um / 2 + $step_um / 2}]} {$py < $y + $pad_um / 2} {set py [expr {$py + $step_um}]} {
           if {$py < $y0 || $py > $y1} continue
-          lappend points [format {["M9", %.3f, %.1f]} $middle $py]
+          # A strap drawn in several pieces gives each point once.
+          set point [format {["M9", %.3f, %.1f]} $middle $py]
+          if {$point ni $points} { lappend points $point }
           incr found
         }
       }
       if {!$found} { error "the $name pad at ($x, $y) has no M9 strap of its net under it" }
     }
   }
-  puts stderr "$name: $pads pads, [llength $points] source points"
-  puts "sources.$name = \[[join $points {, }]\]"
+  puts "# $name: $pads pads, [llength $points] source points"
+  # Six points a line: the session's output garbles lines of more than about 8,000 characters.
+  puts "sources.$name = \["
+  for {set i 0} {$i < [llength $points]} {incr i 6} {
+    puts "  [join [lrange $points $i [expr {$i + 5}]] {, }],"
+  }
+  puts "\]"
 }
