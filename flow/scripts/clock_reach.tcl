@@ -28,14 +28,16 @@ proc repair_clock_reach {reach_um {reach_group_um 25.0} {feed 0}} {
     lassign [$driver getAvgXY] ok dx dy
     lassign [$iterm getAvgXY] ok px py
     if {abs($px - $dx) + abs($py - $dy) <= $reach} continue
-    dict lappend far_by_net [$net getName] [list $iterm $px $py]
+    dict lappend far_by_net [$net getName] [list $iterm $px $py $pin]
   }
-  set count 0
-  set moved 0
+  # Groups first, then the moves one level up, then the buffers: insert_buffer stops with EST-0104
+  # (inconsistent parasitics state) on a net whose pins odb has just moved, until the parasitics
+  # are estimated again.
+  set groups {}
   set fed 0
   dict for {net_name far} $far_by_net {
     while {[llength $far]} {
-      lassign [lindex $far 0] seed sx sy
+      lassign [lindex $far 0] seed sx sy seed_pin
       set group {}
       set rest {}
       foreach entry $far {
@@ -43,17 +45,18 @@ proc repair_clock_reach {reach_um {reach_group_um 25.0} {feed 0}} {
         if {abs($px - $sx) + abs($py - $sy) <= $group_reach} { lappend group $entry } else { lappend rest $entry }
       }
       set far $rest
-      set pins {}
+      # The timer's own pin objects: a name built from odb's, with its escaped brackets, finds no pin
+      # (seq_clear[4] kept its place and 74.5 ps of clock slew in run top-r9).
+      set names {}
       set cx 0
       set cy 0
       foreach entry $group {
-        lassign $entry iterm px py
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign $entry iterm px py pin
+        lappend names $pin
         set cx [expr {$cx + $px}]
         set cy [expr {$cy + $py}]
       }
-      set n [llength $pins]
-      set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set n [llength $names]
       set target_net $net_name
       if {$feed} {
         set feed_net [reach_feed_net [$block findNet $net_name]]
@@ -67,11 +70,20 @@ proc repair_clock_reach {reach_um {reach_group_um 25.0} {feed 0}} {
           incr fed
         }
       }
-      insert_buffer -net [get_nets $target_net] -load_pins $pins -buffer_cell $cell -buffer_name clkbuf_reach_${count}_ \
-        -net_name clknet_reach_${count}_ -location [list [expr {$cx / $n / double($dbu)}] [expr {$cy / $n / double($dbu)}]]
-      incr count
-      incr moved $n
+      lappend groups [list $target_net $names [expr {$cx / $n / double($dbu)}] [expr {$cy / $n / double($dbu)}]]
     }
+  }
+  if {$fed} { estimate_parasitics -placement }
+  set count 0
+  set moved 0
+  foreach group $groups {
+    lassign $group target_net names x y
+    set n [llength $names]
+    set cell [expr {$n > 4 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -net [get_nets -of_objects [lindex $names 0]] -load_pins $names -buffer_cell $cell -buffer_name clkbuf_reach_${count}_ \
+      -net_name clknet_reach_${count}_ -location [list $x $y]
+    incr count
+    incr moved $n
   }
   return "far clock sinks: $moved register clock pins beyond $reach_um um of their drivers, $count buffers beside them, $fed of them one level up"
 }
