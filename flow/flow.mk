@@ -18,8 +18,8 @@ SLICE_CLOCK_LAYERS := M4-M6
 # Repair on global routes bounds slew at 260 ps: at the 320 ps limit, 47 pins went over it after
 # routing, up to 428.8 ps (run slice-r7).
 SLICE_GR_MAX_SLEW_PS ?= 260
-# Clock nets whose global route runs more than this over their box are routed again once every net
-# has its route (flow/scripts/clock_detours.tcl).
+# The global-route stage lists clock nets whose guides run more than this over their box
+# (flow/scripts/clock_detours.tcl).
 SLICE_CLOCK_DETOUR_UM ?= 30
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json

@@ -2,7 +2,10 @@
 # The global router routes the tree's leaf nets in the signal range, and in crowded places it gave
 # a few of them guides far longer than their box: 95 clock nets more than 60 um over it in run
 # slice-r8, the worst 290 um, whose registers then had up to 295.4 ps of clock slew at TT against
-# 60 ps. The guide length counts each guide box's long side.
+# 60 ps. The guide length counts each guide box's long side. The global-route stage reports them
+# to judge the tree before the detailed route. Routing them again in an incremental global route,
+# in the same session once every net had its route, left every guide as it was (run slice-r9: 852
+# nets over 30 um before and after), so the cure lies in the tree and placement.
 proc clock_detours {limit} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -34,20 +37,4 @@ proc report_clock_detours {when limit} {
     puts [format "  %7.1f um over  %s" [lindex $pair 1] [[lindex $pair 0] getName]]
   }
   return $found
-}
-
-# Each detoured net is routed again once every other net has its route, from the router's present
-# usage. Reconnecting one of its pins marks it for the incremental route.
-proc reroute_clock_detours {limit} {
-  set found [report_clock_detours "after the global route" $limit]
-  if {![llength $found]} return
-  global_route -start_incremental
-  foreach pair $found {
-    set net [lindex $pair 0]
-    set iterm [lindex [$net getITerms] end]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  report_clock_detours "after routing them again" $limit
 }

@@ -48,7 +48,7 @@ if {$::env(GR_REPAIR)} {
 # CLOCK DETOURS
 if {[info exists ::env(CLOCK_DETOUR_UM)] && $::env(CLOCK_DETOUR_UM) ne ""} {
   source $::env(FLOW_DIR)/scripts/clock_detours.tcl
-  reroute_clock_detours $::env(CLOCK_DETOUR_UM)
+  report_clock_detours "after the global route" $::env(CLOCK_DETOUR_UM)
 }
 check_placement -verbose
 
