@@ -31,12 +31,16 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
-  GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM)
+  GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM) \
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
 SLICE_VIEW_STAGE     ?= final
 CONGESTION_ITERATIONS ?= 30
+# The ECO stage takes clock buffers to SLVT where a pin of the tree reads more than ECO_CLOCK_SLEW_PS
+# at TT, 5 ps inside the specification's 60 ps, since the flow's extraction is not sign-off's.
+ECO_CLOCK_SLEW_PS ?= 55
 # The ECO stage swaps threshold-voltage flavours only (flow/scripts/eco_vt.tcl); with ECO_ROUTE=1 it
 # repairs with new cells and reroutes their nets (flow/scripts/eco.tcl says why that stays off).
 ECO_ROUTE ?= 0
@@ -57,6 +61,11 @@ TOP_MAX_SLEW_PS   ?= 250
 # TT (run top-r9). The buffers hang one level up (CLOCK_REACH_FEED), so that far port registers keep
 # their leaf's depth.
 TOP_CLOCK_REACH_UM ?= 30
+# The tree's inner nets route on M4 to M7. In the signal range, the net from the north half's tap to
+# its first tree buffer took 117.4 ps at SS on run top-r10's global routes (about 20 ps by the tree
+# stage's M5 estimate), and the top's registers came 100 ps after the slices' registers that the
+# taps had been balanced to, so core inputs into the slices missed setup by up to 87.5 ps.
+TOP_CLOCK_LAYERS   := M4-M7
 TOP_PORT_ALIGN_PS  ?= 20
 TOP_PLACE_ARGS    ?= -timing_driven
 TOP_PLACE_DENSITY ?= 0.50
@@ -70,7 +79,8 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl TOP_CHANNEL=10.8 REPEATERS=$(FLOW_DIR)/ni_top/repeaters.tcl PLACE_WIRE_LAYERS="M6 M7" CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
-  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS)
+  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

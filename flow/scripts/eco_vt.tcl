@@ -4,8 +4,9 @@
 # this ECO needs no placement or routing, and the extracted parasitics of the routed nets stay exact.
 # It mends what routing left: slew (drivers of slow nets go to _SL), setup (data-path cells of
 # failing paths go to _SL) and hold (data-path cells of failing paths go one step slower, where the
-# setup slack through the cell allows it). Clock-tree cells and clock gates are never swapped, so
-# the tree's arrivals stay as built. Sourced by eco.tcl with the routed database and its SPEF loaded.
+# setup slack through the cell allows it). Clock gates are never swapped, and clock buffers only
+# where a pin of the tree breaks the clock slew limit (ECO_CLOCK_SLEW_PS), so the tree's arrivals
+# otherwise stay as built. Sourced by eco.tcl with the routed database and its SPEF loaded.
 
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 4.0}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 2.0}]
@@ -92,6 +93,70 @@ proc eco_summary {when} {
 }
 
 set eco_before [eco_summary before]
+
+# CLOCK SLEW: each clock buffer that drives a clock-tree pin over ECO_CLOCK_SLEW_PS at TT goes to
+# _SL, the one exception to the tree staying as built. The specification holds every pin of the
+# tree to 60 ps at TT; two register clock pins of run slice-r9 read 65.3 ps on its global routes.
+# Done first, so that the setup and hold passes see the tree's new arrivals.
+# The slew at TT of a pin, the worse edge. report_check_types leaves out a -clock_path limit, so the
+# pass reads every pin of the tree itself: register clock pins and, up the tree from them, the inputs
+# of the buffers, inverters and clock gates that drive them.
+proc tt_slew_ps {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene tt]]
+  return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 2], \
+                    [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 2])}]
+}
+
+proc clock_tree_pins {} {
+  set pins {}
+  set seen {}
+  set queue [all_registers -clock_pins]
+  while {[llength $queue]} {
+    set next {}
+    foreach pin $queue {
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend pins $pin
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if {$inst eq "NULL" || ![regexp {^(BUF|INV|ICG)} [get_property $inst ref_name]]} continue
+        foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+          if {[get_property $input is_clock]} { lappend next $input }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $pins
+}
+
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set tree_pins [clock_tree_pins]
+  for {set round 0} {$round < 3} {incr round} {
+    report_checks -path_delay max -format end -group_path_count 1 > /dev/null
+    set changed 0
+    set over 0
+    set worst 0.0
+    foreach pin $tree_pins {
+      set slew [tt_slew_ps $pin]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} continue
+      incr over
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if {$inst eq "NULL"} continue
+        set ref [get_property $inst ref_name]
+        if {![regexp {^(BUF|INV)} $ref] || [vt_parts $ref] eq "" || [lindex [vt_parts $ref] 1] eq "SL"} continue
+        incr changed [vt_swap $inst SL "clock slew [get_full_name $pin] [format %.1f $slew]"]
+      }
+    }
+    puts [format "ECO clock slew round %d: %d of %d clock-tree pins over %s ps at TT (worst %.1f ps), %d buffers to SL" \
+      $round $over [llength $tree_pins] $::env(ECO_CLOCK_SLEW_PS) $worst $changed]
+    if {!$changed} break
+  }
+}
 
 # SLEW: each slow net's driver goes to _SL, rounds until nothing changes.
 for {set round 0} {$round < 3} {incr round} {
