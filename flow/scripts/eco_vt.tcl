@@ -123,7 +123,7 @@ proc clock_tree_pins {} {
         set inst [$driver instance]
         if {$inst eq "NULL" || ![regexp {^(BUF|INV|ICG)} [get_property $inst ref_name]]} continue
         foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
-          if {[get_property $input is_clock]} { lappend next $input }
+          if {[regexp {/(A|CLK)$} [get_full_name $input]]} { lappend next $input }
         }
       }
     }
