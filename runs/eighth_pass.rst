@@ -1,0 +1,133 @@
+Eighth pass: slice leaves on one side of the macros, top grid under the bump pads
+================================================================================
+
+Figures in this record come from the runs named beside them; the run table is ``runs/runs.csv``.
+Thread counts: detailed routes at 8 (slice) and 6 (top) threads, other stages at 6 or 8, probes at
+1 to 4, sign-off at 6 jobs. Each long run ran from a clean worktree of the commit named, so that
+edits in the checkout could not reach a running tool (OpenROAD reads its script as it goes: an edit
+to ``cts.tcl`` while the slice's tree stage ran stopped that stage with a garbled command, and it
+was run again from the worktree).
+
+Flat clock tree, partitions and threshold flavours of runs slice-r8 and top-r9
+------------------------------------------------------------------------------
+
+``make clock-tree partitions vt-share`` ran for the first time on routed layouts: run slice-r8's
+final database and sign-off netlist and SPEF, and run top-r9's (``FIGURES_OUT=build/figures_r8r9``,
+one thread). Every clock budget fails:
+
+.. list-table:: Flat clock tree, mode func (``make clock-tree``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion (cap 590 ps)
+     - skew (cap 100 ps)
+     - block pin to slice pins (budget 280 ps)
+     - inside a slice (budget 250 ps)
+     - ``ring_clk`` insertion, skew
+   * - SS
+     - 953.2 ps
+     - 340.6 ps
+     - 446.9 ps
+     - 401.0 ps
+     - 159.5 ps, 10.5 ps
+   * - TT
+     - 792.8 ps
+     - 283.9 ps
+     - 382.6 ps
+     - 328.3 ps
+     - 117.5 ps, 8.8 ps
+   * - FF
+     - 696.8 ps
+     - 249.4 ps
+     - 344.6 ps
+     - 287.4 ps
+     - 95.7 ps, 8.1 ps
+
+The partitions script reads 52.56% utilization on the routed slice (against 50% within half a
+point), 12.72% on the top's free area, spine and channels 11.688 and 10.800 um (at most 12 um).
+SLVT: 5.10% of the slice's cells (3.62% of its area), 9.83% of the top's own (11.52%), 5.34% of
+all cells (4.00% of area), against 32%.
+
+The slice's leaves
+------------------
+
+Run slice-r8's clock-slew miss (295.4 ps at TT on 39 register clock pins, against 60 ps) came
+from leaf nets whose global routes ran far over their boxes. Two causes were read in its global
+routes:
+
+* A clock-gate copy whose registers stood on both sides of the west macro column (x = 12.96 to
+  21.32 um, M1 to M4 blocked) got one leaf for both sides, and the router took it round the end
+  of the column: ``u_rx.u_frame.g_fifo[0].u_fifo.g_entry[1].entry_clk_copy3`` had sinks at x = 1
+  to 6 um and 23 to 27 um, and 258 um of guides over its box.
+* Elsewhere, in the crowded FIFO area by the east edge, a leaf of ten sinks within 28 by 14 um
+  (``u_send.u_reader.u_data_fifo.g_entry[11].entry_clk_copy5``) got a loop of about 150 um on M2
+  and M3 down to y = 78 um and back, with no macro between its pins.
+
+The clock-gate copies are now grouped so that no copy clocks registers on both sides of a macro
+within the macro's height (``flow/scripts/clone_gates.tcl``; 400 copies against 398). The
+global-route stage also lists clock nets whose guides run more than 30 um over their boxes.
+Routing those again by an incremental global route in the same session, once every net had its
+route, changed no guide (852 nets over 30 um before and after), and was taken out again; a probe
+that tried the same from the saved global routes in a new session also changed nothing.
+
+Run slice-r9 (run slice-r7's placement as run slice-r8, the tree stage with the new grouping,
+global route at 8 threads, 1,825 s):
+
+.. list-table:: Clock leaves at global route
+   :header-rows: 1
+
+   * - run
+     - clock nets more than 60 um over their box
+     - worst excess
+     - register clock pins over 60 ps at TT (global-route parasitics)
+     - worst clock slew at TT
+   * - slice-r8
+     - 95
+     - 289.6 um
+     - 58
+     - 389.6 ps
+   * - slice-r9
+     - 80
+     - 110.6 um
+     - 2
+     - 65.3 ps
+
+The two pins left are in ``u_send.u_inject.g_vc[0].u_fifo.g_entry[2]`` (entries 57 and 56), on a
+leaf 95.9 um over its box. The stage's own figures: setup -7.2 ps at SS and hold +11.9 ps at FF on
+global routes.
+
+The top's grid and its sources
+------------------------------
+
+Sign-off's IR check of run top-r9 read 6.51% on VDD and 5.85% on VSS against 2.3%, with one
+source point a bump, each moved onto the nearest M9 strap of its rail, up to 10.8 um from the
+bump. The specification places the sources on the straps under the bump pads. The integration
+notes now state the pad (16 um across, on the same 50 um grid for each rail) and the analysis puts a
+point every 4 um on every strap of the pad's rail under it (``scripts/bump_sources.tcl``).
+
+Trial grids were built on a copy of run top-r8's final database (grid taken off and built again
+by the grid script; signal wires left out) and read with OpenROAD's drop analysis, with sign-off's
+instance power of run top-r8 and each slice at its run's 52.1 mW, as in the seventh pass's study
+(which reproduced sign-off's figure within 0.5 mV):
+
+.. list-table:: Worst static drop in the top (OpenROAD's analysis, pad sources)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M9 pairs of 1.6 um every 10.8 um, M8 over the slices (the seventh pass's candidate)
+     - 18.7 mV (2.67%)
+     - 19.2 mV (2.74%)
+   * - the same with 2.0 um straps on M8 and M9
+     - 16.9 mV (2.41%)
+     - 18.3 mV (2.61%)
+   * - M9 pairs of 2.0 um every 7.2 um (chosen)
+     - 13.4 mV (1.91%)
+     - 13.8 mV (1.97%)
+
+With the pairs every 7.2 um on the spine's middle, pdngen left a channel on M8 by the core's east
+edge (PDN-0179); set half a pitch off, it builds. The worst nodes were the slices' own (their
+current enters at one node each): the east slices on VDD and the west slices on VSS, whose nodes
+stand between two pads of that rail. With one source point a bump, the candidate grid had read
+3.6% to 4.2% in the seventh pass.
