@@ -131,3 +131,105 @@ edge (PDN-0179); set half a pitch off, it builds. The worst nodes were the slice
 current enters at one node each): the east slices on VDD and the west slices on VSS, whose nodes
 stand between two pads of that rail. With one source point a bump, the candidate grid had read
 3.6% to 4.2% in the seventh pass.
+
+Run top-r10 to its global routes
+--------------------------------
+
+Run top-r10 is the top from synthesis on run slice-r8's final views, with the new grid, the
+far-sink buffers at 30 um hung one level up, and the tree stage balancing the taps to run
+slice-r8's final clock report (297.6 ps mean below the slice pin). pdngen builds the grid with
+every shape of both nets connected; ``scripts/bump_sources.tcl`` then printed 936 VDD points under
+91 pads and 624 VSS points under 78 pads into ``signoff/ni_top.toml``.
+
+The tree stage put 42 buffers beside 126 far register clock pins, every one hung from its leaf's
+feed net, and 103 delay buffers in front of 40 early port registers (0 left after the second pass).
+Its taps met their target (692.4 ps late at SS by the stage's estimate): the north band's 3,495
+registers at 684.2 ps with no delay buffer, the other taps with one or two.
+
+.. list-table:: Run top-r10's global routes (flow's figures, global-route parasitics)
+   :header-rows: 1
+
+   * - global route
+     - overflow
+     - setup at SS
+     - hold at FF
+   * - clock nets in the signal range (first)
+     - 1
+     - -87.5 ps
+     - +11.2 ps
+   * - the tree's inner nets on M4 to M7
+     - 1
+     - -52.3 ps
+     - +12.0 ps
+
+Every failing path of the first is a core input into a slice (``core7_dsc_cpl_ready`` into
+``u_slice7`` the worst). Their input delay counts from a north-band register near the mean, whose
+clock came 870.5 ps late at SS against the slice pins' 437.3 ps (early, capture side): the net from
+the north half's tap to its first tree buffer, routed on the signal layers, took 117.4 ps where
+the tree stage's M5 estimate gives about 20, and each trunk stage 86 to 96 ps. With the tree's
+inner nets on M4 to M7 (``TOP_CLOCK_LAYERS``) the reference came to 761.4 ps and the slice pins to
+363.2 ps; the same paths still miss by up to 52.3 ps. What is left:
+
+* The north band's registers hang from a tap on the top row's H-tree driver, 55 ps after it, and
+  then seven stages below it (three buffers, the eject head's clock gate, three buffers), 297 ps at
+  SS. No delay buffer stands in front of that tap, so it cannot be brought earlier from the tree
+  stage: its registers, which are most of the top's and so set the mean, come about 100 ps after
+  the slices' own at SS on global routes.
+* The input paths start from the reference register's late arrival and end at the slice's early
+  one: 5% of derate each way on about 700 ps of tree costs some 70 ps at the top, where the slice
+  alone, with its own mean 300 ps below its pin, loses about 30. The slice's core inputs pass with
+  a few picoseconds at the slice's own sign-off, so the top's longer tree alone breaks them.
+
+Run top-r10's detailed route, ECO and final stages
+--------------------------------------------------
+
+The detailed route (6 threads, 5,207 s, 16.8 GB peak) ended with 0 violations after 7 iterations
+(18,088, 4,094, 3,162, 271, 14, 14, 0). The ECO stage (595 threshold-voltage swaps) took the flow's
+figures from -58.4 ps of setup at SS, -34.2 ps of hold at FF and 50 pins over 320 ps of slew to
++4.1 ps, -22.8 ps and 31 pins. Its new clock-slew pass read 5,152 pins of the top's tree (register
+clock pins and the inputs of the tree's buffers and gates) and found 63 over 55 ps at TT; it took
+19 buffers to SLVT (the H-tree's trunk, pair and row drivers among them, whose long M7 nets gave
+their loads 56 to 112 ps) and left 62, worst 338.5 ps at the input of a far-sink buffer
+(``clkbuf_reach_13``): hung one level up, the far-sink buffers' inputs now sit at the end of
+their feed nets' long wires. The worst hold path at FF in the flow's final report is the scan path
+from ``u_merge.south_flit[49]`` to ``inj_pop_vc[6]`` (-27.5 ps), whose capture clock arrives 190 ps
+after its launch clock.
+
+Sign-off groups of run top-r10
+------------------------------
+
+``signoff run signoff/ni_top.toml -j 6 -D slice_views=r8 --only`` structure, size, equiv,
+crossings, placement, macros, grid, routing, antenna, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, rebuilt and faults, at commit ``3418442`` on run
+top-r10's final database with run slice-r8's final views (``slice_views=r8`` names a link to
+them, since the slice's own folder held run slice-r9 in progress), 797 s. Power, IR, LVS and the
+levels check wait for run slice-r9's sign-off; DRC, the bench, coverage, mutants and the gate-level
+bench were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run top-r9
+     - run top-r10
+   * - setup
+     - -74.5 ps at SS, 45 endpoints
+     - passes (the pending row is to go)
+   * - hold
+     - -38.4 ps at FF, 8 endpoints
+     - -22.8 ps at FF, 4 endpoints (scan input of ``inj_pop_vc[6]``)
+   * - slew
+     - 41 pins at SS (473.4 ps), 9 at TT, 6 at FF
+     - 31 at SS (357.8 ps), 2 at TT, 1 at FF
+   * - port skew
+     - 62.4 ps, 2 registers late
+     - passes
+   * - clock slew at TT
+     - 74.5 ps, 3 pins
+     - 87.4 ps at ``inj_pop[3]``, 2 pins
+   * - routing
+     - passes
+     - passes
+   * - every other group run
+     - passes
+     - passes (13 in all)
