@@ -233,3 +233,29 @@ bench were not run.
    * - every other group run
      - passes
      - passes (13 in all)
+
+Trial top-r10e: a routed ECO with new cells
+-------------------------------------------
+
+A trial (not in the flow) ran the ECO stage with ``ECO_ROUTE=1`` on run top-r10's routed database,
+from a copy of the flow scripts in which that branch first runs the threshold-voltage swaps. Repair
+stopped with EST-0104 (inconsistent parasitics state) on the extracted parasitics after the swaps;
+with the parasitics estimated from placement before it, repair added 9 buffers for slew and 38 hold
+buffers, and the detailed router took 94 nets with their guides. Its first iteration passed over the
+whole block: after 13 minutes it stood at 60% with 784 violations. It was stopped there to leave
+memory and time to the top's IR run and the slice's last stages, and has no result.
+
+IR of run top-r10
+-----------------
+
+The top's configuration reads the slice's views and GDS from the slice's build folder, which held
+run slice-r9 (its detailed route running, no GDS yet), so the check stopped there ("no file
+build/flow/ni_slice/final.gds"). A copy of the configuration whose slice views and GDS point at run
+slice-r8's, the ones run top-r10 was built with, ran ``--only power,ir`` (587 s; each slice at its
+own run's 52.24 mW, 431.59 mW in all):
+
+* VDD: 1.89% (13.2 mV at ``u_slice5``'s node, x = 249.3, y = 398.9 um), against 2.3%;
+* VSS: 1.91% (13.4 mV at ``u_slice3``'s node, x = 82.1, y = 85.3 um).
+
+These are within 0.2 mV of OpenROAD's own analysis of the same grid on run top-r8's placement
+(13.4 and 13.8 mV), and a third of run top-r9's 6.51% and 5.85%.
