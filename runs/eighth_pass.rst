@@ -214,7 +214,7 @@ bench were not run.
      - run top-r10
    * - setup
      - -74.5 ps at SS, 45 endpoints
-     - passes (the pending row is to go)
+     - +4.1 ps at SS (``reg_req_addr[4]`` into ``u_slice0``); the pending row went out
    * - hold
      - -38.4 ps at FF, 8 endpoints
      - -22.8 ps at FF, 4 endpoints (scan input of ``inj_pop_vc[6]``)
@@ -223,7 +223,7 @@ bench were not run.
      - 31 at SS (357.8 ps), 2 at TT, 1 at FF
    * - port skew
      - 62.4 ps, 2 registers late
-     - passes
+     - 40.7 ps, passes
    * - clock slew at TT
      - 74.5 ps, 3 pins
      - 87.4 ps at ``inj_pop[3]``, 2 pins
@@ -251,7 +251,7 @@ IR of run top-r10
 The top's configuration reads the slice's views and GDS from the slice's build folder, which held
 run slice-r9 (its detailed route running, no GDS yet), so the check stopped there ("no file
 build/flow/ni_slice/final.gds"). A copy of the configuration whose slice views and GDS point at run
-slice-r8's, the ones run top-r10 was built with, ran ``--only power,ir`` (587 s; each slice at its
+slice-r8's, the ones run top-r10 was built with, ran ``--only power,ir`` at commit ``07ab438`` (587 s; each slice at its
 own run's 52.24 mW, 431.59 mW in all):
 
 * VDD: 1.89% (13.2 mV at ``u_slice5``'s node, x = 249.3, y = 398.9 um), against 2.3%;

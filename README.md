@@ -11,7 +11,7 @@ channels and hosts the register ring node. The block is built in the ASAP7 kit a
 with five SRAMs in each slice and forty in the block.
 
 ![Routed slice in the outline of the specification, run slice-r8](runs/ni_slice_routed.png)
-![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r9](runs/ni_top_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r10](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -19,20 +19,21 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Neither level is signed off. In the seventh pass (`runs/seventh_pass.rst`) run slice-r8 finished
-its detailed route and passes every sign-off group but one: setup (+9.4 ps), hold (+7.7 ps), slew,
-port skew (35.2 ps), IR (0.63%), DRC and LVS pass, and clock slew at TT fails (295.4 ps at 39
-register clock pins against 60 ps). Those pins hang on a few leaf clock nets of FIFO entries whose
-global routes run long on M2 and M3: the global router holds only the tree's inner nets to the
-clock layer range, and routes leaf nets in the signal range. Run top-r9 (the top's tree stage with
-buffers beside far clock sinks and port registers brought to the mean clock arrival, the inject
-credit registers beside their pins) routed to 0 router violations for the first time; at sign-off
-its port skew is down to 2 registers over and its clock slew to 3 pins, while setup (-74.5 ps),
-hold (-38.4 ps), 41 slew pins and IR stay open (table below, `signoff/pending`). A study of the
-top's grid found why its IR drop is three times the limit: there is no M8 over the slices, the bump
-sources reach half of the M9 straps, and the spine's straps meet the rest only in the channels.
-`runs/signoff.csv` holds run slice-r8's recorded sign-off figures for the slice and run top-r2's
-for the top.
+Neither level is signed off. In the eighth pass (`runs/eighth_pass.rst`) the top's new grid (M9
+pairs of 2.0 um straps every 7.2 um, M8 over the slices) with sources under the bump pads passes
+IR: 1.89% on VDD and 1.91% on VSS against 2.3% (run top-r10, on a copy of the configuration
+pointing at run slice-r8's views and GDS; run top-r9's grid read 6.51% and 5.85%). Run top-r10
+routed to 0 violations and passes setup, port skew, routing and ten other sign-off groups; hold
+(-22.8 ps at FF, 4 scan-input endpoints), slew (31 pins at SS) and clock slew (87.4 ps at TT, 2
+pins) stay open, and DRC, LVS and the levels check were not run on it. The slice's one sign-off
+miss of run slice-r8 (clock slew at TT, 295.4 ps at 39 pins on leaf nets routed round a macro
+column) is cured at global route in run slice-r9, whose clock-gate copies keep to one side of each
+macro: 2 register clock pins over 60 ps at TT on global-route parasitics (65.3 ps), against run
+slice-r8's 58 (389.6 ps). Its detailed route had 21 violations left after ten iterations when the
+session's landing time came; its figures after routing are not measured. `make clock-tree` ran on
+routed layouts for the first time: 953.2 ps of flat insertion and 340.6 ps of skew at SS against
+590 and 100 (runs slice-r8 and top-r9). `runs/signoff.csv` holds run slice-r8's recorded sign-off
+figures for the slice and run top-r2's for the top.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -79,11 +80,11 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 297.6 ps mean and 434.5 ps max below the pin (flow's clock report on the final layout); port skew 35.2 ps at sign-off | run slice-r8 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 2 overflow at global route (allowed at the top); detailed route 0 violations after 10 iterations (5,849 s at 6 threads, 15.1 GB); sign-off's routing check finds no marker | run top-r9 |
-| insertion delay, skew | 590 ps, 100 ps at every corner | top: 717.7 ps mean arrival at the top's registers at SS and 145.4 ps skew (sign-off's clock figures, the top's own sinks); slice: 294.1 ps mean below its pin; flat insertion through the slices not measured (`make clock-tree` not run on these layouts) | runs top-r7 and slice-r7 |
+| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB); sign-off's routing check finds no marker | run top-r10 |
+| insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | 25 check groups pass (setup +9.4 ps, hold +7.7 ps, slew, port skew 35.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT fails, 295.4 ps at 39 pins against 60 ps | run slice-r8, `signoff run signoff/ni_slice.toml --record` at `d9cf72b` (2,313 s) |
-| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 14 groups pass, LVS and routing among them; setup -74.5 ps at SS (45 endpoints, an eject bus bit and the core inputs into the slices), hold -38.4 ps at FF (8 endpoints), port skew 62.4 ps (2 registers, late), clock slew 74.5 ps at TT (3 pins), 41 slew pins at SS; IR below | run top-r9 on run slice-r8's final views, sign-off at `d9cf72b` (1,346 s, not recorded) |
-| SLVT share | at most 32% | slice: 3,067 of 60,140 cells (5.1%, 3.6% of cell area); top: 2,528 of 25,715 cells (9.8%, 11.5% of cell area); counted on the final databases by a short odb script, not by `make vt-share` | run slice-r8, run top-r9 |
+| top at sign-off (groups without DRC, LVS and the bench) | clean, 2.3% IR | 13 groups pass, setup, port skew and routing among them; IR 1.89% VDD and 1.91% VSS (on a copy of the configuration pointing at run slice-r8's views and GDS); hold -22.8 ps at FF (4 endpoints), 31 slew pins at SS, clock slew 87.4 ps at TT (2 pins) | run top-r10 on run slice-r8's final views, sign-off groups at `3418442` (797 s) and power and IR at `07ab438` (587 s), not recorded |
+| SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
 from synthesis to global route about 40 minutes, its detailed route 7,138 s at 11 threads, its
