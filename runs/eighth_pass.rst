@@ -259,3 +259,72 @@ own run's 52.24 mW, 431.59 mW in all):
 
 These are within 0.2 mV of OpenROAD's own analysis of the same grid on run top-r8's placement
 (13.4 and 13.8 mV), and a third of run top-r9's 6.51% and 5.85%.
+
+Run slice-r9's detailed route and last stages
+---------------------------------------------
+
+The detailed route (8 threads, 12,286 s, 26.6 GB peak) ended with 0 violations after ten
+iterations (28,136, 5,955, 4,415, 234, 43, 40, 37, 21, 21, 0). Its last stages ran from the
+worktree brought to the checkout's commit, with the global-route and routed databases held as
+they were (``make -o``), since only the clock-detour step of the global-route stage had changed
+(it had changed no guide): the ECO stage (38 threshold-voltage swaps, 2 of them clock buffers for
+clock slew) took the flow's figures from -5.8 ps of setup at SS and +7.6 ps of hold at FF to
++4.0 ps and +7.6 ps, with no pin over 320 ps of slew; its clock-slew pass left 5 tree pins over
+55 ps at TT, the worst 68.8 ps. The final stage reads +8.8 ps of setup at SS and +4.9 ps of hold at
+FF. The flow's clock report of the final layout: 281.0 ps mean and 322.4 ps max below the slice's
+clock pin at SS (run slice-r8: 297.6 and 434.5 ps).
+
+Sign-off of run slice-r9
+------------------------
+
+``signoff run signoff/ni_slice.toml -j 8 --record`` at commit ``b73386b`` (1,093 s, figures in
+``runs/signoff.csv``): 27 groups pass and clock slew alone is open, 61.9 ps at TT at 2 of 14,002
+register clock pins (``u_send.u_inject.g_vc[0].u_fifo.g_entry[2].entry[57]`` and ``entry[56]``)
+against 60 ps. Those two hang on the gate copy's leaf whose guides ran 95.9 um over its box, and
+whose driver the ECO stage had already taken to SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run slice-r8
+     - run slice-r9
+   * - setup at SS
+     - +9.4 ps
+     - +4.1 ps
+   * - hold
+     - +7.7 ps
+     - +7.6 ps
+   * - port skew
+     - 35.2 ps
+     - 29.2 ps
+   * - clock slew at TT
+     - 295.4 ps at 39 pins
+     - 61.9 ps at 2 pins
+   * - IR
+     - 0.63%
+     - 0.63% (4.4 mV)
+   * - cell area, utilization
+     - 9,827.0 um2, 52.6%
+     - 9,768.6 um2, 52.30%
+   * - power on the workload
+     -
+     - 52.15 mW
+   * - DRC, LVS, routing, bench, gate-level bench, coverage, mutants, equivalence
+     - pass
+     - pass
+
+The top's IR of run top-r10 counted each slice at run slice-r8's 52.24 mW.
+
+Next
+----
+
+* Slice: a buffer beside the two registers of that leaf, by a routed ECO on run slice-r9's
+  database (the detailed router's DRT-1231 trap: destroy the wires of the nets it names and run
+  it again), or the leaf kept out of the crowded FIFO area before routing. Utilization (52.30%)
+  stays over 50%.
+* Top: hold at the scan input of ``inj_pop_vc[6]`` and the remaining slew pins need new cells and a
+  routed ECO (trial top-r10e's path, with the parasitics estimated before repair); the far-sink
+  buffers should hang one level up only where their feed net's driver is near; the north band's
+  tree is 100 ps deeper than the slices' at SS; DRC, LVS and the levels check on run top-r10 with
+  run slice-r9's views.

@@ -10,7 +10,7 @@ inject channel, steers eject flits to the slices, keeps the link credits of two 
 channels and hosts the register ring node. The block is built in the ASAP7 kit at 1.125 GHz,
 with five SRAMs in each slice and forty in the block.
 
-![Routed slice in the outline of the specification, run slice-r8](runs/ni_slice_routed.png)
+![Routed slice in the outline of the specification, run slice-r9](runs/ni_slice_routed.png)
 ![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r10](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
@@ -25,14 +25,13 @@ IR: 1.89% on VDD and 1.91% on VSS against 2.3% (run top-r10, on a copy of the co
 pointing at run slice-r8's views and GDS; run top-r9's grid read 6.51% and 5.85%). Run top-r10
 routed to 0 violations and passes setup, port skew, routing and ten other sign-off groups; hold
 (-22.8 ps at FF, 4 scan-input endpoints), slew (31 pins at SS) and clock slew (87.4 ps at TT, 2
-pins) stay open, and DRC, LVS and the levels check were not run on it. The slice's one sign-off
-miss of run slice-r8 (clock slew at TT, 295.4 ps at 39 pins on leaf nets routed round a macro
-column) is cured at global route in run slice-r9, whose clock-gate copies keep to one side of each
-macro: 2 register clock pins over 60 ps at TT on global-route parasitics (65.3 ps), against run
-slice-r8's 58 (389.6 ps). Its detailed route had 21 violations left after ten iterations when the
-session's landing time came; its figures after routing are not measured. `make clock-tree` ran on
+pins) stay open, and DRC, LVS and the levels check were not run on it. The slice is 1.9 ps from
+SIGNOFF PASS: run slice-r9 passes 27 sign-off groups (setup +4.1 ps, hold +7.6 ps, port skew
+29.2 ps, IR 0.63%, DRC, LVS, bench, coverage, mutants), and clock slew at TT reads 61.9 ps at 2 of
+14,002 register clock pins against 60 ps (run slice-r8: 295.4 ps at 39). Its clock-gate copies now
+keep to one side of each macro, whose leaves the router had taken round a macro column. `make clock-tree` ran on
 routed layouts for the first time: 953.2 ps of flat insertion and 340.6 ps of skew at SS against
-590 and 100 (runs slice-r8 and top-r9). `runs/signoff.csv` holds run slice-r8's recorded sign-off
+590 and 100 (runs slice-r8 and top-r9). `runs/signoff.csv` holds run slice-r9's recorded sign-off
 figures for the slice and run top-r2's for the top.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
@@ -75,14 +74,14 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
-| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.6% of the core routed (9,827.0 um2 of cells, 1,732.2 um2 of macros) | run slice-r8, sign-off at `d9cf72b` |
-| slice detailed route | 0 violations | 0 after 8 iterations (12,340 s at 8 threads, 26.6 GB) | run slice-r8 |
+| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,768.6 um2 of cells) | run slice-r9, sign-off at `b73386b` |
+| slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB) | run slice-r9 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
-| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 297.6 ps mean and 434.5 ps max below the pin (flow's clock report on the final layout); port skew 35.2 ps at sign-off | run slice-r8 |
+| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.0 ps mean and 322.4 ps max below the pin (flow's clock report on the final layout); port skew 29.2 ps and clock skew 63.0 ps at sign-off | run slice-r9 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB); sign-off's routing check finds no marker | run top-r10 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
-| slice at sign-off | clean, 0.7% IR | 25 check groups pass (setup +9.4 ps, hold +7.7 ps, slew, port skew 35.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT fails, 295.4 ps at 39 pins against 60 ps | run slice-r8, `signoff run signoff/ni_slice.toml --record` at `d9cf72b` (2,313 s) |
+| slice at sign-off | clean, 0.7% IR | 27 check groups pass (setup +4.1 ps, hold +7.6 ps, slew, port skew 29.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT is open, 61.9 ps at 2 pins against 60 ps | run slice-r9, `signoff run signoff/ni_slice.toml --record` at `b73386b` (1,093 s) |
 | top at sign-off (groups without DRC, LVS and the bench) | clean, 2.3% IR | 13 groups pass, setup, port skew and routing among them; IR 1.89% VDD and 1.91% VSS (on a copy of the configuration pointing at run slice-r8's views and GDS); hold -22.8 ps at FF (4 endpoints), 31 slew pins at SS, clock slew 87.4 ps at TT (2 pins) | run top-r10 on run slice-r8's final views, sign-off groups at `3418442` (797 s) and power and IR at `07ab438` (587 s), not recorded |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
