@@ -328,3 +328,10 @@ Next
   buffers should hang one level up only where their feed net's driver is near; the north band's
   tree is 100 ps deeper than the slices' at SS; DRC, LVS and the levels check on run top-r10 with
   run slice-r9's views.
+
+With run slice-r9's sign-off finished and its views and GDS in the slice's folder, ``signoff run
+signoff/ni_top.toml -j 8 --only power,ir,levels`` ran on run top-r10 at commit ``a76b1ca``: power
+passes (each slice at run slice-r9's 52.15 mW, 430.85 mW in all), IR passes with 1.88% on VDD
+(13.2 mV at ``u_slice5``) and 1.91% on VSS (13.3 mV at ``u_slice3``), and its pending row went out;
+the levels check stays open on the slice's clock slew. Run top-r10 itself was built and its GDS
+merged with run slice-r8's slice; the two slices have the same pins and outline.

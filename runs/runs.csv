@@ -68,5 +68,5 @@ slice-r8,ni_slice,tree stage with macro clock buffers and mwr_ready useful skew 
 top-r9,ni_top,placement with the inject credit registers beside their pins; tree stage with far-sink buffers and port registers at the mean on slice-r8's global-route views; global route (2 overflow); detailed route 0 violations after 10 iterations (5849 s at 6 threads); threshold-voltage ECO (1141 swaps) on slice-r8's final views; sign-off groups without DRC and the bench: routing clean and LVS pass; setup; hold; clocks; slew open,-74.5,-1448.0,-38.4,2,not run,3983.1,,seventh_pass.rst
 slice-eco2,ni_slice,trial: incremental global route of slice-r8's 91 detoured clock nets with the signal range set to M4-M6 (not applied: guides stayed on M2 and M3) and a detailed route of those nets; stopped at DRT-1231 on an untouched scan-enable pin after 21 min (1018 violations in the first iteration),,,,,1018,,,seventh_pass.rst
 slice-r9,ni_slice,tree stage with clock-gate copies on one side of each macro on slice-r7's placement; global route (no overflow; 80 clock nets over 60 um against 95); detailed route 0 violations after 10 iterations (12286 s at 8 threads); threshold-voltage ECO (38 swaps); final; GDS; views; sign-off OPEN on clock slew at TT alone (61.9 ps at 2 pins),4.1,0.0,7.6,0,0,9768.6,52.3,eighth_pass.rst
-top-r10,ni_top,synthesis to GDS on slice-r8's final views with the new grid (M9 pairs every 7.2 um; M8 over the slices) and the tree's inner nets on M4-M7; global route 1 overflow; detailed route 0 violations after 7 iterations (5207 s at 6 threads); threshold-voltage ECO (595 swaps); sign-off groups without DRC; LVS and the bench: setup +4.1 ps; port skew 40.7 ps; IR 1.89%/1.91% pass; hold; slew; clock slew open,4.1,0.0,-22.8,1,not run,3992.0,,eighth_pass.rst
+top-r10,ni_top,synthesis to GDS on slice-r8's final views with the new grid (M9 pairs every 7.2 um; M8 over the slices) and the tree's inner nets on M4-M7; global route 1 overflow; detailed route 0 violations after 7 iterations (5207 s at 6 threads); threshold-voltage ECO (595 swaps); sign-off groups without DRC; LVS and the bench: setup +4.1 ps; port skew 40.7 ps; IR 1.88%/1.91% pass (with slice-r9's views); hold; slew; clock slew open,4.1,0.0,-22.8,1,not run,3992.0,,eighth_pass.rst
 top-r10e,ni_top,trial: routed ECO with new cells on top-r10's routed database (9 slew and 38 hold buffers; 94 nets); stopped in the detailed router's first iteration (784 violations at 60% after 13 min),,,,,,,,eighth_pass.rst

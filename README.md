@@ -21,8 +21,8 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 Neither level is signed off. In the eighth pass (`runs/eighth_pass.rst`) the top's new grid (M9
 pairs of 2.0 um straps every 7.2 um, M8 over the slices) with sources under the bump pads passes
-IR: 1.89% on VDD and 1.91% on VSS against 2.3% (run top-r10, on a copy of the configuration
-pointing at run slice-r8's views and GDS; run top-r9's grid read 6.51% and 5.85%). Run top-r10
+IR: 1.88% on VDD and 1.91% on VSS against 2.3% (run top-r10 with run slice-r9's views, GDS and
+power; run top-r9's grid read 6.51% and 5.85%). Run top-r10
 routed to 0 violations and passes setup, port skew, routing and ten other sign-off groups; hold
 (-22.8 ps at FF, 4 scan-input endpoints), slew (31 pins at SS) and clock slew (87.4 ps at TT, 2
 pins) stay open, and DRC, LVS and the levels check were not run on it. The slice is 1.9 ps from
@@ -82,7 +82,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB); sign-off's routing check finds no marker | run top-r10 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | 27 check groups pass (setup +4.1 ps, hold +7.6 ps, slew, port skew 29.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT is open, 61.9 ps at 2 pins against 60 ps | run slice-r9, `signoff run signoff/ni_slice.toml --record` at `b73386b` (1,093 s) |
-| top at sign-off (groups without DRC, LVS and the bench) | clean, 2.3% IR | 13 groups pass, setup, port skew and routing among them; IR 1.89% VDD and 1.91% VSS (on a copy of the configuration pointing at run slice-r8's views and GDS); hold -22.8 ps at FF (4 endpoints), 31 slew pins at SS, clock slew 87.4 ps at TT (2 pins) | run top-r10 on run slice-r8's final views, sign-off groups at `3418442` (797 s) and power and IR at `07ab438` (587 s), not recorded |
+| top at sign-off (groups without DRC, LVS and the bench) | clean, 2.3% IR | 13 groups pass, setup, port skew and routing among them; IR 1.88% VDD and 1.91% VSS (with run slice-r9's views, GDS and power); hold -22.8 ps at FF (4 endpoints), 31 slew pins at SS, clock slew 87.4 ps at TT (2 pins) | run top-r10 on run slice-r8's final views, sign-off groups at `3418442` (797 s) and power, IR and levels at `a76b1ca` (541 s for IR), not recorded |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
