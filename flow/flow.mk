@@ -32,7 +32,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM) \
-  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
@@ -44,6 +44,9 @@ ECO_CLOCK_SLEW_PS ?= 55
 # The ECO stage swaps threshold-voltage flavours only (flow/scripts/eco_vt.tcl); with ECO_ROUTE=1 it
 # repairs with new cells and reroutes their nets (flow/scripts/eco.tcl says why that stays off).
 ECO_ROUTE ?= 0
+# After the swaps, the eco_route stage splits clock leaves whose registers read more than
+# ECO_SPLIT_CLOCK_PS at TT (flow/scripts/eco_route.tcl).
+ECO_SPLIT_CLOCK_PS ?= 58
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
 # The slices' clock pins hang from the H-tree in flow/ni_top/clock_tree.tcl. The top's registers hang
@@ -80,7 +83,7 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
-  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -152,7 +155,10 @@ $(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extrac
 $(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
+$(SLICE_OUT)/eco_route.odb: $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl
+	$(call run_stage,$(SLICE_OUT),eco_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_route.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(SLICE_OUT),final,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.odb $(FLOW_DIR)/scripts/gds.sh
@@ -225,7 +231,10 @@ $(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tc
 $(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/eco.odb $(FLOW_DIR)/scripts/final.tcl
+$(TOP_OUT)/eco_route.odb: $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl
+	$(call run_stage,$(TOP_OUT),eco_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/eco_route.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(TOP_OUT),final,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/gds.sh
