@@ -114,7 +114,7 @@ foreach net_name [dict keys $over] {
   foreach iterm $moved { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
   set worst 0.0
   foreach entry [dict get $over $net_name] { set worst [expr {max($worst, [lindex $entry 1])}] }
-  puts $eco_log [format "clock leaf %s (worst %.1f ps at TT): %s [%s] at (%.2f, %.2f) fed from %s takes %s" \
+  puts $eco_log [format "clock leaf %s (worst %.1f ps at TT): %s (%s) at (%.2f, %.2f) fed from %s takes %s" \
     $net_name $worst $name [[$driver_inst getMaster] getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
     [$feed getName] [join $names " "]]
 }
