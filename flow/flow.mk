@@ -32,7 +32,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM) \
-  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS)
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
 # TOP SETTINGS
 # The top reads the routed slice's views. CI takes views of the placed slice instead (SLICE_VIEW_STAGE=placed).
@@ -45,8 +45,11 @@ ECO_CLOCK_SLEW_PS ?= 55
 # repairs with new cells and reroutes their nets (flow/scripts/eco.tcl says why that stays off).
 ECO_ROUTE ?= 0
 # After the swaps, the eco_route stage splits clock leaves whose registers read more than
-# ECO_SPLIT_CLOCK_PS at TT (flow/scripts/eco_route.tcl).
+# ECO_SPLIT_CLOCK_PS at TT and, where ECO_REPEAT_SLEW_PS is set, puts a repeater on nets whose far pins
+# read more than that at SS; the eco_hold stage then buffers hold endpoints under ECO_HOLD_MARGIN_PS at
+# FF (flow/scripts/eco_route.tcl).
 ECO_SPLIT_CLOCK_PS ?= 58
+ECO_HOLD_MARGIN_PS ?= 4
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)
 TOP_LAYER_ADJUSTMENT ?= 0.15
 # The slices' clock pins hang from the H-tree in flow/ni_top/clock_tree.tcl. The top's registers hang
@@ -57,6 +60,9 @@ TOP_CTS_ARGS   := -sink_clustering_size 8 -balance_levels
 # slice (run slice-r3). At 120 ps it strung about seven buffers on every bit of the eject buses and
 # legalization stacked them in the spine's first column (run top-r3).
 TOP_MAX_SLEW_PS   ?= 250
+# Slow nets that the top's routed ECO repeats: the merge's OR gates drive 157 um up the spine, and 31
+# pins read 320.1 to 357.8 ps at SS after the swaps of run top-r10.
+TOP_ECO_REPEAT_SLEW_PS ?= 305
 # Register clock pins farther than this from their leaf driver get a buffer beside them (run top-r8:
 # 146.1 ps of clock slew at TT, 142 um from the driver), and port registers more than
 # TOP_PORT_ALIGN_PS before the mean clock arrival get delay buffers (run top-r8: port skew 85.2 ps).
@@ -83,7 +89,8 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
-  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS)
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(ECO_SPLIT_CLOCK_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+  ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -156,9 +163,15 @@ $(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLO
 	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(SLICE_OUT)/eco_route.odb: $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl
-	$(call run_stage,$(SLICE_OUT),eco_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+	$(call run_stage,$(SLICE_OUT),eco_route,$(SLICE_ENV) ECO_PASS=route,$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
-$(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_route.odb $(FLOW_DIR)/scripts/final.tcl
+$(SLICE_OUT)/eco_route.spef: $(SLICE_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(SLICE_OUT),extract_eco_route,$(SLICE_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl
+	$(call run_stage,$(SLICE_OUT),eco_hold,$(SLICE_ENV) ECO_PASS=hold,$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(SLICE_OUT),final,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.odb $(FLOW_DIR)/scripts/gds.sh
@@ -232,9 +245,15 @@ $(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)
 	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(TOP_OUT)/eco_route.odb: $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl
-	$(call run_stage,$(TOP_OUT),eco_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+	$(call run_stage,$(TOP_OUT),eco_route,$(TOP_ENV) ECO_PASS=route,$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/eco_route.odb $(FLOW_DIR)/scripts/final.tcl
+$(TOP_OUT)/eco_route.spef: $(TOP_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(TOP_OUT),extract_eco_route,$(TOP_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl
+	$(call run_stage,$(TOP_OUT),eco_hold,$(TOP_ENV) ECO_PASS=hold,$(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(TOP_OUT),final,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/gds.sh

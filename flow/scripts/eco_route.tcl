@@ -12,9 +12,25 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 # of them, move to a copy of the leaf's driver placed at their centre and fed from the driver's own
 # input net. The moved registers keep the number of stages above them, so the tree's balance holds
 # to within the wire of the feed.
+#
+# Repeating a slow net: a net whose far input pins read more than ECO_REPEAT_SLEW_PS at SS after the
+# swaps (at the top, single OR gates of the merge that drive 157 um up the spine, 357.8 ps in run
+# top-r10) gets a buffer halfway to its slow pin, which takes the loads beyond half the distance.
+# On a clock net the buffer is a copy of the net's driver.
+#
+# Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF gets a delay buffer in front of its pin, round by
+# round, where its setup slack at SS keeps ECO_HOLD_SETUP_PS.
 
+# Two passes, each its own stage with the parasitics extracted from the one before: ECO_PASS=route
+# (clock leaves and slow nets, from the eco stage) and ECO_PASS=hold (from the route pass). Hold is
+# judged on the wires as the route pass left them, since its new clock buffers move clock arrivals
+# that no estimate of the changed nets gave within the few picoseconds that hold needs.
+set pass $::env(ECO_PASS)
+array set pass_input {route eco hold eco_route}
+array set pass_spef  {route eco_before hold eco_route}
+array set pass_output {route eco_route hold eco_hold}
 set ::clock_tree_built 1
-load_stage eco
+load_stage $pass_input($pass)
 free_test_inputs
 keep_out_cells
 set_propagated_clock [all_clocks]
@@ -22,15 +38,23 @@ flow_routing_layers
 set block [ord::get_db_block]
 set reports $out/reports
 
-# The eco stage changed only cell flavours, so the routed database's SPEF still describes every wire.
-foreach corner {ss tt ff} { read_spef -corner $corner $out/eco_before.spef }
+# The input's own SPEF: the eco stage changed only cell flavours, so the routed database's SPEF still
+# describes its wires.
+foreach corner {ss tt ff} { read_spef -corner $corner $out/$pass_spef($pass).spef }
 read_constraints
 set_propagated_clock [all_clocks]
 free_test_inputs
 
 set split_limit [expr {[info exists ::env(ECO_SPLIT_CLOCK_PS)] ? $::env(ECO_SPLIT_CLOCK_PS) : 58.0}]
 set split_near  [expr {[info exists ::env(ECO_SPLIT_NEAR_UM)] ? $::env(ECO_SPLIT_NEAR_UM) : 5.0}]
-set eco_log [open $reports/eco_route_edits.txt w]
+set repeat_limit [expr {[info exists ::env(ECO_REPEAT_SLEW_PS)] ? $::env(ECO_REPEAT_SLEW_PS) : ""}]
+set repeat_cell  [expr {[info exists ::env(ECO_REPEAT_CELL)] ? $::env(ECO_REPEAT_CELL) : "BUFx6f_ASAP7_75t_SL"}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : ""}]
+set hold_setup   [expr {[info exists ::env(ECO_HOLD_SETUP_PS)] ? $::env(ECO_HOLD_SETUP_PS) : 30.0}]
+set hold_cell    [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
+set eco_log [open $reports/$pass_output($pass)_edits.txt w]
+if {$pass ne "route"} { set split_limit ""; set repeat_limit "" }
+if {$pass ne "hold"} { set hold_margin "" }
 
 proc tt_slew_ps {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -61,9 +85,13 @@ proc clock_pins_over {limit} {
 global_route -start_incremental
 
 set touched {}
+set new_cells {}
 set added 0
-set over [clock_pins_over $split_limit]
-puts "ECO route: [dict size $over] clock leaf nets with register pins over $split_limit ps at TT"
+set over {}
+if {$split_limit ne ""} {
+  set over [clock_pins_over $split_limit]
+  puts "ECO route: [dict size $over] clock leaf nets with register pins over $split_limit ps at TT"
+}
 foreach net_name [dict keys $over] {
   set leaf [$block findNet $net_name]
   set driver ""
@@ -98,6 +126,7 @@ foreach net_name [dict keys $over] {
   incr added
   set name "clkbuf_split_$added"
   set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  dict set new_cells $name 1
   set copy_net [odb::dbNet_create $block "clknet_split_$added"]
   $copy_net setSigType [$leaf getSigType]
   [$copy findITerm A] connect $feed
@@ -119,18 +148,158 @@ foreach net_name [dict keys $over] {
     [$feed getName] [join $names " "]]
 }
 
+
+# Pins of the timer by exact name: get_pins takes brackets in a name as a pattern.
+proc pin_by_name {name} {
+  foreach pin [get_pins -quiet $name] {
+    if {[get_full_name $pin] eq $name} { return $pin }
+  }
+  return ""
+}
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set bterm [sta::sta_to_db_port [get_ports [get_full_name $pin]]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [iterm_xy $iterm]
+}
+
+# Both nets of a new buffer are routed again, read from the database after the edit: the net of a
+# load that the buffer took, and the net of the buffer's input. Returns the buffer's name, which
+# insert_buffer may have given a suffix.
+proc mark_buffer {load} {
+  global touched
+  set new_net [[sta::sta_to_db_pin $load] getNet]
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} { error "ECO route: no buffer drives [get_full_name $load] after insert_buffer" }
+  set old_net [[$buffer findITerm A] getNet]
+  dict set touched [$new_net getName] $new_net
+  dict set touched [$old_net getName] $old_net
+  dict set ::new_cells [$buffer getName] 1
+  return [$buffer getName]
+}
+
+# SLOW NETS
+if {$repeat_limit ne ""} {
+  report_checks -path_delay max -format end -group_path_count 1 > /dev/null
+  set_max_transition $repeat_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes ss
+  set text [sta::redirect_string_end]
+  set slow {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> name slew]} { dict set slow $name $slew }
+  }
+  # Each slow pin's net as it stood before any edit: a pin that a repeater has already taken is done.
+  set slow_nets {}
+  foreach name [dict keys $slow] {
+    set pin [pin_by_name $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    dict set slow_nets $name [get_full_name [get_nets -of_objects $pin]]
+  }
+  set done_nets {}
+  set repeaters 0
+  foreach name [dict keys $slow_nets] {
+    set pin [pin_by_name $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {$net_name ne [dict get $slow_nets $name]} continue
+    if {[dict exists $done_nets $net_name]} continue
+    dict set done_nets $net_name 1
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    lassign [pin_xy $driver] dx dy
+    lassign [pin_xy $pin] px py
+    set far_distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$far_distance < 20000} {
+      puts $eco_log "slow net $net_name ([dict get $slow $name] at $name): driver within 20 um, left as it is"
+      continue
+    }
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_xy $load] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) >= $far_distance / 2} { lappend loads $load }
+    }
+    set cell $repeat_cell
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { set cell [get_property [$driver instance] ref_name] }
+    set mx [expr {($dx + $px) / 2 / 1000.0}]
+    set my [expr {($dy + $py) / 2 / 1000.0}]
+    incr repeaters
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $mx $my] \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+    set buffer [mark_buffer [lindex $loads 0]]
+    incr added
+    set load_names {}
+    foreach load $loads { lappend load_names [get_full_name $load] }
+    puts $eco_log [format "slow net %s (%.1f ps at SS at %s): %s (%s) at (%.2f, %.2f) takes %s" \
+      $net_name [dict get $slow $name] $name $buffer $cell $mx $my [join $load_names " "]]
+  }
+  set_max_transition 320 [current_design]
+  puts "ECO route: $repeaters repeaters on slow nets"
+}
+
+# HOLD
+if {$hold_margin ne ""} {
+  set holds 0
+  for {set round 0} {$round < 4} {incr round} {
+    set fixes {}
+    foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max $hold_margin -sort_by_slack] {
+      lappend fixes [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    }
+    set changed 0
+    foreach fix $fixes {
+      lassign $fix name slack
+      if {$slack >= $hold_margin} continue
+      set pin [pin_by_name $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF"} { set setup 1e9 }
+      if {$setup < $hold_setup} {
+        puts $eco_log [format "hold %s (%.1f ps at FF): setup slack %.1f ps, left as it is" $name $slack $setup]
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      lassign [pin_xy $pin] px py
+      incr holds
+      insert_buffer -buffer_cell $hold_cell -net $net -load_pins [list $pin] \
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] -buffer_name eco_hold_$holds -net_name eco_hold_net_$holds
+      set buffer [mark_buffer $pin]
+      incr added
+      incr changed
+      puts $eco_log [format "hold %s (%.1f ps at FF, round %d): %s (%s)" $name $slack $round $buffer $hold_cell]
+    }
+    if {!$changed} break
+    report_checks -path_delay min -format end -group_path_count 1 > /dev/null
+  }
+  puts "ECO route: $holds hold buffers"
+}
+
 if {![dict size $touched]} {
   puts "ECO route: nothing to mend"
   puts $eco_log "# nothing to mend"
   close $eco_log
-  save_stage eco_route
+  save_stage $pass_output($pass)
+  exit
+}
+
+# ECO_ROUTE_DRY=1 stops here, with the edits logged and nothing saved.
+if {[info exists ::env(ECO_ROUTE_DRY)] && $::env(ECO_ROUTE_DRY)} {
+  report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/$pass_output($pass)_dry_hold_ff.txt
+  close $eco_log
   exit
 }
 
 # LEGALIZE the new cells only.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_split_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -138,7 +307,7 @@ foreach inst [$block getInsts] {
 legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_split_* [$inst getName]]} {
+  if {[dict exists $new_cells [$inst getName]]} {
     lassign [$inst getLocation] x y
     puts $eco_log [format "placed %s at (%.2f, %.2f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
@@ -149,7 +318,7 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion.rpt
 global_connect
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} { $net clearGuides }
@@ -158,7 +327,7 @@ puts "ECO route: $added cells added, [dict size $touched] nets rerouted"
 puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [dict keys $touched] { }]"
 close $eco_log
 detailed_route -droute_end_iter $::env(DR_END_ITER) \
-  -output_drc $reports/eco_route_drc.rpt -output_maze $out/eco_route_maze.log -verbose 1
+  -output_drc $reports/$pass_output($pass)_drc.rpt -output_maze $out/$pass_output($pass)_maze.log -verbose 1
 check_placement -verbose
 
-save_stage eco_route
+save_stage $pass_output($pass)

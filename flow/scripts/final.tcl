@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 
 # The SDC reads its port budgets off the built tree only when told that the tree exists.
 set ::clock_tree_built 1
-load_stage eco_route
+load_stage eco_hold
 
 # FILL
 # Each threshold-voltage flavour needs its own fillers, since the implant layers follow the cells.
