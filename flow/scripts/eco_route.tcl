@@ -325,9 +325,47 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $added cells added, [dict size $touched] nets rerouted"
 puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [dict keys $touched] { }]"
+
+# ROUTE. On a routed block the router can stop with DRT-1231 at a pin of a net that the ECO did not
+# touch, whose access its neighbours' wires now block (run slice-r11: the scan enable of a register
+# 40 um from either new buffer). That net's wires go too, it gets a global route of its own, and the
+# router runs again, up to ECO_ROUTE_RETRIES times.
+set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 6}]
+for {set try 0} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $::env(DR_END_ITER) \
+      -output_drc $reports/$pass_output($pass)_drc.rpt -output_maze $out/$pass_output($pass)_maze.log -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $try >= $retries} {
+    close $eco_log
+    error "ECO route: detailed route failed ($message)"
+  }
+  global_route -start_incremental
+  foreach {match pin_name} $pins {
+    # The router's names escape brackets, as the database's do.
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { close $eco_log; error "ECO route: no instance $inst_name" }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    puts $eco_log "route try $try: $pin_name has no access point; net [$net getName] is routed again"
+    # Reconnecting the pin marks the net for the incremental global route.
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set touched [$net getName] $net
+  }
+  global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion_$try.rpt
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} { $net clearGuides }
+  }
+}
+puts $eco_log "# routed after [expr {$try + 1}] router runs"
 close $eco_log
-detailed_route -droute_end_iter $::env(DR_END_ITER) \
-  -output_drc $reports/$pass_output($pass)_drc.rpt -output_maze $out/$pass_output($pass)_maze.log -verbose 1
 check_placement -verbose
 
 save_stage $pass_output($pass)
