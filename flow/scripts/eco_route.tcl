@@ -328,7 +328,7 @@ puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [
 
 # ROUTE. On a routed block the router can stop with DRT-1231 at a pin of a net that the ECO did not
 # touch, whose access its neighbours' wires now block (run slice-r11: the scan enable of a register
-# 40 um from either new buffer). That net's wires go too, it gets a global route of its own, and the
+# of the receive path). That net's wires go too, it gets a global route of its own, and the
 # router runs again, up to ECO_ROUTE_RETRIES times.
 set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 6}]
 for {set try 0} {1} {incr try} {
@@ -352,7 +352,9 @@ for {set try 0} {1} {incr try} {
     if {$inst eq "NULL"} { close $eco_log; error "ECO route: no instance $inst_name" }
     set iterm [$inst findITerm $term_name]
     set net [$iterm getNet]
-    puts $eco_log "route try $try: $pin_name has no access point; net [$net getName] is routed again"
+    lassign [$inst getLocation] ix iy
+    puts $eco_log [format "route try %d: %s at (%.2f, %.2f) has no access point; net %s is routed again" \
+      $try $pin_name [expr {$ix / 1000.0}] [expr {$iy / 1000.0}] [$net getName]]
     # Reconnecting the pin marks the net for the incremental global route.
     $iterm disconnect
     $iterm connect $net
