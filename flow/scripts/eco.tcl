@@ -85,14 +85,8 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 global_connect
 
-# Only the rerouted nets keep guides. The detailed router then assigns tracks to these nets alone,
-# and leaves every other net's wires as they are.
-set kept 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} { incr kept; continue }
-  $net clearGuides
-}
-puts "ECO: guides kept on $kept nets"
+# Every net keeps its guides: a net without guides loses its wires in the detailed router (trial
+# slice-r11a).
 
 # ROUTE THE CHANGED NETS
 # The router passes over the whole block even for a few nets, so it runs only when repair changed one.

@@ -313,16 +313,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REROUTE the touched nets: their wires go, global routes are made for them alone, and only they keep
-# guides, so that the detailed router assigns tracks to these nets and leaves the rest as routed.
+# REROUTE the touched nets: their wires go and the incremental global route gives them new guides.
+# Every other net keeps its wires and its guides. A net without guides loses its wires in the detailed
+# router (trial slice-r11a: with the guides of the untouched nets cleared, 6 of 59,986 nets kept wires).
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion.rpt
 global_connect
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} { $net clearGuides }
-}
 puts "ECO route: $added cells added, [dict size $touched] nets rerouted"
 puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [dict keys $touched] { }]"
 
@@ -362,12 +360,21 @@ for {set try 0} {1} {incr try} {
     dict set touched [$net getName] $net
   }
   global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion_$try.rpt
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} { $net clearGuides }
-  }
 }
 puts $eco_log "# routed after [expr {$try + 1}] router runs"
+
+# Every signal net with two or more pins must still have wires.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts $eco_log "# [llength $unrouted] signal nets without wires after routing"
 close $eco_log
+if {[llength $unrouted]} {
+  error "ECO route: [llength $unrouted] signal nets without wires after routing, [lindex $unrouted 0] among them"
+}
 check_placement -verbose
 
 save_stage $pass_output($pass)
