@@ -363,13 +363,9 @@ for {set try 0} {1} {incr try} {
 }
 puts $eco_log "# routed after [expr {$try + 1}] router runs"
 
-# Every signal net with two or more pins must still have wires.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
+# Every signal net with two or more pins must still have wires (flow/scripts/check_wires.tcl).
+source $::env(FLOW_DIR)/scripts/check_wires.tcl
+set unrouted [nets_without_wires $block]
 puts $eco_log "# [llength $unrouted] signal nets without wires after routing"
 close $eco_log
 if {[llength $unrouted]} {
