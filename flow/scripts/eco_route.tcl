@@ -313,6 +313,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets of pins that an earlier run of this stage found without access point (see ROUTE below).
+set reroute_file $out/$pass_output($pass)_reroute.txt
+if {[file exists $reroute_file]} {
+  set list [open $reroute_file]
+  foreach pin_name [split [string trim [read $list]] \n] {
+    if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "ECO route: no instance $inst_name" }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] ix iy
+    puts $eco_log [format "%s at (%.2f, %.2f) had no access point in an earlier run; net %s is routed again" \
+      $pin_name [expr {$ix / 1000.0}] [expr {$iy / 1000.0}] [$net getName]]
+    # Reconnecting the pin marks the net for the incremental global route.
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+  close $list
+}
+
 # REROUTE the touched nets: their wires go and the incremental global route gives them new guides.
 # Every other net keeps its wires and its guides. A net without guides loses its wires in the detailed
 # router (trial slice-r11a: with the guides of the untouched nets cleared, 6 of 59,986 nets kept wires).
@@ -325,43 +346,28 @@ puts "ECO route: $added cells added, [dict size $touched] nets rerouted"
 puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [dict keys $touched] { }]"
 
 # ROUTE. On a routed block the router can stop with DRT-1231 at a pin of a net that the ECO did not
-# touch, whose access its neighbours' wires now block (run slice-r11: the scan enable of a register
-# of the receive path). That net's wires go too, it gets a global route of its own, and the
-# router runs again, up to ECO_ROUTE_RETRIES times.
-set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 6}]
-for {set try 0} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $::env(DR_END_ITER) \
-      -output_drc $reports/$pass_output($pass)_drc.rpt -output_maze $out/$pass_output($pass)_maze.log -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
+# touch (run slice-r11, twice: the scan enable of a register of the receive path, far from both new
+# buffers). Run again in the same session, the router rerouted far more than the changed nets
+# (14,018 violations at 60% of its first iteration, trial slice-r11b). So the stage records such
+# pins in <stage>_reroute.txt and stops; flow/scripts/eco_route.sh starts it again, and the nets
+# of the recorded pins are then rerouted with the changed ones.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -droute_end_iter $::env(DR_END_ITER) \
+    -output_drc $reports/$pass_output($pass)_drc.rpt -output_maze $out/$pass_output($pass)_maze.log -verbose 1
+} message]
+set text [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins] || $try >= $retries} {
-    close $eco_log
-    error "ECO route: detailed route failed ($message)"
+  if {[llength $pins]} {
+    set list [open $reroute_file a]
+    foreach {match pin_name} $pins { puts $list $pin_name }
+    close $list
+    puts $eco_log "# stopped at pins without access point: [join [lmap {m p} $pins {set p}] { }]"
   }
-  global_route -start_incremental
-  foreach {match pin_name} $pins {
-    # The router's names escape brackets, as the database's do.
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { close $eco_log; error "ECO route: no instance $inst_name" }
-    set iterm [$inst findITerm $term_name]
-    set net [$iterm getNet]
-    lassign [$inst getLocation] ix iy
-    puts $eco_log [format "route try %d: %s at (%.2f, %.2f) has no access point; net %s is routed again" \
-      $try $pin_name [expr {$ix / 1000.0}] [expr {$iy / 1000.0}] [$net getName]]
-    # Reconnecting the pin marks the net for the incremental global route.
-    $iterm disconnect
-    $iterm connect $net
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set touched [$net getName] $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion_$try.rpt
+  close $eco_log
+  error "ECO route: detailed route failed ($message)"
 }
-puts $eco_log "# routed after [expr {$try + 1}] router runs"
 
 # Every signal net with two or more pins must still have wires (flow/scripts/check_wires.tcl).
 source $::env(FLOW_DIR)/scripts/check_wires.tcl
