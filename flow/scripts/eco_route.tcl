@@ -52,6 +52,13 @@ set repeat_cell  [expr {[info exists ::env(ECO_REPEAT_CELL)] ? $::env(ECO_REPEAT
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : ""}]
 set hold_setup   [expr {[info exists ::env(ECO_HOLD_SETUP_PS)] ? $::env(ECO_HOLD_SETUP_PS) : 30.0}]
 set hold_cell    [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
+# The hold pass first takes the threshold-voltage swaps again (flow/scripts/eco_vt.tcl) on the route
+# pass's wires, which keep every wire: setup paths that the new wires or the slice's final views
+# slowed go to SLVT, and hold paths one step slower. Buffers then take the hold misses that are left.
+if {$pass eq "hold"} {
+  set eco_swaps_name eco_hold_swaps.txt
+  source $::env(FLOW_DIR)/scripts/eco_vt.tcl
+}
 set eco_log [open $reports/$pass_output($pass)_edits.txt w]
 if {$pass ne "route"} { set split_limit ""; set repeat_limit "" }
 if {$pass ne "hold"} { set hold_margin "" }
@@ -282,8 +289,8 @@ if {$hold_margin ne ""} {
 }
 
 if {![dict size $touched]} {
-  puts "ECO route: nothing to mend"
-  puts $eco_log "# nothing to mend"
+  puts "ECO route: no new cells"
+  puts $eco_log "# no new cells"
   close $eco_log
   save_stage $pass_output($pass)
   exit

@@ -11,7 +11,9 @@
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 4.0}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 2.0}]
 set eco_slew_limit   [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : 310.0}]
-set eco_log [open $reports/eco_swaps.txt w]
+# The log's name: eco_swaps.txt, or ECO_SWAPS_NAME where a later stage sources this file again.
+if {![info exists eco_swaps_name]} { set eco_swaps_name eco_swaps.txt }
+set eco_log [open $reports/$eco_swaps_name w]
 set eco_swaps 0
 
 proc vt_parts {ref} {
@@ -235,4 +237,4 @@ puts $eco_log "# $eco_before"
 puts $eco_log "# $eco_after"
 puts $eco_log "# $eco_swaps swaps"
 close $eco_log
-puts "ECO: $eco_swaps threshold-voltage swaps (reports/eco_swaps.txt)"
+puts "ECO: $eco_swaps threshold-voltage swaps (reports/$eco_swaps_name)"
