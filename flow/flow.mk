@@ -168,7 +168,7 @@ $(SLICE_OUT)/eco_route.odb: $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_before.spef $(
 $(SLICE_OUT)/eco_route.spef: $(SLICE_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract_eco_route,$(SLICE_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
+$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(SLICE_OUT),eco_hold,$(SLICE_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
@@ -250,7 +250,7 @@ $(TOP_OUT)/eco_route.odb: $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_before.spef $(FLOW_D
 $(TOP_OUT)/eco_route.spef: $(TOP_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract_eco_route,$(TOP_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
+$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(TOP_OUT),eco_hold,$(TOP_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
