@@ -63,11 +63,24 @@ Trials that changed the stage
   318 endpoints (stopped). Every net now keeps its guides, and ``flow/scripts/check_wires.tcl``
   fails the stage when a signal net of two or more pins has no wires (it fails on trial
   slice-r11a's database, 59,961 nets, and passes on run slice-r9's ECO database).
-* The slice's router stopped twice with DRT-1231 at
-  ``u_rx.u_frame.g_stage[0].flit[114]$_DFF_P_/SE`` at (46.66, 85.59) um, far from both new buffers,
-  about 12 minutes into its first pass (runs slice-r11a and slice-r11b; run slice-eco2 of the
-  seventh pass stopped at a scan-enable pin too). Trial slice-r11b then destroyed that pin's net's
-  wires and ran the router again in the same session: it rerouted far more than the changed nets
-  (7,557 violations at 30% and 14,018 at 60% of its first pass) and was stopped. A stop at a pin
-  without access point now records the pin and ends the session; ``flow/scripts/eco_route.sh``
-  starts the pass again, and that pin's net is rerouted with the changed ones.
+* Trial slice-r11b kept every net's guides. Its router stopped with DRT-1231 at
+  ``u_rx.u_frame.g_stage[0].flit[114]$_DFF_P_/SE`` at (46.66, 85.59) um, far from both new
+  buffers, about 12 minutes into its first pass, as trial slice-r11a had (and run slice-eco2 of the
+  seventh pass, at a scan-enable pin too). It then destroyed that pin's net's wires and ran the
+  router again in the same session, which rerouted far more than the changed nets (7,557
+  violations at 30% and 14,018 at 60% of its first pass) and was stopped. A stop at a pin without
+  access point now records the pin and ends the session; ``flow/scripts/eco_route.sh`` starts the
+  pass again, and that pin's net is rerouted with the changed ones.
+* Trials slice-r11c and slice-r11d started the route pass with that pin already recorded (written
+  by hand from trial slice-r11b's log, to save the twelve minutes of the first stop), at 8 threads.
+  Neither router stopped at a pin. Trial slice-r11c was ended by the kernel's out-of-memory killer
+  at 80% of its first pass (28.1 GB resident, beside the top's route pass at 17.7 GB on this 47 GB
+  machine).
+  Trial slice-r11d's first pass took 26 minutes and ended with 1,895 violations (688 of them
+  counted by half of the pass, as trial slice-r11a's 690 were); its second pass stood at 1,881 after 16 minutes. Run slice-r9's
+  full route needed ten such passes (28,136, 5,955, 4,415, 234 and so on to 0), and the slice's
+  passes take about 20 minutes each, so the route would have run about three hours more. It was
+  stopped, and the slice stays at run slice-r9. Seven changed nets took a route of the whole
+  block: the router reads the untouched wiring back with violations of its own (the first ten of
+  trial slice-r11a's 690 lie between untouched nets and the rails, where sign-off's DRC found none
+  on run slice-r9) and works on them with the rest.

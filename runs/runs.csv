@@ -70,3 +70,7 @@ slice-eco2,ni_slice,trial: incremental global route of slice-r8's 91 detoured cl
 slice-r9,ni_slice,tree stage with clock-gate copies on one side of each macro on slice-r7's placement; global route (no overflow; 80 clock nets over 60 um against 95); detailed route 0 violations after 10 iterations (12286 s at 8 threads); threshold-voltage ECO (38 swaps); final; GDS; views; sign-off OPEN on clock slew at TT alone (61.9 ps at 2 pins),4.1,0.0,7.6,0,0,9768.6,52.3,eighth_pass.rst
 top-r10,ni_top,synthesis to GDS on slice-r8's final views with the new grid (M9 pairs every 7.2 um; M8 over the slices) and the tree's inner nets on M4-M7; global route 1 overflow; detailed route 0 violations after 7 iterations (5207 s at 6 threads); threshold-voltage ECO (595 swaps); sign-off groups without DRC; LVS and the bench: setup +4.1 ps; port skew 40.7 ps; IR 1.88%/1.91% pass (with slice-r9's views); hold; slew; clock slew open,4.1,0.0,-22.8,1,not run,3992.0,,eighth_pass.rst
 top-r10e,ni_top,trial: routed ECO with new cells on top-r10's routed database (9 slew and 38 hold buffers; 94 nets); stopped in the detailed router's first iteration (784 violations at 60% after 13 min),,,,,,,,eighth_pass.rst
+slice-r11a,ni_slice,trial: routed ECO on slice-r9's ECO database (two clock leaves split; 6 nets) with the guides of untouched nets cleared; stopped once at DRT-1231 and rerouted in the same session; the router dropped the wires of every net without guides (6 of 59986 nets kept wires); not used,,,,,690,,,ninth_pass.rst
+slice-r11b,ni_slice,trial: as slice-r11a with every net's guides kept; DRT-1231 at a scan-enable pin 12 min into the first pass; rerouted in the same session: 14018 violations at 60% of its first pass; stopped,,,,,14018,,,ninth_pass.rst
+slice-r11c,ni_slice,trial: as slice-r11b with the pin's net rerouted from the start; ended by the out-of-memory killer at 80% of the first pass (28.1 GB beside the top's route pass),,,,,1604,,,ninth_pass.rst
+slice-r11d,ni_slice,trial: as slice-r11c alone; first pass 26 min to 1895 violations; second pass at 1881 after 16 min; stopped (about three hours from done at run slice-r9's pace); the slice stays at run slice-r9,,,,,1881,,,ninth_pass.rst
