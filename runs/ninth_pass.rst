@@ -84,3 +84,83 @@ Trials that changed the stage
   block: the router reads the untouched wiring back with violations of its own (the first ten of
   trial slice-r11a's 690 lie between untouched nets and the rails, where sign-off's DRC found none
   on run slice-r9) and works on them with the rest.
+
+Run top-r12
+-----------
+
+Run top-r10's routed and ECO databases (built on run slice-r8's views) went through the two new
+passes with run slice-r9's final views, from worktrees of commits ``43727af`` (route pass) and
+``6309ab3`` (hold pass):
+
+* Route pass (6 threads, 3,724 s): the two clock leaves split and 61 repeaters (63 cells, 128 nets
+  routed again; the log lists each with its place and loads). The router's passes read 4,597, 489,
+  278, 6, 3, 3 and 0 violations (peak 20.5 GB), and no signal net was left without wires.
+* Hold pass (12 threads, 2,278 s): on the route pass's extraction the flow read setup -18.0 ps at
+  SS and hold -23.8 ps at FF. The swaps (160) took setup to -12.9 ps and the slew pins over 320 ps
+  from 6 to 3; then 12 ``BUFx2_ASAP7_75t_R`` in three rounds on seven endpoints (the scan inputs of
+  ``inj_pop[2]``, ``inj_pop_vc[6]`` and ``u_reset.rst_south``, data inputs of an inject mirror
+  register, ``inj_pop_vc[3]``, ``inj_pop[2]`` and ``reg_req_valid[2]``). The router's passes read
+  86, 81, 75, 5, 5 and 0. Two earlier starts of this pass were stopped: one before the swaps came
+  into it (6 threads; it had listed 21 hold buffers), to leave memory to the slice's trial, and one
+  at 4 threads, started again at 12 once the slice's trial had ended.
+* Final (56 s) and GDS (26 s), with run slice-r9's GDS merged.
+
+``signoff run signoff/ni_top.toml -j 8 --only`` structure, size, equiv, crossings, placement,
+macros, grid, routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, rebuilt, faults, power, IR, levels and LVS, at commit ``9d7879f``, 1,001 s, with the
+slice's views, GDS and report of run slice-r9 (excerpts in ``runs/signoff_excerpts_ninth.txt``).
+DRC ran beside it (``--only drc``, its own output folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run top-r10
+     - run top-r12
+   * - setup at SS
+     - +4.1 ps (run slice-r8's views)
+     - -9.3 ps, 7 endpoints, 32.4 ps in all (core inputs ``dsc_cpl_ready`` into slices)
+   * - hold at FF
+     - -22.8 ps, 4 endpoints
+     - +5.0 ps (pass)
+   * - slew over 320 ps
+     - 31 pins at SS, 2 at TT, 1 at FF
+     - 3 at SS, 2 at TT, 2 at FF (inputs of far-sink clock buffers)
+   * - clock slew at TT
+     - 87.4 ps at 2 pins
+     - 37.2 ps (pass)
+   * - port skew at SS
+     - 40.7 ps
+     - 40.8 ps (pass, 44.4 ps allowed)
+   * - IR drop VDD / VSS
+     - 1.88% / 1.91%
+     - 1.88% / 1.91% (pass)
+   * - routing, LVS
+     - routing pass, LVS not run
+     - both pass
+   * - power at TT on the workload
+     - not read here
+     - 431 mW
+
+Sixteen groups pass. The top is not signed off: setup at SS, slew at three far-sink clock-buffer
+inputs, DRC (running when this was written) and the levels check (the slice is open) stay open.
+
+The setup miss is the one the eighth pass foresaw: a core input's budget counts from the port
+reference register in the north band, clocked 651.5 ps after the block pin at SS, while the slice's
+pin is clocked at 1,202.0 ps (313.1 ps after the block pin, one period on) and the slice asks 70.5 ps of setup at ``dsc_cpl_ready``; one buffer
+(17.2 ps) lies between the port and the slice pin, so no ECO has a cell to mend. On run slice-r8's
+views the same paths passed. The two slew pins are inputs of far-sink clock buffers hung from the
+feed nets that the clock-leaf splits rerouted; a repeater there would add a stage to those
+registers' clocks.
+
+What the flow now does, and what has not run
+--------------------------------------------
+
+Both levels go routed, extraction, ``eco`` (swaps), ``eco_route``, extraction, ``eco_hold``,
+``final``. At the top the route pass splits leaves over 58 ps and repeats nets over 305 ps; on the
+slice it splits none (``SLICE_ECO_SPLIT_CLOCK_PS`` is empty, after trial slice-r11d) and repeats
+none, so it passes its database on, and the hold pass takes the swaps again and buffers only what
+reads under 4 ps at FF. Run slice-r9 predates both stages: no slice has gone through them, and the
+slice's clock slew at TT stays open. Run top-r12 went through both as committed at ``6309ab3``, on
+databases that the earlier stages of run top-r10 had built; a top built from synthesis with these
+stages has not run.

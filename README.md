@@ -11,7 +11,7 @@ channels and hosts the register ring node. The block is built in the ASAP7 kit a
 with five SRAMs in each slice and forty in the block.
 
 ![Routed slice in the outline of the specification, run slice-r9](runs/ni_slice_routed.png)
-![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r10](runs/ni_top_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r12](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -19,20 +19,23 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Neither level is signed off. In the eighth pass (`runs/eighth_pass.rst`) the top's new grid (M9
-pairs of 2.0 um straps every 7.2 um, M8 over the slices) with sources under the bump pads passes
-IR: 1.88% on VDD and 1.91% on VSS against 2.3% (run top-r10 with run slice-r9's views, GDS and
-power; run top-r9's grid read 6.51% and 5.85%). Run top-r10
-routed to 0 violations and passes setup, port skew, routing and ten other sign-off groups; hold
-(-22.8 ps at FF, 4 scan-input endpoints), slew (31 pins at SS) and clock slew (87.4 ps at TT, 2
-pins) stay open, and DRC, LVS and the levels check were not run on it. The slice is 1.9 ps from
-SIGNOFF PASS: run slice-r9 passes 27 sign-off groups (setup +4.1 ps, hold +7.6 ps, port skew
-29.2 ps, IR 0.63%, DRC, LVS, bench, coverage, mutants), and clock slew at TT reads 61.9 ps at 2 of
-14,002 register clock pins against 60 ps (run slice-r8: 295.4 ps at 39). Its clock-gate copies now
-keep to one side of each macro, whose leaves the router had taken round a macro column. `make clock-tree` ran on
-routed layouts for the first time: 953.2 ps of flat insertion and 340.6 ps of skew at SS against
-590 and 100 (runs slice-r8 and top-r9). `runs/signoff.csv` holds run slice-r9's recorded sign-off
-figures for the slice and run top-r2's for the top.
+Neither level is signed off. In the ninth pass (`runs/ninth_pass.rst`) the flow gained a routed
+ECO with new cells in two stages after the threshold-voltage swaps: `eco_route` splits clock leaves
+whose registers read over 58 ps at TT and puts repeaters on slow nets, and `eco_hold` takes the swaps
+again and buffers hold endpoints, each on the extraction of the stage before and rerouting only the
+changed nets. On the top (run top-r12: 63 cells in the first stage and 12 hold buffers in the
+second, both routed to 0 violations) hold now passes at +5.0 ps and clock slew at 37.2 ps, and 16
+sign-off groups pass, IR (1.88% VDD, 1.91% VSS), LVS, routing and port skew (40.8 ps) among them.
+Setup misses by 9.3 ps at SS on core inputs into the slices (the input budget counts from a north
+band register clocked 338 ps after the slices' pins at SS, with one buffer on the path; it passed on
+run slice-r8's views), three far-sink clock-buffer inputs read up to 356.6 ps of slew, and the top's DRC
+and the levels check are open. On the slice the same stage was stopped: its seven changed nets took
+a route of the whole block (1,895 violations after the first pass, trial slice-r11d), so the slice
+stays at run slice-r9, 1.9 ps from SIGNOFF PASS on clock slew at TT (61.9 ps at 2 of 14,002
+register clock pins; 27 groups pass: setup +4.1 ps, hold +7.6 ps, port skew 29.2 ps, IR 0.63%, DRC,
+LVS, bench, coverage, mutants). `make clock-tree` on routed layouts (runs slice-r8 and top-r9)
+reads 953.2 ps of flat insertion and 340.6 ps of skew at SS against 590 and 100. `runs/signoff.csv`
+holds run slice-r9's recorded sign-off figures for the slice and run top-r2's for the top.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -79,10 +82,10 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.0 ps mean and 322.4 ps max below the pin (flow's clock report on the final layout); port skew 29.2 ps and clock skew 63.0 ps at sign-off | run slice-r9 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB); sign-off's routing check finds no marker | run top-r10 |
+| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's two routes 0 violations (3,724 s at 6 threads and 2,278 s at 12); sign-off's routing check and LVS find nothing | runs top-r10 and top-r12 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | 27 check groups pass (setup +4.1 ps, hold +7.6 ps, slew, port skew 29.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT is open, 61.9 ps at 2 pins against 60 ps | run slice-r9, `signoff run signoff/ni_slice.toml --record` at `b73386b` (1,093 s) |
-| top at sign-off (groups without DRC, LVS and the bench) | clean, 2.3% IR | 13 groups pass, setup, port skew and routing among them; IR 1.88% VDD and 1.91% VSS (with run slice-r9's views, GDS and power); hold -22.8 ps at FF (4 endpoints), 31 slew pins at SS, clock slew 87.4 ps at TT (2 pins) | run top-r10 on run slice-r8's final views, sign-off groups at `3418442` (797 s) and power, IR and levels at `a76b1ca` (541 s for IR), not recorded |
+| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 16 groups pass: hold +5.0 ps at FF, clock slew 37.2 ps at TT, port skew 40.8 ps, IR 1.88% VDD and 1.91% VSS, LVS, routing, power 431 mW at TT; setup -9.3 ps at SS (7 endpoints, core inputs into the slices), 3 slew pins at SS (356.6 ps), levels open on the slice; DRC started beside them | run top-r12 on run slice-r9's final views, `signoff run --only` at `9d7879f` (1,001 s), not recorded |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
