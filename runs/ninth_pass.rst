@@ -164,3 +164,14 @@ reads under 4 ps at FF. Run slice-r9 predates both stages: no slice has gone thr
 slice's clock slew at TT stays open. Run top-r12 went through both as committed at ``6309ab3``, on
 databases that the earlier stages of run top-r10 had built; a top built from synthesis with these
 stages has not run.
+
+Hand-off views of the base
+--------------------------
+
+``make handoff-base`` ran for the first time, at commit ``9380cca`` on run slice-r9 and run top-r12
+(2 threads, 485 s): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, the SDC of
+both modes and the pin order of each level, with the SHA-256 lists in
+``runs/handoff_base_ninth.txt``. The top's check that its slice instances match the hand-off's
+slice models passed. Neither level is signed off, so these are views of the best routed databases,
+not a release; revision B has no layout, so ``make handoff`` as a whole (both revisions and the
+pin-order comparison between them) was not run.
