@@ -74,4 +74,4 @@ slice-r11a,ni_slice,trial: routed ECO on slice-r9's ECO database (two clock leav
 slice-r11b,ni_slice,trial: as slice-r11a with every net's guides kept; DRT-1231 at a scan-enable pin 12 min into the first pass; rerouted in the same session: 14018 violations at 60% of its first pass; stopped,,,,,14018,,,ninth_pass.rst
 slice-r11c,ni_slice,trial: as slice-r11b with the pin's net rerouted from the start; ended by the out-of-memory killer at 80% of the first pass (28.1 GB beside the top's route pass),,,,,1604,,,ninth_pass.rst
 slice-r11d,ni_slice,trial: as slice-r11c alone; first pass 26 min to 1895 violations; second pass at 1881 after 16 min; stopped (about three hours from done at run slice-r9's pace); the slice stays at run slice-r9,,,,,1881,,,ninth_pass.rst
-top-r12,ni_top,routed ECO on top-r10 with slice-r9 views: eco_route (2 clock-leaf splits and 61 repeaters; route 0 violations after 7 iterations in 3724 s at 6 threads) and eco_hold (160 swaps and 12 hold buffers; route 0 violations in 2278 s at 12 threads); final; GDS; sign-off groups without DRC and the bench: 16 pass (hold; clocks; IR; LVS; routing); setup at SS; slew at 3 far-sink clock-buffer inputs and levels open,-9.3,-32.4,5.0,1,not finished,4002.4,,ninth_pass.rst
+top-r12,ni_top,routed ECO on top-r10 with slice-r9 views: eco_route (2 clock-leaf splits and 61 repeaters; route 0 violations after 7 iterations in 3724 s at 6 threads) and eco_hold (160 swaps and 12 hold buffers; route 0 violations in 2278 s at 12 threads); final; GDS; sign-off groups without DRC and the bench: 16 pass (hold; clocks; IR; LVS; routing); setup at SS; slew at 3 far-sink clock-buffer inputs and levels open; DRC pass (4980 s),-9.3,-32.4,5.0,1,pass,4002.4,,ninth_pass.rst

@@ -25,11 +25,12 @@ whose registers read over 58 ps at TT and puts repeaters on slow nets, and `eco_
 again and buffers hold endpoints, each on the extraction of the stage before and rerouting only the
 changed nets. On the top (run top-r12: 63 cells in the first stage and 12 hold buffers in the
 second, both routed to 0 violations) hold now passes at +5.0 ps and clock slew at 37.2 ps, and 16
-sign-off groups pass, IR (1.88% VDD, 1.91% VSS), LVS, routing and port skew (40.8 ps) among them.
+sign-off groups pass, IR (1.88% VDD, 1.91% VSS), LVS, routing and port skew (40.8 ps) among them,
+and DRC passes (4,980 s, on the 456 windows that the command draws).
 Setup misses by 9.3 ps at SS on core inputs into the slices (the input budget counts from a north
 band register clocked 338 ps after the slices' pins at SS, with one buffer on the path; it passed on
-run slice-r8's views), three far-sink clock-buffer inputs read up to 356.6 ps of slew, and the top's DRC
-and the levels check are open. On the slice the same stage was stopped: its seven changed nets took
+run slice-r8's views), three far-sink clock-buffer inputs read up to 356.6 ps of slew, and the levels
+check is open. On the slice the same stage was stopped: its seven changed nets took
 a route of the whole block (1,895 violations after the first pass, trial slice-r11d), so the slice
 stays at run slice-r9, 1.9 ps from SIGNOFF PASS on clock slew at TT (61.9 ps at 2 of 14,002
 register clock pins; 27 groups pass: setup +4.1 ps, hold +7.6 ps, port skew 29.2 ps, IR 0.63%, DRC,
@@ -85,7 +86,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's two routes 0 violations (3,724 s at 6 threads and 2,278 s at 12); sign-off's routing check and LVS find nothing | runs top-r10 and top-r12 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | 27 check groups pass (setup +4.1 ps, hold +7.6 ps, slew, port skew 29.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT is open, 61.9 ps at 2 pins against 60 ps | run slice-r9, `signoff run signoff/ni_slice.toml --record` at `b73386b` (1,093 s) |
-| top at sign-off (groups without DRC and the bench) | clean, 2.3% IR | 16 groups pass: hold +5.0 ps at FF, clock slew 37.2 ps at TT, port skew 40.8 ps, IR 1.88% VDD and 1.91% VSS, LVS, routing, power 431 mW at TT; setup -9.3 ps at SS (7 endpoints, core inputs into the slices), 3 slew pins at SS (356.6 ps), levels open on the slice; DRC started beside them | run top-r12 on run slice-r9's final views, `signoff run --only` at `9d7879f` (1,001 s), not recorded |
+| top at sign-off (every group but lock, design, bench, coverage, mutants, gate-level bench, RTL, frozen and goals) | clean, 2.3% IR | 16 groups pass: hold +5.0 ps at FF, clock slew 37.2 ps at TT, port skew 40.8 ps, IR 1.88% VDD and 1.91% VSS, LVS, routing, power 431 mW at TT; setup -9.3 ps at SS (7 endpoints, core inputs into the slices), 3 slew pins at SS (356.6 ps), levels open on the slice; DRC passes (456 windows) | run top-r12 on run slice-r9's final views, `signoff run --only` at `9d7879f` (1,001 s; DRC 4,980 s), not recorded |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
