@@ -48,10 +48,10 @@ ECO_ROUTE ?= 0
 # ECO_SPLIT_CLOCK_PS at TT and, where ECO_REPEAT_SLEW_PS is set, puts a repeater on nets whose far pins
 # read more than that at SS; the eco_hold stage then buffers hold endpoints under ECO_HOLD_MARGIN_PS at
 # FF (flow/scripts/eco_route.tcl).
-# The slice leaves clock leaves to the tree stage: on its routed database seven changed nets took the
-# router over the whole block (1,895 violations after its first pass, trial slice-r11d), about three
-# hours at run slice-r9's pace.
-SLICE_ECO_SPLIT_CLOCK_PS ?=
+# The router's first pass on the slice's routed database marked the tree's non-default-rule wires far
+# from any edit and went on over the whole block (trial slice-r11d: 1,895 violations after 26 minutes);
+# the route passes now take that rule off before routing (flow/scripts/eco_route.tcl).
+SLICE_ECO_SPLIT_CLOCK_PS ?= 58
 TOP_ECO_SPLIT_CLOCK_PS   ?= 58
 ECO_HOLD_MARGIN_PS ?= 4
 SLICE_VIEW_DIR       := $(FLOW_BUILD)/ni_slice/views_$(SLICE_VIEW_STAGE)

@@ -349,6 +349,23 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/$pass_output($pass)_congestion.rpt
 global_connect
+
+# NON-DEFAULT RULES. The clock tree's inner nets were routed under the tree builder's non-default
+# rule (double spacing). Read back from the database, the router checks those wires against the
+# double spacing where it had not applied it near pins, and marks them: 673 of the 690 markers of
+# trial slice-r11a's first pass lay on such nets, far from any edit, where the router's own checker
+# on the input database (check_drc) and sign-off's DRC found none. The router then reroutes around
+# every one of them, which took trial slice-r11d over the whole block. The rule is taken off every
+# net for this route: the untouched wires stay as they are, and the changed nets route at the
+# kit's own spacing, which sign-off checks.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts $eco_log "# non-default rule taken off $ndr_nets nets for the route"
 puts "ECO route: $added cells added, [dict size $touched] nets rerouted"
 puts $eco_log "# $added cells added, [dict size $touched] nets rerouted: [join [dict keys $touched] { }]"
 
