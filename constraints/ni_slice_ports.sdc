@@ -44,12 +44,13 @@ set_output_delay {*}$outside -max 500 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # CORE INTERFACE
-# The block's 440 ps core budget plus 30 ps for the top's port buffer. Core inputs get 20 ps more: the
+# The block's 440 ps core budget plus 30 ps for the top's port buffer. Core inputs get 10 ps more: the
 # top's registers, from whose mean the block's budget counts, are clocked about 50 ps after the slices'
 # registers (at SS: 651.5 ps in run top-r12, against 313.1 ps at the slice's pin there and about 287 ps
-# from the pin to the slice's registers in run slice-r9),
-# and dsc_cpl_ready into five slices missed setup at the top by up to 9.3 ps with 470 here.
-set_input_delay {*}$outside -max 490 $core_inputs
+# from the pin to the slice's registers in run slice-r9), and dsc_cpl_ready into five slices missed
+# setup at the top by up to 9.3 ps with 470 here. At 490 the eco stage's swaps left dsc_cpl_ready to
+# dsc_cpl_data[26] at -6.0 ps, every cell on it already SLVT (run slice-r13's first eco stage).
+set_input_delay {*}$outside -max 480 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 470 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
