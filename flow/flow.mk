@@ -46,8 +46,9 @@ ECO_CLOCK_SLEW_PS ?= 55
 ECO_ROUTE ?= 0
 # After the swaps, the eco_route stage splits clock leaves whose registers read more than
 # ECO_SPLIT_CLOCK_PS at TT and, where ECO_REPEAT_SLEW_PS is set, puts a repeater on nets whose far pins
-# read more than that at SS; the eco_hold stage then buffers hold endpoints under ECO_HOLD_MARGIN_PS at
-# FF (flow/scripts/eco_route.tcl).
+# read more than that at SS; the eco_repeat stage repeats the nets that are still slow on its wires;
+# the eco_hold stage then buffers hold endpoints under ECO_HOLD_MARGIN_PS at FF
+# (flow/scripts/eco_route.tcl). A stage with nothing to mend copies its database.
 # The router's first pass on the slice's routed database marked the tree's non-default-rule wires far
 # from any edit and went on over the whole block (trial slice-r11d: 1,895 violations after 26 minutes);
 # the route passes now take that rule off before routing (flow/scripts/eco_route.tcl).
@@ -172,7 +173,13 @@ $(SLICE_OUT)/eco_route.odb: $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_before.spef $(
 $(SLICE_OUT)/eco_route.spef: $(SLICE_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract_eco_route,$(SLICE_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
+$(SLICE_OUT)/eco_repeat.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
+	$(call run_stage,$(SLICE_OUT),eco_repeat,$(SLICE_ENV) ECO_PASS=repeat,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(SLICE_OUT)/eco_repeat.spef: $(SLICE_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(SLICE_OUT),extract_eco_repeat,$(SLICE_ENV) EXTRACT_STAGE=eco_repeat EXTRACT_SPEF=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_repeat.odb $(SLICE_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(SLICE_OUT),eco_hold,$(SLICE_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
@@ -254,7 +261,13 @@ $(TOP_OUT)/eco_route.odb: $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_before.spef $(FLOW_D
 $(TOP_OUT)/eco_route.spef: $(TOP_OUT)/eco_route.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract_eco_route,$(TOP_ENV) EXTRACT_STAGE=eco_route EXTRACT_SPEF=eco_route,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
+$(TOP_OUT)/eco_repeat.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
+	$(call run_stage,$(TOP_OUT),eco_repeat,$(TOP_ENV) ECO_PASS=repeat,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+
+$(TOP_OUT)/eco_repeat.spef: $(TOP_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/extract.tcl
+	$(call run_stage,$(TOP_OUT),extract_eco_repeat,$(TOP_ENV) EXTRACT_STAGE=eco_repeat EXTRACT_SPEF=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_repeat.odb $(TOP_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
 	$(call run_stage,$(TOP_OUT),eco_hold,$(TOP_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl

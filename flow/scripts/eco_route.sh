@@ -6,6 +6,7 @@
 set -u
 case "$ECO_PASS" in
   route) stage=eco_route ;;
+  repeat) stage=eco_repeat ;;
   hold) stage=eco_hold ;;
   *) echo "eco_route.sh: unknown ECO_PASS $ECO_PASS"; exit 1 ;;
 esac

@@ -21,14 +21,17 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 # Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF gets a delay buffer in front of its pin, round by
 # round, where its setup slack at SS keeps ECO_HOLD_SETUP_PS.
 
-# Two passes, each its own stage with the parasitics extracted from the one before: ECO_PASS=route
-# (clock leaves and slow nets, from the eco stage) and ECO_PASS=hold (from the route pass). Hold is
-# judged on the wires as the route pass left them, since its new clock buffers move clock arrivals
-# that no estimate of the changed nets gave within the few picoseconds that hold needs.
+# Three passes, each its own stage with the parasitics extracted from the one before: ECO_PASS=route
+# (clock leaves and slow nets, from the eco stage), ECO_PASS=repeat (slow nets again, from the route
+# pass) and ECO_PASS=hold (from the repeat pass). The repeat pass takes the nets that the route pass
+# rerouted: a split clock leaf, routed anew without the registers it lost, left far-sink clock buffers
+# on its far end at up to 356.6 ps of slew at SS (run top-r12 at sign-off). Hold is judged on the wires
+# as the passes before left them, since their new clock buffers move clock arrivals that no estimate of
+# the changed nets gave within the few picoseconds that hold needs.
 set pass $::env(ECO_PASS)
-array set pass_input {route eco hold eco_route}
-array set pass_spef  {route eco_before hold eco_route}
-array set pass_output {route eco_route hold eco_hold}
+array set pass_input {route eco repeat eco_route hold eco_repeat}
+array set pass_spef  {route eco_before repeat eco_route hold eco_repeat}
+array set pass_output {route eco_route repeat eco_repeat hold eco_hold}
 set ::clock_tree_built 1
 load_stage $pass_input($pass)
 free_test_inputs
@@ -60,7 +63,8 @@ if {$pass eq "hold"} {
   source $::env(FLOW_DIR)/scripts/eco_vt.tcl
 }
 set eco_log [open $reports/$pass_output($pass)_edits.txt w]
-if {$pass ne "route"} { set split_limit ""; set repeat_limit "" }
+if {$pass ne "route"} { set split_limit "" }
+if {$pass eq "hold"} { set repeat_limit "" }
 if {$pass ne "hold"} { set hold_margin "" }
 
 proc tt_slew_ps {pin} {
@@ -212,6 +216,7 @@ if {$repeat_limit ne ""} {
   }
   set done_nets {}
   set repeaters 0
+  set repeater_prefix [expr {$pass eq "route" ? "eco_repeater" : "eco_${pass}_repeater"}]
   foreach name [dict keys $slow_nets] {
     set pin [pin_by_name $name]
     set net [get_nets -of_objects $pin]
@@ -239,7 +244,7 @@ if {$repeat_limit ne ""} {
     set my [expr {($dy + $py) / 2 / 1000.0}]
     incr repeaters
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $mx $my] \
-      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+      -buffer_name ${repeater_prefix}_$repeaters -net_name ${repeater_prefix}_net_$repeaters
     set buffer [mark_buffer [lindex $loads 0]]
     incr added
     set load_names {}
