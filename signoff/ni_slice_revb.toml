@@ -82,21 +82,21 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "mrd_*"
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "mwr_*"
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "dsc_*"
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
