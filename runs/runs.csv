@@ -75,3 +75,4 @@ slice-r11b,ni_slice,trial: as slice-r11a with every net's guides kept; DRT-1231 
 slice-r11c,ni_slice,trial: as slice-r11b with the pin's net rerouted from the start; ended by the out-of-memory killer at 80% of the first pass (28.1 GB beside the top's route pass),,,,,1604,,,ninth_pass.rst
 slice-r11d,ni_slice,trial: as slice-r11c alone; first pass 26 min to 1895 violations; second pass at 1881 after 16 min; stopped (about three hours from done at run slice-r9's pace); the slice stays at run slice-r9,,,,,1881,,,ninth_pass.rst
 top-r12,ni_top,routed ECO on top-r10 with slice-r9 views: eco_route (2 clock-leaf splits and 61 repeaters; route 0 violations after 7 iterations in 3724 s at 6 threads) and eco_hold (160 swaps and 12 hold buffers; route 0 violations in 2278 s at 12 threads); final; GDS; sign-off groups without DRC and the bench: 16 pass (hold; clocks; IR; LVS; routing); setup at SS; slew at 3 far-sink clock-buffer inputs and levels open; DRC pass (4980 s),-9.3,-32.4,5.0,1,pass,4002.4,,ninth_pass.rst
+slice-r13,ni_slice,routed ECO on slice-r9's routed database with core inputs at 480 ps: eco (95 setup and 2 clock-buffer swaps; 4.7 ps at SS); eco_route (2 clock-leaf splits; the tree's non-default rule taken off 1097 nets; one restart at DRT-1231; route 67 then 0 violations in 8 min at 12 threads; stage 1051 s; peak 27.1 GB); eco_repeat and eco_hold add nothing (hold 5.5 ps at FF); final; GDS; views; sign-off SIGNOFF PASS (28 groups; clock slew 51.3 ps at TT) at 16a9501 (1409 s),4.5,,5.5,0,pass,9769.2,52.30,tenth_pass.rst

@@ -10,18 +10,18 @@ ni_slice,bench_slice_eject_flits_per_cycle,1
 ni_slice,bench_slice_inject_flits_per_cycle,1
 ni_slice,bench_workload_window_end_ns,7010
 ni_slice,bench_workload_window_start_ns,3458
-ni_slice,cell_area_um2,9768.63
+ni_slice,cell_area_um2,9769.15
 ni_slice,core_area_um2,22194.3
 ni_slice,die_area_um2,22842.8
 ni_slice,excepted_endpoints,0
 ni_slice,exceptions,4
-ni_slice,hold_slack_ns,0.007586
+ni_slice,hold_slack_ns,0.005514
 ni_slice,period_ns,0.8889
-ni_slice,power_mw,52.151
-ni_slice,setup_slack_ns,0.004142
+ni_slice,power_mw,52.1544
+ni_slice,setup_slack_ns,0.00447
 ni_slice,synth_cells,51781
 ni_slice,timed_endpoints,58742
-ni_slice,wire_length_um,504959
+ni_slice,wire_length_um,504903
 ni_top,bench_eject_flits_per_cycle,1
 ni_top,bench_eject_latency_cycles,18
 ni_top,bench_inject_flits_per_cycle,1
