@@ -256,6 +256,158 @@ if {$repeat_limit ne ""} {
   puts "ECO route: $repeaters repeaters on slow nets"
 }
 
+# SETUP REPEATERS (hold pass). A setup path that the swaps left failing, with every cell already
+# SLVT, can still lose its time on one long wire: at the top, eject buses run from the north band's
+# staging registers down the spine to the slices, and on run top-r13 the last stretch into
+# u_slice3/ej_flit[46] took 68.2 ps with 207.6 ps of slew at the slice's pin, whose setup time in its
+# timing view grows with that slew (-5.6 ps at SS at sign-off). On each path still under the swaps'
+# margin at SS, the input pin with the slowest slew gets a repeater halfway to it, where it reads more
+# than ECO_SETUP_REPEAT_SLEW_PS and lies 20 um or more from its driver. The repeater takes the loads
+# beyond half the distance. Data nets only: the clock arrivals that hold is judged on do not move.
+proc pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne "" && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    # A hardened block's pin lies on its edge, far from the block's centre.
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [pin_xy $pin]
+}
+
+proc ss_slew_ps {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene ss]]
+  return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scene max 0 2], \
+                    [sta::Vertex_slew_scenes_string $vertex fall $scene max 0 2])}]
+}
+
+set setup_repeat_slew [expr {[info exists ::env(ECO_SETUP_REPEAT_SLEW_PS)] ? $::env(ECO_SETUP_REPEAT_SLEW_PS) : ""}]
+if {$pass eq "hold" && $setup_repeat_slew ne ""} {
+  set margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 4.0}]
+  report_checks -path_delay max -format end -group_path_count 1 > /dev/null
+  # Read every failing path out in full before the first edit, which frees the timer's path objects.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    set slowest ""
+    set slowest_slew 0.0
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+      set slew [ss_slew_ps $pin]
+      if {$slew > $slowest_slew} { set slowest $pin; set slowest_slew $slew }
+    }
+    if {$slowest eq ""} continue
+    lappend candidates [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
+                          [get_full_name $slowest] $slowest_slew]
+  }
+  set done_nets {}
+  set setup_repeaters 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint slack name slew
+    if {$slew < $setup_repeat_slew} {
+      puts $eco_log [format "setup %s (%.1f ps at SS): slowest pin %s at %.1f ps, left as it is" $endpoint $slack $name $slew]
+      continue
+    }
+    set pin [pin_by_name $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $done_nets $net_name]} continue
+    dict set done_nets $net_name 1
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    lassign [pin_place $driver] dx dy
+    lassign [pin_place $pin] px py
+    set far_distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$far_distance < 20000} {
+      puts $eco_log [format "setup %s (%.1f ps at SS): %s at %.1f ps within 20 um of its driver, left as it is" \
+        $endpoint $slack $name $slew]
+      continue
+    }
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_place $load] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) >= $far_distance / 2} { lappend loads $load }
+    }
+    set mx [expr {($dx + $px) / 2 / 1000.0}]
+    set my [expr {($dy + $py) / 2 / 1000.0}]
+    incr setup_repeaters
+    insert_buffer -buffer_cell $repeat_cell -net $net -load_pins $loads -location [list $mx $my] \
+      -buffer_name eco_setup_repeater_$setup_repeaters -net_name eco_setup_repeater_net_$setup_repeaters
+    set buffer [mark_buffer [lindex $loads 0]]
+    incr added
+    set load_names {}
+    foreach load $loads { lappend load_names [get_full_name $load] }
+    puts $eco_log [format "setup %s (%.1f ps at SS): net %s (%.1f ps at %s): %s (%s) at (%.2f, %.2f) takes %s" \
+      $endpoint $slack $net_name $slew $name $buffer $repeat_cell $mx $my [join $load_names " "]]
+  }
+  puts "ECO route: $setup_repeaters setup repeaters"
+
+  # An input port's own buffer on a path still under the margin takes the buffer size that gives its
+  # endpoint the most slack at SS: a core input crosses the top through that one buffer into a slice's
+  # pin (run top-r13: dsc_cpl_ready into slices 6 and 2 at -2.4 and -1.3 ps at sign-off, behind a
+  # BUFx6f_ASAP7_75t_SL whose input loads the port and whose load is a few femtofarads).
+  set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL \
+             BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set port_buffers {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    # The path's pins run from the clock source to the endpoint, the reference register's clock
+    # path first; the data starts at the last top-level port that is not a clock's source.
+    set pins [lreverse [[$path_end path] pins]]
+    set port_index -1
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      set pin [lindex $pins $i]
+      set inst [$pin instance]
+      if {($inst eq "NULL" || [get_full_name $inst] eq "") && [get_full_name $pin] ni $clock_ports} {
+        set port_index $i
+      }
+    }
+    if {$port_index < 0 || $port_index + 1 >= [llength $pins]} continue
+    set buffer [[lindex $pins [expr {$port_index + 1}]] instance]
+    if {![regexp {^BUF} [get_property $buffer ref_name]]} continue
+    set buffer_name [get_full_name $buffer]
+    if {[dict exists $port_buffers $buffer_name]} continue
+    dict set port_buffers $buffer_name [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set resized 0
+  dict for {buffer_name entry} $port_buffers {
+    lassign $entry endpoint slack
+    set buffer [sta::find_instance $buffer_name]
+    set old_cell [get_property $buffer ref_name]
+    set best_cell $old_cell
+    set best_slack $slack
+    foreach cell $sizes {
+      set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+      if {$lib_cell eq ""} continue
+      replace_cell $buffer $lib_cell
+      set ends [find_timing_paths -path_delay max -scenes ss -to [pin_by_name $endpoint] -group_path_count 1]
+      set cell_slack [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : -1e9}]
+      if {$cell_slack > $best_slack + 0.05} { set best_cell $cell; set best_slack $cell_slack }
+    }
+    replace_cell $buffer [lindex [get_lib_cells */$best_cell] 0]
+    if {$best_cell eq $old_cell} {
+      puts $eco_log [format "setup %s (%.1f ps at SS): port buffer %s (%s) kept" $endpoint $slack $buffer_name $old_cell]
+      continue
+    }
+    incr resized
+    set db_inst [sta::sta_to_db_inst $buffer]
+    dict set new_cells [$db_inst getName] 1
+    foreach term {A Y} {
+      set net [[$db_inst findITerm $term] getNet]
+      dict set touched [$net getName] $net
+    }
+    puts $eco_log [format "setup %s (%.1f ps at SS): port buffer %s %s -> %s (%.1f ps)" \
+      $endpoint $slack $buffer_name $old_cell $best_cell $best_slack]
+  }
+  puts "ECO route: $resized port buffers resized"
+}
+
 # HOLD
 if {$hold_margin ne ""} {
   set holds 0
