@@ -10,8 +10,8 @@ inject channel, steers eject flits to the slices, keeps the link credits of two 
 channels and hosts the register ring node. The block is built in the ASAP7 kit at 1.125 GHz,
 with five SRAMs in each slice and forty in the block.
 
-![Routed slice in the outline of the specification, run slice-r9](runs/ni_slice_routed.png)
-![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r12](runs/ni_top_routed.png)
+![Routed slice in the outline of the specification, run slice-r13](runs/ni_slice_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r13](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -19,24 +19,25 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Neither level is signed off. In the ninth pass (`runs/ninth_pass.rst`) the flow gained a routed
-ECO with new cells in two stages after the threshold-voltage swaps: `eco_route` splits clock leaves
-whose registers read over 58 ps at TT and puts repeaters on slow nets, and `eco_hold` takes the swaps
-again and buffers hold endpoints, each on the extraction of the stage before and rerouting only the
-changed nets. On the top (run top-r12: 63 cells in the first stage and 12 hold buffers in the
-second, both routed to 0 violations) hold now passes at +5.0 ps and clock slew at 37.2 ps, and 16
-sign-off groups pass, IR (1.88% VDD, 1.91% VSS), LVS, routing and port skew (40.8 ps) among them,
-and DRC passes (4,980 s, on the 456 windows that the command draws).
-Setup misses by 9.3 ps at SS on core inputs into the slices (the input budget counts from a north
-band register clocked 338 ps after the slices' pins at SS, with one buffer on the path; it passed on
-run slice-r8's views), three far-sink clock-buffer inputs read up to 356.6 ps of slew, and the levels
-check is open. On the slice the same stage was stopped: its seven changed nets took
-a route of the whole block (1,895 violations after the first pass, trial slice-r11d), so the slice
-stays at run slice-r9, 1.9 ps from SIGNOFF PASS on clock slew at TT (61.9 ps at 2 of 14,002
-register clock pins; 27 groups pass: setup +4.1 ps, hold +7.6 ps, port skew 29.2 ps, IR 0.63%, DRC,
-LVS, bench, coverage, mutants). `make clock-tree` on routed layouts (runs slice-r8 and top-r9)
-reads 953.2 ps of flat insertion and 340.6 ps of skew at SS against 590 and 100. `runs/signoff.csv`
-holds run slice-r9's recorded sign-off figures for the slice and run top-r2's for the top.
+The slice is signed off: run slice-r13 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups
+(`signoff run signoff/ni_slice.toml --record` at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold
++5.5 ps at FF, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, bench, coverage,
+mutants). The top is not: on run top-r13, which uses the slice's views, every check group of the
+layout passes but setup at SS, -5.6 ps on 5 of 11,737 endpoints (two eject-bus bits into slice 3,
+and core inputs into slices 6 and 2); hold +5.3 ps, no slew pin over 320 ps, clock slew 37.1 ps,
+port skew 39.9 ps, IR 1.91%, LVS and the levels check pass.
+
+The tenth pass (`runs/tenth_pass.rst`) found why the routed ECO had taken the router over the whole
+slice: the router reads back the clock tree's non-default-rule wires with markers of its own (673 of
+trial slice-r11a's 690), so the ECO's route passes now take that rule off before routing. The
+slice's route pass then split its two slow clock leaves and routed clean in 8 minutes. The slice's
+core inputs now have 480 ps of budget outside (470 before), since the top's registers, from whose
+mean the top's budget counts, are clocked about 50 ps after the slices'; this took the top's worst
+core input from -9.3 to -2.4 ps at SS, and the slice has no more to give there. A new repeat pass
+between the route and hold passes mended the top's last slew pins. `make clock-tree` on routed
+layouts (runs slice-r8 and top-r9) reads 953.2 ps of flat insertion and 340.6 ps of skew at SS
+against 590 and 100. `runs/signoff.csv` holds run slice-r13's recorded sign-off figures for the
+slice and run top-r2's for the top.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -78,14 +79,14 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
-| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,768.6 um2 of cells) | run slice-r9, sign-off at `b73386b` |
-| slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB) | run slice-r9 |
+| slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,769.2 um2 of cells) | run slice-r13, sign-off at `16a9501` |
+| slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB, run slice-r9); the ECO's route 67 then 0 (8 minutes at 12 threads, 27.1 GB, run slice-r13) | runs slice-r9 and slice-r13 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
-| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.0 ps mean and 322.4 ps max below the pin (flow's clock report on the final layout); port skew 29.2 ps and clock skew 63.0 ps at sign-off | run slice-r9 |
+| slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's two routes 0 violations (3,724 s at 6 threads and 2,278 s at 12); sign-off's routing check and LVS find nothing | runs top-r10 and top-r12 |
+| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13); sign-off's routing check and LVS find nothing | runs top-r10, top-r12 and top-r13 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
-| slice at sign-off | clean, 0.7% IR | 27 check groups pass (setup +4.1 ps, hold +7.6 ps, slew, port skew 29.2 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants); clock slew at TT is open, 61.9 ps at 2 pins against 60 ps | run slice-r9, `signoff run signoff/ni_slice.toml --record` at `b73386b` (1,093 s) |
+| slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
 | top at sign-off (every group but lock, design, bench, coverage, mutants, gate-level bench, RTL, frozen and goals) | clean, 2.3% IR | 16 groups pass: hold +5.0 ps at FF, clock slew 37.2 ps at TT, port skew 40.8 ps, IR 1.88% VDD and 1.91% VSS, LVS, routing, power 431 mW at TT; setup -9.3 ps at SS (7 endpoints, core inputs into the slices), 3 slew pins at SS (356.6 ps), levels open on the slice; DRC passes (456 windows) | run top-r12 on run slice-r9's final views, `signoff run --only` at `9d7879f` (1,001 s; DRC 4,980 s), not recorded |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
