@@ -76,5 +76,5 @@ slice-r11c,ni_slice,trial: as slice-r11b with the pin's net rerouted from the st
 slice-r11d,ni_slice,trial: as slice-r11c alone; first pass 26 min to 1895 violations; second pass at 1881 after 16 min; stopped (about three hours from done at run slice-r9's pace); the slice stays at run slice-r9,,,,,1881,,,ninth_pass.rst
 top-r12,ni_top,routed ECO on top-r10 with slice-r9 views: eco_route (2 clock-leaf splits and 61 repeaters; route 0 violations after 7 iterations in 3724 s at 6 threads) and eco_hold (160 swaps and 12 hold buffers; route 0 violations in 2278 s at 12 threads); final; GDS; sign-off groups without DRC and the bench: 16 pass (hold; clocks; IR; LVS; routing); setup at SS; slew at 3 far-sink clock-buffer inputs and levels open; DRC pass (4980 s),-9.3,-32.4,5.0,1,pass,4002.4,,ninth_pass.rst
 slice-r13,ni_slice,routed ECO on slice-r9's routed database with core inputs at 480 ps: eco (95 setup and 2 clock-buffer swaps; 4.7 ps at SS); eco_route (2 clock-leaf splits; the tree's non-default rule taken off 1097 nets; one restart at DRT-1231; route 67 then 0 violations in 8 min at 12 threads; stage 1051 s; peak 27.1 GB); eco_repeat and eco_hold add nothing (hold 5.5 ps at FF); final; GDS; views; sign-off SIGNOFF PASS (28 groups; clock slew 51.3 ps at TT) at 16a9501 (1409 s),4.5,,5.5,0,pass,9769.2,52.30,tenth_pass.rst
-top-r13,ni_top,routed ECO on top-r12's route database with slice-r13 views: eco_repeat (new stage: 9 repeaters on nets over 305 ps at SS incl. a copy of a split leaf's driver for two far-sink clock buffers; route 638 then 0 violations in 6 iterations; 1918 s at 8 threads; one earlier start ended by the out-of-memory killer) and eco_hold (106 swaps and 5 hold buffers; route 0 violations in its first pass; 1008 s); final; GDS; sign-off groups at 606fd4d (904 s): all pass but setup at SS (5 endpoints: eject bits into slice 3 and core inputs into slices 6 and 2); levels and slew pass,-5.6,-12.7,5.3,1,see tenth_pass.rst,4003.3,,tenth_pass.rst
+top-r13,ni_top,routed ECO on top-r12's route database with slice-r13 views: eco_repeat (new stage: 9 repeaters on nets over 305 ps at SS incl. a copy of a split leaf's driver for two far-sink clock buffers; route 638 then 0 violations in 6 iterations; 1918 s at 8 threads; one earlier start ended by the out-of-memory killer) and eco_hold (106 swaps and 5 hold buffers; route 0 violations in its first pass; 1008 s); final; GDS; sign-off groups at 606fd4d (904 s); full sign-off with --record at 7cb8883 (2535 s): SIGNOFF OPEN, 28 groups pass (DRC; levels; slew; hold; bench; coverage; mutants), setup at SS open (5 endpoints: eject bits into slice 3 and core inputs into slices 6 and 2),-5.6,-12.7,5.3,1,pass,4003.3,,tenth_pass.rst
 top-r14,ni_top,trial: top-r13's repeat database through a hold pass with setup repeaters and port-buffer sizing (3 repeaters and 16 port buffers to BUFx3; route 169 then 0 in 1346 s at 12 threads); a repeater legalized 52 um into the spine: setup -56.6 ps at SS on 10 endpoints at sign-off; backed out,-56.6,-126.8,,1,not run,,,tenth_pass.rst

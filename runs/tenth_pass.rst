@@ -185,3 +185,14 @@ Hand-off views of the base
 509 s), with the SHA-256 lists in ``runs/handoff_base_tenth.txt``. The pin-order files of both
 levels are the same as the ninth pass's. The slice's views are those of a signed-off layout; the
 top's are not, and revision B still has no layout, so ``make handoff`` as a whole was not run.
+
+The top's full sign-off
+-----------------------
+
+``signoff run signoff/ni_top.toml -j 12 --record`` on run top-r13 at commit ``7cb8883`` (2,535 s):
+**SIGNOFF OPEN ni_top**, 28 groups pass, setup at SS open under its pending row. DRC passes on the
+456 of 2,278 windows that the command draws (302,339 markers in 19 rules that stock blocks break
+too are not judged), and the top's bench, gate-level bench, coverage and mutants pass. The figures
+are recorded in ``runs/signoff.csv`` (they had been run top-r2's). The same run without
+``--record`` at commit ``70357b6`` (2,594 s) failed its record group against run top-r2's figures
+and was run again with it.

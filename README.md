@@ -22,10 +22,11 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 The slice is signed off: run slice-r13 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups
 (`signoff run signoff/ni_slice.toml --record` at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold
 +5.5 ps at FF, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, bench, coverage,
-mutants). The top is not: on run top-r13, which uses the slice's views, every check group of the
-layout passes but setup at SS, -5.6 ps on 5 of 11,737 endpoints (two eject-bus bits into slice 3,
-and core inputs into slices 6 and 2); hold +5.3 ps, no slew pin over 320 ps, clock slew 37.1 ps,
-port skew 39.9 ps, IR 1.91%, LVS and the levels check pass.
+mutants). The top is not: on run top-r13, which uses the slice's views, 28 check groups pass and
+setup at SS stays open, -5.6 ps on 5 of 11,737 endpoints (two eject-bus bits into slice 3, and
+core inputs into slices 6 and 2); hold +5.3 ps, no slew pin over 320 ps, clock slew 37.1 ps, port
+skew 39.9 ps, IR 1.91%, DRC, LVS, the levels check, bench, coverage and mutants pass
+(`signoff run signoff/ni_top.toml --record` at `7cb8883`).
 
 The tenth pass (`runs/tenth_pass.rst`) found why the routed ECO had taken the router over the whole
 slice: the router reads back the clock tree's non-default-rule wires with markers of its own (673 of
@@ -36,8 +37,8 @@ mean the top's budget counts, are clocked about 50 ps after the slices'; this to
 core input from -9.3 to -2.4 ps at SS, and the slice has no more to give there. A new repeat pass
 between the route and hold passes mended the top's last slew pins. `make clock-tree` on routed
 layouts (runs slice-r8 and top-r9) reads 953.2 ps of flat insertion and 340.6 ps of skew at SS
-against 590 and 100. `runs/signoff.csv` holds run slice-r13's recorded sign-off figures for the
-slice and run top-r2's for the top.
+against 590 and 100. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and
+top-r13.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -87,7 +88,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13); sign-off's routing check and LVS find nothing | runs top-r10, top-r12 and top-r13 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
-| top at sign-off (every group but lock, design, bench, coverage, mutants, gate-level bench, RTL, frozen and goals) | clean, 2.3% IR | 16 groups pass: hold +5.0 ps at FF, clock slew 37.2 ps at TT, port skew 40.8 ps, IR 1.88% VDD and 1.91% VSS, LVS, routing, power 431 mW at TT; setup -9.3 ps at SS (7 endpoints, core inputs into the slices), 3 slew pins at SS (356.6 ps), levels open on the slice; DRC passes (456 windows) | run top-r12 on run slice-r9's final views, `signoff run --only` at `9d7879f` (1,001 s; DRC 4,980 s), not recorded |
+| top at sign-off | clean, 2.3% IR | 28 check groups pass: hold +5.3 ps at FF, no slew pin over 320 ps, clock slew 37.1 ps at TT, port skew 39.9 ps, IR 1.91%, DRC (456 windows), LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT; open: setup -5.6 ps at SS on 5 endpoints (eject bits into slice 3, core inputs into slices 6 and 2) | run top-r13 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `7cb8883` (2,535 s) |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
@@ -104,6 +105,11 @@ stages and views 9 minutes and its sign-off 2,313 s; the top from placement to g
 about 45 minutes on the slice's global-route views, its detailed route 5,849 s at 6 threads (run
 top-r9), its last stages 4 minutes and its sign-off without DRC 1,346 s, beside the slice's route
 and sign-off. The top's DRC took 7,786 s in the sixth pass (run top-r8).
+
+In the tenth pass the slice's ECO stages, from its routed database to its views, took about 28
+minutes at 12 threads (run slice-r13) and its sign-off 1,409 s at 6 jobs; the top's repeat and
+hold passes took 49 minutes at 8 threads (run top-r13) and its full sign-off, DRC included,
+2,535 s at 12 jobs.
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
