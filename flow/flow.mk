@@ -83,6 +83,20 @@ TOP_CLOCK_LAYERS   := M4-M7
 TOP_PORT_ALIGN_PS  ?= 20
 TOP_PLACE_ARGS    ?= -timing_driven
 TOP_PLACE_DENSITY ?= 0.50
+# The ECO stages' threshold-voltage pass (flow/scripts/eco_vt.tcl) takes these cells of the top's own
+# tree to SLVT: the taps of the north and south bands and the south half, and the delay chain of the
+# north half's tap. The core inputs' budget counts from the top's registers, which came about 16 ps
+# after the slices' registers at SS on run top-r13 (mean 615.5 ps against the slices' pin arrival
+# and the slice clock report's 281.1 ps), and the on-chip-variation derate on the unshared part of
+# the two clock paths took the rest: dsc_cpl_ready missed by 2.4 ps at SS. In a timing session on run
+# top-r13's final database with sign-off's parasitics, these swaps and the two eject leaves that the
+# launch advance takes (see below) moved the top's mean from 615.5 to 607.7 ps, took every setup path
+# at SS to +1.3 ps or more, and the worst hold at FF from 5.3 to 3.8 ps. The taps of the south half's
+# delay chain stay as built: with them, a path from a slice into the top's registers missed by 2.7 ps.
+# ECO_ADVANCE_LAUNCH=1: the threshold-voltage pass clocks the launching register of a path still under
+# the setup margin earlier, where its clock path allows (flow/scripts/eco_vt.tcl); on run top-r13 that
+# took the two eject leaves into slice 3 (ej_flit[46] -5.6 ps and [40] -3.4 ps at sign-off).
+TOP_ECO_TREE_SL ?= clktree_tap_north_band clktree_tap_south_band clktree_tap_south_half clktree_delay_north_half_*
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
@@ -95,7 +109,7 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(TOP_ECO_SPLIT_CLOCK_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-  ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS)
+  ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) ECO_TREE_SL="$(TOP_ECO_TREE_SL)" ECO_ADVANCE_LAUNCH=1
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -160,6 +160,21 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   }
 }
 
+# TREE FLAVOURS (ECO_TREE_SL): the named cells of the level's own clock tree go to _SL, which clocks
+# every register below them earlier; set for the top in flow/flow.mk, which says why. Cells named by
+# the pattern list that the database does not hold are an error, so a renamed tree cannot pass unseen.
+if {[info exists ::env(ECO_TREE_SL)] && $::env(ECO_TREE_SL) ne ""} {
+  foreach pattern $::env(ECO_TREE_SL) {
+    set cells [get_cells -quiet $pattern]
+    if {$cells eq ""} { error "ECO_TREE_SL: no cell matches $pattern" }
+    foreach inst $cells {
+      set parts [vt_parts [get_property $inst ref_name]]
+      if {$parts eq "" || [lindex $parts 1] eq "SL"} continue
+      vt_swap $inst SL "tree $pattern"
+    }
+  }
+}
+
 # SLEW: each slow net's driver goes to _SL, rounds until nothing changes.
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
@@ -204,6 +219,125 @@ for {set round 0} {$round < 20} {incr round} {
     }
   }
   if {!$changed} break
+}
+
+# LAUNCH ADVANCE (ECO_ADVANCE_LAUNCH=1): a path still under the setup margin at SS after the swaps above,
+# launched by one of the level's registers, gets that register clocked earlier. The clock buffers of
+# its launch path below the point where the capture path joins it go to _SL one at a time, nearest
+# the register first; buffers that also clock a macro (a slice at the top) are left as built. A swap
+# stays only if the endpoint gains, no other endpoint falls under the setup margin at SS, and the
+# worst hold at FF stays at the hold margin or above its value before; otherwise it is undone. The
+# registers below a swapped buffer capture earlier too, so the check at SS covers the paths into them.
+proc macro_clock_cells {} {
+  set cells {}
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} { lappend queue $pin }
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach pin $queue {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if {$inst eq "NULL"} continue
+        set name [get_full_name $inst]
+        if {$name eq "" || [dict exists $cells $name]} continue
+        dict set cells $name 1
+        foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+          if {[regexp {/(A|CLK)$} [get_full_name $input]]} { lappend next $input }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $cells
+}
+
+proc launch_clock_buffers {path_end fixed} {
+  set pins [lreverse [[$path_end path] pins]]
+  set at -1
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    if {[get_property [lindex $pins $i] is_register_clock]} { set at $i }
+  }
+  # Only a register's own launch: a port's input delay counts from a reference register's clock pin.
+  if {$at < 0 || $at + 1 >= [llength $pins]} { return {} }
+  if {[[lindex $pins $at] instance] ne [[lindex $pins $at+1] instance]} { return {} }
+  set shared {}
+  set capture [$path_end target_clk_path]
+  if {$capture ne "NULL" && $capture ne ""} {
+    foreach pin [$capture pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL"} { dict set shared [get_full_name $inst] 1 }
+    }
+  }
+  set found {}
+  foreach pin [lreverse [lrange $pins 0 [expr {$at - 1}]]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    if {$name eq ""} continue
+    if {[dict exists $shared $name] || [dict exists $fixed $name]} break
+    set ref [get_property $inst ref_name]
+    if {![regexp {^BUF} $ref] || [vt_parts $ref] eq "" || [lindex [vt_parts $ref] 1] eq "SL"} continue
+    if {[lsearch -exact $found $name] < 0} { lappend found $name }
+  }
+  return $found
+}
+
+proc setup_misses {margin} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    dict set misses [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+  }
+  return $misses
+}
+
+if {[info exists ::env(ECO_ADVANCE_LAUNCH)] && $::env(ECO_ADVANCE_LAUNCH) eq "1"} {
+  set fixed [macro_clock_cells]
+  set tried {}
+  for {set round 0} {$round < 10} {incr round} {
+    set changed 0
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 50 -endpoint_path_count 1 \
+                        -slack_max $eco_setup_margin -sort_by_slack] {
+      lappend candidates [list [get_full_name [$path_end pin]] [launch_clock_buffers $path_end $fixed]]
+    }
+    foreach candidate $candidates {
+      lassign $candidate endpoint buffers
+      foreach name $buffers {
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set before [setup_misses $eco_setup_margin]
+        if {![dict exists $before $endpoint]} break
+        set hold_before [worst_path_slack min ff]
+        set inst [sta::find_instance $name]
+        set old [lindex [vt_parts [get_property $inst ref_name]] 1]
+        vt_swap $inst SL "launch advance $endpoint"
+        set after [setup_misses $eco_setup_margin]
+        set hold_after [worst_path_slack min ff]
+        set keep [expr {![dict exists $after $endpoint] || [dict get $after $endpoint] > [dict get $before $endpoint] + 0.5}]
+        foreach other [dict keys $after] {
+          if {$other ne $endpoint && ![dict exists $before $other]} { set keep 0 }
+          if {$other ne $endpoint && [dict exists $before $other] && [dict get $after $other] < [dict get $before $other] - 0.2} { set keep 0 }
+        }
+        if {$hold_after < min($hold_before, $eco_hold_margin)} { set keep 0 }
+        if {$keep} {
+          incr changed
+          puts [format "ECO launch advance: %s to SL for %s (%.1f to %s ps at SS; hold %.1f to %.1f ps at FF)" $name $endpoint \
+            [dict get $before $endpoint] [expr {[dict exists $after $endpoint] ? [format %.1f [dict get $after $endpoint]] : "over the margin"}] \
+            $hold_before $hold_after]
+        } else {
+          vt_swap $inst $old "undo, launch advance"
+          puts "ECO launch advance: $name for $endpoint undone"
+        }
+      }
+    }
+    if {!$changed} break
+  }
 }
 
 # HOLD: a failing path's data cells go one step slower (SL to L, L to R) while the setup slack
