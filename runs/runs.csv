@@ -78,3 +78,4 @@ top-r12,ni_top,routed ECO on top-r10 with slice-r9 views: eco_route (2 clock-lea
 slice-r13,ni_slice,routed ECO on slice-r9's routed database with core inputs at 480 ps: eco (95 setup and 2 clock-buffer swaps; 4.7 ps at SS); eco_route (2 clock-leaf splits; the tree's non-default rule taken off 1097 nets; one restart at DRT-1231; route 67 then 0 violations in 8 min at 12 threads; stage 1051 s; peak 27.1 GB); eco_repeat and eco_hold add nothing (hold 5.5 ps at FF); final; GDS; views; sign-off SIGNOFF PASS (28 groups; clock slew 51.3 ps at TT) at 16a9501 (1409 s),4.5,,5.5,0,pass,9769.2,52.30,tenth_pass.rst
 top-r13,ni_top,routed ECO on top-r12's route database with slice-r13 views: eco_repeat (new stage: 9 repeaters on nets over 305 ps at SS incl. a copy of a split leaf's driver for two far-sink clock buffers; route 638 then 0 violations in 6 iterations; 1918 s at 8 threads; one earlier start ended by the out-of-memory killer) and eco_hold (106 swaps and 5 hold buffers; route 0 violations in its first pass; 1008 s); final; GDS; sign-off groups at 606fd4d (904 s); full sign-off with --record at 7cb8883 (2535 s): SIGNOFF OPEN, 28 groups pass (DRC; levels; slew; hold; bench; coverage; mutants), setup at SS open (5 endpoints: eject bits into slice 3 and core inputs into slices 6 and 2),-5.6,-12.7,5.3,1,pass,4003.3,,tenth_pass.rst
 top-r14,ni_top,trial: top-r13's repeat database through a hold pass with setup repeaters and port-buffer sizing (3 repeaters and 16 port buffers to BUFx3; route 169 then 0 in 1346 s at 12 threads); a repeater legalized 52 um into the spine: setup -56.6 ps at SS on 10 endpoints at sign-off; backed out,-56.6,-126.8,,1,not run,,,tenth_pass.rst
+top-r15,ni_top,routed ECO on top-r13's repeat database with slice-r13 views: eco_hold with the new tree step (7 tree cells to SLVT: three taps and the north half's delay chain) and launch advance (two eject leaves to SLVT) in 80 swaps and 6 hold buffers; route 0 violations in its first pass (967 s at 8 threads; peak 19.2 GB); final; GDS; sign-off groups of timing at 91e1493; full sign-off with --record at 985888e: SIGNOFF PASS (29 groups; setup +1.2 ps at SS; hold +3.7 ps at FF; clock slew 37.1 ps; port skew 39.3 ps; IR 1.91%; DRC; LVS; levels),1.2,0.0,3.7,,pass,4003.4,,eleventh_pass.rst

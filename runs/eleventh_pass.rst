@@ -1,0 +1,135 @@
+Eleventh pass: the top's last setup misses mended in its clock tree
+=====================================================================
+
+Figures in this record come from the runs named beside them; the run table is ``runs/runs.csv``.
+The top's run went from a clean worktree of commit ``91e1493`` at 8 threads.
+
+Where the top's five setup misses came from
+-------------------------------------------
+
+Run top-r13 missed setup at SS by 5.6 ps on five endpoints (``runs/tenth_pass.rst``). A timing
+session built from sign-off's own inputs (its Liberty files, run top-r13's final database, sign-off's
+SS parasitics and the project's SDC, one corner a session) gave the same five slacks to 0.1 ps, and
+was then used to try threshold-voltage swaps of clock cells before any layout run. Swapping a cell's
+flavour keeps its footprint and pins, so the parasitics stay exact.
+
+* The two eject-bus bits into slice 3 are launched by ``ej_flit_west[46]`` and ``[40]``, behind the
+  west steering gate. Taking that gate and its buffers to SLVT (about 27 ps earlier) mended them but
+  left the registers' own inputs from the eject FIFO at -8.0 ps: both sides of those registers are
+  tight. Their two leaf buffers alone (``clkbuf_4_4_0`` and ``clkbuf_4_10_0`` of the gate's
+  subtree) move only the two groups of 9 and 12 registers, whose input paths had 22.2 and 52.4 ps
+  at SS and whose outputs had 13.5 and 11.2 ps of hold at FF.
+* The core inputs' budget counts from the register nearest the top's mean clock arrival (615.5 ps
+  at SS). The slices' registers sit about 16 ps earlier (the slices' pins at 314 to 319 ps, and
+  281.1 ps below the pin by the slice's clock report), within the 20 ps that the plan allows, but
+  the 5% derate on the unshared parts of the two clock paths takes what is left of the slice's
+  480 ps. Moving the top's registers earlier as a whole is what mends it. The taps of the north and
+  south bands and of the south half to SLVT moved the mean to 609.6 ps; with the north half's delay
+  chain as well, to 607.7 ps, and the worst core input to +1.3 ps. The south half's delay chain
+  was left as built: with it, ``bus_rsp_rdata[19]`` (from a slice into the top's registers) missed
+  by 2.7 ps. Slowing the row buffer of slices 2 and 6 instead cost hold at FF (0.6 ps left).
+
+.. list-table:: What-if on run top-r13 (sign-off's parasitics)
+   :header-rows: 1
+
+   * - swaps
+     - top mean at SS
+     - worst setup at SS
+     - worst hold at FF
+   * - none (run top-r13)
+     - 615.5 ps
+     - -5.6 ps
+     - +5.3 ps
+   * - west steering gate and all its buffers
+     - 614.5 ps
+     - -8.0 ps (eject FIFO into ``ej_flit_west``)
+     - +5.3 ps
+   * - band and south-half taps, two steering leaves
+     - 609.4 ps
+     - +0.4 ps
+     - +5.6 ps
+   * - the same and the north half's delay chain
+     - 607.7 ps
+     - +1.3 ps
+     - +3.8 ps
+   * - the same and the delay chains of the south half and south band
+     - 606.5 ps
+     - -2.7 ps
+     - +3.4 ps
+
+The flow change (commit ``91e1493``)
+------------------------------------
+
+The threshold-voltage pass of the ECO stages (``flow/scripts/eco_vt.tcl``) has two new steps:
+
+* Tree flavours. The cells that ``ECO_TREE_SL`` names go to SLVT; for the top, ``flow/flow.mk``
+  names the three taps and the north half's delay chain, with the reason. A pattern that matches
+  no cell stops the stage.
+* Launch advance. A path still under the setup margin at SS after the data-path swaps, launched
+  by one of the level's registers, gets the clock buffers of its launch path below the point where
+  the capture path joins it taken to SLVT one at a time, nearest the register first. Buffers that
+  also clock a slice are left alone. A swap is kept only if its endpoint gains, no other endpoint
+  falls under the margin or loses more than 0.2 ps, and the worst hold at FF does not fall below the
+  hold margin or its value before; otherwise it is undone. The slice does not set either step.
+
+Run top-r15
+-----------
+
+Run top-r13's repeat database and its extraction were held (``make -o``), and the hold pass ran
+again with the new steps on run slice-r13's views.
+
+* Hold pass: on the repeat pass's extraction the flow read setup -16.8 ps at SS and hold -18.2 ps
+  at FF, as in run top-r13. The tree step took the 7 named cells to SLVT; the launch advance took
+  ``clkbuf_4_4_0`` (``ej_flit[46]`` from 1.6 ps to over the 4 ps margin in the flow's timing) and
+  ``clkbuf_4_10_0`` (``ej_flit[40]`` from 3.7 ps) and left hold alone; 80 swaps in all, setup
+  +0.2 ps at SS in the flow. Six ``BUFx2_ASAP7_75t_R`` in three rounds mended hold at
+  ``inj_pop_vc[6]``, ``inj_pop_vc[7]`` and slice 6's ``u_mirror.tails[4]``. The router finished
+  in its first pass with 0 violations (13.7 minutes, peak 19.2 GB; 967 s for the stage).
+* Final (56 s) and GDS (24 s), with run slice-r13's GDS merged.
+
+``signoff run signoff/ni_top.toml -j 12 --only`` corners, parasitics, slack, clocks, electrical,
+sdc, constrained and exceptions at commit ``91e1493`` (about 8 minutes) passed every group but one
+item: the pending row for setup, under which nothing failed any more. Setup at SS is +1.2 ps
+(``dsc_cpl_ready`` into slice 6), hold +3.7 ps at FF, over 28,114 timed endpoints. The row is out.
+
+The top's full sign-off
+-----------------------
+
+``signoff run signoff/ni_top.toml -j 12 --record`` on run top-r15 at commit ``985888e`` (DRC, the
+last group, ended at 2,690 s): **SIGNOFF PASS ni_top**, 29 groups pass (excerpts in
+``runs/signoff_excerpts_eleventh.txt``), and the figures are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-r13
+     - run top-r15
+   * - setup at SS
+     - -5.6 ps, 5 endpoints
+     - +1.2 ps (``dsc_cpl_ready`` into slice 6)
+   * - hold at FF
+     - +5.3 ps
+     - +3.7 ps (``dsc_post_data[16]`` into slice 4)
+   * - clock slew at TT
+     - 37.1 ps
+     - 37.1 ps
+   * - port skew (clk at SS)
+     - 39.9 ps
+     - 39.3 ps
+   * - IR drop, worst rail
+     - 1.91%
+     - 1.91%
+   * - cell area
+     - 4,003.4 um2
+     - 4,003.4 um2
+   * - power at TT on the workload
+     - 431 mW
+     - 431 mW
+
+Both levels of the base now give SIGNOFF PASS: run slice-r13 and run top-r15. Both come from
+held databases of earlier runs (``make -o``), as the records say stage by stage; one ``make
+signoff`` from a clean checkout has not yet been run to its end (see below). The margins are thin:
+1.2 ps of setup at SS and 3.7 ps of hold at FF at the top. The closing notes of the sign-off
+command warn that flat timing read a block's hold 4 to 6 ps worse than its view did; the project's
+flat timing (``make figures``) is the check for that.

@@ -11,7 +11,7 @@ channels and hosts the register ring node. The block is built in the ASAP7 kit a
 with five SRAMs in each slice and forty in the block.
 
 ![Routed slice in the outline of the specification, run slice-r13](runs/ni_slice_routed.png)
-![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r13](runs/ni_top_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r15](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -19,26 +19,28 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-The slice is signed off: run slice-r13 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups
-(`signoff run signoff/ni_slice.toml --record` at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold
-+5.5 ps at FF, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, bench, coverage,
-mutants). The top is not: on run top-r13, which uses the slice's views, 28 check groups pass and
-setup at SS stays open, -5.6 ps on 5 of 11,737 endpoints (two eject-bus bits into slice 3, and
-core inputs into slices 6 and 2); hold +5.3 ps, no slew pin over 320 ps, clock slew 37.1 ps, port
-skew 39.9 ps, IR 1.91%, DRC, LVS, the levels check, bench, coverage and mutants pass
-(`signoff run signoff/ni_top.toml --record` at `7cb8883`).
+Both levels of the base are signed off, each from held databases of earlier runs: run slice-r13
+gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
+at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold +5.5 ps at FF, clock slew 51.3 ps at TT, port
+skew 29.3 ps, IR 0.63%), and run top-r15 gives **SIGNOFF PASS** at `ni_top`, 29 check groups
+(`signoff run signoff/ni_top.toml --record` at `985888e`; setup +1.2 ps at SS, hold +3.7 ps at FF,
+clock slew 37.1 ps at TT, port skew 39.3 ps, IR 1.91%, DRC, LVS, levels, bench, gate-level bench,
+coverage, mutants, power 431 mW at TT). One `make signoff` from a clean checkout, which the
+design's sign-off needs, has not yet run to its end. The project's own open items stand in
+`signoff/pending`: the flat clock tree (953.2 ps of insertion and 340.6 ps of skew at SS against
+590 and 100, `make clock-tree` on runs slice-r8 and top-r9), the slice's utilization (52.30%
+against 50% within half a point) and the 64-byte data rate both ways (one packet every six cycles
+against five).
 
-The tenth pass (`runs/tenth_pass.rst`) found why the routed ECO had taken the router over the whole
-slice: the router reads back the clock tree's non-default-rule wires with markers of its own (673 of
-trial slice-r11a's 690), so the ECO's route passes now take that rule off before routing. The
-slice's route pass then split its two slow clock leaves and routed clean in 8 minutes. The slice's
-core inputs now have 480 ps of budget outside (470 before), since the top's registers, from whose
-mean the top's budget counts, are clocked about 50 ps after the slices'; this took the top's worst
-core input from -9.3 to -2.4 ps at SS, and the slice has no more to give there. A new repeat pass
-between the route and hold passes mended the top's last slew pins. `make clock-tree` on routed
-layouts (runs slice-r8 and top-r9) reads 953.2 ps of flat insertion and 340.6 ps of skew at SS
-against 590 and 100. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and
-top-r13.
+The eleventh pass (`runs/eleventh_pass.rst`) closed the top's last setup misses in its clock tree.
+A timing session on sign-off's own inputs showed both causes: the eject registers into slice 3
+were tight on both sides, and the core inputs' budget, which counts from the top's registers,
+lost its last picoseconds to the derate on the unshared clock paths. The ECO's threshold-voltage
+pass now takes three taps and one delay chain of the top's tree to SLVT, which moves the top's
+registers about 8 ps earlier, and clocks a register that launches a failing path earlier by taking
+its own clock buffers to SLVT, keeping each swap only where no other path or hold loses. The tenth
+pass (`runs/tenth_pass.rst`) made the routed ECO route only what it changed and signed off the
+slice. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and top-r15.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -85,10 +87,10 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13); sign-off's routing check and LVS find nothing | runs top-r10, top-r12 and top-r13 |
+| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13; hold pass again 967 s at 8 threads, run top-r15); sign-off's routing check and LVS find nothing | runs top-r10, top-r12, top-r13 and top-r15 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
 | slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
-| top at sign-off | clean, 2.3% IR | 28 check groups pass: hold +5.3 ps at FF, no slew pin over 320 ps, clock slew 37.1 ps at TT, port skew 39.9 ps, IR 1.91%, DRC (456 windows), LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT; open: setup -5.6 ps at SS on 5 endpoints (eject bits into slice 3, core inputs into slices 6 and 2) | run top-r13 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `7cb8883` (2,535 s) |
+| top at sign-off | clean, 2.3% IR | SIGNOFF PASS: 29 check groups pass (setup +1.2 ps at SS, hold +3.7 ps at FF, no slew pin over 320 ps, clock slew 37.1 ps at TT, port skew 39.3 ps, IR 1.91%, DRC (456 windows), LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT) | run top-r15 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `985888e` (2,690 s to its last group) |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
@@ -109,7 +111,8 @@ and sign-off. The top's DRC took 7,786 s in the sixth pass (run top-r8).
 In the tenth pass the slice's ECO stages, from its routed database to its views, took about 28
 minutes at 12 threads (run slice-r13) and its sign-off 1,409 s at 6 jobs; the top's repeat and
 hold passes took 49 minutes at 8 threads (run top-r13) and its full sign-off, DRC included,
-2,535 s at 12 jobs.
+2,535 s at 12 jobs. In the eleventh pass the top's hold pass, final stage and GDS took 18 minutes
+at 8 threads (run top-r15) and its full sign-off 2,690 s at 12 jobs.
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
