@@ -176,6 +176,11 @@ proc pin_xy {pin} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  # A macro's pin is at its own shape, not at the macro's centre
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   return [iterm_xy $iterm]
 }
 
@@ -226,6 +231,28 @@ proc routed_midpoint {db_net from to} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $piece
   if {![dict size $edges]} { return {} }
+
+  # Branches that join a wire between its ends (T-junctions)
+  set segments {}
+  dict for {a ends} $edges {
+    foreach b $ends { if {[string compare $a $b] < 0} { lappend segments [list $a $b] } }
+  }
+  foreach node [dict keys $edges] {
+    lassign $node x y
+    foreach segment $segments {
+      lassign $segment a b
+      if {$node eq $a || $node eq $b} continue
+      lassign $a ax ay
+      lassign $b bx by
+      if {($ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by)) ||
+          ($ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx))} {
+        foreach end [list $a $b] {
+          dict lappend edges $node $end
+          dict lappend edges $end $node
+        }
+      }
+    }
+  }
 
   # Wire points nearest the two pins
   set ends {}

@@ -24,7 +24,9 @@ FIGURES_EXTRA_SDC ?=
 FIGURES_CLOCKS            ?= propagated
 FIGURES_FLAT_RUNS         ?= func:ss func:ff shift:ss shift:ff
 FIGURES_CLOCK_CORNERS     ?= ss tt ff
-FIGURES_STRICT            ?= 0
+# Flat timing fails on negative slack: the slices' views hide what a slow input edge costs inside
+# them, and sign-off times the top by those views.
+FIGURES_STRICT            ?= 1
 FIGURES_MIN_ANNOTATED     ?= 99
 FIGURES_PATHS             ?= 1000
 FIGURES_REPORTED_PATHS    ?= 10
