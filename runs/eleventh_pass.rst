@@ -133,3 +133,61 @@ signoff`` from a clean checkout has not yet been run to its end (see below). The
 1.2 ps of setup at SS and 3.7 ps of hold at FF at the top. The closing notes of the sign-off
 command warn that flat timing read a block's hold 4 to 6 ps worse than its view did; the project's
 flat timing (``make figures``) is the check for that.
+
+Flat timing of run top-r15
+--------------------------
+
+``make figures`` on run slice-r13 and run top-r15 (both netlists, each slice's SPEF by instance,
+one corner a session; flat timing took 228 to 240 s a run) found what the views hide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst
+     - total
+     - endpoints below zero
+   * - func, setup at SS
+     - -53.6 ps (``u_slice3/ej_flit_q[46]``)
+     - -3,186.6 ps
+     - 437, all from the top into a slice
+   * - func, hold at FF
+     - -21.9 ps (``u_slice4/u_send.u_queue.skid_data[1][16]``)
+     - -10,840.6 ps
+     - 1,536 (999 of the 1,000 worst from the top into a slice, the worst from core inputs)
+   * - shift, setup at SS
+     - +415.9 ps
+     - 0
+     - 0
+   * - shift, hold at FF
+     - -21.9 ps
+     - -10,840.6 ps
+     - 1,536
+
+* Setup. The worst path is the one that sign-off timed at +1.2 ps after the eleventh pass's swaps:
+  ``ej_flit_west[46]`` into slice 3. Inside the slice its first gate, a ``BUFx2_ASAP7_75t_R``
+  hold buffer, takes 73 ps behind the 207.6 ps edge that the top's 157 um wire delivers, about
+  45 ps more than behind a sharp edge. The slice's views are written from its constraints without
+  driving cells (the sign-off command's closing notes: a driver's delay would be counted into every
+  arc), so every input is characterized at an ideal edge and the view's setup constraint is one
+  number (``setup_rising`` of ``ej_flit[46]``: -98.4 ps, scalar). At the top, 725 slice input pins
+  read over 100 ps of slew at SS and 71 over 200 ps. Register-bus inputs (``reg_req_wdata``,
+  ``reg_req_addr``) into slices 0 and 4 miss the same way (-44.1 ps).
+* Hold. Core inputs count from the register nearest the mean clock arrival, which in the flat
+  design is a slice register (``u_slice2/notify_data[16]``, 385.6 ps at FF, early) and at the top
+  one of the top's own (an eject FIFO register, 401.8 ps), 16.2 ps later. The worst capture
+  register sits behind a clock-gate copy in slice 4, 71 ps after the flat reference, so data from a
+  core that changes at the reference misses hold by 21.9 ps; sign-off by the views reads +3.7 ps on
+  the same pin. The top's own tree and the slices' agree well at FF (mean 430.4 ps against 416.1
+  to 429.9 ps, ``make clock-tree``), so the gap comes from the reference's choice and the skew
+  inside the slice, not from the top's tree. This was not worked on further in this pass.
+
+The flat checks had passed by design: ``make figures`` reported negative flat slack without
+failing. Flat timing now fails on negative slack by default (``FIGURES_STRICT``), and both misses
+stand in ``signoff/pending``.
+
+``make clock-tree`` on the same layouts: ``clk`` insertion 841.2 ps and skew 294.0 ps at SS
+(695.1 and 244.2 ps at TT), the block pin to the slice pins 339.4 to 361.7 ps, inside a slice
+294.4 to 295.6 ps at SS, against 590, 100, 280 and 250 ps (runs slice-r8 and top-r9: 953.2 and
+340.6 ps at SS). The top's own registers spread over 262.0 ps at SS (528.4 to 790.4 ps), the
+latest being ``inj_pop_vc[6]`` and slice 6's ``u_mirror.tails[4]`` behind the clock-reach buffers.

@@ -25,10 +25,15 @@ at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold +5.5 ps at FF, clock slew 51.3 
 skew 29.3 ps, IR 0.63%), and run top-r15 gives **SIGNOFF PASS** at `ni_top`, 29 check groups
 (`signoff run signoff/ni_top.toml --record` at `985888e`; setup +1.2 ps at SS, hold +3.7 ps at FF,
 clock slew 37.1 ps at TT, port skew 39.3 ps, IR 1.91%, DRC, LVS, levels, bench, gate-level bench,
-coverage, mutants, power 431 mW at TT). One `make signoff` from a clean checkout, which the
-design's sign-off needs, has not yet run to its end. The project's own open items stand in
-`signoff/pending`: the flat clock tree (953.2 ps of insertion and 340.6 ps of skew at SS against
-590 and 100, `make clock-tree` on runs slice-r8 and top-r9), the slice's utilization (52.30%
+coverage, mutants, power 431 mW at TT). **The block is not signed off.** The project's own flat
+timing across both levels (`make figures` on runs slice-r13 and top-r15) misses setup by 53.6 ps
+at SS on 437 paths into the slices and hold by 21.9 ps at FF on 1,536, where sign-off, which
+times the top by the slices' views, reads +1.2 and +3.7 ps: the views are characterized at an
+ideal input edge and the top's long wires deliver slow ones (up to 207.6 ps at a slice pin), and
+flat core inputs count from a slice register 16 ps earlier than the top's. One `make signoff`
+from a clean checkout has not yet run to its end. The open items stand in `signoff/pending`:
+flat setup and hold, the flat clock tree (841.2 ps of insertion and 294.0 ps of skew at SS against
+590 and 100, `make clock-tree` on runs slice-r13 and top-r15), the slice's utilization (52.30%
 against 50% within half a point) and the 64-byte data rate both ways (one packet every six cycles
 against five).
 
@@ -88,7 +93,7 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13; hold pass again 967 s at 8 threads, run top-r15); sign-off's routing check and LVS find nothing | runs top-r10, top-r12, top-r13 and top-r15 |
-| insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 953.2 ps and 340.6 ps at SS, 792.8 and 283.9 at TT, 696.8 and 249.4 at FF; block pin to slice pins 446.9 ps at SS (budget 280), inside a slice 401.0 ps at most (budget 250) | `make clock-tree` on runs slice-r8 and top-r9 |
+| insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 841.2 ps and 294.0 ps at SS, 695.1 and 244.2 at TT; block pin to slice pins 339.4 to 361.7 ps at SS (budget 280), inside a slice 295.6 ps at most (budget 250) | `make clock-tree` on runs slice-r13 and top-r15 |
 | slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
 | top at sign-off | clean, 2.3% IR | SIGNOFF PASS: 29 check groups pass (setup +1.2 ps at SS, hold +3.7 ps at FF, no slew pin over 320 ps, clock slew 37.1 ps at TT, port skew 39.3 ps, IR 1.91%, DRC (456 windows), LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT) | run top-r15 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `985888e` (2,690 s to its last group) |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
