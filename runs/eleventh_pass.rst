@@ -191,3 +191,30 @@ stand in ``signoff/pending``.
 294.4 to 295.6 ps at SS, against 590, 100, 280 and 250 ps (runs slice-r8 and top-r9: 953.2 and
 340.6 ps at SS). The top's own registers spread over 262.0 ps at SS (528.4 to 790.4 ps), the
 latest being ``inj_pop_vc[6]`` and slice 6's ``u_mirror.tails[4]`` behind the clock-reach buffers.
+
+Trial top-r16 (backed out)
+--------------------------
+
+The repeat pass was given two more edits at commit ``90d6404``: nets into a slice's input pins over
+100 ps at SS were repeated too, and every repeater was placed halfway along the net's own wires
+(found from the routed database, moved along them to the nearest point outside the slices) rather
+than at the straight midpoint. A first start placed cells for slice pins at the slice's centre,
+since the pass located a macro's pin by the macro's box (95 of 617 repeaters legalized 20 to 41 um
+away); it was stopped in its route, and the pin and the wire graph's T-junctions were mended.
+
+Run from run top-r13's route database at 12 threads: 616 repeaters (most at most 2.9 um from
+their points), 1,232 nets rerouted, and the router read 10,719, 596, 195 and then 0 violations
+(1,535 s). The hold pass then read setup at -235.5 ps at SS in the flow's timing, and the final
+stage -170.8 ps (``ej_flit_west[39]`` into slice 3), hold -4.1 ps at FF. The path shows why:
+
+* the chain net from ``ej_repeater_west_0`` to ``ej_repeater_west_1`` also feeds slice 1's pin
+  from the spine, so its repeater went into the spine and took the next chain repeater with it,
+  and the bus now runs from the channel to the spine and back (58.5 ps and 180.2 ps of slew where
+  it had about 33);
+* after the rerouting, the last repeater into slice 3 drives 41.4 fF and reaches the slice's pin
+  at 354.7 ps of slew, worse than the 207.6 ps before.
+
+The edits are backed out (the flow equals commit ``91e1493`` again), and the top stays at run
+top-r15. A repeater on a net with several loads needs the loads split by the wires' branches, not
+by straight distance from the driver, and a reroute of this size moved wires that the change did
+not touch.

@@ -79,3 +79,4 @@ slice-r13,ni_slice,routed ECO on slice-r9's routed database with core inputs at 
 top-r13,ni_top,routed ECO on top-r12's route database with slice-r13 views: eco_repeat (new stage: 9 repeaters on nets over 305 ps at SS incl. a copy of a split leaf's driver for two far-sink clock buffers; route 638 then 0 violations in 6 iterations; 1918 s at 8 threads; one earlier start ended by the out-of-memory killer) and eco_hold (106 swaps and 5 hold buffers; route 0 violations in its first pass; 1008 s); final; GDS; sign-off groups at 606fd4d (904 s); full sign-off with --record at 7cb8883 (2535 s): SIGNOFF OPEN, 28 groups pass (DRC; levels; slew; hold; bench; coverage; mutants), setup at SS open (5 endpoints: eject bits into slice 3 and core inputs into slices 6 and 2),-5.6,-12.7,5.3,1,pass,4003.3,,tenth_pass.rst
 top-r14,ni_top,trial: top-r13's repeat database through a hold pass with setup repeaters and port-buffer sizing (3 repeaters and 16 port buffers to BUFx3; route 169 then 0 in 1346 s at 12 threads); a repeater legalized 52 um into the spine: setup -56.6 ps at SS on 10 endpoints at sign-off; backed out,-56.6,-126.8,,1,not run,,,tenth_pass.rst
 top-r15,ni_top,routed ECO on top-r13's repeat database with slice-r13 views: eco_hold with the new tree step (7 tree cells to SLVT: three taps and the north half's delay chain) and launch advance (two eject leaves to SLVT) in 80 swaps and 6 hold buffers; route 0 violations in its first pass (967 s at 8 threads; peak 19.2 GB); final; GDS; sign-off groups of timing at 91e1493; full sign-off with --record at 985888e: SIGNOFF PASS (29 groups; setup +1.2 ps at SS; hold +3.7 ps at FF; clock slew 37.1 ps; port skew 39.3 ps; IR 1.91%; DRC; LVS; levels),1.2,0.0,3.7,,pass,4003.4,,eleventh_pass.rst
+top-r16,ni_top,trial: top-r13's route database through a repeat pass that also repeats slice input nets over 100 ps at SS at routed midpoints (616 repeaters; route 10719 then 596 then 195 then 0 in 1535 s at 12 threads) and the hold pass (1340 s); final: setup -170.8 ps at SS in the flow (multi-load chain nets detoured through the spine; 354.7 ps of slew at u_slice3/ej_flit[39]); not signed off; backed out,-170.8,-880.1,-4.1,,not run,,,eleventh_pass.rst
