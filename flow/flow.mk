@@ -68,6 +68,14 @@ TOP_MAX_SLEW_PS   ?= 250
 # Slow nets that the top's routed ECO repeats: the merge's OR gates drive 157 um up the spine, and 31
 # pins read 320.1 to 357.8 ps at SS after the swaps of run top-r10.
 TOP_ECO_REPEAT_SLEW_PS ?= 305
+# The repeat pass also repeats nets whose only load is a slice's input pin over this slew at SS,
+# halfway along their wires. The slice's views are written without driving cells, so they time
+# each input at an ideal edge, and the first gate inside a slice pays for a slow one where no view
+# shows it: flat timing of run top-r15 missed setup by 53.6 ps at SS on 437 endpoints into the
+# slices, the worst behind 207.6 ps at u_slice3/ej_flit[46], where sign-off by the views read
+# +1.2 ps. At 100 ps and on every net into a slice, trial top-r16 detoured chain nets through the
+# spine and missed by 170.8 ps.
+TOP_ECO_MACRO_SLEW_PS ?= 150
 # Register clock pins farther than this from their leaf driver get a buffer beside them (run top-r8:
 # 146.1 ps of clock slew at TT, 142 um from the driver), and port registers more than
 # TOP_PORT_ALIGN_PS before the mean clock arrival get delay buffers (run top-r8: port skew 85.2 ps).
@@ -109,7 +117,8 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
   DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(TOP_ECO_SPLIT_CLOCK_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-  ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) ECO_TREE_SL="$(TOP_ECO_TREE_SL)" ECO_ADVANCE_LAUNCH=1
+  ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) ECO_MACRO_SLEW_PS=$(TOP_ECO_MACRO_SLEW_PS) ECO_TREE_SL="$(TOP_ECO_TREE_SL)" \
+  ECO_ADVANCE_LAUNCH=1
 
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \

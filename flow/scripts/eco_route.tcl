@@ -52,6 +52,7 @@ set split_limit [expr {[info exists ::env(ECO_SPLIT_CLOCK_PS)] ? $::env(ECO_SPLI
 set split_near  [expr {[info exists ::env(ECO_SPLIT_NEAR_UM)] ? $::env(ECO_SPLIT_NEAR_UM) : 5.0}]
 set repeat_limit [expr {[info exists ::env(ECO_REPEAT_SLEW_PS)] ? $::env(ECO_REPEAT_SLEW_PS) : ""}]
 set repeat_cell  [expr {[info exists ::env(ECO_REPEAT_CELL)] ? $::env(ECO_REPEAT_CELL) : "BUFx6f_ASAP7_75t_SL"}]
+set macro_slew_limit [expr {[info exists ::env(ECO_MACRO_SLEW_PS)] ? $::env(ECO_MACRO_SLEW_PS) : ""}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : ""}]
 set hold_setup   [expr {[info exists ::env(ECO_HOLD_SETUP_PS)] ? $::env(ECO_HOLD_SETUP_PS) : 30.0}]
 set hold_cell    [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
@@ -175,6 +176,11 @@ proc pin_xy {pin} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  # A macro's pin is at its own shape, not at the macro's centre
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   return [iterm_xy $iterm]
 }
 
@@ -196,6 +202,137 @@ proc mark_buffer {load} {
   return [$buffer getName]
 }
 
+# ROUTED MIDPOINT: the point halfway along a net's own wires from its driver to one load, moved
+# along the wires to the nearest point outside every macro. A straight midpoint can lie over a
+# slice, where the legalizer put a repeater 52 um away in the spine (trial top-r14); the wires run
+# through the channels and the spine, where cells can stand. Returns {} for a net without wires.
+proc routed_midpoint {db_net from to} {
+  set wire [$db_net getWire]
+  if {$wire eq "NULL" || $wire eq ""} { return {} }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  set edges {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    set last [list [$point getX] [$point getY]]
+    while {[$paths getNextShape $piece]} {
+      set point [odb::dbWirePathShape_point_get $piece]
+      set next [list [$point getX] [$point getY]]
+      if {$next ne $last} {
+        dict lappend edges $last $next
+        dict lappend edges $next $last
+      }
+      set last $next
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $piece
+  if {![dict size $edges]} { return {} }
+
+  # Branches that join a wire between its ends (T-junctions)
+  set segments {}
+  dict for {a ends} $edges {
+    foreach b $ends { if {[string compare $a $b] < 0} { lappend segments [list $a $b] } }
+  }
+  foreach node [dict keys $edges] {
+    lassign $node x y
+    foreach segment $segments {
+      lassign $segment a b
+      if {$node eq $a || $node eq $b} continue
+      lassign $a ax ay
+      lassign $b bx by
+      if {($ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by)) ||
+          ($ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx))} {
+        foreach end [list $a $b] {
+          dict lappend edges $node $end
+          dict lappend edges $end $node
+        }
+      }
+    }
+  }
+
+  # Wire points nearest the two pins
+  set ends {}
+  foreach target [list $from $to] {
+    lassign $target tx ty
+    set best ""
+    set best_distance 1e18
+    foreach node [dict keys $edges] {
+      lassign $node x y
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$distance < $best_distance} { set best $node; set best_distance $distance }
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+
+  # Shortest path over the wire points
+  set distance [dict create $start 0]
+  set previous {}
+  set open [list $start]
+  while {[llength $open]} {
+    set node ""
+    foreach candidate $open {
+      if {$node eq "" || [dict get $distance $candidate] < [dict get $distance $node]} { set node $candidate }
+    }
+    set open [lsearch -all -inline -not -exact $open $node]
+    if {$node eq $goal} break
+    lassign $node x y
+    foreach next [dict get $edges $node] {
+      lassign $next nx ny
+      set length [expr {[dict get $distance $node] + abs($nx - $x) + abs($ny - $y)}]
+      if {![dict exists $distance $next] || $length < [dict get $distance $next]} {
+        dict set distance $next $length
+        dict set previous $next $node
+        if {[lsearch -exact $open $next] < 0} { lappend open $next }
+      }
+    }
+  }
+  if {![dict exists $distance $goal]} { return {} }
+  set route [list $goal]
+  while {[lindex $route 0] ne $start} { set route [linsert $route 0 [dict get $previous [lindex $route 0]]] }
+
+  # Points every 1 um along the route, then the one nearest its half length outside the macros
+  set samples {}
+  set walked 0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    for {set step 0} {$step < $length} {incr step 1000} {
+      set f [expr {double($step) / $length}]
+      lappend samples [list [expr {$walked + $step}] [expr {round($ax + $f * ($bx - $ax))}] [expr {round($ay + $f * ($by - $ay))}]]
+    }
+    incr walked $length
+  }
+  lappend samples [concat $walked $goal]
+  set half [expr {$walked / 2.0}]
+  set best {}
+  set best_offset 1e18
+  foreach sample $samples {
+    lassign $sample at x y
+    set inside 0
+    foreach box $::macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside 1; break }
+    }
+    if {$inside} continue
+    set offset [expr {abs($at - $half)}]
+    if {$offset < $best_offset} { set best [list $x $y $walked]; set best_offset $offset }
+  }
+  return $best
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # SLOW NETS
 if {$repeat_limit ne ""} {
   report_checks -path_delay max -format end -group_path_count 1 > /dev/null
@@ -206,6 +343,26 @@ if {$repeat_limit ne ""} {
   set slow {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> name slew]} { dict set slow $name $slew }
+  }
+  # Macro input pins over ECO_MACRO_SLEW_PS at SS, on nets with that pin as their only load: a slice's view times its inputs at the ideal
+  # slew of its own constraints, so a slow edge at its pin costs delay inside that no view shows.
+  if {$macro_slew_limit ne ""} {
+    set_max_transition $macro_slew_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes ss
+    set text [sta::redirect_string_end]
+    set_max_transition $repeat_limit [current_design]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> name slew]} continue
+      set pin [pin_by_name $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+      # Only a net whose one load is the pin: on a chain net that also feeds a slice, a repeater
+      # in the spine took the chain's next stage with it (trial top-r16).
+      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] != 1} continue
+      dict set slow $name $slew
+    }
   }
   # Each slow pin's net as it stood before any edit: a pin that a repeater has already taken is done.
   set slow_nets {}
@@ -242,6 +399,14 @@ if {$repeat_limit ne ""} {
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { set cell [get_property [$driver instance] ref_name] }
     set mx [expr {($dx + $px) / 2 / 1000.0}]
     set my [expr {($dy + $py) / 2 / 1000.0}]
+    set midpoint [routed_midpoint [sta::sta_to_db_net $net] [list $dx $dy] [list $px $py]]
+    if {$midpoint ne ""} {
+      lassign $midpoint rx ry routed_length
+      set mx [expr {$rx / 1000.0}]
+      set my [expr {$ry / 1000.0}]
+      # The loads beyond the repeater by the wires, not by the straight distance
+      set far_distance [expr {2 * (abs($rx - $dx) + abs($ry - $dy))}]
+    }
     incr repeaters
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $mx $my] \
       -buffer_name ${repeater_prefix}_$repeaters -net_name ${repeater_prefix}_net_$repeaters
