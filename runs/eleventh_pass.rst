@@ -218,3 +218,52 @@ The edits are backed out (the flow equals commit ``91e1493`` again), and the top
 top-r15. A repeater on a net with several loads needs the loads split by the wires' branches, not
 by straight distance from the driver, and a reroute of this size moved wires that the change did
 not touch.
+
+Run top-r17
+-----------
+
+The repeat pass at commit ``8c5a7f9`` repeats only nets whose one load is a slice input pin over
+150 ps at SS, at the routed midpoint of their wires, with the macro pin located at its own shape.
+Run from run top-r13's route database and then through the hold pass, at 12 threads:
+
+* Repeat pass: 114 repeaters (105 on slice-pin nets and the 9 slow nets of run top-r13), all within
+  2.9 um of their points after legalization; 228 nets rerouted, the router read 135, 41, 1, 1 and
+  0 violations in its later passes (1,414 s).
+* Hold pass: the flow read setup -22.5 ps at SS and hold -27.2 ps at FF; the tree swaps, one
+  launch-advance swap (``clkbuf_4_10_0``, for ``ej_flit[40]``) and 59 swaps in all took setup to
+  +0.1 ps, and 11 hold buffers mended hold; route 2 then 0 violations (1,289 s).
+* Final (57 s) and GDS (25 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-r15
+     - run top-r17
+   * - sign-off setup at SS (views)
+     - +1.2 ps
+     - +0.1 ps
+   * - sign-off hold at FF (views)
+     - +3.7 ps
+     - +4.1 ps
+   * - flat setup at SS
+     - -53.6 ps, 437 endpoints, -3,186.6 ps in all
+     - -48.4 ps, 321 endpoints, -2,789.4 ps in all
+   * - flat hold at FF
+     - -21.9 ps, 1,536 endpoints, -10,840.6 ps in all
+     - -20.9 ps, 1,699 endpoints, -14,389.0 ps in all
+
+The eject bits into slice 3 left the worst flat paths; the worst are now register-bus inputs into
+slices 0 and 4 (``u_regs.req_addr_q[3]``, -48.4 ps), whose nets feed two slices and so were not
+repeated, and one path from slice 7 into the top's eject credit counter reads -9.1 ps flat. The
+faster eject wires cost hold: more core and eject inputs fall under zero flat at FF. Flat timing ran
+as ``make flat-timing`` on sign-off's netlists and parasitics of run top-r17
+(``signoff run --only`` of the timing groups, ``build/signoff/ni_top_r17q``).
+
+``signoff run signoff/ni_top.toml -j 10 --record --out build/signoff/ni_top_r17`` at commit
+``8c5a7f9`` (2,693 s to its last group, DRC): **SIGNOFF PASS ni_top**, 29 groups (excerpts in
+``runs/signoff_excerpts_eleventh_r17.txt``): setup +0.1 ps at SS, hold +4.1 ps at FF, clock slew
+37.2 ps at TT, port skew 39.7 ps, IR 1.91%, cell area 4,019.1 um2, power 431 mW. Its figures
+replace run top-r15's in ``runs/signoff.csv``, and run top-r17 is the top that the README quotes,
+since its flat timing misses by less. Flat timing still misses at both corners, so the block is not
+signed off. ``.ci/run`` on a clean clone at commit ``8c5a7f9`` with an empty HOME passed in 961 s.
