@@ -45,7 +45,7 @@ pass now takes three taps and one delay chain of the top's tree to SLVT, which m
 registers about 8 ps earlier, and clocks a register that launches a failing path earlier by taking
 its own clock buffers to SLVT, keeping each swap only where no other path or hold loses. The tenth
 pass (`runs/tenth_pass.rst`) made the routed ECO route only what it changed and signed off the
-slice. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and top-r15.
+slice. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and top-r17.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
