@@ -21,6 +21,7 @@ ci-function:
 ci-slice-flow:
 	$(MAKE) ci-flow
 	$(MAKE) flow-cases
+	$(MAKE) flat-margin-cases
 	$(MAKE) top-synth SLICE_VIEW_STAGE=placed
 	signoff run signoff/ni_top.toml -j $(FLOW_THREADS) --early $(TOP_OUT)/synth.v -D slice_views=placed --out $(CI_OUT)/ni_top.early
 include tb/unit/unit.mk

@@ -187,7 +187,7 @@ $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detai
 $(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
+$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/routed.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl $(FLOW_DIR)/scripts/flat_margin.tcl
 	$(call run_stage,$(SLICE_OUT),eco,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(SLICE_OUT)/eco_route.odb: $(SLICE_OUT)/eco.odb $(SLICE_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
@@ -202,7 +202,7 @@ $(SLICE_OUT)/eco_repeat.odb: $(SLICE_OUT)/eco_route.odb $(SLICE_OUT)/eco_route.s
 $(SLICE_OUT)/eco_repeat.spef: $(SLICE_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract_eco_repeat,$(SLICE_ENV) EXTRACT_STAGE=eco_repeat EXTRACT_SPEF=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_repeat.odb $(SLICE_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
+$(SLICE_OUT)/eco_hold.odb: $(SLICE_OUT)/eco_repeat.odb $(SLICE_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl $(FLOW_DIR)/scripts/flat_margin.tcl
 	$(call run_stage,$(SLICE_OUT),eco_hold,$(SLICE_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(SLICE_OUT)/final.odb: $(SLICE_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
@@ -275,7 +275,7 @@ $(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_ro
 $(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/routed.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_vt.tcl $(FLOW_DIR)/scripts/flat_margin.tcl
 	$(call run_stage,$(TOP_OUT),eco,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 $(TOP_OUT)/eco_route.odb: $(TOP_OUT)/eco.odb $(TOP_OUT)/eco_before.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh
@@ -290,8 +290,35 @@ $(TOP_OUT)/eco_repeat.odb: $(TOP_OUT)/eco_route.odb $(TOP_OUT)/eco_route.spef $(
 $(TOP_OUT)/eco_repeat.spef: $(TOP_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract_eco_repeat,$(TOP_ENV) EXTRACT_STAGE=eco_repeat EXTRACT_SPEF=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
-$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_repeat.odb $(TOP_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl
-	$(call run_stage,$(TOP_OUT),eco_hold,$(TOP_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
+# FLAT SLACK
+# The top's hold pass aims at flat timing: the repeat pass's layout is timed flat with the final
+# slice's netlist and parasitics (flow/scripts/flat_slack.tcl, one corner a session: setup at SS in
+# func mode, hold at FF in func and shift mode), and each endpoint whose flat slack lies under the
+# top's own keeps the difference as extra margin in the hold pass (flow/scripts/flat_margin.tcl).
+# On runs slice-r13 and top-r17 the views read +0.1 ps of setup and +4.1 ps of hold at sign-off,
+# flat timing -48.4 and -20.9 ps.
+TOP_FLAT_RUNS  := func_ss func_ff shift_ff
+TOP_FLAT_SLACK := $(foreach run,$(TOP_FLAT_RUNS),$(TOP_OUT)/flat_$(run).txt)
+TOP_FLAT_SDC_func  := $(TOP_SDC)
+TOP_FLAT_SDC_shift := constraints/ni_top_shift.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
+TOP_FLAT_ENV = ECO_FLAT_SLACK="$(foreach run,$(TOP_FLAT_RUNS),$(if $(filter %_ss,$(run)),max,min):$(TOP_OUT)/flat_$(run).txt)"
+flat_word = $(word $(1),$(subst _, ,$(2)))
+
+$(TOP_OUT)/eco_repeat.v: $(TOP_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/netlist.tcl
+	$(call run_stage,$(TOP_OUT),netlist_eco_repeat,$(TOP_ENV) NETLIST_STAGE=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/netlist.tcl)
+
+$(TOP_OUT)/flat_%.txt: $(TOP_OUT)/eco_repeat.v $(TOP_OUT)/eco_repeat.spef $(SLICE_OUT)/final.odb \
+    $(FLOW_DIR)/scripts/flat_slack.tcl scripts/figures/flat_design.tcl $(TOP_FLAT_SDC_func) $(TOP_FLAT_SDC_shift)
+	$(call run_stage,$(TOP_OUT),flat_$*,FLAT_DESIGN_TCL=scripts/figures/flat_design.tcl FLAT_MODE=$(call flat_word,1,$*) \
+	  FLAT_CORNER=$(call flat_word,2,$*) FLAT_SDC="$(TOP_FLAT_SDC_$(call flat_word,1,$*))" FLAT_OUT=$@ \
+	  FLAT_SLICE_NETLIST=$(SLICE_OUT)/final.v FLAT_SLICE_SPEF=$(SLICE_OUT)/final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_OUT)/eco_repeat.v FLAT_TOP_SPEF=$(TOP_OUT)/eco_repeat.spef \
+	  FIGURES_LIBERTY=$(FIGURES_LIBERTY) FIGURES_MACROS="$(KIT_MACROS)" FIGURES_MIN_ANNOTATED=99 FIGURES_CLOCKS=propagated,\
+	  sta -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/scripts/flat_slack.tcl)
+
+$(TOP_OUT)/eco_hold.odb: $(TOP_OUT)/eco_repeat.odb $(TOP_OUT)/eco_repeat.spef $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route.sh $(FLOW_DIR)/scripts/eco_vt.tcl \
+    $(FLOW_DIR)/scripts/flat_margin.tcl $(TOP_FLAT_SLACK)
+	$(call run_stage,$(TOP_OUT),eco_hold,$(TOP_ENV) $(TOP_FLAT_ENV) ECO_PASS=hold,$(FLOW_DIR)/scripts/eco_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/eco_route.tcl)
 
 $(TOP_OUT)/final.odb: $(TOP_OUT)/eco_hold.odb $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(TOP_OUT),final,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
@@ -347,9 +374,26 @@ FLOW_CASES := sdc_typo:ci:sdc sdc_no_outputs:ci:constrained macro_overlap:ci:mac
   keep_out_intrusion:floorplan:keep_out pin_wrong_side:floorplan:pins pin_above_top_layer:floorplan:layers \
   macro_mirrored:floorplan:orientation chain_broken:floorplan:chains utilization_overfull:floorplan:utilization
 
-.PHONY: flow-cases
+.PHONY: flow-cases flat-margin-cases
 flow-cases: $(SLICE_OUT)/placed.odb
 	env $(SLICE_ENV) $(FLOW_DIR)/scripts/cases.sh $< $(FLOW_CASES)
+
+# The hold pass's flat margins must stop on a figure file that is missing, misnamed or unparsed.
+FLAT_MARGIN_CASES := build/flow/cases/flat_margin
+flat-margin-cases:
+	@mkdir -p $(FLAT_MARGIN_CASES)
+	@printf 'u_slice0/reg_req_addr[3] -12.5 extra\n' > $(FLAT_MARGIN_CASES)/unparsed.txt
+	@printf '# no endpoint\n' > $(FLAT_MARGIN_CASES)/empty.txt
+	@missed=0; \
+	for case in "unparsed|max:$(FLAT_MARGIN_CASES)/unparsed.txt|unparsed line" "missing|min:$(FLAT_MARGIN_CASES)/missing.txt|is missing" \
+	            "empty|min:$(FLAT_MARGIN_CASES)/empty.txt|holds no endpoint" "side|hold:$(FLAT_MARGIN_CASES)/empty.txt|is not side:file"; do \
+	  IFS='|' read -r name setting message <<<"$$case"; \
+	  if ECO_FLAT_SLACK="$$setting" $(OPENROAD) $(FLOW_DIR)/scripts/flat_margin.tcl > $(FLAT_MARGIN_CASES)/$$name.log 2>&1; then \
+	    echo "flat margin case $$name: a bad input passed"; missed=1; \
+	  elif grep -q "$$message" $(FLAT_MARGIN_CASES)/$$name.log; then \
+	    echo "flat margin case $$name: failed as expected: $$(grep -m1 -o "$$message.*" $(FLAT_MARGIN_CASES)/$$name.log)"; \
+	  else echo "flat margin case $$name: failed without '$$message' (see $(FLAT_MARGIN_CASES)/$$name.log)"; missed=1; fi; \
+	done; exit $$missed
 
 # LAYOUT PICTURES
 # Each level's final GDS as KLayout draws it (runs/ni_slice_routed.png and runs/ni_top_routed.png are

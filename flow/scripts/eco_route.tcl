@@ -426,9 +426,10 @@ if {$hold_margin ne ""} {
   set holds 0
   for {set round 0} {$round < 4} {incr round} {
     set fixes {}
-    foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 \
-                        -slack_max $hold_margin -sort_by_slack] {
-      lappend fixes [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    # With flat margins (flow/scripts/flat_margin.tcl, sourced by eco_vt.tcl), each endpoint's slack
+    # counts with its extra margin taken off.
+    foreach end [flat_failing_ends min $hold_margin 2000 -scenes ff] {
+      lappend fixes [lrange $end 0 1]
     }
     set changed 0
     foreach fix $fixes {
@@ -438,6 +439,7 @@ if {$hold_margin ne ""} {
       if {$pin eq "" || [get_property $pin direction] ne "input"} continue
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup eq "INF"} { set setup 1e9 }
+      set setup [expr {$setup - [flat_extra max $name]}]
       if {$setup < $hold_setup} {
         puts $eco_log [format "hold %s (%.1f ps at FF): setup slack %.1f ps, left as it is" $name $slack $setup]
         continue

@@ -6,7 +6,9 @@
 # failing paths go to _SL) and hold (data-path cells of failing paths go one step slower, where the
 # setup slack through the cell allows it). Clock gates are never swapped, and clock buffers only
 # where a pin of the tree breaks the clock slew limit (ECO_CLOCK_SLEW_PS), so the tree's arrivals
-# otherwise stay as built. Sourced by eco.tcl with the routed database and its SPEF loaded.
+# otherwise stay as built. Sourced by eco.tcl with the routed database and its SPEF loaded. Where
+# ECO_FLAT_SLACK names flat figures (flow/scripts/flat_margin.tcl), each endpoint's slack counts with
+# its extra margin taken off.
 
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 4.0}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 2.0}]
@@ -15,6 +17,8 @@ set eco_slew_limit   [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_
 if {![info exists eco_swaps_name]} { set eco_swaps_name eco_swaps.txt }
 set eco_log [open $reports/$eco_swaps_name w]
 set eco_swaps 0
+# Extra margins from flat timing where ECO_FLAT_SLACK names its figures; none otherwise.
+source $::env(FLOW_DIR)/scripts/flat_margin.tcl
 
 proc vt_parts {ref} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> base vt]} { return [list $base $vt] }
@@ -56,11 +60,24 @@ proc data_instances {path_end} {
   return $insts
 }
 
+# With flat margins (flow/scripts/flat_margin.tcl), the paths through the cell count with their
+# endpoints' extra margin taken off.
 proc worst_setup_through {inst} {
   set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+  set pins [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  foreach pin $pins {
     set s [get_property $pin slack_max]
     if {$s ne "" && $s ne "INF" && $s < $worst} { set worst $s }
+  }
+  if {$::flat_extra_max(max) > 0 && $worst < 1e8} {
+    set limit [expr {$worst + $::flat_extra_max(max)}]
+    foreach pin $pins {
+      foreach path_end [find_timing_paths -through $pin -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                          -slack_max $limit] {
+        set s [expr {[$path_end slack] * 1e12 - [flat_extra max [get_full_name [$path_end pin]]]}]
+        if {$s < $worst} { set worst $s }
+      }
+    }
   }
   return $worst
 }
@@ -84,7 +101,15 @@ proc slew_violators {limit} {
 proc worst_path_slack {side scene} {
   set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {$ends eq ""} { return 0.0 }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
+  set worst [expr {[[lindex $ends 0] slack] * 1e12 - [flat_extra $side [get_full_name [[lindex $ends 0] pin]]]}]
+  if {$::flat_extra_max($side) > 0} {
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 2000 -endpoint_path_count 1 \
+                        -slack_max [expr {$worst + $::flat_extra_max($side)}]] {
+      set slack [expr {[$path_end slack] * 1e12 - [flat_extra $side [get_full_name [$path_end pin]]]}]
+      if {$slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
 }
 
 proc eco_summary {when} {
@@ -197,11 +222,11 @@ for {set round 0} {$round < 3} {incr round} {
 # the first swap, since a netlist edit frees the timer's path objects.
 proc failing_paths {side margin count} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
-                      -slack_max $margin -sort_by_slack] {
+  foreach end [flat_failing_ends $side $margin $count] {
+    lassign $end name slack path_end
     set names {}
     foreach inst [data_instances $path_end] { lappend names [get_full_name $inst] }
-    lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] $names]
+    lappend found [list $name $slack $names]
   }
   return $found
 }
@@ -289,9 +314,8 @@ proc launch_clock_buffers {path_end fixed} {
 
 proc setup_misses {margin} {
   set misses {}
-  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $margin] {
-    dict set misses [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+  foreach end [flat_failing_ends max $margin 1000 -scenes ss] {
+    dict set misses [lindex $end 0] [lindex $end 1]
   }
   return $misses
 }
@@ -302,9 +326,8 @@ if {[info exists ::env(ECO_ADVANCE_LAUNCH)] && $::env(ECO_ADVANCE_LAUNCH) eq "1"
   for {set round 0} {$round < 10} {incr round} {
     set changed 0
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 50 -endpoint_path_count 1 \
-                        -slack_max $eco_setup_margin -sort_by_slack] {
-      lappend candidates [list [get_full_name [$path_end pin]] [launch_clock_buffers $path_end $fixed]]
+    foreach end [flat_failing_ends max $eco_setup_margin 50 -scenes ss] {
+      lappend candidates [list [lindex $end 0] [launch_clock_buffers [lindex $end 2] $fixed]]
     }
     foreach candidate $candidates {
       lassign $candidate endpoint buffers

@@ -54,6 +54,9 @@ $(FIGURES_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@! cmp -s $< $@.tmp || { echo "figures: $< has no clock-gate condition to remove"; exit 1; }
 	@mv $@.tmp $@
 
+# The top flow's flat slack (flow/flow.mk) reads the same run-time views.
+$(TOP_FLAT_SLACK): $(FIGURES_SEQ_LIBS)
+
 # A run passes only when its script exits 0 and prints its summary line.
 # $(1) script, $(2) log, $(3) summary prefix, $(4) settings
 define figures_run
