@@ -304,15 +304,18 @@ TOP_FLAT_SDC_shift := constraints/ni_top_shift.sdc constraints/ni_top_ports.sdc 
 TOP_FLAT_ENV = ECO_FLAT_SLACK="$(foreach run,$(TOP_FLAT_RUNS),$(if $(filter %_ss,$(run)),max,min):$(TOP_OUT)/flat_$(run).txt)"
 flat_word = $(word $(1),$(subst _, ,$(2)))
 
-$(TOP_OUT)/eco_repeat.v: $(TOP_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/netlist.tcl
+$(TOP_OUT)/eco_repeat_timing.v: $(TOP_OUT)/eco_repeat.odb $(FLOW_DIR)/scripts/netlist.tcl
 	$(call run_stage,$(TOP_OUT),netlist_eco_repeat,$(TOP_ENV) NETLIST_STAGE=eco_repeat,$(OPENROAD) $(FLOW_DIR)/scripts/netlist.tcl)
 
-$(TOP_OUT)/flat_%.txt: $(TOP_OUT)/eco_repeat.v $(TOP_OUT)/eco_repeat.spef $(SLICE_OUT)/final.odb \
+$(SLICE_OUT)/final_timing.v: $(SLICE_OUT)/final.odb $(FLOW_DIR)/scripts/netlist.tcl
+	$(call run_stage,$(SLICE_OUT),netlist_final,$(SLICE_ENV) NETLIST_STAGE=final,$(OPENROAD) $(FLOW_DIR)/scripts/netlist.tcl)
+
+$(TOP_OUT)/flat_%.txt: $(TOP_OUT)/eco_repeat_timing.v $(TOP_OUT)/eco_repeat.spef $(SLICE_OUT)/final_timing.v $(SLICE_OUT)/final.odb \
     $(FLOW_DIR)/scripts/flat_slack.tcl scripts/figures/flat_design.tcl $(TOP_FLAT_SDC_func) $(TOP_FLAT_SDC_shift)
 	$(call run_stage,$(TOP_OUT),flat_$*,FLAT_DESIGN_TCL=scripts/figures/flat_design.tcl FLAT_MODE=$(call flat_word,1,$*) \
 	  FLAT_CORNER=$(call flat_word,2,$*) FLAT_SDC="$(TOP_FLAT_SDC_$(call flat_word,1,$*))" FLAT_OUT=$@ \
-	  FLAT_SLICE_NETLIST=$(SLICE_OUT)/final.v FLAT_SLICE_SPEF=$(SLICE_OUT)/final.spef \
-	  FLAT_TOP_NETLIST=$(TOP_OUT)/eco_repeat.v FLAT_TOP_SPEF=$(TOP_OUT)/eco_repeat.spef \
+	  FLAT_SLICE_NETLIST=$(SLICE_OUT)/final_timing.v FLAT_SLICE_SPEF=$(SLICE_OUT)/final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_OUT)/eco_repeat_timing.v FLAT_TOP_SPEF=$(TOP_OUT)/eco_repeat.spef \
 	  FIGURES_LIBERTY=$(FIGURES_LIBERTY) FIGURES_MACROS="$(KIT_MACROS)" FIGURES_MIN_ANNOTATED=99 FIGURES_CLOCKS=propagated,\
 	  sta -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/scripts/flat_slack.tcl)
 
