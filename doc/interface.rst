@@ -683,7 +683,9 @@ queue is not empty. It starts when the queue becomes non-empty, restarts at ever
 leaves the queue non-empty, and expires after ``IRQ_TIMER`` cycles (``IRQ_TIMER`` = 0 turns
 it off). It stops when the queue becomes empty. The count and the timer see a pop one
 cycle after it, so ``irq`` falls at the earliest two cycles after the pop that ends its
-condition.
+condition. A completion that enters the empty queue is counted two cycles before it reaches
+``dsc_cpl_valid``, so with ``IRQ_COUNT`` at 1 ``irq`` rises two cycles ahead of
+``dsc_cpl_valid``.
 
 Ordering and shared resources
 -----------------------------

@@ -1466,13 +1466,18 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
    * - ``ring``
      - register accesses over the ring, every target and address
    * - ``irq``
-     - interrupt coalescing by count and timer
+     - interrupt coalescing by count and timer, and in every slice the count trigger at its reset
+       value, with ``irq`` rising two cycles before ``dsc_cpl_valid`` and falling in the second
+       cycle after the pop that empties the queue
    * - ``reset_mesh``, ``reset_ring``
      - each reset alone and both together, in mid-traffic with reads outstanding, at the
        minimum length, in each cycle of a ring transfer, and a transfer in the first cycle
        after the reset ends
    * - ``admission``
-     - full message tables, refuses and retries, rejects, dropped requests, entry timeouts
+     - full message tables, refuses and retries, rejects, dropped requests, entry timeouts, and in
+       every slice the timeouts of all 16 entries opened one at a time 80 cycles apart, an eager
+       packet refused on a full table and counted in ``EAGER_COUNT``, and a rejected send in each
+       of the four admission slots
    * - ``eager``
      - the three cases of the eager model below, and eager packets rejected over the limit,
        beside a request and a ``CHAN_CMD`` on the same channel in consecutive cycles, with an

@@ -80,6 +80,7 @@ package ni_core_model_pkg;
     longint      cpl_valid_rise_cycle;
     int          posts;
     int          pops;
+    longint      pop_cycle;           // cycle whose closing edge took the latest pop
     int          reads;
     int          writes;
     bit          ready_state;
@@ -271,6 +272,7 @@ package ni_core_model_pkg;
         if (!o.dsc_cpl_data[63]) tag_busy[o.dsc_cpl_data[5:0]] = 0;
         if (pop_budget > 0) pop_budget--;
         pops++;
+        pop_cycle = cycle;
       end
       last_cpl_waiting = o.dsc_cpl_valid && !cpl_ready;
       last_cpl_data    = o.dsc_cpl_data;

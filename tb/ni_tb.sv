@@ -1675,12 +1675,54 @@ module ni_tb;
     if (core_irq[0]) tb_error($sformatf("irq did not fall %s", what));
   endtask
 
+  // Every slice at the reset values of IRQ_COUNT and IRQ_TIMER, 1 and 0: one send completion into the
+  // empty queue raises irq two cycles before dsc_cpl_valid, and the pop that empties the queue takes it
+  // down in the second cycle after that pop.
+  task automatic irq_every_slice();
+    ni_message sent [NUM_CORES];
+    bit queued;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (core_irq[c] || core_dsc_cpl_valid[c])
+        tb_error($sformatf("irq in every slice: core %0d starts with irq %0d and dsc_cpl_valid %0d", c, core_irq[c],
+                           core_dsc_cpl_valid[c]));
+      core[c].cpl_hold = 1;
+      post_send(c, remote_node(), 1, 4, c % 2, 64, sent[c]);
+    end
+    for (int w = 0; w < 2000 && !queued; w++) begin
+      @(posedge clk);
+      queued = 1;
+      for (int c = 0; c < NUM_CORES; c++) if (!core_dsc_cpl_valid[c]) queued = 0;
+    end
+    if (!queued) tb_error("irq in every slice: a send completion never reached its core");
+    wait_cycles(20);
+
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (!core_irq[c]) tb_error($sformatf("irq of core %0d low with one completion queued and IRQ_COUNT 1", c));
+      else if (core[c].cpl_valid_rise_cycle - core[c].irq_rise_cycle != 2)
+        tb_error($sformatf("irq of core %0d rose %0d cycles before dsc_cpl_valid on an empty queue, not 2", c,
+                           core[c].cpl_valid_rise_cycle - core[c].irq_rise_cycle));
+      core[c].pop_budget = 1;
+      core[c].cpl_hold   = 0;
+    end
+    wait_cycles(20);
+
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (core[c].pop_budget != 0)
+        tb_error($sformatf("irq in every slice: core %0d popped no completion", c));
+      else if (core_irq[c] || core[c].irq_fall_cycle - core[c].pop_cycle != 2)
+        tb_error($sformatf("irq of core %0d fell %0d cycles after the pop that emptied its queue, not 2", c,
+                           core[c].irq_fall_cycle - core[c].pop_cycle));
+      core[c].pop_budget = -1;
+    end
+  endtask
+
   task automatic test_irq();
     ni_message m;
     longint start;
     watchdog_cycles = 30000;
     power_up(OWN_NODE);
     open_channel(0, 1, 20000, 0);
+    irq_every_slice();
     core[0].cpl_hold = 1;
     router.reply_delay_max = 4;
     fork
@@ -1991,14 +2033,14 @@ module ni_tb;
   localparam int TIMEOUT_CORE = 0;
 
   // A granted message whose sender sends no data.
-  function automatic ni_message silent_message(int src_core);
+  function automatic ni_message silent_message(int src_core, int dst_core = TIMEOUT_CORE, int index = 10);
     ni_message m;
     m = reference.new_message();
     m.src_node        = remote_node();
     m.src_core        = src_core;
     m.dst_node        = OWN_NODE;
-    m.dst_core        = TIMEOUT_CORE;
-    m.channel         = 10;
+    m.dst_core        = dst_core;
+    m.channel         = index;
     m.vc              = 1;
     m.len             = 64;
     m.withheld_packet = 0;
@@ -2230,6 +2272,113 @@ module ni_tb;
     set_register(3, REG_REQ_TIMEOUT, 512);
   endtask
 
+  // EVERY SLICE
+  // The cases above load a few slices each, so the tables, counters and send windows of every slice are
+  // taken through these. Each slice's channel 14 receives them.
+  localparam int EVERY_SLICE_CHANNEL = 14;
+
+  // Every entry of each slice's table, opened one at a time 80 cycles apart, so that the ages of entries
+  // next to each other differ by one or two timeout ticks. Each entry closes in its own window whatever
+  // the ages of the others, no sooner than MSG_TIMEOUT x 64 + 1 cycles after its request reached the pins
+  // and no later than (MSG_TIMEOUT + 1) x 64 + 4 cycles after its grant left them, with 8 for the pop.
+  localparam int STAGGER_TIMEOUT = 22;
+  localparam int STAGGER_SPACING = 80;
+
+  task automatic admission_staggered_timeouts();
+    ni_message opened[$];
+    bit notified;
+    for (int c = 0; c < NUM_CORES; c++) set_register(c, REG_MSG_TIMEOUT, STAGGER_TIMEOUT);
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      for (int c = 0; c < NUM_CORES; c++) opened.push_back(silent_message((c + k) % 8, c, EVERY_SLICE_CHANNEL));
+      wait_cycles(STAGGER_SPACING);
+    end
+    for (int w = 0; w < (STAGGER_TIMEOUT + 2) * 64 + 500 && !notified; w++) begin
+      @(posedge clk);
+      notified = 1;
+      foreach (opened[i]) if (!opened[i].notified) notified = 0;
+    end
+
+    foreach (opened[i]) begin
+      ni_message m;
+      m = opened[i];
+      if (!m.granted || !m.notified)
+        tb_error($sformatf("staggered timeouts: core %0d, message %0d in opening order, granted %0d, closed %0d, %s", m.dst_core,
+                           i / NUM_CORES, m.granted, m.notified, m.name()));
+      else if (m.notify_cycle - m.request_delivered_cycle < STAGGER_TIMEOUT * 64 + 1 ||
+               m.notify_cycle - m.grant_cycle > (STAGGER_TIMEOUT + 1) * 64 + 4 + 8)
+        tb_error($sformatf("staggered timeouts: core %0d, message %0d in opening order, closed %0d cycles after its request and %0d after its grant, expected at least %0d and at most %0d, %s",
+                           m.dst_core, i / NUM_CORES, m.notify_cycle - m.request_delivered_cycle, m.notify_cycle - m.grant_cycle,
+                           STAGGER_TIMEOUT * 64 + 1, (STAGGER_TIMEOUT + 1) * 64 + 4 + 8, m.name()));
+    end
+    for (int c = 0; c < NUM_CORES; c++) set_register(c, REG_MSG_TIMEOUT, 1024);
+  endtask
+
+  // A full message table in each slice refuses an eager packet, which that slice counts in EAGER_COUNT.
+  task automatic admission_full_tables();
+    ni_message holders[$];
+    ni_message all_holders[$];
+    ni_message probe [NUM_CORES];
+    bit answered;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      holders.delete();
+      hold_table(c, EVERY_SLICE_CHANNEL, holders);
+      foreach (holders[k]) all_holders.push_back(holders[k]);
+      ring_write(c, REG_EAGER_COUNT, 0);
+    end
+    for (int c = 0; c < NUM_CORES; c++) probe[c] = remote_send(remote_node(), c, c, EVERY_SLICE_CHANNEL, c % 2, 40);
+    for (int w = 0; w < 2000 && !answered; w++) begin
+      @(posedge clk);
+      answered = 1;
+      for (int c = 0; c < NUM_CORES; c++) if (probe[c].eager_answer < 0) answered = 0;
+    end
+    wait_cycles(20);
+
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (probe[c].eager_answer != KIND_REFUSE)
+        tb_error($sformatf("full tables: the eager packet to core %0d was answered with kind %0d, not a refuse", c,
+                           probe[c].eager_answer));
+      expect_register(c, REG_EAGER_COUNT, 32'h0001_0000, "full tables: EAGER_COUNT after one eager packet refused");
+    end
+    release_table(all_holders);
+    foreach (all_holders[k]) wait_notified(all_holders[k], 2000, "full tables, table hold");
+    for (int c = 0; c < NUM_CORES; c++) wait_notified(probe[c], 2000, "full tables, refused eager message");
+  endtask
+
+  // Every core sends four messages that remote receivers reject, request-first and eager in turn, so
+  // that each of its four admission slots holds one. Each has its data read before the reject, and each
+  // must still end in one send completion with the reject's status.
+  task automatic admission_rejected_sends();
+    ni_message sends[$];
+    bit done;
+    router.reject_percent = 100;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < NUM_CORES; c++) begin
+        ni_message m;
+        post_send(c, remote_node(), 2 + k, 9, (c + k) % 2, k % 2 == 0 ? 200 : 48, m);
+        sends.push_back(m);
+      end
+    end
+    for (int w = 0; w < 4000 && !done; w++) begin
+      @(posedge clk);
+      done = 1;
+      foreach (sends[k]) if (!sends[k].send_completed) done = 0;
+    end
+    router.reject_percent = 0;
+    foreach (sends[k])
+      if (!sends[k].send_completed || !sends[k].rejected)
+        tb_error($sformatf("rejected sends: rejected %0d, send completed %0d, %s", sends[k].rejected,
+                           sends[k].send_completed, sends[k].name()));
+  endtask
+
+  task automatic admission_every_slice();
+    for (int c = 0; c < NUM_CORES; c++) open_channel(c, EVERY_SLICE_CHANNEL, 200000, 3 * c);
+    admission_staggered_timeouts();
+    drain(3000);
+    admission_full_tables();
+    drain(5000);
+    admission_rejected_sends();
+  endtask
+
   // TEST: ADMISSION
   task automatic test_admission();
     ni_message m, cut, headcut, tail_message, fake;
@@ -2361,6 +2510,8 @@ module ni_tb;
     admission_request_timeout(100);
     admission_request_timeout(48);
     drain(3000);
+    admission_every_slice();
+    drain(5000);
     reference.final_check();
   endtask
 
