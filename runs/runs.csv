@@ -81,3 +81,4 @@ top-r14,ni_top,trial: top-r13's repeat database through a hold pass with setup r
 top-r15,ni_top,routed ECO on top-r13's repeat database with slice-r13 views: eco_hold with the new tree step (7 tree cells to SLVT: three taps and the north half's delay chain) and launch advance (two eject leaves to SLVT) in 80 swaps and 6 hold buffers; route 0 violations in its first pass (967 s at 8 threads; peak 19.2 GB); final; GDS; sign-off groups of timing at 91e1493; full sign-off with --record at 985888e: SIGNOFF PASS (29 groups; setup +1.2 ps at SS; hold +3.7 ps at FF; clock slew 37.1 ps; port skew 39.3 ps; IR 1.91%; DRC; LVS; levels),1.2,0.0,3.7,,pass,4003.4,,eleventh_pass.rst
 top-r16,ni_top,trial: top-r13's route database through a repeat pass that also repeats slice input nets over 100 ps at SS at routed midpoints (616 repeaters; route 10719 then 596 then 195 then 0 in 1535 s at 12 threads) and the hold pass (1340 s); final: setup -170.8 ps at SS in the flow (multi-load chain nets detoured through the spine; 354.7 ps of slew at u_slice3/ej_flit[39]); not signed off; backed out,-170.8,-880.1,-4.1,,not run,,,eleventh_pass.rst
 top-r17,ni_top,routed ECO on top-r13's route database: eco_repeat with 114 repeaters (single-load slice nets over 150 ps at SS at routed midpoints; route 0 violations in 1414 s at 12 threads) and eco_hold (tree and launch-advance swaps; 59 swaps; 11 hold buffers; 1289 s); final; GDS; full sign-off with --record at 8c5a7f9: SIGNOFF PASS (29 groups; setup +0.1 ps at SS; hold +4.1 ps at FF); flat timing setup -48.4 ps at SS and hold -20.9 ps at FF,0.1,0.0,4.1,,pass,4019.1,,eleventh_pass.rst
+top-r18,ni_top,routed ECO on top-r17's repeat database: eco_hold aimed at flat timing (flat slack of the repeat layout with slice-r13's netlist and parasitics: -77.3 ps setup and -28.2 ps hold; 319 swaps incl. 6 launch advances; 1892 hold buffers; route 185 then 0 violations; 1471 s at 12 threads); final; GDS; full sign-off with --record at 7d05ae8: SIGNOFF PASS (29 groups; setup +0.1 ps at SS; hold +3.1 ps at FF; 3885 s); flat timing setup -18.2 ps at SS (142 endpoints) and hold -6.8 ps at FF (13 endpoints),0.1,0.0,3.1,,pass,4156.2,,twelfth_pass.rst

@@ -47,16 +47,16 @@ ni_top,bench_slice_eject_flits_per_cycle,1
 ni_top,bench_slice_inject_flits_per_cycle,1
 ni_top,bench_workload_window_end_ns,7010
 ni_top,bench_workload_window_start_ns,3458
-ni_top,cell_area_um2,4019.09
+ni_top,cell_area_um2,4156.22
 ni_top,core_area_um2,217577
 ni_top,die_area_um2,219721
 ni_top,excepted_endpoints,340
 ni_top,exceptions,12
-ni_top,hold_slack_ns,0.004077
+ni_top,hold_slack_ns,0.003075
 ni_top,max_delays_ns,0.8889
 ni_top,period_ns,0.8889
-ni_top,power_mw,431.024
-ni_top,setup_slack_ns,0.000109
+ni_top,power_mw,431.124
+ni_top,setup_slack_ns,0.000113
 ni_top,synth_cells,13002
 ni_top,timed_endpoints,28114
-ni_top,wire_length_um,635081
+ni_top,wire_length_um,635365

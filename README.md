@@ -11,7 +11,7 @@ channels and hosts the register ring node. The block is built in the ASAP7 kit a
 with five SRAMs in each slice and forty in the block.
 
 ![Routed slice in the outline of the specification, run slice-r13](runs/ni_slice_routed.png)
-![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r17](runs/ni_top_routed.png)
+![Routed top with the slices' layouts merged (routing layers M2 to M9), run top-r18](runs/ni_top_routed.png)
 
 The specification is `doc/spec.rst`, what is seen at the ports and registers is in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the protocol models are
@@ -22,22 +22,26 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 Both levels of the base are signed off, each from held databases of earlier runs: run slice-r13
 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
 at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold +5.5 ps at FF, clock slew 51.3 ps at TT, port
-skew 29.3 ps, IR 0.63%), and run top-r17 gives **SIGNOFF PASS** at `ni_top`, 29 check groups
-(`signoff run signoff/ni_top.toml --record` at `8c5a7f9`; setup +0.1 ps at SS, hold +4.1 ps at FF,
-clock slew 37.2 ps at TT, port skew 39.7 ps, IR 1.91%, DRC, LVS, levels, bench, gate-level bench,
+skew 29.3 ps, IR 0.63%), and run top-r18 gives **SIGNOFF PASS** at `ni_top`, 29 check groups
+(`signoff run signoff/ni_top.toml --record` at `7d05ae8`; setup +0.1 ps at SS, hold +3.1 ps at FF,
+clock slew 37.4 ps at TT, port skew 37.7 ps, IR 1.91%, DRC, LVS, levels, bench, gate-level bench,
 coverage, mutants, power 431 mW at TT). **The block is not signed off.** The project's own flat
-timing across both levels (`make flat-timing` on runs slice-r13 and top-r17) misses setup by
-48.4 ps at SS on 321 paths into the slices and hold by 20.9 ps at FF on 1,699, where sign-off,
-which times the top by the slices' views, reads +0.1 and +4.1 ps: the views are characterized at
-an ideal input edge and the top's long wires deliver slow ones (run top-r15: up to 207.6 ps at a
-slice pin), and flat core inputs count from a slice register 16 ps earlier than the top's. One `make signoff`
+timing across both levels (`make flat-timing` on runs slice-r13 and top-r18) misses setup by
+18.2 ps at SS on 142 paths into the slices and hold by 6.8 ps at FF on 13 handshake inputs, where
+sign-off, which times the top by the slices' views, reads +0.1 and +3.1 ps: the views are
+characterized at an ideal input edge while the top's long wires deliver slow ones, and flat core
+inputs count from the mean arrival of all registers, which lies earlier than the top's own. One `make signoff`
 from a clean checkout has not yet run to its end. The open items stand in `signoff/pending`:
 flat setup and hold, the flat clock tree (841.2 ps of insertion and 294.0 ps of skew at SS against
 590 and 100, `make clock-tree` on runs slice-r13 and top-r15), the slice's utilization (52.30%
 against 50% within half a point) and the 64-byte data rate both ways (one packet every six cycles
 against five).
 
-The eleventh pass (`runs/eleventh_pass.rst`) closed the top's last setup misses by sign-off's views in its clock tree, and then found them open in flat timing.
+The twelfth pass (`runs/twelfth_pass.rst`) aimed the top's hold pass at flat timing: it times
+the repeat pass's layout flat with the slice's netlist and parasitics and gives each endpoint the
+difference between the flat slack and its own as extra margin, which took flat timing from -48.4
+to -18.2 ps of setup and from -20.9 to -6.8 ps of hold (run top-r18 against run top-r17). The
+eleventh pass (`runs/eleventh_pass.rst`) closed the top's last setup misses by sign-off's views in its clock tree, and then found them open in flat timing.
 A timing session on sign-off's own inputs showed both causes: the eject registers into slice 3
 were tight on both sides, and the core inputs' budget, which counts from the top's registers,
 lost its last picoseconds to the derate on the unshared clock paths. The ECO's threshold-voltage
@@ -45,7 +49,7 @@ pass now takes three taps and one delay chain of the top's tree to SLVT, which m
 registers about 8 ps earlier, and clocks a register that launches a failing path earlier by taking
 its own clock buffers to SLVT, keeping each swap only where no other path or hold loses. The tenth
 pass (`runs/tenth_pass.rst`) made the routed ECO route only what it changed and signed off the
-slice. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and top-r17.
+slice. `runs/signoff.csv` holds the recorded sign-off figures of runs slice-r13 and top-r18.
 
 The RTL is frozen at commit `29eb725`. From there on an RTL change needs a reason from a report, a
 review or a failing test. These have landed:
@@ -92,10 +96,10 @@ B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cell
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
-| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13; hold pass again 967 s at 8 threads, run top-r15); sign-off's routing check and LVS find nothing | runs top-r10, top-r12, top-r13 and top-r15 |
+| top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13; hold pass again 967 s at 8 threads, run top-r15; hold pass with 1,892 hold buffers 185 then 0 violations, run top-r18); sign-off's routing check and LVS find nothing | runs top-r10, top-r12, top-r13, top-r15 and top-r18 |
 | insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 841.2 ps and 294.0 ps at SS, 695.1 and 244.2 at TT; block pin to slice pins 339.4 to 361.7 ps at SS (budget 280), inside a slice 295.6 ps at most (budget 250) | `make clock-tree` on runs slice-r13 and top-r15 |
 | slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
-| top at sign-off | clean, 2.3% IR | SIGNOFF PASS: 29 check groups pass (setup +0.1 ps at SS, hold +4.1 ps at FF, no slew pin over 320 ps, clock slew 37.2 ps at TT, port skew 39.7 ps, IR 1.91%, DRC (456 windows), LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT); the project's flat timing misses (setup -48.4 ps at SS, hold -20.9 ps at FF) | run top-r17 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `8c5a7f9` (2,693 s); flat timing on its sign-off netlists |
+| top at sign-off | clean, 2.3% IR | SIGNOFF PASS: 29 check groups pass (setup +0.1 ps at SS, hold +3.1 ps at FF, no slew pin over 320 ps, clock slew 37.4 ps at TT, port skew 37.7 ps, IR 1.91%, DRC, LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT, cell area 4,156.2 um2); the project's flat timing misses (setup -18.2 ps at SS on 142 endpoints, hold -6.8 ps at FF on 13) | run top-r18 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `7d05ae8` (3,885 s beside other runs); flat timing on its sign-off netlists |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
 
 `make signoff` has not been run end to end in one go. In the fifth pass its parts took: the slice
@@ -117,7 +121,9 @@ In the tenth pass the slice's ECO stages, from its routed database to its views,
 minutes at 12 threads (run slice-r13) and its sign-off 1,409 s at 6 jobs; the top's repeat and
 hold passes took 49 minutes at 8 threads (run top-r13) and its full sign-off, DRC included,
 2,535 s at 12 jobs. In the eleventh pass the top's hold pass, final stage and GDS took 18 minutes
-at 8 threads (run top-r15) and its full sign-off 2,690 s at 12 jobs.
+at 8 threads (run top-r15) and its full sign-off 2,690 s at 12 jobs. In the twelfth pass the three
+flat-slack sessions took 4 minutes side by side at 4 threads each, and the hold pass with 1,892
+hold buffers 1,471 s at 12 threads (run top-r18).
 
 The run table is `runs/runs.csv`, with a record of each run that decided something. Open
 items stand in `signoff/pending`, one row each with its figure.
