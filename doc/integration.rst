@@ -124,7 +124,10 @@ slice (``ni_slice``):
    * - Liberty timing model
      - SS, TT and FF, each written in a session with that corner alone and from constraints
        without driving cells. Paths through the SRAMs rest on their typical view and are
-       estimates.
+       estimates. Each input check is one value taken at an ideal input edge, so a slow edge at
+       a slice pin costs more inside the slice than the view shows. Time the block flat as well
+       (``make flat-timing``): on runs slice-r13 and top-r18 it reads -18.2 ps of setup and
+       -6.8 ps of hold where sign-off by the views reads +0.1 and +3.1 ps.
    * - netlist
      - Verilog, after the last ECO
    * - SPEF
