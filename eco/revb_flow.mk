@@ -76,15 +76,15 @@ REVB_TOP_START ?= $(TOP_OUT)/final.odb
 REVB_TOP_SYNTH ?= $(TOP_OUT)/synth.v
 REVB_TOP_ENV    = $(TOP_ENV) OUT=$(REVB_TOP_OUT) MACRO_LIB_DIR=$(REVB_SLICE_VIEW_DIR)
 
-$(REVB_TOP_OUT)/eco.odb: $(REVB_TOP_START)
-	@mkdir -p $(@D)
+$(REVB_TOP_OUT)/eco_hold.odb: $(REVB_TOP_START)
+	@mkdir -p $(@D)/reports
 	cp $< $@
 
 $(REVB_TOP_OUT)/synth.v: $(REVB_TOP_SYNTH)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_TOP_OUT)/final.odb: $(REVB_TOP_OUT)/eco.odb $(REVB_TOP_OUT)/synth.v $(REVB_SLICE_VIEWS) $(FLOW_DIR)/scripts/final.tcl
+$(REVB_TOP_OUT)/final.odb: $(REVB_TOP_OUT)/eco_hold.odb $(REVB_TOP_OUT)/synth.v $(REVB_SLICE_VIEWS) $(FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,$(REVB_TOP_OUT),final,$(REVB_TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 $(REVB_TOP_OUT)/final.gds: $(REVB_TOP_OUT)/final.odb $(REVB_SLICE_OUT)/final.gds $(FLOW_DIR)/scripts/gds.sh
