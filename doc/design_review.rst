@@ -775,8 +775,45 @@ value only when they follow it.
      - the header ``crc`` checks of the top and slice benches, and a scratch Icarus bench of
        ``ni_send_packet`` (not kept)
      - no fault found
+   * - B7
+     - low
+     - Third reading, of the CRC restructured for timing (head registers on the read response
+       buffer and its information queue, the receive data term carried with its flit, per-VC
+       state trees and a compare at the tail's write). The Logic depth section gives the
+       compare as one XOR level and a 32-input AND from registers, but the advanced value is no
+       register. The path runs from ``running`` through the state tree (five XOR levels), the
+       XOR with the kept value, the compare with the term, the AND, the VC choice and the OR
+       with the tail's error flag into ``check_error``, and the synthesis arrival table has no
+       row for it.
+     - State the path's depth in the Logic depth section and add the ``check_error`` arrival
+       to the table.
+     - document review; run revb-f1 meets setup at SS on the routed slice by sign-off
+     - open
+   * - B8
+     - none
+     - No fault found in the restructured CRC in the cases worked: the head register's refill
+       on a pop with one entry (with and without a push), a push into an empty buffer, pops and
+       pushes with two or more entries, reset and the test enable; the byte count kept at the
+       response's buffer position, written one cycle after the issue and before the earliest
+       response; the data term travelling in the flit's FIFO word and stage register with both
+       VCs interleaved, a cutting head, a reset in mid-packet and a mesh reset; the compare of
+       each VC in the tail's cycle and a next head of the same VC; a first beat and a short
+       last packet; a CRC error on a message's last packet, after an entry timeout and during
+       a mesh reset. The slice synthesis table of the specification gives 14,227 flops, while
+       the flow's synthesis of run revb-f1 counts 14,862 and the registers that the patch adds
+       come to about 850. The table needs a new ``make revb-synth-area`` run.
+     - None needed for the RTL.
+     - ``+test=latency`` (19 cycles, error completion 18), ``+test=ooo +seed=2 +crc`` and
+       ``+test=reset_mesh +seed=6 +crc`` (16 damaged, 16 with status 4), the slice's three runs
+       (8 and 8)
+     - no fault found
 
-Not checked: the timing of the compare, whose result now also drives ``take_check``, the drain
+The third reading (B7, B8) did not check the other nine runs of the top's design file, the
+bench at ``FLIT_DEPTH`` 8, ``make reset-xcheck`` on the revision-B tree, the scan capture of the
+head registers, a damaged ``crc`` field with a good payload, or a mesh reset aimed at a damaged
+packet in the stage register or check stage.
+
+Not checked in the second reading: the timing of the compare, whose result now also drives ``take_check``, the drain
 gate and, through ``result_failed``, the message table's entry open. The latest arrival of 571
 ps was measured before eager admission. We also did not check a damaged ``crc`` field with a
 good payload, the bench at ``FLIT_DEPTH`` 8, the slice-level bench or synthesis.

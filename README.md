@@ -81,7 +81,12 @@ error completion's time, 18 cycles against the 20-cycle bound) stated in the doc
 by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
 B6, no fault in the cases worked). Its synthesized slice is 13.3% larger in cells (58,676 against
 51,781) and 12.1% in cell area, about 54.8% of the base outline (`make revb-synth-area` at
-`d725698`, whose slice netlist is the one at `abeb9c6`).
+`d725698`, whose slice netlist is the one at `abeb9c6`). Its CRC steps now start from registers,
+which took the placed slice from -75.7 to -34.3 ps of setup at SS (third reading B7 and B8, no
+fault found). The first revision-B slice layout (run revb-f1, `runs/revb_first_layout.rst`) routes
+clean in the base outline and pins and meets setup and hold at sign-off, but fails its port skew
+(55.0 ps against 44.4) and its utilization goal (57.39% against 54.5%), and the top on its views
+reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
@@ -146,7 +151,7 @@ items stand in `signoff/pending`, one row each with its figure.
 | `make figures`, `make figures-bad` | flat timing across both netlists, flat insertion delay and skew, threshold-voltage share, partition utilization and gaps |
 | `make formal-admit-enable`, `make formal-admit-enable-bad` | proof that the admission pipeline gate's enable equals its registers' load condition in every state, and a wrong enable that must give a counterexample |
 | `make formal-write-port`, `make formal-write-port-bad` | proof that the write port's register, with `mwr_ready` in the last gate before each bit, equals the earlier form that loaded it under one enable, register for register; a wrong select that must stay unproven |
-| `make revb-layout`, `make revb-signoff` | revision B's slice placed and routed in the base outline and pins, the top's final stage with its views, and the sign-off command on both revision-B configurations (not run yet) |
+| `make revb-layout`, `make revb-signoff` | revision B's slice placed and routed in the base outline and pins, the top's final stage with its views, and the sign-off command on both revision-B configurations (the slice and its sign-off run once, run revb-f1; the top's sign-off not yet) |
 | `make compare-pins`, `make compare-pins-bad` | every pin, macro place and the outline of revision B against the base; a moved pin must fail |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and both levels into `build/handoff`, with a checksum list |
 
