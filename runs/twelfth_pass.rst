@@ -101,5 +101,6 @@ The block stays not signed off, since flat timing still misses. The remaining se
 slow edges at the slice pins removed where they arise (the repair chains of the spine ending
 next to each pair of slice pins) or views characterized at the edge the top delivers. The
 remaining hold needs the handshake inputs' paths inside the slice shortened, which is a slice
-change. ``make clock-tree`` was not run on run top-r18; its tree is run top-r17's with the six
-launch-advance swaps.
+change. ``make clock-tree`` on run top-r18 reads 854.5 ps of insertion and 303.0 ps of skew at
+SS (run top-r15: 841.2 and 294.0 ps). Its tree is run top-r17's with six clock buffers taken to
+SLVT by the launch advance, and the flat clock tree stays open as well.

@@ -32,8 +32,8 @@ sign-off, which times the top by the slices' views, reads +0.1 and +3.1 ps: the 
 characterized at an ideal input edge while the top's long wires deliver slow ones, and flat core
 inputs count from the mean arrival of all registers, which lies earlier than the top's own. One `make signoff`
 from a clean checkout has not yet run to its end. The open items stand in `signoff/pending`:
-flat setup and hold, the flat clock tree (841.2 ps of insertion and 294.0 ps of skew at SS against
-590 and 100, `make clock-tree` on runs slice-r13 and top-r15), the slice's utilization (52.30%
+flat setup and hold, the flat clock tree (854.5 ps of insertion and 303.0 ps of skew at SS against
+590 and 100, `make clock-tree` on runs slice-r13 and top-r18), the slice's utilization (52.30%
 against 50% within half a point) and the 64-byte data rate both ways (one packet every six cycles
 against five).
 
@@ -102,7 +102,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
 | top routing | no overflow, then clean | 1 overflow at global route (allowed at the top); detailed route 0 violations after 7 iterations (5,207 s at 6 threads, 16.8 GB, run top-r10); the ECO's routes 0 violations (route pass 3,724 s at 6 threads, run top-r12; repeat pass 1,918 s and hold pass 1,008 s at 8 threads, run top-r13; hold pass again 967 s at 8 threads, run top-r15; hold pass with 1,892 hold buffers 185 then 0 violations, run top-r18); sign-off's routing check and LVS find nothing | runs top-r10, top-r12, top-r13, top-r15 and top-r18 |
-| insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 841.2 ps and 294.0 ps at SS, 695.1 and 244.2 at TT; block pin to slice pins 339.4 to 361.7 ps at SS (budget 280), inside a slice 295.6 ps at most (budget 250) | `make clock-tree` on runs slice-r13 and top-r15 |
+| insertion delay, skew | 590 ps, 100 ps at every corner | flat through both levels: 854.5 ps and 303.0 ps at SS, 706.3 and 251.7 at TT, 620.6 and 219.8 at FF; block pin to slice pins up to 364.9 ps at SS (budget 280), inside a slice 295.6 ps at most (budget 250) | `make clock-tree` on runs slice-r13 and top-r18 |
 | slice at sign-off | clean, 0.7% IR | SIGNOFF PASS: 28 check groups pass (setup +4.5 ps, hold +5.5 ps, slew, clock slew 51.3 ps at TT, port skew 29.3 ps, IR 0.63%, DRC, LVS, routing, equivalence, bench, gate-level bench, coverage, mutants) | run slice-r13, `signoff run signoff/ni_slice.toml --record` at `16a9501` (1,409 s) |
 | top at sign-off | clean, 2.3% IR | SIGNOFF PASS: 29 check groups pass (setup +0.1 ps at SS, hold +3.1 ps at FF, no slew pin over 320 ps, clock slew 37.4 ps at TT, port skew 37.7 ps, IR 1.91%, DRC, LVS, routing, levels, bench, gate-level bench, coverage, mutants, power 431 mW at TT, cell area 4,156.2 um2); the project's flat timing misses (setup -18.2 ps at SS on 142 endpoints, hold -6.8 ps at FF on 13) | run top-r18 on run slice-r13's views, `signoff run signoff/ni_top.toml --record` at `7d05ae8` (3,885 s beside other runs); flat timing on its sign-off netlists |
 | SLVT share | at most 32% | slice: 5.10% of cells (3.62% of cell area); top: 9.83% of its own cells (11.52%); block 5.34% (4.00%) | `make vt-share` on runs slice-r8 and top-r9 |
