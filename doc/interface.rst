@@ -150,12 +150,11 @@ same ports without the prefix.
 
 Rules that the cores must keep and that the bench checks:
 
-* Read responses return in request order, one per request, after any number of cycles.
-  The slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it
-  has a read outstanding, so a response is never refused. ``mrd_rsp_ready`` may also be high
-  while no read is outstanding. For one slice to inject at one
-  flit per cycle, the read latency (request accepted to response valid) must be at most 14
-  cycles.
+* Read responses return in request order, one per request, after any number of cycles. The
+  slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it has a
+  read outstanding, so a response is never refused. ``mrd_rsp_ready`` may also be high while no
+  read is outstanding. For one slice to inject a message at one flit per cycle, the read
+  latency (request accepted to response valid) must be at most 14 cycles.
 * A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
   write stops taking eject flits, which stalls that VC for all eight slices (see Ordering
   and shared resources).
@@ -551,15 +550,17 @@ admits it on arrival (see `Eager messages`_).
    When the count reaches zero it posts the receive notification and frees the entry.
 
 A request or eager packet travels on the message's VC, and its answer on the same VC. A slice
-keeps at most 4 messages between descriptor and answer, requests and eager packets together,
-and sends data and eager packets in descriptor order, with one exception: an eager message that
-is asked for again sends its data packet once its grant arrives, behind the packets already
-staged. The sender may read a message from core memory before its grant; if the request is
-rejected, the data read is discarded. The request timer counts from when the request, or the
-eager packet's head flit, enters the inject FIFO and stops at any answer. A request is sent
-again no sooner than ``REQ_TIMEOUT`` cycles after the request or eager head entered the
-inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon after as the inject FIFO
-allows. Send completions are posted in descriptor order.
+keeps at most 4 messages between descriptor and answer, requests and eager packets together. A
+granted message holds an entry at its receiver and must be able to free it whatever the
+sender's earlier messages wait for. The sender therefore reads a message of more than 64 bytes
+from core memory only after its grant, and reads granted messages in the order of their grants,
+so a granted message never waits behind a refused or unanswered one. Eager packets are read and
+sent in descriptor order without waiting for any answer. An eager message that is asked for
+again is read again after its request's grant, as any granted message. The request timer counts
+from when the request, or the eager packet's head flit, enters the inject FIFO and stops at any
+answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles after the request or
+eager head entered the inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon
+after as the inject FIFO allows. Send completions are posted in descriptor order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
 inject FIFO, or for a message sent eagerly as the table of `Eager messages`_ gives. Every
@@ -642,7 +643,9 @@ Receive side rules
 ~~~~~~~~~~~~~~~~~~
 
 Each slice has a message table of 16 entries, 32 reassembly slots of 64 bytes shared by both
-VCs, and a reply queue of 4 flits.
+VCs, and a reply queue of 8 flits. A request or eager head holds a place in the reply queue
+from its entry into the channel pipeline until its answer enters the queue, and the queue counts
+as full when its answers and these reservations take all 8 places.
 
 * ``MSG_TIMEOUT`` = 0 is for tests only. With it, an entry whose sender was reset after the
   grant stays open until the receiving cluster's mesh reset, and enough of them fill the
@@ -743,9 +746,10 @@ Ordering and shared resources
        flit among those that hold a router credit
    * - a reject packet and the reject notification at the receiver
      - order is free
-   * - messages of one slice on the two VCs
-     - sent in descriptor order, so a message waiting for credits of its VC holds back later
-       messages of both VCs; the reply queue is shared by both VCs likewise
+   * - packets of one slice's messages
+     - granted messages leave in the order of their grants and eager packets in descriptor
+       order, and the order between the two is free. A packet waiting for credits of its VC
+       holds back later packets of both VCs, and the reply queue is shared by both VCs likewise
    * - a write port held not ready
      - its slice keeps taking packets into free reassembly slots; once the slots are full it
        stops taking eject flits, and the top stops steering to it once its credits run out.

@@ -81,10 +81,13 @@ Send engine
   restarts the request after ``RETRY_DELAY`` cycles, and a request without an answer is sent
   again after ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that
   carries the reject's status.
-* It reads the data with up to 16 reads outstanding, before the grant, and builds packets
-  in the staging buffer. A short last packet still carries four payload flits, zero past its
-  byte count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so
-  that revision B can put the payload CRC into the header before the header is pushed.
+* It reads a message of more than 64 bytes only after its grant, granted messages in the
+  order of their grants, and an eager message as soon as it is taken, eager messages in
+  descriptor order (interface, Message protocol). It keeps up to 16 reads outstanding and
+  builds packets in the staging buffer. A short last packet still carries four payload flits,
+  zero past its byte count, and states its byte count in ``pkt_bytes``. The buffer holds whole
+  packets so that revision B can put the payload CRC into the header before the header is
+  pushed.
 * A message of at most 64 bytes (``len_m1`` up to 63) is marked eager when its descriptor is
   taken. Its staged packet is pushed as kind 5 without waiting for a grant, with
   ``pkt_index`` 0 and ``pkt_bytes`` = ``len_m1`` + 1. The slot's timer is loaded with
@@ -94,11 +97,8 @@ Send engine
   status; a refuse clears its eager mark and sends a request after ``RETRY_DELAY``; a timer
   that runs out clears the mark and sends a request at once. From then on the slot is an
   ordinary request-first message, so an eager packet is never sent twice.
-* The data of a slot that lost its eager mark is read again when the grant of its request
-  arrives, and not before, so the re-read packet does not stand in the staging buffer ahead
-  of later eager packets. The reader takes a pending re-read ahead of the next slot in its
-  order, because that slot may hold no descriptor yet and would otherwise stall the reader.
-  The re-read packet goes out as kind 0, behind whatever is already staged.
+* A slot that lost its eager mark is read again after the grant of its request, as any
+  granted message, and its packet goes out as kind 0.
 * The send completion is posted when the last packet's tail enters the inject FIFO, and for
   an eager message when both its grant has arrived and its tail has entered the inject
   FIFO. Slots retire in descriptor order, so completions keep that order.
@@ -113,11 +113,14 @@ Receive engine
   read-modify-write of the whole entry. An operation is held while an earlier one on the
   same channel is between its read and its write-back, and takes the entry from the
   write-back bypass.
-* A request checks the channel's enable bit (in flops) and whether ``wp + len_m1 + 1`` fits
-  in ``size``. It then opens a message table entry (16 entries) and queues a grant, or queues
-  a refuse or a reject. The reply queue holds four replies. A request that finds it full is
-  dropped, and the sender's ``REQ_TIMEOUT`` brings it back. A request whose source and
-  sequence number already have an open entry is granted again with no new reservation.
+* A request checks the channel's enable bit (in flops) and whether ``wp + len_m1 + 1`` fits in
+  ``size``. It then opens a message table entry (16 entries) and queues a grant, or queues a
+  refuse or a reject. The reply queue holds 8 answers. A request or eager head reserves a place
+  in it when it enters the channel pipeline (stages 0 to 4, five at most) and keeps it until
+  its answer enters the queue. One that reaches the front of the request queue while the
+  queue's answers and the reservations fill all 8 places is dropped, and the sender's
+  ``REQ_TIMEOUT`` brings it back. A request whose source and sequence number already have an
+  open entry is granted again with no new reservation.
 * An eager head leaves its eject FIFO only when a reassembly slot is free and the request
   queue (2 places) has room. It takes the slot as a data head does and enters the request
   queue with its slot number, and its payload flits are written into the slot as they come.
@@ -222,13 +225,16 @@ Injection
 
 Each slice reports a pulse on ``inj_push`` for every flit it writes into an inject FIFO, and
 the top mirrors the occupancy of all sixteen FIFOs, so the arbiter can grant every cycle
-without a round trip to the slice. There is one round-robin 8-to-1 arbiter for each VC at
-the centre cross. It starts a packet on its head flit, and stays on that slice for the
-packet's flits. A 2-to-1 choice then alternates between the VCs that
-hold a router credit. The grant is registered and pops the slice's flit into its
-``inj_flit`` register. Every other slice holds ``inj_flit`` at zero, so the merge is an OR
-chain that runs north along the spine from the south slices, and every cut of the spine
-carries one inject bus. The merged flit is registered at the north port.
+without a round trip to the slice. There is one round-robin 8-to-1 arbiter for each VC at the
+centre cross. It starts a packet on its head flit, and stays on that slice for the packet's
+flits. The next start is chosen a cycle ahead and registered, and the choice made in a start's
+own cycle already ranks the slices after the one starting, so after any packet of a slice, a
+single flit included, the next start on that VC goes to the next slice in the round that has a
+head ready. A 2-to-1 choice then alternates between the VCs that hold a router credit. The
+grant is registered and pops the slice's flit into its ``inj_flit`` register. Every other slice
+holds ``inj_flit`` at zero, so the merge is an OR chain that runs north along the spine from
+the south slices, and every cut of the spine carries one inject bus. The merged flit is
+registered at the north port.
 
 Router credits
 ~~~~~~~~~~~~~~
@@ -710,8 +716,8 @@ with an ordinary request, so every message is sent eagerly at most once.
 an answer to the same sender slice waits there is added to that flit, up to four
 (19 bits each for sequence number and outcome).
 
-* Adds about 230 flops and 1,500 cells to the reply queue (three more answer fields in each
-  of its four entries and a 9-bit compare for each), and a send engine that takes up to four
+* Adds about 460 flops and 3,000 cells to the reply queue (three more answer fields in each
+  of its eight entries and a 9-bit compare for each), and a send engine that takes up to four
   answers from one flit.
 * It gains only when answers queue up for the same sender, which one-to-one streams give
   while the inject side is busy, and gives 6 cycles for any other traffic.
@@ -812,13 +818,15 @@ messages, which covers the port's rate up to ``R`` = 155.
      - 16
      - 14
 
-Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant
-to the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
-leaving the receive pipeline to the first data header at the receiver's north pins. At full
-rate a message arrives every ``5P + 1`` cycles, so 16 entries hold full rate while
-``(G + 5P + 12) / (5P + 1) <= 16``, that is ``G`` at most 16 x 21 - 32 = 304 cycles for
-256 bytes and 16 x 81 - 92 = 1,204 for 1 KiB. Past these, requests are refused and asked
-again after ``RETRY_DELAY``, which costs throughput and loses nothing.
+Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant to
+the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
+leaving the receive pipeline to the first data header at the receiver's north pins, the
+sender's reads after the grant included. At full rate a message arrives every ``5P + 1``
+cycles, so 16 entries hold full rate while ``(G + 5P + 12) / (5P + 1) <= 16``, that is ``G`` at
+most 16 x 21 - 32 = 304 cycles for 256 bytes and 16 x 81 - 92 = 1,204 for 1 KiB. Past these,
+requests are refused and asked again after ``RETRY_DELAY``, which costs throughput and loses
+nothing, since a granted message is read and sent whatever the sender's refused messages wait
+for.
 
 .. list-table:: State added to the slice, estimated
    :header-rows: 1
@@ -1520,8 +1528,8 @@ model's loopback, so that both the send and the receive side are the RTL's.
      - drive
      - check
    * - answer dropped (``eager_answer_dropped``)
-     - the router model stops returning inject credits on VC 0 until the receiving slice's
-       reply queue holds 4 answers to remote requests on VC 0; two eager packets on VC 1, one
+     - the router model stops returning inject credits on VC 0 and sends remote requests on
+       VC 0 until the receiving slice's reply queue is full; two eager packets on VC 1, one
        for a disabled channel and one for an enabled channel, then reach that slice, and after
        them a remote eager packet with an ``err`` tail; the credits are returned once its
        count is read, and no sooner than 200 cycles after the first two arrived
