@@ -553,14 +553,15 @@ A request or eager packet travels on the message's VC, and its answer on the sam
 keeps at most 4 messages between descriptor and answer, requests and eager packets together. A
 granted message holds an entry at its receiver and must be able to free it whatever the
 sender's earlier messages wait for. The sender therefore reads a message of more than 64 bytes
-from core memory only after its grant, and reads granted messages in the order of their grants,
-so a granted message never waits behind a refused or unanswered one. Eager packets are read and
-sent in descriptor order without waiting for any answer. An eager message that is asked for
-again is read again after its request's grant, as any granted message. The request timer counts
-from when the request, or the eager packet's head flit, enters the inject FIFO and stops at any
-answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles after the request or
-eager head entered the inject FIFO, or ``RETRY_DELAY`` cycles after the refuse, and as soon
-after as the inject FIFO allows. Send completions are posted in descriptor order.
+from core memory only after its grant, and of the granted messages that wait it reads the
+oldest first, so a granted message never waits behind a refused or unanswered one. Eager
+packets are read and sent in descriptor order without waiting for any answer. An eager message
+that is asked for again is read again after its request's grant, as any granted message. The
+request timer counts from when the request, or the eager packet's head flit, enters the inject
+FIFO and stops at any answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles
+after the request or eager head entered the inject FIFO, or ``RETRY_DELAY`` cycles after the
+refuse, and as soon after as the inject FIFO allows. Send completions are posted in descriptor
+order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
 inject FIFO, or for a message sent eagerly as the table of `Eager messages`_ gives. Every
@@ -747,9 +748,10 @@ Ordering and shared resources
    * - a reject packet and the reject notification at the receiver
      - order is free
    * - packets of one slice's messages
-     - granted messages leave in the order of their grants and eager packets in descriptor
-       order, and the order between the two is free. A packet waiting for credits of its VC
-       holds back later packets of both VCs, and the reply queue is shared by both VCs likewise
+     - eager packets leave in descriptor order. A message of more than 64 bytes leaves after
+       its grant, and its order against the slice's other messages is free. A packet waiting
+       for credits of its VC holds back later packets of both VCs, and the reply queue is
+       shared by both VCs likewise
    * - a write port held not ready
      - its slice keeps taking packets into free reassembly slots; once the slots are full it
        stops taking eject flits, and the top stops steering to it once its credits run out.

@@ -81,13 +81,12 @@ Send engine
   restarts the request after ``RETRY_DELAY`` cycles, and a request without an answer is sent
   again after ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that
   carries the reject's status.
-* It reads a message of more than 64 bytes only after its grant, granted messages in the
-  order of their grants, and an eager message as soon as it is taken, eager messages in
-  descriptor order (interface, Message protocol). It keeps up to 16 reads outstanding and
-  builds packets in the staging buffer. A short last packet still carries four payload flits,
-  zero past its byte count, and states its byte count in ``pkt_bytes``. The buffer holds whole
-  packets so that revision B can put the payload CRC into the header before the header is
-  pushed.
+* It reads a message of more than 64 bytes only after its grant, the oldest granted message
+  first, and an eager message as soon as it is taken, eager messages in descriptor order
+  (interface, Message protocol). It keeps up to 16 reads outstanding and builds packets in the
+  staging buffer. A short last packet still carries four payload flits, zero past its byte
+  count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so that
+  revision B can put the payload CRC into the header before the header is pushed.
 * A message of at most 64 bytes (``len_m1`` up to 63) is marked eager when its descriptor is
   taken. Its staged packet is pushed as kind 5 without waiting for a grant, with
   ``pkt_index`` 0 and ``pkt_bytes`` = ``len_m1`` + 1. The slot's timer is loaded with
