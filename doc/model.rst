@@ -490,12 +490,181 @@ Not modelled, besides what the message model leaves out:
   the admission result and the slot is freed on a refuse. The model decides at the head and
   takes the slot only on a grant, after waiting for a free one;
 * the admission window: each sender has one message at a time, so answers never arrive out
-  of descriptor order, and coalesced answers are not modelled;
+  of descriptor order, and coalesced answers are not modelled (the admission window model
+  below has two messages per sender);
 * the re-read of a refused message from core memory, the number spacing of 5 cycles and the
   wrap of sequence numbers;
 * a message of more than one packet sent eagerly, which the design does not allow, and a
   channel enabled again after a receiver reset, so the second delivery of a message whose
   grant that reset lost is not reached.
+
+Admission window model
+----------------------
+
+``model/message_window.m`` checks the rule of the specification's section on admission cost
+and throughput that a full message table neither deadlocks a VC nor loses a message, with
+more messages in a sender's admission window than the receiver has entries. Two senders
+send to one channel of a receiver with one message table entry:
+
+* sender 0 posts messages 0 and 1, of two packets each; sender 1 posts message 2, of two
+  packets, and message 3, of one packet, which goes out eagerly. Both messages of a sender
+  are in its window at once, and each message of two packets asks as soon as it is posted;
+* a sender reads data from core memory into its staging buffer of two packets, from which
+  packets leave in order, one at a time, while the mesh has room;
+* the receiver grants a request while its entry is free and refuses it otherwise. A refused
+  message asks again (``RETRY_DELAY`` is any time). An eager packet is admitted as a request
+  is, and its data is kept only on a grant; a refused eager message asks with a request and
+  is read again after that grant, as an ordinary data packet;
+* a send completion is posted once the message's last packet has left the staging buffer,
+  and for the eager message once its grant has also arrived. Slots retire in descriptor
+  order;
+* the entry timeout. ``MSG_TIMEOUT`` is taken longer than any packet takes, so the entry
+  times out only once no packet of its message is in the network and the rest can come
+  only after a wait without a bound: its sender has sent it all, or the table is stuck. The
+  table is stuck when every entry is held by a granted message with no packet in the
+  network whose data stands behind a staged packet that waits for its own grant, since no
+  grant can be given before an entry frees. A late packet of a timed-out message is
+  discarded.
+
+The constant ``READ_AFTER_GRANT`` selects the sender's rule:
+
+* ``true``, the design: a message of more than 64 bytes is read only after its grant. The
+  reader takes the oldest message whose data may leave, a granted message or an eager one not
+  yet sent, so granted messages go out oldest granted first and the staging buffer holds
+  nothing that waits for an answer;
+* ``false``, the rule before it: data is read before the grant, in descriptor order, and a
+  staged packet leaves only on its own message's grant (an eager packet at once). A granted
+  re-read of a refused eager message is read ahead of the next message, as the
+  specification says.
+
+The mesh delivers packets in any order, as in the message model, and the receiver takes a
+packet whole: it writes a data packet at once and answers a request when the answer path
+has room. The eject path, slots, reply queue, the request timeout, resets and rejects are
+the message and eager models' and are left out.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - senders, messages in a window
+     - 2, 2 each (one eager)
+     - 512 sources, 4 each
+   * - packets per message
+     - 2, and 1 for the eager message
+     - 1 to 256
+   * - message table entries
+     - 1
+     - 16
+   * - sender staging buffer
+     - 2 packets
+     - 2 packets
+   * - channel buffer
+     - 8 packets, room for every message
+     - up to 256 KB
+   * - packets in the mesh
+     - 3 towards the receiver, 2 answers back
+     - any
+
+Checks:
+
+* a message that the receiver notified with status 3 (entry timeout) is never completed by
+  its sender with status 0, which would leave its data discarded while the core takes it as
+  delivered. In this model an entry can time out only in a stuck table, so this is the
+  requirement that a full table loses no message;
+* once all traffic has finished, every message is written at its reservation and notified
+  with status 0;
+* send completions are in descriptor order;
+* with ``READ_AFTER_GRANT``, the staging buffer holds only data of granted or eager messages;
+* a data packet of a message that was not timed out finds its entry, and packets of a
+  message are sent in order;
+* deadlock: rumur's ``stuck`` detection, with the idle rule allowed only when everything is
+  done, and liveness: from every state, a state is reachable in which every message is
+  retired and the network and table are empty. Refused requests ask again without end, so a
+  stuck table is a loop, not a stuck state, and is caught by the liveness proof.
+
+Cover points: a request and an eager packet refused on a full table, both senders refused
+while the entry is held, a later message granted while an earlier one of its sender is
+refused, the entry held by such a later message, a later message's data sent while an
+earlier one waits for its grant, an eager packet sent while an earlier message waits for
+its grant, and a refused eager message granted on its request and sent again as a data
+packet. The entry timeout never fires with ``READ_AFTER_GRANT``, which the check that every
+message is notified with status 0 confirms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - ``message_window``
+     - 50,344
+     - 1 s
+     - no error, every cover point reached, liveness proved
+
+The broken variants run with ``make model-broken`` like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - change
+     - check that fails
+   * - ``window_descriptor_order``
+     - ``READ_AFTER_GRANT`` = false: data read before the grant and sent in descriptor order
+     - message completed with status 0 was lost by the entry timeout
+   * - ``window_descriptor_order_no_timeout``
+     - the same, and ``MSG_TIMEOUT`` = 0
+     - liveness property "every message finishes and the network drains"
+
+Their traces:
+
+1. Lost message (``window_descriptor_order``, 18 steps, 11,151 states). Sender 0 posts
+   messages 0 and 1 and reads message 0's two packets into its staging buffer. Message 1's
+   request reaches the receiver first and is granted, and message 0's request is refused.
+   Message 1 holds the entry while its data waits behind message 0's, and message 0 is
+   refused until the entry frees, so the table is stuck. The entry times out and message 1 is
+   notified with status 3. Message 0 is then granted and sent, message 1's packets follow and
+   are discarded, and sender 0 completes message 1 with status 0. With a mesh that keeps one
+   sender's requests in order we checked the same failure once by hand (not a ``make``
+   target): message 2 holds the entry when message 0's request arrives and is refused, message
+   2 finishes, and message 1's request is granted, after which the trace goes on as above
+   (26 steps, 26,344 states). Test: give a receiver a message table of one entry, hold it
+   with one sender's message while a second sender posts two messages of more than 64 bytes,
+   free it between the two requests, and check that the second message's data goes out on its
+   grant, before the first one's, and that both are notified with status 0.
+2. Deadlock (``window_descriptor_order_no_timeout``, 14 steps, 35,587 states). Message 1 is
+   granted before message 0, message 0's packet heads sender 0's staging buffer, and
+   messages 0 and 2 are refused. From there messages 0 and 2 are refused without end,
+   message 3 waits behind message 2's staged data, and no state with every message finished
+   is reachable. The test is the one above with ``MSG_TIMEOUT`` = 0, which with the old rule
+   never finishes.
+
+Decisions the model made, for the specification:
+
+* A message of more than 64 bytes is read only after its grant, and the sender reads and
+  sends granted messages oldest granted first, so a granted message never waits behind a
+  refused or unanswered one. Then an entry is only ever held by a message whose data goes
+  out without waiting for another answer, and a full table only delays requests.
+* An eager message is read and sent in descriptor order without waiting for an answer. The
+  model's reader takes the oldest message whose data may leave, so an eager packet goes out
+  ahead of an older message still waiting for its grant. A refused eager message is read
+  again after the grant of its request, as today.
+* Send completions stay in descriptor order: a slot retires in order even when a later
+  message's data went out first.
+
+Not modelled, besides what the message and eager models leave out:
+
+* more entries, senders and messages: one entry below a window of two is the smallest case
+  in which a later message can hold every entry;
+* windows of more than two messages, and slots refilled after a retire;
+* the reads outstanding and their latency, and the order of packets of two granted messages
+  in one staging buffer, which the receiver does not depend on;
+* rejects and resets, which end a message without holding an entry;
+* an entry timeout shorter than a packet takes, with which the design may time out an entry
+  whose data is still on its way, as the message model's run ``message`` allows.
 
 Running the models
 ------------------

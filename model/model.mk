@@ -8,14 +8,16 @@ MODEL_CC    := gcc -O2 -mcx16
 MODEL_LIMIT := 300
 
 # message.m and message_eager.m run twice: with any entry timeout, and with one longer than
-# any packet takes
-MODEL_RUNS := message message_late_timeout message_eager message_eager_late_timeout rx_pipeline
+# any packet takes. message_window is the admission window with the data read after the grant.
+MODEL_RUNS := message message_late_timeout message_eager message_eager_late_timeout message_window \
+  rx_pipeline
 
 # broken variants and the check that must catch each
 MODEL_BROKEN := \
   message_tag_key message_seq_cleared message_count_on_arrival message_early_credit \
   message_early_retry message_no_timeout message_credit_on_steering \
   eager_answer_dropped eager_refuse_dropped eager_early_retry eager_credit_on_steering \
+  window_descriptor_order window_descriptor_order_no_timeout \
   rx_no_bypass rx_no_header_bypass rx_header_bypass_only rx_disable_skips_write_cycle rx_no_hold rx_request_first
 
 expect_message_tag_key              := two messages share one entry
@@ -29,6 +31,8 @@ expect_eager_answer_dropped         := second notification for one message
 expect_eager_refuse_dropped         := message completed as sent never reached its receiver
 expect_eager_early_retry            := second notification for one message
 expect_eager_credit_on_steering     := eject credits are conserved
+expect_window_descriptor_order      := message completed with status 0 was lost by the entry timeout
+expect_window_descriptor_order_no_timeout := every message finishes and the network drains
 expect_rx_no_bypass                 := operation saw a stale channel entry
 expect_rx_no_header_bypass          := two requests reserved one range
 expect_rx_header_bypass_only        := operation saw a stale channel entry
@@ -70,15 +74,20 @@ $(MODEL_BUILD)/message_eager_late_timeout.m: $(MODEL_DIR)/message_eager.m
 	sed 's/^  EARLY_TIMEOUT: true;/  EARLY_TIMEOUT: false;/' $< > $@
 	@! cmp -s $< $@ || { echo "model: EARLY_TIMEOUT not found in $<"; exit 1; }
 
+$(MODEL_BUILD)/message_window.m: $(MODEL_DIR)/message_window.m
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(MODEL_BUILD)/rx_pipeline.m: $(MODEL_DIR)/rx_pipeline.m
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the model that a broken variant changes, by the prefix of its name
-model_source = $(MODEL_DIR)/$(if $(filter rx_%,$1),rx_pipeline,$(if $(filter eager_%,$1),message_eager,message)).m
+model_source = $(MODEL_DIR)/$(if $(filter rx_%,$1),rx_pipeline,$(if $(filter eager_%,$1),message_eager,$(if $(filter window_%,$1),message_window,message))).m
 
 # a variant whose script changes nothing is an error, not a pass
-$(MODEL_BUILD)/broken_%.m: $(MODEL_CASES)/model_%.sed $(MODEL_DIR)/message.m $(MODEL_DIR)/message_eager.m $(MODEL_DIR)/rx_pipeline.m
+$(MODEL_BUILD)/broken_%.m: $(MODEL_CASES)/model_%.sed $(MODEL_DIR)/message.m $(MODEL_DIR)/message_eager.m \
+  $(MODEL_DIR)/message_window.m $(MODEL_DIR)/rx_pipeline.m
 	@mkdir -p $(@D)
 	sed -f $< $(call model_source,$*) > $@
 	@! cmp -s $(call model_source,$*) $@ || \

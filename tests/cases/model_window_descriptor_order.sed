@@ -1,0 +1,1 @@
+s/^  READ_AFTER_GRANT: true;/  READ_AFTER_GRANT: false;/
