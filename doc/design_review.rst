@@ -817,3 +817,184 @@ Not checked in the second reading: the timing of the compare, whose result now a
 gate and, through ``result_failed``, the message table's entry open. The latest arrival of 571
 ps was measured before eager admission. We also did not check a damaged ``crc`` field with a
 good payload, the bench at ``FLIT_DEPTH`` 8, the slice-level bench or synthesis.
+
+Read-after-grant change
+-----------------------
+
+The change reads a message of more than 64 bytes from core memory only after its grant, the
+oldest granted message first, while eager packets and send completions keep descriptor order.
+It also gives the reply queue 8 places, counted with a reservation for every request or eager
+head in the channel pipeline, and makes the inject arbiter's pick in a start's cycle rank the
+slices after the one starting.
+
+We read the documents as they stand after commits ``e3ae412``, ``31b6744``, ``c503246`` and
+``c2fe834``: the interface's Message protocol, Eager messages, Sequence numbers, Receive side
+rules and Ordering and shared resources sections, and the specification's Message flow, Send
+engine, Receive engine, Injection, Core read latency, Admission cost and throughput, Sequence
+numbers, Request timeout and Verification sections with its Eager cases and Data rate. We read
+the integration notes' core rules and ``REQ_TIMEOUT`` paragraph, the Admission window model
+section of ``doc/model.rst`` and ``model/message_window.m`` (the reader, the stuck-table
+test, the entry timeout and the checks). On the RTL side we read only the diff of the mend
+(``ni_send_admit``, ``ni_rx_admit``, ``ni_rx_pkg``, ``ni_top_arbiter``) and the reader's start
+and slot choice in ``ni_send_reader``, to see which of the orders that the documents leave free
+the design takes. We ran ``message_window`` (50,344 states, 1 s, no error) and its two broken
+variants, which fail with the expected messages.
+
+Cases worked by reading:
+
+* **Refused earlier message, granted later one, same slice.** Message 0 (256 bytes) is refused
+  by a full table, and message 1 (256 bytes) is granted. The reader passes over message 0,
+  reads message 1 after its grant and sends it. Message 1's entry frees on its last write beat,
+  so a table that message 1 filled can grant message 0 on its next request. Message 1's tail
+  is in its inject FIFO long before its completion, which waits for message 0's (W4). This is
+  the model's first trace with the new rule.
+* **Eager message behind a request-first one.** The eager packet is read and sent at once and
+  its grant may come first. Its receiver entry opens and closes on its own, and only its send
+  completion waits for the older slot.
+* **Eager message ahead of a request-first one.** The eager packet may still be staged when the
+  later message's grant comes. It waits for nothing but inject FIFO room, so the granted data
+  behind it is not held by an answer.
+* **Re-read after a lost eager mark.** After a refuse, the grant of the request gives a kind 0
+  packet read through the same path as a granted message. After a timer that ran out, a grant
+  that reaches the sender before the request has left answers the eager packet in the RTL,
+  which the documents do not say (W3). A grant that comes after the request has left is taken
+  as that request's grant, and the copy is written again under one notification or discarded,
+  the outcome that the Request timeout section accepts below its bound.
+* **Grant before a repeated request leaves, message of more than 64 bytes.** Only a request is
+  sent from the request state, so the grant withdraws the queued request and the data is read.
+* **Completions in descriptor order while data goes out of order.** Slots retire in descriptor
+  order, so the core sees completions in that order. A message whose data has been delivered
+  can wait without bound for an earlier refused message, and a mesh reset of the sender then
+  drops it without a completion (W4).
+* **The receive side and ``ERR_COUNT``.** The receiver finds an entry by source and sequence
+  number, and the mesh already delivers packets of different messages in any order, so a data
+  packet of a later message ahead of an earlier message's grant changes nothing at the
+  receiver. No new ``ERR_COUNT`` step comes from the change, once W3's case is stated.
+* **Number reuse with data sent late.** A message keeps its window slot until its last tail is
+  pushed, so its slice gives out at most three more numbers before that, and the wrap is
+  still at least 327,680 cycles after the data leaves.
+* **Reply queue reservation.** Five requests in a row fill the channel pipeline (stages 0 to 4)
+  with five reservations. With 8 places a sixth request is dropped only when at least three
+  answers wait in the queue, so a drop needs a backed-up inject side, as intended.
+* **Request timeout with 8 places.** We recomputed the bound: 2 x 363 + 4 + 12 + 7 + 8 x 74 +
+  8 x 4 x 74 = 3,709 cycles at ``FLIT_DEPTH`` 5 and 4,141 at 8, which leave 330 cycles for
+  ``T_mesh`` at depth 5 with the largest ``REQ_TIMEOUT`` and none at depth 8, as stated (W2).
+* **Inject pick after a single-flit start.** Slices 0 and 1 both show a head on VC 0 and slice
+  0 starts a request. The pick made in that cycle ranks from slice 1, so slice 1 starts next,
+  and after every start each other slice with a head starts before the starter again. This is
+  the one packet from each other slice that the Request timeout section counts.
+* **Sentences that still state the old rule.** We searched all of ``doc/`` for data in
+  descriptor order, reads before the grant and a reply queue of four. What remains is listed
+  in W5 and W6. The early-retry case still counts the reply queue as three answers, which holds
+  because that case sends nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 44 24 12 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - W1
+     - medium
+     - A granted message can now wait after its grant for its own reads and for up to three
+       older granted messages of its slice, and the documents give no bound for that time. All
+       eight slices send on both VCs, so a slice starts a packet every 80 cycles. A message
+       granted behind three older 16 KiB messages waits 3 x 256 x 80 = 61,440 cycles for them
+       and 20,480 for its own 256 packets, 81,920 cycles in all, past the 65,536 cycles of
+       ``MSG_TIMEOUT`` at its reset value. Its entry closes with status 3 while its sender
+       completes it with status 0, which is the loss that the change is meant to rule out.
+       The Receive side rules require ``MSG_TIMEOUT`` x 64 to exceed this time, but neither
+       document derives it, and the integration notes do not ask software to raise
+       ``MSG_TIMEOUT``. The window model takes the timeout to be longer than any bounded wait,
+       so it does not cover this. The same wait existed in descriptor order, so the gap is
+       older than the change.
+     - Derive the grant-to-last-lookup bound in the specification (window, message length,
+       arbiter share, read latency) and give the ``MSG_TIMEOUT`` setting in the integration
+       notes, or limit the length for which the rule holds.
+     - document review, then a bench case with three long granted messages ahead of a
+       fourth under full load
+     - open (question)
+   * - W2
+     - medium
+     - The reply queue's two terms in the Request timeout bound are 370 cycles a place. Four
+       places left 1,810 cycles for ``T_mesh`` at ``FLIT_DEPTH`` 5 and 1,366 at 8. Eight
+       leave 330 at 5 and none at 8 (4,209 against the register's 4,095), so at a depth that
+       the requirements accept, a slow answer can admit a message twice. Six places keep every
+       drop behind a waiting answer and leave 1,070 and 626 cycles, and seven leave 700 and
+       256. The documents do not say why 8 was chosen over these.
+     - State the reason for 8 in the Receive engine section, or take the smallest size that
+       keeps drops off an empty queue and redo the bound.
+     - Request timeout arithmetic; ``+test=admission`` with five requests in a row
+     - open (question)
+   * - W3
+     - medium
+     - An eager message's timer runs out and a request is queued, and the eager packet's grant
+       reaches the sender before that request has left. The RTL takes the grant as the eager
+       packet's, withdraws the request, posts status 0 and sends no kind 0 copy. The
+       specification's Send engine says that a slot which lost its eager mark is read again
+       after the grant of its request, and the interface's eager table lists only a grant for
+       that request. The Message protocol says such an answer is taken, but not as what. A
+       verifier who expects the re-read would flag the RTL's correct behaviour, and before the
+       mend the bench's ``reset_ring`` run saw a kind 0 packet of an eager message that was
+       never asked for again.
+     - State in the Send engine bullet and the eager table that a grant reaching the sender
+       before any request of the message has left answers the eager packet, with no re-read.
+     - document review; ``+test=reset_ring``, which showed the case
+     - open (document fault)
+   * - W4
+     - low
+     - The interface's Message protocol says that the send completion is posted when the
+       last tail has entered the inject FIFO, and Message flow step 6 says it has already been
+       posted then. A message of more than 64 bytes can now be sent in full while an earlier
+       refused message holds its completion for any time. The sender-reset row of the
+       ordering table names only eager packets, while such a message can be delivered and
+       notified and then dropped without a completion by its sender's reset.
+     - Say "once the tail has entered and every earlier descriptor has completed", and widen
+       the reset row to every message whose data has left.
+     - document review
+     - open (document fault)
+   * - W5
+     - low
+     - The ordering table's row for packets of one slice's messages covers eager packets and
+       messages of more than 64 bytes. A kind 0 packet re-read for an eager message is in
+       neither, so its order against the slice's eager packets is not given.
+     - Name every kind 0 packet, a re-read included, as leaving after its grant in a free
+       order.
+     - document review
+     - open (document fault)
+   * - W6
+     - low
+     - Stale text after the change: the message model's size table in ``doc/model.rst`` gives
+       the design's reply queue as 4; ``doc/model.rst`` opens with "two Murphi models" and the
+       specification's Verification section with "three", neither naming the window model,
+       and the introduction of this table also says two. The specification says that every
+       counterexample becomes a bench test, but the window model's test (a table held full
+       while one sender posts two long messages) is not among the bench runs.
+     - Correct the counts and sizes, and add the window test to the Verification section.
+     - document review
+     - open (document fault)
+   * - W7
+     - none
+     - No fault found in how the window model's property matches the rule. Its liveness proof
+       (from every state all messages can finish) and deadlock check carry the result. Its
+       loss invariant can fail only through the stuck table of the old rule, because the
+       timeout fires only when a staged packet waits for another grant, so with the new rule it
+       holds by construction. The model's reader takes the oldest message whose data may leave,
+       while ``ni_send_reader`` takes a granted message ahead of the descriptor pointer. Both
+       orders are allowed and both are bounded by the window of 4, since no eager packet waits
+       for an answer, but the model does not check the RTL's order. The quantitative half of
+       the rule is W1.
+     - None needed.
+     - ``make model`` (``message_window``) and ``make model-broken``
+     - no fault found
+
+Not checked: any bench run or synthesis of the mended RTL, the RTL beyond the mend's diff, the
+timing of the arbiter's new rank, the area of the four added reply places, and the mend's other
+change in ``ni_rx_admit`` (a waiting register command keeps requests out), which the interface's
+register section already describes and the documents' change does not touch. The window model
+was run, but its rules other than the reader, the stuck-table test, the entry timeout and the
+checks were only skimmed.
