@@ -46,10 +46,12 @@ Each core must:
 * take the same ``rst_n`` as the block on its memory and descriptor ports, so that nothing is in
   flight across them when the reset ends.
 
-Software sets ``REQ_TIMEOUT`` above the longest answer time that the specification's "Request
-timeout" rule gives for the mesh in use. Its reset value covers a mesh round trip of up to 221
-cycles with free slots at both ends. Where cores may keep the receiver's reassembly slots full,
-it must be raised, or a late answer can admit a message twice.
+Software sets ``REQ_TIMEOUT`` above the round trip bound that the specification's "Request
+timeout" section gives for the mesh in use, or a late answer can admit a message twice. The
+reset value, 512, is below the block's own terms. At ``FLIT_DEPTH`` 5, the depth that is built,
+the largest value (4,095) covers a mesh round trip of up to 330 cycles with free slots at both
+ends. No value covers the bound at ``FLIT_DEPTH`` 8, or where cores may keep the receiver's
+reassembly slots full.
 
 Resets
 ------
@@ -65,7 +67,8 @@ Resets
   clocks), and ``ring_rst_n`` for at least 4 ``ring_clk`` and 8 ``clk`` cycles (20 ns). Both are
   asynchronous at the pins.
 * After a mesh reset the registers are back at their reset values and every channel is
-  disabled. Software writes ``NODE_ID``, the interrupt settings and every channel with
+  disabled. Software writes ``NODE_ID``, the interrupt settings, ``REQ_TIMEOUT`` above the
+  bound of the specification's "Request timeout" section and every channel with
   ``CHAN_CMD`` again over the ring before the cores send.
 
 Register ring

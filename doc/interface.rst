@@ -21,6 +21,8 @@ Conventions
   128-bit beat is bits ``8i+7:8i``.
 * Core addresses are 28-bit byte addresses. Read and write beats are 16-byte aligned, so
   address bits 3:0 of ``mrd_req_addr`` and ``mwr_addr`` are always zero.
+* Addresses wrap at 2\ :sup:`28`, so a buffer or a message that passes the top of core memory
+  continues at address 0.
 
 Block ports
 -----------
@@ -541,8 +543,10 @@ admits it on arrival (see `Eager messages`_).
    answer. ``REQ_TIMEOUT`` must exceed the longest time from a request or eager packet
    entering the inject FIFO to its answer reaching the send engine, so that a message is asked
    for again only when its request or eager packet was dropped. The specification's Request
-   timeout section gives the bound. A sender discards an answer for a sequence number that it
-   is not waiting on.
+   timeout section gives the bound. A message waits on its number from its first request or
+   eager packet until a grant or a reject, so an answer that comes while it waits out
+   ``RETRY_DELAY``, or before its repeated request has left, is taken. A sender discards an
+   answer for a sequence number that it is not waiting on.
 2. **Data.** After the grant, the sender sends the message's packets in index order, on the
    message's VC. The receiver finds the entry by (source, ``seq``), writes the packet's
    ``pkt_bytes`` bytes to ``entry base + 64 x pkt_index`` with strobes on those bytes only, and decrements the entry's count of missing
@@ -658,9 +662,14 @@ as full when its answers and these reservations take all 8 places.
   notification then has status 4.
 * An entry that has waited ``MSG_TIMEOUT`` x 64 cycles since it was opened, with no packet of
   it in the receive pipeline, is closed with status 3 and freed. It is closed between
-  ``MSG_TIMEOUT`` x 64 + 1 and (``MSG_TIMEOUT`` + 1) x 64 + 4 cycles after it opened, and a
-  packet waiting at the write port counts as in the pipeline. A change of ``MSG_TIMEOUT``
-  applies to open entries within 64 cycles. Its later packets are discarded and counted.
+  ``MSG_TIMEOUT`` x 64 + 1 and (``MSG_TIMEOUT`` + 1) x 64 + 4 cycles after it opened, and its
+  later packets are discarded and counted. A change of ``MSG_TIMEOUT`` applies to open entries
+  within 64 cycles.
+* A packet counts as in the pipeline from the lookup of its head in the slice until its last
+  write beat or its discard, a wait at the write port included. One still in the eject staging
+  buffer or a slice eject FIFO does not. ``MSG_TIMEOUT`` x 64 must therefore exceed the longest
+  time from the grant to the lookup of the message's last packet, its waits for reassembly
+  slots included.
 * A data packet whose ``pkt_index`` is past the message, or whose ``pkt_bytes`` is 0 or over
   64, is discarded and counted, and leaves its entry as it was. A sender never sends a
   packet index of a message twice.
@@ -838,10 +847,11 @@ the top. Every output comes from a register and every input goes to a register, 
   head flit, and then pops that packet's flits, as the mirror shows them, before it pops
   another packet of that VC from any slice. The slice pushes a packet only once it is whole
   in its staging buffer, one flit per cycle while its FIFO has room, so a started packet
-  seldom waits on its slice.
+  seldom waits on its slice. It pushes a packet's head once the FIFO has one place, and from
+  then until the tail it pushes nothing into either FIFO but that packet's flits.
 * A packet at the front of a slice's inject FIFO starts after at most one packet from each
-  other slice on its VC, so a request waits in the block at most (``FLIT_DEPTH`` + 8 x 5) x 2
-  cycles while the router returns credits.
+  other slice on its VC. The specification's Request timeout section derives from this how long
+  a request or an answer can wait in the block.
 * The top's eject credit counter for each slice and VC starts at ``FLIT_DEPTH`` when reset
   ends, and the top writes a flit only while it holds a credit.
 * The top has at most one register access open at a time, and waits for ``reg_rsp_valid``.
@@ -931,7 +941,7 @@ Slice registers (``target`` 0 to 7)
      - 512
      - 11:0 cycles without an answer before a request is sent again, or before an eager
        message is asked for by a request; must exceed the round trip bound of the
-       specification's Request timeout section
+       specification's Request timeout section, which the reset value does not cover
    * - 0x04
      - ``RETRY_DELAY``
      - RW

@@ -794,28 +794,32 @@ Sizes and timing:
   lone slice at one message every 6 cycles. The spacing becomes 5 cycles (see
   `Sequence numbers`_).
 
-A message holds a slot of the admission window from its descriptor's take to its answer,
-about ``R + 5`` cycles, where ``R`` is the time from the eager packet entering the inject FIFO
-to its answer reaching the send engine. A lone slice at full rate therefore needs
-``(R + 5) / 5`` slots. The request-first design needs ``(R + 6) / 6`` at its own full rate, so
-the window of 4 limits a lone slice in either design. All eight slices together hold 32
-messages, which covers the port's rate up to ``R`` = 155.
+A message holds a slot of the admission window from its descriptor's take to the slot's
+retire. For an eager message that is the read and staging of its packet until the head enters
+the inject FIFO (11 cycles at a read latency of 1), then ``R``, the time from the head entering
+the inject FIFO to the answer reaching the send engine, and 2 cycles to the retire. The next
+take into the slot follows a cycle later, so a slot turns every ``R + 14`` cycles, and a lone
+slice at full rate needs ``(R + 14) / 5`` slots. All eight slices together hold 32 messages,
+which covers the port's rate up to ``R`` = 146.
 
-.. list-table:: Admission window for a lone slice at full rate
+.. list-table:: Admission window for a lone slice at full rate, read latency 1
    :header-rows: 1
 
    * - round trip ``R`` (cycles)
-     - eager, slots
-     - request first, slots
-   * - 15
+     - slot turn (cycles)
+     - slots
+   * - 6
+     - 20
      - 4
-     - 4
-   * - 35
-     - 8
+   * - 18
+     - 32
      - 7
-   * - 75
+   * - 26
+     - 40
+     - 8
+   * - 66
+     - 80
      - 16
-     - 14
 
 Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant to
 the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
@@ -853,7 +857,11 @@ for.
      - 3,000
 
 The window stays at 4 slots. The port's rate is reached by the eight slices together, and a
-lone slice sending 64-byte messages is held to 4 messages a round trip.
+lone slice sending 64-byte messages is held to 4 messages a slot turn. At the block, with a read
+latency of 1 and a far end that answers one cycle after the eager tail reaches it, ``R`` is 18
+cycles and a slot turns every 32. A lone slice then sends one 64-byte message every 8 cycles in
+steady state, 0.625 data flit per cycle at the port, and 16 back-to-back messages take 116
+cycles from the first eager head at the north pins to the last tail.
 
 Resets, timeouts and sequence numbers:
 
@@ -905,44 +913,97 @@ answer has reached the send engine. Otherwise the receiver sees the message twic
 notification on a rejecting channel, or a second reservation after the first has been
 written (the early-retry traces of the protocol models). The timer starts when the request or
 the eager head enters the sender's inject FIFO and stops when an answer reaches the send
-engine. The round trip is bounded by the terms below, at ``FLIT_DEPTH`` 8.
+engine. The round trip is bounded by the terms below.
+
+Two of the terms are waits at the inject side of a block. The arbiter of each VC starts
+packets round-robin over the slices that show a head flit, so a slice starts a packet after at
+most one packet, five flits, from each of the other seven. A slice's inject FIFO is filled by the
+send engine and the reply queue, and all of its ``FLIT_DEPTH`` flits can be requests and
+answers, each a packet of its own that waits for its own round. A request or an answer that
+enters the FIFO is therefore taken with at most 36 x ``FLIT_DEPTH`` flits of its VC (7 x 5 + 1
+for each packet of its slice, itself included). The VCs alternate by flit when both hold a
+candidate and a router credit, so its VC takes a flit at least every other cycle, and it is
+taken within 72 x ``FLIT_DEPTH`` - 1 cycles of its push. Four registers bring it to the pins
+(``inj_pop``, ``inj_flit``, the half-spine register and ``rt_inj_flit``), so the wait from the
+push to the pins is at most 72 x ``FLIT_DEPTH`` + 3 cycles. This holds while the router returns
+credits as fast as the block spends them. A wait for router credits belongs to the mesh and
+counts in ``T_mesh``.
+
+An answer first waits in the reply queue, behind at most 7 earlier answers of either VC. The
+queue passes its front to the inject FIFO only between two of the send engine's packets and
+when the FIFO of the front's VC has a place. A full FIFO frees a place within one round of 74
+cycles, since its slice's next flit is taken within 36 flits of its VC, one every other cycle,
+and the place is free two cycles after that grant. The send engine pushes a data or eager
+header once its FIFO has one place, and the packet's four payload flits then hold the push
+port, for both VCs, until they have found places. While the front waits for its own VC, such a
+packet can start in the other VC's FIFO and hold the front for up to four more rounds. Each
+answer therefore leaves the queue within 5 rounds of reaching its front.
 
 .. list-table:: Round trip of a request or eager packet
    :header-rows: 1
 
    * - part
      - cycles
-   * - sending block, inject FIFO to the north pins: one packet from each other slice on
-       the VC ahead, with router credits returning, (``FLIT_DEPTH`` + 8 x 5) x 2
-     - 96
+     - ``FLIT_DEPTH`` 5
+     - ``FLIT_DEPTH`` 8
+   * - sending block, request or eager head from its push into the inject FIFO to the north
+       pins
+     - 72 x ``FLIT_DEPTH`` + 3
+     - 363
+     - 579
    * - mesh, there and back
      - ``T_mesh``
+     -
+     -
    * - receiving block, north pins to the slice eject FIFO
+     - 4
+     - 4
      - 4
    * - receiving block, wait before the receive engine takes the head
      - ``W_recv``
+     -
+     -
    * - receiving slice, eject FIFO to the answer in the reply queue, a 4-cycle hold in the
        channel pipeline included
      - 12
-   * - reply queue to the inject FIFO, behind three answers and a packet in progress
-     - 8
-   * - receiving block, inject FIFO to the north pins
-     - 96
+     - 12
+     - 12
+   * - reply queue, a place in the inject FIFO for the answer and each of up to 7 answers
+       ahead of it, one round each
+     - 8 x 74
+     - 592
+     - 592
+   * - reply queue, a packet's payload holding the push port for up to four rounds before
+       each of these places
+     - 8 x 4 x 74
+     - 2,368
+     - 2,368
+   * - receiving block, answer from its push into the inject FIFO to the north pins
+     - 72 x ``FLIT_DEPTH`` + 3
+     - 363
+     - 579
    * - sending block, north pins to the send engine's answer register
+     - 7
+     - 7
      - 7
    * - sending block, wait before the receive engine takes the answer
      - ``W_send``
+     -
+     -
 
-So ``REQ_TIMEOUT`` must exceed ``T_mesh + W_recv + W_send + 223``. ``T_mesh`` is the chip's
-longest transit of a head flit across the mesh, there and back together. ``W_recv`` is the
-longest wait of the eager head or request in the receiving block's staging FIFO, head register
-and slice eject FIFO, and for an eager head its own wait for a free slot and a request queue
-place. ``W_send`` is the same wait for the answer in the sending block.
+So ``REQ_TIMEOUT`` must exceed ``T_mesh + W_recv + W_send`` + 144 x ``FLIT_DEPTH`` + 2,989,
+which is ``T_mesh + W_recv + W_send`` + 3,709 at ``FLIT_DEPTH`` 5 and + 4,141 at 8. The largest
+term is the push port's. ``T_mesh`` is the chip's longest transit of a head flit across the
+mesh, there and back together. ``W_recv`` is the longest wait of the eager head or request in
+the receiving block's staging FIFO, head register and slice eject FIFO, and for an eager head
+its own wait for a free slot and a request queue place. ``W_send`` is the same wait for the
+answer in the sending block.
 
 * While every slice of the cluster has a free reassembly slot, a head waits behind at most
-  ``EJ_DEPTH`` + 1 + ``FLIT_DEPTH`` = 17 flits of its own VC and as many of the other, taken
-  one a cycle, so ``W`` is at most 34 cycles. A single write stall of up to 64 cycles does
-  not use up the slots (see `Reassembly slots and core write stalls`_), so it adds nothing.
+  ``EJ_DEPTH`` + 1 + ``FLIT_DEPTH`` flits of its own VC and as many of the other, taken one a
+  cycle, so ``W`` is at most 2 x (9 + ``FLIT_DEPTH``) cycles, 28 at ``FLIT_DEPTH`` 5 and 34
+  at 8. A single write stall of up to 64 cycles does not use up the slots (see `Reassembly
+  slots and core write stalls`_), so it adds nothing.
 * When every slot of a slice is held, a head for that slice waits for the drain. The
   oldest slot frees once its last beat is issued, after at most 9 beats have been accepted
   at the write port (4 in the write path and 5 of that packet), and the other VC may take
@@ -951,13 +1012,16 @@ place. ``W_send`` is the same wait for the answer in the sending block.
   adds 5. A core that holds ``mwr_ready`` low for 64 cycles out of every 65, as its limit
   allows, accepts a beat every 65 cycles, so 14 beats take 910 cycles.
 
-The reset value of ``REQ_TIMEOUT`` stays 512. With free slots at both ends it leaves
-512 - 223 - 2 x 34 = 221 cycles for ``T_mesh``. Software must raise it, up to 4,095, on a
-chip whose mesh round trip is longer, or whose cores may keep their reassembly slots full,
-by the write time of the second bullet. A larger value costs only the recovery time of a
-request or eager packet dropped on a full reply queue. The same rule held for requests
-before; what the eager design adds is the eager head's own wait for a slot, which a request
-does not have.
+The reset value of ``REQ_TIMEOUT``, 512, is below the block's own terms, so software writes
+the register after every mesh reset, before the cores send. With free slots at both ends the
+largest value, 4,095, leaves 4,095 - 3,709 - 2 x 28 = 330 cycles for ``T_mesh`` at
+``FLIT_DEPTH`` 5, the depth that is built. At ``FLIT_DEPTH`` 8 the block's terms and the two
+waits come to 4,141 + 2 x 34 = 4,209 cycles, more than the register holds, and no value covers
+the bound. Nor does any value cover it where cores may keep their reassembly slots full, since
+the write time of the second bullet then adds 910 cycles or more to ``W_recv``. A larger value
+costs only the recovery time of a request or eager packet dropped on a full reply queue. The
+same rule held for requests before; what the eager design adds is the eager head's own wait for
+a slot, which a request does not have.
 
 Reset lengths and link start-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1549,17 +1613,20 @@ model's loopback, so that both the send and the receive side are the RTL's.
    * - early retry (``eager_early_retry``)
      - the receiving core holds ``mwr_ready`` low 64 cycles out of every 65 until all 32
        slots are held and no other head waits; an eager message is sent to it with the
-       sender's ``REQ_TIMEOUT`` at the smallest value that `Request timeout`_ allows for
-       this case, once for a disabled and once for an enabled channel
+       sender's ``REQ_TIMEOUT`` at 1,233 (below), once for a disabled and once for an enabled
+       channel
      - no request for the message, exactly one notification (status 1, then status 0), one
        send completion with that status, and ``wp`` advanced once
 
-For the early-retry case the bench takes ``T_mesh`` as the router model's largest mesh delay
-plus its largest reply delay (20 + 12 = 32), ``W_recv`` as 34 + 14 x 65 = 944 and ``W_send``
-as 34, so ``REQ_TIMEOUT`` is 223 + 32 + 944 + 34 = 1,233. The same case on the disabled
-channel with ``REQ_TIMEOUT`` at 32, below the shortest round trip that the loopback allows,
-must end in a bench error (a request before the answer and a second notification). It is run
-as a separate bench invocation that is expected to fail, which shows that the check can fail.
+The early-retry case sends nothing else while it runs, so its inject and reply queue waits are
+far below those of `Request timeout`_. The bench counts the block's own terms as 223 cycles,
+each inject wait as one packet from every other slice (96) and the reply queue as three answers
+and a packet in progress (8), ``T_mesh`` as the router model's largest mesh delay plus its
+largest reply delay (20 + 12 = 32), ``W_recv`` as 34 + 14 x 65 = 944 and ``W_send`` as 34, so
+``REQ_TIMEOUT`` is 223 + 32 + 944 + 34 = 1,233. The same case on the disabled channel with
+``REQ_TIMEOUT`` at 32, below the shortest round trip that the loopback allows, must end in a
+bench error (a request before the answer and a second notification). It is run as a separate
+bench invocation that is expected to fail, which shows that the check can fail.
 
 Data rate
 ~~~~~~~~~
@@ -1598,6 +1665,6 @@ below its limit fails the run.
      -
 
 A lone slice does not reach the port's rate with 64-byte messages, because its admission
-window of 4 covers a round trip of only 15 cycles (see `Admission cost and throughput`_), so
-the rate is measured with all eight slices.
+window of 4 covers a slot turn of only 20 cycles, an ``R`` of 6 where the block alone gives 18
+(see `Admission cost and throughput`_), so the rate is measured with all eight slices.
 
