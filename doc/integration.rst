@@ -27,8 +27,8 @@ The router must:
 * send the flits of a packet in order and never interleave two packets on one VC
 * route by ``dst_node``, since the block delivers every eject flit to ``dst_core`` without
   checking ``dst_node``
-* deliver every packet within 131,136 cycles (116.6 us). That is what the longest entry
-  timeout leaves of the 393,216 cycles in which a sequence number cannot come round.
+* deliver every packet within 65,600 cycles (58.3 us). That is what the longest entry timeout
+  leaves of the 327,680 cycles in which a sequence number cannot come round.
 
 Cores
 -----
