@@ -929,7 +929,8 @@ Cases worked by reading:
      - State the reason for 8 in the Receive engine section, or take the smallest size that
        keeps drops off an empty queue and redo the bound.
      - Request timeout arithmetic; ``+test=admission`` with five requests in a row
-     - open (question)
+     - closed: the reply queue holds 7 places, the smallest that answers a burst one a cycle
+       in full, and the Request timeout section gives the reason and the 700 and 256 cycles
    * - W3
      - medium
      - An eager message's timer runs out and a request is queued, and the eager packet's grant
@@ -944,7 +945,7 @@ Cases worked by reading:
      - State in the Send engine bullet and the eager table that a grant reaching the sender
        before any request of the message has left answers the eager packet, with no re-read.
      - document review; ``+test=reset_ring``, which showed the case
-     - open (document fault)
+     - closed: stated in the Send engine section and the eager table
    * - W4
      - low
      - The interface's Message protocol says that the send completion is posted when the
@@ -956,7 +957,8 @@ Cases worked by reading:
      - Say "once the tail has entered and every earlier descriptor has completed", and widen
        the reset row to every message whose data has left.
      - document review
-     - open (document fault)
+     - partly closed: both completion sentences now wait for every earlier descriptor; the
+       reset row is open
    * - W5
      - low
      - The ordering table's row for packets of one slice's messages covers eager packets and

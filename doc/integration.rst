@@ -49,9 +49,9 @@ Each core must:
 Software sets ``REQ_TIMEOUT`` above the round trip bound that the specification's "Request
 timeout" section gives for the mesh in use, or a late answer can admit a message twice. The
 reset value, 512, is below the block's own terms. At ``FLIT_DEPTH`` 5, the depth that is built,
-the largest value (4,095) covers a mesh round trip of up to 330 cycles with free slots at both
-ends. No value covers the bound at ``FLIT_DEPTH`` 8, or where cores may keep the receiver's
-reassembly slots full.
+the largest value (4,095) covers a mesh round trip of up to 700 cycles with free slots at both
+ends, and at ``FLIT_DEPTH`` 8 up to 256 cycles. No value covers the bound where cores may keep the
+receiver's reassembly slots full.
 
 Resets
 ------

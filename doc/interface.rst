@@ -568,7 +568,7 @@ refuse, and as soon after as the inject FIFO allows. Send completions are posted
 order.
 
 The sender posts its send completion (status 0) when the last packet's tail has entered its
-inject FIFO, or for a message sent eagerly as the table of `Eager messages`_ gives. Every
+inject FIFO and every earlier descriptor has completed, or for a message sent eagerly as the table of `Eager messages`_ gives. Every
 posted descriptor with a good format ends in exactly one send completion, unless a mesh reset
 drops it first. A core must leave a message's bytes unchanged in core memory until it has
 popped the message's send completion.
@@ -611,6 +611,10 @@ packet (kind 0, ``pkt_index`` 0).
    * - no answer ``REQ_TIMEOUT`` cycles after the eager head entered the inject FIFO
      - a request with the same ``seq``
      - none yet
+   * - grant for the eager packet after that, before the request has left
+     - the request is withdrawn and nothing is sent again; send completion as for a grant of
+       the eager packet
+     - 0
    * - grant for that request
      - the message is read from core memory again and sent as one data packet; send
        completion once its tail has entered the inject FIFO
@@ -648,9 +652,9 @@ Receive side rules
 ~~~~~~~~~~~~~~~~~~
 
 Each slice has a message table of 16 entries, 32 reassembly slots of 64 bytes shared by both
-VCs, and a reply queue of 8 flits. A request or eager head holds a place in the reply queue
+VCs, and a reply queue of 7 flits. A request or eager head holds a place in the reply queue
 from its entry into the channel pipeline until its answer enters the queue, and the queue counts
-as full when its answers and these reservations take all 8 places.
+as full when its answers and these reservations take all 7 places.
 
 * ``MSG_TIMEOUT`` = 0 is for tests only. With it, an entry whose sender was reset after the
   grant stays open until the receiving cluster's mesh reset, and enough of them fill the

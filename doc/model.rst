@@ -45,7 +45,7 @@ in 64-byte packets.
      - 8 and a head register, 5 to 8, 12 flits
    * - reply queue
      - 1
-     - 4
+     - 7
    * - packets in the mesh
      - 4 towards the receiver, 2 answers back
      - any

@@ -97,8 +97,11 @@ Send engine
   that runs out clears the mark and sends a request at once. From then on the slot is an
   ordinary request-first message, so an eager packet is never sent twice.
 * A slot that lost its eager mark is read again after the grant of its request, as any
-  granted message, and its packet goes out as kind 0.
-* The send completion is posted when the last packet's tail enters the inject FIFO, and for
+  granted message, and its packet goes out as kind 0. A grant that arrives before any request
+  of the slot has left answers the eager packet, so the queued request is withdrawn and
+  nothing is read again.
+* The send completion is posted when the last packet's tail enters the inject FIFO and every
+  earlier descriptor has completed, and for
   an eager message when both its grant has arrived and its tail has entered the inject
   FIFO. Slots retire in descriptor order, so completions keep that order.
 
@@ -114,10 +117,10 @@ Receive engine
   write-back bypass.
 * A request checks the channel's enable bit (in flops) and whether ``wp + len_m1 + 1`` fits in
   ``size``. It then opens a message table entry (16 entries) and queues a grant, or queues a
-  refuse or a reject. The reply queue holds 8 answers. A request or eager head reserves a place
+  refuse or a reject. The reply queue holds 7 answers. A request or eager head reserves a place
   in it when it enters the channel pipeline (stages 0 to 4, five at most) and keeps it until
   its answer enters the queue. One that reaches the front of the request queue while the
-  queue's answers and the reservations fill all 8 places is dropped, and the sender's
+  queue's answers and the reservations fill all 7 places is dropped, and the sender's
   ``REQ_TIMEOUT`` brings it back. A request whose source and sequence number already have an
   open entry is granted again with no new reservation.
 * An eager head leaves its eject FIFO only when a reassembly slot is free and the request
@@ -929,7 +932,7 @@ push to the pins is at most 72 x ``FLIT_DEPTH`` + 3 cycles. This holds while the
 credits as fast as the block spends them. A wait for router credits belongs to the mesh and
 counts in ``T_mesh``.
 
-An answer first waits in the reply queue, behind at most 7 earlier answers of either VC. The
+An answer first waits in the reply queue, behind at most 6 earlier answers of either VC. The
 queue passes its front to the inject FIFO only between two of the send engine's packets and
 when the FIFO of the front's VC has a place. A full FIFO frees a place within one round of 74
 cycles, since its slice's next flit is taken within 36 flits of its VC, one every other cycle,
@@ -968,16 +971,16 @@ answer therefore leaves the queue within 5 rounds of reaching its front.
      - 12
      - 12
      - 12
-   * - reply queue, a place in the inject FIFO for the answer and each of up to 7 answers
+   * - reply queue, a place in the inject FIFO for the answer and each of up to 6 answers
        ahead of it, one round each
-     - 8 x 74
-     - 592
-     - 592
+     - 7 x 74
+     - 518
+     - 518
    * - reply queue, a packet's payload holding the push port for up to four rounds before
        each of these places
-     - 8 x 4 x 74
-     - 2,368
-     - 2,368
+     - 7 x 4 x 74
+     - 2,072
+     - 2,072
    * - receiving block, answer from its push into the inject FIFO to the north pins
      - 72 x ``FLIT_DEPTH`` + 3
      - 363
@@ -991,8 +994,8 @@ answer therefore leaves the queue within 5 rounds of reaching its front.
      -
      -
 
-So ``REQ_TIMEOUT`` must exceed ``T_mesh + W_recv + W_send`` + 144 x ``FLIT_DEPTH`` + 2,989,
-which is ``T_mesh + W_recv + W_send`` + 3,709 at ``FLIT_DEPTH`` 5 and + 4,141 at 8. The largest
+So ``REQ_TIMEOUT`` must exceed ``T_mesh + W_recv + W_send`` + 144 x ``FLIT_DEPTH`` + 2,619,
+which is ``T_mesh + W_recv + W_send`` + 3,339 at ``FLIT_DEPTH`` 5 and + 3,771 at 8. The largest
 term is the push port's. ``T_mesh`` is the chip's longest transit of a head flit across the
 mesh, there and back together. ``W_recv`` is the longest wait of the eager head or request in
 the receiving block's staging FIFO, head register and slice eject FIFO, and for an eager head
@@ -1014,10 +1017,12 @@ answer in the sending block.
 
 The reset value of ``REQ_TIMEOUT``, 512, is below the block's own terms, so software writes
 the register after every mesh reset, before the cores send. With free slots at both ends the
-largest value, 4,095, leaves 4,095 - 3,709 - 2 x 28 = 330 cycles for ``T_mesh`` at
-``FLIT_DEPTH`` 5, the depth that is built. At ``FLIT_DEPTH`` 8 the block's terms and the two
-waits come to 4,141 + 2 x 34 = 4,209 cycles, more than the register holds, and no value covers
-the bound. Nor does any value cover it where cores may keep their reassembly slots full, since
+largest value, 4,095, leaves 4,095 - 3,339 - 2 x 28 = 700 cycles for ``T_mesh`` at
+``FLIT_DEPTH`` 5, the depth that is built, and 4,095 - 3,771 - 2 x 34 = 256 cycles at
+``FLIT_DEPTH`` 8. Each place of the reply queue adds 370 cycles to these terms, so the queue has only the seven
+places that a burst of requests one a cycle needs: five in the channel pipeline, one answer
+leaving and one entering.
+No value covers the bound where cores may keep their reassembly slots full, since
 the write time of the second bullet then adds 910 cycles or more to ``W_recv``. A larger value
 costs only the recovery time of a request or eager packet dropped on a full reply queue. The
 same rule held for requests before; what the eager design adds is the eager head's own wait for
