@@ -11,7 +11,7 @@ package ni_ref_model_pkg;
     int              next_id;
     ni_message       by_key[longint];
     ni_message       posted[NUM_CORES][$];
-    ni_message       send_order[NUM_CORES][2][$];  // posted messages by VC, until their data or eager packet leaves
+    ni_message       send_order[NUM_CORES][2][$];  // posted eager messages by VC, until their eager packet leaves
     ni_message       tags[NUM_CORES][64];
     bit              tag_late[NUM_CORES][64];
     ni_message       notify_expect[NUM_CORES][$];
@@ -133,7 +133,7 @@ package ni_ref_model_pkg;
         m.first_after_clear = seq_from_zero[core];
         seq_from_zero[core] = 0;
         posted[core].push_back(m);
-        send_order[core][m.vc].push_back(m);
+        if (m.eager()) send_order[core][m.vc].push_back(m);
       end
     endfunction
 
@@ -284,7 +284,7 @@ package ni_ref_model_pkg;
                                m.payload(0, beat), m.name()));
             break;
           end
-      check_order(m, vc, "eager packet");
+      check_order(m, vc);
       m.eager_packets++;
       m.eager_cycle        = inject_head_cycle;
       m.last_request_cycle = inject_head_cycle;
@@ -294,13 +294,13 @@ package ni_ref_model_pkg;
       return m;
     endfunction
 
-    // A slice sends data and eager packets of one VC in descriptor order. The one exception is the data
-    // packet of a message that lost its eager mark, which goes once its request is granted.
+    // Eager packets of one slice and VC leave in descriptor order. Data of a message over 64 bytes waits
+    // only for its grant, so its order against eager packets and ungranted messages is free.
     function bit order_passed(ni_message m);
-      return m.all_sent || m.eager_packets > 0 || m.reject_delivered || m.abandoned;
+      return m.eager_packets > 0 || m.reject_delivered || m.abandoned;
     endfunction
 
-    function void check_order(ni_message m, int vc, string what);
+    function void check_order(ni_message m, int vc);
       int core;
       core = m.src_core;
       while (send_order[core][vc].size() != 0 && send_order[core][vc][0] != m && order_passed(send_order[core][vc][0]))
@@ -310,7 +310,7 @@ package ni_ref_model_pkg;
         p = send_order[core][vc][i];
         if (p == m) break;
         if (!order_passed(p)) begin
-          tb_error($sformatf("%s of %s left ahead of the earlier descriptor's %s", what, m.name(), p.name()));
+          tb_error($sformatf("eager packet of %s left ahead of the earlier descriptor's %s", m.name(), p.name()));
           break;
         end
       end
@@ -517,11 +517,8 @@ package ni_ref_model_pkg;
         end
       end
       if (h.pkt_index == 0 || h.pkt_index + 1 == m.packets()) tb_note($sformatf("data packet %0d of %s", h.pkt_index, m.name()));
-      if (m.eager_packets > 0) begin
-        if (m.requests == 0) tb_error($sformatf("data packet of an eager message that was never asked for again, %s", m.name()));
-      end else begin
-        check_order(m, vc, "data packet");
-      end
+      if (m.eager_packets > 0 && m.requests == 0)
+        tb_error($sformatf("data packet of an eager message that was never asked for again, %s", m.name()));
       m.tail_cycle  = cycle;
       m.next_packet = h.pkt_index + 1;
       m.packets_seen++;

@@ -1026,8 +1026,13 @@ module ni_tb;
     reference.overflow_allowed[3] = 1;
 
     // send completions wait for space in the full queue instead of being dropped
+    // The router model drops a request at most twice, and each drop costs a REQ_TIMEOUT, so the wait
+    // covers two repeats.
     for (int k = 0; k < 2; k++) post_send(3, remote_node(), k, 9, k, 100, sends[k]);
-    for (int w = 0; w < 2000 && !(sends[0].all_sent && sends[1].all_sent); w++) @(posedge clk);
+    for (int w = 0; w < 2 * (4095 + REQUEST_QUEUE_SLACK) + 2000 && !(sends[0].all_sent && sends[1].all_sent); w++)
+      @(posedge clk);
+    if (!(sends[0].all_sent && sends[1].all_sent))
+      tb_error($sformatf("full completion queue: %s and %s not both sent", sends[0].name(), sends[1].name()));
     wait_cycles(100);
     core[3].cpl_hold = 0;
     wait_cycles(400);
