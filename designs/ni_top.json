@@ -77,13 +77,13 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +many_to_one",
       "+test=single_slice +ej_credit_delay=5 +data_rate",
-      "+test=ooo +seed=2",
+      "+test=ooo +seed=2 +request_burst",
       "+test=backpressure +seed=3",
       "+test=credit_starve +seed=4",
       "+test=chan_reprogram +seed=5",
-      "+test=ring",
+      "+test=ring +inject_round_robin",
       "+test=irq +eager",
       "+test=reset_mesh +seed=6",
       "+test=reset_ring +seed=7 +verilator+rand+reset+2",

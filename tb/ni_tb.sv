@@ -3037,6 +3037,257 @@ module ni_tb;
     eager_cases();
   endtask
 
+  // Distinct remote nodes, for senders that must not share a source.
+  function automatic int sender_node(int k);
+    return k + 1 < reference.own_node ? k + 1 : k + 2;
+  endfunction
+
+  // TEST: MANY TO ONE
+  // Every slice and 16 remote senders send 256-byte messages to one slice at once, so its message table
+  // is full for most of the run while every sender holds several messages in its window.
+  localparam int CROWD_RECEIVER   = 3;
+  localparam int CROWD_PER_SLICE  = 10;
+  localparam int CROWD_REMOTE     = 16;
+  localparam int CROWD_LEN        = 256;
+
+  task automatic many_to_one_case();
+    ni_message crowd[$];
+    int done, packets, limit;
+    longint start;
+    watchdog_cycles = cycle + 30000;
+
+    // fixed short latencies
+    router.packet_spacing  = 0;
+    router.reorder_window  = 4;
+    router.mesh_delay_min  = 2;
+    router.mesh_delay_max  = 2;
+    router.reply_delay_min = 2;
+    router.reply_delay_max = 2;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      core[c].read_latency_min = 2;
+      core[c].read_latency_max = 2;
+    end
+    open_channel(CROWD_RECEIVER, 1, 65536, 0);
+    open_channel(CROWD_RECEIVER, 2, 65536, 0);
+
+    // all senders at once
+    start = cycle;
+    for (int c = 0; c < NUM_CORES; c++)
+      for (int k = 0; k < CROWD_PER_SLICE; k++)
+        crowd.push_back(try_post(c, reference.own_node, CROWD_RECEIVER, 1 + (k / 2) % 2, k % 2, CROWD_LEN, 0));
+    for (int k = 0; k < CROWD_REMOTE; k++)
+      crowd.push_back(remote_send(sender_node(k), k % 8, CROWD_RECEIVER, 1 + k % 2, (k / 2) % 2,
+                                  CROWD_LEN));
+    foreach (crowd[k])
+      if (crowd[k] == null) begin
+        tb_error("many to one: a slice had no free tag for its messages");
+        return;
+      end
+
+    // Each packet holds the eject link for five cycles, in which the receiver writes its four beats, so
+    // twice the link time plus the admission round trips bounds the run.
+    packets = crowd.size() * CROWD_LEN / 64;
+    limit   = 2 * 5 * packets + 2000;
+    for (int w = 0; w < limit; w++) begin
+      @(posedge clk);
+      done = 0;
+      foreach (crowd[k]) if (crowd[k].notified && (!crowd[k].from_core || crowd[k].send_completed)) done++;
+      if (done == crowd.size()) break;
+    end
+    tb_note($sformatf("many to one: %0d of %0d messages done after %0d cycles", done, crowd.size(), cycle - start));
+    if (done != crowd.size()) begin
+      done = 0;
+      foreach (crowd[k]) if (crowd[k].notified) done++;
+      tb_error($sformatf("many to one: %0d of %0d messages notified within %0d cycles", done, crowd.size(), limit));
+    end
+    foreach (crowd[k]) begin
+      if (crowd[k].notified && crowd[k].expect_status != STATUS_OK)
+        tb_error($sformatf("many to one: %s notified with status %0d", crowd[k].name(), crowd[k].expect_status));
+      if (crowd[k].from_core && crowd[k].send_completed && crowd[k].reject_delivered)
+        tb_error($sformatf("many to one: %s completed with status %0d", crowd[k].name(), crowd[k].reject_status));
+    end
+    drain(10000);
+    reference.final_check();
+  endtask
+
+  task automatic test_many_to_one();
+    power_up(OWN_NODE);
+    many_to_one_case();
+  endtask
+
+  // TEST: REQUEST BURST
+  // Requests from distinct remote senders reach a slice whose inject side is idle in consecutive cycles
+  // on one VC, so only the reply queue's depth stands between them and a drop.
+  localparam int BURST_RECEIVER = 6;
+
+  task automatic request_burst(int count);
+    ni_message burst[$];
+    int unsigned errs_before;
+    int granted;
+    string what;
+    what = $sformatf("burst of %0d requests", count);
+    ring_read(BURST_RECEIVER, REG_ERR_COUNT, errs_before);
+
+    // one VC, channels 0 to 3 in turn
+    for (int k = 0; k < count; k++)
+      burst.push_back(remote_send(sender_node(k), k % 8, BURST_RECEIVER, k % 4, 0, 128, 4));
+    for (int w = 0; w < 1000; w++) begin
+      @(posedge clk);
+      granted = 0;
+      foreach (burst[k]) if (burst[k].granted) granted++;
+      if (granted == count) break;
+    end
+
+    for (int k = 1; k < count && k < EJ_DEPTH; k++)
+      if (burst[k].first_request_delivered != burst[0].first_request_delivered + k)
+        tb_error($sformatf("%s: request %0d arrived at cycle %0d, not %0d cycles after the first at %0d", what, k,
+                           burst[k].first_request_delivered, k, burst[0].first_request_delivered));
+    if (granted != count) tb_error($sformatf("%s: only %0d granted", what, granted));
+    foreach (burst[k])
+      if (burst[k].requests != 1 || burst[k].requests_delivered != 1 || burst[k].refusals != 0)
+        tb_error($sformatf("%s: %s took %0d requests and %0d refusals", what, burst[k].name(), burst[k].requests,
+                           burst[k].refusals));
+    expect_register(BURST_RECEIVER, REG_ERR_COUNT, errs_before, what);
+    drain(5000);
+  endtask
+
+  task automatic request_burst_cases();
+    watchdog_cycles = cycle + 20000;
+    router.mesh_delay_min  = 2;
+    router.mesh_delay_max  = 2;
+    router.reorder_window  = 1;
+    for (int k = 0; k < 4; k++) open_channel(BURST_RECEIVER, k, 65536, 0);
+    drain(5000);
+    request_burst(6);
+    request_burst(10);
+    reference.final_check();
+  endtask
+
+  task automatic test_request_burst();
+    power_up(OWN_NODE);
+    request_burst_cases();
+  endtask
+
+  // TEST: INJECT ROUND ROBIN
+  // Every slice streams 1 KiB messages on one VC while one slice also sends grants. The port watch judges
+  // each start against the slices whose last packet left a later packet of the same message behind it,
+  // since with one-cycle reads that packet's head is at its FIFO front a few cycles after the tail.
+  localparam int ROUND_VC       = 0;
+  localparam int ROUND_GRANTER  = 4;
+  localparam int ROUND_MESSAGES = 3;
+  localparam int ROUND_MARGIN   = 12;   // port cycles from a tail until the next head counts as waiting
+
+  bit     round_watch;
+  int     round_last_slice [2] = '{-1, -1};
+  longint round_last_start [2];
+  int     round_open_slice [2] = '{-1, -1};
+  bit     round_open_more  [2];
+  bit     round_waiting    [2][8];
+  longint round_tail       [2][8];
+  int     round_judged;
+  int     round_skips;
+
+  function automatic bit round_head_waits(int v, int j);
+    return round_waiting[v][j] && round_tail[v][j] + ROUND_MARGIN <= round_last_start[v];
+  endfunction
+
+  function automatic void round_observe();
+    ni_header_t h;
+    int v, s;
+    bit judged;
+    if (!rt_inj_valid) return;
+    v = int'(rt_inj_vc);
+
+    // packet start
+    if (rt_inj_flit[143]) begin
+      h = unpack_header(rt_inj_flit[127:0]);
+      s = h.src_core;
+      if (round_last_slice[v] >= 0) begin
+        judged = 0;
+        for (int step = 1; step < NUM_CORES; step++) begin
+          int j;
+          j = (round_last_slice[v] + step) % NUM_CORES;
+          if (j == s) break;
+          if (round_head_waits(v, j)) begin
+            judged = 1;
+            round_skips++;
+            tb_error($sformatf("inject vc %0d: slice %0d started after slice %0d while slice %0d's head waited since cycle %0d",
+                               v, s, round_last_slice[v], j, round_tail[v][j]));
+            break;
+          end
+        end
+        for (int j = 0; j < NUM_CORES; j++) if (j != s && round_head_waits(v, j)) judged = 1;
+        if (judged) round_judged++;
+      end
+      round_last_slice[v] = s;
+      round_last_start[v] = cycle;
+      round_waiting[v][s] = 0;
+      round_open_slice[v] = s;
+      round_open_more[v]  = h.kind == KIND_DATA && h.pkt_index + 1 < (h.len_m1 + 64) / 64;
+    end
+
+    // packet end
+    if (rt_inj_flit[142] && round_open_slice[v] >= 0) begin
+      round_waiting[v][round_open_slice[v]] = round_open_more[v];
+      round_tail[v][round_open_slice[v]]    = cycle;
+      round_open_slice[v] = -1;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (round_watch && rst_n) round_observe();
+  end
+
+  task automatic round_robin_case();
+    ni_message streams[$];
+    int sent, grants;
+    longint start;
+    watchdog_cycles = cycle + 30000;
+
+    // one-cycle reads and credits
+    router.credit_delay = 1;
+    router.drain_percent[ROUND_VC] = 100;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      core[c].read_latency_min   = 1;
+      core[c].read_latency_max   = 1;
+      core[c].read_ready_percent = 100;
+    end
+    open_channel(ROUND_GRANTER, 1, 200000, 0);
+    drain(5000);
+
+    round_judged = 0;
+    round_skips  = 0;
+    round_watch  = 1;
+    start        = cycle;
+    for (int c = 0; c < NUM_CORES; c++)
+      for (int k = 0; k < ROUND_MESSAGES; k++)
+        streams.push_back(try_post(c, remote_node(), rng.range(0, 7), rng.range(0, 255), ROUND_VC, 1024, 0));
+
+    // requests to the granting slice while the streams run
+    grants = 0;
+    do begin
+      wait_cycles(rng.range(20, 40));
+      void'(remote_send(remote_node(), rng.range(0, 7), ROUND_GRANTER, 1, ROUND_VC, 128));
+      grants++;
+      sent = 0;
+      foreach (streams[k]) if (streams[k] != null && streams[k].all_sent) sent++;
+    end while (sent < streams.size() && cycle < start + 8000);
+    round_watch = 0;
+
+    tb_note($sformatf("inject round robin: %0d starts judged, %0d requests to slice %0d, %0d cycles", round_judged,
+                      grants, ROUND_GRANTER, cycle - start));
+    if (sent < streams.size()) tb_error($sformatf("inject round robin: only %0d of %0d messages sent", sent, streams.size()));
+    if (round_judged < 200)
+      tb_error($sformatf("inject round robin: only %0d starts had a waiting head to judge against", round_judged));
+    drain(10000);
+    reference.final_check();
+  endtask
+
+  task automatic test_inject_round_robin();
+    power_up(OWN_NODE);
+    round_robin_case();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":       test_workload();
@@ -3053,13 +3304,19 @@ module ni_tb;
       "admission":      test_admission();
       "data_rate":      test_data_rate();
       "eager":          test_eager();
+      "many_to_one":    test_many_to_one();
+      "request_burst":  test_request_burst();
+      "inject_round_robin": test_inject_round_robin();
       default:          tb_error($sformatf("no test named %s", test_name));
     endcase
 
-    // Sign-off takes at most twelve bench runs, so the data-rate phases and the eager cases can follow another
-    // test's own checks.
+    // Sign-off takes at most twelve bench runs, so the data-rate phases, the eager cases and the three
+    // admission and arbiter cases below can follow another test's own checks.
     if (test_name != "data_rate" && $test$plusargs("data_rate")) data_rate_phases();
     if (test_name != "eager" && $test$plusargs("eager")) eager_cases();
+    if (test_name != "many_to_one" && $test$plusargs("many_to_one")) many_to_one_case();
+    if (test_name != "request_burst" && $test$plusargs("request_burst")) request_burst_cases();
+    if (test_name != "inject_round_robin" && $test$plusargs("inject_round_robin")) round_robin_case();
   endtask
 
   initial begin
