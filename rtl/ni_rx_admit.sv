@@ -227,6 +227,7 @@ module ni_rx_admit
   logic       request_blocked;
   logic       command_taken;
   logic       command_pending;
+  logic       command_waits;
   logic [2:0] reserved;                    // requests in the pipeline, each owed a reply slot
   logic [$clog2(REPLY_DEPTH+1)-1:0] reply_count;
   logic       reply_room;
@@ -274,9 +275,12 @@ module ni_rx_admit
   assign command_pending = chan_cmd_valid && !command_taken;
   assign reply_room      = ({1'b0, reply_count} + {1'b0, reserved}) < 4'(REPLY_DEPTH);
 
-  assign take_command = command_pending && !command_blocked;
+  // A command that only a write-back holds keeps requests out, so that a stream of requests
+  // taking the stage-3 bypass cannot hold it for longer than the pipeline takes to drain.
+  assign command_waits = command_pending && !(|command_same[2:0]);
+  assign take_command  = command_pending && !command_blocked;
   assign request_drop = !take_command && candidate_valid && !reply_room;
-  assign take_request = !take_command && candidate_valid && reply_room && !request_blocked;
+  assign take_request = !take_command && candidate_valid && reply_room && !request_blocked && !command_waits;
   assign queue_pop    = !queue_empty && (request_drop || take_request);
   assign queue_push   = request_valid && !(queue_empty && (request_drop || take_request));
 

@@ -88,8 +88,11 @@ module ni_send_admit
   logic [3:0]  slot_read_done;
   logic [3:0]  slot_sent;
   logic [3:0]  slot_eager;       // sent eagerly and not yet refused or timed out
-  logic [3:0]  slot_resend;      // lost its eager mark, data to be read again after the grant
+  logic [3:0]  slot_resend;      // data to be read after the grant
+  logic [3:0]  slot_asked;       // a request has been sent
   logic [3:0]  slot_closed;      // rejected or bad, nothing more to read
+  logic [3:0]  slot_large;       // request first, read after the grant
+  logic        rereading;        // the reader's message is read after its grant
   logic [4:0]  slot_beats  [4];  // beats read and not yet out of the response buffer
 
   // SLOT FIELDS
@@ -257,6 +260,7 @@ module ni_send_admit
         slot_sent[i]      <= 1'b0;
         slot_eager[i]     <= 1'b0;
         slot_resend[i]    <= 1'b0;
+        slot_asked[i]     <= 1'b0;
       end else if (!slot_valid[i]) begin
         if (desc_take && (alloc_ptr == 2'(i))) begin
           slot_state[i]     <= desc_bad ? STATE_BAD : (desc_small ? STATE_EAGER : STATE_REQ);
@@ -265,11 +269,14 @@ module ni_send_admit
           slot_read_done[i] <= 1'b0;
           slot_sent[i]      <= 1'b0;
           slot_eager[i]     <= !desc_bad && desc_small;
-          slot_resend[i]    <= 1'b0;
+          slot_resend[i]    <= !desc_bad && !desc_small;
+          slot_asked[i]     <= 1'b0;
         end
       end else begin
+        // A grant before any request answers the eager packet, whose data has gone
         if (answer_match[i] && (answer_kind_q == KIND_GRANT)) begin
-          slot_state[i] <= STATE_GRANT;
+          slot_state[i]  <= STATE_GRANT;
+          slot_resend[i] <= slot_resend[i] & (slot_asked[i] | req_sent_onehot[i]);
         end else if (answer_match[i] && (answer_kind_q == KIND_REFUSE)) begin
           slot_state[i]  <= STATE_RETRY;
           slot_timer[i]  <= retry_delay;
@@ -281,6 +288,7 @@ module ni_send_admit
         end else if (req_sent_onehot[i] && (slot_state[i] == STATE_REQ)) begin
           slot_state[i] <= STATE_WAIT;
           slot_timer[i] <= req_timeout;
+          slot_asked[i] <= 1'b1;
         end else if (eager_sent_onehot[i] && (slot_state[i] == STATE_EAGER)) begin
           slot_state[i] <= STATE_WAIT;
           slot_timer[i] <= req_timeout;
@@ -293,7 +301,7 @@ module ni_send_admit
             slot_timer[i] <= slot_timer[i] - 12'd1;
           end
         end
-        if (read_done && (read_slot == 2'(i))) begin
+        if (read_done && !rereading && (read_slot == 2'(i))) begin
           slot_read_done[i] <= 1'b1;
         end
         if (message_sent && (message_sent_slot == 2'(i))) begin
@@ -376,9 +384,9 @@ module ni_send_admit
   assign req_len_m1   = slot_len_m1[pick_slot];
 
   // RE-READ PICK
-  // The oldest granted slot that lost its eager mark is read again. The pick is registered
-  // and checked again at use. The reader stays busy in the cycle after a start, and by then
-  // the pick no longer shows the slot that it started.
+  // The oldest granted slot that waits for its data is read. The pick is registered and
+  // checked again at use. The reader stays busy in the cycle after a start, and by then the
+  // pick no longer shows the slot that it started.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       reread_candidate[i] = slot_valid[i] & slot_resend[i] & (slot_state[i] == STATE_GRANT);
@@ -413,17 +421,31 @@ module ni_send_admit
   assign reread_valid = reread_pick_valid & reread_candidate[reread_pick_slot];
   assign reread_slot  = reread_pick_slot;
 
-  // READER AND HEADER VIEWS
-  // Reads start before the grant, so that the read latency overlaps the request's
-  // round trip. The reader comes round to a slot again before the slot retires.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      slot_closed[i] = (slot_state[i] == STATE_REJECT) | (slot_state[i] == STATE_BAD);
+  // A read after the grant leaves the descriptor-order pointer where it is, and the slot
+  // counts as passed only when that pointer reaches it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rereading <= 1'b0;
+    end else if (reread_start) begin
+      rereading <= 1'b1;
+    end else if (read_done) begin
+      rereading <= 1'b0;
     end
   end
 
-  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot];
-  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & slot_closed[read_slot];
+  // READER AND HEADER VIEWS
+  // Only eager slots are read in descriptor order. A request-first slot is passed over and
+  // read after its grant, so that a granted message never waits behind staged data of an
+  // earlier one that is refused, which would hold its receiver's entry indefinitely.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_closed[i] = (slot_state[i] == STATE_REJECT) | (slot_state[i] == STATE_BAD);
+      slot_large[i]  = (slot_len_m1[i][13:6] != 8'd0);
+    end
+  end
+
+  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot] & ~slot_large[read_slot];
+  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_closed[read_slot] | slot_large[read_slot]);
   assign read_abort = (slot_state[read_slot] == STATE_REJECT);
 
   assign beat_rejected = (slot_state[beat_slot] == STATE_REJECT);

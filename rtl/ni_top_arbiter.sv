@@ -17,6 +17,7 @@ module ni_top_arbiter (
   logic [7:0] above_last;   // slices after the last one started, in round-robin order
   logic       candidate_tail;
   logic [7:0] eligible;
+  logic [7:0] rank_after;
   logic [7:0] eligible_after;
   logic [7:0] pick_from;
   logic [7:0] pick;
@@ -37,7 +38,10 @@ module ni_top_arbiter (
     end
   end
 
-  assign eligible_after = eligible & above_last;
+  // An unlocked candidate with a flit changes only at its own start, so the pick then ranks
+  // the slices after it. above_last would move there only at that start's edge.
+  assign rank_after     = (~locked & request) ? ~(next_start | (next_start - 8'd1)) : above_last;
+  assign eligible_after = eligible & rank_after;
   assign pick_from      = (|eligible_after) ? eligible_after : eligible;
   assign pick           = pick_from & (~pick_from + 8'd1);
 

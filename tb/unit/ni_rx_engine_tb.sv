@@ -831,9 +831,9 @@ module ni_rx_engine_tb;
     expect_note(STATUS_TIMEOUT, 128, 456, 6'd4, 3'd3, 8'd5);
     msg_timeout = 12'd1024;
 
-    // Reply queue full: four requests wait, the rest are dropped with no state change
+    // Reply queue full: a queue's worth of requests wait, the rest are dropped with no state change
     hold_replies = 1'b1;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < REPLY_DEPTH + 3; i++) begin
       send_request(i % 2, 6'd11, 3'd0, 8'd30, 16'(700 + i), 32);
       wait_cycles(12);
     end
@@ -841,18 +841,18 @@ module ni_rx_engine_tb;
     expect_discards(3, "reply queue full");
     hold_replies = 1'b0;
     wait_cycles(10);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
       expect_reply(i % 2, KIND_GRANT, 6'd11, 3'd0, 8'd30, 16'(700 + i), 32, 3'd0);
     end
-    expect_channel(8'd30, BASE30, 18'd65535, 18'd640, 1'b1);
+    expect_channel(8'd30, BASE30, 18'd65535, 18'(512 + 32 * REPLY_DEPTH), 1'b1);
     expect_no_more("reply queue");
 
-    // Table full: four entries are open from above; fill the rest and one more is refused
-    for (int i = 0; i < 12; i++) begin
+    // Table full: the entries above are open; fill the rest and one more is refused
+    for (int i = 0; i < NUM_ENTRIES - REPLY_DEPTH; i++) begin
       send_request(0, 6'd12, 3'd0, 8'd30, 16'(800 + i), 16);
     end
     drain_all();
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < NUM_ENTRIES - REPLY_DEPTH; i++) begin
       expect_reply(0, KIND_GRANT, 6'd12, 3'd0, 8'd30, 16'(800 + i), 16, 3'd0);
     end
     send_request(1, 6'd12, 3'd0, 8'd30, 16'd900, 16);
@@ -861,13 +861,13 @@ module ni_rx_engine_tb;
     expect_reply(1, KIND_REFUSE, 6'd12, 3'd0, 8'd30, 16'd900, 16, 3'd0);
     expect_reply(0, KIND_GRANT, 6'd12, 3'd0, 8'd30, 16'd801, 16, 3'd0);
     expect_no_more("table full");
-    expect_channel(8'd30, BASE30, 18'd65535, 18'd832, 1'b1);
+    expect_channel(8'd30, BASE30, 18'd65535, 18'(512 + 32 * REPLY_DEPTH + 16 * (NUM_ENTRIES - REPLY_DEPTH)), 1'b1);
 
     // Reset in mid-traffic with the write port stalling
     make_message(10, 256);
     for (int i = 0; i < 4; i++) begin
       send_packet(i % 2, 10, 6'd12, 3'd0, 8'd30, 16'd800, i);
-      expect_bytes(10, i, BASE30 + 28'd640);
+      expect_bytes(10, i, BASE30 + 28'(512 + 32 * REPLY_DEPTH));
     end
     ready_percent = 30;
     wait_cycles(12);
@@ -889,8 +889,8 @@ module ni_rx_engine_tb;
     release_after(0);
     drain_all();
     expect_reply(0, KIND_REJECT, 6'd13, 3'd0, 8'd30, 16'd1, 16, STATUS_DISABLED);
-    expect_note(STATUS_DISABLED, 16, 832, 6'd13, 3'd0, 8'd30);
-    expect_channel(8'd30, BASE30, 18'd65535, 18'd832, 1'b0);
+    expect_note(STATUS_DISABLED, 16, 512 + 32 * REPLY_DEPTH + 16 * (NUM_ENTRIES - REPLY_DEPTH), 6'd13, 3'd0, 8'd30);
+    expect_channel(8'd30, BASE30, 18'd65535, 18'(512 + 32 * REPLY_DEPTH + 16 * (NUM_ENTRIES - REPLY_DEPTH)), 1'b0);
     expect_no_more("after reset");
     expected_received = 1;
 
