@@ -8,7 +8,7 @@ package ni_rx_pkg;
   localparam int ENTRY_W     = 4;
   localparam int KEY_W       = 25;                // src_node, src_core, seq
   localparam int OPQ_DEPTH   = 2;                 // requests waiting for the channel pipeline
-  localparam int REPLY_DEPTH = 8;                 // five requests in the channel pipeline and the draining answers
+  localparam int REPLY_DEPTH = 7;                 // five requests in the pipeline, one answer draining, one spare
   localparam int BEAT_QUEUE  = 3;                 // write beats behind the port register
 
   // HEADER FLIT BODY
