@@ -35,12 +35,13 @@ include scripts/pin_order.mk
 include tb/formal/formal.mk
 include eco/revb_flow.mk
 include scripts/compare_pins.mk
+include scripts/power_sources.mk
 include scripts/handoff.mk
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,
 # each of which is also run once on a bad input that must fail.
-OWN_CHECKS := scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad figures figures-bad tb_flit_depth pin-order pin-order-bad formal-admit-enable formal-admit-enable-bad formal-write-port formal-write-port-bad
+OWN_CHECKS := scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad figures figures-bad tb_flit_depth pin-order pin-order-bad formal-admit-enable formal-admit-enable-bad formal-write-port formal-write-port-bad power-sources-check power-sources-check-bad
 
 .PHONY: signoff
 signoff:

@@ -1,4 +1,4 @@
-include = "signoff/ni_top.limits.toml"
+include = ["signoff/ni_top.limits.toml", "signoff/ni_top.power.toml"]
 design = "$revb/designs/ni_top.json"
 patience = 3
 
@@ -136,9 +136,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
-
-# The block is fed at the chip's bumps over its M9 straps, on a 50 um grid for each rail (integration
-# notes). The source lists below are printed by scripts/bump_sources.tcl from the top's grid.
-[power]
-sources.VDD = [["M9", 30.080, 25.0], ["M9", 30.080, 75.0], ["M9", 30.080, 125.0], ["M9", 30.080, 175.0], ["M9", 30.080, 225.0], ["M9", 30.080, 275.0], ["M9", 30.080, 325.0], ["M9", 30.080, 375.0], ["M9", 30.080, 425.0], ["M9", 30.080, 475.0], ["M9", 30.080, 525.0], ["M9", 30.080, 575.0], ["M9", 30.080, 625.0], ["M9", 73.280, 25.0], ["M9", 73.280, 75.0], ["M9", 73.280, 125.0], ["M9", 73.280, 175.0], ["M9", 73.280, 225.0], ["M9", 73.280, 275.0], ["M9", 73.280, 325.0], ["M9", 73.280, 375.0], ["M9", 73.280, 425.0], ["M9", 73.280, 475.0], ["M9", 73.280, 525.0], ["M9", 73.280, 575.0], ["M9", 73.280, 625.0], ["M9", 116.480, 25.0], ["M9", 116.480, 75.0], ["M9", 116.480, 125.0], ["M9", 116.480, 175.0], ["M9", 116.480, 225.0], ["M9", 116.480, 275.0], ["M9", 116.480, 325.0], ["M9", 116.480, 375.0], ["M9", 116.480, 425.0], ["M9", 116.480, 475.0], ["M9", 116.480, 525.0], ["M9", 116.480, 575.0], ["M9", 116.480, 625.0], ["M9", 168.996, 25.0], ["M9", 168.996, 75.0], ["M9", 168.996, 125.0], ["M9", 168.996, 175.0], ["M9", 168.996, 225.0], ["M9", 168.996, 275.0], ["M9", 168.996, 325.0], ["M9", 168.996, 375.0], ["M9", 168.996, 425.0], ["M9", 168.996, 475.0], ["M9", 168.996, 525.0], ["M9", 168.996, 575.0], ["M9", 168.996, 625.0], ["M9", 224.480, 25.0], ["M9", 224.480, 75.0], ["M9", 224.480, 125.0], ["M9", 224.480, 175.0], ["M9", 224.480, 225.0], ["M9", 224.480, 275.0], ["M9", 224.480, 325.0], ["M9", 224.480, 375.0], ["M9", 224.480, 425.0], ["M9", 224.480, 475.0], ["M9", 224.480, 525.0], ["M9", 224.480, 575.0], ["M9", 224.480, 625.0], ["M9", 267.680, 25.0], ["M9", 267.680, 75.0], ["M9", 267.680, 125.0], ["M9", 267.680, 175.0], ["M9", 267.680, 225.0], ["M9", 267.680, 275.0], ["M9", 267.680, 325.0], ["M9", 267.680, 375.0], ["M9", 267.680, 425.0], ["M9", 267.680, 475.0], ["M9", 267.680, 525.0], ["M9", 267.680, 575.0], ["M9", 267.680, 625.0], ["M9", 332.480, 25.0], ["M9", 332.480, 75.0], ["M9", 332.480, 125.0], ["M9", 332.480, 175.0], ["M9", 332.480, 225.0], ["M9", 332.480, 275.0], ["M9", 332.480, 325.0], ["M9", 332.480, 375.0], ["M9", 332.480, 425.0], ["M9", 332.480, 475.0], ["M9", 332.480, 525.0], ["M9", 332.480, 575.0], ["M9", 332.480, 625.0]]
-sources.VSS = [["M9", 49.680, 50.0], ["M9", 49.680, 100.0], ["M9", 49.680, 150.0], ["M9", 49.680, 200.0], ["M9", 49.680, 250.0], ["M9", 49.680, 300.0], ["M9", 49.680, 350.0], ["M9", 49.680, 400.0], ["M9", 49.680, 450.0], ["M9", 49.680, 500.0], ["M9", 49.680, 550.0], ["M9", 49.680, 600.0], ["M9", 49.680, 650.0], ["M9", 92.880, 50.0], ["M9", 92.880, 100.0], ["M9", 92.880, 150.0], ["M9", 92.880, 200.0], ["M9", 92.880, 250.0], ["M9", 92.880, 300.0], ["M9", 92.880, 350.0], ["M9", 92.880, 400.0], ["M9", 92.880, 450.0], ["M9", 92.880, 500.0], ["M9", 92.880, 550.0], ["M9", 92.880, 600.0], ["M9", 92.880, 650.0], ["M9", 157.680, 50.0], ["M9", 157.680, 100.0], ["M9", 157.680, 150.0], ["M9", 157.680, 200.0], ["M9", 157.680, 250.0], ["M9", 157.680, 300.0], ["M9", 157.680, 350.0], ["M9", 157.680, 400.0], ["M9", 157.680, 450.0], ["M9", 157.680, 500.0], ["M9", 157.680, 550.0], ["M9", 157.680, 600.0], ["M9", 157.680, 650.0], ["M9", 200.880, 50.0], ["M9", 200.880, 100.0], ["M9", 200.880, 150.0], ["M9", 200.880, 200.0], ["M9", 200.880, 250.0], ["M9", 200.880, 300.0], ["M9", 200.880, 350.0], ["M9", 200.880, 400.0], ["M9", 200.880, 450.0], ["M9", 200.880, 500.0], ["M9", 200.880, 550.0], ["M9", 200.880, 600.0], ["M9", 200.880, 650.0], ["M9", 244.080, 50.0], ["M9", 244.080, 100.0], ["M9", 244.080, 150.0], ["M9", 244.080, 200.0], ["M9", 244.080, 250.0], ["M9", 244.080, 300.0], ["M9", 244.080, 350.0], ["M9", 244.080, 400.0], ["M9", 244.080, 450.0], ["M9", 244.080, 500.0], ["M9", 244.080, 550.0], ["M9", 244.080, 600.0], ["M9", 244.080, 650.0], ["M9", 308.880, 50.0], ["M9", 308.880, 100.0], ["M9", 308.880, 150.0], ["M9", 308.880, 200.0], ["M9", 308.880, 250.0], ["M9", 308.880, 300.0], ["M9", 308.880, 350.0], ["M9", 308.880, 400.0], ["M9", 308.880, 450.0], ["M9", 308.880, 500.0], ["M9", 308.880, 550.0], ["M9", 308.880, 600.0], ["M9", 308.880, 650.0]]
