@@ -812,8 +812,9 @@ module ni_tb;
   endtask
 
   // TEST: DATA RATE
-  // 64-byte messages at full offered load, from every slice to remote receivers and then with remote
-  // senders writing to every slice as well. Data figures count the flits of data packets only.
+  // 64-byte messages at full offered load, from every slice to remote receivers, then with remote
+  // senders writing to every slice as well, and last from one slice alone. Data figures count the
+  // flits of data packets only.
   task automatic data_rate_phase(string name, bit [7:0] receivers, real inject_limit, real eject_limit,
                                  bit requests_allowed);
     longint inj_start, ej_start, inj_data_start, ej_data_start, inj_packets_start, ej_packets_start, request_start;
@@ -847,6 +848,8 @@ module ni_tb;
     $display("FIGURE %s_eject_data_packets_per_cycle %.4f", name,
              rate(router.ej_data_packets - ej_packets_start, cycles));
     $display("FIGURE %s_inject_request_flits %0d", name, router.inj_request_flits - request_start);
+    $display("FIGURE %s_inject_cycles_per_data_packet %.2f", name,
+             real'(cycles) / real'(router.inj_data_packets - inj_packets_start));
     if (inj_data_rate < inject_limit)
       tb_error($sformatf("%s: %.4f injected data flits per cycle, below %.2f", name, inj_data_rate, inject_limit));
     if (ej_data_rate < eject_limit)
@@ -858,8 +861,74 @@ module ni_tb;
     drain(10000);
   endtask
 
+  // The span runs from the first eager head at the inject pins to the last data tail, both cycles counted,
+  // so it is 5 cycles a message at the port's rate.
+  task automatic lone_slice_burst(int s, int vc, int messages);
+    ni_message burst[$];
+    longint first_head, last_tail, limit;
+    int tails;
+    bit open;
+
+    // post together
+    first_head = -1;
+    tails      = 0;
+    open       = 0;
+    for (int k = 0; k < messages; k++) begin
+      ni_message m;
+      post_send(s, remote_node(), rng.range(0, 7), rng.range(0, 255), vc, 64, m);
+      burst.push_back(m);
+    end
+
+    // watch the inject pins
+    limit = cycle + 100 * messages;
+    while (tails < messages && cycle < limit) begin
+      @(negedge clk);
+      if (rt_inj_valid && rt_inj_vc == vc) begin
+        if (rt_inj_flit[143] && rt_inj_flit[127:124] == 4'(KIND_EAGER)) begin
+          if (first_head < 0) first_head = cycle;
+          open = 1;
+        end
+        if (open && rt_inj_flit[142]) begin
+          last_tail = cycle;
+          open      = 0;
+          tails++;
+        end
+      end
+    end
+    if (tails < messages) begin
+      tb_error($sformatf("lone_slice: %0d of %0d eager packets of the burst left slice %0d", tails, messages, s));
+      return;
+    end
+
+    // every message answered
+    foreach (burst[k])
+      for (int w = 0; w < 2000 && !burst[k].send_completed; w++) @(posedge clk);
+    foreach (burst[k])
+      if (!burst[k].send_completed) tb_error($sformatf("lone_slice: burst %s not completed", burst[k].name()));
+    $display("FIGURE lone_slice_burst_messages %0d", messages);
+    $display("FIGURE lone_slice_burst_cycles %0d", last_tail - first_head + 1);
+  endtask
+
+  // One slice sends alone, one way. Its core answers reads after one cycle, and the far end answers each
+  // eager packet one cycle after its tail reaches the router, so the slice's admission window of 4 sets
+  // the rate and the port does not. The window gives one message every 8 cycles here, and one slot fewer
+  // would fall below the limit of 0.50 data flits per cycle.
+  task automatic lone_slice_phase(int s, real inject_limit);
+    int vc;
+    vc = 0;
+    core[s].read_latency_min = 1;
+    core[s].read_latency_max = 1;
+    router.reply_delay_min   = 1;
+    router.reply_delay_max   = 1;
+    gen_send_cores           = 8'(1 << s);
+    gen_vc                   = vc;
+    data_rate_phase("lone_slice", 8'h00, inject_limit, 0.0, 0);
+    lone_slice_burst(s, vc, 16);
+    drain(2000);
+  endtask
+
   task automatic data_rate_phases();
-    watchdog_cycles = cycle + 25000;
+    watchdog_cycles = cycle + 35000;
     for (int c = 0; c < 8; c++) begin
       channels_of[c].delete();
       open_channel(c, 20, 200000, (5 * c) % 64);
@@ -886,6 +955,7 @@ module ni_tb;
     gen_send_cores         = 8'hff;
     data_rate_phase("one_way", 8'h00, 0.98, 0.0, 0);
     data_rate_phase("both_ways", 8'hff, 0.82, 0.82, 1);
+    lone_slice_phase(0, 0.50);
     check_flit_counter();
     reference.final_check();
   endtask
