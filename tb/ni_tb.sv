@@ -3126,6 +3126,9 @@ module ni_tb;
     longint start;
     watchdog_cycles = cycle + 30000;
 
+    // The latency run times one packet at a time per core, which this crowd breaks on purpose
+    reference.latency_tracking = 0;
+
     // fixed short latencies
     router.packet_spacing  = 0;
     router.reorder_window  = 4;
