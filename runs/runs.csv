@@ -83,3 +83,4 @@ top-r16,ni_top,trial: top-r13's route database through a repeat pass that also r
 top-r17,ni_top,routed ECO on top-r13's route database: eco_repeat with 114 repeaters (single-load slice nets over 150 ps at SS at routed midpoints; route 0 violations in 1414 s at 12 threads) and eco_hold (tree and launch-advance swaps; 59 swaps; 11 hold buffers; 1289 s); final; GDS; full sign-off with --record at 8c5a7f9: SIGNOFF PASS (29 groups; setup +0.1 ps at SS; hold +4.1 ps at FF); flat timing setup -48.4 ps at SS and hold -20.9 ps at FF,0.1,0.0,4.1,,pass,4019.1,,eleventh_pass.rst
 top-r18,ni_top,routed ECO on top-r17's repeat database: eco_hold aimed at flat timing (flat slack of the repeat layout with slice-r13's netlist and parasitics: -77.3 ps setup and -28.2 ps hold; 319 swaps incl. 6 launch advances; 1892 hold buffers; route 185 then 0 violations; 1471 s at 12 threads); final; GDS; full sign-off with --record at 7d05ae8: SIGNOFF PASS (29 groups; setup +0.1 ps at SS; hold +3.1 ps at FF; 3885 s); flat timing setup -18.2 ps at SS (142 endpoints) and hold -6.8 ps at FF (13 endpoints),0.1,0.0,3.1,,pass,4156.2,,twelfth_pass.rst
 revb-f1,ni_slice,revision-B slice from synthesis to views in the base outline and pins (patch of 7d05ae8; 57968 cells; sign-off at e0df00f: SIGNOFF FAIL on port skew 55.0 ps and utilization 57.39%; place 310 s at 6 threads; tree -5.2 ps; global route +14.6 ps; detailed route 31125 then 0 violations in 6947 s at 12 threads; ECO stages 13 min); sign-off of ni_slice_revb: frozen pins and outline pass; slack passes; port skew of clk 55.0 ps against 44.4 fails; the top's final stage on its views reads -21.5 ps of setup at SS in the flow,8.1,0.0,7.3,,see record,,,revb_first_layout.rst
+slice-t19,ni_slice,trial: the mended RTL of 5bea10b (reply queue of 8) from synthesis to global route in the base outline (52336 cells at synthesis; place 229 s and tree 337 s at 6 threads; global route 1395 s with no overflow; setup +6.7 ps at SS and hold +11.5 ps at FF by the flow's estimate); detailed route stopped at its start when the queue became 7 places; not routed,6.7,,11.5,0,not run,8857,47.7,thirteenth_pass.rst

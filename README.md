@@ -19,7 +19,19 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-Both levels of the base are signed off, each from held databases of earlier runs: run slice-r13
+**The block as it stands is not signed off at either level.** The RTL mends three faults seen
+at the ports (`runs/thirteenth_pass.rst`): a message of more than 64 bytes is now read only
+after its grant, so a full message table no longer deadlocks under many-to-one traffic; the
+reply queue holds 7 answers, so a burst of requests one a cycle is answered in full; and the
+inject arbiter no longer starts a slice twice in a row after a single-flit packet. The mended
+RTL has been taken only to global route (trial slice-t19, with the 8-place queue of its first
+form: no overflow, setup +6.7 ps at SS and hold +11.5 ps at FF by the flow's estimate). The
+routed layouts and sign-off results below, runs slice-r13 and top-r18 and the revision-B run
+revb-f1, are of the RTL before the mends (commit `959b7cb`), whose `make signoff` rebuilds them
+with the flow of that commit. One layout pass of both revisions on the mended RTL, and its
+sign-off at both levels, are the next work.
+
+Before the mends both levels of the base were signed off, each from held databases of earlier runs: run slice-r13
 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
 at `16a9501`, 1,409 s; setup +4.5 ps at SS, hold +5.5 ps at FF, clock slew 51.3 ps at TT, port
 skew 29.3 ps, IR 0.63%), and run top-r18 gives **SIGNOFF PASS** at `ni_top`, 29 check groups
@@ -34,8 +46,8 @@ inputs count from the mean arrival of all registers, which lies earlier than the
 from a clean checkout has not yet run to its end. The open items stand in `signoff/pending`:
 flat setup and hold, the flat clock tree (854.5 ps of insertion and 303.0 ps of skew at SS against
 590 and 100, `make clock-tree` on runs slice-r13 and top-r18), the slice's utilization (52.30%
-against 50% within half a point) and the 64-byte data rate both ways (one packet every six cycles
-against five).
+against 50% within half a point), the 64-byte data rate both ways (one packet every six cycles
+against five) and a lone slice's 64-byte rate one way (0.6240 data flits a cycle against 1.0).
 
 The twelfth pass (`runs/twelfth_pass.rst`) aimed the top's hold pass at flat timing: it times
 the repeat pass's layout flat with the slice's netlist and parasitics and gives each endpoint the
@@ -72,6 +84,14 @@ review or a failing test. These have landed:
   between its next values for a ready and a stalled core (run slice-r6's -111.1 ps at global
   route); proved equal, register for register, to the earlier form (`make formal-write-port`).
 
+- Three faults seen at the ports, each with a bench run that fails before the mend: data of a
+  message of more than 64 bytes is read after its grant, oldest granted first (the admission
+  window model, `make model`, fails with the earlier rule and passes with this one; review
+  findings W1 to W7); the reply queue holds 7 answers; the inject arbiter's pick in a start's
+  cycle ranks the slices after the starting one. A register command that only a write-back
+  holds now keeps requests out, and a grant of an eager packet that arrives before its repeated
+  request has left withdraws that request.
+
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
@@ -91,7 +111,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | target | required | measured | commit, run |
 |---|---|---|---|
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, `signoff run --only bench` at `e71ef43` |
-| data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) | 1.0000 one way; 0.8343 in and 0.8327 out both ways | bench `+test=single_slice +data_rate` at `e71ef43` |
+| data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) with any mix of slices | all eight slices sending: 1.0000 one way, 0.8343 in and 0.8327 out both ways; one slice alone: 0.6240 one way (one message every 8.00 cycles, read latency 1, answers one cycle after the tail), a miss in `signoff/pending` | bench `+test=single_slice +data_rate` at `e71ef43`; lone slice at `36120b2` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency` at `e71ef43` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5` at `e71ef43` |
@@ -153,6 +173,7 @@ items stand in `signoff/pending`, one row each with its figure.
 | `make formal-write-port`, `make formal-write-port-bad` | proof that the write port's register, with `mwr_ready` in the last gate before each bit, equals the earlier form that loaded it under one enable, register for register; a wrong select that must stay unproven |
 | `make revb-layout`, `make revb-signoff` | revision B's slice placed and routed in the base outline and pins, the top's final stage with its views, and the sign-off command on both revision-B configurations (the slice and its sign-off run once, run revb-f1; the top's sign-off not yet) |
 | `make compare-pins`, `make compare-pins-bad` | every pin, macro place and the outline of revision B against the base; a moved pin must fail |
+| `make power-sources-check`, `make power-sources-check-bad` | the bump source points that both tops' sign-off reads (`signoff/ni_top.power.toml`), printed again from the top's grid and compared; a moved point must fail (`make power-sources` writes the file) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and both levels into `build/handoff`, with a checksum list |
 
 `build/` holds every result and can be removed at any time; every result is rebuilt from the
