@@ -978,7 +978,8 @@ Cases worked by reading:
        while one sender posts two long messages) is not among the bench runs.
      - Correct the counts and sizes, and add the window test to the Verification section.
      - document review
-     - open (document fault)
+     - partly closed: the model document's reply queue, the Verification section's models and
+       bench runs follow; the counts in this table's introduction are open
    * - W7
      - none
      - No fault found in how the window model's property matches the rule. Its liveness proof

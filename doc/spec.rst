@@ -1560,20 +1560,32 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
        ``err`` tail after a grant, after a refuse and on a full reply queue, malformed, with the
        key of an open entry (with a good and with an ``err`` tail), and at each end's mesh reset
    * - ``data_rate``
-     - 64-byte messages one way and both ways, with the figures of the table below
+     - 64-byte messages one way and both ways, and from one slice alone, with the figures of
+       the table below
+   * - ``many_to_one``
+     - ten 256-byte messages from each of the eight slices and one from each of 16 remote
+       senders to slice 3 at once, registers at reset, every message notified with status 0
+       within 5,840 cycles (the admission window model's deadlock at the block's size)
+   * - ``request_burst``
+     - bursts of 6 and 10 requests from different senders one a cycle on one VC, every one
+       granted at its first request with ``ERR_COUNT`` unchanged
+   * - ``inject_round_robin``
+     - every slice streaming long messages on one VC while one slice also sends grants, each
+       packet start on the VC going to the next slice in the round with a head waiting
 
 The tag assertions for tagged requests (completion within a window, no reuse before
 completion, one completion per tag) are applied to send tags and completions. The bench checks
 every notification, when it is popped, against the bytes in core memory.
 
-Three Murphi models are checked before their RTL, and ``make model`` runs them. The message
+Four Murphi models are checked before their RTL, and ``make model`` runs them. The message
 model (``model/message.m``) covers admission, the message table and slots, link credits with the
 top's steering and the slice FIFOs, lost and cut packets, and a reset of one side, at two
 messages of two packets. The eager model (``model/message_eager.m``) is the message model with
 two single-packet messages sent eagerly beside one of two packets. The pipeline model
 (``model/rx_pipeline.m``) covers the channel table's read and write-back with requests,
-register operations and the bypass on one channel, cycle by cycle. Any counterexample becomes
-a bench test.
+register operations and the bypass on one channel, cycle by cycle. The admission window model
+(``model/message_window.m``) gives two senders two messages each against one table entry.
+Any counterexample becomes a bench test.
 
 Every message of at most 64 bytes in every run goes eagerly, so the reference model, the
 router model's remote senders and receivers, and the checks on injected packets follow the
@@ -1671,5 +1683,10 @@ below its limit fails the run.
 
 A lone slice does not reach the port's rate with 64-byte messages, because its admission
 window of 4 covers a slot turn of only 20 cycles, an ``R`` of 6 where the block alone gives 18
-(see `Admission cost and throughput`_), so the rate is measured with all eight slices.
+(see `Admission cost and throughput`_), so the port's rate is measured with all eight slices.
+A third phase, ``lone_slice``, measures slice 0 sending alone on VC 0, with a read latency of
+1 and each eager packet answered one cycle after its tail. It expects 0.625 data flits a cycle
+(one message every 8 cycles) with a limit of 0.50, and prints the cycles from the first eager
+head at the north pins to the last tail of 16 back-to-back messages (116 expected). Every
+phase also prints its cycles per data packet.
 
