@@ -95,7 +95,8 @@ review or a failing test. These have landed:
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
-runs pass, the slice at the base's send rate); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
+runs passed on the patch before the mends, the slice at the base's send rate; the patch now
+applies to the mended base, where its bench has not yet run to its end); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
 and two (a damaged eager packet that is also dropped or refused counts twice in `ERR_COUNT`; the
 error completion's time, 18 cycles against the 20-cycle bound) stated in the documents and checked
 by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
@@ -115,7 +116,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency`, CI dry run at `e3bd7b3` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `e3bd7b3` |
-| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the RTL with the timing changes; slice: 29 of 30 and 19 of 20 with its own bench (before them) | top: CI dry run at `63fb085`; slice: `signoff run --only bench,mutants` at `9a346da` |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `e3bd7b3`; slice: `signoff run --only bench,mutants` at `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,769.2 um2 of cells) | run slice-r13, sign-off at `16a9501` |
 | slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB, run slice-r9); the ECO's route 67 then 0 (8 minutes at 12 threads, 27.1 GB, run slice-r13) | runs slice-r9 and slice-r13 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
