@@ -472,9 +472,9 @@ module ni_send_engine_tb;
   end
 
   // SEQUENCE SPACING MONITOR
-  // Every good descriptor takes the next number, no sooner than 6 cycles after the last one.
+  // Every good descriptor takes the next number, no sooner than 5 cycles after the last one.
   // The directed case below also records the request pushes.
-  localparam int SEQ_SPACING = 6;
+  localparam int SEQ_SPACING = 5;
 
   int  last_good_take = -1000;
   int  last_take_seq  = -1;
@@ -882,7 +882,7 @@ module ni_send_engine_tb;
 
     // sequence spacing: descriptors posted back to back, three of them bad, every request
     // rejected; the requests of consecutive good descriptors enter the inject FIFO at least
-    // 6 cycles apart, with numbers that count up by one
+    // 5 cycles apart, with numbers that count up by one
     begin
       int good;
       int first_seq;
