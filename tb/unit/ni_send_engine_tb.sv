@@ -111,6 +111,10 @@ module ni_send_engine_tb;
     int          last_request_push;
     int          last_answer_cycle;
     int          last_answer_kind;
+    int          grant_cycle;
+    bit          eager_sent;
+    int          reads_started;     // passes of the reader over the message
+    int          beats_read;        // beats requested in the current pass
   } message_t;
 
   message_t     messages[$];
@@ -178,6 +182,10 @@ module ni_send_engine_tb;
     m.last_request_push = 0;
     m.last_answer_cycle = 0;
     m.last_answer_kind  = 0;
+    m.grant_cycle       = 0;
+    m.eager_sent        = 1'b0;
+    m.reads_started     = 0;
+    m.beats_read        = 0;
     m.desc = {bad ? 2'b10 : 2'b00,
               3'(m.dst_core),
               6'(m.dst_node),
@@ -270,6 +278,83 @@ module ni_send_engine_tb;
     mrd_addr_prev  <= mrd_req_addr;
     if (!rst && mrd_valid_prev && !mrd_ready_prev) begin
       check(mrd_req_valid && (mrd_req_addr == mrd_addr_prev), "read request changed before it was taken");
+    end
+  end
+
+  // READ ORDER
+  // A message over 64 bytes is read only after its grant, and the oldest granted message that
+  // waits is read first. An eager message is read once when it is taken, and again only after
+  // the grant of a later request. The reader's start pulse gives the cycle of each choice,
+  // because the first request of a message can wait behind earlier ones at the port.
+  localparam int GRANT_TO_PICK = 4;  // answer at the port to a pick that can see it
+
+  int read_current = -1;
+  int read_decisions[$];
+  int reads_after_grant = 0;
+  int grant_to_read_min = 1000000;
+
+  function automatic bit waits_for_read(input int i);
+    return messages[i].granted && !messages[i].dropped && (messages[i].next_packet == 0) &&
+           (messages[i].reads_started == ((messages[i].len <= 64) ? 1 : 0));
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_current = -1;
+      read_decisions.delete();
+    end else begin
+      if (u_dut.u_reader.start) begin
+        read_decisions.push_back(cycle);
+      end
+      if (mrd_req_valid && mrd_req_ready) begin
+        int address;
+        address = int'(mrd_req_addr);
+        if (read_current >= 0) begin
+          check(address == messages[read_current].addr * 16 + 16 * messages[read_current].beats_read,
+                $sformatf("read of seq %0d out of sequence at %07x", messages[read_current].seq, address));
+          messages[read_current].beats_read++;
+        end else begin
+          int  id;
+          bit  after_grant;
+          int  decision;
+          id = -1;
+          after_grant = 1'b0;
+          foreach (messages[i]) begin
+            if ((id < 0) && !messages[i].dropped && !messages[i].bad && (messages[i].addr * 16 == address)) begin
+              if ((messages[i].len <= 64) && (messages[i].reads_started == 0)) begin
+                id = i;
+              end else if (waits_for_read(i)) begin
+                id = i;
+                after_grant = 1'b1;
+              end
+            end
+          end
+          decision = (read_decisions.size() != 0) ? read_decisions.pop_front() : cycle;
+          if (id < 0) begin
+            fail($sformatf("read at %07x of no eager or granted message", address));
+          end else begin
+            if (after_grant) begin
+              reads_after_grant++;
+              if (decision - messages[id].grant_cycle < grant_to_read_min) begin
+                grant_to_read_min = decision - messages[id].grant_cycle;
+              end
+              for (int j = 0; j < id; j++) begin
+                if (waits_for_read(j) && (messages[j].grant_cycle + GRANT_TO_PICK <= decision)) begin
+                  fail($sformatf("seq %0d read after its grant ahead of older granted seq %0d", messages[id].seq,
+                                 messages[j].seq));
+                end
+              end
+            end
+            checks++;
+            messages[id].reads_started++;
+            messages[id].beats_read = 1;
+            read_current = id;
+          end
+        end
+        if ((read_current >= 0) && (messages[read_current].beats_read == (messages[read_current].len + 15) / 16)) begin
+          read_current = -1;
+        end
+      end
     end
   end
 
@@ -379,8 +464,9 @@ module ni_send_engine_tb;
         id = seq_to_message[a.seq];
         messages[id].last_answer_cycle = cycle;
         messages[id].last_answer_kind  = int'(a.kind);
-        if (a.kind == KIND_GRANT) begin
-          messages[id].granted = 1'b1;
+        if ((a.kind == KIND_GRANT) && !messages[id].granted) begin
+          messages[id].granted     = 1'b1;
+          messages[id].grant_cycle = cycle;
         end
       end
     end else begin
@@ -398,6 +484,10 @@ module ni_send_engine_tb;
         if ((messages[i].policy == POLICY_HOLD) && (messages[i].requests != 0) && !messages[i].answered_final) begin
           messages[i].answered_final = 1'b1;
           schedule_answer(KIND_GRANT, messages[i].seq, 3'd0);
+          // a grant of the eager packet itself delivers it
+          if (messages[i].eager_sent && (messages[i].requests == 1)) begin
+            messages[i].next_packet++;
+          end
         end
       end
     end
@@ -432,7 +522,7 @@ module ni_send_engine_tb;
 
   // PUSH MONITOR
   // Taps the inject FIFO write, to time requests and to know when a message's last tail
-  // has entered the FIFO.
+  // has entered the FIFO. The request timer of an eager message starts at its head.
   int push_seq[2];
   int push_index[2];
   always @(posedge clk) begin
@@ -456,10 +546,14 @@ module ni_send_engine_tb;
             end
           end
           messages[id].last_request_push = cycle;
+          messages[id].tail_pushed       = 1'b0;
         end
       end else if (f[FLIT_HEAD] && !f[FLIT_TAIL]) begin
         push_seq[v]   = int'(f[97:82]);
         push_index[v] = int'(f[81:74]);
+        if ((f[127:124] == KIND_EAGER) && seq_to_message.exists(push_seq[v])) begin
+          messages[seq_to_message[push_seq[v]]].last_request_push = cycle;
+        end
       end else if (!f[FLIT_HEAD] && f[FLIT_TAIL]) begin
         if (seq_to_message.exists(push_seq[v])) begin
           id = seq_to_message[push_seq[v]];
@@ -473,7 +567,7 @@ module ni_send_engine_tb;
 
   // SEQUENCE SPACING MONITOR
   // Every good descriptor takes the next number, no sooner than 5 cycles after the last one.
-  // The directed case below also records the request pushes.
+  // The directed case below also records the pushes of requests and eager heads.
   localparam int SEQ_SPACING = 5;
 
   int  last_good_take = -1000;
@@ -496,29 +590,11 @@ module ni_send_engine_tb;
         last_good_take = cycle;
         last_take_seq  = int'(u_dut.u_admit.seq_counter);
       end
-      if (spacing_watch && u_dut.push && u_dut.push_flit[FLIT_HEAD] && u_dut.push_flit[FLIT_TAIL] &&
-          (u_dut.push_flit[127:124] == KIND_REQ)) begin
+      if (spacing_watch && u_dut.push && u_dut.push_flit[FLIT_HEAD] &&
+          ((u_dut.push_flit[FLIT_TAIL] && (u_dut.push_flit[127:124] == KIND_REQ)) ||
+           (!u_dut.push_flit[FLIT_TAIL] && (u_dut.push_flit[127:124] == KIND_EAGER)))) begin
         spacing_push_cycle.push_back(cycle);
         spacing_push_seq.push_back(int'(u_dut.push_flit[97:82]));
-      end
-    end
-  end
-
-  // COVERAGE OF THE READ-AHEAD PATHS
-  int beats_discarded = 0;
-  int packets_dropped = 0;
-  int packets_waited  = 0;
-  always @(posedge clk) begin
-    if (!rst) begin
-      if (u_dut.u_packet.beat_pop && u_dut.beat_rejected) begin
-        beats_discarded++;
-      end
-      if (u_dut.u_packet.drop_packet) begin
-        packets_dropped++;
-      end
-      if (!u_dut.u_packet.mid_packet && u_dut.u_packet.stage_complete[u_dut.u_packet.push_ptr] &&
-          !u_dut.header_granted && !u_dut.header_rejected) begin
-        packets_waited++;
       end
     end
   end
@@ -529,9 +605,47 @@ module ni_send_engine_tb;
   logic [143:0] packet_flits[2][$];
   int           flits_seen = 0;
   int           data_packets_seen = 0;
+  int           eager_packets_seen = 0;
+  int           eager_sent_again = 0;
+  int           last_eager_id = -1;
+
+  // RECEIVER ANSWERS
+  // A request and an eager packet are attempts alike, and the policy counts both.
+  task automatic answer_attempt(input int id, output bit grant);
+    messages[id].requests++;
+    grant = 1'b0;
+    case (messages[id].policy)
+      POLICY_GRANT: begin
+        grant = 1'b1;
+      end
+      POLICY_REFUSE: begin
+        if (messages[id].requests <= messages[id].policy_count) begin
+          schedule_answer(KIND_REFUSE, messages[id].seq, 3'd0);
+        end else begin
+          grant = 1'b1;
+        end
+      end
+      POLICY_DROP: begin
+        grant = (messages[id].requests > messages[id].policy_count);
+      end
+      POLICY_REJECT: begin
+        check(messages[id].requests == 1, "request sent again after reject");
+        messages[id].answered_final = 1'b1;
+        schedule_answer(KIND_REJECT, messages[id].seq, 3'(messages[id].reject_status));
+      end
+      default: begin
+        grant = release_hold && !messages[id].answered_final;
+      end
+    endcase
+    if (grant) begin
+      messages[id].answered_final = 1'b1;
+      schedule_answer(KIND_GRANT, messages[id].seq, 3'd0);
+    end
+  endtask
 
   task automatic check_request(input logic [143:0] f, input int v);
     int id;
+    bit grant;
     if (!seq_to_message.exists(int'(f[97:82]))) begin
       fail($sformatf("request with unknown seq %0d", f[97:82]));
       return;
@@ -549,38 +663,7 @@ module ni_send_engine_tb;
     check(f[59:0] == 60'd0, "request low fields not zero");
     check(f[141:128] == 14'd0, "request sideband not zero");
     check(!messages[id].granted, "request after grant");
-    messages[id].requests++;
-    case (messages[id].policy)
-      POLICY_GRANT: begin
-        messages[id].answered_final = 1'b1;
-        schedule_answer(KIND_GRANT, messages[id].seq, 3'd0);
-      end
-      POLICY_REFUSE: begin
-        if (messages[id].requests <= messages[id].policy_count) begin
-          schedule_answer(KIND_REFUSE, messages[id].seq, 3'd0);
-        end else begin
-          messages[id].answered_final = 1'b1;
-          schedule_answer(KIND_GRANT, messages[id].seq, 3'd0);
-        end
-      end
-      POLICY_DROP: begin
-        if (messages[id].requests > messages[id].policy_count) begin
-          messages[id].answered_final = 1'b1;
-          schedule_answer(KIND_GRANT, messages[id].seq, 3'd0);
-        end
-      end
-      POLICY_REJECT: begin
-        check(messages[id].requests == 1, "request sent again after reject");
-        messages[id].answered_final = 1'b1;
-        schedule_answer(KIND_REJECT, messages[id].seq, 3'(messages[id].reject_status));
-      end
-      default: begin
-        if (release_hold && !messages[id].answered_final) begin
-          messages[id].answered_final = 1'b1;
-          schedule_answer(KIND_GRANT, messages[id].seq, 3'd0);
-        end
-      end
-    endcase
+    answer_attempt(id, grant);
   endtask
 
   task automatic check_data_packet(input int v);
@@ -589,6 +672,8 @@ module ni_send_engine_tb;
     int           index;
     int           bytes;
     int           base;
+    bit           eager;
+    bit           grant;
     h = packet_flits[v][0];
     data_packets_seen++;
     if (!seq_to_message.exists(int'(h[97:82]))) begin
@@ -601,10 +686,23 @@ module ni_send_engine_tb;
     if (bytes > 64) begin
       bytes = 64;
     end
-    check(messages[id].granted, "data packet before its grant");
-    check(!messages[id].bad && (messages[id].policy != POLICY_REJECT), "data packet of a message that sends none");
+
+    // first attempt of a message of at most 64 bytes
+    eager = (messages[id].len <= 64) && (messages[id].requests == 0) && !messages[id].eager_sent;
+    if (eager) begin
+      check(!messages[id].bad, "eager packet of a bad descriptor");
+      check(id > last_eager_id, $sformatf("eager packet of seq %0d out of descriptor order", messages[id].seq));
+      last_eager_id = id;
+      eager_packets_seen++;
+    end else begin
+      check(messages[id].granted, "data packet before its grant");
+      check(!messages[id].bad && (messages[id].policy != POLICY_REJECT), "data packet of a message that sends none");
+      if (messages[id].len <= 64) begin
+        eager_sent_again++;
+      end
+    end
     check(v == messages[id].vc, "data packet on the wrong VC");
-    check(h[127:124] == KIND_DATA, "header kind");
+    check(h[127:124] == (eager ? KIND_EAGER : KIND_DATA), $sformatf("header kind %0d", h[127:124]));
     check(h[123:118] == 6'(messages[id].dst_node), "header dst_node");
     check(h[117:115] == 3'(messages[id].dst_core), "header dst_core");
     check(h[114:109] == NODE_ID, "header src_node");
@@ -632,7 +730,15 @@ module ni_send_engine_tb;
       end
     end
     checks++;
-    messages[id].next_packet++;
+    if (eager) begin
+      messages[id].eager_sent = 1'b1;
+      answer_attempt(id, grant);
+      if (grant) begin
+        messages[id].next_packet++;
+      end
+    end else begin
+      messages[id].next_packet++;
+    end
   endtask
 
   always @(posedge clk) begin
@@ -708,6 +814,7 @@ module ni_send_engine_tb;
             check(send_cpl_data[62:60] == 3'(messages[id].reject_status), "reject status");
           end else begin
             check(send_cpl_data[62:60] == STATUS_OK, "good send status");
+            check(messages[id].granted, "completion before the grant");
             check(messages[id].tail_pushed, "completion before the last tail entered the inject FIFO");
           end
         end
@@ -869,7 +976,7 @@ module ni_send_engine_tb;
     end
     wait_done("policies", 40000);
 
-    // a reject that arrives after whole packets of the message were staged
+    // a late reject of a long message, which must not have been read
     answer_delay = 80;
     req_timeout  = 12'd200;
     for (int i = 0; i < 3; i++) begin
@@ -880,9 +987,9 @@ module ni_send_engine_tb;
     answer_delay = 12;
     req_timeout  = 12'd60;
 
-    // sequence spacing: descriptors posted back to back, three of them bad, every request
-    // rejected; the requests of consecutive good descriptors enter the inject FIFO at least
-    // 5 cycles apart, with numbers that count up by one
+    // sequence spacing: descriptors posted back to back, three of them bad, every message
+    // rejected. The eager packets of consecutive good descriptors enter the inject FIFO at
+    // least 5 cycles apart, with numbers that count up by one.
     begin
       int good;
       int first_seq;
@@ -898,13 +1005,13 @@ module ni_send_engine_tb;
       wait_done("sequence spacing", 40000);
       spacing_watch = 1'b0;
       check(spacing_push_cycle.size() == good,
-            $sformatf("sequence spacing: %0d requests for %0d good descriptors", spacing_push_cycle.size(), good));
+            $sformatf("sequence spacing: %0d first attempts for %0d good descriptors", spacing_push_cycle.size(), good));
       for (int k = 0; k < spacing_push_cycle.size(); k++) begin
         check(spacing_push_seq[k] == (first_seq + k) % 65536,
               $sformatf("sequence spacing: request %0d has seq %0d, expected %0d", k, spacing_push_seq[k], first_seq + k));
         if (k > 0) begin
           check(spacing_push_cycle[k] - spacing_push_cycle[k - 1] >= SEQ_SPACING,
-                $sformatf("sequence spacing: requests of seq %0d and %0d entered %0d cycles apart",
+                $sformatf("sequence spacing: seq %0d and %0d entered %0d cycles apart",
                           spacing_push_seq[k - 1], spacing_push_seq[k], spacing_push_cycle[k] - spacing_push_cycle[k - 1]));
         end
       end
@@ -1012,11 +1119,11 @@ module ni_send_engine_tb;
 
     $display("max reads outstanding %0d, flits %0d, data packets %0d, replies %0d, completions %0d", reads_outstanding_max,
              flits_seen, data_packets_seen, replies_seen, completions_seen);
-    $display("beats discarded after a reject %0d, staged packets dropped %0d, cycles a staged packet waited for its grant %0d",
-             beats_discarded, packets_dropped, packets_waited);
-    check(beats_discarded > 0, "no beat of a rejected message was discarded");
-    check(packets_dropped > 0, "no staged packet of a rejected message was dropped");
-    check(packets_waited > 0, "no staged packet waited for its grant");
+    $display("eager packets %0d, eager messages sent again %0d, reads after a grant %0d (first read %0d cycles after its grant)",
+             eager_packets_seen, eager_sent_again, reads_after_grant, grant_to_read_min);
+    check(eager_packets_seen > 0, "no eager packet was sent");
+    check(eager_sent_again > 0, "no eager message was read and sent again after a request");
+    check(reads_after_grant > 0, "no message was read after its grant");
     if (errors == 0) begin
       $display("ni_send_engine_tb: %0d checks", checks);
       $display("BENCH PASS");
