@@ -807,8 +807,58 @@ module ni_tb;
       tb_error($sformatf("slice %0d takes %.4f flits per cycle on vc %0d, below one, with the router's eject credit delay at %0d",
                          s, ej_rate, vc, router.ej_credit_delay));
     drain(20000);
+    single_slice_stream(s, vc);
     check_flit_counter();
     reference.final_check();
+  endtask
+
+  // A stream of long messages turns the admission window over while the reader is busy with granted
+  // data. Each 2048-byte message is 160 data flits and one request flit, so one flit per cycle gives
+  // 0.9938 data flits per cycle (interface, Core ports, and specification, Admission cost and
+  // throughput). The limit leaves room for a packet cut at each end of the window.
+  localparam int  STREAM_MESSAGES = 24;
+  localparam int  STREAM_LENGTH   = 2048;
+  localparam int  STREAM_WINDOW   = 2500;
+  localparam real STREAM_LIMIT    = 0.99;
+
+  task automatic single_slice_stream(int s, int vc);
+    ni_message stream[$];
+    longint data_start, flits_start, window_start, cycles;
+    real data_rate;
+
+    // post together
+    for (int k = 0; k < STREAM_MESSAGES; k++) begin
+      ni_message m;
+      post_send(s, remote_node(), rng.range(0, 7), rng.range(0, 255), vc, STREAM_LENGTH, m);
+      stream.push_back(m);
+    end
+
+    // measure once the window has turned over
+    for (int w = 0; w < 4000 && stream[4].packets_seen == 0; w++) @(posedge clk);
+    if (stream[4].packets_seen == 0) begin
+      tb_error("single slice stream: the fifth message has not started");
+      return;
+    end
+    data_start   = router.inj_data_flits;
+    flits_start  = router.inj_flits_vc[vc];
+    window_start = cycle;
+    wait_cycles(STREAM_WINDOW);
+    cycles    = cycle - window_start;
+    data_rate = rate(router.inj_data_flits - data_start, cycles);
+    $display("FIGURE slice_stream_inject_flits_per_cycle %.4f", rate(router.inj_flits_vc[vc] - flits_start, cycles));
+    $display("FIGURE slice_stream_inject_data_flits_per_cycle %.4f", data_rate);
+    if (stream[STREAM_MESSAGES - 1].all_sent)
+      tb_error("single slice stream: the last message was sent inside the window");
+    if (data_rate < STREAM_LIMIT)
+      tb_error($sformatf("single slice stream: slice %0d injects %.4f data flits per cycle of %0d-byte messages, below %.2f",
+                         s, data_rate, STREAM_LENGTH, STREAM_LIMIT));
+
+    // every message completed
+    foreach (stream[k])
+      for (int w = 0; w < 4000 && !stream[k].send_completed; w++) @(posedge clk);
+    foreach (stream[k])
+      if (!stream[k].send_completed) tb_error($sformatf("single slice stream: %s not completed", stream[k].name()));
+    drain(5000);
   endtask
 
   // TEST: DATA RATE
