@@ -32,13 +32,15 @@ module ni_send_admit
 
   // reader view
   input  logic [1:0]  read_slot,
+  input  logic [1:0]  order_slot,
   output logic        read_start,
-  output logic        read_skip,
+  output logic        order_skip,
   output logic        read_abort,
   output logic [23:0] read_addr,
   output logic [13:0] read_len_m1,
   output logic        read_vc,
   input  logic        read_done,
+  input  logic        order_pass,
   input  logic        read_issue,
   output logic        reread_valid,
   output logic [1:0]  reread_slot,
@@ -301,7 +303,7 @@ module ni_send_admit
             slot_timer[i] <= slot_timer[i] - 12'd1;
           end
         end
-        if (read_done && !rereading && (read_slot == 2'(i))) begin
+        if ((read_done && !rereading && (read_slot == 2'(i))) || (order_pass && (order_slot == 2'(i)))) begin
           slot_read_done[i] <= 1'b1;
         end
         if (message_sent && (message_sent_slot == 2'(i))) begin
@@ -445,7 +447,7 @@ module ni_send_admit
   end
 
   assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot] & ~slot_large[read_slot];
-  assign read_skip  = slot_valid[read_slot] & ~slot_read_done[read_slot] & (slot_closed[read_slot] | slot_large[read_slot]);
+  assign order_skip = slot_valid[order_slot] & ~slot_read_done[order_slot] & (slot_closed[order_slot] | slot_large[order_slot]);
   assign read_abort = (slot_state[read_slot] == STATE_REJECT);
 
   assign beat_rejected = (slot_state[beat_slot] == STATE_REJECT);

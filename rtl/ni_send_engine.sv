@@ -60,14 +60,16 @@ module ni_send_engine (
   logic         req_sent;
 
   logic [1:0]   read_slot;
+  logic [1:0]   order_slot;
   logic         read_start;
-  logic         read_skip;
+  logic         order_skip;
   logic         read_abort;
   logic         read_issue;
   logic [23:0]  read_addr;
   logic [13:0]  read_len_m1;
   logic         read_vc;
   logic         read_done;
+  logic         order_pass;
   logic         reread_valid;
   logic [1:0]   reread_slot;
   logic         reread_start;
@@ -133,13 +135,15 @@ module ni_send_engine (
     .req_len_m1       (req_len_m1),
     .req_sent         (req_sent),
     .read_slot        (read_slot),
+    .order_slot       (order_slot),
     .read_start       (read_start),
-    .read_skip        (read_skip),
+    .order_skip       (order_skip),
     .read_abort       (read_abort),
     .read_addr        (read_addr),
     .read_len_m1      (read_len_m1),
     .read_vc          (read_vc),
     .read_done        (read_done),
+    .order_pass       (order_pass),
     .read_issue       (read_issue),
     .reread_valid     (reread_valid),
     .reread_slot      (reread_slot),
@@ -170,13 +174,15 @@ module ni_send_engine (
     .rst          (rst),
     .test_enable  (test_enable),
     .read_slot    (read_slot),
+    .order_slot   (order_slot),
     .read_start   (read_start),
-    .read_skip    (read_skip),
+    .order_skip   (order_skip),
     .read_abort   (read_abort),
     .read_addr    (read_addr),
     .read_len_m1  (read_len_m1),
     .read_vc      (read_vc),
     .read_done    (read_done),
+    .order_pass   (order_pass),
     .read_issue   (read_issue),
     .reread_valid (reread_valid),
     .reread_slot  (reread_slot),

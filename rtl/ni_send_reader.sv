@@ -6,13 +6,15 @@ module ni_send_reader (
 
   // admission window
   output logic [1:0]   read_slot,
+  output logic [1:0]   order_slot,
   input  logic         read_start,
-  input  logic         read_skip,
+  input  logic         order_skip,
   input  logic         read_abort,
   input  logic [23:0]  read_addr,
   input  logic [13:0]  read_len_m1,
   input  logic         read_vc,
   output logic         read_done,
+  output logic         order_pass,
   output logic         read_issue,
   input  logic         reread_valid,
   input  logic [1:0]   reread_slot,
@@ -76,8 +78,12 @@ module ni_send_reader (
   // which may not hold a descriptor yet. The order pointer stays where it is.
   assign reread_start = ~active & reread_valid;
   assign start        = ~active & (reread_valid | read_start);
-  assign skip         = ~active & ~reread_valid & read_skip;
   assign abort        = active & read_abort;
+
+  // ORDER POINTER
+  // A request-first or closed slot is passed while the reader is busy with reads after a
+  // grant, because the slot cannot retire before the pass. Only an in-order read holds it.
+  assign skip = order_skip & (~active | again);
 
   // READ ISSUE
   // The response buffer is reserved when a request is issued into the request queue and
@@ -133,8 +139,10 @@ module ni_send_reader (
     end
   end
 
-  assign read_slot = active ? current_slot : (reread_valid ? reread_slot : message_slot);
-  assign read_done  = skip | (issue & is_last) | abort;
+  assign read_slot  = active ? current_slot : (reread_valid ? reread_slot : message_slot);
+  assign order_slot = message_slot;
+  assign read_done  = (issue & is_last) | abort;
+  assign order_pass = skip;
   assign read_issue = issue;
 
   // REQUEST QUEUE AND PORT REGISTER
