@@ -83,7 +83,10 @@ Send engine
   carries the reject's status.
 * It reads a message of more than 64 bytes only after its grant, the oldest granted message
   first, and an eager message as soon as it is taken, eager messages in descriptor order
-  (interface, Message protocol). It keeps up to 16 reads outstanding and builds packets in the
+  (interface, Message protocol). The descriptor-order pointer passes a request-first slot
+  even while the reader is busy with reads after grants, so a slot whose last tail is in the
+  inject FIFO retires in the next cycle and the window turns over at the port's rate. It keeps
+  up to 16 reads outstanding and builds packets in the
   staging buffer. A short last packet still carries four payload flits, zero past its byte
   count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so that
   revision B can put the payload CRC into the header before the header is pushed.
@@ -1530,7 +1533,9 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
      - one packet at a time, data and eager packets, aligned and unaligned channels,
        ``FIGURE eject_latency_cycles``
    * - ``single_slice``
-     - one slice at full rate in each direction on one VC, built at ``FLIT_DEPTH`` 5 and 8
+     - one slice at full rate in each direction on one VC, built at ``FLIT_DEPTH`` 5 and 8,
+       then the same slice alone streaming 24 messages of 2,048 bytes at a read latency of 14,
+       ``FIGURE slice_stream_inject_data_flits_per_cycle`` (0.9938 expected, limit 0.99)
    * - ``ooo``
      - packets of interleaved messages on one channel in every order
    * - ``backpressure``
