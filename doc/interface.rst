@@ -155,8 +155,8 @@ Rules that the cores must keep and that the bench checks:
 * Read responses return in request order, one per request, after any number of cycles. The
   slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it has a
   read outstanding, so a response is never refused. ``mrd_rsp_ready`` may also be high while no
-  read is outstanding. For one slice to inject a message at one flit per cycle, the read
-  latency (request accepted to response valid) must be at most 14 cycles.
+  read is outstanding. For one slice to inject at one flit per cycle, the read latency
+  (request accepted to response valid) must be at most 14 cycles.
 * A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
   write stops taking eject flits, which stalls that VC for all eight slices (see Ordering
   and shared resources).
@@ -556,11 +556,16 @@ admits it on arrival (see `Eager messages`_).
 A request or eager packet travels on the message's VC, and its answer on the same VC. A slice
 keeps at most 4 messages between descriptor and answer, requests and eager packets together. A
 granted message holds an entry at its receiver and must be able to free it whatever the
-sender's earlier messages wait for. The sender therefore reads a message of more than 64 bytes
-from core memory only after its grant, and of the granted messages that wait it reads the
-oldest first, so a granted message never waits behind a refused or unanswered one. Eager
-packets are read and sent in descriptor order without waiting for any answer. An eager message
-that is asked for again is read again after its request's grant, as any granted message. The
+sender's earlier messages wait for. The sender reads messages from core memory in descriptor
+order ahead of their answers, and a staged data packet leaves only on its message's grant.
+When the staged packet next in line waits for an answer while a granted message has data to
+send, the waiting message's data is discarded and read again after its grant, so a granted
+message never waits behind a refused or unanswered one for longer than the discard and the
+read latency take. A message is discarded this way at most once. Messages read again after
+their grants are read oldest first, ahead of the next message in descriptor order. An eager
+packet needs no answer of its own to leave, but it leaves in staging order, after any earlier
+message's staged data. An eager message that is
+asked for again is read again after its request's grant, as any message read again. The
 request timer counts from when the request, or the eager packet's head flit, enters the inject
 FIFO and stops at any answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles
 after the request or eager head entered the inject FIFO, or ``RETRY_DELAY`` cycles after the

@@ -81,13 +81,17 @@ Send engine
   restarts the request after ``RETRY_DELAY`` cycles, and a request without an answer is sent
   again after ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that
   carries the reject's status.
-* It reads a message of more than 64 bytes only after its grant, the oldest granted message
-  first, and an eager message as soon as it is taken, eager messages in descriptor order
-  (interface, Message protocol). The descriptor-order pointer passes a request-first slot
-  even while the reader is busy with reads after grants, so a slot whose last tail is in the
-  inject FIFO retires in the next cycle and the window turns over at the port's rate. It keeps
-  up to 16 reads outstanding and builds packets in the
-  staging buffer. A short last packet still carries four payload flits, zero past its byte
+* It reads every message in descriptor order from its take, ahead of the answer, so that the
+  read latency overlaps the request's round trip, and a staged packet leaves on its own
+  message's grant (an eager packet at once). When the packet at the front of the staging
+  buffer waits for an answer (request pending or unanswered, refused, or timed out) while a
+  granted message has data still to send, the front packet's message is marked for a read
+  after its grant. Its staged packets, its beats in the response buffer and its reads still
+  outstanding are thrown away, its in-order read ends, and once none of its data is left it is
+  read again after its grant (interface, Message protocol). Messages read after their grants
+  go first when the reader is between messages, the oldest granted first. The descriptor-order
+  pointer passes a rejected or bad slot even while the reader is busy with a read after a
+  grant. It keeps up to 16 reads outstanding and builds packets in the staging buffer. A short last packet still carries four payload flits, zero past its byte
   count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so that
   revision B can put the payload CRC into the header before the header is pushed.
 * A message of at most 64 bytes (``len_m1`` up to 63) is marked eager when its descriptor is
@@ -99,8 +103,8 @@ Send engine
   status; a refuse clears its eager mark and sends a request after ``RETRY_DELAY``; a timer
   that runs out clears the mark and sends a request at once. From then on the slot is an
   ordinary request-first message, so an eager packet is never sent twice.
-* A slot that lost its eager mark is read again after the grant of its request, as any
-  granted message, and its packet goes out as kind 0. A grant that arrives before any request
+* A slot that lost its eager mark is read again after the grant of its request, as a message
+  whose data was thrown away is, and its packet goes out as kind 0. A grant that arrives before any request
   of the slot has left answers the eager packet, so the queued request is withdrawn and
   nothing is read again.
 * The send completion is posted when the last packet's tail enters the inject FIFO and every
@@ -829,13 +833,13 @@ which covers the port's rate up to ``R`` = 146.
 
 Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant to
 the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
-leaving the receive pipeline to the first data header at the receiver's north pins, the
-sender's reads after the grant included. At full rate a message arrives every ``5P + 1``
+leaving the receive pipeline to the first data header at the receiver's north pins, including
+the sender's reads after the grant for a message whose data was thrown away. At full rate a message arrives every ``5P + 1``
 cycles, so 16 entries hold full rate while ``(G + 5P + 12) / (5P + 1) <= 16``, that is ``G`` at
 most 16 x 21 - 32 = 304 cycles for 256 bytes and 16 x 81 - 92 = 1,204 for 1 KiB. Past these,
 requests are refused and asked again after ``RETRY_DELAY``, which costs throughput and loses
-nothing, since a granted message is read and sent whatever the sender's refused messages wait
-for.
+nothing, since a granted message's data never stays behind staged data of a refused or
+unanswered message.
 
 .. list-table:: State added to the slice, estimated
    :header-rows: 1
