@@ -61,6 +61,7 @@ module ni_send_admit
   output logic        header_granted,
   output logic        header_eager,
   output logic        header_rejected,
+  input  logic        header_staged,
   input  logic        eager_sent,
   input  logic [3:0]  staged_slots,
   input  logic        message_sent,
@@ -93,7 +94,10 @@ module ni_send_admit
   logic [3:0]  slot_resend;      // data to be read after the grant
   logic [3:0]  slot_asked;       // a request has been sent
   logic [3:0]  slot_closed;      // rejected or bad, nothing more to read
-  logic [3:0]  slot_large;       // request first, read after the grant
+  logic [3:0]  slot_drop;        // data read ahead of the grant being discarded
+  logic [3:0]  slot_discard;     // data in the reader and staging buffer is thrown away
+  logic [3:0]  slot_waiting;     // granted with data still to send
+  logic        drop_front;
   logic        rereading;        // the reader's message is read after its grant
   logic [4:0]  slot_beats  [4];  // beats read and not yet out of the response buffer
 
@@ -271,7 +275,7 @@ module ni_send_admit
           slot_read_done[i] <= 1'b0;
           slot_sent[i]      <= 1'b0;
           slot_eager[i]     <= !desc_bad && desc_small;
-          slot_resend[i]    <= !desc_bad && !desc_small;
+          slot_resend[i]    <= 1'b0;
           slot_asked[i]     <= 1'b0;
         end
       end else begin
@@ -314,6 +318,39 @@ module ni_send_admit
           slot_sent[i]   <= 1'b0;
           slot_resend[i] <= 1'b0;
         end
+        if (drop_front && (header_slot == 2'(i))) begin
+          slot_resend[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // READ-AHEAD DROP
+  // Data is read ahead of the grant, and a staged packet leaves only on its own grant. When
+  // the packet at the front waits for an answer while a granted message has data to send, its
+  // message's data is thrown away and read again after the grant. Otherwise a granted message
+  // could hold its receiver's entry behind a refused one, and a full table would deadlock.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_waiting[i] = slot_valid[i] & (slot_state[i] == STATE_GRANT) & (~slot_sent[i] | slot_resend[i]);
+    end
+  end
+
+  assign drop_front = header_staged
+                    & ~slot_drop[header_slot]
+                    & ((slot_state[header_slot] == STATE_REQ)
+                     | (slot_state[header_slot] == STATE_WAIT)
+                     | (slot_state[header_slot] == STATE_RETRY))
+                    & (|slot_waiting);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        slot_drop[i] <= 1'b0;
+      end else if (drop_front && (header_slot == 2'(i))) begin
+        slot_drop[i] <= 1'b1;
+      end else if ((slot_beats[i] == 5'd0) && !staged_slots[i] && slot_read_done[i]) begin
+        slot_drop[i] <= 1'b0;
       end
     end
   end
@@ -391,7 +428,7 @@ module ni_send_admit
   // pick no longer shows the slot that it started.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      reread_candidate[i] = slot_valid[i] & slot_resend[i] & (slot_state[i] == STATE_GRANT);
+      reread_candidate[i] = slot_valid[i] & slot_resend[i] & ~slot_drop[i] & (slot_state[i] == STATE_GRANT);
     end
   end
 
@@ -436,21 +473,18 @@ module ni_send_admit
   end
 
   // READER AND HEADER VIEWS
-  // Only eager slots are read in descriptor order. A request-first slot is passed over and
-  // read after its grant, so that a granted message never waits behind staged data of an
-  // earlier one that is refused, which would hold its receiver's entry indefinitely.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      slot_closed[i] = (slot_state[i] == STATE_REJECT) | (slot_state[i] == STATE_BAD);
-      slot_large[i]  = (slot_len_m1[i][13:6] != 8'd0);
+      slot_closed[i]  = (slot_state[i] == STATE_REJECT) | (slot_state[i] == STATE_BAD);
+      slot_discard[i] = (slot_state[i] == STATE_REJECT) | slot_drop[i];
     end
   end
 
-  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot] & ~slot_large[read_slot];
-  assign order_skip = slot_valid[order_slot] & ~slot_read_done[order_slot] & (slot_closed[order_slot] | slot_large[order_slot]);
-  assign read_abort = (slot_state[read_slot] == STATE_REJECT);
+  assign read_start = slot_valid[read_slot] & ~slot_read_done[read_slot] & ~slot_closed[read_slot];
+  assign order_skip = slot_valid[order_slot] & ~slot_read_done[order_slot] & slot_closed[order_slot];
+  assign read_abort = slot_discard[read_slot];
 
-  assign beat_rejected = (slot_state[beat_slot] == STATE_REJECT);
+  assign beat_rejected = slot_discard[beat_slot];
   assign read_addr    = slot_addr[read_slot];
   assign read_len_m1  = slot_len_m1[read_slot];
   assign read_vc      = slot_vc[read_slot];
@@ -460,9 +494,9 @@ module ni_send_admit
   assign header_channel  = slot_channel[header_slot];
   assign header_seq      = slot_seq[header_slot];
   assign header_len_m1   = slot_len_m1[header_slot];
-  assign header_granted  = (slot_state[header_slot] == STATE_GRANT);
+  assign header_granted  = (slot_state[header_slot] == STATE_GRANT) & ~slot_drop[header_slot];
   assign header_eager    = (slot_state[header_slot] == STATE_EAGER);
-  assign header_rejected = (slot_state[header_slot] == STATE_REJECT);
+  assign header_rejected = slot_discard[header_slot];
 
   // RETIRE
   // Slots retire in order: a granted one after its last tail entered the inject FIFO,

@@ -83,6 +83,7 @@ module ni_send_engine (
   logic         header_granted;
   logic         header_eager;
   logic         header_rejected;
+  logic         header_staged;
   logic         eager_sent;
   logic [3:0]   staged_slots;
   logic         message_sent;
@@ -160,6 +161,7 @@ module ni_send_engine (
     .header_granted   (header_granted),
     .header_eager     (header_eager),
     .header_rejected  (header_rejected),
+    .header_staged    (header_staged),
     .eager_sent       (eager_sent),
     .staged_slots     (staged_slots),
     .message_sent     (message_sent),
@@ -219,6 +221,7 @@ module ni_send_engine (
     .header_granted   (header_granted),
     .header_eager     (header_eager),
     .header_rejected  (header_rejected),
+    .header_staged    (header_staged),
     .eager_sent       (eager_sent),
     .staged_slots     (staged_slots),
     .message_sent     (message_sent),

@@ -25,6 +25,7 @@ module ni_send_packet
   input  logic         header_granted,
   input  logic         header_eager,
   input  logic         header_rejected,
+  output logic         header_staged,
   output logic         eager_sent,
   output logic [3:0]   staged_slots,
   output logic         message_sent,
@@ -194,7 +195,8 @@ module ni_send_packet
   assign mid_packet = (phase != 3'd0);
   assign data_vc    = stage_vc[push_ptr];
   assign data_ready  = stage_complete[push_ptr] & (header_granted | header_eager) & ~inject_full[data_vc];
-  assign drop_packet = ~mid_packet & stage_complete[push_ptr] & header_rejected;
+  assign header_staged = ~mid_packet & stage_complete[push_ptr];
+  assign drop_packet   = header_staged & header_rejected;
   assign req_ready  = req_valid & ~inject_full[req_vc];
 
   assign reply_ready  = ~mid_packet & ~inject_full[reply_vc];

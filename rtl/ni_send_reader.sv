@@ -81,8 +81,8 @@ module ni_send_reader (
   assign abort        = active & read_abort;
 
   // ORDER POINTER
-  // A request-first or closed slot is passed while the reader is busy with reads after a
-  // grant, because the slot cannot retire before the pass. Only an in-order read holds it.
+  // A closed slot is passed while the reader is busy with a read after a grant, because the
+  // slot cannot retire before the pass. Only an in-order read holds the pointer.
   assign skip = order_skip & (~active | again);
 
   // READ ISSUE

@@ -282,68 +282,109 @@ module ni_send_engine_tb;
   end
 
   // READ ORDER
-  // A message over 64 bytes is read only after its grant, and the oldest granted message that
-  // waits is read first. An eager message is read once when it is taken, and again only after
-  // the grant of a later request. The reader's start pulse gives the cycle of each choice,
-  // because the first request of a message can wait behind earlier ones at the port.
+  // Every message is first read in descriptor order, before its answer. A message is read a
+  // second time only after its grant and before any packet of it has left, and of the
+  // messages that the admission window holds for a second read, the oldest granted is read
+  // first. The reader's start pulse gives the cycle of each choice.
   localparam int GRANT_TO_PICK = 4;  // answer at the port to a pick that can see it
 
   int read_current = -1;
   int read_decisions[$];
-  int reads_after_grant = 0;
-  int grant_to_read_min = 1000000;
+  int read_decision_seqs[$];
+  int reads_cut = 0;
+  int last_first_read = -1;
+  int rereads = 0;
+  int grant_to_reread_min = 1000000;
 
-  function automatic bit waits_for_read(input int i);
+  function automatic bit held_for_reread(input int i);
+    for (int k = 0; k < 4; k++) begin
+      if (u_dut.u_admit.slot_valid[k] && u_dut.u_admit.slot_resend[k] && !u_dut.u_admit.slot_drop[k] &&
+          (int'(u_dut.u_admit.slot_seq[k]) == messages[i].seq)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit waits_for_reread(input int i);
     return messages[i].granted && !messages[i].dropped && (messages[i].next_packet == 0) &&
-           (messages[i].reads_started == ((messages[i].len <= 64) ? 1 : 0));
+           (messages[i].reads_started != 0) && held_for_reread(i);
   endfunction
 
   always @(posedge clk) begin
     if (rst) begin
       read_current = -1;
       read_decisions.delete();
+      read_decision_seqs.delete();
     end else begin
+      if (u_dut.u_reader.abort && seq_to_message.exists(int'(u_dut.u_admit.slot_seq[u_dut.u_reader.current_slot]))) begin
+        int id;
+        id = seq_to_message[int'(u_dut.u_admit.slot_seq[u_dut.u_reader.current_slot])];
+        check(!messages[id].granted || (cycle - messages[id].grant_cycle <= GRANT_TO_PICK) ||
+              (messages[id].policy == POLICY_REJECT),
+              $sformatf("read of seq %0d cut short %0d cycles after its grant", messages[id].seq,
+                        cycle - messages[id].grant_cycle));
+      end
       if (u_dut.u_reader.start) begin
         read_decisions.push_back(cycle);
+        read_decision_seqs.push_back(int'(u_dut.u_admit.slot_seq[u_dut.u_reader.read_slot]));
       end
       if (mrd_req_valid && mrd_req_ready) begin
         int address;
         address = int'(mrd_req_addr);
+
+        // a read cut short by a reject or a discard
+        if ((read_current >= 0) &&
+            (address != messages[read_current].addr * 16 + 16 * messages[read_current].beats_read)) begin
+          reads_cut++;
+          read_current = -1;
+        end
         if (read_current >= 0) begin
           check(address == messages[read_current].addr * 16 + 16 * messages[read_current].beats_read,
                 $sformatf("read of seq %0d out of sequence at %07x", messages[read_current].seq, address));
           messages[read_current].beats_read++;
         end else begin
           int  id;
-          bit  after_grant;
+          bit  again;
           int  decision;
-          id = -1;
-          after_grant = 1'b0;
+          id    = -1;
+          again = 1'b0;
           foreach (messages[i]) begin
             if ((id < 0) && !messages[i].dropped && !messages[i].bad && (messages[i].addr * 16 == address)) begin
-              if ((messages[i].len <= 64) && (messages[i].reads_started == 0)) begin
+              if (messages[i].reads_started == 0) begin
                 id = i;
-              end else if (waits_for_read(i)) begin
-                id = i;
-                after_grant = 1'b1;
+              end else if (messages[i].granted && (messages[i].next_packet == 0)) begin
+                id    = i;
+                again = 1'b1;
               end
             end
           end
-          decision = (read_decisions.size() != 0) ? read_decisions.pop_front() : cycle;
+          decision = cycle;
+          while ((id >= 0) && (read_decisions.size() != 0)) begin
+            int seq;
+            decision = read_decisions.pop_front();
+            seq      = read_decision_seqs.pop_front();
+            if (seq == messages[id].seq) begin
+              break;
+            end
+          end
           if (id < 0) begin
-            fail($sformatf("read at %07x of no eager or granted message", address));
+            fail($sformatf("read at %07x of no message that may be read", address));
           end else begin
-            if (after_grant) begin
-              reads_after_grant++;
-              if (decision - messages[id].grant_cycle < grant_to_read_min) begin
-                grant_to_read_min = decision - messages[id].grant_cycle;
+            if (again) begin
+              rereads++;
+              if (decision - messages[id].grant_cycle < grant_to_reread_min) begin
+                grant_to_reread_min = decision - messages[id].grant_cycle;
               end
               for (int j = 0; j < id; j++) begin
-                if (waits_for_read(j) && (messages[j].grant_cycle + GRANT_TO_PICK <= decision)) begin
-                  fail($sformatf("seq %0d read after its grant ahead of older granted seq %0d", messages[id].seq,
+                if (waits_for_reread(j) && (messages[j].grant_cycle + GRANT_TO_PICK <= decision)) begin
+                  fail($sformatf("seq %0d read again ahead of older granted seq %0d", messages[id].seq,
                                  messages[j].seq));
                 end
               end
+            end else begin
+              check(id > last_first_read, $sformatf("seq %0d first read after a later message", messages[id].seq));
+              last_first_read = id;
             end
             checks++;
             messages[id].reads_started++;
@@ -354,6 +395,26 @@ module ni_send_engine_tb;
         if ((read_current >= 0) && (messages[read_current].beats_read == (messages[read_current].len + 15) / 16)) begin
           read_current = -1;
         end
+      end
+    end
+  end
+
+  // READ-AHEAD DISCARDS
+  // Beats and staged packets of rejected messages, and of messages whose data was read ahead
+  // and thrown away because a granted message waited behind it.
+  int beats_discarded = 0;
+  int packets_dropped = 0;
+  int ahead_dropped   = 0;
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (u_dut.u_packet.beat_pop && u_dut.beat_rejected) begin
+        beats_discarded++;
+      end
+      if (u_dut.u_packet.drop_packet) begin
+        packets_dropped++;
+      end
+      if (u_dut.u_admit.drop_front) begin
+        ahead_dropped++;
       end
     end
   end
@@ -520,6 +581,28 @@ module ni_send_engine_tb;
     end
   end
 
+  // PUSH SIDE BUSY
+  // Cycles in which no request could enter the inject FIFO: a packet in progress, a reply,
+  // which goes first, or a full FIFO. A repeated request is timed from its due cycle with
+  // these cycles added.
+  localparam int BUSY_HISTORY = 1 << 20;
+  int busy_total[BUSY_HISTORY];
+  int busy_count = 0;
+
+  function automatic int busy_since(input int from);
+    if ((from >= cycle) || (cycle - from >= BUSY_HISTORY)) begin
+      return 0;
+    end
+    return busy_count - busy_total[from % BUSY_HISTORY];
+  endfunction
+
+  always @(posedge clk) begin
+    if (u_dut.u_packet.mid_packet || u_dut.u_packet.push_reply || (u_dut.inject_full != 2'b00)) begin
+      busy_count++;
+    end
+    busy_total[cycle % BUSY_HISTORY] = busy_count;
+  end
+
   // PUSH MONITOR
   // Taps the inject FIFO write, to time requests and to know when a message's last tail
   // has entered the FIFO. The request timer of an eager message starts at its head.
@@ -538,11 +621,15 @@ module ni_send_engine_tb;
           if (messages[id].requests != 0) begin
             if (messages[id].policy == POLICY_DROP) begin
               check(cycle - messages[id].last_request_push > int'(req_timeout), "request sent again before REQ_TIMEOUT");
-              check(cycle - messages[id].last_request_push <= int'(req_timeout) + resend_slack, "request not sent again after REQ_TIMEOUT");
+              check(cycle - messages[id].last_request_push <=
+                    int'(req_timeout) + resend_slack + busy_since(messages[id].last_request_push + int'(req_timeout)),
+                    "request not sent again after REQ_TIMEOUT");
             end
             if (messages[id].policy == POLICY_REFUSE) begin
               check(cycle - messages[id].last_answer_cycle > int'(retry_delay), "request sent again before RETRY_DELAY");
-              check(cycle - messages[id].last_answer_cycle <= int'(retry_delay) + resend_slack, "request not sent again after RETRY_DELAY");
+              check(cycle - messages[id].last_answer_cycle <=
+                    int'(retry_delay) + resend_slack + busy_since(messages[id].last_answer_cycle + int'(retry_delay)),
+                    "request not sent again after RETRY_DELAY");
             end
           end
           messages[id].last_request_push = cycle;
@@ -997,7 +1084,7 @@ module ni_send_engine_tb;
     end
     wait_done("policies", 40000);
 
-    // a late reject of a long message, which must not have been read
+    // a late reject of a long message read ahead, whose reads stop and whose data is dropped
     answer_delay = 80;
     req_timeout  = 12'd200;
     for (int i = 0; i < 3; i++) begin
@@ -1007,6 +1094,28 @@ module ni_send_engine_tb;
     wait_done("late reject", 40000);
     answer_delay = 12;
     req_timeout  = 12'd60;
+
+    // a granted message behind one that its receiver keeps refusing: the refused message's
+    // data, read ahead, is thrown away, so the granted one leaves long before the retry
+    retry_delay = 12'd600;
+    begin
+      int refused;
+      int granted;
+      int waited;
+      refused = add_message($urandom % 1000000, 256, take_tag(), 0, POLICY_REFUSE, 2, 0, 1'b0);
+      granted = add_message($urandom % 1000000, 256, take_tag(), 0, POLICY_GRANT, 0, 0, 1'b0);
+      waited  = 0;
+      while (((messages[granted].next_packet == 0) || !messages[granted].granted) && (waited < 3000)) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(messages[granted].granted && (messages[granted].next_packet != 0) &&
+            (cycle - messages[granted].grant_cycle <= 100),
+            $sformatf("granted seq %0d still waits %0d cycles after its grant behind refused seq %0d",
+                      messages[granted].seq, cycle - messages[granted].grant_cycle, messages[refused].seq));
+      wait_done("granted behind refused", 40000);
+    end
+    retry_delay = 12'd20;
 
     // sequence spacing: descriptors posted back to back, three of them bad, every message
     // rejected. The eager packets of consecutive good descriptors enter the inject FIFO at
@@ -1150,11 +1259,16 @@ module ni_send_engine_tb;
 
     $display("max reads outstanding %0d, flits %0d, data packets %0d, replies %0d, completions %0d", reads_outstanding_max,
              flits_seen, data_packets_seen, replies_seen, completions_seen);
-    $display("eager packets %0d, eager messages sent again %0d, reads after a grant %0d (first read %0d cycles after its grant)",
-             eager_packets_seen, eager_sent_again, reads_after_grant, grant_to_read_min);
+    $display("eager packets %0d, eager messages sent again %0d, second reads %0d (first %0d cycles after its grant)",
+             eager_packets_seen, eager_sent_again, rereads, grant_to_reread_min);
+    $display("beats discarded %0d, staged packets dropped %0d, messages read ahead and thrown away %0d, reads cut short %0d",
+             beats_discarded, packets_dropped, ahead_dropped, reads_cut);
     check(eager_packets_seen > 0, "no eager packet was sent");
     check(eager_sent_again > 0, "no eager message was read and sent again after a request");
-    check(reads_after_grant > 0, "no message was read after its grant");
+    check(rereads > 0, "no message was read a second time after its grant");
+    check(beats_discarded > 0, "no beat was discarded");
+    check(packets_dropped > 0, "no staged packet was dropped");
+    check(ahead_dropped > 0, "no message read ahead was thrown away for a granted one");
     if (errors == 0) begin
       $display("ni_send_engine_tb: %0d checks", checks);
       $display("BENCH PASS");
