@@ -506,36 +506,46 @@ and throughput that a full message table neither deadlocks a VC nor loses a mess
 more messages in a sender's admission window than the receiver has entries. Two senders
 send to one channel of a receiver with one message table entry:
 
-* sender 0 posts messages 0 and 1, of two packets each; sender 1 posts message 2, of two
+* sender 0 posts messages 0 and 1, of two packets each. Sender 1 posts message 2, of two
   packets, and message 3, of one packet, which goes out eagerly. Both messages of a sender
   are in its window at once, and each message of two packets asks as soon as it is posted;
-* a sender reads data from core memory into its staging buffer of two packets, from which
-  packets leave in order, one at a time, while the mesh has room;
+* a sender issues its reads to core memory one packet at a time, with at most two packets
+  read and not yet staged. Read data returns in order after any number of steps and enters
+  a staging buffer of two packets when there is room. Packets leave the staging buffer in
+  order, one at a time, while the mesh has room;
 * the receiver grants a request while its entry is free and refuses it otherwise. A refused
   message asks again (``RETRY_DELAY`` is any time). An eager packet is admitted as a request
-  is, and its data is kept only on a grant; a refused eager message asks with a request and
+  is, and its data is kept only on a grant. A refused eager message asks with a request and
   is read again after that grant, as an ordinary data packet;
 * a send completion is posted once the message's last packet has left the staging buffer,
   and for the eager message once its grant has also arrived. Slots retire in descriptor
   order;
 * the entry timeout. ``MSG_TIMEOUT`` is taken longer than any packet takes, so the entry
   times out only once no packet of its message is in the network and the rest can come
-  only after a wait without a bound: its sender has sent it all, or the table is stuck. The
-  table is stuck when every entry is held by a granted message with no packet in the
-  network whose data stands behind a staged packet that waits for its own grant, since no
-  grant can be given before an entry frees. A late packet of a timed-out message is
-  discarded.
+  only after a wait without a bound. That is when its sender has sent it all, or when the
+  table is stuck. The table is stuck when every entry is held by a granted message with no
+  packet in the network whose data stands behind a staged packet that waits for its own
+  grant and may not be dropped, since no grant can be given before an entry frees. A late
+  packet of a timed-out message is discarded.
 
-The constant ``READ_AFTER_GRANT`` selects the sender's rule:
+The constant ``SENDER_RULE`` selects the sender's rule. In each of them a message is read
+whole once its first read is issued.
 
-* ``true``, the design: a message of more than 64 bytes is read only after its grant. The
-  reader takes the oldest message whose data may leave, a granted message or an eager one not
-  yet sent, so granted messages go out oldest granted first and the staging buffer holds
-  nothing that waits for an answer;
-* ``false``, the rule before it: data is read before the grant, in descriptor order, and a
-  staged packet leaves only on its own message's grant (an eager packet at once). A granted
-  re-read of a refused eager message is read ahead of the next message, as the
-  specification says.
+* ``READ_AHEAD`` is the design. The reader reads every message in descriptor order as soon
+  as it is in the window, before its answer, and a staged packet leaves on its own
+  message's grant, or at once if eager. When the packet at the front of the staging buffer
+  belongs to a message without a grant (unanswered or refused) and a granted message of the
+  same sender still has data to send, the sender drops that message. Its staged packets are
+  removed, every read of it still outstanding is marked so that its data is discarded on
+  return, its in-order read ends, and it is read again only after its grant. The reader
+  takes such a message ahead of the next one in descriptor order when it is between
+  messages, oldest first, as it takes a refused eager message.
+* ``READ_AFTER_GRANT`` is the rule before it. A message of more than 64 bytes is read only
+  after its grant. Between messages the reader takes the oldest message whose data may
+  leave, a granted message or an eager one not yet sent, so the staging buffer holds nothing
+  that waits for an answer. It runs as ``message_window_after_grant``.
+* ``DESCRIPTOR_ORDER`` is the older rule, which is ``READ_AHEAD`` without the drop. The
+  design without its drop is therefore this variant and needs none of its own.
 
 The mesh delivers packets in any order, as in the message model, and the receiver takes a
 packet whole: it writes a data packet at once and answers a request when the answer path
@@ -555,11 +565,14 @@ the message and eager models' and are left out.
      - 2, and 1 for the eager message
      - 1 to 256
    * - message table entries
-     - 1
+     - 1, and 2 in ``message_window_two_entries``
      - 16
    * - sender staging buffer
      - 2 packets
      - 2 packets
+   * - reads outstanding and not yet staged
+     - 2 packets
+     - 16 beats (4 packets)
    * - channel buffer
      - 8 packets, room for every message
      - up to 256 KB
@@ -576,33 +589,57 @@ Checks:
 * once all traffic has finished, every message is written at its reservation and notified
   with status 0;
 * send completions are in descriptor order;
-* with ``READ_AFTER_GRANT``, the staging buffer holds only data of granted or eager messages;
+* a message is dropped at most once, and no data of a dropped message enters the staging
+  buffer before its grant;
+* with ``READ_AFTER_GRANT``, the staging buffer and the reads outstanding hold only data of
+  granted or eager messages;
 * a data packet of a message that was not timed out finds its entry, and packets of a
-  message are sent in order;
+  message leave the staging buffer in index order, each once;
 * deadlock: rumur's ``stuck`` detection, with the idle rule allowed only when everything is
   done, and liveness: from every state, a state is reachable in which every message is
-  retired and the network and table are empty. Refused requests ask again without end, so a
-  stuck table is a loop, not a stuck state, and is caught by the liveness proof.
+  retired and the network, the reads and the table are empty. Refused requests ask again
+  without end, so a stuck table is a loop, not a stuck state, and is caught by the liveness
+  proof.
 
-Cover points: a request and an eager packet refused on a full table, both senders refused
-while the entry is held, a later message granted while an earlier one of its sender is
-refused, the entry held by such a later message, a later message's data sent while an
-earlier one waits for its grant, an eager packet sent while an earlier message waits for
-its grant, and a refused eager message granted on its request and sent again as a data
-packet. The entry timeout never fires with ``READ_AFTER_GRANT``, which the check that every
-message is notified with status 0 confirms.
+Cover points show a request and an eager packet refused on a full table, both senders
+refused while the entry is held, a later message granted while an earlier one of its sender
+is refused, the entry held by such a later message, a later message's data sent while an
+earlier one waits for its grant, and a refused eager message granted on its request and
+sent again as a data packet. For the drop they show a drop of an unanswered and of a
+refused message, a drop with a read of the dropped message outstanding and with a read of a
+granted message behind it, the discarded data returning, and a dropped message read again
+after its grant. The last one shows an eager message held behind staged data that waits
+for a grant. ``message_window_after_grant`` leaves out the drop covers and the last one,
+which it cannot reach, and ``message_window_two_entries`` leaves out the entry held by a
+later message, since one message cannot hold both entries. The entry timeout fires in none
+of the three runs, which the check that every message is notified with status 0 confirms.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - states
+     - rules fired
      - time
      - result
    * - ``message_window``
-     - 50,344
-     - 1 s
+     - 121,228
+     - 547,390
+     - 4 s
      - no error, every cover point reached, liveness proved
+   * - ``message_window_two_entries``
+     - 498,344
+     - 2,188,824
+     - 17 s
+     - no error, every cover point reached, liveness proved
+   * - ``message_window_after_grant``
+     - 69,923
+     - 232,174
+     - 2 s
+     - no error, every cover point reached, liveness proved
+
+The run with two entries is the smallest in which a dropped message can be granted while a
+read of its dropped pass is still outstanding (trace 5).
 
 The broken variants run with ``make model-broken`` like the others.
 
@@ -613,58 +650,110 @@ The broken variants run with ``make model-broken`` like the others.
      - change
      - check that fails
    * - ``window_descriptor_order``
-     - ``READ_AFTER_GRANT`` = false: data read before the grant and sent in descriptor order
+     - ``SENDER_RULE`` = ``DESCRIPTOR_ORDER``: data read before the grant and no drop
      - message completed with status 0 was lost by the entry timeout
    * - ``window_descriptor_order_no_timeout``
      - the same, and ``MSG_TIMEOUT`` = 0
      - liveness property "every message finishes and the network drains"
+   * - ``window_drop_keeps_read``
+     - the drop leaves the reads outstanding unmarked
+     - data of a dropped message staged before its grant
+   * - ``window_dropped_read_in_order``
+     - a dropped message stays in the descriptor-order read
+     - message dropped twice
+   * - ``window_discard_by_message``
+     - two entries, and returning data is discarded while its message has no grant rather
+       than by a mark on the read
+     - packets of a message out of order
 
-Their traces:
+Their traces, each of which becomes a bench test:
 
-1. Lost message (``window_descriptor_order``, 18 steps, 11,151 states). Sender 0 posts
-   messages 0 and 1 and reads message 0's two packets into its staging buffer. Message 1's
-   request reaches the receiver first and is granted, and message 0's request is refused.
-   Message 1 holds the entry while its data waits behind message 0's, and message 0 is
-   refused until the entry frees, so the table is stuck. The entry times out and message 1 is
-   notified with status 3. Message 0 is then granted and sent, message 1's packets follow and
-   are discarded, and sender 0 completes message 1 with status 0. With a mesh that keeps one
-   sender's requests in order we checked the same failure once by hand (not a ``make``
-   target): message 2 holds the entry when message 0's request arrives and is refused, message
-   2 finishes, and message 1's request is granted, after which the trace goes on as above
-   (26 steps, 26,344 states). Test: give a receiver a message table of one entry, hold it
-   with one sender's message while a second sender posts two messages of more than 64 bytes,
-   free it between the two requests, and check that the second message's data goes out on its
-   grant, before the first one's, and that both are notified with status 0.
-2. Deadlock (``window_descriptor_order_no_timeout``, 14 steps, 35,587 states). Message 1 is
-   granted before message 0, message 0's packet heads sender 0's staging buffer, and
-   messages 0 and 2 are refused. From there messages 0 and 2 are refused without end,
-   message 3 waits behind message 2's staged data, and no state with every message finished
-   is reachable. The test is the one above with ``MSG_TIMEOUT`` = 0, which with the old rule
-   never finishes.
+1. Lost message (``window_descriptor_order``, 22 steps, 49,009 states). Sender 0 posts
+   messages 0 and 1, stages both packets of message 0 and has both reads of message 1
+   outstanding. Message 1's request reaches the receiver first and is granted. Message 1
+   holds the entry while its data waits behind message 0's, and message 0 can only be
+   refused until the entry frees, so the table is stuck. The entry times out and message 1
+   is notified with status 3. Message 0 is then granted and sent, message 1's packets
+   follow and are discarded, and sender 0 completes message 1 with status 0. Test: give a
+   receiver a message table of one entry, post two messages of more than 64 bytes from one
+   slice, grant the second request first and refuse the first until the entry frees. Check
+   that the first message is dropped and read again after its grant, that the second
+   message's data goes out on its grant, and that both are notified with status 0.
+2. Deadlock (``window_descriptor_order_no_timeout``, 25 steps, 101,282 states). Sender 0
+   stages both packets of message 0. Sender 1's message 2 is granted and finishes, and
+   message 1 is refused once and granted on its retry while message 0's request is still on
+   its way. From there message 0 is refused without end, message 1 waits behind its staged
+   data, and no state with every message finished is reachable. The test is the one above
+   with ``MSG_TIMEOUT`` = 0, which without the drop never finishes.
+3. Read kept (``window_drop_keeps_read``, 9 steps, 1,844 states). Sender 0 stages the first
+   packet of message 0 while the read of the second is outstanding. Message 1 is granted and
+   sender 0 drops message 0, but leaves that read unmarked, so its data enters the staging
+   buffer without a grant and would head it again with nothing left to drop it. Test: the
+   test of trace 1 with the core's read responses held, so that message 0's second packet is
+   still being read when message 1's grant arrives. Check that message 0's packets leave
+   only after its grant, each once and in index order.
+4. Read again in order (``window_dropped_read_in_order``, 10 steps, 3,050 states). After
+   the drop, message 0 stays in the descriptor-order read, so the reader reads it again at
+   once. Its packet heads the staging buffer without a grant and is dropped a second time.
+   Test: in the test of trace 1, count the core reads of message 0. There must be two
+   passes, the second after its grant.
+5. Discard by message (``window_discard_by_message``, 12 steps, 6,860 states). With two
+   entries, both of sender 0's requests are granted. Sender 0 takes message 1's grant first,
+   while message 0's first packet is staged and its second read is outstanding, and drops
+   message 0, whose grant is already on its way. That grant arrives before the read data,
+   which a sender that decides by the message's state then keeps as message 0's second
+   packet, ahead of the first one's re-read. Test: give a receiver two free entries, post two
+   messages of more than 64 bytes from one slice, deliver the second grant one cycle before
+   the first while the first message's read responses are held, and release them after both
+   grants. Check that the first message's packets leave in index order, each once.
 
 Decisions the model made, for the specification:
 
-* A message of more than 64 bytes is read only after its grant, and the sender reads and
-  sends granted messages oldest granted first, so a granted message never waits behind a
-  refused or unanswered one. Then an entry is only ever held by a message whose data goes
-  out without waiting for another answer, and a full table only delays requests.
-* An eager message is read and sent in descriptor order without waiting for an answer. The
-  model's reader takes the oldest message whose data may leave, so an eager packet goes out
-  ahead of an older message still waiting for its grant. A refused eager message is read
-  again after the grant of its request, as today.
-* Send completions stay in descriptor order: a slot retires in order even when a later
+* The sender reads every message in descriptor order as soon as it is in the window, before
+  its answer. A staged packet leaves on its own message's grant, or at once if eager, in
+  staging order and one at a time.
+* When the front of the staging buffer is a packet of a message without a grant and a
+  granted message of the same sender still has data to send, that message is dropped and
+  read again only after its grant. Without the drop, a message that holds an entry can wait
+  for an earlier message's grant, which cannot come while the entry is held (traces 1 and 2).
+  A dropped message leaves the descriptor-order read for good (trace 4), so each message is
+  dropped at most once, and with a window of 4 a granted message waits behind at most three
+  drops.
+* Every read still outstanding at the drop is marked, and its data is discarded when it
+  returns. The message's state cannot decide this, because a message may be dropped while
+  its grant is on its way and then be granted before the data of the dropped pass returns
+  (trace 5). Such a drop costs one more read of the message and nothing else.
+* A granted message that waits to be read again is read ahead of the next message in
+  descriptor order when the reader is between messages, oldest first, as a refused eager
+  message is.
+* Send completions stay in descriptor order. A slot retires in order even when a later
   message's data went out first.
+* An eager message read behind the staged data of an earlier message without a grant waits
+  for that grant, because the drop needs a granted message. It holds no entry, so nothing
+  deadlocks, but its wait has no bound while the earlier message's receiver keeps refusing,
+  and with ``READ_AFTER_GRANT`` it went ahead. We checked once by hand (not a ``make``
+  target) that dropping also for an eager message not yet sent passes, with 283,859 states
+  at one entry and 1,320,129 at two. The specification must say which of the two the design
+  does.
+* A reject ends a message whose data may already be staged or outstanding. That data must
+  be discarded as on a drop, or the rejected message's packet heads the staging buffer for
+  good whenever no granted message waits. The model has no rejects, so this follows from the
+  rule and not from a run.
 
 Not modelled, besides what the message and eager models leave out:
 
 * more entries, senders and messages: one entry below a window of two is the smallest case
-  in which a later message can hold every entry;
-* windows of more than two messages, and slots refilled after a retire;
-* the reads outstanding and their latency, and the order of packets of two granted messages
-  in one staging buffer, which the receiver does not depend on;
-* rejects and resets, which end a message without holding an entry;
+  in which a later message can hold every entry, and two entries the smallest in which a
+  dropped message is granted with a read of its dropped pass outstanding;
+* windows of more than two messages, so a granted message behind more than one drop, and
+  slots refilled after a retire;
+* the read latency in cycles and reads of single beats. Reads return in order, whole
+  packets at a time, after any number of steps;
+* rejects, resets and the request timeout, which end or repeat a request without holding an
+  entry. A message whose request timed out is one without an answer here;
 * an entry timeout shorter than a packet takes, with which the design may time out an entry
-  whose data is still on its way, as the message model's run ``message`` allows.
+  whose data is still on its way, as the message model's run ``message`` allows;
+* the rate that either rule reaches, which the bench's ``+test=single_slice`` run measures.
 
 Running the models
 ------------------

@@ -1,21 +1,9 @@
--- Admission window model. Two senders post two messages each, both at once in their
--- admission windows, to one channel of a receiver whose message table has one entry.
--- Messages 0, 1 and 2 are of two 64-byte packets and ask first; message 3, sender 1's
--- second, is of one packet and goes out eagerly. A sender reads the data from core memory
--- into a staging buffer of two packets, from which packets leave in order.
---
--- READ_AFTER_GRANT selects the sender's rule for its data:
---   true:  a message that asks first is read only after its grant. The reader takes the
---          oldest message that may leave: a granted one, or an eager one not yet sent. The
---          staging buffer holds nothing that waits for an answer (the design);
---   false: data is read before the grant, in descriptor order, and a staged packet leaves
---          only once its own message is granted, or at once if eager (the rule before it).
--- With either rule, a refused eager message asks with a request and is read again after
--- that grant, as an ordinary data packet.
---
--- The eject path, slots, reply queue, request timeout, resets, channel commands and rejects
--- are those of message.m and message_eager.m and are left out here: the mesh delivers packets
--- in any order and the receiver takes each one whole.
+-- Two senders post two messages each, both at once in their admission windows, to one
+-- channel of a receiver whose message table has one entry. Messages 0, 1 and 2 are of two
+-- 64-byte packets and ask first; message 3, sender 1's second, is of one packet and goes out
+-- eagerly. A sender reads the data from core memory into a staging buffer of two packets,
+-- from which packets leave in order. The mesh delivers packets in any order and the receiver
+-- takes each one whole.
 
 const
   SENDERS: 2;
@@ -24,11 +12,21 @@ const
   PACKETS: 2;                         -- longest message
   ENTRIES: 1;
   STAGE: 2;                           -- staging buffer, in packets
+  FETCH: 2;                           -- packets read from core memory and not yet staged
   CELLS: 8;                           -- room for every message: no reject over the limit
   MESH_SIZE: 3;                       -- a full mesh holds the senders back
   REPLY_MESH_SIZE: 2;                 -- a full answer path holds the receiver's admission back
 
-  READ_AFTER_GRANT: true;
+  -- SENDER_RULE values. With READ_AHEAD every message is read in descriptor order before its
+  -- answer, and a staged packet of a message without a grant is dropped, with the rest of its
+  -- data, while a granted message of its sender has data to send. DESCRIPTOR_ORDER is the same
+  -- rule without the drop. With READ_AFTER_GRANT a message that asks first is read only after
+  -- its grant.
+  READ_AHEAD: 0;
+  READ_AFTER_GRANT: 1;
+  DESCRIPTOR_ORDER: 2;
+
+  SENDER_RULE: READ_AHEAD;
 
 type
   Sender: 0..SENDERS-1;
@@ -40,6 +38,8 @@ type
   CellCount: 0..CELLS;
   StageIndex: 0..STAGE-1;
   StageCount: 0..STAGE;
+  FetchIndex: 0..FETCH-1;
+  FetchCount: 0..FETCH;
   MeshIndex: 0..MESH_SIZE-1;
   MeshCount: 0..MESH_SIZE;
   ReplyIndex: 0..REPLY_MESH_SIZE-1;
@@ -67,15 +67,23 @@ type
     index: PacketIndex;
   end;
 
+  Fetched: record
+    msg: MsgId;
+    index: PacketIndex;
+    discard: boolean;                 -- its message was dropped after the read was issued
+  end;
+
 var
   -- SENDERS
   message: array [MsgId] of record
     phase: Phase;
-    read: PacketCount;                -- packets read from core memory into the staging buffer
+    read: PacketCount;                -- packets whose read from core memory was issued
     sent: PacketCount;                -- packets that left the staging buffer for the mesh
     refused: boolean;                 -- model only: refused at least once
-    reread: boolean;                  -- eager message refused, to be read again after a grant
+    reread: boolean;                  -- to be read again after its grant: refused eager, or dropped
+    dropped: boolean;                 -- model only: dropped from the staging buffer
   end;
+  fetch: array [Sender] of record count: FetchCount; p: array [FetchIndex] of Fetched; end;
   stage: array [Sender] of record count: StageCount; p: array [StageIndex] of Staged; end;
 
   -- MESH
@@ -249,45 +257,65 @@ begin
   return false;
 end;
 
--- The message that the sender reads from core memory next, or MESSAGES for none. With the
--- new rule it is the oldest message whose data may leave: granted, or eager and not yet
--- sent. With the old rule it is a pending re-read of a refused eager message once granted,
--- and otherwise the oldest posted message whose data is not all read, granted or not
--- (a refused eager message waits for its grant).
+-- The message whose next packet the sender reads from core memory, or MESSAGES for none. A
+-- message is read whole once its first read is issued. Between messages, READ_AFTER_GRANT
+-- takes the oldest message whose data may leave. The other rules take the oldest granted
+-- message that waits to be read again, and otherwise the next message in descriptor order.
 function NextRead(s: Sender): 0..MESSAGES;
 var m: MsgId;
 begin
-  if !READ_AFTER_GRANT then
-    for w: 0..WINDOW-1 do
-      m := MsgOf(s, w);
-      if message[m].reread & Granted(m) & message[m].read < PacketsOf(m) then return m; end;
-    end;
-  end;
   for w: 0..WINDOW-1 do
     m := MsgOf(s, w);
-    if message[m].read < PacketsOf(m) then
-      if READ_AFTER_GRANT then
-        if MayLeave(m) then return m; end;
-      elsif !message[m].reread then
-        -- descriptor order: a later message is read only after this one
-        if !Posted(m) then return MESSAGES; end;
-        return m;
-      end;
+    if message[m].read > 0 & message[m].read < PacketsOf(m) then return m; end;
+  end;
+
+  if SENDER_RULE = READ_AFTER_GRANT then
+    for w: 0..WINDOW-1 do
+      m := MsgOf(s, w);
+      if MayLeave(m) & message[m].read < PacketsOf(m) then return m; end;
+    end;
+    return MESSAGES;
+  end;
+
+  for w: 0..WINDOW-1 do
+    m := MsgOf(s, w);
+    if message[m].reread & Granted(m) & message[m].read < PacketsOf(m) then return m; end;
+  end;
+
+  for w: 0..WINDOW-1 do
+    m := MsgOf(s, w);
+    if !message[m].reread & message[m].read < PacketsOf(m) then
+      if !Posted(m) then return MESSAGES; end;
+      return m;
     end;
   end;
   return MESSAGES;
 end;
 
+-- Every granted message has data still to send, since it becomes SENT with its last packet.
+function HasGranted(s: Sender): boolean;
+begin
+  return exists w: 0..WINDOW-1 do Granted(MsgOf(s, w)) end;
+end;
+
+function FrontWaits(s: Sender): boolean;
+begin
+  return stage[s].count > 0 & !MayLeave(stage[s].p[0].msg);
+end;
+
+function DropAllowed(s: Sender): boolean;
+begin
+  return SENDER_RULE = READ_AHEAD & FrontWaits(s) & HasGranted(s);
+end;
+
 -- The sender's data for message m leaves only after another message of its sender is
--- granted: a packet that waits for its grant heads the staging buffer, and m's data is
--- behind it.
+-- granted: a packet that waits for its grant heads the staging buffer, m's data is behind
+-- it, and the staged packet may not be dropped.
 function WaitsForAnotherGrant(m: MsgId): boolean;
 var s: Sender;
 begin
   s := SenderOf(m);
-  if !Granted(m) then return false; end;
-  if stage[s].count = 0 then return false; end;
-  return !MayLeave(stage[s].p[0].msg);
+  return Granted(m) & FrontWaits(s) & !DropAllowed(s);
 end;
 
 -- No entry can close but by a timeout: every entry is held by a message with no packet in
@@ -316,6 +344,9 @@ begin
   end;
   for e: EntryId do
     if entry[e].valid then return false; end;
+  end;
+  for s: Sender do
+    if fetch[s].count > 0 | stage[s].count > 0 then return false; end;
   end;
   return true;
 end;
@@ -425,10 +456,13 @@ begin
     message[m].sent := 0;
     message[m].refused := false;
     message[m].reread := false;
+    message[m].dropped := false;
     undefine reservation[m];
     notified[m] := NONE;
   end;
   for s: Sender do
+    fetch[s].count := 0;
+    undefine fetch[s].p;
     stage[s].count := 0;
     undefine stage[s].p;
   end;
@@ -466,16 +500,84 @@ ruleset m: MsgId do
 end;
 
 ruleset s: Sender do
-  rule "sender reads a packet from core memory"
-    stage[s].count < STAGE & NextRead(s) != MESSAGES
+  rule "sender issues a read to core memory"
+    fetch[s].count < FETCH & NextRead(s) != MESSAGES
   ==>
   var m: MsgId;
   begin
     m := NextRead(s);
-    stage[s].p[stage[s].count].msg := m;
-    stage[s].p[stage[s].count].index := message[m].read;
-    stage[s].count := stage[s].count + 1;
+    cover "dropped message read again after its grant" message[m].dropped;
+    fetch[s].p[fetch[s].count].msg := m;
+    fetch[s].p[fetch[s].count].index := message[m].read;
+    fetch[s].p[fetch[s].count].discard := false;
+    fetch[s].count := fetch[s].count + 1;
     message[m].read := message[m].read + 1;
+  end;
+
+  -- read data returns in order, and waits in the read response buffer for room in the
+  -- staging buffer
+  rule "read data enters the staging buffer"
+    fetch[s].count > 0 & (fetch[s].p[0].discard | stage[s].count < STAGE)
+  ==>
+  var f: Fetched;
+  begin
+    f := fetch[s].p[0];
+    for i: FetchIndex do
+      if i < FETCH - 1 then fetch[s].p[i] := fetch[s].p[i+1]; end;
+    end;
+    undefine fetch[s].p[FETCH-1];
+    fetch[s].count := fetch[s].count - 1;
+
+    cover "dropped message's read data discarded" f.discard;
+    if !f.discard then
+      assert !message[f.msg].reread | Granted(f.msg) "data of a dropped message staged before its grant";
+      stage[s].p[stage[s].count].msg := f.msg;
+      stage[s].p[stage[s].count].index := f.index;
+      stage[s].count := stage[s].count + 1;
+    end;
+  end;
+
+  -- A staged packet whose message has no grant heads the buffer while a granted message
+  -- waits behind it. Drop the message's staged packets and data still on its way, and read
+  -- it again after its grant, so that the granted message can free its entry.
+  rule "sender drops a message that waits for its grant"
+    DropAllowed(s)
+  ==>
+  var m: MsgId;
+      kept: StageCount;
+  begin
+    m := stage[s].p[0].msg;
+    assert !message[m].dropped "message dropped twice";
+    cover "drop with the message's request unanswered" message[m].phase = REQUESTING;
+    cover "drop of a refused message" message[m].phase = WAITING_RETRY;
+    cover "drop with a read of the message in flight"
+      exists i: FetchIndex do i < fetch[s].count & fetch[s].p[i].msg = m end;
+    cover "drop with a granted message's read in flight behind"
+      exists i: FetchIndex do i < fetch[s].count & Granted(fetch[s].p[i].msg) end;
+
+    kept := 0;
+    for i: StageIndex do
+      if i < stage[s].count then
+        if stage[s].p[i].msg != m then
+          stage[s].p[kept] := stage[s].p[i];
+          kept := kept + 1;
+        end;
+      end;
+    end;
+    for i: StageIndex do
+      if i >= kept then undefine stage[s].p[i]; end;
+    end;
+    stage[s].count := kept;
+
+    for i: FetchIndex do
+      if i < fetch[s].count then
+        if fetch[s].p[i].msg = m then fetch[s].p[i].discard := true; end;
+      end;
+    end;
+
+    message[m].read := 0;
+    message[m].reread := true;
+    message[m].dropped := true;
   end;
 
   -- the staging buffer sends in order, and a packet leaves only once its message is granted,
@@ -489,9 +591,6 @@ ruleset s: Sender do
     assert stage[s].p[0].index = message[m].sent "packets of a message out of order";
     cover "later message sent while an earlier one of its sender waits for a grant"
       Granted(m) & m % WINDOW != 0 &
-      (message[m-1].phase = REQUESTING | message[m-1].phase = WAITING_RETRY);
-    cover "eager packet sent while an earlier message waits for a grant"
-      !Granted(m) & m % WINDOW != 0 &
       (message[m-1].phase = REQUESTING | message[m-1].phase = WAITING_RETRY);
     cover "refused eager message sent again as a data packet" message[m].reread;
     if Granted(m) then
@@ -626,8 +725,9 @@ ruleset s: Sender do
     end;
 
   invariant "staging buffer holds nothing that waits for an answer"
-    !READ_AFTER_GRANT |
-    forall i: StageIndex do i >= stage[s].count | MayLeave(stage[s].p[i].msg) end;
+    SENDER_RULE != READ_AFTER_GRANT |
+    (forall i: StageIndex do i >= stage[s].count | MayLeave(stage[s].p[i].msg) end &
+     forall i: FetchIndex do i >= fetch[s].count | MayLeave(fetch[s].p[i].msg) end);
 end;
 
 cover "every entry held by a message whose earlier sibling is refused"
@@ -635,6 +735,9 @@ cover "every entry held by a message whose earlier sibling is refused"
     entry[e].valid & entry[e].owner % WINDOW != 0 & message[entry[e].owner - 1].refused &
     (message[entry[e].owner - 1].phase = REQUESTING | message[entry[e].owner - 1].phase = WAITING_RETRY)
   end;
+
+cover "eager message held behind data that waits for a grant"
+  exists m: MsgId do Eager(m) & message[m].phase = EAGER_READY & FrontWaits(SenderOf(m)) end;
 
 -- No deadlock: from every state all messages can still finish, notified and completed.
 liveness "every message finishes and the network drains"

@@ -8,16 +8,18 @@ MODEL_CC    := gcc -O2 -mcx16
 MODEL_LIMIT := 300
 
 # message.m and message_eager.m run twice: with any entry timeout, and with one longer than
-# any packet takes. message_window is the admission window with the data read after the grant.
+# any packet takes. message_window runs the sender's read-ahead rule with one entry and with
+# two, and the read after the grant that came before it.
 MODEL_RUNS := message message_late_timeout message_eager message_eager_late_timeout message_window \
-  rx_pipeline
+  message_window_two_entries message_window_after_grant rx_pipeline
 
 # broken variants and the check that must catch each
 MODEL_BROKEN := \
   message_tag_key message_seq_cleared message_count_on_arrival message_early_credit \
   message_early_retry message_no_timeout message_credit_on_steering \
   eager_answer_dropped eager_refuse_dropped eager_early_retry eager_credit_on_steering \
-  window_descriptor_order window_descriptor_order_no_timeout \
+  window_descriptor_order window_descriptor_order_no_timeout window_drop_keeps_read \
+  window_dropped_read_in_order window_discard_by_message \
   rx_no_bypass rx_no_header_bypass rx_header_bypass_only rx_disable_skips_write_cycle rx_no_hold rx_request_first
 
 expect_message_tag_key              := two messages share one entry
@@ -33,6 +35,9 @@ expect_eager_early_retry            := second notification for one message
 expect_eager_credit_on_steering     := eject credits are conserved
 expect_window_descriptor_order      := message completed with status 0 was lost by the entry timeout
 expect_window_descriptor_order_no_timeout := every message finishes and the network drains
+expect_window_drop_keeps_read       := data of a dropped message staged before its grant
+expect_window_dropped_read_in_order := message dropped twice
+expect_window_discard_by_message    := packets of a message out of order
 expect_rx_no_bypass                 := operation saw a stale channel entry
 expect_rx_no_header_bypass          := two requests reserved one range
 expect_rx_header_bypass_only        := operation saw a stale channel entry
@@ -77,6 +82,20 @@ $(MODEL_BUILD)/message_eager_late_timeout.m: $(MODEL_DIR)/message_eager.m
 $(MODEL_BUILD)/message_window.m: $(MODEL_DIR)/message_window.m
 	@mkdir -p $(@D)
 	cp $< $@
+
+# with two entries no later message can hold every entry
+$(MODEL_BUILD)/message_window_two_entries.m: $(MODEL_DIR)/message_window.m
+	@mkdir -p $(@D)
+	sed -e 's/^  ENTRIES: 1;/  ENTRIES: 2;/' -e '/^cover "every entry held by a message/,/;$$/d' $< > $@
+	@grep -q "^  ENTRIES: 2;" $@ || { echo "model: ENTRIES not found in $<"; exit 1; }
+
+# the drop covers cannot be reached when nothing is read before its grant
+$(MODEL_BUILD)/message_window_after_grant.m: $(MODEL_DIR)/message_window.m
+	@mkdir -p $(@D)
+	sed -e 's/^  SENDER_RULE: READ_AHEAD;/  SENDER_RULE: READ_AFTER_GRANT;/' \
+	  -e '/^    cover "drop.*;$$/d' -e '/^    cover "drop/,/;$$/d' \
+	  -e '/^cover "eager message held behind/,/;$$/d' $< > $@
+	@grep -q "^  SENDER_RULE: READ_AFTER_GRANT;" $@ || { echo "model: SENDER_RULE not found in $<"; exit 1; }
 
 $(MODEL_BUILD)/rx_pipeline.m: $(MODEL_DIR)/rx_pipeline.m
 	@mkdir -p $(@D)

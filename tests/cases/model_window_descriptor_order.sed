@@ -1,1 +1,3 @@
-s/^  READ_AFTER_GRANT: true;/  READ_AFTER_GRANT: false;/
+s/^  SENDER_RULE: READ_AHEAD;/  SENDER_RULE: DESCRIPTOR_ORDER;/
+/^    cover "drop.*;$/d
+/^    cover "drop/,/;$/d

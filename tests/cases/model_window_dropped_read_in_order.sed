@@ -1,0 +1,1 @@
+s/^    message\[m\]\.reread := true;$/    message[m].reread := false;/
