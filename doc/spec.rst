@@ -21,16 +21,17 @@ We follow one message of ``P`` packets, more than 64 bytes, from a core in one c
 receive channel of a core in another cluster, with no contention.
 
 1. The core posts a send descriptor. The slice's send engine pops it from the send request
-   queue, gives it the slice's next sequence number and sends a request, a single flit.
+   queue, gives it the slice's next sequence number and sends a request, a single flit. It
+   starts reading the message from core memory in 128-bit beats and builds each packet, one
+   header flit and four payload flits, in its two-packet staging buffer.
 2. In the receiving slice the request enters the receive pipeline. The channel's entry is
    read from the channel table, checked against its enable bit and its size, and written
    back with ``wp`` advanced by the message length. A message table entry is opened with
    the message base and a count of ``P`` missing packets, and a grant goes into the reply
    queue, from which it leaves through the slice's own inject FIFO.
 3. The grant reaches the sending slice's receive engine, which hands it to the send engine.
-   The send engine reads the message from core memory in 128-bit beats and builds each
-   packet, one header flit and four payload flits, in its two-packet staging buffer. A
-   packet is pushed into the inject FIFO only when it is whole.
+   A staged packet is pushed into the inject FIFO once its message is granted and the packet
+   is whole.
 4. The top's arbiter grants the slice. The five flits go north along the spine in the OR
    chain to the north port register and leave on ``rt_inj_flit``.
 5. In the receiving block the flits pass the north input register and the eject staging
@@ -89,7 +90,10 @@ Send engine
   after its grant. Its staged packets, its beats in the response buffer and its reads still
   outstanding are thrown away, its in-order read ends, and once none of its data is left it is
   read again after its grant (interface, Message protocol). Messages read after their grants
-  go first when the reader is between messages, the oldest granted first. The descriptor-order
+  go first when the reader is between messages, the oldest granted first. An eager packet
+  staged behind such a waiting message leaves after that message's grant or after the
+  discard. It holds no entry at its receiver meanwhile, and its completion waits for the
+  earlier message's completion in any case. The descriptor-order
   pointer passes a rejected or bad slot even while the reader is busy with a read after a
   grant. It keeps up to 16 reads outstanding and builds packets in the staging buffer. A short last packet still carries four payload flits, zero past its byte
   count, and states its byte count in ``pkt_bytes``. The buffer holds whole packets so that

@@ -82,6 +82,7 @@ module ni_send_admit
   localparam logic [2:0] STATE_EAGER  = 3'd6;  // eager packet not yet in the inject FIFO
 
   localparam int SEQ_SPACING = 5;               // cycles between numbers taken
+  localparam int DROP_WAIT   = 63;              // cycles an unanswered front packet keeps its data
 
   // SLOT STATE
   logic [3:0]  slot_valid;
@@ -97,6 +98,8 @@ module ni_send_admit
   logic [3:0]  slot_drop;        // data read ahead of the grant being discarded
   logic [3:0]  slot_discard;     // data in the reader and staging buffer is thrown away
   logic [3:0]  slot_waiting;     // granted with data still to send
+  logic        drop_due;
+  logic [5:0]  drop_timer;
   logic        drop_front;
   logic        rereading;        // the reader's message is read after its grant
   logic [4:0]  slot_beats  [4];  // beats read and not yet out of the response buffer
@@ -330,18 +333,31 @@ module ni_send_admit
   // the packet at the front waits for an answer while a granted message has data to send, its
   // message's data is thrown away and read again after the grant. Otherwise a granted message
   // could hold its receiver's entry behind a refused one, and a full table would deadlock.
+  // A refused front packet goes at once. An unanswered one keeps its data for DROP_WAIT
+  // cycles, so that answers that come out of order cost no second read, and the wait then
+  // runs on through the discard, so later unanswered packets behind it go at once.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       slot_waiting[i] = slot_valid[i] & (slot_state[i] == STATE_GRANT) & (~slot_sent[i] | slot_resend[i]);
     end
   end
 
-  assign drop_front = header_staged
-                    & ~slot_drop[header_slot]
-                    & ((slot_state[header_slot] == STATE_REQ)
-                     | (slot_state[header_slot] == STATE_WAIT)
-                     | (slot_state[header_slot] == STATE_RETRY))
-                    & (|slot_waiting);
+  assign drop_due = header_staged
+                  & ~slot_drop[header_slot]
+                  & ((slot_state[header_slot] == STATE_REQ)
+                   | (slot_state[header_slot] == STATE_WAIT)
+                   | (slot_state[header_slot] == STATE_RETRY))
+                  & (|slot_waiting);
+
+  always_ff @(posedge clk) begin
+    if (rst || !(drop_due || (|slot_drop))) begin
+      drop_timer <= 6'd0;
+    end else if (drop_timer != 6'(DROP_WAIT)) begin
+      drop_timer <= drop_timer + 6'd1;
+    end
+  end
+
+  assign drop_front = drop_due & ((drop_timer == 6'(DROP_WAIT)) | (slot_state[header_slot] == STATE_RETRY));
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
