@@ -1543,7 +1543,13 @@ this specification and the interface. Its runs are selected with ``+test=NAME``.
    * - ``single_slice``
      - one slice at full rate in each direction on one VC, built at ``FLIT_DEPTH`` 5 and 8,
        then the same slice alone streaming 24 messages of 2,048 bytes at a read latency of 14,
-       ``FIGURE slice_stream_inject_data_flits_per_cycle`` (0.9938 expected, limit 0.99)
+       ``FIGURE slice_stream_inject_data_flits_per_cycle`` (0.9938 expected, limit 0.99), and
+       last the phase ``two_packet_stream``, in which the slice streams 128-byte and then
+       65-byte messages at a read latency of 14, each request granted on ``rt_ej_flit`` in the
+       next cycle and each credit returned one cycle after its flit,
+       ``FIGURE two_packet_128_inject_flits_per_cycle`` and
+       ``FIGURE two_packet_65_inject_flits_per_cycle`` over 1,000 cycles of the stream,
+       requests and data counted (1.0000 expected, limit 0.99)
    * - ``ooo``
      - packets of interleaved messages on one channel in every order
    * - ``backpressure``

@@ -808,6 +808,8 @@ module ni_tb;
                          s, ej_rate, vc, router.ej_credit_delay));
     drain(20000);
     single_slice_stream(s, vc);
+    two_packet_stream(s, vc, 128);
+    two_packet_stream(s, vc, 65);
     check_flit_counter();
     reference.final_check();
   endtask
@@ -859,6 +861,87 @@ module ni_tb;
     foreach (stream[k])
       if (!stream[k].send_completed) tb_error($sformatf("single slice stream: %s not completed", stream[k].name()));
     drain(5000);
+  endtask
+
+  // Two-packet messages, each request granted in the cycle after it leaves, at a read latency of 14.
+  // A message is one request and ten data flits, so the admission window must turn over as fast as the
+  // slice reads, and full rate gives 0.9091 data flits per cycle. The window opens on a clock edge once
+  // the stream runs and counts exactly TWO_PACKET_WINDOW cycles while the slice is still fed, so a stream
+  // without gaps reads 1.0000.
+  localparam int  TWO_PACKET_BACKLOG = 16;     // tags posted and not yet completed
+  localparam int  TWO_PACKET_WARMUP  = 12;     // send completions before the window opens
+  localparam int  TWO_PACKET_WINDOW  = 1000;
+  localparam real TWO_PACKET_LIMIT   = 0.99;
+
+  task automatic two_packet_stream(int s, int vc, int len);
+    ni_message stream[$];
+    string name;
+    longint completions_start, flits_start, data_start, requests_start, limit, answer_max;
+    int window_cycles, requests;
+    bit window_open;
+    real flit_rate;
+
+    name = $sformatf("two_packet_%0d", len);
+    core[s].read_latency_min   = 14;
+    core[s].read_latency_max   = 14;
+    core[s].read_ready_percent = 100;
+    core[s].cpl_ready_percent  = 100;
+    router.credit_delay    = 1;
+    router.reply_delay_min = 1;
+    router.reply_delay_max = 1;
+    router.refuse_percent  = 0;
+    router.reject_percent  = 0;
+    router.drop_percent    = 0;
+
+    // feed the slice until the window closes
+    completions_start = reference.send_completions;
+    window_open       = 0;
+    window_cycles     = 0;
+    limit             = cycle + 4000;
+    while (window_cycles < TWO_PACKET_WINDOW && cycle < limit) begin
+      if (core[s].post_queue.size() == 0 && core[s].tags_in_use() < TWO_PACKET_BACKLOG) begin
+        ni_message m;
+        m = try_post(s, remote_node(), rng.range(0, 7), rng.range(0, 255), vc, len, 0);
+        if (m != null) stream.push_back(m);
+      end
+      @(posedge clk);
+      if (window_open) begin
+        window_cycles++;
+      end else if (reference.send_completions - completions_start >= TWO_PACKET_WARMUP) begin
+        flits_start    = router.inj_flits;
+        data_start     = router.inj_data_flits;
+        requests_start = router.inj_request_flits;
+        window_open    = 1;
+      end
+    end
+    if (window_cycles < TWO_PACKET_WINDOW) begin
+      tb_error($sformatf("%s: the stream did not run %0d cycles, %0d messages posted", name, TWO_PACKET_WINDOW,
+                         stream.size()));
+      return;
+    end
+
+    // rates over the window
+    flit_rate = rate(router.inj_flits - flits_start, window_cycles);
+    requests  = int'(router.inj_request_flits - requests_start);
+    $display("FIGURE %s_inject_flits_per_cycle %.4f", name, flit_rate);
+    $display("FIGURE %s_inject_data_flits_per_cycle %.4f", name, rate(router.inj_data_flits - data_start, window_cycles));
+    if (requests > 0)
+      $display("FIGURE %s_inject_cycles_per_message %.2f", name, real'(window_cycles) / real'(requests));
+    if (flit_rate < TWO_PACKET_LIMIT)
+      tb_error($sformatf("%s: slice %0d injects %.4f flits per cycle of %0d-byte messages, below %.2f", name, s,
+                         flit_rate, len, TWO_PACKET_LIMIT));
+
+    // every message completed
+    foreach (stream[k])
+      for (int w = 0; w < 2000 && !stream[k].send_completed; w++) @(posedge clk);
+    answer_max = 0;
+    foreach (stream[k]) begin
+      if (!stream[k].send_completed) tb_error($sformatf("%s: %s not completed", name, stream[k].name()));
+      else if (stream[k].request_cycles.size() != 0 && stream[k].answer_cycle - stream[k].request_cycles[0] > answer_max)
+        answer_max = stream[k].answer_cycle - stream[k].request_cycles[0];
+    end
+    $display("note: %s: %0d messages, grants at most %0d cycles after their requests", name, stream.size(), answer_max);
+    drain(3000);
   endtask
 
   // TEST: DATA RATE
