@@ -1001,3 +1001,253 @@ change in ``ni_rx_admit`` (a waiting register command keeps requests out), which
 register section already describes and the documents' change does not touch. The window model
 was run, but its rules other than the reader, the stuck-table test, the entry timeout and the
 checks were only skimmed.
+
+Read-ahead and discard change
+-----------------------------
+
+The change goes back to reading every message from core memory in descriptor order from its
+take, ahead of its answer, so that the read latency overlaps the request's round trip. A
+staged data packet still leaves only on its own grant. When the packet at the front of the
+staging buffer (``header_staged``) belongs to a slot in ``STATE_REQ``, ``STATE_WAIT`` or
+``STATE_RETRY`` while a granted slot has data to send (``slot_waiting``), ``ni_send_admit``
+sets ``slot_drop`` and ``slot_resend`` for the front slot. Its in-order read is aborted, and its
+staged packets and response buffer beats are discarded as a rejected slot's are. The mark
+clears once no beat, staged packet or open read of the slot is left, and the re-read pick then
+takes the slot after its grant.
+
+The change was read as commits ``4268f23`` (documents) and ``86c00a4`` (RTL and unit bench)
+against ``0937550``. On the document side the interface and the specification were read in
+full, with the integration notes' Cores section, the Admission window model section of
+*Protocol models*, ``model/message_window.m`` and the W findings above. On the RTL side
+``ni_send_admit``, ``ni_send_reader``, ``ni_send_packet`` and ``ni_send_engine`` were read in
+full, with the unit bench ``tb/unit/ni_send_engine_tb.sv`` and the send-side hunks of
+``eco/revb.patch``. The unit bench passes at seed 1 (225,555 checks). The revision-B patch
+still applies to the change at fuzz 0, with line offsets only.
+
+Two scratch copies, not kept in the repository, were used besides. The first is the unit bench
+with an answer delay for each message, so that answers can come out of descriptor order, and
+two more checks: a slot retires with nothing staged or in flight, and no slot is allocated with
+its drop mark set. The second is ``model/message_window.m`` with ``READ_AFTER_GRANT`` false and
+one added sender rule that discards the front message's staged packets and marks it for a read
+after its grant whenever a granted message of the same sender has data left. In that copy the
+stuck-table test is off, because the discard is enabled in every state that the test looks
+for, so the liveness proof carries the result.
+
+.. list-table:: Scratch runs
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - result
+   * - window model with the discard
+     - 46,815 states, no error, liveness proved. The same file without the discard fails with
+       "message completed with status 0 was lost by the entry timeout" (12,114 states)
+   * - two messages of 256 bytes, the first granted, refused or rejected 0 to 89 cycles after
+       the second is granted, read latency 14, 270 pairs
+     - pass, 250 discards, of which one each in the cycle of the first message's grant, refuse
+       and reject
+   * - 600 messages of 1 to 1,100 bytes, all answer kinds and bad descriptors, answer delays of
+       0 to 199 cycles, read latency 1 to 14, stalls at every port, seeds 1 to 6
+     - pass, 159 to 183 discards a seed. A granted message waits behind an undiscarded
+       unanswered front for 1 cycle at most, the cycle of the discard. Seeds 3 and 5 also fail
+       the bench's reset output check in cycle 0 (D8)
+   * - three held 256-byte messages and a granted fourth, read latency 14
+     - fourth header pushed 52 cycles after its grant reached the send engine, 3 discards (74
+       cycles behind 1 KiB messages)
+   * - lone slice, one VC, read latency 14, answers in order, 65 to 2,048 bytes, request round
+       trip ``R`` of 12 to 46 cycles
+     - no discard. One flit per cycle while ``R`` is at most 15P - 4 (D6)
+   * - the same with 128, 256 and 1,024 bytes and every other answer 10 to 40 cycles later
+     - discards and a lower rate than the rule before it for 128 and 256 bytes (D5)
+
+Cases worked by reading the RTL:
+
+* **Answer in the cycle of the discard.** ``drop_front`` is decided from the state before the
+  edge. At that edge a grant makes the slot ``STATE_GRANT``, but the discard's assignment of
+  ``slot_resend`` comes after the grant's in the same block and wins, and ``header_granted``
+  is masked by ``slot_drop``. In the next cycle ``header_rejected`` is high and the staged
+  packet is dropped, so nothing of the message leaves before its re-read. A refuse gives
+  ``STATE_RETRY`` with both marks set. A reject gives ``STATE_REJECT``, whose retire condition
+  is the one that clears ``slot_drop``, so the mark is clear before the slot is taken again.
+  A timer that runs out keeps the mark.
+* **Reader busy.** A discard aborts the reader only when it is reading the discarded slot in
+  order. ``read_done`` then sets ``slot_read_done`` and the order pointer moves on. A read
+  after a grant is never aborted, since its slot is in ``STATE_GRANT`` and cannot be marked. A
+  reader busy with another message's in-order read finishes it, or that message reaches the
+  front in its turn and is discarded as well.
+* **Beats in flight and credits.** ``slot_beats`` counts a read from its issue to its beat's
+  pop, and discarded beats are popped without waiting for staging, so the credits come back.
+  A re-read starts only once ``slot_drop`` has cleared, so every beat of the slot that is
+  written afterwards belongs to the re-read and starts at beat 0. A half that a discard leaves
+  part-filled is never marked complete and is written over from beat 0 by the next packet,
+  which is also where revision B restarts its CRC.
+* **At most one discard.** A slot is marked only while not granted, and is read again only in
+  ``STATE_GRANT``, which lasts until it retires. A discarded message has sent no packet, so the
+  re-read sends each packet index once.
+* **Eager packets.** A slot in ``STATE_EAGER`` is never marked and ignores answers until its
+  head is pushed, so an eager packet is sent once. It now waits behind earlier staged data,
+  which can wait for that message's answer. It holds no receiver entry while it waits, and its
+  request timer starts at its head, so neither the table nor the Request timeout bound is
+  affected.
+* **Retire and completion.** A granted slot retires on ``slot_sent`` with ``slot_resend``
+  clear. A marked slot clears ``slot_resend`` only at its re-read, which waits for the mark to
+  clear, so no slot retires with data of a discarded copy left. Completions keep descriptor
+  order.
+* **Mesh reset.** ``slot_drop`` is reset with the rest of the window, and the core's read port
+  takes the same reset, so no stale beat is left.
+* **Discard and the push side.** The discard depends on the staged packet at the front and on the
+  answer state only, not on ``inject_full`` or a reply, and it cannot coincide with a header
+  push, since the front slot is not granted in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 44 24 12 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - none
+     - No granted message waits without bound behind data of a refused or unanswered message
+       in the cases worked: the reader busy on the discarded or on another message, a re-read
+       waiting for the discarded beats, eager packets at the front or behind, rejects, a mesh
+       reset, an answer to the front slot in the cycle of the discard, and a full response
+       buffer behind a full staging buffer. A front packet whose message waits for an answer is
+       discarded in the first cycle in which a granted message has data left, and each slot is
+       discarded at most once, so a granted message waits for at most three discards in a
+       window of 4.
+     - None needed.
+     - unit bench, scratch runs above
+     - no fault found
+   * - D2
+     - none
+     - No data lost, sent twice, sent before its grant or sent from a discarded copy in the
+       cases worked, and no slot retires with a beat or staged packet left. The scratch benches
+       check every byte, packet index, grant before data, completion status and order, and the
+       retire condition.
+     - None needed.
+     - unit bench, scratch runs above
+     - no fault found
+   * - D3
+     - medium
+     - The admission window model still checks the rule that the change replaces. Its header
+       and *Protocol models* call ``READ_AFTER_GRANT`` true "the design", its check "staging
+       buffer holds nothing that waits for an answer" holds only for that rule, and the model's
+       decisions say that a message of more than 64 bytes is read only after its grant and that
+       an eager packet goes out ahead of an older message waiting for its grant. The
+       specification's Verification section still counts the model among those checked before
+       the RTL, so the discard is checked by no model in the repository. In the scratch copy
+       with the discard, the cover point "eager packet sent while an earlier message waits for
+       a grant" is never reached, which is the new eager order. W7's premise that no eager
+       packet waits for an answer no longer holds either.
+     - Give the model the discard as its design rule, replace that cover point by the check
+       that an eager packet never passes an earlier message's staged data, keep descriptor
+       order without the discard as the broken variant, and correct the model section and the
+       Verification section.
+     - ``make model`` and ``make model-broken`` after that change
+     - open (document fault)
+   * - D4
+     - low
+     - The interface's Message protocol says that a granted message waits behind a refused or
+       unanswered one no longer than "the discard and the read latency take", and the
+       specification's ``G`` counts only the granted message's own read after a discard. Three
+       256-byte messages are held unanswered, and the fourth's grant reaches the send engine at
+       cycle 49, read latency 14. The first is discarded at 51. The second's in-order read,
+       already under way, is staged and discarded at 64, the third is read from 61 and
+       discarded at 83, and the fourth is read from 79 and its header is pushed at 101, 52
+       cycles after its grant (74 behind 1 KiB messages). Each earlier unanswered message costs
+       a read of its first packet before it can be discarded, and this adds to the
+       grant-to-last-lookup time of W1.
+     - State the wait as up to three discards, each after the first packet of that message
+       is read, plus the granted message's own read, and count it in ``G``. An RTL option is to
+       mark every unanswered slot in the window at the first discard, so that none is read
+       only to be thrown away.
+     - document review, then a case like the scratch one in the unit bench
+     - open (document fault)
+   * - D5
+     - medium
+     - Answers that come out of order cost throughput. A lone slice on one VC sends 256-byte
+       messages at read latency 14, and the answer to every other message comes 10 cycles later
+       (request round trips of 12 and 22 cycles). Seq 13's grant arrives at cycle 342 while seq
+       12's packet is at the front, seq 12 is discarded at 344 and its own grant arrives at 346.
+       The port then idles from 345 to 360 while seq 13's beats come back, and seq 12 is read
+       again from 376. The slice injects 0.8200 flit per cycle with 38 of 152 messages read
+       twice, where ``0937550`` gives 0.9560. With answers 40 cycles apart the figures are
+       0.7025 and 0.7840, and for 128-byte messages 0.6045 and 0.6405 at 10 cycles. 1 KiB
+       messages stay at one flit per cycle. No document gives this cost and no run measures it.
+     - State the cost in the specification's Admission cost and throughput section, or hold
+       the discard for a bounded number of cycles (for example until the front message has
+       been refused, timed out or waited longer than the granted one's round trip), which
+       keeps the wait bounded, and measure both in a data-rate run with two receivers at
+       different distances.
+     - data-rate run with mixed round trips
+     - open (document fault, RTL option)
+   * - D6
+     - low
+     - The change rests on a lone slice streaming messages of 65 bytes up to 1 KiB at one flit
+       per cycle, but the documents state only the read latency limit of 14 cycles. With the
+       window of 4, a request-first slot turns every ``R + 5P + 8`` cycles, so the slice holds
+       one flit per cycle only while ``R`` is at most ``15P - 4``. Measured at read latency 14,
+       with ``R`` from the request entering the inject FIFO to its answer at the send engine:
+       128 bytes full up to ``R`` = 26 and 0.9705 at 27, 256 bytes full up to 56 and 0.9845 at
+       57, 1 KiB full up to 236 and 0.9960 at 237. No discard occurred with answers in order.
+       The case that motivated the change (128 bytes at read latency 14) has no run, since the
+       ``single_slice`` stream and the unit bench use 2,048-byte messages. A rate counted from
+       non-zero ``inj_flit`` values, as the unit bench's ``measure`` does, counts 9 of the 11
+       flits of a 65-byte message, because two payload flits of a 1-byte last packet are all
+       zero.
+     - Give the condition next to the eager window table in Admission cost and throughput,
+       say in the interface and integration notes that the read latency limit is necessary
+       but not sufficient, add a 128-byte stream at read latency 14 to ``single_slice`` with
+       its figure, and count pops, not non-zero flits, in any rate of short packets.
+     - ``single_slice`` with the added stream
+     - open (document fault)
+   * - D7
+     - low
+     - Sentences that the change leaves stale or incomplete:
+
+       * specification, Message flow, step 3: the message is read after the grant reaches the
+         send engine. It is read from the take, and the grant releases staged packets;
+       * specification, Send engine: "(an eager packet at once)". An eager packet leaves in
+         staging order, behind earlier staged data;
+       * interface, Message protocol, opening paragraph: "A message of at most 64 bytes is sent
+         at once", likewise;
+       * interface, Message protocol: "Messages read again after their grants are read oldest
+         first, ahead of the next message in descriptor order". A discarded slot is passed
+         over until its discarded data has drained and the registered pick shows it. In the
+         D5 trace seq 12 is granted at 346 while its discarded beats drain, seq 14 starts its
+         in-order read at 356, and seq 12 is read again only after it, from 376;
+       * interface, Ordering and shared resources, row "packets of one slice's messages": it
+         does not say that an eager packet leaves after every earlier message's staged data,
+         nor where a packet read again goes (W5);
+       * integration notes, Cores: a message of at most 64 bytes "goes out at once" and is
+         "read again ... if the receiver refuses it or does not answer". A message of any
+         length may now be read again after a discard;
+       * the model section and the W7 row, listed under D3, and ``G`` under D4.
+
+       No stale text was found in the Request timeout or Sequence numbers sections, or in the
+       completion sentences of the interface and the Send engine section. The eager packet's
+       added wait comes before its request timer starts.
+     - Correct each sentence as noted.
+     - document review
+     - open (document fault)
+   * - D8
+     - low
+     - Outside the change: the unit bench fails at seeds 3 and 5 (``+verilator+seed``) with
+       "valid or ready output high in reset" in cycle 0. At the first edge ``rst_prev`` still
+       holds its random initial value and the port registers have not yet been reset. The
+       check is older than the change, and ``make unit`` runs seed 1 only.
+     - Start the check after the first edge of reset, for example from a cycle count.
+     - unit bench at seeds 1 to 5
+     - open (bench fault)
+
+Not checked: the block bench and sign-off's bench runs on the change, its synthesis, area and
+timing (the new paths run from the staging buffer's state through ``header_slot`` and the slot
+state into ``slot_drop``, and ``slot_discard`` now also reaches ``beat_pop`` and the staging
+clock-gate enables), the revision-B tree beyond the patch's dry run, ``ni_send_queue`` and
+``ni_inject_port``, and the receive side. The scratch model abstracts reads to whole packets
+with no beats in flight, so the drain of a discarded read and the answers in the cycle of a
+discard were checked only in the RTL benches and by reading.
