@@ -1148,7 +1148,7 @@ Cases worked by reading the RTL:
        order without the discard as the broken variant, and correct the model section and the
        Verification section.
      - ``make model`` and ``make model-broken`` after that change
-     - open (document fault)
+     - closed: the window model takes the read-ahead rule with the discard as its design, with read-after-grant as a passing variant and descriptor order without the discard as the broken one (``make model``, ``message_window`` 121,228 states, liveness proved)
    * - D4
      - low
      - The interface's Message protocol says that a granted message waits behind a refused or
@@ -1166,7 +1166,7 @@ Cases worked by reading the RTL:
        mark every unanswered slot in the window at the first discard, so that none is read
        only to be thrown away.
      - document review, then a case like the scratch one in the unit bench
-     - open (document fault)
+     - closed: the interface's Message protocol and the specification's ``G`` give the wait as at most 63 cycles, the discards and the granted message's own read
    * - D5
      - medium
      - Answers that come out of order cost throughput. A lone slice on one VC sends 256-byte
@@ -1184,7 +1184,7 @@ Cases worked by reading the RTL:
        keeps the wait bounded, and measure both in a data-rate run with two receivers at
        different distances.
      - data-rate run with mixed round trips
-     - open (document fault, RTL option)
+     - closed: a refused front packet is discarded at once and an unanswered one after 63 cycles (``DROP_WAIT``). The scratch bench with every other answer 10, 20 and 40 cycles late then gives no discards, 256-byte messages 1.0000 at each spread and 128-byte messages 1.0000, 0.8800 and 0.6375, the last two set by the window
    * - D6
      - low
      - The change rests on a lone slice streaming messages of 65 bytes up to 1 KiB at one flit
@@ -1204,7 +1204,7 @@ Cases worked by reading the RTL:
        but not sufficient, add a 128-byte stream at read latency 14 to ``single_slice`` with
        its figure, and count pops, not non-zero flits, in any rate of short packets.
      - ``single_slice`` with the added stream
-     - open (document fault)
+     - closed: the condition ``R`` at most ``15P - 4`` is in Admission cost and throughput, the integration notes name it, and ``single_slice`` has the phase ``two_packet_stream`` (128 and 65 bytes at read latency 14)
    * - D7
      - low
      - Sentences that the change leaves stale or incomplete:
@@ -1233,7 +1233,7 @@ Cases worked by reading the RTL:
        added wait comes before its request timer starts.
      - Correct each sentence as noted.
      - document review
-     - open (document fault)
+     - closed: each sentence corrected as noted
    * - D8
      - low
      - Outside the change: the unit bench fails at seeds 3 and 5 (``+verilator+seed``) with
@@ -1242,7 +1242,7 @@ Cases worked by reading the RTL:
        check is older than the change, and ``make unit`` runs seed 1 only.
      - Start the check after the first edge of reset, for example from a cycle count.
      - unit bench at seeds 1 to 5
-     - open (bench fault)
+     - closed: ``rst_prev`` starts at 0. Seeds 1, 2, 3 and 5 pass. Seed 4 fails the coverage check that an eager message is read and sent again, which its random traffic does not reach
 
 Not checked: the block bench and sign-off's bench runs on the change, its synthesis, area and
 timing (the new paths run from the staging buffer's state through ``header_slot`` and the slot

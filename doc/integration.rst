@@ -37,12 +37,15 @@ Each core must:
 
 * return read responses in request order, one per request. For its slice to inject at one flit
   per cycle the read latency, from request accepted to response valid, must be at most 14
-  cycles. A slower memory works at a lower rate.
+  cycles, and the request round trip must also suit the admission window (specification,
+  Admission cost and throughput). A slower memory works at a lower rate.
 * hold ``mwr_ready`` low for at most 64 consecutive cycles. A longer stall can back up the
   eject path, which holds that VC for all eight slices.
-* keep a posted message's buffer unchanged until its send completion is popped. A message of at
-  most 64 bytes goes out at once without a request, and is read again from core memory if the
-  receiver refuses it or does not answer within ``REQ_TIMEOUT``.
+* keep a posted message's buffer unchanged until its send completion is popped. A message may
+  be read from core memory twice: a message of at most 64 bytes goes out without a request and
+  is read again if the receiver refuses it or does not answer within ``REQ_TIMEOUT``, and a
+  longer message read ahead of its answer is read again after its grant if its data was
+  discarded for a granted message.
 * take the same ``rst_n`` as the block on its memory and descriptor ports, so that nothing is in
   flight across them when the reset ends.
 

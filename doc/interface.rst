@@ -521,8 +521,8 @@ Message protocol
 ----------------
 
 A message of more than 64 bytes is sent in two steps, so that a receiver never has to keep a
-packet it has no room for. A message of at most 64 bytes is sent at once, and the receiver
-admits it on arrival (see `Eager messages`_).
+packet it has no room for. A message of at most 64 bytes is sent without a request, and the
+receiver admits it on arrival (see `Eager messages`_).
 
 1. **Admission.** The sender gives the message the slice's next sequence number and sends a
    request with the message's channel, length and ``seq``. The receiver answers with one of:
@@ -559,13 +559,16 @@ granted message holds an entry at its receiver and must be able to free it whate
 sender's earlier messages wait for. The sender reads messages from core memory in descriptor
 order ahead of their answers, and a staged data packet leaves only on its message's grant.
 When the staged packet next in line waits for an answer while a granted message has data to
-send, the waiting message's data is discarded and read again after its grant, so a granted
-message never waits behind a refused or unanswered one for longer than the discard and the
-read latency take. A message is discarded this way at most once. Messages read again after
-their grants are read oldest first, ahead of the next message in descriptor order. An eager
-packet needs no answer of its own to leave, but it leaves in staging order, after any earlier
-message's staged data. An eager message that is
-asked for again is read again after its request's grant, as any message read again. The
+send, the waiting message's data is discarded and read again after its grant. A refused
+message's data is discarded at once. An unanswered message keeps its data for 63 cycles,
+and once that wait has run, every unanswered message met before the granted one's data is
+discarded at once. A granted message therefore waits behind refused or unanswered ones for at
+most 63 cycles, the discards (each after that message's first packet is read), and its own
+read. A message is discarded this way at most once. Messages read again after their grants
+are read oldest first, when the reader is between messages and the discarded data has
+drained. An eager packet needs no answer of its own to leave, but it leaves in staging order,
+after any earlier message's staged data. An eager message that is asked for again is read
+again after its request's grant, as any message read again. The
 request timer counts from when the request, or the eager packet's head flit, enters the inject
 FIFO and stops at any answer. A request is sent again no sooner than ``REQ_TIMEOUT`` cycles
 after the request or eager head entered the inject FIFO, or ``RETRY_DELAY`` cycles after the
@@ -766,8 +769,9 @@ Ordering and shared resources
    * - a reject packet and the reject notification at the receiver
      - order is free
    * - packets of one slice's messages
-     - eager packets leave in descriptor order. A message of more than 64 bytes leaves after
-       its grant, and its order against the slice's other messages is free. A packet waiting
+     - packets leave in the order in which they were read, and a packet of a message of more
+       than 64 bytes only after its grant. A discarded message is read again after its grant,
+       so its order against the slice's other messages is free. A packet waiting
        for credits of its VC holds back later packets of both VCs, and the reply queue is
        shared by both VCs likewise
    * - a write port held not ready

@@ -83,13 +83,15 @@ Send engine
   again after ``REQ_TIMEOUT`` cycles. A reject ends the message with a send completion that
   carries the reject's status.
 * It reads every message in descriptor order from its take, ahead of the answer, so that the
-  read latency overlaps the request's round trip, and a staged packet leaves on its own
-  message's grant (an eager packet at once). When the packet at the front of the staging
-  buffer waits for an answer (request pending or unanswered, refused, or timed out) while a
-  granted message has data still to send, the front packet's message is marked for a read
-  after its grant. Its staged packets, its beats in the response buffer and its reads still
-  outstanding are thrown away, its in-order read ends, and once none of its data is left it is
-  read again after its grant (interface, Message protocol). Messages read after their grants
+  read latency overlaps the request's round trip. Staged packets leave in the order they were
+  read, a data packet on its own message's grant and an eager packet without an answer. When
+  the packet at the front of the staging buffer waits for an answer while a granted message
+  has data still to send, the front packet's message is marked for a read after its grant, at
+  once if it was refused and after 63 cycles (``DROP_WAIT``) if its request is pending,
+  unanswered or timed out. The count goes on through the discard, so unanswered packets met
+  after it go at once. The marked message's staged packets, its beats in the response buffer
+  and its reads still outstanding are thrown away, its in-order read ends, and once none of
+  its data is left it is read again after its grant (interface, Message protocol). Messages read after their grants
   go first when the reader is between messages, the oldest granted first. An eager packet
   staged behind such a waiting message leaves after that message's grant or after the
   discard. It holds no entry at its receiver meanwhile, and its completion waits for the
@@ -835,10 +837,18 @@ which covers the port's rate up to ``R`` = 146.
      - 80
      - 16
 
+A message of ``P`` packets that sends a request is read while the request travels, so with
+answers in order its slot turns every ``R + 5P + 8`` cycles, ``R`` now counted from the
+request entering the inject FIFO. A window of 4 messages carries ``4(5P + 1)`` flits a turn, so
+a lone slice holds one flit per cycle while ``R`` is at most ``15P - 4``: 26 cycles for
+messages of 65 to 128 bytes, 56 for 256 bytes and 236 for 1 KiB, at any read latency up to
+14 cycles.
+
 Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant to
 the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant
-leaving the receive pipeline to the first data header at the receiver's north pins, including
-the sender's reads after the grant for a message whose data was thrown away. At full rate a message arrives every ``5P + 1``
+leaving the receive pipeline to the first data header at the receiver's north pins. It
+includes, behind refused or unanswered messages of the same sender, up to 63 cycles of wait,
+the discards and the sender's read after the grant (interface, Message protocol). At full rate a message arrives every ``5P + 1``
 cycles, so 16 entries hold full rate while ``(G + 5P + 12) / (5P + 1) <= 16``, that is ``G`` at
 most 16 x 21 - 32 = 304 cycles for 256 bytes and 16 x 81 - 92 = 1,204 for 1 KiB. Past these,
 requests are refused and asked again after ``RETRY_DELAY``, which costs throughput and loses

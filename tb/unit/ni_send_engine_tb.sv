@@ -938,7 +938,7 @@ module ni_send_engine_tb;
   end
 
   // RESET OUTPUTS
-  logic rst_prev;
+  logic rst_prev = 1'b0;
   always @(negedge clk) begin
     cycle++;
   end
