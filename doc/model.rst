@@ -539,7 +539,10 @@ whole once its first read is issued.
   removed, every read of it still outstanding is marked so that its data is discarded on
   return, its in-order read ends, and it is read again only after its grant. The reader
   takes such a message ahead of the next one in descriptor order when it is between
-  messages, oldest first, as it takes a refused eager message.
+  messages, oldest first, as it takes a refused eager message. The drop is a rule that may fire
+  in any state where its condition holds, so it covers the design's discard of a refused
+  packet at once and of an unanswered one after up to 63 cycles, as well as every answer
+  that arrives first.
 * ``READ_AFTER_GRANT`` is the rule before it. A message of more than 64 bytes is read only
   after its grant. Between messages the reader takes the oldest message whose data may
   leave, a granted message or an eager one not yet sent, so the staging buffer holds nothing
