@@ -1230,12 +1230,14 @@ module ni_tb;
 
     // send completions wait for space in the full queue instead of being dropped
     // The router model drops a request at most twice, and each drop costs a REQ_TIMEOUT, so the wait
-    // covers two repeats.
+    // covers two repeats. A message that the far end rejects (5% here) sends no data and still posts
+    // its completion.
     for (int k = 0; k < 2; k++) post_send(3, remote_node(), k, 9, k, 100, sends[k]);
-    for (int w = 0; w < 2 * (4095 + REQUEST_QUEUE_SLACK) + 2000 && !(sends[0].all_sent && sends[1].all_sent); w++)
+    for (int w = 0; w < 2 * (4095 + REQUEST_QUEUE_SLACK) + 2000 &&
+                    !((sends[0].all_sent || sends[0].reject_delivered) && (sends[1].all_sent || sends[1].reject_delivered)); w++)
       @(posedge clk);
-    if (!(sends[0].all_sent && sends[1].all_sent))
-      tb_error($sformatf("full completion queue: %s and %s not both sent", sends[0].name(), sends[1].name()));
+    if (!((sends[0].all_sent || sends[0].reject_delivered) && (sends[1].all_sent || sends[1].reject_delivered)))
+      tb_error($sformatf("full completion queue: %s and %s neither both sent nor rejected", sends[0].name(), sends[1].name()));
     wait_cycles(100);
     core[3].cpl_hold = 0;
     wait_cycles(400);
