@@ -84,3 +84,10 @@ top-r17,ni_top,routed ECO on top-r13's route database: eco_repeat with 114 repea
 top-r18,ni_top,routed ECO on top-r17's repeat database: eco_hold aimed at flat timing (flat slack of the repeat layout with slice-r13's netlist and parasitics: -77.3 ps setup and -28.2 ps hold; 319 swaps incl. 6 launch advances; 1892 hold buffers; route 185 then 0 violations; 1471 s at 12 threads); final; GDS; full sign-off with --record at 7d05ae8: SIGNOFF PASS (29 groups; setup +0.1 ps at SS; hold +3.1 ps at FF; 3885 s); flat timing setup -18.2 ps at SS (142 endpoints) and hold -6.8 ps at FF (13 endpoints),0.1,0.0,3.1,,pass,4156.2,,twelfth_pass.rst
 revb-f1,ni_slice,revision-B slice from synthesis to views in the base outline and pins (patch of 7d05ae8; 57968 cells; sign-off at e0df00f: SIGNOFF FAIL on port skew 55.0 ps and utilization 57.39%; place 310 s at 6 threads; tree -5.2 ps; global route +14.6 ps; detailed route 31125 then 0 violations in 6947 s at 12 threads; ECO stages 13 min); sign-off of ni_slice_revb: frozen pins and outline pass; slack passes; port skew of clk 55.0 ps against 44.4 fails; the top's final stage on its views reads -21.5 ps of setup at SS in the flow,8.1,0.0,7.3,,see record,,,revb_first_layout.rst
 slice-t19,ni_slice,trial: the mended RTL of 5bea10b (reply queue of 8) from synthesis to global route in the base outline (52336 cells at synthesis; place 229 s and tree 337 s at 6 threads; global route 1395 s with no overflow; setup +6.7 ps at SS and hold +11.5 ps at FF by the flow's estimate); detailed route stopped at its start when the queue became 7 places; not routed,6.7,,11.5,0,not run,8857,47.7,thirteenth_pass.rst
+slice-r20,ni_slice,global route of 30e71c0 (52343 cells; tree -35.1 ps; global route 2074 s at 6 threads); detailed route stopped after its first iteration (29099 violations) for the order pointer mend; not routed,-23.8,,11.0,0,not run,,,fourteenth_pass.rst
+slice-r21,ni_slice,global route of 2f19e1a (52572 cells; tree -2.0 ps; global route 1436 s); detailed route at 12 threads 30219 then 6160 then 4700 violations; ended with the session; not routed,3.0,,12.0,0,not run,,47.7,fourteenth_pass.rst
+top-r20,ni_top,global route on slice-r20's tree views (place 91 s; tree 399 s; global route 1204 s); detailed route at 3 threads 19085 to 20 violations in eight iterations; stopped for memory; not routed,-43.5,,4.4,0,not run,,,fourteenth_pass.rst
+revb-f2,ni_slice,revision-B slice of the patch on 30e71c0 to global route (58375 cells); not routed,-4.3,,12.0,0,not run,10255,,fourteenth_pass.rst
+slice-t22,ni_slice,trial: 0937550 to the tree for the top's views (52577 cells; place 387 s; tree 585 s at 8 threads; tree -2.0 ps after repair); views and clock report at the tree,-2.0,,,not run,not run,9270,,fourteenth_pass.rst
+top-r21,ni_top,global route on slice-t22's tree views (tree 545 s; global route 1249 s at 6 threads); detailed route 19005 violations after its first iteration; stopped in its second after 2 h 39 min; not routed,-23.5,,3.6,0,not run,,,fourteenth_pass.rst
+slice-r22,ni_slice,global route of d8a8c31 (52982 cells; place 536 s; tree 755 s at 8 threads; global route 2854 s); clock 316.3 ps mean below the pin; detailed route at 10 threads 30151 violations after its first iteration (63 min; 24.1 GB); stopped in its second; not routed,-38.2,,7.9,0,not run,9295,,fourteenth_pass.rst

@@ -19,17 +19,22 @@ described in `doc/model.rst` and the integration notes are in `doc/integration.r
 
 ## Status
 
-**The block as it stands is not signed off at either level.** The RTL mends three faults seen
-at the ports (`runs/thirteenth_pass.rst`): a message of more than 64 bytes is now read only
-after its grant, so a full message table no longer deadlocks under many-to-one traffic; the
-reply queue holds 7 answers, so a burst of requests one a cycle is answered in full; and the
-inject arbiter no longer starts a slice twice in a row after a single-flit packet. The mended
-RTL has been taken only to global route (trial slice-t19, with the 8-place queue of its first
-form: no overflow, setup +6.7 ps at SS and hold +11.5 ps at FF by the flow's estimate). The
-routed layouts and sign-off results below, runs slice-r13 and top-r18 and the revision-B run
-revb-f1, are of the RTL before the mends (commit `959b7cb`), whose `make signoff` rebuilds them
-with the flow of that commit. One layout pass of both revisions on the mended RTL, and its
-sign-off at both levels, are the next work.
+**The block as it stands is not signed off at either level.** The RTL mends four faults seen
+at the ports (`runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`): a full message table no
+longer deadlocks under many-to-one traffic, because staged data of a message without its grant
+is thrown away and read again after the grant once a granted message has data to send (at
+once for a refused message, after 63 cycles for an unanswered one), while messages are still
+read ahead of their answers so that a lone slice keeps one flit per cycle; the reply queue
+holds 7 answers, so a burst of requests one a cycle is answered in full; the inject arbiter no
+longer starts a slice twice in a row after a single-flit packet; and the descriptor-order
+pointer no longer holds a retired slot behind reads after a grant. The present RTL has been
+taken only to global route (run slice-r22: no overflow, setup -38.2 ps at SS on the
+`mwr_ready` path and hold +7.9 ps at FF by the flow's estimate), and the top only to global
+route on an earlier slice's tree views (run top-r21: -23.5 and +3.6 ps); both detailed routes
+were stopped unfinished. The routed layouts and sign-off results below, runs slice-r13 and
+top-r18 and the revision-B run revb-f1, are of the RTL before the mends (commit `959b7cb`),
+whose `make signoff` rebuilds them with the flow of that commit. One layout pass of both
+revisions on the present RTL, and its sign-off at both levels, are the next work.
 
 Before the mends both levels of the base were signed off, each from held databases of earlier runs: run slice-r13
 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
@@ -84,19 +89,21 @@ review or a failing test. These have landed:
   between its next values for a ready and a stalled core (run slice-r6's -111.1 ps at global
   route); proved equal, register for register, to the earlier form (`make formal-write-port`).
 
-- Three faults seen at the ports, each with a bench run that fails before the mend: data of a
-  message of more than 64 bytes is read after its grant, oldest granted first (the admission
-  window model, `make model`, fails with the earlier rule and passes with this one; review
-  findings W1 to W7); the reply queue holds 7 answers; the inject arbiter's pick in a start's
-  cycle ranks the slices after the starting one. A register command that only a write-back
-  holds now keeps requests out, and a grant of an eager packet that arrives before its repeated
-  request has left withdraws that request.
+- Four faults seen at the ports, each with a bench run that fails before the mend. Messages
+  are read ahead of their answers, and a staged packet that waits for an answer while a granted
+  message has data to send is thrown away with the rest of its message's data, which is read
+  again after its grant (the admission window model, `make model`, fails with descriptor order
+  and no discard and passes with this rule; review findings W1 to W7 and D1 to D8). The reply
+  queue holds 7 answers. The inject arbiter's pick in a start's cycle ranks the slices after
+  the starting one. The descriptor-order pointer passes a closed slot while the reader is busy.
+  A register command that only a write-back holds now keeps requests out, and a grant of an
+  eager packet that arrives before its repeated request has left withdraws that request.
 
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
-runs passed on the patch before the mends, the slice at the base's send rate; the patch now
-applies to the mended base, where its bench has not yet run to its end); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
+runs passed on the patch before the mends, and again on the patch of commit `86c00a4`, whose
+send engine discarded at once; the patch applies to the present base with no offsets); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
 and two (a damaged eager packet that is also dropped or refused counts twice in `ERR_COUNT`; the
 error completion's time, 18 cycles against the 20-cycle bound) stated in the documents and checked
 by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
