@@ -54,10 +54,10 @@ the 63-cycle wait follows from that.
      - read after grant (``0937550``)
      - discard at once (``86c00a4``)
      - discard after 63 cycles (``d8a8c31``)
-   * - 128 bytes, answers in order (block bench)
-     - 0.7840
+   * - 128 and 65 bytes, grants one cycle after the request (block bench ``two_packet_stream``)
+     - 0.7840 and 0.7840
      - not run
-     - see the CI dry run below
+     - 1.0000 and 1.0000 (``signoff run --only bench`` at ``cf48a29``)
    * - 256 bytes, every other answer 10 cycles late (scratch unit bench)
      - 0.9560
      - 0.8200, 38 of 152 read twice
