@@ -87,6 +87,17 @@ behind a refused one), the read after the grant (55 first reads out of order), a
 data, and the case waited for its data. That is a bench fault, traced at the admission window
 (answer kind 4 for seq 13), and the case now takes a rejected send as finished.
 
+CI dry run
+----------
+
+A CI dry run at ``4844091`` (clean clone, empty HOME, ``.ci/run``) passed design, bench (16 of
+16, 318 s), coverage (334 s) and mutants (1,120 s, one survivor: mutant 26, a clock gate's test
+enable tied low in slice 4, which functional mode cannot see). Its bench figures are those in
+the README: workload 1.0000 flit a cycle each way (0.9755 and 0.9735 data flits), eject latency
+19 cycles, eject credit loop 3 and 8 cycles, single-slice stream 0.9936 data flits a cycle, the
+two-packet stream 1.0000 at 128 and 65 bytes, 64-byte messages 1.0000 one way, 0.8333 in and
+0.8313 out both ways, and a lone slice 0.6240 (116 cycles for 16 messages).
+
 Layout
 ------
 
@@ -118,9 +129,16 @@ within it. None reached a routed database.
 With both detailed routes at once, memory stood at about 7 GB free and no bench could be built
 beside them; each route took two to three times longer than in earlier passes. The layout pass
 of both levels and both revisions on the present RTL, and its sign-off, remain the next work.
-The slice's -38.2 ps at global route lies on the ``mwr_ready`` path that the write port's
-register already takes late (``make formal-write-port``), where earlier runs closed it in the
-ECO stages.
+The slice's ten paths under zero at global route all start at a ready input, ``mwr_ready``
+into the write port's count and pointer (-38.2 to -25.1 ps) and ``dsc_cpl_ready`` into the
+completion port's data and valid registers (-31.8 to -25.0 ps)::
+
+    Startpoint: mwr_ready (input port clocked by clk)
+    Endpoint: u_rx.u_write_port.count[1]$_SDFF_PP0_
+            -38.2   slack (VIOLATED)
+
+These are the handshake paths of the specification's Core port handshakes section, which
+earlier runs closed in the ECO stages (run slice-r13: +4.5 ps at sign-off).
 
 Not run: ``make signoff``, any sign-off of the present RTL's layout, the gate-level bench,
 ``make tb_flit_depth`` and ``make model`` since the read-ahead change (``make model`` ran on the

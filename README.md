@@ -118,12 +118,13 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, CI dry run at `e3bd7b3` |
-| data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) with any mix of slices | all eight slices sending: 1.0000 one way, 0.8367 in and 0.8310 out both ways; one slice alone: 0.6240 one way (one message every 8.00 cycles, 16 back-to-back in 116 cycles, read latency 1, answers one cycle after the tail), a miss in `signoff/pending` | bench `+test=single_slice +data_rate`, CI dry run at `e3bd7b3` |
+| throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, CI dry run at `4844091` |
+| data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) with any mix of slices | all eight slices sending: 1.0000 one way, 0.8333 in and 0.8313 out both ways; one slice alone: 0.6240 one way (one message every 8.00 cycles, 16 back-to-back in 116 cycles, read latency 1, answers one cycle after the tail), a miss in `signoff/pending` | bench `+test=single_slice +data_rate`, CI dry run at `4844091` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
-| eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency`, CI dry run at `e3bd7b3` |
-| router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `e3bd7b3` |
-| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `e3bd7b3`; slice: `signoff run --only bench,mutants` at `9a346da` |
+| one slice, two-packet messages | 1 flit/cycle at read latency 14 with grants one cycle after each request | 1.0000 at 128 and at 65 bytes (0.7840 on `0937550`, before the read-ahead) | bench `+test=single_slice`, phase `two_packet_stream`, CI dry run at `4844091` |
+| eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency`, CI dry run at `4844091` |
+| router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `4844091` |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `4844091`; slice: `signoff run --only bench,mutants` at `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,769.2 um2 of cells) | run slice-r13, sign-off at `16a9501` |
 | slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB, run slice-r9); the ECO's route 67 then 0 (8 minutes at 12 threads, 27.1 GB, run slice-r13) | runs slice-r9 and slice-r13 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
