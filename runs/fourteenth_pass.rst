@@ -98,6 +98,18 @@ the README: workload 1.0000 flit a cycle each way (0.9755 and 0.9735 data flits)
 two-packet stream 1.0000 at 128 and 65 bytes, 64-byte messages 1.0000 one way, 0.8333 in and
 0.8313 out both ways, and a lone slice 0.6240 (116 cycles for 16 messages).
 
+Revision B
+----------
+
+The patch was regenerated on the present base (line numbers only) and applies at fuzz 0 with no
+offsets. ``make revb-bench`` at ``a6570bc`` passed the 12 top runs and the 3 slice runs: 16
+packets damaged in traffic and 16 status-4 notifications in ``+test=ooo +crc``, 8 and 8 in the
+slice's ``msg_table`` run, single-slice stream 0.9936 data flits a cycle, two-packet stream
+1.0000 at 128 and 65 bytes, and a lone slice's 64-byte rate 0.6240 (116 cycles for 16). Its bench
+build took about 70 minutes beside the CI dry run. The CRC hunks follow the discard as they
+follow a reject: the pad pointer moves on ``drop_packet``, and only beats written into staging
+are folded, so a packet read again after its grant takes its CRC from its own beats.
+
 Layout
 ------
 

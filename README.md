@@ -102,8 +102,9 @@ review or a failing test. These have landed:
 Each architectural change was specified first, and read against the specification by a reviewer who
 had no part in it; the findings are in `doc/design_review.rst`. Revision B (CRC-32 per packet) is
 written as `eco/revb.patch` with its own bench runs (`make revb-bench`: 12 top runs and 3 slice
-runs passed on the patch before the mends, and again on the patch of commit `86c00a4`, whose
-send engine discarded at once; the patch applies to the present base with no offsets); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
+runs passed on the patch before the mends, and again on the present base at `a6570bc`, where
+the patch applies with no offsets, with 16 damaged packets and 16 status-4 notifications in the
+top's CRC cases, 8 and 8 in the slice's, and the two-packet stream at 1.0000 flit a cycle); its second reading found no RTL fault, and its five findings are closed: three fixed in the patch,
 and two (a damaged eager packet that is also dropped or refused counts twice in `ERR_COUNT`; the
 error completion's time, 18 cycles against the 20-cycle bound) stated in the documents and checked
 by the bench. The send-side CRC fold that restored the send rate was read again on its own (finding
