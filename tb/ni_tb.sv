@@ -808,8 +808,11 @@ module ni_tb;
                          s, ej_rate, vc, router.ej_credit_delay));
     drain(20000);
     single_slice_stream(s, vc);
-    two_packet_stream(s, vc, 128);
-    two_packet_stream(s, vc, 65);
+    two_packet_stream(s, vc, 128, 1, TWO_PACKET_LIMIT);
+    two_packet_stream(s, vc, 65, 1, TWO_PACKET_LIMIT);
+    two_packet_stream(s, vc, 128, ROUND_TRIP_REPLY, ROUND_TRIP_FLOOR);
+    two_packet_stream(s, vc, 65, ROUND_TRIP_REPLY, ROUND_TRIP_FLOOR);
+    two_packet_stream(s, vc, 192, ROUND_TRIP_REPLY, TWO_PACKET_LIMIT);
     check_flit_counter();
     reference.final_check();
   endtask
@@ -863,17 +866,26 @@ module ni_tb;
     drain(5000);
   endtask
 
-  // Two-packet messages, each request granted in the cycle after it leaves, at a read latency of 14.
-  // A message is one request and ten data flits, so the admission window must turn over as fast as the
-  // slice reads, and full rate gives 0.9091 data flits per cycle. The window opens on a clock edge once
-  // the stream runs and counts exactly TWO_PACKET_WINDOW cycles while the slice is still fed, so a stream
-  // without gaps reads 1.0000.
+  // A stream of messages of len bytes at a read latency of 14, each request granted on rt_ej_flit
+  // reply cycles after it was on rt_inj_flit. A two-packet message is one request and ten data flits,
+  // so the admission window must turn over as fast as the slice reads, and full rate gives 0.9091 data
+  // flits per cycle. The window opens on a clock edge once the stream runs and counts exactly
+  // TWO_PACKET_WINDOW cycles while the slice is still fed, so a stream without gaps reads 1.0000.
+  //
+  // With the grant one cycle after the request, two-packet messages run at full rate. With the grant
+  // ROUND_TRIP_REPLY cycles after it, which an idle block of this design gives across one cycle of link,
+  // a window slot turns every R + 5P + 8 cycles with R about 34 (specification, Admission cost and
+  // throughput), so four two-packet messages carry 44 flits in about 52 cycles: the lone slice's
+  // shortfall from one flit per cycle is a listed miss, and ROUND_TRIP_FLOOR only guards the figure
+  // against a loss. Three-packet messages reach full rate at that round trip.
   localparam int  TWO_PACKET_BACKLOG = 16;     // tags posted and not yet completed
   localparam int  TWO_PACKET_WARMUP  = 12;     // send completions before the window opens
   localparam int  TWO_PACKET_WINDOW  = 1000;
   localparam real TWO_PACKET_LIMIT   = 0.99;
+  localparam int  ROUND_TRIP_REPLY   = 20;
+  localparam real ROUND_TRIP_FLOOR   = 0.83;
 
-  task automatic two_packet_stream(int s, int vc, int len);
+  task automatic two_packet_stream(int s, int vc, int len, int reply, real rate_limit);
     ni_message stream[$];
     string name;
     longint completions_start, flits_start, data_start, requests_start, limit, answer_max;
@@ -881,14 +893,14 @@ module ni_tb;
     bit window_open;
     real flit_rate;
 
-    name = $sformatf("two_packet_%0d", len);
+    name = reply == 1 ? $sformatf("two_packet_%0d", len) : $sformatf("round_trip_%0d_%0d", reply, len);
     core[s].read_latency_min   = 14;
     core[s].read_latency_max   = 14;
     core[s].read_ready_percent = 100;
     core[s].cpl_ready_percent  = 100;
     router.credit_delay    = 1;
-    router.reply_delay_min = 1;
-    router.reply_delay_max = 1;
+    router.reply_delay_min = reply;
+    router.reply_delay_max = reply;
     router.refuse_percent  = 0;
     router.reject_percent  = 0;
     router.drop_percent    = 0;
@@ -927,9 +939,9 @@ module ni_tb;
     $display("FIGURE %s_inject_data_flits_per_cycle %.4f", name, rate(router.inj_data_flits - data_start, window_cycles));
     if (requests > 0)
       $display("FIGURE %s_inject_cycles_per_message %.2f", name, real'(window_cycles) / real'(requests));
-    if (flit_rate < TWO_PACKET_LIMIT)
+    if (flit_rate < rate_limit)
       tb_error($sformatf("%s: slice %0d injects %.4f flits per cycle of %0d-byte messages, below %.2f", name, s,
-                         flit_rate, len, TWO_PACKET_LIMIT));
+                         flit_rate, len, rate_limit));
 
     // every message completed
     foreach (stream[k])
