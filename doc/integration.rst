@@ -37,8 +37,10 @@ Each core must:
 
 * return read responses in request order, one per request. For its slice to inject at one flit
   per cycle the read latency, from request accepted to response valid, must be at most 14
-  cycles, and the request round trip must also suit the admission window (specification,
-  Admission cost and throughput). A slower memory works at a lower rate.
+  cycles. A slower memory works at a lower rate. A slice that sends alone stays under one flit
+  per cycle with messages of at most 128 bytes whatever the read latency, since its admission
+  window of 4 messages does not cover a receiver's round trip (specification, Admission cost
+  and throughput).
 * hold ``mwr_ready`` low for at most 64 consecutive cycles. A longer stall can back up the
   eject path, which holds that VC for all eight slices.
 * keep a posted message's buffer unchanged until its send completion is popped. A message may

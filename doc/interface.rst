@@ -156,7 +156,9 @@ Rules that the cores must keep and that the bench checks:
   slice keeps at most 16 reads outstanding and holds ``mrd_rsp_ready`` high whenever it has a
   read outstanding, so a response is never refused. ``mrd_rsp_ready`` may also be high while no
   read is outstanding. For one slice to inject at one flit per cycle, the read latency
-  (request accepted to response valid) must be at most 14 cycles.
+  (request accepted to response valid) must be at most 14 cycles. A slice that sends alone
+  stays under one flit per cycle with messages of at most 128 bytes, at any read latency
+  (specification, Admission cost and throughput).
 * A core may hold ``mwr_ready`` low for at most 64 consecutive cycles. A slice that cannot
   write stops taking eject flits, which stalls that VC for all eight slices (see Ordering
   and shared resources).

@@ -842,7 +842,13 @@ answers in order its slot turns every ``R + 5P + 8`` cycles, ``R`` now counted f
 request entering the inject FIFO. A window of 4 messages carries ``4(5P + 1)`` flits a turn, so
 a lone slice holds one flit per cycle while ``R`` is at most ``15P - 4``: 26 cycles for
 messages of 65 to 128 bytes, 56 for 256 bytes and 236 for 1 KiB, at any read latency up to
-14 cycles.
+14 cycles. No receiver answers that fast for two-packet messages. With each grant on
+``rt_ej_flit`` 20 cycles after its request was on ``rt_inj_flit``, about what an idle block of
+this design gives across one cycle of link, ``R`` is about 34 cycles: a lone slice then sends
+65- to 128-byte messages at 0.84 flit per cycle and messages of three packets or more at one
+flit per cycle. A lone slice's two-packet messages therefore miss the requirement of one flit
+per cycle with any mix of slices, as its 64-byte messages do; with several slices sending,
+their windows together cover the round trip.
 
 Messages of more than one packet keep the grant-to-data bound. An entry lives from the grant to
 the last write beat, about ``G + 5P + 12`` cycles, where ``G`` is the time from the grant

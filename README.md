@@ -52,7 +52,9 @@ from a clean checkout has not yet run to its end. The open items stand in `signo
 flat setup and hold, the flat clock tree (854.5 ps of insertion and 303.0 ps of skew at SS against
 590 and 100, `make clock-tree` on runs slice-r13 and top-r18), the slice's utilization (52.30%
 against 50% within half a point), the 64-byte data rate both ways (one packet every six cycles
-against five) and a lone slice's 64-byte rate one way (0.6240 data flits a cycle against 1.0).
+against five), a lone slice's 64-byte rate one way (0.6240 data flits a cycle against 1.0) and
+a lone slice's rate with messages of 65 to 128 bytes at a receiver's round trip (0.8410 flit a
+cycle against 1.0).
 
 The twelfth pass (`runs/twelfth_pass.rst`) aimed the top's hold pass at flat timing: it times
 the repeat pass's layout flat with the slice's netlist and parasitics and gives each endpoint the
@@ -122,7 +124,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, CI dry run at `4844091` |
 | data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) with any mix of slices | all eight slices sending: 1.0000 one way, 0.8333 in and 0.8313 out both ways; one slice alone: 0.6240 one way (one message every 8.00 cycles, 16 back-to-back in 116 cycles, read latency 1, answers one cycle after the tail), a miss in `signoff/pending` | bench `+test=single_slice +data_rate`, CI dry run at `4844091` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
-| one slice, two-packet messages | 1 flit/cycle at read latency 14 with grants one cycle after each request | 1.0000 at 128 and at 65 bytes (0.7840 on `0937550`, before the read-ahead) | bench `+test=single_slice`, phase `two_packet_stream`, CI dry run at `4844091` |
+| one slice, messages of 65 to 192 bytes | one flit/cycle at the router port with any mix of slices, read latency up to 14 | one slice alone at read latency 14, each grant on `rt_ej_flit` 20 cycles after its request: 0.8410 at 128 and at 65 bytes (0.7640 data flits, one message every 12.99 cycles), a miss in `signoff/pending`, and 1.0000 at 192 bytes; with each grant one cycle after its request, 1.0000 at 128 and at 65 bytes | bench `+test=single_slice`, phases `round_trip_20` and `two_packet`, on `ba282af` with its floor at 0.85 (the figures do not depend on it) |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency`, CI dry run at `4844091` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `4844091` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `4844091`; slice: `signoff run --only bench,mutants` at `9a346da` |
