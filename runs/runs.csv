@@ -91,3 +91,6 @@ revb-f2,ni_slice,revision-B slice of the patch on 30e71c0 to global route (58375
 slice-t22,ni_slice,trial: 0937550 to the tree for the top's views (52577 cells; place 387 s; tree 585 s at 8 threads; tree -2.0 ps after repair); views and clock report at the tree,-2.0,,,not run,not run,9270,,fourteenth_pass.rst
 top-r21,ni_top,global route on slice-t22's tree views (tree 545 s; global route 1249 s at 6 threads); detailed route 19005 violations after its first iteration; stopped in its second after 2 h 39 min; not routed,-23.5,,3.6,0,not run,,,fourteenth_pass.rst
 slice-r22,ni_slice,global route of d8a8c31 (52982 cells; place 536 s; tree 755 s at 8 threads; global route 2854 s); clock 316.3 ps mean below the pin; detailed route at 10 threads 30151 violations after its first iteration (63 min; 24.1 GB); stopped in its second; not routed,-38.2,,7.9,0,not run,9295,,fourteenth_pass.rst
+slice-r23,ni_slice,layout of d8a8c31's RTL at 7a321b4 from synthesis at 14 threads (52982 cells; place 397 s; tree 656 s; global route 2288 s; the same figures as run slice-r22); detailed route at 14 threads 30151 then 5924; 4635; 501; 132; 26 and 20 violations after seven iterations (4 h 41 min); ended unfinished with the pass; not routed,-38.2,,7.9,0,20,9295,,fifteenth_pass.rst
+top-r22,ni_top,global route on slice-r23's tree views at 4 threads (place 130 s; tree 566 s; global route 1710 s); detailed route not started,-36.5,,-0.2,0,not run,,,fifteenth_pass.rst
+revb-f3,ni_slice,revision B at 7a321b4 to global route at 4 threads beside slice-r23's detailed route (58853 cells; floorplan the same as the base slice's; place 650 s; tree 1239 s; global route 3906 s); detailed route not started,-26.1,,8.7,0,not run,10289,,fifteenth_pass.rst

@@ -27,11 +27,12 @@ once for a refused message, after 63 cycles for an unanswered one), while messag
 read ahead of their answers so that a lone slice keeps one flit per cycle; the reply queue
 holds 7 answers, so a burst of requests one a cycle is answered in full; the inject arbiter no
 longer starts a slice twice in a row after a single-flit packet; and the descriptor-order
-pointer no longer holds a retired slot behind reads after a grant. The present RTL has been
-taken only to global route (run slice-r22: no overflow, setup -38.2 ps at SS on the
-`mwr_ready` path and hold +7.9 ps at FF by the flow's estimate), and the top only to global
-route on an earlier slice's tree views (run top-r21: -23.5 and +3.6 ps); both detailed routes
-were stopped unfinished. The routed layouts and sign-off results below, runs slice-r13 and
+pointer no longer holds a retired slot behind reads after a grant. The present RTL's slice
+has been taken to a detailed route that was at 20 violations when the pass ended (run slice-r23: global route with no overflow, setup -38.2 ps at SS on the
+`mwr_ready` path and hold +7.9 ps at FF by the flow's estimate); the top has reached global
+route on that slice's tree views (run top-r22: no overflow, -36.5 and -0.2 ps), and revision B's
+slice global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None of them has reached its
+ECO stages or sign-off (`runs/fifteenth_pass.rst`). The routed layouts and sign-off results below, runs slice-r13 and
 top-r18 and the revision-B run revb-f1, are of the RTL before the mends (commit `959b7cb`),
 whose `make signoff` rebuilds them with the flow of that commit. One layout pass of both
 revisions on the present RTL, and its sign-off at both levels, are the next work.
@@ -124,7 +125,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | throughput at the router port | 1 flit/cycle each way | 1.0000 in, 1.0000 out | bench `+test=workload`, CI dry run at `4844091` |
 | data rate, 64-byte messages | one packet every 5 cycles (1.0 data flit/cycle) with any mix of slices | all eight slices sending: 1.0000 one way, 0.8333 in and 0.8313 out both ways; one slice alone: 0.6240 one way (one message every 8.00 cycles, 16 back-to-back in 116 cycles, read latency 1, answers one cycle after the tail), a miss in `signoff/pending` | bench `+test=single_slice +data_rate`, CI dry run at `4844091` |
 | one slice, one VC | 1 flit/cycle at `FLIT_DEPTH` 5 to 8 | 1.0000 in and out at 5 and 8, router credit delay 5 | `make tb_flit_depth` at `87310b9`; about 35 min with both depths built side by side (`63fb085`), most of it in compiling |
-| one slice, messages of 65 to 192 bytes | one flit/cycle at the router port with any mix of slices, read latency up to 14 | one slice alone at read latency 14, each grant on `rt_ej_flit` 20 cycles after its request: 0.8410 at 128 and at 65 bytes (0.7640 data flits, one message every 12.99 cycles), a miss in `signoff/pending`, and 1.0000 at 192 bytes; with each grant one cycle after its request, 1.0000 at 128 and at 65 bytes | bench `+test=single_slice`, phases `round_trip_20` and `two_packet`, on `ba282af` with its floor at 0.85 (the figures do not depend on it) |
+| one slice, messages of 65 to 192 bytes | one flit/cycle at the router port with any mix of slices, read latency up to 14 | one slice alone at read latency 14, each grant on `rt_ej_flit` 20 cycles after its request: 0.8410 at 128 and at 65 bytes (0.7640 data flits, one message every 12.99 cycles), a miss in `signoff/pending`, and 1.0000 at 192 bytes; with each grant one cycle after its request, 1.0000 at 128 and at 65 bytes | bench `+test=single_slice`, phases `round_trip_20` and `two_packet`, CI dry run at `7a321b4` |
 | eject latency, north pins to last beat | at most 20 cycles | 19 cycles (data and eager packets) | bench `+test=latency`, CI dry run at `4844091` |
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `4844091` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `4844091`; slice: `signoff run --only bench,mutants` at `9a346da` |
