@@ -30,8 +30,8 @@ longer starts a slice twice in a row after a single-flit packet; and the descrip
 pointer no longer holds a retired slot behind reads after a grant. The present RTL's slice
 has been taken to a detailed route that was at 20 violations when the pass ended (run slice-r23: global route with no overflow, setup -38.2 ps at SS on the
 `mwr_ready` path and hold +7.9 ps at FF by the flow's estimate); the top has reached global
-route on that slice's tree views (run top-r22: no overflow, -36.5 and -0.2 ps), and revision B's
-slice global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None of them has reached its
+route on that slice's tree views (run top-r22: no overflow, -36.5 and -0.2 ps), and revision B's slice has
+reached global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None of them has reached its
 ECO stages or sign-off (`runs/fifteenth_pass.rst`). The routed layouts and sign-off results below, runs slice-r13 and
 top-r18 and the revision-B run revb-f1, are of the RTL before the mends (commit `959b7cb`),
 whose `make signoff` rebuilds them with the flow of that commit. One layout pass of both
