@@ -21,6 +21,11 @@ SLICE_GR_MAX_SLEW_PS ?= 260
 # The global-route stage lists clock nets whose guides run more than this over their box
 # (flow/scripts/clock_detours.tcl).
 SLICE_CLOCK_DETOUR_UM ?= 30
+# Global-route capacity held back on M2 up to the signal layer: one fraction, or layer and fraction
+# pairs. Every slice run of runs/runs.csv that reached global route used 0.25 on every layer. The
+# trials of runs/sixteenth_pass.rst hold M2 and M3 back further, to take load off the layers where
+# the detailed router spends its time.
+SLICE_LAYER_ADJUSTMENT ?= 0.25
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
@@ -29,7 +34,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   MACROS="$(KIT_MACROS)" KIT_MACROS="$(KIT_MACROS)" SDC_FILES="$(SLICE_SDC)" \
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
-  REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT=0.25 GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
+  REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT="$(SLICE_LAYER_ADJUSTMENT)" GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
   DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS="$(SLICE_ECO_SPLIT_CLOCK_PS)" ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)

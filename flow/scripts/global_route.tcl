@@ -12,7 +12,14 @@ file mkdir $reports
 
 # GLOBAL ROUTE
 flow_routing_layers
-set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) $::env(LAYER_ADJUSTMENT)
+# LAYER_ADJUSTMENT is one fraction for M2 up to the signal layer, or layer and fraction pairs.
+if {[llength $::env(LAYER_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment M2-$::env(SIGNAL_LAYER) $::env(LAYER_ADJUSTMENT)
+} else {
+  foreach {layer fraction} $::env(LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $fraction
+  }
+}
 pin_access
 # The top may leave thin overflow along the spine to the detailed router (GR_ALLOW_CONGESTION).
 set congestion_args [list -congestion_iterations $::env(GR_ITERATIONS)]
