@@ -94,3 +94,8 @@ slice-r22,ni_slice,global route of d8a8c31 (52982 cells; place 536 s; tree 755 s
 slice-r23,ni_slice,layout of d8a8c31's RTL at 7a321b4 from synthesis at 14 threads (52982 cells; place 397 s; tree 656 s; global route 2288 s; the same figures as run slice-r22); detailed route at 14 threads 30151 then 5924; 4635; 501; 132; 26 and 20 violations after seven iterations (4 h 41 min); ended unfinished with the pass; not routed,-38.2,,7.9,0,20,9295,,fifteenth_pass.rst
 top-r22,ni_top,global route on slice-r23's tree views at 4 threads (place 130 s; tree 566 s; global route 1710 s); detailed route not started,-36.5,,-0.2,0,not run,,,fifteenth_pass.rst
 revb-f3,ni_slice,revision B at 7a321b4 to global route at 4 threads beside slice-r23's detailed route (58853 cells; floorplan the same as the base slice's; place 650 s; tree 1239 s; global route 3906 s); detailed route not started,-26.1,,8.7,0,not run,10289,,fifteenth_pass.rst
+slice-r24,ni_slice,layout of d8a8c31's RTL at c44e16b from synthesis (14 threads to global route: place 463 s; tree 699 s; global route 2532 s; the same figures as run slice-r23); detailed route at 11 threads beside top-r23's: 30151 violations after iteration 0 (54 min; 24.3 GB) and 5924 after iteration 1 (88 min; 27.1 GB); stopped in iteration 2; not routed,-38.2,,7.9,0,5924,9295,,sixteenth_pass.rst
+top-r23,ni_top,global route on slice-r24's tree views at 4 threads (place 166 s; tree 599 s; global route 1861 s; the same figures as run top-r22); detailed route at 4 threads stopped 85 min into iteration 0 (12988 violations at its 80% mark),-36.5,,-0.2,0,not run,,,sixteenth_pass.rst
+slice-t23,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.6; M3 0.5; M4 0.3; M5 0.15; M6 0.15 (4 threads); overflow left after three rounds of 30 extra iterations (two clock nets' rules taken off by the router); stopped after 68 min,,,,overflow,not run,,,sixteenth_pass.rst
+slice-t24,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.7; M3 0.6; M4 0.35; M5 0.15; M6 0.15 (4 threads); overflow left after two rounds of 30 extra iterations (54 clock nets' rules taken off by the router); stopped in the third round after 67 min,,,,overflow,not run,,,sixteenth_pass.rst
+slice-t25,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.45; M3 0.4; M4 0.25; M5 0.15; M6 0.15 (4 threads; 3909 s; one clock net's rule taken off by the router); no overflow; detailed route at 11 threads reached the 50% mark of iteration 0 in 14 min 0 s with 6096 violations (slice-r24: 13 min 40 s and 6863) and was stopped,-14.7,,8.9,0,not run,,,sixteenth_pass.rst

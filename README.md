@@ -27,15 +27,22 @@ once for a refused message, after 63 cycles for an unanswered one), while messag
 read ahead of their answers so that a lone slice keeps one flit per cycle; the reply queue
 holds 7 answers, so a burst of requests one a cycle is answered in full; the inject arbiter no
 longer starts a slice twice in a row after a single-flit packet; and the descriptor-order
-pointer no longer holds a retired slot behind reads after a grant. The present RTL's slice
-has been taken to a detailed route that was at 20 violations when the pass ended (run slice-r23: global route with no overflow, setup -38.2 ps at SS on the
-`mwr_ready` path and hold +7.9 ps at FF by the flow's estimate); the top has reached global
-route on that slice's tree views (run top-r22: no overflow, -36.5 and -0.2 ps), and revision B's slice has
-reached global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None of them has reached its
-ECO stages or sign-off (`runs/fifteenth_pass.rst`). The routed layouts and sign-off results below, runs slice-r13 and
-top-r18 and the revision-B run revb-f1, are of the RTL before the mends (commit `959b7cb`),
-whose `make signoff` rebuilds them with the flow of that commit. One layout pass of both
-revisions on the present RTL, and its sign-off at both levels, are the next work.
+pointer no longer holds a retired slot behind reads after a grant. **No layout of the present
+RTL is routed.** Its slice reaches global route with no overflow (runs slice-r23 and slice-r24:
+setup -38.2 ps at SS on the `mwr_ready` path and hold +7.9 ps at FF by the flow's estimate), but
+its detailed route takes four to five hours: run slice-r23 stood at 20 violations after seven
+iterations (4 h 41 min at 14 threads) when its pass ended, and run slice-r24 took 54 and 88
+minutes for its first two iterations at 11 threads and was stopped, since the route, its ECO
+stages and sign-off could not end within the pass. The top has reached global route on that
+slice's tree views (runs top-r22 and top-r23: no overflow, -36.5 and -0.2 ps), and revision B's
+slice has reached global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None has reached
+its ECO stages or sign-off (`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst`; the latter
+also reads why the slice's detailed route is slow and holds trials that move its global routes
+off M2 and M3). **The last finished layouts, routed and signed off, are of commit `959b7cb`,
+before the mends, and still carry the faults above**: runs slice-r13 and top-r18 and the
+revision-B run revb-f1 below, whose `make signoff` rebuilds them with the flow of that commit.
+One layout pass of both revisions on the present RTL, and its sign-off at both levels, are the
+next work.
 
 Before the mends both levels of the base were signed off, each from held databases of earlier runs: run slice-r13
 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
