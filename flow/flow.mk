@@ -26,6 +26,11 @@ SLICE_CLOCK_DETOUR_UM ?= 30
 # trials of runs/sixteenth_pass.rst hold M2 and M3 back further, to take load off the layers where
 # the detailed router spends its time.
 SLICE_LAYER_ADJUSTMENT ?= 0.25
+# The detailed route runs in two stages, each leaving a database (flow/scripts/detail_route.tcl):
+# the first SLICE_DR_EARLY_ITER iterations, then the rest up to DR_END_ITER from that database, so
+# that a route stopped in its second stage goes on from the first stage's database. The slice
+# routes its clock nets under the default rule (DR_CLOCK_NDR=0, flow/scripts/detail_route.tcl).
+SLICE_DR_EARLY_ITER ?= 3
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
 SLICE_DESIGN_JSON  ?= designs/ni_slice.json
 SLICE_SDC          := constraints/ni_slice_func.sdc constraints/ni_slice_ports.sdc
@@ -35,7 +40,7 @@ SLICE_ENV = LEVEL=ni_slice OUT=$(SLICE_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_
   SLICE_WIDTH=155.52 SLICE_HEIGHT=146.88 SEND_QUEUE_MATCH="u_send.*" \
   TOP_LAYER=M6 SIGNAL_LAYER=M6 TOP_ACCESS="M6 64.8" PLACE_DENSITY=0.60 PLACE_ARGS="-timing_driven -routability_driven" \
   REPAIR_TIMING=1 CONGESTION=1 CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) SCAN_CHAINS="clk 2 0" LAYER_ADJUSTMENT="$(SLICE_LAYER_ADJUSTMENT)" GR_ITERATIONS=30 GR_ALLOW_CONGESTION=0 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) \
-  DR_END_ITER=64 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+  DR_END_ITER=64 DR_CLOCK_NDR=0 GATE_GROUP=24 CTS_ARGS="$(SLICE_CTS_ARGS)" CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   GR_MAX_SLEW_PS=$(SLICE_GR_MAX_SLEW_PS) LATE_INPUTS=mwr_ready CLOCK_DETOUR_UM=$(SLICE_CLOCK_DETOUR_UM) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS="$(SLICE_ECO_SPLIT_CLOCK_PS)" ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
@@ -110,6 +115,9 @@ TOP_PLACE_DENSITY ?= 0.50
 # the setup margin earlier, where its clock path allows (flow/scripts/eco_vt.tcl); on run top-r13 that
 # took the two eject leaves into slice 3 (ej_flit[46] -5.6 ps and [40] -3.4 ps at sign-off).
 TOP_ECO_TREE_SL ?= clktree_tap_north_band clktree_tap_south_band clktree_tap_south_half clktree_delay_north_half_*
+# The top's detailed route stops after its first iteration for its first stage's database: that
+# iteration alone ran past 85 minutes at 4 threads (run top-r23).
+TOP_DR_EARLY_ITER ?= 1
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
 TOP_SDC         := constraints/ni_top_func.sdc constraints/ni_top_ports.sdc constraints/ni_top_crossings.sdc
@@ -186,8 +194,11 @@ $(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(CTS_SCRIPTS)
 $(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/clock_detours.tcl
 	$(call run_stage,$(SLICE_OUT),global_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 
-$(SLICE_OUT)/routed.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+$(SLICE_OUT)/routed_early.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(SLICE_OUT),detail_route_early,$(SLICE_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(SLICE_DR_EARLY_ITER),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+
+$(SLICE_OUT)/routed.odb: $(SLICE_OUT)/routed_early.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV) DR_FROM=routed_early DR_TO=routed,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
 $(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
@@ -274,8 +285,11 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.odb $(CTS_SCRIPTS) $(FLOW_DIR)/ni_top/cloc
 $(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
 	$(call run_stage,$(TOP_OUT),global_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 
-$(TOP_OUT)/routed.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+$(TOP_OUT)/routed_early.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(TOP_OUT),detail_route_early,$(TOP_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(TOP_DR_EARLY_ITER),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/routed_early.odb $(FLOW_DIR)/scripts/detail_route.tcl
+	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV) DR_FROM=routed_early DR_TO=routed,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
 $(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
