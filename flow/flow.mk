@@ -116,7 +116,9 @@ TOP_PLACE_DENSITY ?= 0.50
 # took the two eject leaves into slice 3 (ej_flit[46] -5.6 ps and [40] -3.4 ps at sign-off).
 TOP_ECO_TREE_SL ?= clktree_tap_north_band clktree_tap_south_band clktree_tap_south_half clktree_delay_north_half_*
 # The top's detailed route stops after its first iteration for its first stage's database: that
-# iteration alone ran past 85 minutes at 4 threads (run top-r23).
+# iteration alone ran past 85 minutes at 4 threads with the tree builder's rule (run top-r23). The
+# top routes the tree builder's nets under the default rule and keeps its trunk rule
+# (DR_CLOCK_NDR=0, flow/scripts/detail_route.tcl).
 TOP_DR_EARLY_ITER ?= 1
 TOP_OUT         := $(FLOW_BUILD)/ni_top
 TOP_DESIGN_JSON ?= designs/ni_top.json
@@ -128,7 +130,7 @@ TOP_ENV = LEVEL=ni_top OUT=$(TOP_OUT) FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREAD
   PLACE_REGIONS=$(FLOW_DIR)/ni_top/regions.tcl TOP_CHANNEL=10.8 REPEATERS=$(FLOW_DIR)/ni_top/repeaters.tcl PLACE_WIRE_LAYERS="M6 M7" CTS_ARGS="$(TOP_CTS_ARGS)" \
   CLOCK_HTREE=$(FLOW_DIR)/ni_top/clock_tree.tcl SLICE_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
   CONGESTION=0 SCAN_CHAINS="clk 2 16 ring_clk 1 18" SCAN_BY_REGION=1 LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) GR_ITERATIONS=10 GR_ALLOW_CONGESTION=1 GR_REPAIR=1 ECO_ROUTE=$(ECO_ROUTE) MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) GR_MAX_SLEW_PS=$(TOP_MAX_SLEW_PS) \
-  DR_END_ITER=30 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
+  DR_END_ITER=30 DR_CLOCK_NDR=0 DPL_MAX_DISPLACEMENT="3000 600" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) CLOCK_REACH_UM=$(TOP_CLOCK_REACH_UM) CLOCK_REACH_FEED=1 PORT_ALIGN_PS=$(TOP_PORT_ALIGN_PS) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SPLIT_CLOCK_PS=$(TOP_ECO_SPLIT_CLOCK_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
   ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) ECO_MACRO_SLEW_PS=$(TOP_ECO_MACRO_SLEW_PS) ECO_TREE_SL="$(TOP_ECO_TREE_SL)" \
   ECO_ADVANCE_LAUNCH=1

@@ -14,18 +14,23 @@ set reports $out/reports
 flow_routing_layers
 
 # CLOCK NETS' RULE
-# The tree builder gives the tree's inner nets a non-default rule of double spacing. With
-# DR_CLOCK_NDR=0 every net routes under the default rule from the first stage on: over the slice
-# the router went through the first half of its first iteration 1.8 times as fast without the rule
-# (7 min 31 s against 13 min 40 s at 11 threads, runs slice-r25 and slice-r24). A route that starts
-# from a routed database takes the rule off in any case, for the reason that the ECO route passes
-# give (flow/scripts/eco_route.tcl): read back from the database, wires routed under the rule are
-# checked against its spacing where it was not applied near pins, and the router reroutes around
-# every such marker. The wires of the first stage stay as they are.
-if {$::env(DR_FROM) ne "global_route" || ([info exists ::env(DR_CLOCK_NDR)] && !$::env(DR_CLOCK_NDR))} {
+# The tree builder gives the tree's inner nets a non-default rule of double spacing (CTS_NDR_*).
+# With DR_CLOCK_NDR=0 those nets route under the default rule from the first stage on; a rule that
+# the flow assigns by name, such as the top's trunk rule (flow/ni_top/clock_tree.tcl), stays. Over
+# the slice the router's first iteration took 18 min 46 s without the tree builder's rule and
+# 53 min 56 s with it, at 11 threads (runs slice-r25 and slice-r24). A route that starts from a
+# routed database takes every rule off, for the reason that the ECO route passes give
+# (flow/scripts/eco_route.tcl): read back from the database, wires routed under a rule are checked
+# against its spacing where it was not applied near pins, and the router reroutes around every such
+# marker. The wires of the first stage stay as they are.
+set resumed [expr {$::env(DR_FROM) ne "global_route"}]
+set builder_rule_off [expr {[info exists ::env(DR_CLOCK_NDR)] && !$::env(DR_CLOCK_NDR)}]
+if {$resumed || $builder_rule_off} {
   set ndr_nets 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} { continue }
+    if {$resumed || [string match CTS_NDR* [$rule getName]]} {
       $net setNonDefaultRule NULL
       incr ndr_nets
     }
