@@ -196,11 +196,14 @@ $(SLICE_OUT)/cts.odb: $(SLICE_OUT)/placed.odb $(CTS_SCRIPTS)
 $(SLICE_OUT)/global_route.odb: $(SLICE_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/scripts/clock_detours.tcl
 	$(call run_stage,$(SLICE_OUT),global_route,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 
-$(SLICE_OUT)/routed_early.odb: $(SLICE_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(SLICE_OUT),detail_route_early,$(SLICE_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(SLICE_DR_EARLY_ITER),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+DETAIL_ROUTE := $(FLOW_DIR)/scripts/detail_route.sh $(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl
+DETAIL_ROUTE_SCRIPTS := $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/scripts/detail_route.sh
 
-$(SLICE_OUT)/routed.odb: $(SLICE_OUT)/routed_early.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV) DR_FROM=routed_early DR_TO=routed,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+$(SLICE_OUT)/routed_early.odb: $(SLICE_OUT)/global_route.odb $(DETAIL_ROUTE_SCRIPTS)
+	$(call run_stage,$(SLICE_OUT),detail_route_early,$(SLICE_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(SLICE_DR_EARLY_ITER),$(DETAIL_ROUTE))
+
+$(SLICE_OUT)/routed.odb: $(SLICE_OUT)/routed_early.odb $(DETAIL_ROUTE_SCRIPTS)
+	$(call run_stage,$(SLICE_OUT),detail_route,$(SLICE_ENV) DR_FROM=routed_early DR_TO=routed,$(DETAIL_ROUTE))
 
 $(SLICE_OUT)/eco_before.spef: $(SLICE_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(SLICE_OUT),extract,$(SLICE_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
@@ -287,11 +290,11 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/placed.odb $(CTS_SCRIPTS) $(FLOW_DIR)/ni_top/cloc
 $(TOP_OUT)/global_route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/global_route.tcl
 	$(call run_stage,$(TOP_OUT),global_route,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 
-$(TOP_OUT)/routed_early.odb: $(TOP_OUT)/global_route.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(TOP_OUT),detail_route_early,$(TOP_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(TOP_DR_EARLY_ITER),$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+$(TOP_OUT)/routed_early.odb: $(TOP_OUT)/global_route.odb $(DETAIL_ROUTE_SCRIPTS)
+	$(call run_stage,$(TOP_OUT),detail_route_early,$(TOP_ENV) DR_FROM=global_route DR_TO=routed_early DR_ITERS=$(TOP_DR_EARLY_ITER),$(DETAIL_ROUTE))
 
-$(TOP_OUT)/routed.odb: $(TOP_OUT)/routed_early.odb $(FLOW_DIR)/scripts/detail_route.tcl
-	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV) DR_FROM=routed_early DR_TO=routed,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/routed_early.odb $(DETAIL_ROUTE_SCRIPTS)
+	$(call run_stage,$(TOP_OUT),detail_route,$(TOP_ENV) DR_FROM=routed_early DR_TO=routed,$(DETAIL_ROUTE))
 
 $(TOP_OUT)/eco_before.spef: $(TOP_OUT)/routed.odb $(FLOW_DIR)/scripts/extract.tcl
 	$(call run_stage,$(TOP_OUT),extract,$(TOP_ENV),$(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
