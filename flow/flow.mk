@@ -27,8 +27,9 @@ SLICE_CLOCK_DETOUR_UM ?= 30
 # the detailed router spends its time.
 SLICE_LAYER_ADJUSTMENT ?= 0.25
 # The detailed route runs in two stages, each leaving a database (flow/scripts/detail_route.tcl):
-# the first SLICE_DR_EARLY_ITER iterations, then the rest up to DR_END_ITER from that database, so
-# that a route stopped in its second stage goes on from the first stage's database. The slice
+# the router's iterations 0 to SLICE_DR_EARLY_ITER (its -droute_end_iter), then the rest up to
+# DR_END_ITER from that database, so that a route stopped in its second stage goes on from the
+# first stage's database. The slice
 # routes its clock nets under the default rule (DR_CLOCK_NDR=0, flow/scripts/detail_route.tcl).
 SLICE_DR_EARLY_ITER ?= 3
 SLICE_OUT          := $(FLOW_BUILD)/ni_slice
@@ -115,8 +116,8 @@ TOP_PLACE_DENSITY ?= 0.50
 # the setup margin earlier, where its clock path allows (flow/scripts/eco_vt.tcl); on run top-r13 that
 # took the two eject leaves into slice 3 (ej_flit[46] -5.6 ps and [40] -3.4 ps at sign-off).
 TOP_ECO_TREE_SL ?= clktree_tap_north_band clktree_tap_south_band clktree_tap_south_half clktree_delay_north_half_*
-# The top's detailed route stops after its first iteration for its first stage's database: that
-# iteration alone ran past 85 minutes at 4 threads with the tree builder's rule (run top-r23). The
+# The top's first route stage ends after the router's iteration 1: its iteration 0 alone took 89
+# minutes at 4 threads (run top-r24) and ran past 85 with the tree builder's rule (run top-r23). The
 # top routes the tree builder's nets under the default rule and keeps its trunk rule
 # (DR_CLOCK_NDR=0, flow/scripts/detail_route.tcl).
 TOP_DR_EARLY_ITER ?= 1

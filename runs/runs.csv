@@ -99,3 +99,10 @@ top-r23,ni_top,global route on slice-r24's tree views at 4 threads (place 166 s;
 slice-t23,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.6; M3 0.5; M4 0.3; M5 0.15; M6 0.15 (4 threads); overflow left after three rounds of 30 extra iterations (two clock nets' rules taken off by the router); stopped after 68 min,,,,overflow,not run,,,sixteenth_pass.rst
 slice-t24,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.7; M3 0.6; M4 0.35; M5 0.15; M6 0.15 (4 threads); overflow left after two rounds of 30 extra iterations (54 clock nets' rules taken off by the router); stopped in the third round after 67 min,,,,overflow,not run,,,sixteenth_pass.rst
 slice-t25,ni_slice,trial: global route of slice-r24's tree with adjustments M2 0.45; M3 0.4; M4 0.25; M5 0.15; M6 0.15 (4 threads; 3909 s; one clock net's rule taken off by the router); no overflow; detailed route at 11 threads reached the 50% mark of iteration 0 in 14 min 0 s with 6096 violations (slice-r24: 13 min 40 s and 6863) and was stopped,-14.7,,8.9,0,not run,,,sixteenth_pass.rst
+slice-t26,ni_slice,trial (scripts/route_trial.tcl base): slice-r25's tree database unchanged; pin access (1153 s) then plain global route and detailed route at 4 threads beside slice-t27 and slice-t28; iteration 0 at 10% in 2 min 40 s and 20% in 8 min 29 s; stopped,,,,0,not run,,,seventeenth_pass.rst
+slice-t27,ni_slice,trial (scripts/route_trial.tcl no_pdn_upper): supply grid cut to its M1 and M2 rails (3537 supply shapes against 147255); 4 threads; iteration 0 at 10% in 2 min 55 s; 20% in 7 min 30 s; 30% in 11 min 8 s with 5053 violations; stopped,,,,0,not run,,,seventeenth_pass.rst
+slice-t28,ni_slice,trial (scripts/route_trial.tcl pdn_macro): M5 straps at 10.8 um over the logic and 2.16 um over the macros (35740 supply shapes); 4 threads; iteration 0 at 10% in 2 min 37 s; 20% in 7 min 13 s; 30% in 11 min 24 s with 5540 violations; stopped,,,,0,not run,,,seventeenth_pass.rst
+slice-t29,ni_slice,trial (scripts/route_trial.tcl no_ndr): the tree builder's rule taken off 1115 nets before a plain global route (no separate pin access); 5 threads beside slice-t30; iteration 0 at 10% in 1 min 51 s; 20% in 4 min 51 s; 30% in 7 min 7 s with 5648 violations; stopped,,,,0,not run,,,seventeenth_pass.rst
+slice-t30,ni_slice,trial (scripts/route_trial.tcl combo): slice-t28's grid; the rule taken off and M6 open to signals over the whole slice; 5 threads; iteration 0 at 10% in 1 min 45 s; 20% in 4 min 2 s; 30% in 5 min 59 s with 4343 violations; stopped,,,,0,not run,,,seventeenth_pass.rst
+slice-r25,ni_slice,layout of d8a8c31's RTL at 53b384a to 5b1ade0 from synthesis (14 threads to the tree: place 454 s; tree 741 s; global route 4165 s at 3 threads; the figures of slice-r24); detailed route at 11 threads with the tree builder's rule off in two stages: iterations 0 to 3 (25560; 4379; 3105; 132 violations; about 69 min) then from that database 0 violations (3576 s for three starts; two stopped at DRT-1231); ECO stages (657 swaps; 3 clock leaves split; no hold buffers); final; GDS; sign-off stopped after 35 min with slack failed (setup -34.2 ps at SS on 51 endpoints) and routing; drc; ir; mutants and gatesim not reported; not signed off,-34.5,-391.5,4.9,0,0,,,seventeenth_pass.rst
+top-r24,ni_top,on slice-r25's tree views at 4 threads (place 192 s; tree 666 s; global route 1897 s; the figures of top-r23); first route stage with the tree builder's rule off 70 nets: iteration 0 in 88 min 39 s (18362 violations; 15.6 GB); stopped at the 40% mark of iteration 1 (12770) when the pass ended; not routed,-36.5,,-0.2,0,not run,,,seventeenth_pass.rst

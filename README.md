@@ -28,21 +28,24 @@ read ahead of their answers so that a lone slice keeps one flit per cycle; the r
 holds 7 answers, so a burst of requests one a cycle is answered in full; the inject arbiter no
 longer starts a slice twice in a row after a single-flit packet; and the descriptor-order
 pointer no longer holds a retired slot behind reads after a grant. **No layout of the present
-RTL is routed.** Its slice reaches global route with no overflow (runs slice-r23 and slice-r24:
-setup -38.2 ps at SS on the `mwr_ready` path and hold +7.9 ps at FF by the flow's estimate), but
-its detailed route takes four to five hours: run slice-r23 stood at 20 violations after seven
-iterations (4 h 41 min at 14 threads) when its pass ended, and run slice-r24 took 54 and 88
-minutes for its first two iterations at 11 threads and was stopped, since the route, its ECO
-stages and sign-off could not end within the pass. The top has reached global route on that
-slice's tree views (runs top-r22 and top-r23: no overflow, -36.5 and -0.2 ps), and revision B's
-slice has reached global route (run revb-f3: no overflow, -26.1 and +8.7 ps). None has reached
-its ECO stages or sign-off (`runs/fifteenth_pass.rst`, `runs/sixteenth_pass.rst`; the latter
-also reads why the slice's detailed route is slow and holds trials that move its global routes
-off M2 and M3). **The last finished layouts, routed and signed off, are of commit `959b7cb`,
+RTL is signed off.** Its slice is routed clean: run slice-r25 (`runs/seventeenth_pass.rst`)
+routes the tree's inner clock nets under the default rule, which took the slice's first route
+iteration from 54 to 19 minutes at 11 threads, and the whole detailed route to 0 violations in
+2 h 9 min (two stages of 69 and 60 minutes, against four to five hours before). After
+its ECO stages the flow's final report still reads setup -34.5 ps at SS on the core inputs `mwr_ready` and
+`dsc_cpl_ready` into the write port and the completion registers (and 152.4 ps of clock slew at
+TT on a leaf net that feeds four clock gates, where sign-off's clock check passes), and its sign-off (`signoff run signoff/ni_slice.toml --record` on run slice-r25)
+fails setup by 34.2 ps at SS on 51 endpoints (`dsc_cpl_ready` into `dsc_cpl_data[7]`), and was stopped unfinished when this pass ended: 22 check groups had passed or were
+N/A, among them equivalence, LVS, clocks, electrical, bench, coverage and power, and routing, DRC,
+IR drop, mutants and the gate-level bench had not reported. The top has
+reached global route on that slice's tree views (run top-r24: no overflow, -36.5 and -0.2 ps) and
+its detailed route was stopped in its second iteration (12,770 violations at its 40% mark) so
+that the slice's sign-off had the machine; revision B's slice has reached global route only (run revb-f3: no overflow,
+-26.1 and +8.7 ps). **The last finished layouts, routed and signed off, are of commit `959b7cb`,
 before the mends, and still carry the faults above**: runs slice-r13 and top-r18 and the
 revision-B run revb-f1 below, whose `make signoff` rebuilds them with the flow of that commit.
-One layout pass of both revisions on the present RTL, and its sign-off at both levels, are the
-next work.
+The slice's setup on those core inputs, then the top and revision B on the
+present RTL and their sign-off, are the next work.
 
 Before the mends both levels of the base were signed off, each from held databases of earlier runs: run slice-r13
 gives **SIGNOFF PASS** at `ni_slice`, 28 check groups (`signoff run signoff/ni_slice.toml --record`
@@ -137,7 +140,7 @@ reads -21.5 ps of setup at SS in the flow, so revision B is not signed off.
 | router eject credit loop | block share 3 cycles, 8 in all with the router's 5 | 3 and 8, 1.0000 flit/cycle | bench `+ej_credit_delay=5`, CI dry run at `4844091` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% of 30 and 70% of 20 | top: 16 of 16, coverage and mutants pass on the mended RTL; slice: 29 of 30 and 19 of 20 with its own bench (before the timing changes) | top: CI dry run at `4844091`; slice: `signoff run --only bench,mutants` at `9a346da` |
 | slice outline | at most 22,900 um2, 50% at base freeze | 22,842.8 um2 (155.52 x 146.88 um); 52.30% of the core routed (9,769.2 um2 of cells) | run slice-r13, sign-off at `16a9501` |
-| slice detailed route | 0 violations | 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB, run slice-r9); the ECO's route 67 then 0 (8 minutes at 12 threads, 27.1 GB, run slice-r13) | runs slice-r9 and slice-r13 |
+| slice detailed route | 0 violations | present RTL: 0 in two stages of about 69 and 60 minutes at 11 threads with the tree builder's clock rule off (25,560 violations after the first iteration, 132 after the fourth; peak 31.1 GB), run slice-r25; RTL of `959b7cb`: 0 after 10 iterations (12,286 s at 8 threads, 26.6 GB, run slice-r9), the ECO's route 67 then 0 (8 minutes at 12 threads, 27.1 GB, run slice-r13) | runs slice-r25, slice-r9 and slice-r13 |
 | slice timing at global route (flow's estimate) | 0 ps at SS and FF | setup -19.0 ps, hold +12.0 ps, with `mwr_ready` in the last gate of the write port and data-bus registers by their logic (against -111.1 ps in run slice-r6) | trial slice-t13 (netlist identical to `abeb9c6`) |
 | slice clock tree | at most 250 ps below the pin at SS, 55 ps skew | 281.1 ps mean and 322.5 ps max below the pin (flow's clock report on the final layout); port skew 29.3 ps, clock skew 63.0 ps and clock slew 51.3 ps at TT at sign-off (run slice-r13) | run slice-r13 |
 | top outline | at most 220,000 um2, twice as tall as wide | 219,721 um2 (331.344 x 663.12 um, 2.001) | run top-r3 |
